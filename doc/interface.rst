@@ -1,0 +1,657 @@
+Kelpfish-LPM interface
+======================
+
+Kelpfish-LPM assigns a VLAN result to each packet header by a longest-prefix
+match on a 64-bit key taken from the header. This document specifies what is
+seen at the ports of the top ``kelpfish_lpm`` and of the hardened slice
+``lpm_slice``, the table format in the SRAMs, the ring frames and the register
+map. It is written so that a testbench can be built from it alone.
+
+Conventions
+-----------
+
+Bit 0 is the least significant bit. Multi-byte fields of the header window are
+big-endian: byte 0 of the window is ``hdr_data[639:632]`` and byte ``n`` is
+``hdr_data[639-8n -: 8]``. Core clock cycles are cycles of ``clk`` (8.0 ns).
+Ring cycles are cycles of ``ring_clk`` (40 ns).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - core
+     - Core clock, 125 MHz. Also the shift clock in test modes.
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously.
+   * - ``ring_clk``
+     - 1
+     - in
+     - ring
+     - Ring clock, 25 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - Ring reset, active low, asserted asynchronously.
+   * - ``hdr_valid``
+     - 1
+     - in
+     - clk
+     - A header is offered.
+   * - ``hdr_ready``
+     - 1
+     - out
+     - clk
+     - The block takes the header in this cycle if ``hdr_valid`` is high.
+   * - ``hdr_data``
+     - 640
+     - in
+     - clk
+     - First 80 bytes of the frame, from the destination MAC address on.
+   * - ``hdr_tag``
+     - 16
+     - in
+     - clk
+     - Tag returned with the result.
+   * - ``hdr_port``
+     - 5
+     - in
+     - clk
+     - Ingress port (0 to 25).
+   * - ``res_valid``
+     - 1
+     - out
+     - clk
+     - A result is offered. It is held with its data until taken.
+   * - ``res_ready``
+     - 1
+     - in
+     - clk
+     - The receiver takes the result in this cycle if ``res_valid`` is high.
+   * - ``res_tag``
+     - 16
+     - out
+     - clk
+     - Tag of the header.
+   * - ``res_data``
+     - 40
+     - out
+     - clk
+     - Result fields, below.
+   * - ``ring_in_valid``, ``ring_in_sof``
+     - 1, 1
+     - in
+     - ring_clk
+     - Beat present, first beat of a frame.
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ring_clk
+     - Beat data.
+   * - ``ring_out_valid``, ``ring_out_sof``
+     - 1, 1
+     - out
+     - ring_clk
+     - Beat present, first beat of a frame.
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ring_clk
+     - Beat data.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in the test modes. Held at 0 in mission mode.
+   * - ``scan_en``
+     - 1
+     - in
+     - clk
+     - 1 while the chains shift.
+   * - ``scan_in``
+     - 12
+     - in
+     - clk
+     - Chain inputs. Bits ``2s+1:2s`` feed slice ``s``, bits 11:8 the top.
+   * - ``scan_out``
+     - 12
+     - out
+     - clk
+     - Chain outputs, numbered as ``scan_in``. Low in mission mode.
+
+A transfer on the header link or the result link happens in a cycle in which
+both valid and ready are high. ``hdr_ready`` does not depend combinationally on
+``hdr_valid``, and ``res_valid`` does not depend on ``res_ready``.
+
+Result fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``res_data``
+     - Field
+     - Meaning
+   * - 15:0
+     - result
+     - The 16-bit result of the longest matching prefix, 0 on a miss
+   * - 16
+     - hit
+     - A prefix matched
+   * - 17
+     - parity
+     - The walk met a node with a parity error (hit is then 0)
+   * - 19:18
+     - kind
+     - Key kind, below
+   * - 20
+     - nokey
+     - The header carried no key (kind, hit, length and nodes are 0)
+   * - 21
+     - version
+     - Table version that served the lookup
+   * - 28:22
+     - length
+     - Length of the matching prefix, 0 to 64 (0 on a miss)
+   * - 33:29
+     - port
+     - ``hdr_port`` of the header
+   * - 35:34
+     - slice
+     - Slice that walked the key (0 for a result that did not reach a slice)
+   * - 39:36
+     - nodes
+     - Trie nodes read by the walk, 0 to 15
+
+Results return in any order. Each header taken produces exactly one result,
+with its tag. Two headers with the same tag are allowed. Their results are then
+told apart only by their data.
+
+Key kinds and extraction
+------------------------
+
+The Ethernet type is at byte 12. A type of 0x8100 or 0x88A8 is a VLAN tag, and
+the type is then read 4 bytes further on, for up to two tags. The L3 header
+starts at byte ``L`` = 14, 18 or 22 after the last type read. A third tag gives
+no key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - Packet
+     - Condition
+     - Key (64 bits)
+   * - 0
+     - IPv4
+     - type 0x0800
+     - source address (bytes ``L+12`` to ``L+15``) in key bits 63:32, bits 31:0 zero
+   * - 1
+     - IPv6
+     - type 0x86DD, not kind 3
+     - upper 64 bits of the source address (bytes ``L+8`` to ``L+15``)
+   * - 2
+     - ARP
+     - type 0x0806, hardware type 1 (bytes ``L``, ``L+1``), protocol type 0x0800 (bytes ``L+2``, ``L+3``)
+     - sender protocol address (bytes ``L+14`` to ``L+17``) in bits 63:32, bits 31:0 zero
+   * - 3
+     - Neighbor Solicitation for duplicate address detection
+     - type 0x86DD, next header 58 (byte ``L+6``), all 16 source bytes zero, ICMPv6 type 135 (byte ``L+40``)
+     - upper 64 bits of the target address (bytes ``L+48`` to ``L+55``)
+
+Any other header has no key and returns a result with ``nokey`` set. Kinds 0
+and 2 are looked up in the IPv4 trie, kinds 1 and 3 in the IPv6 trie. A key
+whose trie has no valid table in the current version returns a miss with
+``nokey`` clear, ``slice`` 0 and ``nodes`` 0.
+
+Table format
+------------
+
+Each slice holds the same table in four banks of 512 words of 64 bits. A word
+pointer has 11 bits: the bank in bits 10:9 and the row in bits 8:0. Software
+writes every word to all four slices at once.
+
+There are two tries (IPv4 and IPv6) and two versions. Each trie of each version
+has a root array, a table-valid bit and a root base. The root base is a 5-bit
+number ``B``. The root array occupies rows ``16B`` to ``16B+15`` of all four
+banks.
+
+Root array
+~~~~~~~~~~
+
+The root array has 256 entries of 16 bits, indexed by key bits 63:56. Entry
+``i`` is held in bank ``i[3:2]``, row ``{B, i[7:4]}``, bits ``16*i[1:0] +: 16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - type: 1 for a node pointer, 0 for a result index
+   * - 14:11
+     - length code: 0 when no prefix of length 8 or less covers the entry, else the length of the longest such prefix plus one
+   * - 10:0
+     - node pointer (word pointer of the depth-0 node) or result index
+
+An entry of type 0 with length code 0 is a miss, and the walk ends after one
+read. An entry of type 0 with length code ``c`` > 0 is a hit of length ``c-1``
+with the result at index ``{2'b00, field}`` (so such results lie in bank 0).
+
+Nodes
+~~~~~
+
+A node is one word and covers four key bits. The node at depth ``k`` (0 for the
+node that a root entry points to) uses the nibble ``key[55-4k -: 4]`` and holds
+the prefixes of lengths ``8+4k`` to ``8+4k+3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - external bitmap: bit ``j`` set when a child exists for nibble ``j``
+   * - 47:33
+     - internal bitmap: bit ``(1 << l) - 1 + (nibble >> (4 - l))`` set when the prefix of length ``8+4k+l`` that the key's first ``l`` nibble bits select is in the table (``l`` = 0 to 3)
+   * - 32:22
+     - child base pointer
+   * - 21:9
+     - result base index
+   * - 8:0
+     - parity
+
+Parity is odd and interleaved. With ``d`` = word bits 63:9 (``d[0]`` = bit 9),
+bit ``i`` of the parity field is the inverse of the XOR of every ``d[j]`` with
+``j mod 9 = i``. A word of all zeros or all ones therefore fails parity.
+
+The longest internal match is the largest ``l`` whose bit is set. Its result
+index is the result base plus the number of set internal bits below that bit.
+A match at depth 0 with ``l`` = 0 is the covering prefix of the root entry and
+has the length that the root entry's length code gives. Every other match at
+depth ``k`` has length ``8+4k+l``. A deeper match replaces a shallower one.
+
+When external bit ``nibble`` is set the walk continues to the child at bank
+``base[10:9]``, row ``base[8:0] + n`` (9-bit sum, the bank does not change),
+where ``n`` is the number of set external bits below ``nibble``. The external
+bitmap is ignored at the deepest node of a trie (depth 6 for IPv4, whose
+lengths end at 32, and depth 14 for IPv6, whose lengths end at 64).
+
+Results
+~~~~~~~
+
+A result index ``x`` has 13 bits. The result is held in word pointer
+``x[12:2]``, bits ``16*x[1:0] +: 16``. When the walk ends with a match it reads
+that word (one more bank read) and returns the result. A walk with no match
+returns a miss without reading a result word.
+
+A node that fails parity ends the walk at once with ``parity`` set, ``hit``
+clear, result 0 and length 0, and its pointer is logged (``PERR_LOG``). Root
+entries and result words carry no parity.
+
+The longest walks are 9 reads for IPv4 (root, 7 nodes, result) and 17 for IPv6
+(root, 15 nodes, result).
+
+Table builder rules
+~~~~~~~~~~~~~~~~~~~
+
+The rates below hold for tables built to these rules. A child array lies in one
+bank and does not cross row 511. Child arrays and result blocks are spread over
+the banks so that no walk of the table reads more than five of its words from
+one bank.
+
+Versions and commits
+--------------------
+
+Keys are stamped with the current version when they are dispatched and are
+walked in that version to the end. Software builds the next table in the
+inactive version, writes its root bases (``ROOT_BASE0`` or ``ROOT_BASE1``) and
+commits. Commits are numbered from 1 after a core reset, modulo 256.
+
+A commit waits until every earlier table write has been performed in every
+slice, and until no walk of the inactive version is in flight. It then makes the
+inactive version current and sets that version's table-valid bits from the
+commit's flags. A walk is in flight from the cycle in which it is dispatched to
+the cycle in which its result leaves a slice toward the collector.
+
+Once no walk of the version that a commit retired is in flight, the core
+reports that commit's number as drained (``COMMIT_STATUS``). Software may then
+rewrite words that only the retired version reaches. A ring read can pass
+posted writes that are still in the crossing FIFO, so a read answered right
+after a commit can show an older status. Software therefore reads its commit's
+number from ``RING_STATUS`` and waits until the drained number equals it.
+
+A write and a lookup can meet on one word. A lookup never reads a word that its
+version can reach while software rewrites it, if software keeps the rule above.
+When software does rewrite a reachable word, a read that is granted in the same
+cycle as the write, or later, returns the new word, and an earlier read returns
+the old word.
+
+Slices
+------
+
+Dispatch sends each key to one of four slices. It fills slices in order 0 to 3,
+sending a key to the lowest-numbered slice in service whose walks in flight are
+fewer than the occupancy threshold (``CONFIG``), else to the lowest-numbered
+slice in service that has room. A slice is in service when its ``SLICE_CTRL``
+bit is set and it is not stale. Keys are served in any order.
+
+Software takes slice ``s`` out of service by clearing its ``SLICE_CTRL`` bit.
+When ``SLICE_STATUS`` shows it empty, software may start memory BIST on it
+(``BIST_CTRL``). A start on a slice that is in service or not empty is ignored
+and sets the rejected bit. While BIST runs the slice discards table writes. A
+BIST start marks the slice stale, and a stale slice is given no table-valid
+bits and takes no keys. A stale slice is fresh again after a commit with the
+full-reload flag set, provided that every table write since the previous commit
+was made after the slice's BIST had ended. Software then sets its
+``SLICE_CTRL`` bit again.
+
+Memory BIST runs March C- on the four banks of the slice together, first with
+a solid background and then with a checkerboard, in 10,240 core cycles. It
+reports done and a fail bit per bank. ``bist_inject`` inverts the expected data
+of the chosen banks, so that a run shows a failing bank.
+
+No SRAM is selected (``A_MEN`` or ``A_BIST_MEN`` high) in a cycle in which the
+slice has no read, write or BIST access for it.
+
+Throughput
+----------
+
+A slice walks four keys per engine and sustains one IPv4 lookup per 3.0 core
+cycles and one IPv6 lookup per 6.0 cycles on tables built to the rules above.
+The top takes at most one header per cycle and returns at most one result per
+cycle.
+
+Ring
+----
+
+The ring is slotted and has no back-pressure. A frame is three consecutive
+beats: a header beat with ``ring_in_sof`` high, then data bits 31:16, then data
+bits 15:0. Beats with ``ring_in_valid`` low are empty slots.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 15:14
+     - op
+     - 0 read, 1 write, 2 and 3 reserved
+   * - 13:12
+     - status
+     - 0 request, 1 done, 2 retry, 3 error
+   * - 11:8
+     - station
+     - 1 for this block
+   * - 7:0
+     - register
+     - Register number
+
+Every beat leaves ``ring_out_*`` exactly two ring cycles after it entered on
+``ring_in_*``. A frame for another station, with a reserved op, or with a status
+other than request is forwarded unchanged. For a request to station 1 the
+block sets the status and, for a read, replaces the two data beats.
+
+* A read is answered from the ring-side register file with status done. A read
+  of an unmapped register is answered with error and data 0.
+* A write to ``RING_CTRL`` is performed on the ring side and answered done.
+* Any other write is answered error while the core-reset bit is set, or when the
+  register is unmapped or read-only. Otherwise it is posted into the
+  crossing FIFO (8 entries) and answered done, or answered retry when the FIFO
+  is full.
+* After a write to ``TDATA`` or ``COMMIT`` is answered retry, every later write
+  to ``TDATA`` or ``COMMIT`` is answered retry, until a write to ``TADDR`` is
+  posted. Software restarts its burst at the address it writes.
+* A write to ``COMMIT`` is answered retry while the commit count is not loaded.
+
+Posted writes take effect in the core in the order in which they were posted.
+
+Registers
+---------
+
+Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4B4C504D
+   * - 0x01
+     - ``RING_STATUS``
+     - read
+     - [0] core-reset bit, [1] retry lock, [2] commit count loaded, [15:8] commits accepted
+   * - 0x02
+     - ``RING_CTRL``
+     - write, ring side
+     - [0] writing 1 clears the core-reset bit
+   * - 0x10
+     - ``COMMIT_STATUS``
+     - read, snapshot
+     - [7:0] commits received by the core, [15:8] drained number, [16] drained number valid, [17] current version, [21:18] table-valid bits (IPv4 v0, IPv4 v1, IPv6 v0, IPv6 v1 from bit 18 up), [22] commit waiting
+   * - 0x11
+     - ``SLICE_STATUS``
+     - read, snapshot
+     - 4 bits per slice ``s`` at ``4s``: [0] in service, [1] stale, [2] BIST running, [3] empty. [16] BIST done, [17] BIST start rejected, [31:28] slice of the last BIST
+   * - 0x12
+     - ``BIST_RESULT``
+     - read, snapshot
+     - fail bit of bank ``b`` of slice ``s`` at ``4s+b``
+   * - 0x13
+     - ``PERR_LOG``
+     - read, snapshot
+     - [10:0] word pointer of the first parity error, [12:11] its slice, [13] valid, [31:16] parity errors counted
+   * - 0x14
+     - ``LOOKUPS``
+     - read, snapshot
+     - results returned since core reset, modulo 2^32
+   * - 0x20
+     - ``TADDR``
+     - write
+     - [10:0] word pointer of the next table write
+   * - 0x21
+     - ``TDATA``
+     - write
+     - first write after ``TADDR`` or a completed word: bits 63:32, second write: bits 31:0. The second write broadcasts the word and increments the pointer
+   * - 0x22
+     - ``ROOT_BASE0``
+     - write
+     - [4:0] IPv4 root base, [12:8] IPv6 root base, of version 0
+   * - 0x23
+     - ``ROOT_BASE1``
+     - write
+     - the same for version 1
+   * - 0x24
+     - ``COMMIT``
+     - write
+     - [0] IPv4 table valid, [1] IPv6 table valid in the new version, [2] full reload
+   * - 0x25
+     - ``SLICE_CTRL``
+     - write
+     - [3:0] slice in service, reset value 0xF
+   * - 0x26
+     - ``BIST_CTRL``
+     - write
+     - [1:0] slice, [4] start, [11:8] banks whose expected data is inverted
+   * - 0x27
+     - ``CONFIG``
+     - write
+     - [4:0] occupancy threshold, reset value 12
+   * - 0x28
+     - ``PERR_CLEAR``
+     - write
+     - any write clears the parity log and its count
+
+Snapshot registers are copied from the core in one core cycle, and a new copy
+is taken as soon as the ring side has taken the last one, at least once every
+1 us.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through synchronizers.
+Each must be held low for at least 200 ns (five ring cycles, 25 core cycles).
+Both may be asserted together in any order.
+
+``rst_n`` alone clears the whole core domain: the header and result paths, every
+slice's queues and walks, the version (0), the table-valid bits (all 0), root
+bases (0), commit numbers, walk counts, ``SLICE_CTRL`` (0xF), BIST state and
+the parity log. SRAM contents are kept. Headers accepted before the reset are
+lost and produce no result. The crossing FIFO is emptied. The ring side keeps
+forwarding frames, sets the core-reset bit, and unloads the commit count.
+
+``ring_rst_n`` alone clears the ring station, the ring-side register file and
+the crossing FIFO, and unloads the commit count. Frames on the ring during the
+reset are dropped. The core domain keeps working, including lookups, and keeps
+its version, tables and commit numbers. Writes that were in the FIFO are lost.
+
+After either reset the ring side loads the commit count from the core's count
+of received commits in the first snapshot. Until then ``RING_STATUS`` bit 2 and
+``COMMIT_STATUS`` bit 16 read 0 and commits are answered retry.
+
+While ``rst_n`` is low, and for 8 core cycles after its synchronized release,
+``hdr_ready`` and ``res_valid`` are 0. While ``ring_rst_n`` is low
+``ring_out_valid`` is 0. A header offered in the first cycle that
+``hdr_ready`` is high is taken.
+
+Test modes
+----------
+
+With ``test_mode`` high the ring domain is clocked by ``clk``, the reset
+synchronizers pass the reset pins straight through, and every clock gate is
+open. With ``scan_en`` also high the twelve chains shift one bit per ``clk``
+cycle from ``scan_in`` to ``scan_out``.
+
+Slice ports
+-----------
+
+``lpm_slice`` is hardened and placed four times. All its ports lie on its
+spine-facing edge. Its clock is the slice's gated clock, and every input comes
+from a register of the spine pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - Gated slice clock, synchronized core reset (asynchronous assertion)
+   * - ``key_valid``
+     - 1
+     - in
+     - A key enters the input queue. Sent only against a credit
+   * - ``key_data``
+     - 64
+     - in
+     - Key
+   * - ``key_kind``
+     - 2
+     - in
+     - Key kind. Bit 0 selects the trie (0 IPv4, 1 IPv6)
+   * - ``key_tag``, ``key_port``, ``key_version``
+     - 16, 5, 1
+     - in
+     - Carried to the result. The version selects root base and table-valid bit
+   * - ``key_credit``
+     - 1
+     - out
+     - One-cycle pulse for each input queue entry freed. The sender holds 8 credits after reset
+   * - ``res_valid``
+     - 1
+     - out
+     - One-cycle pulse for each result. Sent only against a credit
+   * - ``res_tag``, ``res_result``, ``res_hit``, ``res_perr``, ``res_kind``, ``res_version``, ``res_length``, ``res_port``, ``res_nodes``
+     - 16, 16, 1, 1, 2, 1, 7, 5, 4
+     - out
+     - Result fields, as in ``res_data``
+   * - ``res_credit``
+     - 1
+     - in
+     - One-cycle pulse for each collector entry freed. The slice holds 4 credits after reset
+   * - ``upd_valid``
+     - 1
+     - in
+     - One-cycle pulse: write ``upd_data`` to word ``upd_ptr``
+   * - ``upd_ptr``, ``upd_data``
+     - 11, 64
+     - in
+     - Word pointer and data
+   * - ``upd_root``
+     - 20
+     - in
+     - Root bases, 5 bits each: IPv4 v0 [4:0], IPv4 v1 [9:5], IPv6 v0 [14:10], IPv6 v1 [19:15]
+   * - ``upd_table_valid``
+     - 4
+     - in
+     - Table-valid bits: IPv4 v0, IPv4 v1, IPv6 v0, IPv6 v1 from bit 0 up
+   * - ``stat_busy``
+     - 1
+     - out
+     - The slice holds a key, walk, result, write, BIST run or output pulse
+   * - ``stat_perr``
+     - 1
+     - out
+     - One-cycle pulse on a parity error
+   * - ``stat_perr_ptr``
+     - 11
+     - out
+     - Word pointer of that error, valid with ``stat_perr``
+   * - ``bist_start``
+     - 1
+     - in
+     - One-cycle pulse: run memory BIST
+   * - ``bist_inject``
+     - 4
+     - in
+     - Banks whose expected data is inverted during BIST
+   * - ``bist_done``
+     - 1
+     - out
+     - Set when BIST ends, cleared by ``bist_start`` and by reset
+   * - ``bist_fail``
+     - 4
+     - out
+     - Fail bit per bank of the last run, cleared by ``bist_start``
+   * - ``test_mode``, ``scan_en``
+     - 1, 1
+     - in
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - Two scan chains
+
+Table writes take priority over reads in the bank they address and are
+performed within 4 cycles of ``upd_valid``. Writes that arrive while BIST runs
+are discarded. ``upd_root`` and ``upd_table_valid`` are registered in the slice
+and take effect 2 cycles after they change. A key whose table-valid bit is
+clear when it is loaded into a walk slot returns a miss without a bank read.
+
+The clock of a slice may be stopped only while ``stat_busy`` is low and none of
+its inputs changes. The top holds the gate open from the cycle before any key,
+write, credit, BIST start or configuration change is presented, and for 8
+cycles after ``stat_busy`` is seen low, which is longer than the round trip of
+``stat_busy`` through the spine pipeline.
