@@ -130,7 +130,7 @@ Top ports
      - 12
      - out
      - clk
-     - Chain outputs, numbered as ``scan_in``. Low in mission mode.
+     - Chain outputs, numbered as ``scan_in``.
 
 A transfer on the header link or the result link happens in a cycle in which
 both valid and ready are high. ``hdr_ready`` does not depend combinationally on
@@ -347,17 +347,20 @@ Dispatch sends each key to one of four slices. It fills slices in order 0 to 3,
 sending a key to the lowest-numbered slice in service whose walks in flight are
 fewer than the occupancy threshold (``CONFIG``), else to the lowest-numbered
 slice in service that has room. A slice is in service when its ``SLICE_CTRL``
-bit is set and it is not stale. Keys are served in any order.
+bit is set and its current version is not stale. Keys are served in any order.
 
 Software takes slice ``s`` out of service by clearing its ``SLICE_CTRL`` bit.
 When ``SLICE_STATUS`` shows it empty, software may start memory BIST on it
 (``BIST_CTRL``). A start on a slice that is in service or not empty is ignored
 and sets the rejected bit. While BIST runs the slice discards table writes. A
-BIST start marks the slice stale, and a stale slice is given no table-valid
-bits and takes no keys. A stale slice is fresh again after a commit with the
-full-reload flag set, provided that every table write since the previous commit
-was made after the slice's BIST had ended. Software then sets its
-``SLICE_CTRL`` bit again.
+BIST start marks both versions of the slice stale. The slice is given no
+table-valid bit of a stale version, and takes no keys while the current version
+is stale. A commit with the full-reload flag set makes the version it publishes
+fresh in every stale slice, provided that every table write since the previous
+commit was made after that slice's BIST had ended. Software then sets the
+slice's ``SLICE_CTRL`` bit again. The other version stays stale until a later
+full-reload commit publishes it, so software reloads in full once for each
+version after a BIST.
 
 Memory BIST runs March C- on the four banks of the slice together, first with
 a solid background and then with a checkerboard, in 10,240 core cycles. It
@@ -451,7 +454,7 @@ Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
    * - 0x11
      - ``SLICE_STATUS``
      - read, snapshot
-     - 4 bits per slice ``s`` at ``4s``: [0] in service, [1] stale, [2] BIST running, [3] empty. [16] BIST done, [17] BIST start rejected, [31:28] slice of the last BIST
+     - 4 bits per slice ``s`` at ``4s``: [0] in service, [1] current version stale, [2] BIST running, [3] empty. [16] BIST done, [17] BIST start rejected, [31:28] slice of the last BIST
    * - 0x12
      - ``BIST_RESULT``
      - read, snapshot

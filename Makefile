@@ -1,0 +1,17 @@
+# Kelpfish-LPM build. build/ may be a link to a cache folder.
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all help
+all: slice-place top-place
+
+include tools/tools.mk
+include flow/slice.mk
+include flow/top.mk
+include model/model.mk
+include murphi/murphi.mk
+-include signoff/signoff.mk
+
+help:
+	@echo "targets: cases model-check model slice-synth slice-place slice-grt top-synth top-place check-floorplan ci signoff"

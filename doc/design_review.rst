@@ -1,0 +1,92 @@
+Kelpfish-LPM design review
+==========================
+
+The plan was reviewed by reviewers who had only the requirements and the plan.
+Each finding was shown with a failing case, and the plan was revised. Findings
+R1 to R9 came from the review. S1 to S5 came from a second reading of the
+revised plan. High severity means wrong results, lost data or a missed target in
+normal use, and medium means the fault needs an unusual event or only a field is
+wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Back-to-back longest-prefix keys fill all sixteen slots. With slots bound to phases, a slot that loses meets the same rivals four cycles later and the root reads pile into one bank, giving about 2.6 grants per cycle (3.56 cycles per IPv4 and 6.55 per IPv6 lookup against 3.0 and 6.0).
+     - Slots are free of phases. Every waiting slot offers its bank and the arbiter grants a matching with rotating priority. Root words are spread over the banks by key bits. ENGINES is never below four.
+     - Arbiter model in the reference model, bench runs ``capacity_v4`` and ``capacity_v6``
+   * - R2
+     - high
+     - Software commits and polls the drain status in the next frame. The answer predates the commit and says drained, while old-version walks in the spine pipeline and slice queues run for about 105 more cycles. A node they read is rewritten with good parity and a wrong result leaves.
+     - Walks are counted per version in the top. Commits are numbered and the core reports the last commit whose retired version has drained. Software waits for its own number, since ring reads can pass posted writes.
+     - Murphi models (``make model``), bench run ``ring``
+   * - R3
+     - high
+     - After power-up or a core reset alone the version and root bases are reset while the SRAMs hold old or random data. Root entries and result words carry no parity, so the first keys return random results with hit set.
+     - A table-valid bit per trie and version, cleared by core reset and set by commit. A key without a valid table returns a miss from dispatch and selects no SRAM.
+     - Bench runs ``keys`` and ``resets``
+   * - R4
+     - high
+     - At quarter load slices 2 and 3 are gated. A broadcast write reaches them with no clock edge and is lost there only. The first key after idle meets a stopped input queue, and credits returned while ``res_ready`` was low leak.
+     - Each gate's enable contains every event bound for its domain, one stage early and held until captured. The header and collector gates follow ``hdr_valid`` and ``res_ready``. An assertion checks that no event meets a closed gate.
+     - Bench run ``gating``, gate assertions
+   * - R5
+     - high
+     - BIST started under traffic raises ``A_BIST_EN`` in the cycle after a granted read, which the macro forbids, and March C- then overwrites the table under live walks.
+     - BIST starts only on a slice out of service and empty. Neither port is accessed in the cycle before or after ``A_BIST_EN`` changes, and the wrapper asserts it. The slice returns only after a reload and commit.
+     - Bench run ``bist`` on RTL and the final netlist, SRAM wrapper assertions
+   * - R6
+     - medium
+     - A minimum-length core reset arrives between two ring frames while a commit and acknowledged writes wait in the crossing FIFO. They vanish, the version and root bases revert, and no frame is answered as failed.
+     - A sticky core-reset bit on the ring side, set by the synchronized core reset and cleared by software. Every write is answered error while it is set.
+     - Bench run ``resets``
+   * - R7
+     - medium
+     - With 0.0.0.0/0 and 10.1.0.0/16 in the table, key 10.2.3.4 matches the default route through the depth-0 node and reports length 8. A result held in a root entry has no room for a length.
+     - A root entry holds a type bit, a length code and an 11-bit pointer or result index. The depth-0 node takes the covering prefix's length from its root entry.
+     - Bench run ``keys`` (lengths /0 to /8), reference model self-test
+   * - R8
+     - high
+     - A 55 um pin channel has 262 Metal3 and Metal5 tracks while two banks need 216 wires, or 297 with the BIST ports. The SRAM inputs need up to 1.05 ns of hold at slow against about 0.3 ns of clock-to-output.
+     - BIST pattern and compare at the macro pins, leaving about 15 BIST wires. Channels of 80 um (381 tracks, about 61% used). SRAM inputs from registers in the logic region, with delay cells at the channel mouth.
+     - Slice global-route run record in ``runs/`` (channel overflow, congestion map, SRAM pin hold slack, delay cell count)
+   * - R9
+     - high
+     - TopMetal2 ran east to west and the slices own TopMetal1, so the top had only about 40 um per rail of north-south metal. At about 125 mA its drop was about 18 mV (1.5%) against its share, since the top's analysis cannot see the slices' TopMetal1.
+     - TopMetal2 straps run north to south above every TopMetal1 strap of both levels, joined by via arrays and fed at five taps per rail on the north and south edges. The slice pattern is symmetric. The 1.6% at full load is split 0.8% per level.
+     - IR checks of both levels and the flat drop script, with the full-load IR maps
+   * - S1
+     - high
+     - A commit made during or after a slice's BIST gives the slice valid tables again while its banks hold BIST patterns.
+     - A BIST start marks the slice stale and writes during BIST are discarded. Only a full-reload commit whose writes all came after the BIST returns it.
+     - Bench run ``bist``
+   * - S2
+     - medium
+     - After a ring reset alone the ring-side commit count restarts while the core's numbering goes on, so an old drained number can match a new commit and software rewrites nodes that live walks still read.
+     - After either reset the ring-side count is loaded from the core's count of received commits. Until then commits are answered retry and the drained number reads invalid.
+     - Bench run ``resets``, message-level Murphi model
+   * - S3
+     - high
+     - Single-subnet traffic sends every key down one path. A path with eight or more of its reads in one bank holds the slice to one lookup per eight cycles, below the line rate.
+     - Table builder rule of at most five of a walk's reads in one bank.
+     - Bench run ``subnet``, arbiter model in the reference model
+   * - S4
+     - high
+     - A slice clock gate that closes right after a key arrives leaves the key's credit pulse high across the stopped clock, and the top counts it once per cycle.
+     - ``stat_busy`` includes every output pulse, and the gate is held open 8 cycles after ``stat_busy`` is seen low, longer than its round trip. Assertions check that no gate closes while a valid, credit or retire output is high.
+     - Bench run ``gating``, gate assertions
+   * - S5
+     - high
+     - A ``TDATA`` write answered retry is lost, but the writes after it and a ``COMMIT`` are accepted, so the commit publishes a table with a missing word.
+     - Retry lock. After a retry, ``TDATA`` and ``COMMIT`` are answered retry until ``TADDR`` is written again.
+     - Bench run ``ring``, message-level Murphi model
+
+The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
+activity for the power and IR targets and cover no single finding.

@@ -1,0 +1,479 @@
+Kelpfish-LPM design plan
+========================
+
+Kelpfish-LPM assigns a VLAN result to each packet of a 24-port access switch
+by a longest-prefix match on a 64-bit key taken from the packet's source
+address. Headers arrive from the ingress parser at the west edge. The top
+``kelpfish_lpm`` extracts the key, stamps it with the current table version and
+sends it to one of four identical slices. Each slice holds a full copy of the
+table in four SRAM banks and walks a stride-4 trie for up to sixteen keys at
+once. Results leave by tag at the east end. Software loads tables over a
+register ring and publishes them with numbered commits.
+
+The block is built on IHP SG13G2 for 125 MHz at the slow corner (1.08 V,
+125 C) in two levels: the top and the hardened partition ``lpm_slice``, placed
+four times. What is seen at the ports, the table format and the registers are
+specified in the Kelpfish-LPM interface. This plan gives the structure behind
+them and derives the main sizes and margins. It was revised after the design
+review (Kelpfish-LPM design review).
+
+Throughput
+----------
+
+The switch has 24 GbE ports and two 10GbE uplinks. At minimum frames the line
+rate is 24 x 1.488 + 2 x 14.881 = 65.48 Mpps, one header every 1.91 core cycles
+(0.524 per cycle). The header link takes one header per cycle, which leaves the
+lookups as the limit.
+
+========== ============= ================= ============== ======================================
+Key family Reads         Cycles per lookup Grants per     Four slices
+           per walk      per slice         cycle
+========== ============= ================= ============== ======================================
+IPv4       9             3.0               3.0            167 Mpps (125 Mpps at the header link)
+IPv6       17            6.0               2.83           83.3 Mpps
+========== ============= ================= ============== ======================================
+
+A walk reads the root entry, one node per four key bits below the first eight
+(7 for IPv4, 15 for IPv6) and the result word.
+
+All-IPv6 traffic with longest-prefix walks is the worst case. It leaves 27%
+over the line rate. At the line rate alone a slice finishes one lookup every
+7.64 cycles, which for IPv6 is 2.23 grants per cycle.
+
+With four banks in a slice, the rates above keep 75% and 71% of its bank cycles
+busy. An earlier scheme bound each slot to a phase and retried a lost request
+four cycles later. It reached about 2.6 grants per cycle, which is short of both
+rates. Slots are therefore free of phases and the arbiter grants a matching in
+each cycle (Walk engine and arbiter). With sixteen slots at 3 grants per cycle a
+step lasts 16 / 3 = 5.33 cycles on average, of which 2.33 are spent offering,
+so about seven slots offer in each cycle and a bank is rarely left idle.
+
+The table builder keeps at most five reads of any walk in one bank. Single-subnet
+traffic sends all keys down one path, and a path with ``k`` reads in one bank
+limits its slice to one lookup per ``k`` cycles. With five, an IPv6 slice still
+meets 6.0 cycles. Eight or more would fall below the line rate.
+
+Units
+-----
+
+===== ================== ========================================
+Level Unit               Function
+===== ================== ========================================
+top   ``hdr_in``         Registered skid buffer for the 663-bit header link, in the west strip
+top   ``key_extract``    Two pipeline stages that parse up to two VLAN tags and select the key and its kind
+top   ``dispatch``       Stamps the version, counts walks in flight per version, picks a slice by credits, and sends headers without a key or a valid table to the collector as misses
+top   ``spine_pipe``     Pipeline registers on every bus that crosses the spine (keys, results, update broadcast, credits, status)
+top   ``update``         Broadcasts table writes to all slices, numbers commits and flips the version
+top   ``ring_node``      Ring station and ring-side register file, in the ring clock domain
+top   ``ring_cdc``       Asynchronous write FIFO from ring to core and the status snapshot handshake back
+top   ``csr``            Core-side configuration, counters, parity error log, BIST control and slice service state
+top   ``collect``        Merges the four slice result streams and the miss stream into the result port and retires walks per version
+top   ``clock_reset``    Reset synchronizers, slice and group clock gates, and the test clock mux of the ring domain
+slice ``slice_in``       Key queue of 8 entries, one credit returned for each entry freed
+slice ``walk`` (ENGINES) Walk engine with four key slots
+slice ``node_decode``    Node parity, bitmap tests, popcount, next address and best-match update
+slice ``bank_arb``       Matching arbiter for engine reads, update writes and BIST, and the tagged read return
+slice ``bank`` (4)       SRAM wrapper with the bank read register, BIST pattern and compare at the macro pins
+slice ``slice_out``      Result queue of 8 entries, sent against credits from the collector
+slice ``mbist``          March C- sequencer for the four banks in parallel
+===== ================== ========================================
+
+SRAMs, clock gates, clock muxes and synchronizers are reached only through the
+wrappers ``lpm_sram``, ``lpm_clock_gate``, ``lpm_clock_mux``, ``lpm_sync`` and
+``lpm_reset_sync``.
+
+Sizing
+~~~~~~
+
+The sizing parameter is ``ENGINES``, the number of walk engines per slice. Values
+2 to 5 are accepted and 4 is planned. It is the default of ``lpm_slice``, since
+the top instantiates the slice with no override. After the first synthesis it is
+set to bring the slice nearest its estimate, but never below four, because the
+rates in the Kelpfish-LPM interface (Throughput) hold at four. At two engines the
+block serves the switch's 8-port variant.
+
+=================================== =============== ======================
+Level                               Cells, estimate Cells, first synthesis
+=================================== =============== ======================
+``lpm_slice`` (ENGINES = 4)         23,000          to be measured
+``kelpfish_lpm`` without the slices 24,000          to be measured
+Whole block                         116,000         to be measured
+=================================== =============== ======================
+
+The measured counts will be entered in this table after the first synthesis of
+the full design.
+
+A slice holds at most 8 keys against credits (spine and ``slice_in``),
+``4 x ENGINES`` walks and 8 results. At four engines at most 32 walks per slice
+and 128 in all are in flight. An 8-bit count per version holds them.
+
+Walk engine and arbiter
+-----------------------
+
+Each engine holds four key slots. One step of one key, from a bank request to the
+next request of the same key, takes four cycles with no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Timing note
+   * - C1
+     - Waiting slots offer their banks, the arbiter grants a matching, and address and ``A_MEN`` go to the SRAM pins
+     - Requests come from registers in the logic region. SRAM input hold is up to 1.05 ns at slow (Floorplan)
+   * - C2
+     - SRAM access, data captured by the bank read register at the ``A_DOUT`` pins
+     - Clock-to-output is 6.42 to 6.66 ns at slow, which leaves 1.09 ns before setup and skew
+   * - C3
+     - Bank read bus to all engines, selected by the grant's slot tag, into the node register
+     - The bus runs up to 1.2 mm around the macro column
+   * - C4
+     - Parity, bitmaps, popcount, next address, best-match update and slot state
+     - A whole cycle of logic
+
+The arbiter grants at most one bank per engine and one engine per bank in each
+cycle, with rotating priority. A slot that is not granted keeps its state and
+offers again in the next cycle. Read data returns with its engine and slot tag.
+The root array is spread over the four banks by key bits 59:58, and first reads
+spread like the rest.
+
+A table write takes its bank for one C1 and no read is granted there in that
+cycle. A read that loses to a write of its word reads the new word when it is
+granted. A node that fails parity ends the walk and is logged. A slot that
+finishes sends its result to ``slice_out`` and loads the next key from
+``slice_in``. When ``slice_out`` is full the slot waits.
+
+Update, version and commit
+--------------------------
+
+The ring posts table writes into the crossing FIFO, and ``update`` pairs the two
+``TDATA`` halves and broadcasts each word to all four slices through the spine
+pipeline. Walks in flight are counted per version in the top. ``dispatch`` adds
+one when it stamps a key and ``collect`` subtracts one when a result of that
+version passes. A commit waits until all earlier writes have been performed in
+all slices and no walk of the inactive version is in flight. It then flips the
+version and sets the new version's table-valid bits. Once the retired version's
+count reaches zero, the core reports the commit's number as drained. The rules
+seen by software are in the Kelpfish-LPM interface (Versions and commits, Ring).
+
+Four further rules keep software and the slices consistent:
+
+* Table-valid bits are cleared by a core reset and set only by a commit. A key
+  with no valid table returns a miss from ``dispatch`` without a bank read.
+* A BIST start marks its slice stale. A stale slice is given no table-valid bits
+  and takes no keys. It returns only after a commit with the full-reload flag
+  whose writes since the previous commit all came after its BIST ended.
+  ``update`` tracks this per slice with a flag that each commit sets and that a
+  BIST start, or a write broadcast while that slice's BIST runs, clears.
+* After either reset the ring side loads its commit count from the core's count
+  of received commits in the first snapshot. Until then commits are answered
+  retry and the drained number reads invalid. An old drained number cannot
+  then match a new commit.
+* After a ``TDATA`` or ``COMMIT`` write is answered retry, both answer retry
+  until ``TADDR`` is written again. A commit can therefore not follow a lost
+  table write.
+
+The ordering is model-checked in Murphi (``make model``). One model works at the level of
+messages, with the crossing FIFO, a spine stage, the slices and software. The
+other follows the commit pipeline cycle by cycle, with the transit stages of the
+spine pipeline and the slice queues. Their scope, their findings and what they
+leave out are given in Kelpfish-LPM model checking.
+
+Clocks, resets and modes
+------------------------
+
+============ ====================== ====== ========================================
+Clock        Mode                   Period Source
+============ ====================== ====== ========================================
+``clk``      ``func``               8.0 ns Core clock pin
+``ring_clk`` ``func``               40 ns  Ring clock pin, asynchronous to ``clk``
+``clk``      ``shift``, ``capture`` 40 ns  Core clock pin, which also clocks the ring domain through ``lpm_clock_mux``
+============ ====================== ====== ========================================
+
+Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` sets both to
+1 and mode ``capture`` sets ``test_mode`` to 1 and ``scan_en`` to 0. Uncertainty
+is 0.25 ns for setup and 0.05 ns for hold in all modes. The names ``clk`` and
+``ring_clk`` are kept in all modes and at both levels.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates near the root stop the tree where a part of the block is idle. There
+is one gate per slice and one per top group, the header path (``hdr_in`` and
+``key_extract``) and the collector. ``dispatch``, ``update``, ``csr``, the spine
+pipeline, the core side of the crossing and the reset synchronizers run on the
+ungated clock. ``dispatch`` fills slices in order up to the occupancy threshold,
+so at partial load the later slices stay gated. At quarter load an IPv6 walk
+lasts about 75 cycles against one header per 7.6 cycles. About ten walks are
+then in flight and slice 0 takes nearly all of them at the default threshold of 12
+(estimate).
+
+A gate's enable contains every event that will reach its domain (key, table
+write, credit, BIST start, configuration change), taken one pipeline stage
+before it arrives and held until it is captured. The header gate also follows
+``hdr_valid`` and the collector gate follows ``res_ready`` and the slice results.
+The enable also contains the returned ``stat_busy``, which includes every output
+pulse of the slice, and is held for 8 cycles after ``stat_busy`` is seen low.
+This is longer than the round trip of ``stat_busy`` through the spine pipeline.
+Without the hold time, a gate that closed just after a key arrived would hold the key's
+credit pulse high across the stopped clock, and the top would count it once per
+cycle. Assertions check that no event meets a closed gate and that no gate
+closes while its domain has a valid, credit or retire output high. Finer gating
+comes from register enables in synthesis.
+
+Resets
+~~~~~~
+
+``rst_n`` is released through ``lpm_reset_sync`` on the ungated ``clk`` and
+reaches the slices as their ``rst_n``. ``ring_rst_n`` is released through its
+own ``lpm_reset_sync`` on ``ring_clk``. Both assert asynchronously. Each side of
+the ring crossing is held in reset while either domain is in reset, and the ring
+side sees the core reset through a ring-side synchronizer, which sets the sticky
+core-reset bit. In test modes ``test_mode`` bypasses the synchronizers.
+
+A core reset alone clears the core domain and the crossing, keeps the SRAM
+contents and leaves the ring forwarding frames. A ring reset alone clears the
+ring station and the crossing while lookups go on in the version and tables
+that the core holds. The port-level rules, the effect on each register and the
+minimum lengths are given in the Kelpfish-LPM interface (Resets).
+
+Memories and BIST
+-----------------
+
+Each slice has four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros (784.48 x 191.34
+um, 0.150 mm2 each, 2.40 mm2 for all sixteen). All signal pins lie on the bottom
+edge on Metal2. The macro obstructs Metal1 to Metal4 and has its supply pins on
+Metal4. In the wrapper ``A_DLY`` is tied to 1, both bit masks to all ones, and
+``A_BIST_CLK`` to the slice clock. ``VDD!`` and ``VDDARRAY!`` connect to ``VDD``.
+``A_MEN`` is high only in a cycle with a granted access, and the wrapper asserts
+this.
+
+``mbist`` runs March C- through the BIST port, which makes 10 accesses per word,
+so one background takes 10 x 512 = 5,120 cycles and the solid and checkerboard
+backgrounds 10,240 cycles (82 us). The pattern is expanded and the read data
+compared in ``bank`` at the macro pins, and only about 15 BIST wires leave a pin
+channel. Neither port of a macro is accessed in the cycle before or after
+``A_BIST_EN`` changes, which the wrapper asserts.
+
+BIST starts only on a slice that software has taken out of service and that
+holds no key, walk, result or pending write. The sequence is in Kelpfish-LPM
+integration notes (BIST). BIST is proven by a testbench run on the final
+netlist, including a run in which ``bist_inject`` makes a bank fail.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   +--------+-------------------------+----+-------------------------+--------+
+   |        | SRAM | NW slice (R0)    |    |    NE slice (MY) | SRAM |        |
+   |  west  | col  |                  |    |                  | col  |  east  |
+   | strip  |      |                  |    |                  |      | strip  |
+   |        +-------------------------+----+-------------------------+        |
+   | hdr_in | key_extract  dispatch  update  csr  ring_node          | result |
+   |        |                           clock_reset          collect |        |
+   |        +-------------------------+----+-------------------------+        |
+   |        | SRAM | SW slice (MX)    |    |  SE slice (R180) | SRAM |        |
+   |        | col  |                  |    |                  | col  |        |
+   +--------+-------------------------+----+-------------------------+--------+
+                                      clk
+
+The slices sit two above and two below a horizontal spine. Every slice has its
+SRAM column at its outer edge, its logic region toward the die centre and its
+ports on its spine-facing edge. The slice is drawn with its column at the west
+and its ports at the south, and is placed NW R0, NE MY, SW MX and SE R180. Its
+``clk`` port lies at the inner end of that edge, nearest the clock root.
+
+Sizes
+~~~~~
+
+The column holds the four macros in facing pairs. From the bottom it is bank 0
+MX, an 80 um pin channel, bank 1 R0, bank 2 MX, a second channel and bank 3 R0,
+so each pair's pins face across its channel. The column is 925.36 um tall and,
+with a 5 um halo at each end, sets the slice height at about 0.935 mm.
+
+Utilization is the standard-cell area over the slice core less the SRAM
+footprints and their hard halos. The pin channels are part of the core. The
+macros take 0.600 mm2 and about 0.62 mm2 with their halos. A slice 1.34 mm wide
+has 1.253 mm2, which leaves 0.633 mm2 and holds 0.392 mm2 of cells at 62%, or
+23,000 cells at 17 um2 each (estimate). The width is fixed at RTL freeze from the
+synthesized cell area ``A`` as ``W = (A / 0.62 + 0.62 mm2) / 0.935 mm``.
+
+The die is two slices wide with the centre channel, both end strips and a 20 um
+margin on each side, ``2 x 1.34 + 0.03 + 2 x 0.1 + 0.04 = 2.95 mm``. It is two
+slices high with the spine and margins, ``2 x 0.935 + 0.2 + 0.04 = 2.11 mm``.
+This is a 1.40:1 rectangle of 6.22 mm2 against the 7 mm2 of the die plan. If the
+slice widens at RTL freeze, the spine grows to keep 1.4:1. The outline holds
+slices up to 1.43 mm wide (a die of 3.13 x 2.24 mm) within 7 mm2.
+
+The end strips are 0.1 mm wide over the full height. The header pins (663) are
+spread along the west edge of the west strip, about 3 um apart. ``hdr_in``
+keeps two registers for each link bit, about 1,320 flip-flops that with their
+muxes take about 0.1 mm2, half of the 0.21 mm2 strip.
+The east strip has the same width and holds the result registers, with the
+result pins on the east edge at the spine. Both strips carry north-south supply
+straps for the top.
+
+The spine is about 0.2 mm high, which gives 2 x 200 / 0.42 = 952 horizontal
+tracks on Metal3 and Metal5. The header window enters it from the west strip on
+661 of them. Each slice adds about 90 key wires, 55 result wires, 23 status wires
+and the 100-wire update broadcast. West to east it holds ``key_extract``, then
+``dispatch``, ``update``, ``csr``, ``ring_node`` and ``clock_reset`` at the
+centre, then ``collect``.
+
+The top cannot route through a slice, so south pins sit below the centre channel
+and the end strips. The 30 um channel gives 2 x 30 / 0.48 = 125 vertical tracks
+on Metal2 and Metal4. The 66 south pins use about half of them if all come up the
+channel. ``clk`` and ``rst_n`` sit at its centre.
+
+Pin channels
+~~~~~~~~~~~~
+
+A channel is 80 um high and its wires leave at the mouth on the logic side. It
+gives 2 x 80 / 0.42 = 381 horizontal tracks on Metal3 and Metal5 within the
+channel. The macros block Metal1 to Metal4 on either side, and Metal5 above them
+carries the supply straps. A pair of banks needs 128 read
+data, 64 write data and 24 address and enable wires, and about 15 BIST wires,
+231 in all or 61% of the tracks. The bank read registers, the BIST compare logic
+and the hold delay cells of the pair are placed in its channel.
+
+The SRAM inputs need up to 1.05 ns of hold at slow with a clock slew near
+0.2 ns at the macro, and the kit's tables rise to 1.38 ns at the slowest clock
+slew, so the tree keeps the SRAM clock slew low. With 0.05 ns of uncertainty this
+stands against about 0.3 ns of register clock-to-output. The requests come from
+registers in the logic region, and the driver and wire across the channel (up to
+0.78 mm) supply most of the missing 0.8 ns. Delay cells at the channel mouth add
+the rest for pins near the mouth. The first global route of the slice records
+the channel overflow, the hold slack at the SRAM pins and the delay cell count.
+
+Power grid and IR drop
+----------------------
+
+The slice has Metal1 followpins, Metal5 horizontal straps over the SRAMs that
+cross their Metal4 supply pins, and TopMetal1 vertical straps over the whole
+slice. The TopMetal1 straps are the slice's supply pins. Their pattern is
+symmetric about the slice's vertical centre line, which lands all four
+orientations on one global pitch. Signals route on Metal1 to Metal5.
+
+The top adds TopMetal1 vertical straps over the spine, the end strips and the
+centre channel. TopMetal2 straps run north to south over the whole die, directly
+above every TopMetal1 strap of the top and of the slices, joined to it by via
+arrays along the overlap. They end on TopMetal2 buses along the north and south
+edges, fed at five taps per rail on each edge. TopMetal2 lines wider than 5 um
+keep 5 um apart where they run side by side for over 50 um (kit rule TM2.bR), in
+straps and buses alike.
+
+The limit is a drop of 2% per rail at 1.25 times full-load power. Drop scales
+with current, so this is 1.6% at the full-load workload, shared as 0.8% in the
+slice and 0.8% in the top. At 1.2 V each level may lose 9.6 mV per rail.
+
+============================ ====== ========================================
+Load at full load (estimate) Power  Basis
+============================ ====== ========================================
+Standard cells               80 mW  116,000 cells at about 0.7 uW each, an assumption until the workload run
+SRAMs                        41 mW  68.9 pJ per read (kit Liberty, typical) x 65.5 Mpps x about 9 reads per lookup
+Block                        120 mW about 100 mA per rail at 1.2 V, 125 mA at 1.25 times full load
+============================ ====== ========================================
+
+The top's straps are fed from both ends and loaded along the 2.11 mm height. For
+a load spread evenly along straps fed at both ends, the drop at mid-height is
+``I x Rs x H / (8 x W)``, where ``W`` is the summed strap width of one rail. The
+top's analysis sees the slices as abstracts, so it counts TopMetal2 alone
+(0.0145 ohm per square). For 9.6 mV at 100 mA this needs ``W`` of at least 40 um
+per rail. Flat, with TopMetal1 and TopMetal2 stacked (0.0086 ohm per square), it
+needs 24 um. The grid is built with at least 80 um of TopMetal2 per rail, twice
+the need, for vias, the edge buses and the heavier load at the spine. For
+example, 2.2 um straps of each rail every 75.6 um give 86 um per rail across the
+die. Each edge bus carries half the current between taps about 590 um apart and
+adds about 0.5 mV if it is 20 um wide.
+
+In the slice the supply enters along each TopMetal1 strap, and a slice draws
+about 22 mA (estimate). The lateral drop in the Metal1 followpins between straps
+75.6 um apart is under 0.1 mV, so the slice's share goes mainly to the via stacks
+from Metal1 to TopMetal1 and to the Metal5 straps over the SRAMs. The slice's
+strap pitch is therefore chosen for the top, which places TopMetal2 above it.
+
+The straps alone cover far less than the kit's minimum TopMetal2 density of 25%
+per 200 um window, so the GDS needs TopMetal2 fill or wider straps. Both levels'
+IR checks run on the workload run's power, and a project script also runs the
+drop flat over both levels.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the centre of the south edge. The trunk runs up the centre
+channel between the south slices to the root at the spine centre, where
+``clock_reset`` holds the slice and group gates. Each gated slice clock runs
+along the spine to the slice's ``clk`` port, where the slice's tree starts.
+
+The insertion delay must be at most 5.1 ns and the skew at most 0.7 ns, counted
+flat over both levels from the ``clk`` pin to all flip-flop clock pins and all
+SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) in mode ``func``. The limit lets the
+block balance with its parser and forwarding neighbours. The slice tree is built
+first with bounded skew. Its measured insertion delay is then given to the top as
+the latency at each slice's ``clk`` port, and the top balances its sinks
+against it. The flat figures are checked by the project's flat timing script,
+since the sign-off command counts only the registers of one level.
+
+Test
+----
+
+Twelve scan chains shift at 25 MHz on ``clk`` in mode ``shift``. Each slice has
+two, on its ``scan_in[1:0]`` and ``scan_out[1:0]``, and the top has four. The
+mapping to the top pins is given in the Kelpfish-LPM interface (Top ports).
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after a first global placement, with chains balanced in length and
+lockup latches where a chain crosses between tree branches. ``scan_en`` gets its
+own buffer tree. The clock gates take ``test_mode`` as their test enable, the
+ring domain runs on ``clk`` through ``lpm_clock_mux``, and the reset
+synchronizers are bypassed. No chain ends on a synchronizer's first stage.
+
+Power targets
+-------------
+
+Standard-cell power is taken at typical (1.20 V, 25 C) from the final netlist
+with extracted parasitics and the activity of three testbench runs.
+
+============ ========================================= ==========================
+Run          Traffic                                   Target
+============ ========================================= ==========================
+``workload`` Line-rate mix at 65.5 Mpps offered, with  Full load, the reference
+             table updates and commits                 for ratios and IR checks
+``quarter``  The same mix at a quarter of that rate    At most 40% of full load
+``idle``     Table loaded, no headers, status polls    At most 15% of full load
+============ ========================================= ==========================
+
+No SRAM is selected in an idle cycle. SRAM power is left out of the ratios but
+is part of the IR load.
+
+Sign-off
+--------
+
+Both levels are signed off by the sign-off command, each with a
+configuration and the locked limits of the specification. Timing is checked in
+modes ``func``, ``shift`` and ``capture`` at the slow and fast corners with
+extracted parasitics and 5% OCV.
+
+===== ============================= ====================================
+Level Configuration                 Locked limits
+===== ============================= ====================================
+top   ``signoff/kelpfish_lpm.toml`` ``signoff/kelpfish_lpm.limits.toml``
+slice ``signoff/lpm_slice.toml``    ``signoff/lpm_slice.limits.toml``
+===== ============================= ====================================
+
+The throughput figure is printed by the testbench as ``FIGURE lookup_mpps`` from
+the ``capacity_v6`` run, which offers back-to-back all-IPv6 longest-prefix
+traffic with table updates, and must be at least 65.5. No other run prints it.
+The targets that the command does not measure are checked by project scripts.
+
+========================================================= ==============================
+Target                                                    Checked by
+========================================================= ==============================
+Insertion delay and skew over both levels                 Flat timing script
+IR drop over both levels                                  Flat drop script
+Idle and quarter-load power ratios                        Power script on the three runs
+Utilization, keep-outs, pin sides, orientations, chains   Floorplan check
+Shift through all chains                                  Scan shift simulation
+No unknown control output after reset                     Four-state reset simulation
+========================================================= ==============================

@@ -1,0 +1,34 @@
+include = "signoff/kelpfish_lpm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kelpfish_lpm/synth.v"
+def = "build/kelpfish_lpm/final.def"
+gds = "build/kelpfish_lpm/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "lpm_slice"
+lef = "build/lpm_slice/lpm_slice.lef"
+gds = "build/lpm_slice/final.gds"
+lib = { slow = "build/lpm_slice/lpm_slice_slow.lib", typical = "build/lpm_slice/lpm_slice_typ.lib", fast = "build/lpm_slice/lpm_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["sdc/kelpfish_lpm/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/kelpfish_lpm/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/kelpfish_lpm/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"

@@ -1,0 +1,28 @@
+include = "signoff/lpm_slice.limits.toml"
+design = "designs/lpm_slice.json"
+
+[files]
+synth = "build/lpm_slice/synth.v"
+def = "build/lpm_slice/final.def"
+gds = "build/lpm_slice/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/lpm_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/lpm_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/lpm_slice/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
