@@ -1,0 +1,14 @@
+BUILD ?= build
+PYTHON ?= python3
+
+.PHONY: cases model-check
+
+cases:
+	$(PYTHON) -B model/make_cases.py --out tests/cases
+
+# the committed cases must equal a fresh run of the generator
+model-check:
+	$(PYTHON) -B model/self_test.py tests/cases
+	rm -rf $(BUILD)/model/cases
+	$(PYTHON) -B model/make_cases.py --out $(BUILD)/model/cases
+	for entry in $$(ls $(BUILD)/model/cases); do diff -r tests/cases/$$entry $(BUILD)/model/cases/$$entry || exit 1; done
