@@ -1,0 +1,34 @@
+# core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift
+# test_mode is held high in every test mode, which opens the clock gates and
+# bypasses the reset synchronizers at the top.
+set_case_analysis 1 [get_ports test_mode]
+# every scan flop takes its scan input while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# spine pipeline ports
+# Every slice input is launched and every output captured by a spine pipeline register
+# at the top, so each side of the boundary gets half of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget 20.0
+set spine_inputs [get_ports -filter "direction == input" {rst_n key_* res_* upd_* bist_* scan_*}]
+set spine_outputs [get_ports -filter "direction == output" {key_* res_* stat_* bist_* scan_*}]
+set_input_delay {*}$outside -max $budget $spine_inputs
+set_input_delay {*}$outside -min 0.0 $spine_inputs
+set_output_delay {*}$outside -max $budget $spine_outputs
+set_output_delay {*}$outside -min 0.0 $spine_outputs
