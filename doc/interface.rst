@@ -130,7 +130,7 @@ Top ports
      - 12
      - out
      - clk
-     - Chain outputs, numbered as ``scan_in``.
+     - Chain outputs, numbered as ``scan_in``. 0 while ``test_mode`` is low.
 
 A transfer on the header link or the result link happens in a cycle in which
 both valid and ready are high. ``hdr_ready`` does not depend combinationally on
