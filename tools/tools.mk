@@ -13,8 +13,18 @@ export SYNTH_THREADS PNR_THREADS TOOL_HOOKS
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
-# layout scripts run in batch, one database in and one out
+# layout scripts run in batch, one database in and one out, on PNR_THREADS
+# threads or on the number given to PNR_RUN_ON
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+PNR_RUN_ON = PNR_THREADS=$(1) $(PNR) -no_init -no_splash -exit -threads $(1)
 
 # versions that a stamp of a stage includes
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1) $(shell $(PNR) -version 2>/dev/null | head -1)
+
+# equivalence: synthesis writes the reference, then the checker runs a job file
+# of tools/eq in its working folder
+# $(call EQ_REFERENCE,top,libraries,ports taken off,output,sources)
+EQ_JOBS = tools/eq
+EQ_REFERENCE = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
+  -o $(4) --findings $(4).findings $(5)
+EQ_RUN = $(EQCHECK) --config

@@ -1,0 +1,50 @@
+lassign $argv top out sdc
+set sources [lrange $argv 3 end]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 2}]
+set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
+set_thread_count $threads
+
+# libraries
+# The SRAM view is read after the cells because the first Liberty file sets the
+# units. The slice is a black box until its timing view exists.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+if {$slice_lib ne "" && [file exists $slice_lib]} {
+  read_liberty $slice_lib
+  set sources [lsearch -all -inline -not -glob $sources rtl/slice/*]
+} else {
+  read_rtl -blackbox lpm_slice
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+
+# cells left to later steps
+# Scan flops come from the scan swap after the floorplan. Clock gates are only
+# instantiated by their wrapper.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# register rules
+# Every register of the RTL keeps its name and polarity, so that sign-off can pair
+# the netlist with the RTL register by register.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top {*}$sources
+link_design $top
+read_sdc -read_dir /opt/signoff $sdc
+
+# instantiated clock gates and the clock mux
+set kept [get_cells -hierarchical -filter {ref_name =~ sg13g2_*lgcp_* || ref_name == sg13g2_mux2_2}]
+if {[llength $kept]} {
+  set_dont_touch $kept
+}
+
+synthesize -effort medium -stages $out/synth_stages
+report_results
+write_netlist $out/synth.v
+report_cell_usage > $out/synth.cells
+report_design_area > $out/synth.area
+report_checks -path_count 20 > $out/synth.timing
