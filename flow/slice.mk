@@ -12,20 +12,28 @@ STAMP = $(PYTHON) scripts/stamp.py
 SYNTH_KEEP = bank
 export SLICE_BUILD SLICE_SDC SLICE_NETLIST SLICE_KIT MACRO_LIBERTY SYNTH_KEEP
 
-.PHONY: slice-always slice-synth slice-floorplan slice-place slice-grt slice-hold slice-ir slice-abstract slice-images slice-early slice-flow
+.PHONY: slice-always slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds \
+  slice-views slice-hold slice-ir slice-abstract slice-images slice-early slice-flow slice-eq slice-gate slice-signoff
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/pdn.odb
 slice-place: $(SLICE_BUILD)/place.odb
+slice-cts: $(SLICE_BUILD)/cts.odb
 slice-grt: $(SLICE_BUILD)/grt.odb
-slice-flow: slice-grt slice-abstract
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_BUILD)/final.odb
+slice-gds: $(SLICE_BUILD)/final.gds
+slice-views: $(SLICE_BUILD)/VIEWS_READY
+slice-flow: slice-gds slice-views
 
 # A stage runs when the stamp of its inputs differs from the stored one, whatever
-# the dates of the files say. Its outputs are left untouched otherwise.
+# the dates of the files say. Its outputs are left untouched otherwise, and only
+# the date of its stamp is renewed, so that the stamps' dates tell how far the
+# last make call went.
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)
 	@if $(STAMP) check $@.stamp $(2) -- $(TOOL_VERSIONS); then \
-	  echo "$@ is up to date"; \
+	  echo "$@ is up to date"; touch $@.stamp; \
 	else \
 	  echo "$(1)" && start=$$(date +%s) && \
 	  $(1) > $(SLICE_BUILD)/$(3).log 2>&1 || { tail -20 $(SLICE_BUILD)/$(3).log; exit 1; }; \
@@ -54,16 +62,46 @@ $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb flow/lpm_slice/pdn.tcl slic
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb flow/lpm_slice/place.tcl slice-always
 	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/place.tcl,$(SLICE_BUILD)/pdn.odb $(SLICE_SDC) flow/lpm_slice/place.tcl $(SLICE_FLOW) $(SLICE_HOOKS) $(SLICE_SCAN),place)
 
-$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/place.odb flow/lpm_slice/grt.tcl slice-always
-	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/grt.tcl,$(SLICE_BUILD)/place.odb $(SLICE_SDC) flow/lpm_slice/grt.tcl $(SLICE_FLOW) $(SLICE_HOOKS),grt)
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/lpm_slice/cts.tcl slice-always
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/cts.tcl,$(SLICE_BUILD)/place.odb $(SLICE_SDC) flow/lpm_slice/cts.tcl $(SLICE_FLOW) $(SLICE_HOOKS),cts)
+
+$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/cts.odb flow/lpm_slice/grt.tcl slice-always
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/grt.tcl,$(SLICE_BUILD)/cts.odb $(SLICE_SDC) flow/lpm_slice/grt.tcl $(SLICE_FLOW) $(SLICE_HOOKS),grt)
 
 # hold into the SRAM inputs, reported by the global route stage in hold.rpt
 slice-hold: slice-grt
 
-# abstract view for the top, from the placed database
+# The detailed router runs on more threads than the other stages.
+SLICE_ROUTE_THREADS ?= 8
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb flow/lpm_slice/route.tcl slice-always
+	$(call slice_stage,$(call PNR_RUN_ON,$(SLICE_ROUTE_THREADS)) flow/lpm_slice/route.tcl,$(SLICE_BUILD)/grt.odb $(SLICE_SDC) flow/lpm_slice/route.tcl $(SLICE_FLOW) $(SLICE_HOOKS),route)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb flow/lpm_slice/final.tcl slice-always
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/final.tcl,$(SLICE_BUILD)/route.odb $(SLICE_SDC) flow/lpm_slice/final.tcl $(SLICE_FLOW) $(SLICE_HOOKS),final)
+
+# GDS merge by KLayout: the routed DEF with the kit's cell and SRAM layouts
+empty :=
+space := $(empty) $(empty)
+SLICE_GDS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/lpm_slice/gds.py slice-always
+	$(call slice_stage,klayout -zz -r flow/lpm_slice/gds.py -rd def_path=$(SLICE_BUILD)/final.def -rd out=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd gds=$(subst $(space),:,$(strip $(SLICE_GDS_LIBS))),$(SLICE_BUILD)/final.def flow/lpm_slice/gds.py $(SLICE_GDS_LIBS),gds)
+
+# views for the top: abstract LEF and one Liberty a corner, each corner in a
+# session of its own
+SLICE_CORNERS = slow typ fast
+SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/lpm_slice_$(corner).lib)
 slice-abstract: $(SLICE_BUILD)/lpm_slice.lef
-$(SLICE_BUILD)/lpm_slice.lef: $(SLICE_BUILD)/place.odb flow/lpm_slice/abstract.tcl slice-always
-	$(call slice_stage,SLICE_ABSTRACT_FROM=place $(PNR_RUN) flow/lpm_slice/abstract.tcl,$(SLICE_BUILD)/place.odb flow/lpm_slice/abstract.tcl,abstract)
+$(SLICE_BUILD)/lpm_slice.lef: $(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl slice-always
+	$(call slice_stage,SLICE_ABSTRACT_FROM=final $(PNR_RUN) flow/lpm_slice/abstract.tcl,$(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl,abstract)
+
+$(SLICE_BUILD)/lpm_slice_%.lib: $(SLICE_BUILD)/final.odb flow/lpm_slice/views.tcl slice-always
+	$(call slice_stage,SLICE_CORNER=$* $(PNR_RUN) flow/lpm_slice/views.tcl,$(SLICE_BUILD)/final.odb $(SLICE_SDC) $(SRAM_VIEWS) flow/lpm_slice/views.tcl flow/lpm_slice/settings.tcl -- $*,views_$*)
+
+$(SLICE_BUILD)/VIEWS_READY: $(SLICE_BUILD)/lpm_slice.lef $(SLICE_LIBS)
+	@ls -l $^ > $@
+	@echo "views ready: $^"
 
 # static drop of the placed slice at the typical corner
 slice-ir: $(SLICE_BUILD)/ir.log
@@ -78,3 +116,47 @@ slice-early: $(SLICE_BUILD)/place.odb
 	$(SIGNOFF) run signoff/lpm_slice.toml --early $(SLICE_BUILD)/place.def
 
 slice-always:
+
+# equivalence of the routed netlist with the RTL
+# The checker refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one folder below.
+# The chains drive the scan outputs where the RTL ties them low, so the scan
+# outputs are taken off the reference and off a copy of the netlist, and scan_en
+# is held low by the job.
+SLICE_EQ = $(shell realpath -m $(SLICE_BUILD))/eq
+SLICE_EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_LIBERTY)
+slice-eq: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/synth.v
+	rm -rf $(SLICE_EQ)
+	mkdir -p $(SLICE_EQ)/in
+	cp $(SLICE_EQ_LIBS) $(SLICE_EQ)/in/
+	cp -r $(SLICE_BUILD)/synth_stages $(SLICE_EQ)/in/stages
+	$(call EQ_REFERENCE,lpm_slice,$(SLICE_EQ_LIBS),scan_out,$(SLICE_EQ)/in/ref.v,$(SLICE_RTL)) > $(SLICE_EQ)/ref.log 2>&1
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
+	  $(SLICE_BUILD)/final.v > $(SLICE_EQ)/in/final.v
+	test $$(diff $(SLICE_BUILD)/final.v $(SLICE_EQ)/in/final.v | grep -c '^[<>]') -eq 3
+	cp $(EQ_JOBS)/lpm_slice.yaml $(SLICE_EQ)/
+	cd $(SLICE_EQ) && $(EQ_RUN) lpm_slice.yaml
+
+# CI gate on the last stage that the flow reached: each stage counts once its
+# stamp is newer than that of the stage before
+SLICE_GATE_STAGES = place cts grt route final
+slice-gate:
+	@stage=""; previous=""; \
+	for next in $(SLICE_GATE_STAGES); do \
+	  test -f $(SLICE_BUILD)/$$next.odb -a -f $(SLICE_BUILD)/$$next.odb.stamp || break; \
+	  test -z "$$previous" || test ! $(SLICE_BUILD)/$$next.odb.stamp -ot $(SLICE_BUILD)/$$previous.odb.stamp || break; \
+	  stage=$$next; previous=$$next; \
+	done; \
+	test -n "$$stage" || { echo "slice-gate: the slice flow has no placed database"; exit 1; }; \
+	echo "slice-gate: $$stage"; \
+	GATE_LEVEL=lpm_slice GATE_STAGE=$$stage GATE_DB=$(SLICE_BUILD)/$$stage.odb GATE_SDC=$(SLICE_SDC) \
+	  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_LIBERTY)" \
+	  GATE_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" \
+	  GATE_DRC=$(SLICE_BUILD)/$$stage.drc.rpt GATE_LAYERS=Metal1-Metal5 \
+	  $(PNR_RUN) scripts/flow_gate.tcl > $(SLICE_BUILD)/gate.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|FLOW GATE)|rror' $(SLICE_BUILD)/gate.log; exit $$status
+
+# sign-off groups that judge the routed slice
+SLICE_SIGNOFF_GROUPS ?= slack,electrical,clocks,placement,routing,antenna
+slice-signoff: $(SLICE_BUILD)/final.gds
+	$(SIGNOFF) run signoff/lpm_slice.toml --only $(SLICE_SIGNOFF_GROUPS)

@@ -4,3 +4,8 @@ lpm_slice-2-channels,lpm_slice,,grt,0.362,0.000,-0.337,0,,469315,"bank module ke
 lpm_slice-3-width,lpm_slice,,grt,0.362,0.000,-0.337,0,,469315,"width 1502.4 um for 61.6% utilization; 1339.2 um gave 77.3%"
 lpm_slice-4-grid,lpm_slice,,grt,0.376,0.000,-0.369,0,,471007,"TopMetal1 step 38.31 um gave a worst drop of 3.7 mV on VSS at 64 mW typical, against 25.5 mV at 76.62 um"
 lpm_slice-r8,lpm_slice,,grt,0.376,0.000,-0.369,0,,471007,"no overflow in the pin channels; SRAM input hold -0.153 ns fast and -0.369 ns slow; 38 delay cells ahead of SRAM inputs"
+lpm_slice-5-outline,lpm_slice,,grt,-0.157,-0.305,-0.128,926,,492582,"slice 1449.6 x 982.8 um for a 1.4:1 die of 6.99 mm2; soft blockage below the SRAM column took the markers from 3967 to 926"
+lpm_slice-6-clock-tree,lpm_slice,,grt,0.386,0.000,0.100,1,,478381,"channel fences removed before the tree; skew at global route 0.563 to 0.193 ns, markers 926 to 1"
+lpm_slice-7-route,lpm_slice,,final,0.237,0.000,0.102,,0,478891,"routed on Metal1-Metal5, 0 antenna violations; insertion 1.284 ns, skew 0.157 ns slow; setup margin 0.2 ns; equivalent to RTL"
+lpm_slice-8-gate,lpm_slice,,final,0.237,0.000,0.102,,0,478891,"flow gate passes; a misspelled port in a scratch SDC fails flow_sdc_lpm_slice"
+lpm_slice-9-signoff,lpm_slice,,final,0.025,0.000,0.086,,0,478891,"sign-off slack, electrical, clocks, placement, routing, antenna all pass; scan_out buffers added after the first run"

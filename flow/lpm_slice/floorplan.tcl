@@ -20,12 +20,13 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # sram column
-# Banks stand in facing pairs from the south edge: bank 0 MX, channel, bank 1 R0,
+# Banks stand in facing pairs from the bottom of the column: bank 0 MX, channel, bank 1 R0,
 # then bank 2 MX, channel, bank 3 R0, so each pair has its pins across one channel.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($units)}]
 set pair_height [expr {2 * $sram_height + $channel_height}]
+set sram_bottom [expr {$die_height - $sram_top_gap - 2 * $pair_height - $pair_gap}]
 for {set bank 0} {$bank < 4} {incr bank} {
   set found [get_cells -hierarchical -filter "ref_name == $sram_master" [format $bank_pattern $bank]]
   if {[llength $found] != 1} {
@@ -44,10 +45,24 @@ for {set bank 0} {$bank < 4} {incr bank} {
 foreach bank {0 1 2 3} {
   set box [$sram($bank) getBBox]
   set halo [expr {round($sram_halo * $units)}]
-  odb::dbBlockage_create $block [expr {max(0, [$box xMin] - $halo)}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set die [$block getDieArea]
+  odb::dbBlockage_create $block [expr {max([$die xMin], [$box xMin] - $halo)}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {min([$die yMax], [$box yMax] + $halo)}]
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# rows below the column
+# The rows between the column and the south edge are closed on Metal1 to Metal4
+# by the SRAM above them, so every wire of a cell placed there leaves by their
+# east end. The placer filled them and the global router overflowed there, so a
+# soft blockage keeps them for buffers and fill.
+set core [$block getCoreArea]
+set pocket_right [expr {[[$sram(0) getBBox] xMax] + round($sram_halo * $units)}]
+set pocket_top [expr {[[$sram(0) getBBox] yMin] - round($sram_halo * $units)}]
+if {$pocket_top > [$core yMin]} {
+  set pocket [odb::dbBlockage_create $block [$core xMin] [$core yMin] $pocket_right $pocket_top]
+  $pocket setSoft
+}
 
 # scan swap
 # Flops are swapped before the channel groups are made, because the swap
@@ -142,15 +157,16 @@ foreach pattern $pin_order {
 if {[llength $ordered] != [llength [get_ports *]]} {
   error "floorplan: [expr {[llength [get_ports *]] - [llength $ordered]}] ports are in no pin group"
 }
-set slots [expr {int(($pin_right - $pin_left) / $track_pitch_x)}]
-set stride [expr {$slots / [llength $ordered]}]
-set x [expr {ceil($pin_left / $track_pitch_x) * $track_pitch_x}]
-foreach name $ordered {
-  place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {[lindex $pin_size 1] / 2}]] \
+set first [expr {ceil($pin_left / $track_pitch_x)}]
+set slots [expr {floor($pin_right / $track_pitch_x) - $first}]
+set count [llength $ordered]
+for {set index 0} {$index < $count} {incr index} {
+  set x [expr {($first + round($index * $slots / ($count - 1))) * $track_pitch_x}]
+  place_pin -pin_name [lindex $ordered $index] -layer $pin_layer -location [list $x [expr {[lindex $pin_size 1] / 2}]] \
     -pin_size $pin_size
-  set x [expr {$x + $stride * $track_pitch_x}]
 }
-puts [format "floorplan: %d pins at a %.2f um pitch from x %.1f" [llength $ordered] [expr {$stride * $track_pitch_x}] $pin_left]
+puts [format "floorplan: %d pins from x %.2f to %.2f um, %.2f um apart on average" $count \
+  [expr {$first * $track_pitch_x}] [expr {($first + $slots) * $track_pitch_x}] [expr {$slots * $track_pitch_x / ($count - 1)}]]
 
 report_utilization
 run_hook floorplan_end

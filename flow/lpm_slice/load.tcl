@@ -17,10 +17,16 @@ proc run_hook {stage} {
   }
 }
 
+# Behind the clock tree the port budgets count from the tree's mean arrival, so
+# the constraints are read with clock_tree_built set and the clocks propagated.
 proc read_stage {name} {
   global build
   read_db [file join $build $name.odb]
+  set ::clock_tree_built [expr {$name ni {floorplan pdn place}}]
   read_sdc $::env(SLICE_SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
 }
 
@@ -112,4 +118,75 @@ proc report_utilization {} {
   puts [format "utilization: cells %.0f um2, free core %.0f um2, %.1f%%" $cell_area $free $utilization]
   puts [format "utilization: %.0f%% needs a core width of about %.1f um" $::target_utilization $width]
   return $utilization
+}
+
+# Clock arrivals at every register and SRAM clock pin, one line a pin and corner.
+# Insertion is the latest late arrival, and skew the spread of the mean of early
+# and late arrivals, the measure of the port budgets.
+proc report_clock_arrivals {file} {
+  set sinks [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  set srams [get_cells -hierarchical -filter "ref_name == $::sram_master"]
+  foreach name $::sram_clock_pins {
+    foreach pin [get_pins -of_objects $srams -filter "name == $name"] {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set out [open $file w]
+  set summary {}
+  foreach corner {slow fast} {
+    set means {}
+    set latest 0.0
+    set missing 0
+    dict for {name pin} $sinks {
+      with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        incr missing
+        continue
+      }
+      set mean [expr {($early + $late) / 2.0}]
+      lappend means $mean
+      set latest [expr {max($latest, $late)}]
+      puts $out [format "%s %s %.4f %.4f" $corner $name $early $late]
+    }
+    set line [format "%s corner: %d clock pins, insertion %.3f ns, skew %.3f ns (mean arrivals %.3f to %.3f ns), %d untimed" \
+      $corner [llength $means] $latest [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $missing]
+    puts $out "# $line"
+    lappend summary $line
+  }
+  close $out
+  puts [join $summary \n]
+  return $summary
+}
+
+# Hold into the SRAM inputs at both corners, one report a corner and a summary.
+proc report_sram_hold {prefix} {
+  set inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"] \
+    -filter "direction == input"]
+  set summary {}
+  foreach corner {fast slow} {
+    report_checks -path_delay min -scenes $corner -to $inputs -group_path_count [llength $inputs] \
+      -endpoint_path_count 1 -format end -digits 3 > $prefix.sram.$corner.rpt
+    set slacks {}
+    set report [open $prefix.sram.$corner.rpt]
+    while {[gets $report line] >= 0} {
+      if {[regexp {^\S+/A_\S+ +\(\S+\) +[-0-9.]+ +[-0-9.]+ +([-0-9.]+)} $line -> slack]} {
+        lappend slacks $slack
+      }
+    }
+    close $report
+    if {![llength $slacks]} {
+      error "no SRAM input hold check read from $prefix.sram.$corner.rpt"
+    }
+    set short [llength [lmap slack $slacks {expr {$slack < $::hold_margin ? $slack : [continue]}}]]
+    lappend summary [format "%s corner: %d SRAM inputs timed, worst hold slack %.3f ns, %d below %.2f ns" \
+      $corner [llength $slacks] [tcl::mathfunc::min {*}$slacks] $short $::hold_margin]
+  }
+  set out [open $prefix.rpt w]
+  puts $out [join $summary \n]
+  close $out
+  puts [join $summary \n]
 }

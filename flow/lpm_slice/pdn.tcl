@@ -40,3 +40,36 @@ run_hook pdn_end
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/pdn.odb
+
+# outline for the top
+# The top places four slices from this note: outline, the x range of the pins on
+# the south edge and the x centres of the TopMetal1 supply straps.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+      set centre [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      dict set straps [format %.3f $centre] [$net getName]
+    }
+  }
+}
+set note [open $build/OUTLINE w]
+puts $note [format "width_um %.3f" [ord::dbu_to_microns [$die dx]]]
+puts $note [format "height_um %.3f" [ord::dbu_to_microns [$die dy]]]
+puts $note [format "pins_x_um %.3f %.3f" [ord::dbu_to_microns [tcl::mathfunc::min {*}$pin_xs]] \
+  [ord::dbu_to_microns [tcl::mathfunc::max {*}$pin_xs]]]
+puts $note [format "strap_width_um %.3f" $strap_width]
+foreach centre [lsort -real [dict keys $straps]] {
+  puts $note "strap_x_um $centre [dict get $straps $centre]"
+}
+close $note

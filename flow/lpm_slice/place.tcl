@@ -28,6 +28,12 @@ foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+# The scan outputs are constant under the functional case analysis, so they
+# are passed over as well.
+foreach bit {0 1} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects [get_ports "scan_out\[$bit\]"]]] \
+    -buffer_name scan_out_${bit}_buffer -net_name scan_out_${bit}_buffered
+}
 
 # repair and legalize
 estimate_parasitics -placement

@@ -15,19 +15,26 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # floorplan
-# The width gives 62% utilization with the placed netlist and is set again at RTL
-# freeze. It stays a multiple of 2.4 um, so that it lies on the site grid and the
-# supply strap step below stays on the manufacturing grid.
-set die_width 1502.4
-set die_height 937.44
+# The outline is derived in the run record on the slice outline: the largest
+# slice whose die stays 1.4:1 and within 7 mm2, about 62% utilized once routed. The width stays a multiple of 2.4 um, so that it lies on the site
+# grid and the supply strap step below stays on the manufacturing grid.
+set die_width 1449.6
 set core_bottom 3.78
-set row_count 246
+set row_count 258
+set die_height [expr {$core_bottom + $row_count * 3.78 + 3.78}]
+set target_utilization 62.0
+
+# sram column
+# The column stands at the outer corner, away from the spine-facing edge. The
+# rows left below it, next to the pins, take buffers and fill only.
 set sram_left 2.88
-set sram_bottom 5.0
+# The gap leaves the top rail of the last full row below the column clear of the
+# halo, because the grid puts no vias into the halo and that rail would then be
+# fed from its east end only.
+set sram_top_gap 4.4
 set channel_height 80.0
 set pair_gap 2.0
 set sram_halo 5.0
-set target_utilization 62.0
 
 # bank cells kept in the pin channel of their pair
 set bank_pattern {memory\[%d\].bank.*}
@@ -56,13 +63,45 @@ set strap_edge [expr {$strap_step - $slice_channel / 2}]
 # of 25% in any 200 um window.
 set strap_width 12.0
 set rail_width 0.44
-set sram_strap_width 4.0
+set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
 # placement
 set place_density 0.70
-set setup_margin 0.0
+
+# timing repair
+# Sign-off times the slow corner with wires about 11% above the nominal
+# extraction that the flow uses, which cost 0.17 ns of setup on the SRAM address
+# path. Setup repair keeps 0.2 ns in hand for it.
+set setup_margin 0.2
+# Hold repair keeps 0.1 ns in hand at every end, because the SRAM inputs need
+# about 1 ns of hold at the slow corner and missed by up to 0.06 ns between the
+# global-route estimate and extraction.
+set hold_margin 0.1
+
+# clock tree
+# Leaves drive at most eight sinks, the fanout limit of the IHP Liberty. The skew
+# bound keeps the slice well inside its share of the block's 0.7 ns.
+set cts_cluster_size 8
+set cts_cluster_diameter 100.0
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_ndr half
+set sram_clock_pins {A_CLK A_BIST_CLK}
 
 # global route
-set hold_margin 0.1
 set layer_adjustment {Metal1 0.5 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_threads 8
+set route_drc_iterations 64
+
+# fill
+# Filler cells only. The decap cells break the Metal1 spacing rule next to some
+# cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
