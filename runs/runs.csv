@@ -9,3 +9,5 @@ lpm_slice-6-clock-tree,lpm_slice,,grt,0.386,0.000,0.100,1,,478381,"channel fence
 lpm_slice-7-route,lpm_slice,,final,0.237,0.000,0.102,,0,478891,"routed on Metal1-Metal5, 0 antenna violations; insertion 1.284 ns, skew 0.157 ns slow; setup margin 0.2 ns; equivalent to RTL"
 lpm_slice-8-gate,lpm_slice,,final,0.237,0.000,0.102,,0,478891,"flow gate passes; a misspelled port in a scratch SDC fails flow_sdc_lpm_slice"
 lpm_slice-9-signoff,lpm_slice,,final,0.025,0.000,0.086,,0,478891,"sign-off slack, electrical, clocks, placement, routing, antenna all pass; scan_out buffers added after the first run"
+kelpfish_lpm-1-grid,kelpfish_lpm,,place,1.618,0.000,,,,486588,"straps drawn from bus to bus: worst VDD drop 28.8 mV at a clock gate without tree, 1.3 mV mean, from 1380 mV with pieces abutting at the core edge"
+kelpfish_lpm-2-place,kelpfish_lpm,,place,1.632,0.000,,,,502856,"slice slow view and final abstract; die 3129.12 x 2233.98 um; 4 chains of 1304 to 1305 flops, 3 lockup latches"

@@ -32,3 +32,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.0]

@@ -26,3 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+# every slice port faces a spine pipeline register, so each side gets half the period
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+input_pct = [0, 50]
+output_pct = [0, 50]
