@@ -1,0 +1,1380 @@
+`timescale 1ns/1ps
+
+module kelpfish_lpm_tb;
+  import lpm_tb_pkg::*;
+
+  localparam int MAX_WRITES = 4096;
+
+  // run settings
+  string test_name = "workload";
+  string case_name = "";
+  string cases_folder = "tests/cases";
+  int unsigned seed = 1;
+  real clk_period = 8.0;
+  real ring_period = 40.0;
+  real ring_phase = 3.0;
+  real watchdog_us = 4000.0;
+  int errors = 0;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         hdr_valid;
+  logic         hdr_ready;
+  logic [639:0] hdr_data;
+  logic [15:0]  hdr_tag;
+  logic [4:0]   hdr_port;
+  logic         res_valid;
+  logic         res_ready;
+  logic [15:0]  res_tag;
+  logic [39:0]  res_data;
+  logic         ring_in_valid;
+  logic         ring_in_sof;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_sof;
+  logic [15:0]  ring_out_data;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = 12'd0;
+  logic [11:0]  scan_out;
+
+  kelpfish_lpm dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .hdr_valid      (hdr_valid),
+    .hdr_ready      (hdr_ready),
+    .hdr_data       (hdr_data),
+    .hdr_tag        (hdr_tag),
+    .hdr_port       (hdr_port),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_tag        (res_tag),
+    .res_data       (res_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  lpm_traffic traffic (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hdr_valid (hdr_valid),
+    .hdr_ready (hdr_ready),
+    .hdr_data  (hdr_data),
+    .hdr_tag   (hdr_tag),
+    .hdr_port  (hdr_port),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_tag   (res_tag),
+    .res_data  (res_data)
+  );
+
+  lpm_ring_agent ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // case tables
+  logic [31:0] meta [8];
+  logic [75:0] write_mem [MAX_WRITES];
+  int          version_first [2];
+  int          version_words [2];
+  int          refresh_next [2];
+
+  // what software knows of the core
+  int          current_version = 0;
+  int          commit_count = 0;
+  logic [1:0]  versions_current = 2'b01;
+  logic [1:0]  versions_notable = 2'b11;
+  logic [1:0]  versions_loaded = 2'b00;
+  longint unsigned parity_cleared = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t bench: %s", $time, message);
+  endtask
+
+  function automatic int total_errors();
+    return errors + traffic.errors + ring.errors;
+  endfunction
+
+  // clocks
+  initial begin
+    int unsigned value;
+    real number;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", cases_folder));
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    if ($value$plusargs("period_ns=%f", number))
+      clk_period = number;
+    if ($value$plusargs("ring_period_ns=%f", number))
+      ring_period = number;
+    if ($value$plusargs("watchdog_us=%f", number))
+      watchdog_us = number;
+    ring_phase = 1.5 + real'(seed % 13) * 2.7;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  // a run that has gone wrong ends early
+  initial begin
+    forever begin
+      #(1000.0);
+      if (total_errors() > 50) begin
+        $display("stopping after %0d errors", total_errors());
+        finish_run();
+      end
+    end
+  end
+
+  // scan_out is low in mission mode
+  initial begin
+    @(posedge rst_n);
+    forever begin
+      @(negedge clk);
+      if (rst_n && scan_out !== 12'd0) begin
+        fail($sformatf("scan_out 0x%03h in mission mode", scan_out));
+        @(negedge rst_n);
+      end
+    end
+  end
+
+  // main sequence
+  initial begin
+    #2;
+    load_case();
+    traffic.random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    $display("test %s case %s seed %0d clk %0.3f ns ring_clk %0.3f ns", test_name, case_name, seed,
+             clk_period, ring_period);
+    case (test_name)
+      "workload":    test_workload();
+      "quarter":     test_quarter();
+      "idle":        test_idle();
+      "capacity_v6": test_capacity(1);
+      "capacity_v4": test_capacity(0);
+      "subnet":      test_subnet();
+      "keys":        test_keys();
+      "resets":      test_resets();
+      "ring":        test_ring();
+      "gating":      test_gating();
+      "bist":        test_bist();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // case files
+  function automatic string default_case();
+    case (test_name)
+      "capacity_v6": return "v6cap";
+      "capacity_v4": return "v4cap";
+      "subnet":      return "subnet";
+      default:       return "mix";
+    endcase
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    int file;
+    int count;
+    if (case_name == "")
+      case_name = default_case();
+    folder = {cases_folder, "/", case_name};
+    file = $fopen({folder, "/meta.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case folder %s not found", folder));
+      finish_run();
+    end
+    $fclose(file);
+    for (int i = 0; i < 8; i++)
+      meta[i] = 32'hxxxxxxxx;
+    for (int i = 0; i < MAX_WRITES; i++)
+      write_mem[i] = {76{1'b1}};
+    $readmemh({folder, "/meta.hex"}, meta);
+    for (int i = 0; i < 8; i++)
+      if ($isunknown(meta[i])) begin
+        fail($sformatf("%s/meta.hex line %0d unreadable", folder, i));
+        finish_run();
+      end
+    count = int'(meta[5] + meta[6]);
+    if (count >= MAX_WRITES) begin
+      fail($sformatf("%s has %0d table writes, the bench takes %0d", folder, count, MAX_WRITES - 1));
+      finish_run();
+    end
+    $readmemh({folder, "/writes.hex"}, write_mem, 0, count);
+    if (write_mem[count] !== {76{1'b1}})
+      fail($sformatf("%s/writes.hex has no sentinel after %0d writes", folder, count));
+    for (int i = 0; i < count; i++)
+      if ($isunknown(write_mem[i]) || write_mem[i][75])
+        fail($sformatf("%s/writes.hex line %0d unreadable", folder, i));
+    version_first[0] = 0;
+    version_words[0] = int'(meta[5]);
+    version_first[1] = int'(meta[5]);
+    version_words[1] = int'(meta[6]);
+    refresh_next[0] = 0;
+    refresh_next[1] = 0;
+    traffic.load(folder, int'(meta[4]));
+  endtask
+
+  // expectation state
+  task automatic push_state();
+    logic [5:0] state;
+    state = '0;
+    state[1:0] = versions_current;
+    for (int v = 0; v < 2; v++) begin
+      state[exp_bit(v, EXP_NOTABLE)] = versions_notable[v];
+      state[exp_bit(v, EXP_LOADED)] = versions_loaded[v];
+    end
+    traffic.set_state(state);
+  endtask
+
+  task automatic forget_core();
+    current_version = 0;
+    commit_count = 0;
+    versions_current = 2'b01;
+    versions_notable = 2'b11;
+    versions_loaded = 2'b00;
+    parity_cleared = 0;
+    traffic.table_flags[0] = 2'b00;
+    traffic.table_flags[1] = 2'b00;
+    ring.forget_pointer();
+    push_state();
+  endtask
+
+  // resets
+  task automatic core_reset(input real length_ns);
+    rst_n = 1'b0;
+    forget_core();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // release just after a rising ring edge, so that the next frame starts in
+  // the first ring cycle out of reset
+  task automatic ring_reset(input real length_ns);
+    ring_rst_n = 1'b0;
+    ring.forget_pointer();
+    #(length_ns);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(input real length_ns, input real ring_lead_ns);
+    if (ring_lead_ns >= 0) begin
+      ring_rst_n = 1'b0;
+      #(ring_lead_ns);
+      rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+      #(-ring_lead_ns);
+      ring_rst_n = 1'b0;
+    end
+    forget_core();
+    ring.forget_pointer();
+    #(length_ns);
+    if (ring_lead_ns >= 0) begin
+      ring_rst_n = 1'b1;
+      #(ring_lead_ns);
+      rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+      #(-ring_lead_ns);
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic wait_us(input real us);
+    #(us * 1000.0);
+  endtask
+
+  task automatic figure(input string name);
+    $display("FIGURE %s %0d", name, longint'($realtime));
+  endtask
+
+  // register sequences
+  task automatic do_expect_register(input logic [7:0] register, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    ring.read_reg(register, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, register, data, value, mask));
+  endtask
+
+  task automatic do_wait_register(input logic [7:0] register, input logic [31:0] mask, input logic [31:0] value,
+                               input int polls, input string what, output logic [31:0] data);
+    for (int i = 0; i < polls; i++) begin
+      ring.read_reg(register, data);
+      if ((data & mask) === (value & mask))
+        return;
+    end
+    fail($sformatf("%s: register 0x%02h reads 0x%08h after %0d polls, waiting for 0x%08h under mask 0x%08h",
+                   what, register, data, polls, value, mask));
+  endtask
+
+  // after a core reset the ring side refuses writes until software has seen it
+  task automatic do_recover_core();
+    logic [31:0] data;
+    int status;
+    do_wait_register(REG_RING_STATUS, 32'h1, 32'h1, 20, "core-reset bit after core reset", data);
+    ring.write_raw(REG_CONFIG, 32'd12, status);
+    if (status != ST_ERROR)
+      fail($sformatf("write with the core-reset bit set answered %s", status_name(status)));
+    ring.write_raw(REG_TADDR, 32'd0, status);
+    if (status != ST_ERROR)
+      fail($sformatf("TADDR write with the core-reset bit set answered %s", status_name(status)));
+    ring.write_reg(REG_RING_CTRL, 32'h1);
+    do_expect_register(REG_RING_STATUS, 32'h1, 32'h0, "core-reset bit after RING_CTRL");
+    do_wait_register(REG_RING_STATUS, 32'h4, 32'h4, 100, "commit count loaded after core reset", data);
+    if (data[15:8] != 8'd0)
+      fail($sformatf("commits accepted %0d after core reset", data[15:8]));
+    wait_us(1.5);
+    do_expect_register(REG_COMMIT_STATUS, 32'h007F_00FF, 32'h0, "COMMIT_STATUS after core reset");
+    do_expect_register(REG_SLICE_STATUS, 32'h1111, 32'h1111, "slices in service after core reset");
+    do_expect_register(REG_PERR_LOG, 32'hFFFF_2000, 32'h0, "PERR_LOG after core reset");
+  endtask
+
+  task automatic do_recover_ring();
+    logic [31:0] data;
+    int status;
+    do_wait_register(REG_RING_STATUS, 32'h4, 32'h4, 100, "commit count loaded after ring reset", data);
+    if (data[15:8] != 8'(commit_count))
+      fail($sformatf("commits accepted %0d after ring reset, the core has received %0d", data[15:8],
+                     commit_count));
+    if (data[0]) begin
+      ring.write_raw(REG_CONFIG, 32'd12, status);
+      if (status != ST_ERROR)
+        fail($sformatf("write with the core-reset bit set answered %s", status_name(status)));
+      ring.write_reg(REG_RING_CTRL, 32'h1);
+    end
+    ring.read_reg(REG_COMMIT_STATUS, data);
+    if (data[7:0] != 8'(commit_count))
+      fail($sformatf("COMMIT_STATUS shows %0d commits received, expected %0d", data[7:0], commit_count));
+    if (commit_count > 0 && (!data[16] || data[15:8] != 8'(commit_count)))
+      fail($sformatf("COMMIT_STATUS 0x%08h after ring reset, commit %0d was drained before it",
+                     data, commit_count));
+    if (data[17] != current_version[0])
+      fail($sformatf("current version %0d after ring reset, expected %0d", data[17], current_version));
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] data;
+    #(400.0);
+    ring_reset(0.0);
+    #(clk_period * 3.3);
+    rst_n = 1'b1;
+    ring.read_reg(REG_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08h", data));
+    recover_core();
+  endtask
+
+  // table words
+  function automatic logic [10:0] word_pointer(input int index);
+    return write_mem[index][74:64];
+  endfunction
+
+  function automatic logic [63:0] word_data(input int index);
+    return write_mem[index][63:0];
+  endfunction
+
+  // poisoned words are inverted, so that a walk that reads one returns a wrong
+  // result or a parity error. the node named in meta.hex is always written
+  // with one bit flipped, because expect.hex assumes that it fails parity.
+  task automatic do_write_words(input int version, input int first, input int count, input bit poison);
+    int index;
+    int retries;
+    logic [63:0] data;
+    for (int i = 0; i < count; i++) begin
+      index = version_first[version] + (first + i) % version_words[version];
+      data = word_data(index);
+      if (meta[7] != 32'h7FF && word_pointer(index) == meta[7][10:0])
+        data = data ^ (64'd1 << (20 + seed % 40));
+      if (poison)
+        data = ~data;
+      ring.table_word(word_pointer(index), data, retries);
+    end
+  endtask
+
+  // words of the root arrays in use, which every walk reads first
+  int selection [MAX_WRITES];
+  int selection_count = 0;
+
+  task automatic select_root_words(input int version);
+    logic [4:0] base;
+    selection_count = 0;
+    for (int trie = 0; trie < 2; trie++) begin
+      if (!meta[2 + version][trie])
+        continue;
+      base = trie ? meta[version][12:8] : meta[version][4:0];
+      for (int i = version_first[version]; i < version_first[version] + version_words[version]; i++)
+        if (word_pointer(i)[8:4] == base) begin
+          selection[selection_count] = i;
+          selection_count++;
+        end
+    end
+  endtask
+
+  task automatic do_write_selection(input bit poison);
+    int retries;
+    logic [63:0] data;
+    for (int i = 0; i < selection_count; i++) begin
+      data = word_data(selection[i]);
+      if (poison)
+        data = ~data;
+      ring.table_word(word_pointer(selection[i]), data, retries);
+    end
+  endtask
+
+  // longest run of consecutive pointers in a version's words, in file order
+  task automatic find_run(input int version, output int start, output int length);
+    int run_start;
+    int run;
+    start = 0;
+    length = 1;
+    run_start = 0;
+    run = 1;
+    for (int i = 1; i < version_words[version]; i++) begin
+      if (word_pointer(version_first[version] + i) == word_pointer(version_first[version] + i - 1) + 11'd1) begin
+        run++;
+      end else begin
+        run_start = i;
+        run = 1;
+      end
+      if (run > length) begin
+        start = run_start;
+        length = run;
+      end
+    end
+  endtask
+
+  task automatic do_write_root_base(input int version);
+    ring.write_reg(version ? REG_ROOT_BASE1 : REG_ROOT_BASE0, meta[version]);
+  endtask
+
+  task automatic do_wait_drained(input int number, input int version, input logic [1:0] flags);
+    logic [31:0] data;
+    for (int poll = 0; poll < 2000; poll++) begin
+      ring.read_reg(REG_COMMIT_STATUS, data);
+      if (data[16] && data[15:8] == 8'(number)) begin
+        if (data[7:0] != 8'(number))
+          fail($sformatf("commit %0d reported drained while the core has received %0d", number, data[7:0]));
+        if (data[17] != version[0])
+          fail($sformatf("commit %0d drained with version %0d current, expected %0d", number, data[17],
+                         version));
+        if (data[18 + version] != flags[0] || data[20 + version] != flags[1])
+          fail($sformatf("commit %0d: table-valid bits 0x%01h for flags %02b", number, data[21:18], flags));
+        return;
+      end
+      if (data[16] && 8'(data[7:0] - data[15:8]) > 8'd2)
+        fail($sformatf("COMMIT_STATUS 0x%08h: drained number ahead of commits received", data));
+    end
+    fail($sformatf("commit %0d not drained after 2000 polls", number));
+  endtask
+
+  // commit, read the commit number back at once, then poll until it is drained
+  task automatic do_publish(input int version, input logic [31:0] extra);
+    logic [31:0] flags;
+    logic [31:0] data;
+    int retries;
+    flags = meta[2 + version] | extra;
+    traffic.table_flags[version] = flags[1:0];
+    versions_current[version] = 1'b1;
+    versions_loaded[version] = 1'b1;
+    push_state();
+    ring.commit_write(flags, retries);
+    commit_count++;
+    ring.read_reg(REG_RING_STATUS, data);
+    if (!data[2] || data[15:8] != 8'(commit_count))
+      fail($sformatf("RING_STATUS 0x%08h after commit %0d", data, commit_count));
+    do_wait_drained(commit_count, version, flags[1:0]);
+    current_version = version;
+    versions_current = 2'b01 << version;
+    versions_notable[version] = 1'b0;
+    push_state();
+  endtask
+
+  task automatic do_load_tables();
+    do_write_words(1, 0, version_words[1], 0);
+    do_write_root_base(1);
+    do_publish(1, 32'd0);
+    do_write_words(0, 0, version_words[0], 0);
+    do_write_root_base(0);
+    do_publish(0, 32'd0);
+  endtask
+
+  // rewrite the inactive version and publish it. the previous publish waited
+  // for its drain, so no walk can still read these words.
+  task automatic do_refresh(input int limit, input bit poison, input logic [31:0] extra);
+    int version;
+    int count;
+    version = 1 - current_version;
+    count = (limit <= 0 || limit > version_words[version]) ? version_words[version] : limit;
+    if (poison)
+      do_write_words(version, refresh_next[version], count, 1);
+    do_write_words(version, refresh_next[version], count, 0);
+    refresh_next[version] = (refresh_next[version] + count) % version_words[version];
+    do_write_root_base(version);
+    do_publish(version, extra);
+  endtask
+
+  // traffic
+  localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
+
+  task automatic offer(input int mode, input int rate, input bit random_pick, input int ready);
+    traffic.offer_mode = mode;
+    traffic.offer_rate = rate;
+    traffic.pick_random = random_pick;
+    traffic.ready_rate = ready;
+  endtask
+
+  task automatic do_stop_and_drain();
+    traffic.offer_mode = traffic.OFFER_OFF;
+    traffic.ready_low = 0;
+    traffic.ready_rate = 65536;
+    traffic.drain(40000);
+  endtask
+
+  task automatic do_burst(input int count);
+    longint unsigned target;
+    target = traffic.taken + count;
+    offer(traffic.OFFER_FULL, 0, 1, 65536);
+    while (traffic.taken < target)
+      traffic.wait_cycles(1);
+    do_stop_and_drain();
+  endtask
+
+  function automatic real mpps(input longint unsigned count, input longint unsigned cycles);
+    if (cycles == 0)
+      return 0.0;
+    return real'(count) * 1000.0 / (real'(cycles) * clk_period);
+  endfunction
+
+  task automatic do_set_slices(input logic [3:0] service);
+    logic [31:0] data;
+    ring.write_reg(REG_SLICE_CTRL, {28'd0, service});
+    do_wait_register(REG_SLICE_STATUS, 32'h1111, {19'd0, service[3], 3'd0, service[2], 3'd0, service[1], 3'd0,
+                  service[0]}, 50, "slices in service", data);
+  endtask
+
+  // software sequences run in one process and the tests only pass requests
+  // to it. the simulator expands a task at every call, and the bench took
+  // minutes to compile when the tests called these sequences directly.
+  localparam int SW_EXPECT       = 1;
+  localparam int SW_WAIT         = 2;
+  localparam int SW_RECOVER_CORE = 3;
+  localparam int SW_RECOVER_RING = 4;
+  localparam int SW_WORDS        = 5;
+  localparam int SW_SELECTION    = 6;
+  localparam int SW_ROOT_BASE    = 7;
+  localparam int SW_DRAINED      = 8;
+  localparam int SW_PUBLISH      = 9;
+  localparam int SW_LOAD         = 10;
+  localparam int SW_REFRESH      = 11;
+  localparam int SW_BURST        = 12;
+  localparam int SW_DRAIN        = 13;
+  localparam int SW_SLICES       = 14;
+
+  int          sw_kind = 0;
+  bit          sw_busy = 0;
+  int          sw_a = 0;
+  int          sw_b = 0;
+  int          sw_c = 0;
+  logic [31:0] sw_d = 32'd0;
+  logic [31:0] sw_e = 32'd0;
+  logic [31:0] sw_f = 32'd0;
+  string       sw_text = "";
+  logic [31:0] sw_reply = 32'd0;
+
+  task automatic software(input int kind);
+    sw_kind = kind;
+    sw_busy = 1;
+    wait (!sw_busy);
+  endtask
+
+  initial begin
+    forever begin
+      wait (sw_busy);
+      case (sw_kind)
+        SW_EXPECT:       do_expect_register(sw_d[7:0], sw_e, sw_f, sw_text);
+        SW_WAIT:         do_wait_register(sw_d[7:0], sw_e, sw_f, sw_a, sw_text, sw_reply);
+        SW_RECOVER_CORE: do_recover_core();
+        SW_RECOVER_RING: do_recover_ring();
+        SW_WORDS:        do_write_words(sw_a, sw_b, sw_c, sw_d[0]);
+        SW_SELECTION:    do_write_selection(sw_d[0]);
+        SW_ROOT_BASE:    do_write_root_base(sw_a);
+        SW_DRAINED:      do_wait_drained(sw_a, sw_b, sw_d[1:0]);
+        SW_PUBLISH:      do_publish(sw_a, sw_d);
+        SW_LOAD:         do_load_tables();
+        SW_REFRESH:      do_refresh(sw_a, sw_d[0], sw_e);
+        SW_BURST:        do_burst(sw_a);
+        SW_DRAIN:        do_stop_and_drain();
+        SW_SLICES:       do_set_slices(sw_d[3:0]);
+        default:         fail($sformatf("unknown software request %0d", sw_kind));
+      endcase
+      sw_busy = 0;
+    end
+  end
+
+  task automatic expect_register(input logic [7:0] register, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    sw_d = {24'd0, register};
+    sw_e = mask;
+    sw_f = value;
+    sw_text = what;
+    software(SW_EXPECT);
+  endtask
+
+  task automatic wait_register(input logic [7:0] register, input logic [31:0] mask, input logic [31:0] value,
+                               input int polls, input string what, output logic [31:0] data);
+    sw_d = {24'd0, register};
+    sw_e = mask;
+    sw_f = value;
+    sw_a = polls;
+    sw_text = what;
+    software(SW_WAIT);
+    data = sw_reply;
+  endtask
+
+  task automatic recover_core();
+    software(SW_RECOVER_CORE);
+  endtask
+
+  task automatic recover_ring();
+    software(SW_RECOVER_RING);
+  endtask
+
+  task automatic write_words(input int version, input int first, input int count, input bit poison);
+    sw_a = version;
+    sw_b = first;
+    sw_c = count;
+    sw_d = {31'd0, poison};
+    software(SW_WORDS);
+  endtask
+
+  task automatic write_selection(input bit poison);
+    sw_d = {31'd0, poison};
+    software(SW_SELECTION);
+  endtask
+
+  task automatic write_root_base(input int version);
+    sw_a = version;
+    software(SW_ROOT_BASE);
+  endtask
+
+  task automatic wait_drained(input int number, input int version, input logic [1:0] flags);
+    sw_a = number;
+    sw_b = version;
+    sw_d = {30'd0, flags};
+    software(SW_DRAINED);
+  endtask
+
+  task automatic publish(input int version, input logic [31:0] extra);
+    sw_a = version;
+    sw_d = extra;
+    software(SW_PUBLISH);
+  endtask
+
+  task automatic load_tables();
+    software(SW_LOAD);
+  endtask
+
+  task automatic refresh(input int limit, input bit poison, input logic [31:0] extra);
+    sw_a = limit;
+    sw_d = {31'd0, poison};
+    sw_e = extra;
+    software(SW_REFRESH);
+  endtask
+
+  task automatic burst(input int count);
+    sw_a = count;
+    software(SW_BURST);
+  endtask
+
+  task automatic stop_and_drain();
+    software(SW_DRAIN);
+  endtask
+
+  task automatic set_slices(input logic [3:0] service);
+    sw_d = {28'd0, service};
+    software(SW_SLICES);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    longint unsigned end_cycle;
+    bring_up();
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 62000);
+    load_tables();
+    traffic.wait_cycles(300);
+    figure("workload_start_ns");
+    traffic.open_window();
+    end_cycle = traffic.cycles + 6000;
+    refresh(48, 0, 32'd0);
+    while (traffic.cycles < end_cycle)
+      traffic.wait_cycles(1);
+    figure("workload_end_ns");
+    $display("workload: offered %0.2f Mpps, taken %0.2f Mpps, results %0.2f Mpps over %0d cycles",
+             mpps(traffic.window_offered(), traffic.window_cycles()),
+             mpps(traffic.window_taken(), traffic.window_cycles()),
+             mpps(traffic.window_results(), traffic.window_cycles()), traffic.window_cycles());
+    stop_and_drain();
+    final_checks();
+  endtask
+
+  task automatic test_quarter();
+    bring_up();
+    load_tables();
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE / 4, 1, 62000);
+    traffic.wait_cycles(300);
+    figure("quarter_start_ns");
+    traffic.open_window();
+    traffic.wait_cycles(6000);
+    figure("quarter_end_ns");
+    $display("quarter: taken %0.2f Mpps over %0d cycles",
+             mpps(traffic.window_taken(), traffic.window_cycles()), traffic.window_cycles());
+    stop_and_drain();
+    final_checks();
+  endtask
+
+  task automatic test_idle();
+    longint unsigned results_before;
+    logic [31:0] lookups_before;
+    logic [31:0] lookups_after;
+    bring_up();
+    load_tables();
+    burst(600);
+    wait_us(2.0);
+    ring.read_reg(REG_LOOKUPS, lookups_before);
+    results_before = traffic.results;
+    figure("idle_start_ns");
+    for (int i = 0; i < 20; i++) begin
+      expect_register(REG_COMMIT_STATUS, 32'h0001_FFFF, {15'd0, 1'b1, 8'(commit_count), 8'(commit_count)},
+                      "COMMIT_STATUS while idle");
+      wait_us(2.0);
+    end
+    figure("idle_end_ns");
+    ring.read_reg(REG_LOOKUPS, lookups_after);
+    if (traffic.results != results_before)
+      fail($sformatf("%0d results while idle", traffic.results - results_before));
+    if (lookups_after != lookups_before)
+      fail($sformatf("LOOKUPS moved from %0d to %0d while idle", lookups_before, lookups_after));
+    final_checks();
+  endtask
+
+  // back-to-back headers saturate the slices in service only while they
+  // together take less than one header per cycle, so IPv4 slices are measured
+  // in pairs
+  task automatic measure_slices(input logic [3:0] service, input real limit, input bit update, output real rate);
+    real per_slice;
+    longint unsigned end_cycle;
+    set_slices(service);
+    traffic.allow_slices(service);
+    offer(traffic.OFFER_FULL, 0, 0, 65536);
+    traffic.wait_cycles(400);
+    traffic.open_window();
+    end_cycle = traffic.cycles + 3000;
+    if (update)
+      refresh(16, 0, 32'd0);
+    while (traffic.cycles < end_cycle)
+      traffic.wait_cycles(1);
+    rate = mpps(traffic.window_results(), traffic.window_cycles());
+    $display("capacity: slices 0x%01h, %0d results in %0d cycles, %0.2f Mpps", service, traffic.window_results(),
+             traffic.window_cycles(), rate);
+    for (int s = 0; s < 4; s++) begin
+      if (!service[s])
+        continue;
+      per_slice = traffic.window_slice(s) == 0 ? 1.0e9 :
+                  real'(traffic.window_cycles()) / real'(traffic.window_slice(s));
+      $display("slice %0d: %0d lookups, %0.3f cycles per lookup", s, traffic.window_slice(s), per_slice);
+      if (per_slice > limit)
+        fail($sformatf("slice %0d takes %0.3f cycles per lookup, above %0.1f", s, per_slice, limit));
+    end
+    stop_and_drain();
+  endtask
+
+  task automatic test_capacity(input bit ipv6);
+    real rate;
+    bring_up();
+    load_tables();
+    if (ipv6) begin
+      measure_slices(4'hF, 6.0, 1, rate);
+      $display("FIGURE lookup_mpps %0.2f", rate);
+      if (rate < 65.5)
+        fail($sformatf("lookup rate %0.2f Mpps below 65.5", rate));
+    end else begin
+      measure_slices(4'h3, 3.0, 0, rate);
+      measure_slices(4'hC, 3.0, 0, rate);
+      set_slices(4'hF);
+      traffic.allow_slices(4'hF);
+    end
+    final_checks();
+  endtask
+
+  task automatic test_subnet();
+    bring_up();
+    load_tables();
+    offer(traffic.OFFER_EVEN, LINE_RATE, 0, 65536);
+    traffic.wait_cycles(400);
+    traffic.open_window();
+    traffic.wait_cycles(5000);
+    $display("subnet: offered %0.2f Mpps, taken %0.2f Mpps, %0d stall cycles, backlog at most %0d",
+             mpps(traffic.window_offered(), traffic.window_cycles()),
+             mpps(traffic.window_taken(), traffic.window_cycles()), traffic.window_stalls(),
+             traffic.backlog_max);
+    if (traffic.backlog_max > 16 || traffic.window_taken() + 16 < traffic.window_offered())
+      fail($sformatf("line rate not sustained: %0d offered, %0d taken, backlog up to %0d",
+                     traffic.window_offered(), traffic.window_taken(), traffic.backlog_max));
+    stop_and_drain();
+    final_checks();
+  endtask
+
+  task automatic test_keys();
+    logic [31:0] data;
+    longint unsigned parity_before;
+    bring_up();
+    traffic.add_three_tags(16);
+
+    // before the first commit every key misses with no valid table
+    $display("keys: before the first commit");
+    burst(traffic.header_count);
+    if (traffic.notable_results + traffic.nokey_results != traffic.results)
+      fail($sformatf("%0d of %0d results before the first commit were not table misses",
+                     traffic.results - traffic.notable_results - traffic.nokey_results, traffic.results));
+
+    // loaded tables, with the first commits under traffic
+    $display("keys: tables loaded under traffic");
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 0, 60000);
+    load_tables();
+    stop_and_drain();
+    burst(traffic.header_count);
+
+    // parity case, loaded after a core reset
+    $display("keys: parity case");
+    rst_n = 1'b0;
+    forget_core();
+    case_name = "parity";
+    load_case();
+    #(200.0);
+    rst_n = 1'b1;
+    recover_core();
+    if (meta[7] == 32'h7FF)
+      fail("the parity case names no node");
+    load_tables();
+    burst(2 * traffic.header_count);
+    wait_us(2.0);
+    ring.read_reg(REG_PERR_LOG, data);
+    $display("keys: %0d results with parity set, PERR_LOG 0x%08h", traffic.parity_results, data);
+    if (traffic.parity_results == 0)
+      fail("no result through the node that fails parity");
+    if (!data[13] || data[10:0] != meta[7][10:0])
+      fail($sformatf("PERR_LOG 0x%08h, expected pointer 0x%03h", data, meta[7][10:0]));
+    if (data[31:16] != 16'(traffic.parity_results))
+      fail($sformatf("PERR_LOG counts %0d parity errors, %0d results had parity set", data[31:16],
+                     traffic.parity_results));
+    ring.write_reg(REG_PERR_CLEAR, 32'd0);
+    wait_us(2.0);
+    expect_register(REG_PERR_LOG, 32'hFFFF_2000, 32'h0, "PERR_LOG after PERR_CLEAR");
+    parity_cleared = traffic.parity_since_reset;
+    parity_before = traffic.parity_results;
+    burst(traffic.header_count);
+    wait_us(2.0);
+    ring.read_reg(REG_PERR_LOG, data);
+    if (!data[13] || data[10:0] != meta[7][10:0] || data[31:16] != 16'(traffic.parity_results - parity_before))
+      fail($sformatf("PERR_LOG 0x%08h after clear and %0d more parity results", data,
+                     traffic.parity_results - parity_before));
+
+    // coverage over both cases
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < 3; t++)
+        if (traffic.kind_tags_seen[k][t] == 0)
+          fail($sformatf("no checked result of kind %0d with %0d VLAN tags", k, t));
+    for (int l = 0; l <= 8; l++)
+      if (traffic.length_seen[l] == 0)
+        fail($sformatf("no checked hit of prefix length %0d", l));
+    if (traffic.nokey_results == 0)
+      fail("no checked no-key result");
+    if (traffic.nokey_tag_three == 0)
+      fail("no checked header with three VLAN tags");
+    final_checks();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [7:0] frame;
+    int status;
+    logic [3:0] service;
+    logic [3:0] written;
+    real offset;
+    bring_up();
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 60000);
+    load_tables();
+    traffic.wait_cycles(200);
+
+    // core reset alone in mid-traffic, with a commit still in the crossing FIFO
+    write_words(1 - current_version, 0, 2, 0);
+    ring.commit_write(meta[2 + 1 - current_version], status);
+    core_reset(200.0);
+    recover_core();
+    expect_register(REG_COMMIT_STATUS, 32'h003F_00FF, 32'h0, "commit lost in the core reset");
+    traffic.wait_cycles(100);
+    write_root_base(1);
+    publish(1, 32'd0);
+    write_root_base(0);
+    publish(0, 32'd0);
+    traffic.wait_cycles(300);
+
+    // ring reset alone in mid-traffic, with frames on the ring
+    ring.push_frame(OP_READ, ST_REQUEST, STATION, REG_ID, 32'd0, frame);
+    ring.idle(1);
+    ring_reset(200.0);
+    ring.push_frame(OP_WRITE, ST_REQUEST, STATION, REG_COMMIT, meta[2 + 1 - current_version], frame);
+    ring.wait_frame(frame, status, data);
+    if (status != ST_RETRY && status != ANSWER_LOST)
+      fail($sformatf("commit in the first ring cycle after ring reset answered %s", status_name(status)));
+    ring.forget_pointer();
+    recover_ring();
+    refresh(8, 0, 32'd0);
+    traffic.wait_cycles(300);
+
+    // both at minimum length, together and in either order
+    both_resets(200.0, 0.0);
+    recover_core();
+    write_root_base(1);
+    publish(1, 32'd0);
+    both_resets(200.0, 13.0);
+    recover_core();
+    write_root_base(1);
+    publish(1, 32'd0);
+    both_resets(200.0, -29.0);
+    recover_core();
+    write_root_base(1);
+    publish(1, 32'd0);
+    write_root_base(0);
+    publish(0, 32'd0);
+    traffic.wait_cycles(200);
+
+    // each reset in each ring cycle of a write crossing to the core
+    service = 4'hF;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 6; step++) begin
+        written = 4'hF ^ (4'h1 << (step % 4));
+        offset = real'(step) * ring_period + real'(step * 7 % 5) * clk_period;
+        @(posedge ring_clk);
+        ring.push_frame(OP_WRITE, ST_REQUEST, STATION, REG_SLICE_CTRL, {28'd0, written}, frame);
+        #(ring_period / 2.0 + offset);
+        if (kind == 0)
+          ring_reset(200.0);
+        else if (kind == 1)
+          core_reset(200.0);
+        else
+          both_resets(200.0, 0.0);
+        ring.wait_frame(frame, status, data);
+        if (kind == 0) begin
+          recover_ring();
+          wait_us(1.5);
+          ring.read_reg(REG_SLICE_STATUS, data);
+          if ({data[12], data[8], data[4], data[0]} != service && {data[12], data[8], data[4], data[0]} != written)
+            fail($sformatf("slices in service 0x%01h after ring reset at %0.0f ns into a write of 0x%01h over 0x%01h",
+                           {data[12], data[8], data[4], data[0]}, offset, written, service));
+          set_slices(4'hF);
+        end else begin
+          recover_core();
+          write_root_base(1);
+          publish(1, 32'd0);
+        end
+      end
+    end
+    stop_and_drain();
+    final_checks();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [7:0] frames [64];
+    int statuses [64];
+    int status;
+    int first_retry;
+    int resume;
+    logic [7:0] frame;
+    logic [7:0] unmapped [6];
+    int retired;
+    bit early;
+    int run_start;
+    int run_length;
+    logic [63:0] word;
+    bring_up();
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 62000);
+    load_tables();
+
+    // commits polled at once under line-rate traffic, with the retired
+    // version inverted and restored after each drain
+    $display("ring: commits under traffic");
+    for (int i = 0; i < 3; i++)
+      refresh(40, 1, 32'd0);
+
+    // a commit while results are held back leaves walks of the retired version
+    // queued in the slices. if the commit is reported drained before res_ready
+    // rises, the retired root words are inverted at once, so that a walk still
+    // waiting reads them and returns a wrong result.
+    $display("ring: commit with results held back");
+    traffic.wait_cycles(2000);
+    traffic.ready_low = 1;
+    traffic.wait_cycles(400);
+    retired = current_version;
+    write_root_base(1 - retired);
+    versions_current = 2'b11;
+    push_state();
+    ring.commit_write(meta[2 + 1 - retired], status);
+    commit_count++;
+    early = 0;
+    for (int i = 0; i < 15 && !early; i++) begin
+      ring.read_reg(REG_COMMIT_STATUS, data);
+      early = data[16] && data[15:8] == 8'(commit_count);
+    end
+    select_root_words(retired);
+    if (early) begin
+      $display("ring: commit %0d reported drained while results were held back", commit_count);
+      write_selection(1);
+      traffic.ready_low = 0;
+    end else begin
+      traffic.ready_low = 0;
+      wait_drained(commit_count, 1 - retired, meta[2 + 1 - retired][1:0]);
+      write_selection(1);
+    end
+    current_version = 1 - retired;
+    versions_current = 2'b01 << current_version;
+    push_state();
+    traffic.wait_cycles(1000);
+    write_selection(0);
+
+    // unmapped and read-only registers
+    unmapped = '{8'h03, 8'h0F, 8'h15, 8'h1F, 8'h29, 8'hFF};
+    for (int i = 0; i < 6; i++) begin
+      ring.read_raw(unmapped[i], status, data);
+      if (status != ST_ERROR)
+        fail($sformatf("read of unmapped register 0x%02h answered %s", unmapped[i], status_name(status)));
+      ring.write_raw(unmapped[i], 32'h0, status);
+      if (status != ST_ERROR)
+        fail($sformatf("write to unmapped register 0x%02h answered %s", unmapped[i], status_name(status)));
+    end
+    ring.write_raw(REG_ID, 32'h0, status);
+    if (status != ST_ERROR)
+      fail($sformatf("write to ID answered %s", status_name(status)));
+    ring.write_raw(REG_LOOKUPS, 32'h0, status);
+    if (status != ST_ERROR)
+      fail($sformatf("write to LOOKUPS answered %s", status_name(status)));
+
+    // frames that are not requests to this station pass unchanged
+    ring.push_frame(OP_READ, ST_REQUEST, 4'd2, REG_ID, 32'h1234_5678, frames[0]);
+    ring.push_frame(OP_WRITE, ST_REQUEST, 4'd0, REG_SLICE_CTRL, 32'h0, frames[1]);
+    ring.push_frame(2'd2, ST_REQUEST, STATION, REG_SLICE_CTRL, 32'h0, frames[2]);
+    ring.push_frame(2'd3, ST_REQUEST, STATION, REG_ID, 32'hFFFF_FFFF, frames[3]);
+    ring.push_frame(OP_WRITE, ST_DONE, STATION, REG_SLICE_CTRL, 32'h0, frames[4]);
+    ring.push_frame(OP_READ, ST_ERROR, STATION, REG_ID, 32'hABCD_0123, frames[5]);
+    ring.push_frame(OP_WRITE, ST_RETRY, STATION, REG_CONFIG, 32'h1, frames[6]);
+    for (int i = 0; i < 7; i++)
+      ring.wait_frame(frames[i], statuses[i], data);
+    expect_register(REG_SLICE_STATUS, 32'h1111, 32'h1111, "slices in service after foreign frames");
+
+    // crossing FIFO full behind a commit that waits for walks held by res_ready
+    traffic.ready_low = 1;
+    traffic.wait_cycles(600);
+    ring.commit_write(meta[2 + 1 - current_version], status);
+    commit_count++;
+    versions_current = 2'b11;
+    versions_loaded[1 - current_version] = 1'b1;
+    push_state();
+    ring.commit_write(meta[2 + current_version], status);
+    commit_count++;
+    find_run(current_version, run_start, run_length);
+    if (run_length > 24)
+      run_length = 24;
+    ring.post_taddr(word_pointer(version_first[current_version] + run_start));
+    for (int i = 0; i < run_length; i++) begin
+      word = word_data(version_first[current_version] + run_start + i);
+      ring.push_frame(OP_WRITE, ST_REQUEST, STATION, REG_TDATA, word[63:32], frames[2 * i]);
+      ring.push_frame(OP_WRITE, ST_REQUEST, STATION, REG_TDATA, word[31:0], frames[2 * i + 1]);
+    end
+    first_retry = -1;
+    for (int i = 0; i < 2 * run_length; i++) begin
+      ring.wait_frame(frames[i], statuses[i], data);
+      if (statuses[i] == ST_RETRY && first_retry < 0)
+        first_retry = i;
+      if (first_retry >= 0 && statuses[i] != ST_RETRY)
+        fail($sformatf("TDATA write %0d answered %s after a retry", i, status_name(statuses[i])));
+      if (statuses[i] == ST_ERROR)
+        fail($sformatf("TDATA write %0d answered error", i));
+    end
+    $display("ring: first retry at TDATA write %0d of %0d", first_retry, 2 * run_length);
+    if (first_retry < 0)
+      fail($sformatf("%0d back-to-back table writes behind a waiting commit met no retry", 2 * run_length));
+    traffic.ready_low = 0;
+
+    // once the FIFO has drained, the lock alone must still refuse TDATA and COMMIT
+    wait_drained(commit_count, current_version, meta[2 + current_version][1:0]);
+    versions_current = 2'b01 << current_version;
+    push_state();
+    ring.read_reg(REG_RING_STATUS, data);
+    if (first_retry >= 0 && !data[1])
+      fail($sformatf("RING_STATUS 0x%08h: retry lock clear after a retry", data));
+    if (first_retry >= 0) begin
+      ring.write_raw(REG_TDATA, word[63:32], status);
+      if (status != ST_RETRY)
+        fail($sformatf("TDATA under the retry lock answered %s", status_name(status)));
+      ring.write_raw(REG_COMMIT, meta[2 + current_version], status);
+      if (status != ST_RETRY)
+        fail($sformatf("COMMIT under the retry lock answered %s", status_name(status)));
+    end
+
+    // restart the burst at the refused word
+    resume = first_retry < 0 ? run_length : first_retry / 2;
+    ring.forget_pointer();
+    write_words(current_version, run_start + resume, run_length - resume, 0);
+    ring.read_reg(REG_RING_STATUS, data);
+    if (data[1])
+      fail($sformatf("RING_STATUS 0x%08h: retry lock set after TADDR", data));
+    traffic.wait_cycles(500);
+    refresh(0, 0, 32'd0);
+    traffic.wait_cycles(500);
+    stop_and_drain();
+    final_checks();
+  endtask
+
+  task automatic test_gating();
+    longint unsigned served [4];
+    longint unsigned served_total;
+    int version;
+    bring_up();
+    load_tables();
+    traffic.wait_cycles(2000);
+
+    // a burst after idle reaches every slice
+    $display("gating: burst after idle");
+    for (int s = 0; s < 4; s++)
+      served[s] = traffic.slice_results[s];
+    burst(400);
+    for (int s = 0; s < 4; s++)
+      if (traffic.slice_results[s] == served[s])
+        fail($sformatf("slice %0d served none of a burst after idle", s));
+
+    // a burst after idle while results are held back
+    $display("gating: burst after idle with res_ready low");
+    traffic.wait_cycles(2000);
+    traffic.ready_low = 1;
+    served_total = traffic.taken;
+    offer(traffic.OFFER_FULL, 0, 1, 65536);
+    while (traffic.taken < served_total + 60)
+      traffic.wait_cycles(1);
+    traffic.offer_mode = traffic.OFFER_OFF;
+    traffic.wait_cycles(300);
+    stop_and_drain();
+
+    // root words written while every slice is idle
+    $display("gating: root words written while idle");
+    version = 1 - current_version;
+    select_root_words(version);
+    if (selection_count == 0)
+      fail("no root words found for the idle writes");
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 65536);
+    write_selection(1);
+    stop_and_drain();
+    traffic.wait_cycles(1000);
+    write_selection(0);
+    write_root_base(version);
+    publish(version, 32'd0);
+    traffic.wait_cycles(1000);
+    for (int s = 0; s < 4; s++) begin
+      $display("gating: slice %0d alone", s);
+      set_slices(4'h1 << s);
+      traffic.allow_slices(4'h1 << s);
+      served[s] = traffic.slice_results[s];
+      traffic.wait_cycles(500);
+      burst(traffic.header_count < 300 ? traffic.header_count : 300);
+      if (traffic.slice_results[s] == served[s])
+        fail($sformatf("slice %0d served nothing while alone in service", s));
+    end
+    set_slices(4'hF);
+    traffic.allow_slices(4'hF);
+
+    // results held back for long stretches
+    $display("gating: res_ready held low");
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 65536);
+    for (int i = 0; i < 4; i++) begin
+      traffic.ready_low = 1;
+      traffic.wait_cycles(1500);
+      traffic.ready_low = 0;
+      traffic.wait_cycles(1000);
+    end
+    stop_and_drain();
+    for (int s = 0; s < 4; s++)
+      served[s] = traffic.slice_results[s];
+    burst(600);
+    for (int s = 0; s < 4; s++)
+      if (traffic.slice_results[s] == served[s])
+        fail($sformatf("slice %0d served none of a burst after res_ready was held low", s));
+    final_checks();
+  endtask
+
+  localparam int BIST_CYCLES = 10240;
+
+  // the time from the start to done includes the crossing and the snapshot
+  // delay, up to about 400 cycles
+  task automatic run_bist(input int target, input logic [3:0] inject, input int writes_during,
+                          output logic [31:0] result);
+    logic [31:0] data;
+    realtime start;
+    real cycles;
+    ring.write_reg(REG_BIST_CTRL, {20'd0, inject, 3'd0, 1'b1, 2'd0, 2'(target)});
+    start = $realtime;
+    wait_us(2.0);
+    if (writes_during > 0)
+      write_words(1 - current_version, 0, writes_during, 0);
+    wait_register(REG_SLICE_STATUS, 32'h1_0000 | (32'h4 << (4 * target)), 32'h1_0000, 1000, "BIST done", data);
+    cycles = ($realtime - start) / clk_period;
+    $display("bist: slice %0d done after %0.0f cycles", target, cycles);
+    if (cycles < real'(BIST_CYCLES) || cycles > real'(BIST_CYCLES + 400))
+      fail($sformatf("BIST of slice %0d seen done %0.0f cycles after its start, expected %0d", target, cycles,
+                     BIST_CYCLES));
+    if (data[31:28] != 4'(target) || !data[4 * target + 1] || data[4 * target])
+      fail($sformatf("SLICE_STATUS 0x%08h after BIST of slice %0d", data, target));
+    ring.read_reg(REG_BIST_RESULT, result);
+  endtask
+
+  task automatic expect_stale(input int target, input string what);
+    logic [31:0] data;
+    wait_us(2.0);
+    ring.read_reg(REG_SLICE_STATUS, data);
+    if (!data[4 * target + 1] || data[4 * target])
+      fail($sformatf("SLICE_STATUS 0x%08h: slice %0d not stale %s", data, target, what));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    int target;
+    int bank;
+    logic [3:0] others;
+    target = int'(seed % 4);
+    bank = int'((seed / 4) % 4);
+    others = 4'hF ^ (4'h1 << target);
+    bring_up();
+    load_tables();
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE / 2, 1, 65536);
+    traffic.wait_cycles(300);
+
+    // refused while the slice is in service
+    ring.write_reg(REG_BIST_CTRL, 32'h10 | target);
+    wait_us(2.0);
+    ring.read_reg(REG_SLICE_STATUS, data);
+    if (!data[17])
+      fail($sformatf("SLICE_STATUS 0x%08h: BIST start on a slice in service not rejected", data));
+    if (data[4 * target + 1] || data[4 * target + 2] || !data[4 * target])
+      fail($sformatf("SLICE_STATUS 0x%08h: rejected BIST start changed slice %0d", data, target));
+
+    // out of service, then a run with table writes during it
+    ring.write_reg(REG_SLICE_CTRL, {28'd0, others});
+    wait_register(REG_SLICE_STATUS, 32'h9 << (4 * target), 32'h8 << (4 * target), 100, "slice empty", data);
+    traffic.allow_slices(others);
+    run_bist(target, 4'd0, 8, data);
+    if (data[4 * target +: 4] != 4'd0)
+      fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, target));
+
+    // full reload after writes made during the run
+    refresh(0, 0, 32'h4);
+    expect_stale(target, "after a full reload that includes writes made during BIST");
+
+    // a run with one bank inverted, after writes made before its start
+    write_words(1 - current_version, 0, 8, 0);
+    run_bist(target, 4'h1 << bank, 0, data);
+    if (data[4 * target +: 4] != (4'h1 << bank))
+      fail($sformatf("BIST_RESULT 0x%08h: expected only bank %0d of slice %0d to fail", data, bank, target));
+    $display("bist: slice %0d, injected bank %0d, BIST_RESULT 0x%08h", target, bank, data);
+    refresh(0, 0, 32'h4);
+    expect_stale(target, "after a full reload that includes writes made before BIST");
+
+    // a commit without full reload
+    refresh(0, 0, 32'd0);
+    ring.write_reg(REG_SLICE_CTRL, 32'hF);
+    expect_stale(target, "after a commit without full reload");
+    traffic.wait_cycles(1000);
+
+    // full reload returns it, from the commit on
+    traffic.allow_slices(4'hF);
+    refresh(0, 0, 32'h4);
+    wait_register(REG_SLICE_STATUS, 32'h3 << (4 * target), 32'h1 << (4 * target), 50, "slice back in service", data);
+    stop_and_drain();
+    set_slices(4'h1 << target);
+    traffic.allow_slices(4'h1 << target);
+    burst(traffic.header_count < 400 ? traffic.header_count : 400);
+    if (traffic.slice_results[target] == 0)
+      fail($sformatf("slice %0d served nothing after its full reload", target));
+    set_slices(4'hF);
+    traffic.allow_slices(4'hF);
+    final_checks();
+  endtask
+
+  // end of run
+  task automatic final_checks();
+    logic [31:0] data;
+    longint unsigned parity;
+    stop_and_drain();
+    wait_us(2.0);
+    ring.read_reg(REG_LOOKUPS, data);
+    if (data != 32'(traffic.results_since_reset))
+      fail($sformatf("LOOKUPS reads %0d, %0d results were taken since core reset", data,
+                     traffic.results_since_reset));
+    parity = traffic.parity_since_reset - parity_cleared;
+    ring.read_reg(REG_PERR_LOG, data);
+    if (data[31:16] != 16'(parity) || data[13] != (parity > 0) || (parity > 0 && data[10:0] != meta[7][10:0]))
+      fail($sformatf("PERR_LOG reads 0x%08h, %0d results with parity set since it was cleared", data, parity));
+  endtask
+
+  task automatic finish_run();
+    $display("headers %0d, results %0d, parity %0d, table misses %0d, no key %0d, frames %0d, lost %0d",
+             traffic.taken, traffic.results, traffic.parity_results, traffic.notable_results,
+             traffic.nokey_results, ring.frames_sent, ring.frames_lost);
+    $display("slice results %0d %0d %0d %0d", traffic.slice_results[0], traffic.slice_results[1],
+             traffic.slice_results[2], traffic.slice_results[3]);
+    $display("FIGURE cycles %0d", traffic.cycles);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total_errors());
+    $finish;
+  endtask
+
+endmodule
