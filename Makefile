@@ -10,8 +10,18 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include model/model.mk
-include murphi/murphi.mk
+-include murphi/murphi.mk
 -include signoff/signoff.mk
 
 help:
 	@echo "targets: cases model-check model slice-synth slice-place slice-grt top-synth top-place check-floorplan ci signoff"
+
+# the test command of the README
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# what CI builds before it judges each level
+.PHONY: slice-build top-build
+slice-build: slice-final slice-views slice-gds
+top-build: top-place

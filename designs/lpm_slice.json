@@ -56,7 +56,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=capacity_v6",
+      "+test=capacity_v4",
+      "+test=subnet",
+      "+test=keys",
+      "+test=resets",
+      "+test=ring",
+      "+test=gating",
+      "+test=bist"
     ]
   },
   "spec": "doc/interface.rst",
