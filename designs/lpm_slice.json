@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=ring",
       "+test=gating",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

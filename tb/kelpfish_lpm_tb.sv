@@ -440,7 +440,7 @@ module kelpfish_lpm_tb;
     for (int trie = 0; trie < 2; trie++) begin
       if (!meta[2 + version][trie])
         continue;
-      base = trie ? meta[version][12:8] : meta[version][4:0];
+      base = (trie != 0) ? meta[version][12:8] : meta[version][4:0];
       for (int i = version_first[version]; i < version_first[version] + version_words[version]; i++)
         if (word_pointer(i)[8:4] == base) begin
           selection[selection_count] = i;
@@ -483,7 +483,7 @@ module kelpfish_lpm_tb;
   endtask
 
   task automatic do_write_root_base(input int version);
-    ring.write_reg(version ? REG_ROOT_BASE1 : REG_ROOT_BASE0, meta[version]);
+    ring.write_reg((version != 0) ? REG_ROOT_BASE1 : REG_ROOT_BASE0, meta[version]);
   endtask
 
   task automatic do_wait_drained(input int number, input int version, input logic [1:0] flags);
@@ -550,6 +550,117 @@ module kelpfish_lpm_tb;
     refresh_next[version] = (refresh_next[version] + count) % version_words[version];
     do_write_root_base(version);
     do_publish(version, extra);
+  endtask
+
+  // deepest nodes: the external bitmap there must be ignored, so the bench
+  // sets all of it and expects unchanged results
+  function automatic int word_index(input int version, input logic [10:0] pointer);
+    for (int i = version_first[version]; i < version_first[version] + version_words[version]; i++)
+      if (word_pointer(i) == pointer)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] with_parity(input logic [63:0] word);
+    logic [63:0] result;
+    logic [8:0] parity;
+    parity = 9'h1FF;
+    for (int j = 0; j < 55; j++)
+      parity[j % 9] = parity[j % 9] ^ word[9 + j];
+    result = word;
+    result[8:0] = parity;
+    return result;
+  endfunction
+
+  // key of an IPv4 (kind 0) or IPv6 (kind 1) header
+  function automatic logic [63:0] header_key(input logic [639:0] frame, input int kind);
+    int start;
+    logic [15:0] type_field;
+    start = 14;
+    for (int t = 0; t < 2; t++) begin
+      type_field = frame[639 - 8 * (start - 2) -: 16];
+      if (type_field == 16'h8100 || type_field == 16'h88A8)
+        start += 4;
+    end
+    if (kind == 0)
+      return {frame[639 - 8 * (start + 12) -: 32], 32'd0};
+    return frame[639 - 8 * (start + 8) -: 64];
+  endfunction
+
+  // index of the deepest node on the walk of a key, or -1
+  function automatic int deepest_node(input int version, input int trie, input logic [63:0] key);
+    logic [4:0] base;
+    logic [7:0] entry_index;
+    logic [15:0] entry;
+    logic [63:0] node;
+    logic [3:0] nibble;
+    logic [10:0] pointer;
+    logic [10:0] child;
+    int index;
+    int last;
+    int below;
+    base = (trie != 0) ? meta[version][12:8] : meta[version][4:0];
+    entry_index = key[63:56];
+    index = word_index(version, {entry_index[3:2], base, entry_index[7:4]});
+    if (index < 0)
+      return -1;
+    entry = word_data(index)[16 * entry_index[1:0] +: 16];
+    if (!entry[15])
+      return -1;
+    pointer = entry[10:0];
+    last = (trie != 0) ? 14 : 6;
+    for (int depth = 0; depth <= last; depth++) begin
+      index = word_index(version, pointer);
+      if (index < 0)
+        return -1;
+      if (depth == last)
+        return index;
+      node = word_data(index);
+      nibble = key[55 - 4 * depth -: 4];
+      if (!node[48 + int'(nibble)])
+        return -1;
+      below = 0;
+      for (int j = 0; j < 16; j++)
+        if (j < nibble && node[48 + j])
+          below++;
+      child = node[32:22];
+      pointer = {child[10:9], child[8:0] + 9'(below)};
+    end
+    return -1;
+  endfunction
+
+  task automatic set_deepest_bitmaps(input int trie);
+    int version;
+    int index;
+    int count;
+    logic [79:0] both;
+    logic [39:0] expected;
+    logic [63:0] data;
+    bit marked [MAX_WRITES];
+    int retries;
+    version = 1 - current_version;
+    count = 0;
+    for (int i = 0; i < MAX_WRITES; i++)
+      marked[i] = 0;
+    for (int i = 0; i < traffic.header_count; i++) begin
+      both = traffic.expect_mem[i];
+      expected = (version != 0) ? both[79:40] : both[39:0];
+      if (expected[20] || expected[19:18] != 2'(trie))
+        continue;
+      index = deepest_node(version, trie, header_key(traffic.header_mem[i][663:24], trie));
+      if (index < 0 || marked[index])
+        continue;
+      marked[index] = 1;
+      count++;
+      data = word_data(index);
+      data[63:48] = 16'hFFFF;
+      ring.table_word(word_pointer(index), with_parity(data), retries);
+    end
+    $display("deepest nodes: %0d of version %0d with every external bit set", count, version);
+    if (count == 0)
+      fail("no walk of the case reaches the deepest node");
+    write_root_base(version);
+    publish(version, 32'd0);
   endtask
 
   // traffic
@@ -842,6 +953,8 @@ module kelpfish_lpm_tb;
       set_slices(4'hF);
       traffic.allow_slices(4'hF);
     end
+    set_deepest_bitmaps(int'(ipv6));
+    burst(traffic.header_count);
     final_checks();
   endtask
 
@@ -1192,15 +1305,18 @@ module kelpfish_lpm_tb;
       if (traffic.slice_results[s] == served[s])
         fail($sformatf("slice %0d served none of a burst after idle", s));
 
-    // a burst after idle while results are held back
+    // a burst of keys after idle while results are held back, so that only
+    // the results themselves can open the gate of the result path
     $display("gating: burst after idle with res_ready low");
     traffic.wait_cycles(2000);
     traffic.ready_low = 1;
+    traffic.keyed_only = 1;
     served_total = traffic.taken;
     offer(traffic.OFFER_FULL, 0, 1, 65536);
     while (traffic.taken < served_total + 60)
       traffic.wait_cycles(1);
     traffic.offer_mode = traffic.OFFER_OFF;
+    traffic.keyed_only = 0;
     traffic.wait_cycles(300);
     stop_and_drain();
 
@@ -1283,14 +1399,26 @@ module kelpfish_lpm_tb;
       fail($sformatf("SLICE_STATUS 0x%08h: slice %0d not stale %s", data, target, what));
   endtask
 
+  task automatic expect_fresh(input int target, input string what);
+    logic [31:0] data;
+    wait_us(2.0);
+    ring.read_reg(REG_SLICE_STATUS, data);
+    if (data[4 * target + 1])
+      fail($sformatf("SLICE_STATUS 0x%08h: slice %0d stale %s", data, target, what));
+  endtask
+
+  // The target and its partner are tested together, so that a full reload
+  // must return one of them and keep the other stale.
   task automatic test_bist();
     logic [31:0] data;
     int target;
+    int partner;
     int bank;
     logic [3:0] others;
     target = int'(seed % 4);
+    partner = target ^ 2;
     bank = int'((seed / 4) % 4);
-    others = 4'hF ^ (4'h1 << target);
+    others = 4'hF ^ (4'h1 << target) ^ (4'h1 << partner);
     bring_up();
     load_tables();
     offer(traffic.OFFER_BERNOULLI, LINE_RATE / 2, 1, 65536);
@@ -1305,26 +1433,34 @@ module kelpfish_lpm_tb;
     if (data[4 * target + 1] || data[4 * target + 2] || !data[4 * target])
       fail($sformatf("SLICE_STATUS 0x%08h: rejected BIST start changed slice %0d", data, target));
 
-    // out of service, then a run with table writes during it
+    // both out of service and tested
     ring.write_reg(REG_SLICE_CTRL, {28'd0, others});
-    wait_register(REG_SLICE_STATUS, 32'h9 << (4 * target), 32'h8 << (4 * target), 100, "slice empty", data);
+    wait_register(REG_SLICE_STATUS, (32'h9 << (4 * target)) | (32'h9 << (4 * partner)),
+                  (32'h8 << (4 * target)) | (32'h8 << (4 * partner)), 100, "slices empty", data);
     traffic.allow_slices(others);
-    run_bist(target, 4'd0, 8, data);
+    run_bist(partner, 4'd0, 0, data);
+    if (data[4 * partner +: 4] != 4'd0)
+      fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, partner));
+    write_words(1 - current_version, 0, 8, 0);
+    run_bist(target, 4'd0, 0, data);
     if (data[4 * target +: 4] != 4'd0)
       fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, target));
 
-    // full reload after writes made during the run
+    // the partner's run ended before every write since the last commit, the
+    // target's started after some of them
+    ring.write_reg(REG_SLICE_CTRL, {28'd0, 4'hF ^ (4'h1 << target)});
+    traffic.allow_slices(4'hF ^ (4'h1 << target));
     refresh(0, 0, 32'h4);
-    expect_stale(target, "after a full reload that includes writes made during BIST");
+    expect_stale(target, "after a full reload that includes writes made before its BIST");
+    expect_fresh(partner, "after a full reload made wholly after its BIST");
 
-    // a run with one bank inverted, after writes made before its start
-    write_words(1 - current_version, 0, 8, 0);
-    run_bist(target, 4'h1 << bank, 0, data);
+    // a run with one bank inverted and table writes during it
+    run_bist(target, 4'h1 << bank, 8, data);
     if (data[4 * target +: 4] != (4'h1 << bank))
       fail($sformatf("BIST_RESULT 0x%08h: expected only bank %0d of slice %0d to fail", data, bank, target));
     $display("bist: slice %0d, injected bank %0d, BIST_RESULT 0x%08h", target, bank, data);
     refresh(0, 0, 32'h4);
-    expect_stale(target, "after a full reload that includes writes made before BIST");
+    expect_stale(target, "after a full reload that includes writes made during BIST");
 
     // a commit without full reload
     refresh(0, 0, 32'd0);
@@ -1337,11 +1473,14 @@ module kelpfish_lpm_tb;
     refresh(0, 0, 32'h4);
     wait_register(REG_SLICE_STATUS, 32'h3 << (4 * target), 32'h1 << (4 * target), 50, "slice back in service", data);
     stop_and_drain();
-    set_slices(4'h1 << target);
-    traffic.allow_slices(4'h1 << target);
-    burst(traffic.header_count < 400 ? traffic.header_count : 400);
-    if (traffic.slice_results[target] == 0)
-      fail($sformatf("slice %0d served nothing after its full reload", target));
+    for (int s = 0; s < 2; s++) begin
+      set_slices(4'h1 << (s == 0 ? target : partner));
+      traffic.allow_slices(4'h1 << (s == 0 ? target : partner));
+      data = 32'(traffic.slice_results[s == 0 ? target : partner]);
+      burst(traffic.header_count < 400 ? traffic.header_count : 400);
+      if (32'(traffic.slice_results[s == 0 ? target : partner]) == data)
+        fail($sformatf("slice %0d served nothing after its full reload", s == 0 ? target : partner));
+    end
     set_slices(4'hF);
     traffic.allow_slices(4'hF);
     final_checks();

@@ -39,6 +39,7 @@ module lpm_traffic #(
   int           offer_mode = OFFER_OFF;
   int unsigned  offer_rate = 0;
   bit           pick_random = 0;
+  bit           keyed_only = 0;
   int unsigned  ready_rate = 65536;
   bit           ready_low = 0;
   logic [31:0]  random_state = 32'h1;
@@ -338,11 +339,15 @@ module lpm_traffic #(
 
   task automatic present();
     int index;
-    if (pick_random)
-      index = int'(random() % header_count);
-    else begin
-      index = int'(next_index);
-      next_index = (next_index + 1) % header_count;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      if (pick_random)
+        index = int'(random() % header_count);
+      else begin
+        index = int'(next_index);
+        next_index = (next_index + 1) % header_count;
+      end
+      if (!keyed_only || !expect_mem[index][20])
+        break;
     end
     if (outstanding[next_tag])
       fail($sformatf("tag 0x%04h still in flight after 65536 headers", next_tag));
