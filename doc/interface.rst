@@ -324,8 +324,10 @@ commits. Commits are numbered from 1 after a core reset, modulo 256.
 A commit waits until every earlier table write has been performed in every
 slice, and until no walk of the inactive version is in flight. It then makes the
 inactive version current and sets that version's table-valid bits from the
-commit's flags. A walk is in flight from the cycle in which it is dispatched to
-the cycle in which its result leaves a slice toward the collector.
+commit's flags. A walk is in flight from the cycle in which it is dispatched
+until its result has entered the collector from the slice, and its count is
+decremented there whatever ``res_ready`` does. A key that goes to the miss
+stream (no key, or no valid table in the current version) is not counted.
 
 Once no walk of the version that a commit retired is in flight, the core
 reports that commit's number as drained (``COMMIT_STATUS``). Software may then
@@ -351,14 +353,17 @@ bit is set and its current version is not stale. Keys are served in any order.
 
 Software takes slice ``s`` out of service by clearing its ``SLICE_CTRL`` bit.
 When ``SLICE_STATUS`` shows it empty, software may start memory BIST on it
-(``BIST_CTRL``). A start on a slice that is in service or not empty is ignored
-and sets the rejected bit. While BIST runs the slice discards table writes. A
-BIST start marks both versions of the slice stale. The slice is given no
-table-valid bit of a stale version, and takes no keys while the current version
-is stale. A commit with the full-reload flag set makes the version it publishes
-fresh in every stale slice, provided that every table write since the previous
-commit was made after that slice's BIST had ended. Software then sets the
-slice's ``SLICE_CTRL`` bit again. The other version stays stale until a later
+(``BIST_CTRL``). A start on a slice that is in service, not empty or still
+running BIST is ignored and sets the rejected bit. While BIST runs the slice
+discards table writes. A BIST start marks both versions of the slice stale.
+The slice is given no table-valid bit of a stale version, and takes no keys
+while the current version is stale. A commit with the full-reload flag set makes the version it publishes
+fresh in a slice when the slice's BIST has ended and no table write since the
+previous commit was missed by the slice. A write is missed when it was
+broadcast before the BIST start or while ``SLICE_STATUS`` shows BIST running.
+The fresh version's table-valid bits reach the slice before the flip, and the
+slice takes keys from the flip on. Software then sets the slice's
+``SLICE_CTRL`` bit again. The other version stays stale until a later
 full-reload commit publishes it, so software reloads in full once for each
 version after a BIST.
 
@@ -416,9 +421,11 @@ block sets the status and, for a read, replaces the two data beats.
   register is unmapped or read-only. Otherwise it is posted into the
   crossing FIFO (8 entries) and answered done, or answered retry when the FIFO
   is full.
-* After a write to ``TDATA`` or ``COMMIT`` is answered retry, every later write
-  to ``TDATA`` or ``COMMIT`` is answered retry, until a write to ``TADDR`` is
-  posted. Software restarts its burst at the address it writes.
+* After a write to ``TADDR``, ``TDATA`` or ``COMMIT`` is answered retry, every
+  later write to ``TDATA`` or ``COMMIT`` is answered retry (the retry lock),
+  until a write to ``TADDR`` is posted. Software restarts its burst at the
+  address it writes. A TADDR answered retry sets the lock because the TDATA
+  frames behind it would otherwise be written at the old pointer.
 * A write to ``COMMIT`` is answered retry while the commit count is not loaded.
 
 Posted writes take effect in the core in the order in which they were posted.
@@ -523,9 +530,11 @@ lost and produce no result. The crossing FIFO is emptied. The ring side keeps
 forwarding frames, sets the core-reset bit, and unloads the commit count.
 
 ``ring_rst_n`` alone clears the ring station, the ring-side register file and
-the crossing FIFO, and unloads the commit count. Frames on the ring during the
-reset are dropped. The core domain keeps working, including lookups, and keeps
-its version, tables and commit numbers. Writes that were in the FIFO are lost.
+the crossing FIFO, unloads the commit count and sets the retry lock. It leaves
+the core-reset bit as it is, and the bit is set whenever ``rst_n`` is low, also
+during a ring reset. Frames on the ring during the reset are dropped. The core
+domain keeps working, including lookups, and keeps its version, tables and
+commit numbers. Writes that were in the FIFO are lost.
 
 After either reset the ring side loads the commit count from the core's count
 of received commits in the first snapshot. Until then ``RING_STATUS`` bit 2 and

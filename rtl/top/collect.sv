@@ -113,26 +113,29 @@ module collect (
     .busy      (out_busy)
   );
 
-  // credits, retirement and the lookup count
+  // a walk retires as its result enters from the spine, so a drain never waits for res_ready
+  assign retire_valid = result_valid;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      retire_version[s] = result_word[s][16];
+    end
+  end
+
+  // credits and the lookup count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_credit <= '0;
       miss_credit <= 1'b0;
-      retire_valid <= '0;
-      retire_version <= '0;
       lookup_done <= 1'b0;
     end else begin
       result_credit <= grant[3:0];
       miss_credit <= grant[4];
-      retire_valid <= result_valid;
-      for (int s = 0; s < 4; s++) begin
-        retire_version[s] <= result_word[s][16];
-      end
       lookup_done <= res_valid & res_ready;
     end
   end
 
   assign busy = (slice_waiting != 4'd0) | miss_waiting | out_busy | (result_credit != 4'd0) | miss_credit
-              | (retire_valid != 4'd0) | lookup_done;
+              | lookup_done;
 
 endmodule

@@ -15,6 +15,8 @@ module csr (
   input  logic             lookup_done,
 
   input  logic             table_write,
+  input  logic             commit_publish,
+  input  logic             next_version,
   input  logic             commit_flip,
   input  logic             full_reload,
   input  logic             version,
@@ -45,7 +47,7 @@ module csr (
   logic        start_request;
   logic [1:0]  start_slice;
   logic        start_accept;
-  logic [3:0]  epoch_clean;
+  logic [3:0]  missed;
   logic        written_since_commit;
 
   logic        perr_valid;
@@ -67,7 +69,10 @@ module csr (
   // bist control
   assign start_request = write_valid && write_register == REG_BIST_CTRL && write_data[4];
   assign start_slice = write_data[1:0];
-  assign start_accept = start_request && !in_service[start_slice] && empty[start_slice];
+  // the slice reads busy only after bist_start has gone round the spine, so a
+  // second start is rejected on bist_running rather than on the empty bit
+  assign start_accept = start_request && !in_service[start_slice] && empty[start_slice]
+                        && !bist_running[start_slice];
   assign bist_end = bist_done & ~bist_done_seen & bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,15 +115,21 @@ module csr (
   end
 
   // stale slices
-  // a BIST start makes the slice stale. a full-reload commit makes it fresh
-  // only if no table write since the previous commit came before the end of
-  // that BIST, and only once the BIST has ended. a fresh slice gets no
-  // table-valid bits of the retired version, whose words BIST overwrote.
+  // version_mask holds the versions whose table a slice holds in full. a BIST
+  // start clears both. a full-reload commit sets its version in a slice when no
+  // write was missed since the previous commit and the BIST has ended. the bit
+  // is set with the table-valid bits, ahead of the flip, so the slice sees them
+  // before any key of that version.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      stale[s] = !version_mask[s][version];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stale <= '0;
       version_mask <= '1;
-      epoch_clean <= '1;
+      missed <= '0;
       written_since_commit <= 1'b0;
     end else begin
       if (commit_flip) begin
@@ -126,23 +137,20 @@ module csr (
       end else if (table_write) begin
         written_since_commit <= 1'b1;
       end
+
       for (int s = 0; s < 4; s++) begin
+        if (commit_publish && full_reload && !missed[s] && !bist_running[s]) begin
+          version_mask[s][next_version] <= 1'b1;
+        end
         if (commit_flip) begin
-          epoch_clean[s] <= 1'b1;
-          if (!stale[s]) begin
-            version_mask[s][version] <= 1'b1;
-          end else if (full_reload && epoch_clean[s] && !bist_running[s]) begin
-            stale[s] <= 1'b0;
-            version_mask[s][version] <= 1'b1;
-          end
+          missed[s] <= 1'b0;
         end else if (start_accept && start_slice == 2'(s)) begin
-          stale[s] <= 1'b1;
           version_mask[s] <= 2'b00;
           if (written_since_commit || table_write) begin
-            epoch_clean[s] <= 1'b0;
+            missed[s] <= 1'b1;
           end
         end else if (table_write && bist_running[s]) begin
-          epoch_clean[s] <= 1'b0;
+          missed[s] <= 1'b1;
         end
       end
     end

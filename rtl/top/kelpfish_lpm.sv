@@ -108,6 +108,8 @@ module kelpfish_lpm (
   logic [3:0]              csr_register;
   logic [31:0]             csr_data;
   logic                    table_write;
+  logic                    commit_publish;
+  logic                    next_version;
   logic                    commit_flip;
   logic                    full_reload;
   logic [22:0]             commit_status;
@@ -254,6 +256,8 @@ module kelpfish_lpm (
     .csr_register    (csr_register),
     .csr_data        (csr_data),
     .table_write     (table_write),
+    .commit_publish  (commit_publish),
+    .next_version    (next_version),
     .commit_flip     (commit_flip),
     .full_reload     (full_reload),
     .commit_status   (commit_status)
@@ -273,6 +277,8 @@ module kelpfish_lpm (
     .bist_fail      (bist_fail_seen),
     .lookup_done    (lookup_done),
     .table_write    (table_write),
+    .commit_publish (commit_publish),
+    .next_version   (next_version),
     .commit_flip    (commit_flip),
     .full_reload    (full_reload),
     .version        (version),

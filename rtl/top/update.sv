@@ -22,6 +22,8 @@ module update (
   output logic [3:0]      csr_register,
   output logic [31:0]     csr_data,
   output logic            table_write,
+  output logic            commit_publish,
+  output logic            next_version,
   output logic            commit_flip,
   output logic            full_reload,
   output logic [22:0]     commit_status
@@ -55,7 +57,6 @@ module update (
   logic          drained_valid;
   logic          drain_pending;
   logic [7:0]    drain_number;
-  logic          next_version;
   logic          bist_hold;
   logic          broadcast;
   logic          root_change;
@@ -68,8 +69,9 @@ module update (
   assign pop = head_valid && commit_state == COMMIT_IDLE && !bist_hold;
   assign broadcast = pop && head_register == REG_TDATA && high_held;
   assign root_change = pop && (head_register == REG_ROOT_BASE0 || head_register == REG_ROOT_BASE1);
-  assign settle_start = broadcast || root_change || (commit_state == COMMIT_WAIT && settle_count == 4'd0
-                        && !version_busy[next_version] && !drain_pending);
+  assign commit_publish = commit_state == COMMIT_WAIT && settle_count == 4'd0 && !version_busy[next_version]
+                          && !drain_pending;
+  assign settle_start = broadcast || root_change || commit_publish;
 
   // table writes and root bases
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,7 +154,7 @@ module update (
         end
         // the new version's table-valid bits reach every slice before any key of it
         COMMIT_WAIT: begin
-          if (settle_count == 4'd0 && !version_busy[next_version] && !drain_pending) begin
+          if (commit_publish) begin
             table_valid[{1'b0, next_version}] <= commit_flags[0];
             table_valid[{1'b1, next_version}] <= commit_flags[1];
             commit_state <= COMMIT_SETTLE;
