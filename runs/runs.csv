@@ -1,13 +1,13 @@
 run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
-lpm_slice-1-read-path,lpm_slice,,place,-0.131,-0.772,,,,499548,"intermediate RTL at 1339.2 um; read registers fixed at DOUT and A_DOUT limit corrected, from -0.903 ns"
-lpm_slice-2-channels,lpm_slice,,grt,0.362,0.000,-0.337,0,,469315,"bank module kept in place; flat synthesis gave -0.627 ns and 3065 congestion markers"
-lpm_slice-3-width,lpm_slice,,grt,0.362,0.000,-0.337,0,,469315,"width 1502.4 um for 61.6% utilization; 1339.2 um gave 77.3%"
-lpm_slice-4-grid,lpm_slice,,grt,0.376,0.000,-0.369,0,,471007,"TopMetal1 step 38.31 um gave a worst drop of 3.7 mV on VSS at 64 mW typical, against 25.5 mV at 76.62 um"
-lpm_slice-r8,lpm_slice,,grt,0.376,0.000,-0.369,0,,471007,"no overflow in the pin channels; SRAM input hold -0.153 ns fast and -0.369 ns slow; 38 delay cells ahead of SRAM inputs"
-lpm_slice-5-outline,lpm_slice,,grt,-0.157,-0.305,-0.128,926,,492582,"slice 1449.6 x 982.8 um for a 1.4:1 die of 6.99 mm2; soft blockage below the SRAM column took the markers from 3967 to 926"
-lpm_slice-6-clock-tree,lpm_slice,,grt,0.386,0.000,0.100,1,,478381,"channel fences removed before the tree; skew at global route 0.563 to 0.193 ns, markers 926 to 1"
-lpm_slice-7-route,lpm_slice,,final,0.237,0.000,0.102,,0,478891,"routed on Metal1-Metal5, 0 antenna violations; insertion 1.284 ns, skew 0.157 ns slow; setup margin 0.2 ns; equivalent to RTL"
-lpm_slice-8-gate,lpm_slice,,final,0.237,0.000,0.102,,0,478891,"flow gate passes; a misspelled port in a scratch SDC fails flow_sdc_lpm_slice"
-lpm_slice-9-signoff,lpm_slice,,final,0.025,0.000,0.086,,0,478891,"sign-off slack, electrical, clocks, placement, routing, antenna all pass; scan_out buffers added after the first run"
-kelpfish_lpm-1-grid,kelpfish_lpm,,place,1.618,0.000,,,,486588,"straps drawn from bus to bus: worst VDD drop 28.8 mV at a clock gate without tree, 1.3 mV mean, from 1380 mV with pieces abutting at the core edge"
-kelpfish_lpm-2-place,kelpfish_lpm,,place,1.632,0.000,,,,502856,"slice slow view and final abstract; die 3129.12 x 2233.98 um; 4 chains of 1304 to 1305 flops, 3 lockup latches"
+lpm_slice-1-read-path,lpm_slice,83f375b,place,-0.131,-0.772,,,,499548,"intermediate RTL at 1339.2 um; read registers fixed at DOUT and A_DOUT limit corrected, from -0.903 ns"
+lpm_slice-2-channels,lpm_slice,83f375b,grt,0.362,0.000,-0.337,0,,469315,bank module kept in place; flat synthesis gave -0.627 ns and 3065 congestion markers
+lpm_slice-3-width,lpm_slice,83f375b,grt,0.362,0.000,-0.337,0,,469315,width 1502.4 um for 61.6% utilization; 1339.2 um gave 77.3%
+lpm_slice-4-grid,lpm_slice,83f375b,grt,0.376,0.000,-0.369,0,,471007,"TopMetal1 step 38.31 um gave a worst drop of 3.7 mV on VSS at 64 mW typical, against 25.5 mV at 76.62 um"
+lpm_slice-r8,lpm_slice,83f375b,grt,0.376,0.000,-0.369,0,,471007,no overflow in the pin channels; SRAM input hold -0.153 ns fast and -0.369 ns slow; 38 delay cells ahead of SRAM inputs
+lpm_slice-5-outline,lpm_slice,52cc812,grt,-0.157,-0.305,-0.128,926,,492582,slice 1449.6 x 982.8 um for a 1.4:1 die of 6.99 mm2; soft blockage below the SRAM column took the markers from 3967 to 926
+lpm_slice-6-clock-tree,lpm_slice,52cc812,grt,0.386,0.000,0.100,1,,478381,"channel fences removed before the tree; skew at global route 0.563 to 0.193 ns, markers 926 to 1"
+lpm_slice-7-route,lpm_slice,52cc812,final,0.237,0.000,0.102,,0,478891,"routed on Metal1-Metal5, 0 antenna violations; insertion 1.284 ns, skew 0.157 ns slow; setup margin 0.2 ns; equivalent to RTL"
+lpm_slice-8-gate,lpm_slice,52cc812,final,0.237,0.000,0.102,,0,478891,flow gate passes; a misspelled port in a scratch SDC fails flow_sdc_lpm_slice
+lpm_slice-9-signoff,lpm_slice,52cc812,final,0.025,0.000,0.086,,0,478891,"sign-off slack, electrical, clocks, placement, routing, antenna all pass; scan_out buffers added after the first run"
+kelpfish_lpm-1-grid,kelpfish_lpm,e0e0dad,place,1.618,0.000,,,,486588,"straps drawn from bus to bus: worst VDD drop 28.8 mV at a clock gate without tree, 1.3 mV mean, from 1380 mV with pieces abutting at the core edge"
+kelpfish_lpm-2-place,kelpfish_lpm,e0e0dad,place,1.632,0.000,,,,502856,"slice slow view and final abstract; die 3129.12 x 2233.98 um; 4 chains of 1304 to 1305 flops, 3 lockup latches"
