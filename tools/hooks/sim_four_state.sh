@@ -1,0 +1,2 @@
+#!/bin/sh
+exec "${SIM:-poppy}" sim -nospecify --threads "${SIM_THREADS:-2}" "$@"
