@@ -24,4 +24,4 @@ ci:
 # what CI builds before it judges each level
 .PHONY: slice-build top-build
 slice-build: slice-final slice-views slice-gds
-top-build: top-place
+top-build: top-final top-gds

@@ -4,22 +4,29 @@ TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv rtl/wrap/*.sv)) rtl/slice/lpm_slice.sv
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
 SLICE_LEF ?= $(SLICE_BUILD)/lpm_slice.lef
 SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/lpm_slice_slow.lib)
+SLICE_VIEWS = $(wildcard $(foreach corner,slow fast typ,$(SLICE_BUILD)/lpm_slice_$(corner).lib))
 TOP_FLOW = flow/kelpfish_lpm/settings.tcl flow/kelpfish_lpm/load.tcl
 TOP_HOOKS = $(wildcard $(TOOL_HOOKS)/top_*.tcl)
 export TOP_BUILD TOP_SDC SLICE_LEF SLICE_LIB
 
-.PHONY: top-always top-synth top-floorplan top-place top-images top-early check-floorplan check-floorplan-bad
+.PHONY: top-always top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-ir top-images \
+  top-early top-eq top-gate top-signoff check-floorplan check-floorplan-bad
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
 
 # A stage runs when the stamp of its inputs differs from the stored one, whatever
-# the dates of the files say.
+# the dates of the files say. Otherwise only the date of its stamp is renewed, so
+# that the stamps' dates tell how far the last make call went.
 define top_stage
 	@mkdir -p $(TOP_BUILD)
 	@if $(STAMP) check $@.stamp $(2) -- $(TOOL_VERSIONS); then \
-	  echo "$@ is up to date"; \
+	  echo "$@ is up to date"; touch $@.stamp; \
 	else \
 	  echo "$(1)" && start=$$(date +%s) && \
 	  $(1) > $(TOP_BUILD)/$(3).log 2>&1 || { tail -20 $(TOP_BUILD)/$(3).log; exit 1; }; \
@@ -33,7 +40,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
 	$(call top_stage,$(SYNTH) $(TOP_SYNTH_SCRIPT) kelpfish_lpm $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(SLICE_LIB),synth)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) flow/kelpfish_lpm/floorplan.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_VIEWS) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
 
 $(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/scan_swap.tcl,$(TOP_BUILD)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl $(TOP_FLOW),scan_swap)
@@ -44,12 +51,92 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl top-a
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/place.tcl,$(TOP_BUILD)/pdn.odb $(TOP_SDC) flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl $(TOP_FLOW) $(TOP_HOOKS),place)
 
+# The clock tree balances the top against the slices' own trees, which it reads
+# from their views and from the arrivals of the routed slice.
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/kelpfish_lpm/cts.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/cts.tcl,$(TOP_BUILD)/place.odb $(TOP_SDC) $(SLICE_BUILD)/final.arrivals.rpt flow/kelpfish_lpm/cts.tcl $(TOP_FLOW) $(TOP_HOOKS),cts)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/kelpfish_lpm/grt.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/grt.tcl,$(TOP_BUILD)/cts.odb $(TOP_SDC) flow/kelpfish_lpm/grt.tcl $(TOP_FLOW) $(TOP_HOOKS),grt)
+
+# The detailed router runs on more threads than the other stages.
+TOP_ROUTE_THREADS ?= 8
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/kelpfish_lpm/route.tcl top-always
+	$(call top_stage,$(call PNR_RUN_ON,$(TOP_ROUTE_THREADS)) flow/kelpfish_lpm/route.tcl,$(TOP_BUILD)/grt.odb $(TOP_SDC) flow/kelpfish_lpm/route.tcl $(TOP_FLOW) $(TOP_HOOKS),route)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/kelpfish_lpm/final.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BUILD)/route.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl $(TOP_FLOW) $(TOP_HOOKS),final)
+
+# GDS merge by KLayout: the routed DEF with the kit's cell and SRAM layouts and
+# the slice's own GDS
+TOP_GDS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(SLICE_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/gds.py top-always
+	$(call top_stage,klayout -zz -r flow/kelpfish_lpm/gds.py -rd def_path=$(TOP_BUILD)/final.def -rd out=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd slice_lef=$(SLICE_LEF) \
+	  -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS))),$(TOP_BUILD)/final.def flow/kelpfish_lpm/gds.py $(TOP_GDS_LIBS) $(SLICE_LEF),gds)
+
+# TopMetal2 spacing of the wide supply lines, measured on the merged GDS
+top-gds: $(TOP_BUILD)/final.gds
+	$(PYTHON) scripts/tm2_spacing.py --require --cell kelpfish_lpm --markers $(TOP_BUILD)/tm2.markers $(TOP_BUILD)/final.gds
+
+# static drop of the routed top at the typical corner, with the slices' power
+top-ir: $(TOP_BUILD)/ir.log
+$(TOP_BUILD)/ir.log: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/ir.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/ir.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/ir.power.rpt flow/kelpfish_lpm/ir.tcl $(TOP_FLOW),ir)
+
 # placement picture, drawn by OpenROAD from the DEF
 top-images: $(TOP_BUILD)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/kelpfish_lpm/images.tcl > $(TOP_BUILD)/images.log 2>&1
 
 top-early: $(TOP_BUILD)/place.odb
 	$(SIGNOFF) run signoff/kelpfish_lpm.toml --early $(TOP_BUILD)/place.def
+
+# equivalence of the routed top netlist with the top RTL, the slices and SRAMs
+# as boxes
+# The checker refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one folder below.
+# The chains drive the scan outputs where the RTL ties them low, so the scan
+# outputs are taken off the reference and off a copy of the netlist (scan_out is
+# the last port there), and scan_en is held low by the job.
+TOP_EQ = $(shell realpath -m $(TOP_BUILD))/eq
+TOP_EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/lpm_slice_slow.lib
+top-eq: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/in
+	cp $(TOP_EQ_LIBS) $(TOP_EQ)/in/
+	cp -r $(TOP_BUILD)/synth_stages $(TOP_EQ)/in/stages
+	$(call EQ_REFERENCE,kelpfish_lpm,$(TOP_EQ_LIBS),scan_out,$(TOP_EQ)/in/ref.v,$(filter-out rtl/slice/%,$(TOP_RTL))) > $(TOP_EQ)/ref.log 2>&1
+	sed -e '/^    scan_in,$$/{N;s/^    scan_in,\n    scan_out);$$/    scan_in);/}' \
+	  -e 's/^ output \[11:0\] scan_out;$$/ wire [11:0] scan_out;/' $(TOP_BUILD)/final.v > $(TOP_EQ)/in/final.v
+	test $$(diff $(TOP_BUILD)/final.v $(TOP_EQ)/in/final.v | grep -c '^[<>]') -eq 5
+	cp $(EQ_JOBS)/kelpfish_lpm.yaml $(TOP_EQ)/
+	cd $(TOP_EQ) && $(EQ_RUN) kelpfish_lpm.yaml
+
+# CI gate on the last stage that the flow reached: each stage counts once its
+# stamp is newer than that of the stage before
+TOP_GATE_STAGES = place cts grt route final
+top-gate:
+	@stage=""; previous=""; \
+	for next in $(TOP_GATE_STAGES); do \
+	  test -f $(TOP_BUILD)/$$next.odb -a -f $(TOP_BUILD)/$$next.odb.stamp || break; \
+	  test -z "$$previous" || test ! $(TOP_BUILD)/$$next.odb.stamp -ot $(TOP_BUILD)/$$previous.odb.stamp || break; \
+	  stage=$$next; previous=$$next; \
+	done; \
+	test -n "$$stage" || { echo "top-gate: the top flow has no placed database"; exit 1; }; \
+	echo "top-gate: $$stage"; \
+	GATE_LEVEL=kelpfish_lpm GATE_STAGE=$$stage GATE_DB=$(TOP_BUILD)/$$stage.odb GATE_SDC=$(TOP_SDC) \
+	  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/lpm_slice_slow.lib" \
+	  GATE_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_BUILD)/lpm_slice_fast.lib" \
+	  GATE_DRC=$(TOP_BUILD)/$$stage.drc.rpt GATE_LAYERS=Metal1-Metal5 \
+	  $(PNR_RUN) scripts/flow_gate.tcl > $(TOP_BUILD)/gate.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|FLOW GATE)|rror' $(TOP_BUILD)/gate.log; exit $$status
+
+# sign-off groups that judge the routed top
+TOP_SIGNOFF_GROUPS ?= slack,electrical,clocks,placement,routing,antenna,grid
+top-signoff: $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/kelpfish_lpm.toml --only $(TOP_SIGNOFF_GROUPS)
 
 # floorplan and scan targets of both levels, and the check's own failure case
 check-floorplan: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/place.odb

@@ -11,3 +11,7 @@ lpm_slice-8-gate,lpm_slice,52cc812,final,0.237,0.000,0.102,,0,478891,flow gate p
 lpm_slice-9-signoff,lpm_slice,52cc812,final,0.025,0.000,0.086,,0,478891,"sign-off slack, electrical, clocks, placement, routing, antenna all pass; scan_out buffers added after the first run"
 kelpfish_lpm-1-grid,kelpfish_lpm,e0e0dad,place,1.618,0.000,,,,486588,"straps drawn from bus to bus: worst VDD drop 28.8 mV at a clock gate without tree, 1.3 mV mean, from 1380 mV with pieces abutting at the core edge"
 kelpfish_lpm-2-place,kelpfish_lpm,e0e0dad,place,1.632,0.000,,,,502856,"slice slow view and final abstract; die 3129.12 x 2233.98 um; 4 chains of 1304 to 1305 flops, 3 lockup latches"
+kelpfish_lpm-3-clock-tree,kelpfish_lpm,,final,1.499,0.000,0.105,,0,521636,"gates at the root; one buffer ahead of each slice clock pin; flat skew 0.267 ns slow and 0.114 fast, from 0.512 and 0.342 estimated at global route without buffers"
+kelpfish_lpm-4-route,kelpfish_lpm,,final,1.499,0.000,0.105,0,0,521636,"1188 slice-edge diodes; 2 congestion markers, none in the centre channel; synchronizers at the root and capture-mode repair took capture from -1.312 to +2.735 ns; equivalent to RTL"
+kelpfish_lpm-5-strip-straps,kelpfish_lpm,,final,1.499,0.000,0.105,0,0,521636,"extra 6 um VDD straps in the end strips: worst top-cell drop 10.1 to 7.4 mV with slice power lumped at the slice pins (11.0 and 12.9 mV there)"
+kelpfish_lpm-6-signoff,kelpfish_lpm,,final,1.266,0.000,0.094,,0,521636,"slack, electrical, clocks, placement, routing, antenna, grid pass; electrical and capture recovery failed in the first two runs"

@@ -92,11 +92,27 @@ if {$routed} {
 # unconstrained endpoints
 set report ""
 set unconstrained -1
-if {![catch {with_output_to_variable report {check_setup -unconstrained_endpoints}}]} {
+set unread 0
+if {![catch {with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}}]} {
   set unconstrained 0
-  regexp {There (?:are|is) (\d+) unconstrained endpoint} $report -> unconstrained
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name] || [string match "There *" $name] || [string match {\[*} $name]} continue
+    # an input port that drives nothing is reported by some timers, but no
+    # path ends there: the header bytes that hold no key field are unread
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      incr unread
+      continue
+    }
+    incr unconstrained
+    if {$unconstrained <= 10} {
+      puts "unconstrained: $name"
+    }
+  }
 }
-verdict unconstrained [expr {$unconstrained == 0}] "endpoints=$unconstrained"
+verdict unconstrained [expr {$unconstrained == 0}] "endpoints=$unconstrained unread_inputs=$unread"
 
 # macros inside the die, on the grid and apart
 set block [ord::get_db_block]

@@ -90,6 +90,37 @@ foreach layer {TopMetal1 TopMetal2} {
   add_pdn_stripe -grid top -layer $layer -width $strap_width -spacing [expr {$step - $strap_width}] \
     -pitch [expr {2 * $step}] -offset $start_centre -starts_with [expr {$start_type eq "VDD" ? "POWER" : "GROUND"}]
 }
+
+# end strip straps
+# The header and result registers fill the end strips more densely than the
+# spine, and cells at the strip edges lie up to 51 um of Metal1 rail from the
+# nearest VDD strap. A narrower VDD strap goes between each two straps of the
+# step that lie in one end strip, which shortens that way to about 33 um.
+set slice_left 1e9
+set slice_right 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_slice"} continue
+  set slice_left [expr {min($slice_left, [[$inst getBBox] xMin] / double($dbu))}]
+  set slice_right [expr {max($slice_right, [[$inst getBBox] xMax] / double($dbu))}]
+}
+set half_width [expr {$strap_width / 2.0}]
+foreach {low high} [list 0.0 $slice_left $slice_right $die_width] {
+  set centres {}
+  for {set centre $start_centre} {$centre + $half_width <= $die_width} {set centre [expr {$centre + $step}]} {
+    if {$centre - $half_width >= $low && $centre + $half_width <= $high} {
+      lappend centres $centre
+    }
+  }
+  if {[llength $centres] < 2} continue
+  set first [expr {([lindex $centres 0] + [lindex $centres 1]) / 2.0}]
+  foreach layer {TopMetal1 TopMetal2} {
+    add_pdn_stripe -grid top -layer $layer -width $strip_strap_width -pitch $step -offset $first \
+      -number_of_straps [expr {[llength $centres] - 1}] -nets VDD
+  }
+  puts [format "pdn: %d VDD straps of %.2f um between x %.2f and %.2f" [expr {[llength $centres] - 1}] \
+    $strip_strap_width $low $high]
+}
+
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns $stack_columns
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 define_pdn_grid -macro -name slices -cells lpm_slice -grid_over_boundary

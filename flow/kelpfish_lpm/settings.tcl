@@ -4,10 +4,11 @@ set slice_lef $::env(SLICE_LEF)
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 
 # libraries
-set stdcell_libs [list \
-  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
-set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
+# The slices are timed by their views, one a corner, once they exist.
+set slice_build $::env(SLICE_BUILD)
+set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $slice_build/lpm_slice_slow.lib]
+set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $slice_build/lpm_slice_fast.lib]
+set liberty(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $slice_build/lpm_slice_typ.lib]
 
 # floorplan
 set site CoreSite
@@ -31,6 +32,9 @@ set south_pin_layers {Metal2 Metal4}
 
 # power grid
 set followpin_width 0.44
+# The extra VDD straps of the end strips keep over 5 um from the straps of the
+# step on either side, as TopMetal2 requires beside lines wider than 5 um.
+set strip_strap_width 6.0
 set stack_columns 4
 
 # routing
@@ -47,3 +51,50 @@ set scan_sync_first {*.first*}
 # placement
 set place_density 0.55
 set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# timing repair
+# Setup repair keeps 0.2 ns in hand for the wires that sign-off reads about 11%
+# above the flow's extraction. Hold repair keeps 0.05 ns at every end.
+set setup_margin 0.2
+set hold_margin 0.05
+# The reset paths of the test modes are repaired under the capture constraints.
+set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
+
+# clock tree
+# The clock gates, the ring clock mux and the reset synchronizers stand in two
+# spine rows just above the channel mouth, where the clock and the resets arrive
+# from the south pins. Leaves drive at most eight sinks, the fanout limit of the
+# IHP Liberty. The skew bound leaves room within the 0.7 ns over both levels for
+# the 0.16 ns that a slice spreads its own sinks.
+set clock_gate_order {u_header_gate {g_slice_gate[0]} {g_slice_gate[2]} u_ring_clock_mux {g_slice_gate[3]} {g_slice_gate[1]} u_collect_gate}
+set clock_gate_spacing 4.8
+set reset_sync_order {u_core_reset u_crossing_core_reset u_core_reset_ring u_ring_reset u_crossing_ring_reset}
+set cts_cluster_size 8
+set cts_cluster_diameter 100.0
+set cts_max_skew 0.25
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_ndr half
+set slice_arrivals $slice_build/final.arrivals.rpt
+# Delay ahead of the slice clock pins, added on the global routes. One
+# sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes
+# read the spine's clock branches about 0.2 ns later than extraction does, so a
+# buffer goes in only where a whole buffer's delay is missing.
+set slice_clock_buffer sg13g2_buf_2
+set slice_clock_step 0.18
+set slice_clock_rounds 8
+
+# global route
+set layer_adjustment {Metal1 0.5 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_drc_iterations 64
+
+# fill
+# Filler cells only. The decap cells break the Metal1 spacing rule next to some
+# cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
