@@ -1,0 +1,105 @@
+# The project's own checks of what the sign-off command does not measure. Each
+# runs on the slice alone and on the top with its four slices, flat. A level
+# whose final files are missing fails.
+CHECK_BUILD ?= $(BUILD)/own-checks
+CHECK_LEVELS ?= lpm_slice kelpfish_lpm
+CHECK_MODES ?= func shift capture
+STA_RUN ?= sta -no_init -no_splash -threads 4 -exit
+SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
+SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
+CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
+
+.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-own-bad
+
+check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop
+
+# flat loads
+flat_lpm_slice = FLAT_TOP=lpm_slice FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
+flat_kelpfish_lpm = FLAT_TOP=kelpfish_lpm FLAT_NETLISTS="$(TOP_BUILD)/final.v $(SLICE_BUILD)/final.v" \
+  FLAT_SPEF=$(TOP_BUILD)/final.spef FLAT_BLOCKS="lpm_slice $(SLICE_BUILD)/final.spef"
+
+# $(call flat_check,script,name,level,mode)
+flat_check = $(flat_$(3)) FLAT_MODE=$(4) FLAT_SDC=sdc/$(3)/$(4).sdc \
+  CLOCK_REPORT=$(CHECK_BUILD)/$(2).$(3).$(4).rpt TIMING_REPORT=$(CHECK_BUILD)/$(2).$(3).$(4).rpt \
+  $(STA_RUN) scripts/$(1) > $(CHECK_BUILD)/$(2).$(3).$(4).log 2>&1 || status=1; \
+  $(CHECK_SUMMARY) $(CHECK_BUILD)/$(2).$(3).$(4).log;
+
+# clock tree: insertion, skew and clock-path slew
+check-clock:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(call flat_check,clock_report.tcl,clock,$(level),$(mode)))) \
+	exit $$status
+
+# setup and hold across the hierarchy
+check-flat-timing:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(call flat_check,flat_timing.tcl,timing,$(level),$(mode)))) \
+	exit $$status
+
+# wide TopMetal2 spacing: the slice has no TopMetal2, the top must have it
+check-tm2:
+	@status=0; \
+	$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds || status=1; \
+	$(PYTHON) scripts/tm2_spacing.py $(TOP_BUILD)/final.gds --require --markers $(CHECK_BUILD)/tm2.kelpfish_lpm.txt || status=1; \
+	exit $$status
+
+# standard-cell power ratios from the final netlists of both levels
+POWER_SCOPE = power_trace/bench/dut
+check-power:
+	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
+	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power
+
+# Until the top is routed, the slices' share alone, with the top simulated as
+# RTL. It ends as an estimate, never as a pass.
+check-power-slice:
+	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(SLICE_BUILD)/final.v --power-top lpm_slice \
+	  --spef $(SLICE_BUILD)/final.spef $(foreach slice,0 1 2 3,--scope '$(POWER_SCOPE)/g_slice[$(slice)]/u_slice') \
+	  --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power_slice \
+	  --estimate "the top is simulated as RTL and left out of the power, only the four slices count"
+
+# scan shift through every chain
+check-scan:
+	@status=0; \
+	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
+	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/scan.lpm_slice || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top kelpfish_lpm --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	  --chains $(TOP_BUILD)/chains.txt --slice-chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
+	  --work $(CHECK_BUILD)/scan.kelpfish_lpm || status=1; \
+	exit $$status
+
+# no unknown control output after reset, on the RTL and on the final netlists
+check-xprop:
+	@status=0; \
+	SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/xprop.rtl.log || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/xprop.netlist.log \
+	  --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v || status=1; \
+	exit $$status
+
+# Each check on an input that it must reject: tight limits on the routed slice,
+# the hand-drawn TopMetal2 lines, a chain listing one flop short, and the RTL
+# without reset. The power check reuses the slices' traces of check-power-slice.
+# $(call expect_fail,name,command)
+expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
+    echo "check-own-bad: $(1) passed a bad input"; status=1; \
+  else \
+    echo "check-own-bad: $(1) failed as it should: $$(grep -m1 -E '^FAIL' $(CHECK_BUILD)/bad.$(1).log)"; \
+  fi;
+check-own-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(call expect_fail,clock,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc CLOCK_SKEW_LIMIT=0.1 \
+	  CLOCK_SLEW_LIMIT=0.1 CLOCK_REPORT=$(CHECK_BUILD)/bad.clock.rpt $(STA_RUN) scripts/clock_report.tcl) \
+	$(call expect_fail,flat-timing,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=0.5 \
+	  TIMING_REPORT=$(CHECK_BUILD)/bad.timing.rpt $(STA_RUN) scripts/flat_timing.tcl) \
+	$(call expect_fail,tm2,$(PYTHON) scripts/tm2_spacing.py tests/cases/own_checks/tm2_lines.gds) \
+	$(call expect_fail,tm2-missing,$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds --require) \
+	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
+	  --chains tests/cases/own_checks/chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
+	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
+	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(SLICE_BUILD)/final.v --power-top lpm_slice \
+	  --spef $(SLICE_BUILD)/final.spef $(foreach slice,0 1 2 3,--scope '$(POWER_SCOPE)/g_slice[$(slice)]/u_slice') \
+	  --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power_slice --reuse-traces --quarter-limit 30) \
+	exit $$status

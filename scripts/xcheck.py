@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Four-state check that no control output of kelpfish_lpm is unknown after reset.
+
+The testbench tests/xprop/kelpfish_lpm_xprop_tb.sv runs on the RTL of the
+design description, or with --netlist on final netlists, which then replace
+the RTL modules of their names. Cells and SRAMs run on the kit's models.
+"""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+MODELS = [
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+    os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+    os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
+]
+BENCH = "tests/xprop/kelpfish_lpm_xprop_tb.sv"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--sim", required=True, help="four-state simulator command, given the files and the top")
+    parser.add_argument("--log", required=True)
+    parser.add_argument("plusargs", nargs="*", help="plusargs of the testbench, such as +no_reset")
+    args = parser.parse_args()
+
+    files = json.load(open(args.design))["files"]
+    for path in files + args.netlist + MODELS + [BENCH]:
+        if not os.path.exists(path):
+            print(f"FAIL xprop: {path} is missing")
+            return 1
+    replaced = set()
+    for path in args.netlist:
+        replaced |= set(re.findall(r"^module\s+(\S+)", open(path).read(), re.M))
+    rtl = [path for path in files if os.path.splitext(os.path.basename(path))[0] not in replaced]
+    what = "netlists " + ", ".join(args.netlist) if args.netlist else "RTL"
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
+    command = shlex.split(args.sim) + MODELS + rtl + args.netlist + [BENCH, "--top", "kelpfish_lpm_xprop_tb"] + args.plusargs
+    with open(args.log, "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    text = open(args.log).read()
+    for line in re.findall(r"^ERROR \d+ .*$", text, re.M)[:10]:
+        print(f"  {line}")
+    summary = re.search(r"^XPROP (\d+) core cycles checked, (\d+) results, (\d+) ring beats, (\d+) unknown outputs", text, re.M)
+    passed = status == 0 and summary and re.search(r"^XPROP PASS", text, re.M)
+    if summary:
+        cycles, results, beats, unknown = summary.groups()
+        print(f"{'PASS' if passed else 'FAIL'} xprop on the {what}: {cycles} core cycles, {results} results and "
+              f"{beats} ring beats checked, {unknown} unknown outputs")
+    else:
+        print("\n".join(text.splitlines()[-10:]))
+        print(f"FAIL xprop on the {what}: the simulation ended with status {status} and no summary")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
