@@ -1,6 +1,5 @@
-# The project's own checks of what the sign-off command does not measure. Each
-# runs on the slice alone and on the top with its four slices, flat. A level
-# whose final files are missing fails.
+# Checks of what the sign-off command does not measure, on the slice alone and
+# on the top with its four slices, flat. A level without its final files fails.
 CHECK_BUILD ?= $(BUILD)/own-checks
 CHECK_LEVELS ?= lpm_slice kelpfish_lpm
 CHECK_MODES ?= func shift capture

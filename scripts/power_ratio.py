@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power at idle and at quarter load against full load.
-
-The testbench runs workload, quarter and idle on the netlists given, each
-with a switching-activity trace (SAIF) over the window that the run prints.
-OpenSTA then reports power at the typical corner for each scope given, with
-the extracted parasitics, and the scopes add up. Standard-cell power is the
-total less the SRAMs (and pads). The idle run must also select no SRAM:
-A_MEN and A_BIST_MEN stay low at every SRAM throughout its window.
-"""
+"""Standard-cell power at idle and at quarter load against full load."""
 
 import argparse
 import json
@@ -187,7 +179,7 @@ def simulate(args, design, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json", help="design description with the RTL and bench files")
     parser.add_argument("--netlist", action="append", required=True,
                         help="final netlist, simulated in place of the RTL module of its name and timed for power")

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a final netlist.
-
-The chains come from the stitch listing (chains.txt). At the top, the slice
-chains are added for each slice, on scan_in and scan_out bits 2s+1:2s. A
-testbench is written for the netlist, the simulator runs it with test_mode
-and scan_en high and clk at 40 ns, and each chain must show its pattern at
-scan_out exactly its length of cycles later.
-"""
+"""Shift a pattern through every scan chain of a final netlist."""
 
 import argparse
 import os
@@ -76,6 +69,7 @@ def write_bench(path, top, ports, chains, seed):
     lines.append(",\n".join(f"    .{name}({name})" for name in sorted(ports)))
     lines.append("  );")
     lines.append("")
+    lines.append("  // 25 MHz shift clock")
     lines.append("  always #20 clk = ~clk;")
     lines.append("")
     lines.append("  int errors [" + str(len(chains)) + "];")
@@ -108,7 +102,7 @@ def write_bench(path, top, ports, chains, seed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True, help="final netlist, the top's first")
     parser.add_argument("--chains", required=True, help="chains.txt of the top level")
@@ -123,6 +117,7 @@ def main():
             print(f"FAIL scan: {path} is missing")
             return 1
     chains = read_chains(args.chains)
+    # slice s shifts on scan_in and scan_out bits 2s+1:2s
     if args.slice_chains:
         for copy in range(SLICES):
             chains += [(2 * copy + scan_in, 2 * copy + scan_out, length)

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""TopMetal2 spacing of wide lines (the kit's rule TM2.bR) on a GDS.
-
-Lines of TopMetal2 wider than 5 um keep 5 um from any other TopMetal2 where
-the two run side by side for more than 50 um. The layer is taken from the
-kit's layer map. A layout without TopMetal2 is reported as N/A, which fails
-with --require.
-"""
+"""TopMetal2 space to wide lines (the kit's rule TM2.bR) on a GDS."""
 
 import argparse
 import os
@@ -25,7 +19,7 @@ def drawn_layer(map_path, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
     parser.add_argument("--cell", help="top cell, when the file has several")
     parser.add_argument("--map", default=KIT_MAP, help="the kit's layer map")

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state check that no control output of kelpfish_lpm is unknown after reset.
-
-The testbench tests/xprop/kelpfish_lpm_xprop_tb.sv runs on the RTL of the
-design description, or with --netlist on final netlists, which then replace
-the RTL modules of their names. Cells and SRAMs run on the kit's models.
-"""
+"""Four-state check that no control output of kelpfish_lpm is unknown after reset."""
 
 import argparse
 import json
@@ -25,7 +20,7 @@ BENCH = "tests/xprop/kelpfish_lpm_xprop_tb.sv"
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--sim", required=True, help="four-state simulator command, given the files and the top")
