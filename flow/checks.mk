@@ -39,6 +39,7 @@ check-flat-timing:
 
 # wide TopMetal2 spacing: the slice has no TopMetal2, the top must have it
 check-tm2:
+	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
 	$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds || status=1; \
 	$(PYTHON) scripts/tm2_spacing.py $(TOP_BUILD)/final.gds --require --markers $(CHECK_BUILD)/tm2.kelpfish_lpm.txt || status=1; \
