@@ -86,7 +86,10 @@ Runs
 ``make model`` runs each model in the settings below, on 2 threads with a
 limit of 300 s each, and then runs each model with one design rule removed,
 which must end in the counterexample named. A run that times out or gives any
-other result fails.
+other result fails. The times below are from one run of ``make model``, which
+took 19 minutes, with other jobs on the machine. Times of the same runs varied
+by up to a quarter between runs. Each run with a rule removed found its
+counterexample within 115,000 states and 2 s.
 
 .. list-table:: Runs that must pass
    :header-rows: 1
@@ -97,19 +100,24 @@ other result fails.
      - Time
    * - update-bursts
      - 3 words, 5 frames in flight, no resets, no BIST, progress not checked
-     - RESULT_BURSTS
+     - 6,643,205
+     - 87 s
    * - update-resets
      - 2 words, 2 frames in flight, both resets, no BIST
-     - RESULT_RESETS
+     - 3,913,741
+     - 145 s
    * - update-bist
      - 2 words, 1 frame in flight, one BIST run, no resets, keys only to the BIST slice, progress not checked, commit numbers modulo 2
-     - RESULT_BIST
+     - 15,329,024
+     - 206 s
    * - update-bist-resets
      - 2 words, 1 frame in flight, repeated BIST, core reset, no walks, commit numbers modulo 2
-     - RESULT_BIST_RESETS
+     - 4,727,462
+     - 197 s
    * - pipeline
      - as described above
-     - RESULT_PIPELINE
+     - 628,356
+     - 212 s
 
 What the models leave out
 -------------------------

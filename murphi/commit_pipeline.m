@@ -162,6 +162,7 @@ ruleset key_offered: boolean; walk_ends: boolean; ready: boolean; request: Reque
     current: Version;
     current_valid: Valid;
     write_request: boolean;
+    writes_done: boolean;
     new: Version;
     increments: array [Version] of 0..1;
     decrements: array [Version] of 0..1;
@@ -314,6 +315,7 @@ ruleset key_offered: boolean; walk_ends: boolean; ready: boolean; request: Reque
     -- update: writes, commit wait, valid bits, then the version flip
     current := version;
     current_valid := table_valid;
+    writes_done := write_timer = 0;
     new := 1 - version;
     if update_state = UpdateIdle & request = Write then
       write_timer := write_cycles;
@@ -331,7 +333,7 @@ ruleset key_offered: boolean; walk_ends: boolean; ready: boolean; request: Reque
         commit_valid := request = CommitValid;
       end;
     case CommitWaiting:
-      if (write_timer = 0 | !commit_waits_for_writes) & counts[new] = 0 & !drain_pending then
+      if (writes_done | !commit_waits_for_writes) & counts[new] = 0 & !drain_pending then
         table_valid[new] := commit_valid;
         undefine commit_valid;
         if flip_waits_for_valid then

@@ -86,9 +86,9 @@ $(MURPHI_OUT)/$(1).result: murphi/$($(1).model).m murphi/murphi.mk
 	  status=$$$$?; seconds=$$$$(( $$$$(date +%s) - start )); \
 	  states=$$$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MURPHI_OUT)/$(1).log | tail -1 | cut -d' ' -f1); \
 	  if grep -q '$($(1).expect)' $(MURPHI_OUT)/$(1).log; then \
-	    echo "$(1) PASS $$$${states:-?} states $$$${seconds} s exit $$$$status" > $$@; \
+	    echo "$(1): $($(1).expect) ($$$${states:-?} states, $$$${seconds} s)" > $$@; \
 	  else \
-	    echo "$(1) FAIL exit $$$$status, expected: $($(1).expect)"; tail -5 $(MURPHI_OUT)/$(1).log; exit 1; \
+	    echo "$(1) failed with exit $$$$status, expected: $($(1).expect)"; tail -5 $(MURPHI_OUT)/$(1).log; exit 1; \
 	  fi
 endef
 
