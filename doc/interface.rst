@@ -417,8 +417,8 @@ block sets the status and, for a read, replaces the two data beats.
 * A read is answered from the ring-side register file with status done. A read
   of an unmapped register is answered with error and data 0.
 * A write to ``RING_CTRL`` is performed on the ring side and answered done.
-* Any other write is answered error while the core-reset bit is set, or when the
-  register is unmapped or read-only. Otherwise it is posted into the
+* Any other write is answered error while the core-reset bit or the ring-reset
+  bit is set, or when the register is unmapped or read-only. Otherwise it is posted into the
   crossing FIFO (8 entries) and answered done, or answered retry when the FIFO
   is full.
 * After a write to ``TADDR``, ``TDATA`` or ``COMMIT`` is answered retry, every
@@ -429,6 +429,30 @@ block sets the status and, for a read, replaces the two data beats.
 * A write to ``COMMIT`` is answered retry while the commit count is not loaded.
 
 Posted writes take effect in the core in the order in which they were posted.
+
+Software must keep these rules, without which a commit can flip a table that
+lacks some of its words:
+
+#. No ``TADDR`` is sent while an earlier ``TDATA`` or ``COMMIT`` frame is
+   unanswered.
+#. After a retry, the burst restarts with a ``TADDR`` at the word that failed.
+   A frame that comes back with no answer counts as retried.
+#. After an error answer, software waits for every answer, reads
+   ``RING_STATUS``, clears the reset bits that it saw set, and waits until the
+   commit count is loaded. After a core reset it writes a full table. After a
+   ring reset alone it repeats the whole update from its first write if the
+   commit count equals the number of the last drained commit, and polls for
+   the commit if the count is one more.
+#. Each commit's number is the previous number plus one, and ``RING_STATUS``
+   shows it once the commit is answered done. Software has at most one commit
+   outstanding, and posts no write for the next update before its commit is
+   drained.
+
+While a reset bit is set, a write other than ``RING_CTRL`` is answered error
+ahead of any retry. After power-up ``RING_STATUS`` reads with bits 0, 1 and 3
+set. At the specified clock rates the core takes a posted write within a few
+core cycles unless a commit is waiting, so a ring reset loses at most the last
+write answered done.
 
 Registers
 ---------
@@ -449,11 +473,11 @@ Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
    * - 0x01
      - ``RING_STATUS``
      - read
-     - [0] core-reset bit, [1] retry lock, [2] commit count loaded, [15:8] commits accepted
+     - [0] core-reset bit, [1] retry lock, [2] commit count loaded, [3] ring-reset bit, [15:8] commits accepted
    * - 0x02
      - ``RING_CTRL``
      - write, ring side
-     - [0] writing 1 clears the core-reset bit
+     - [0] writing 1 clears the core-reset bit, [1] writing 1 clears the ring-reset bit. A bit written as 0 is left as it is.
    * - 0x10
      - ``COMMIT_STATUS``
      - read, snapshot
@@ -530,11 +554,14 @@ lost and produce no result. The crossing FIFO is emptied. The ring side keeps
 forwarding frames, sets the core-reset bit, and unloads the commit count.
 
 ``ring_rst_n`` alone clears the ring station, the ring-side register file and
-the crossing FIFO, unloads the commit count and sets the retry lock. It leaves
+the crossing FIFO, unloads the commit count, and sets the retry lock and the
+ring-reset bit. Writes that were answered done but had not left the FIFO are
+lost, and the ring-reset bit makes every later write other than ``RING_CTRL``
+fail until software has seen the reset and cleared the bit. It leaves
 the core-reset bit as it is, and the bit is set whenever ``rst_n`` is low, also
 during a ring reset. Frames on the ring during the reset are dropped. The core
 domain keeps working, including lookups, and keeps its version, tables and
-commit numbers. Writes that were in the FIFO are lost.
+commit numbers.
 
 After either reset the ring side loads the commit count from the core's count
 of received commits in the first snapshot. Until then ``RING_STATUS`` bit 2 and

@@ -248,7 +248,7 @@ specification and should be added to it.
   empty, so a second BIST start is rejected. The core reset clears the stale bits,
   so software writes a full table after a core reset.
 * A TADDR answered retry sets the retry lock, as a TDATA or COMMIT does.
-* A ring reset sets a ring-reset bit (proposed as ``RING_STATUS`` [3]) and leaves
+* A ring reset sets a ring-reset bit (``RING_STATUS`` [3]) and leaves
   the core-reset bit as it is. While either bit is set, every write other than
   ``RING_CTRL`` is answered error. ``RING_CTRL`` [1] clears the ring-reset bit,
   and each bit is cleared only when written as 1.

@@ -107,6 +107,10 @@ module kelpfish_lpm_tb;
   logic [1:0]  versions_loaded = 2'b00;
   longint unsigned parity_cleared = 0;
 
+  // reset bits of RING_STATUS, set at power-up by both resets
+  logic        core_reset_bit = 1'b1;
+  logic        ring_reset_bit = 1'b1;
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0t bench: %s", $time, message);
@@ -268,11 +272,21 @@ module kelpfish_lpm_tb;
     versions_notable = 2'b11;
     versions_loaded = 2'b00;
     parity_cleared = 0;
+    core_reset_bit = 1'b1;
     traffic.table_flags[0] = 2'b00;
     traffic.table_flags[1] = 2'b00;
     ring.forget_pointer();
     push_state();
   endtask
+
+  task automatic forget_ring();
+    ring_reset_bit = 1'b1;
+    ring.forget_pointer();
+  endtask
+
+  function automatic logic [31:0] reset_bits();
+    return {28'd0, ring_reset_bit, 2'b00, core_reset_bit};
+  endfunction
 
   // resets
   task automatic core_reset(input real length_ns);
@@ -286,7 +300,7 @@ module kelpfish_lpm_tb;
   // the first ring cycle out of reset
   task automatic ring_reset(input real length_ns);
     ring_rst_n = 1'b0;
-    ring.forget_pointer();
+    forget_ring();
     #(length_ns);
     @(posedge ring_clk);
     #1;
@@ -304,7 +318,7 @@ module kelpfish_lpm_tb;
       ring_rst_n = 1'b0;
     end
     forget_core();
-    ring.forget_pointer();
+    forget_ring();
     #(length_ns);
     if (ring_lead_ns >= 0) begin
       ring_rst_n = 1'b1;
@@ -346,20 +360,61 @@ module kelpfish_lpm_tb;
                    what, register, data, polls, value, mask));
   endtask
 
-  // after a core reset the ring side refuses writes until software has seen it
-  task automatic do_recover_core();
-    logic [31:0] data;
+  task automatic do_expect_refused(input string what);
     int status;
-    do_wait_register(REG_RING_STATUS, 32'h1, 32'h1, 20, "core-reset bit after core reset", data);
     ring.write_raw(REG_CONFIG, 32'd12, status);
     if (status != ST_ERROR)
-      fail($sformatf("write with the core-reset bit set answered %s", status_name(status)));
+      fail($sformatf("CONFIG write %s answered %s", what, status_name(status)));
     ring.write_raw(REG_TADDR, 32'd0, status);
     if (status != ST_ERROR)
-      fail($sformatf("TADDR write with the core-reset bit set answered %s", status_name(status)));
-    ring.write_reg(REG_RING_CTRL, 32'h1);
-    do_expect_register(REG_RING_STATUS, 32'h1, 32'h0, "core-reset bit after RING_CTRL");
-    do_wait_register(REG_RING_STATUS, 32'h4, 32'h4, 100, "commit count loaded after core reset", data);
+      fail($sformatf("TADDR write %s answered %s", what, status_name(status)));
+  endtask
+
+  // after a reset the ring side refuses writes until software has cleared
+  // the bits it saw. order 0 clears them in one write, order 1 clears the
+  // ring-reset bit first and order 2 the core-reset bit first.
+  task automatic do_clear_resets(input int order);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] seen;
+    expected = reset_bits();
+    mask = 32'h9;
+    if (ring_reset_bit) begin
+      expected[1] = 1'b1;
+      mask[1] = 1'b1;
+    end
+    do_wait_register(REG_RING_STATUS, mask, expected, 20, "reset bits after reset", seen);
+    do_expect_refused("with a reset bit set");
+
+    if (order == 0) begin
+      ring.write_reg(REG_RING_CTRL, {30'd0, seen[3], seen[0]});
+    end else begin
+      if (core_reset_bit && ring_reset_bit) begin
+        ring.write_reg(REG_RING_CTRL, 32'h0);
+        do_expect_register(REG_RING_STATUS, 32'h9, 32'h9, "RING_CTRL written 0");
+      end
+      for (int step = 0; step < 2; step++) begin
+        if ((order == 1) == (step == 0)) begin
+          ring.write_reg(REG_RING_CTRL, 32'h2);
+          ring_reset_bit = 1'b0;
+        end else begin
+          ring.write_reg(REG_RING_CTRL, 32'h1);
+          core_reset_bit = 1'b0;
+        end
+        do_expect_register(REG_RING_STATUS, 32'h9, reset_bits(), "RING_CTRL with one bit written 1");
+        if (reset_bits() != 32'd0)
+          do_expect_refused("with one reset bit left set");
+      end
+    end
+    core_reset_bit = 1'b0;
+    ring_reset_bit = 1'b0;
+    do_expect_register(REG_RING_STATUS, 32'h9, 32'h0, "reset bits after RING_CTRL");
+  endtask
+
+  task automatic do_recover_core(input int order);
+    logic [31:0] data;
+    do_clear_resets(order);
+    do_wait_register(REG_RING_STATUS, 32'hD, 32'h4, 100, "commit count loaded after core reset", data);
     if (data[15:8] != 8'd0)
       fail($sformatf("commits accepted %0d after core reset", data[15:8]));
     wait_us(1.5);
@@ -370,17 +425,11 @@ module kelpfish_lpm_tb;
 
   task automatic do_recover_ring();
     logic [31:0] data;
-    int status;
-    do_wait_register(REG_RING_STATUS, 32'h4, 32'h4, 100, "commit count loaded after ring reset", data);
+    do_clear_resets(2);
+    do_wait_register(REG_RING_STATUS, 32'hD, 32'h4, 100, "commit count loaded after ring reset", data);
     if (data[15:8] != 8'(commit_count))
       fail($sformatf("commits accepted %0d after ring reset, the core has received %0d", data[15:8],
                      commit_count));
-    if (data[0]) begin
-      ring.write_raw(REG_CONFIG, 32'd12, status);
-      if (status != ST_ERROR)
-        fail($sformatf("write with the core-reset bit set answered %s", status_name(status)));
-      ring.write_reg(REG_RING_CTRL, 32'h1);
-    end
     ring.read_reg(REG_COMMIT_STATUS, data);
     if (data[7:0] != 8'(commit_count))
       fail($sformatf("COMMIT_STATUS shows %0d commits received, expected %0d", data[7:0], commit_count));
@@ -400,7 +449,7 @@ module kelpfish_lpm_tb;
     ring.read_reg(REG_ID, data);
     if (data !== ID_VALUE)
       fail($sformatf("ID reads 0x%08h", data));
-    recover_core();
+    recover_core(1);
   endtask
 
   // table words
@@ -519,7 +568,7 @@ module kelpfish_lpm_tb;
     ring.commit_write(flags, retries);
     commit_count++;
     ring.read_reg(REG_RING_STATUS, data);
-    if (!data[2] || data[15:8] != 8'(commit_count))
+    if ((data & 32'hFF0D) != {16'd0, 8'(commit_count), 8'h04})
       fail($sformatf("RING_STATUS 0x%08h after commit %0d", data, commit_count));
     do_wait_drained(commit_count, version, flags[1:0]);
     current_version = version;
@@ -743,7 +792,7 @@ module kelpfish_lpm_tb;
       case (sw_kind)
         SW_EXPECT:       do_expect_register(sw_d[7:0], sw_e, sw_f, sw_text);
         SW_WAIT:         do_wait_register(sw_d[7:0], sw_e, sw_f, sw_a, sw_text, sw_reply);
-        SW_RECOVER_CORE: do_recover_core();
+        SW_RECOVER_CORE: do_recover_core(sw_a);
         SW_RECOVER_RING: do_recover_ring();
         SW_WORDS:        do_write_words(sw_a, sw_b, sw_c, sw_d[0]);
         SW_SELECTION:    do_write_selection(sw_d[0]);
@@ -781,7 +830,8 @@ module kelpfish_lpm_tb;
     data = sw_reply;
   endtask
 
-  task automatic recover_core();
+  task automatic recover_core(input int order);
+    sw_a = order;
     software(SW_RECOVER_CORE);
   endtask
 
@@ -1004,7 +1054,7 @@ module kelpfish_lpm_tb;
     load_case();
     #(200.0);
     rst_n = 1'b1;
-    recover_core();
+    recover_core(0);
     if (meta[7] == 32'h7FF)
       fail("the parity case names no node");
     load_tables();
@@ -1062,7 +1112,7 @@ module kelpfish_lpm_tb;
     write_words(1 - current_version, 0, 2, 0);
     ring.commit_write(meta[2 + 1 - current_version], status);
     core_reset(200.0);
-    recover_core();
+    recover_core(0);
     expect_register(REG_COMMIT_STATUS, 32'h003F_00FF, 32'h0, "commit lost in the core reset");
     traffic.wait_cycles(100);
     write_root_base(1);
@@ -1077,24 +1127,35 @@ module kelpfish_lpm_tb;
     ring_reset(200.0);
     ring.push_frame(OP_WRITE, ST_REQUEST, STATION, REG_COMMIT, meta[2 + 1 - current_version], frame);
     ring.wait_frame(frame, status, data);
-    if (status != ST_RETRY && status != ANSWER_LOST)
+    if (status != ST_ERROR && status != ANSWER_LOST)
       fail($sformatf("commit in the first ring cycle after ring reset answered %s", status_name(status)));
     ring.forget_pointer();
     recover_ring();
     refresh(8, 0, 32'd0);
     traffic.wait_cycles(300);
 
+    lose_update_in_ring_reset();
+    traffic.wait_cycles(300);
+
+    // core reset, then a ring reset before software has read RING_STATUS
+    core_reset(200.0);
+    #(100.0);
+    ring_reset(200.0);
+    recover_core(0);
+    write_root_base(1);
+    publish(1, 32'd0);
+
     // both at minimum length, together and in either order
     both_resets(200.0, 0.0);
-    recover_core();
+    recover_core(2);
     write_root_base(1);
     publish(1, 32'd0);
     both_resets(200.0, 13.0);
-    recover_core();
+    recover_core(0);
     write_root_base(1);
     publish(1, 32'd0);
     both_resets(200.0, -29.0);
-    recover_core();
+    recover_core(0);
     write_root_base(1);
     publish(1, 32'd0);
     write_root_base(0);
@@ -1126,7 +1187,7 @@ module kelpfish_lpm_tb;
                            {data[12], data[8], data[4], data[0]}, offset, written, service));
           set_slices(4'hF);
         end else begin
-          recover_core();
+          recover_core(0);
           write_root_base(1);
           publish(1, 32'd0);
         end
@@ -1134,6 +1195,93 @@ module kelpfish_lpm_tb;
     end
     stop_and_drain();
     final_checks();
+  endtask
+
+  task automatic naive_write(input logic [7:0] register, input logic [31:0] data, inout int refused);
+    int status;
+    ring.write_raw(register, data, status);
+    if (status == ST_ERROR)
+      refused++;
+    else
+      fail($sformatf("write to register 0x%02h after the ring reset answered %s", register, status_name(status)));
+  endtask
+
+  // the update restores inverted root words and is cut by a ring reset 2 ns
+  // after the low half of one word is captured, so that word was answered done
+  // and is lost. a commit accepted after it would publish the inverted word.
+  task automatic lose_update_in_ring_reset();
+    int version;
+    int lost;
+    int retries;
+    int status;
+    int refused;
+    logic [10:0] pointer;
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [31:0] flags;
+    longint unsigned results;
+    version = 1 - current_version;
+    flags = meta[2 + version];
+    select_root_words(version);
+    write_selection(1);
+    lost = selection_count / 3;
+    $display("resets: ring reset after word %0d of %0d of an update", lost, selection_count);
+
+    // first words written and performed
+    ring.forget_pointer();
+    for (int i = 0; i < lost; i++)
+      ring.table_word(word_pointer(selection[i]), word_data(selection[i]), retries);
+
+    // the word that is cut
+    pointer = word_pointer(selection[lost]);
+    word = word_data(selection[lost]);
+    if (!ring.next_ptr_valid || ring.next_ptr != pointer)
+      ring.post_taddr(pointer);
+    ring.write_raw(REG_TDATA, word[63:32], status);
+    if (status != ST_DONE)
+      fail($sformatf("high half of word 0x%03h answered %s", pointer, status_name(status)));
+    ring.write_raw(REG_TDATA, word[31:0], status);
+    if (status != ST_DONE)
+      fail($sformatf("low half of word 0x%03h answered %s", pointer, status_name(status)));
+    @(posedge ring_clk);
+    #(2.0);
+    ring_reset(200.0);
+
+    // frames just after the release may still be dropped
+    ring.idle(8);
+
+    // the rest of the update and its commit, each answered error
+    results = traffic.results;
+    refused = 0;
+    for (int i = lost + 1; i < selection_count; i++) begin
+      pointer = word_pointer(selection[i]);
+      if (pointer != word_pointer(selection[i - 1]) + 11'd1)
+        naive_write(REG_TADDR, {21'd0, pointer}, refused);
+      word = word_data(selection[i]);
+      naive_write(REG_TDATA, word[63:32], refused);
+      naive_write(REG_TDATA, word[31:0], refused);
+    end
+    naive_write((version != 0) ? REG_ROOT_BASE1 : REG_ROOT_BASE0, meta[version], refused);
+    naive_write(REG_COMMIT, flags, refused);
+    $display("resets: %0d writes after the ring reset answered error", refused);
+
+    // nothing reached the core and the old version still serves
+    ring.read_reg(REG_RING_STATUS, data);
+    if ((data & 32'hD) != 32'hC)
+      fail($sformatf("RING_STATUS 0x%08h after the refused update", data));
+    ring.read_reg(REG_COMMIT_STATUS, data);
+    if (data[7:0] != 8'(commit_count) || data[17] != current_version[0] || data[22])
+      fail($sformatf("COMMIT_STATUS 0x%08h after the refused update, expected %0d commits, version %0d",
+                     data, commit_count, current_version));
+    traffic.wait_cycles(1000);
+    if (traffic.results == results)
+      fail("no lookups served while the update was refused");
+
+    // clear the bit, wait for the count, repeat the whole update
+    recover_ring();
+    write_selection(0);
+    write_root_base(version);
+    publish(version, 32'd0);
   endtask
 
   task automatic test_ring();
@@ -1265,6 +1413,8 @@ module kelpfish_lpm_tb;
     ring.read_reg(REG_RING_STATUS, data);
     if (first_retry >= 0 && !data[1])
       fail($sformatf("RING_STATUS 0x%08h: retry lock clear after a retry", data));
+    if (data[0] || data[3])
+      fail($sformatf("RING_STATUS 0x%08h: reset bit set with no reset", data));
     if (first_retry >= 0) begin
       ring.write_raw(REG_TDATA, word[63:32], status);
       if (status != ST_RETRY)
@@ -1281,6 +1431,8 @@ module kelpfish_lpm_tb;
     ring.read_reg(REG_RING_STATUS, data);
     if (data[1])
       fail($sformatf("RING_STATUS 0x%08h: retry lock set after TADDR", data));
+    if (data[0] || data[3])
+      fail($sformatf("RING_STATUS 0x%08h: reset bit set with no reset", data));
     traffic.wait_cycles(500);
     refresh(0, 0, 32'd0);
     traffic.wait_cycles(500);

@@ -458,6 +458,8 @@ module lpm_ring_agent (
       retries++;
       if (status == ST_RETRY) begin
         serve_read(REG_RING_STATUS, ring_status);
+        if (ring_status[0] || ring_status[3])
+          fail($sformatf("commit answered retry while RING_STATUS 0x%08h shows a reset bit", ring_status));
         if (ring_status[1])
           serve_taddr(next_ptr_valid ? next_ptr : 11'd0);
       end

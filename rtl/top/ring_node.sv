@@ -47,6 +47,7 @@ module ring_node #(
   logic [15:0]             beat_data;
 
   logic                    core_reset_bit;
+  logic                    ring_reset_bit;
   logic                    retry_lock;
   logic                    loaded;
   logic [7:0]              commit_count;
@@ -119,7 +120,7 @@ module ring_node #(
     read_mapped = 1'b1;
     case (register_number)
       REG_ID: read_value = ID_VALUE;
-      REG_RING_STATUS: read_value = {16'd0, commit_count, 5'd0, loaded, retry_lock, core_reset_bit};
+      REG_RING_STATUS: read_value = {16'd0, commit_count, 4'd0, ring_reset_bit, loaded, retry_lock, core_reset_bit};
       REG_COMMIT_STATUS: read_value = commit_status;
       REG_SLICE_STATUS: read_value = slice_status;
       REG_BIST_RESULT: read_value = bist_result;
@@ -138,7 +139,7 @@ module ring_node #(
       answer = read_mapped ? STATUS_DONE : STATUS_ERROR;
     end else if (register_number == REG_RING_CTRL) begin
       answer = STATUS_DONE;
-    end else if (core_reset_bit || !core_alive || !posted_register) begin
+    end else if (core_reset_bit || ring_reset_bit || !core_alive || !posted_register) begin
       answer = STATUS_ERROR;
     end else if (burst_register && retry_lock) begin
       answer = STATUS_RETRY;
@@ -201,6 +202,17 @@ module ring_node #(
       core_reset_bit <= 1'b1;
     end else if (data_low && frame_control && beat_data[0]) begin
       core_reset_bit <= 1'b0;
+    end
+  end
+
+  // writes answered done may still have been in the crossing FIFO at a ring
+  // reset, so the ring-reset bit fails every later write until software has
+  // seen it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_reset_bit <= 1'b1;
+    end else if (data_low && frame_control && beat_data[1]) begin
+      ring_reset_bit <= 1'b0;
     end
   end
 
