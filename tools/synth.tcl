@@ -15,9 +15,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # cells left to later steps
-# Scan flops come from the scan swap after the floorplan. Clock gates are only
-# instantiated by their wrapper.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Scan flops come from the scan swap after the floorplan. Clock gates are the
+# gated latch with a test enable, in the wrappers and from register enables.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # register rules
@@ -43,6 +43,9 @@ set gates [get_cells -hierarchical -filter {ref_name =~ sg13g2_*lgcp_*}]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
+
+# register enables become clock gates
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 64
 
 synthesize -effort medium -stages $out/synth_stages
 report_results

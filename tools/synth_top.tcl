@@ -20,9 +20,9 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
 # cells left to later steps
-# Scan flops come from the scan swap after the floorplan. Clock gates are only
-# instantiated by their wrapper.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Scan flops come from the scan swap after the floorplan. Clock gates are the
+# gated latch with a test enable, in the wrappers and from register enables.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # register rules
@@ -36,11 +36,24 @@ read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
+# resets timed for clock gating
+# The synchronizers' test bypass makes every clear a function of the reset pins
+# and test_mode. Clock gates are inferred only behind clears that are timed, so
+# for synthesis alone these pins are timed to their clocks and lose their
+# exceptions. Layout and sign-off keep the constraints as written.
+unset_path_exceptions -setup -from [get_ports {rst_n ring_rst_n}]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay 1.0 -clock clk [get_ports {rst_n test_mode}]
+set_input_delay 1.0 -clock ring_clk [get_ports ring_rst_n]
+
 # instantiated clock gates and the clock mux
 set kept [get_cells -hierarchical -filter {ref_name =~ sg13g2_*lgcp_* || ref_name == sg13g2_mux2_2}]
 if {[llength $kept]} {
   set_dont_touch $kept
 }
+
+# register enables become clock gates
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 64
 
 synthesize -effort medium -stages $out/synth_stages
 report_results
