@@ -9,6 +9,7 @@ all: slice-place top-place
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/checks.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk

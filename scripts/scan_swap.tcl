@@ -60,3 +60,46 @@ if {[llength $kept]} {
   error "scan swap: [llength $kept] registers have no scan twin: [lrange $kept 0 9]"
 }
 puts "scan swap: $swapped flip-flops swapped to their scan twins"
+
+# clock gates from synthesis
+# Synthesis ties the test enable of the gates that it infers low. They take the
+# scan enable instead, so that every flop behind them shifts. The wrapper gates
+# keep test_mode.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq "NULL"} {
+    error "scan swap: clock gate [$inst getName] has no test enable"
+  }
+  set tie_masters {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tie_masters [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$tie_masters ne "sg13g2_tielo"} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  incr opened
+}
+
+# ties left without a load
+set unused_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tielo"} {
+    continue
+  }
+  set net [[$inst findITerm L_LO] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unused_ties
+  }
+}
+puts "scan swap: $opened inferred clock gates take the scan enable, $unused_ties unused ties removed"
