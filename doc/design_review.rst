@@ -4,7 +4,8 @@ Kelpfish-LPM design review
 The plan was reviewed by reviewers who had only the requirements and the plan.
 Each finding was shown with a failing case, and the plan was revised. Findings
 R1 to R9 came from the review. S1 to S5 came from a second reading of the
-revised plan. High severity means wrong results, lost data or a missed target in
+revised plan. P1 and P2 came from the power check on the first routed layout,
+and changed the clock plan. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong.
 
@@ -35,7 +36,7 @@ wrong.
    * - R4
      - high
      - At quarter load slices 2 and 3 are gated. A broadcast write reaches them with no clock edge and is lost there only. The first key after idle meets a stopped input queue, and credits returned while ``res_ready`` was low leak.
-     - Each gate's enable contains every event bound for its domain, one stage early and held until captured. The header and collector gates follow ``hdr_valid`` and ``res_ready``. An assertion checks that no event meets a closed gate.
+     - Each gate's enable contains every event bound for its domain, one stage early and held until captured. The header gate follows ``hdr_valid``, and the collector gate follows the collector's busy, which covers a result held for ``res_ready``. An assertion checks that no event meets a closed gate.
      - Bench run ``gating``, gate assertions
    * - R5
      - high
@@ -87,6 +88,16 @@ wrong.
      - A ``TDATA`` write answered retry is lost, but the writes after it and a ``COMMIT`` are accepted, so the commit publishes a table with a missing word.
      - Retry lock. After a retry, ``TDATA`` and ``COMMIT`` are answered retry until ``TADDR`` is written again.
      - Bench run ``ring``, message-level Murphi model
+   * - P1
+     - high
+     - The ``workload``, ``quarter`` and ``idle`` runs on the first routed layout gave 119.6, 66.8 and 27.5 mW of standard-cell power (23.0% and 55.8% against 15% and 40%). The spine pipeline, the collector and the top's tree drew the same power at every load, and an active slice clocked every register in every cycle.
+     - Synthesis turns register enables into clock gates at both levels, with ``scan_en`` as their test enable. The reset pins are timed for synthesis, so that gates are inferred behind the bypassed reset synchronizers.
+     - Power check, scan shift check, bench runs on the final netlists (sign-off gate-level simulation)
+   * - P2
+     - medium
+     - At idle the collector's gate stayed open, because its enable followed ``res_ready``, which the link holds high. Its tree drew 1.2 mW, and idle power was 15.5% of full load.
+     - The collector gate follows the slice results and the collector's busy, which covers a result held for ``res_ready``. An empty collector does not depend on ``res_ready``.
+     - Bench run ``gating`` (``res_ready`` held low, then released), assertion ``collect_output_gated``, power check
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -212,15 +212,28 @@ then in flight and slice 0 takes nearly all of them at the default threshold of 
 A gate's enable contains every event that will reach its domain (key, table
 write, credit, BIST start, configuration change), taken one pipeline stage
 before it arrives and held until it is captured. The header gate also follows
-``hdr_valid`` and the collector gate follows ``res_ready`` and the slice results.
+``hdr_valid``, and the collector gate follows the slice results and the
+collector's own busy, which covers a result held for ``res_ready``. An empty
+collector does not depend on ``res_ready``, so the link's ready does not hold its
+gate open at idle.
 The enable also contains the returned ``stat_busy``, which includes every output
 pulse of the slice, and is held for 8 cycles after ``stat_busy`` is seen low.
 This is longer than the round trip of ``stat_busy`` through the spine pipeline.
 Without the hold time, a gate that closed just after a key arrived would hold the key's
 credit pulse high across the stopped clock, and the top would count it once per
 cycle. Assertions check that no event meets a closed gate and that no gate
-closes while its domain has a valid, credit or retire output high. Finer gating
-comes from register enables in synthesis.
+closes while its domain has a valid, credit or retire output high.
+
+Finer gating comes from register enables. Synthesis turns every enable shared
+by at least 4 register bits into a clock gate (the same scan-enabled gated latch
+as the wrappers), about 515 in a slice and 540 in the top, most of them behind
+the group and slice gates. Their test enable is connected to ``scan_en`` after
+the floorplan, so that every flop behind them shifts. The test bypass of the
+reset synchronizers makes every clear a function of the reset pins and
+``test_mode``, and synthesis infers gates only behind timed clears, so the
+synthesis script alone times these pins to their clocks. Registers that load in
+every cycle (valid, credit and busy stages of the spine pipeline, counters of
+``update``, the core side of the crossing) stay on the ungated clock.
 
 Resets
 ~~~~~~
@@ -425,7 +438,8 @@ mapping to the top pins is given in the Kelpfish-LPM interface (Top ports).
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
 location after a first global placement, with chains balanced in length and
 lockup latches where a chain crosses between tree branches. ``scan_en`` gets its
-own buffer tree. The clock gates take ``test_mode`` as their test enable, the
+own buffer tree. The wrapper clock gates take ``test_mode`` as their test
+enable and the inferred ones ``scan_en``, the
 ring domain runs on ``clk`` through ``lpm_clock_mux``, and the reset
 synchronizers are bypassed. No chain ends on a synchronizer's first stage.
 

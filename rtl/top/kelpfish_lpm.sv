@@ -155,7 +155,7 @@ module kelpfish_lpm (
     .slice_busy_seen     (busy_seen),
     .header_event        (hdr_valid),
     .header_busy         (header_busy),
-    .collect_event_ahead (collect_event_ahead | res_ready),
+    .collect_event_ahead (collect_event_ahead),
     .collect_busy        (collect_busy),
     .core_rst_n          (core_rst_n),
     .ports_open          (ports_open),
