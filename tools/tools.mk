@@ -18,6 +18,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 PNR_RUN_ON = PNR_THREADS=$(1) $(PNR) -no_init -no_splash -exit -threads $(1)
 
+# the project's own checks time and weigh the final netlists in the layout tool,
+# whose power engine reads the flops' clock-pin power as the Liberty states it
+TIMING_RUN = $(PNR) -no_init -no_splash -exit -threads 4
+
 # versions that a stamp of a stage includes
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1) $(shell $(PNR) -version 2>/dev/null | head -1)
 
