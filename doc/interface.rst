@@ -575,10 +575,12 @@ While ``rst_n`` is low, and for 8 core cycles after its synchronized release,
 Test modes
 ----------
 
-With ``test_mode`` high the ring domain is clocked by ``clk``, the reset
-synchronizers pass the reset pins straight through, and every clock gate is
-open. With ``scan_en`` also high the twelve chains shift one bit per ``clk``
-cycle from ``scan_in`` to ``scan_out``.
+With ``test_mode`` high the ring domain is clocked by ``clk`` and the reset
+synchronizers pass the reset pins straight through. With ``scan_en`` also high
+every clock gate is open and the twelve chains shift one bit per ``clk`` cycle
+from ``scan_in`` to ``scan_out``. With ``scan_en`` low (capture) every clock gate
+follows its enable, so a flop behind a closed gate keeps its value. ``rst_n``
+and ``ring_rst_n`` are held high while ``scan_en`` is high.
 
 Slice ports
 -----------

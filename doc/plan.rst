@@ -226,8 +226,9 @@ closes while its domain has a valid, credit or retire output high.
 
 Finer gating comes from register enables. Synthesis turns every enable shared
 by at least 4 register bits into a clock gate (the same scan-enabled gated latch
-as the wrappers), about 515 in a slice and 540 in the top, most of them behind
-the group and slice gates. Their test enable is connected to ``scan_en`` after
+as the wrappers), about 515 in a slice and 540 in the top, many of them behind
+the group gates. Enables that synthesis finds late or untimed keep their
+multiplexers, and the ring domain gets no gates. Their test enable is connected to ``scan_en`` after
 the floorplan, so that every flop behind them shifts. The test bypass of the
 reset synchronizers makes every clear a function of the reset pins and
 ``test_mode``, and synthesis infers gates only behind timed clears, so the
@@ -438,8 +439,8 @@ mapping to the top pins is given in the Kelpfish-LPM interface (Top ports).
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
 location after a first global placement, with chains balanced in length and
 lockup latches where a chain crosses between tree branches. ``scan_en`` gets its
-own buffer tree. The wrapper clock gates take ``test_mode`` as their test
-enable and the inferred ones ``scan_en``, the
+own buffer tree. Every clock gate, in the wrappers and from synthesis, takes
+``scan_en`` as its test enable, so that capture tests the enables, the
 ring domain runs on ``clk`` through ``lpm_clock_mux``, and the reset
 synchronizers are bypassed. No chain ends on a synchronizer's first stage.
 

@@ -4,6 +4,7 @@ module clock_reset (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   input  logic       test_mode,
+  input  logic       scan_en,
 
   input  logic [3:0] slice_event_ahead,
   input  logic [3:0] slice_busy_seen,
@@ -125,11 +126,12 @@ module clock_reset (
   assign collect_enable = domain_enable[5];
 
   // clock gates
+  // they open for shift only, so that capture tests their enables
   for (genvar s = 0; s < 4; s++) begin : g_slice_gate
     lpm_clock_gate u_gate (
       .clk         (clk),
       .enable      (slice_enable[s]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (slice_clk[s])
     );
   end
@@ -137,14 +139,14 @@ module clock_reset (
   lpm_clock_gate u_header_gate (
     .clk         (clk),
     .enable      (header_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
 
   lpm_clock_gate u_collect_gate (
     .clk         (clk),
     .enable      (collect_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (collect_clk)
   );
 

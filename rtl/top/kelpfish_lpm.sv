@@ -151,6 +151,7 @@ module kelpfish_lpm (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .slice_event_ahead   (slice_event_ahead),
     .slice_busy_seen     (busy_seen),
     .header_event        (hdr_valid),

@@ -11,10 +11,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan capture
 # test_mode is held high in every test mode. The clock mux then runs the ring
-# domain on clk, every clock gate is open and the reset synchronizers pass the
-# reset pins straight through.
+# domain on clk and the reset synchronizers pass the reset pins straight through.
 set_case_analysis 1 [get_ports test_mode]
-# one functional clock is captured between shifts
+# one functional clock is captured between shifts, and every clock gate follows
+# its enable
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

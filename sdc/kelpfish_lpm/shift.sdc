@@ -11,10 +11,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan shift
 # test_mode is held high in every test mode. The clock mux then runs the ring
-# domain on clk, every clock gate is open and the reset synchronizers pass the
-# reset pins straight through.
+# domain on clk and the reset synchronizers pass the reset pins straight through.
 set_case_analysis 1 [get_ports test_mode]
-# every scan flop takes its scan input while the chains shift
+# every scan flop takes its scan input and every clock gate is open while the
+# chains shift
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds both resets inactive while the chains shift, because a reset
 # would clear the chains through the bypassed synchronizers.
