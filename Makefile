@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/ir.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk

@@ -3,7 +3,7 @@
 CHECK_BUILD ?= $(BUILD)/own-checks
 CHECK_LEVELS ?= lpm_slice kelpfish_lpm
 CHECK_MODES ?= func shift capture
-STA_RUN ?= sta -no_init -no_splash -threads 4 -exit
+STA_RUN ?= $(TIMING_RUN)
 SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'

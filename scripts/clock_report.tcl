@@ -32,8 +32,8 @@ if {![dict size $sinks]} {
 # active edge of every register and SRAM, directly or through an inverter.
 proc rise_arrival {pin corner clock} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  foreach edge {^ v} {
-    if {[regexp "\\($clock \\$edge\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+  foreach edge {{\^} v} {
+    if {[regexp "\\($clock $edge\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       return [list $early $late]
     }
   }
@@ -114,11 +114,10 @@ foreach corner $corners {
   set over 0
   foreach pin $tree_pins {
     with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
-    set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] end]]
-    if {![llength $values]} {
+    if {![regexp { \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
       error "cannot read the slew of [get_full_name $pin] from: $text"
     }
-    set slew [tcl::mathfunc::max {*}$values]
+    set slew [expr {max($rise_early, $rise_late, $fall_early, $fall_late)}]
     puts $out "$mode $corner slew [get_full_name $pin] $slew"
     if {$slew > $worst} {
       set worst $slew

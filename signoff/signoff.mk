@@ -11,7 +11,13 @@ signoff-bench:
 
 signoff-early: slice-early top-early
 
-signoff:
+# every level to GDS, the sign-off command on each, then the project's own
+# checks; the IR check reads the workload trace of the power check
+signoff: slice-build top-build
+	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
-	done; exit $${status:-0}
+	done; \
+	$(MAKE) -k check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-floorplan || status=1; \
+	$(MAKE) check-ir || status=1; \
+	exit $$status
