@@ -62,3 +62,9 @@ input_ns = [0.0, 3.2]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 4.0]
+
+# lockup latches of the scan chains, added after global placement
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while clk is low, where a chain crosses from one clock tree branch to another; only scan inputs read them, so they act only while scan_en is 1"

@@ -10,10 +10,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan capture
-# test_mode is held high in every test mode, which opens the clock gates and
-# bypasses the reset synchronizers at the top.
+# test_mode is held high in every test mode, which bypasses the reset
+# synchronizers at the top.
 set_case_analysis 1 [get_ports test_mode]
-# one functional clock is captured between shifts
+# one functional clock is captured between shifts, and every clock gate follows
+# its enable
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

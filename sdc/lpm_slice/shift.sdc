@@ -10,10 +10,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift
-# test_mode is held high in every test mode, which opens the clock gates and
-# bypasses the reset synchronizers at the top.
+# test_mode is held high in every test mode, which bypasses the reset
+# synchronizers at the top.
 set_case_analysis 1 [get_ports test_mode]
-# every scan flop takes its scan input while the chains shift
+# every scan flop takes its scan input and every clock gate is open while the
+# chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
