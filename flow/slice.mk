@@ -122,7 +122,9 @@ slice-always:
 # folder, so it runs in the real build folder with its inputs one folder below.
 # The chains drive the scan outputs where the RTL ties them low, so the scan
 # outputs are taken off the reference and off a copy of the netlist, and scan_en
-# is held low by the job.
+# is held low by the job. The lockup latches of the chains have no RTL partner,
+# which the checker's pulse guard refuses, so the copy replaces each by a wire.
+# Only scan inputs read them, so with scan_en low nothing changes.
 SLICE_EQ = $(shell realpath -m $(SLICE_BUILD))/eq
 SLICE_EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_LIBERTY)
 slice-eq: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/synth.v
@@ -132,8 +134,10 @@ slice-eq: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/synth.v
 	cp -r $(SLICE_BUILD)/synth_stages $(SLICE_EQ)/in/stages
 	$(call EQ_REFERENCE,lpm_slice,$(SLICE_EQ_LIBS),scan_out,$(SLICE_EQ)/in/ref.v,$(SLICE_RTL)) > $(SLICE_EQ)/ref.log 2>&1
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
-	  $(SLICE_BUILD)/final.v > $(SLICE_EQ)/in/final.v
-	test $$(diff $(SLICE_BUILD)/final.v $(SLICE_EQ)/in/final.v | grep -c '^[<>]') -eq 3
+	  $(SLICE_BUILD)/final.v | perl -0pe 's/ sg13g2_dllrq_1 scan_lockup_\S+ \(\.D\(([^)]+)\),\s*\.GATE_N\([^)]*\),\s*\.RESET_B\([^)]*\),\s*\.Q\(([^)]+)\)\);/ assign $$2 = $$1;/g' \
+	  > $(SLICE_EQ)/in/final.v
+	test $$(grep -c 'sg13g2_dllrq_1' $(SLICE_EQ)/in/final.v) -eq 0
+	test $$(grep -c '^ assign scan_lockup_' $(SLICE_EQ)/in/final.v) -eq $$(grep -c 'sg13g2_dllrq_1 scan_lockup_' $(SLICE_BUILD)/final.v)
 	cp $(EQ_JOBS)/lpm_slice.yaml $(SLICE_EQ)/
 	cd $(SLICE_EQ) && $(EQ_RUN) lpm_slice.yaml
 
