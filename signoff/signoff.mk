@@ -1,6 +1,6 @@
 # sign-off runs and the CI sequence
 LEVELS := lpm_slice kelpfish_lpm
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: signoff-bench signoff-early signoff ci ci-flow ci-signoff
 

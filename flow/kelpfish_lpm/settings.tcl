@@ -12,7 +12,9 @@ set liberty(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $slice_bui
 
 # floorplan
 set site CoreSite
-set end_strip_width 100.0
+# The die keeps its 1.4:1 outline within 7 mm2 (3129.12 x 2233.98 um), and the
+# end strips take the width that the slices leave.
+set end_strip_width 183.96
 set slice_channel 30.0
 set spine_height 200.0
 set slice_halo 5.0

@@ -15,10 +15,11 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # floorplan
-# The outline is derived in the run record on the slice outline: the largest
-# slice whose die stays 1.4:1 and within 7 mm2, about 62% utilized once routed. The width stays a multiple of 2.4 um, so that it lies on the site
-# grid and the supply strap step below stays on the manufacturing grid.
-set die_width 1449.6
+# The outline was fixed at RTL freeze, with the frozen netlist placed at 62% of
+# the free rows. The height follows the SRAM column. The width stays a multiple
+# of 2.4 um, so that it lies on the site grid and the supply strap step below
+# stays on the manufacturing grid.
+set die_width 1365.6
 set core_bottom 3.78
 set row_count 258
 set die_height [expr {$core_bottom + $row_count * 3.78 + 3.78}]
