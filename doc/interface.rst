@@ -582,6 +582,20 @@ from ``scan_in`` to ``scan_out``. With ``scan_en`` low (capture) every clock gat
 follows its enable, so a flop behind a closed gate keeps its value. ``rst_n``
 and ``ring_rst_n`` are held high while ``scan_en`` is high.
 
+Outline and RTL freeze
+----------------------
+
+The RTL was frozen with the interface described here. The outline derived at
+RTL freeze is binding for integration.
+
+============== ==================================================
+Item           Value
+============== ==================================================
+Die            3129.12 um wide, 2233.98 um high (1.401:1), ``die_area_um2`` 6,990,391
+Slice          ``lpm_slice``, 1365.6 um wide, 982.8 um high, four copies
+Pins           headers on the west edge, results on the east edge at the spine, ring and test pins on the south edge
+============== ==================================================
+
 Slice ports
 -----------
 

@@ -92,16 +92,18 @@ set to bring the slice nearest its estimate, but never below four, because the
 rates in the Kelpfish-LPM interface (Throughput) hold at four. At two engines the
 block serves the switch's 8-port variant.
 
-=================================== =============== ======================
-Level                               Cells, estimate Cells, first synthesis
-=================================== =============== ======================
-``lpm_slice`` (ENGINES = 4)         23,000          to be measured
-``kelpfish_lpm`` without the slices 24,000          to be measured
-Whole block                         116,000         to be measured
-=================================== =============== ======================
+=================================== =============== ================ ==============
+Level                               Cells, estimate First synthesis  RTL freeze
+=================================== =============== ================ ==============
+``lpm_slice`` (ENGINES = 4)         23,000          23,157           15,332
+``kelpfish_lpm`` without the slices 24,000          20,835           12,806
+Whole block                         116,000         113,463          74,134
+=================================== =============== ================ ==============
 
-The measured counts will be entered in this table after the first synthesis of
-the full design.
+The first synthesis came nearest the estimate at four engines, so ``ENGINES``
+stays 4. At RTL freeze synthesis turns register enables into clock gates (see
+Clock gates), which removes the enable multiplexers and about a third of the
+cells. Placement, the clock trees and timing repair add buffers to these counts.
 
 A slice holds at most 8 keys against credits (spine and ``slice_in``),
 ``4 x ENGINES`` walks and 8 results. At four engines at most 32 walks per slice
@@ -312,19 +314,40 @@ footprints and their hard halos. The pin channels are part of the core. The
 macros take 0.600 mm2 and about 0.62 mm2 with their halos. A slice 1.34 mm wide
 has 1.253 mm2, which leaves 0.633 mm2 and holds 0.392 mm2 of cells at 62%, or
 23,000 cells at 17 um2 each (estimate). The width is fixed at RTL freeze from the
-synthesized cell area ``A`` as ``W = (A / 0.62 + 0.62 mm2) / 0.935 mm``.
+placed cell area ``A`` as ``W = (A / 0.62 + 0.62 mm2) / 0.935 mm``. At RTL freeze
+the placed cells take 0.432 mm2, and the slice is 1365.6 x 982.8 um, with 62.3%
+of its free rows used (see Outline).
 
 The die is two slices wide with the centre channel, both end strips and a 20 um
 margin on each side, ``2 x 1.34 + 0.03 + 2 x 0.1 + 0.04 = 2.95 mm``. It is two
 slices high with the spine and margins, ``2 x 0.935 + 0.2 + 0.04 = 2.11 mm``.
-This is a 1.40:1 rectangle of 6.22 mm2 against the 7 mm2 of the die plan. If the
-slice widens at RTL freeze, the spine grows to keep 1.4:1. The outline holds
-slices up to 1.43 mm wide (a die of 3.13 x 2.24 mm) within 7 mm2.
+This is a 1.40:1 rectangle of 6.22 mm2 against the 7 mm2 of the die plan. The
+outline holds slices up to 1.43 mm wide (a die of 3.13 x 2.24 mm) within 7 mm2.
 
-The end strips are 0.1 mm wide over the full height. The header pins (663) are
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze. The slice column of SRAMs and the row grid
+set the slice at 982.8 um high, and two slices with the 200 um spine set the die
+at 2233.98 um high. A 1.4:1 die is then 3129.12 um wide, 6.99 mm2. The slices
+are 1365.6 um wide for 62% utilization, the centre channel is 30 um, and the end
+strips take the remaining 183.96 um on each side.
+
+======================== =========================
+Item                     Size
+======================== =========================
+Die                      3129.12 x 2233.98 um, 1.401:1, 6,990,391 um2
+Slice                    1365.6 x 982.8 um
+Slice utilization        62.3% of the free rows
+Centre channel           30.0 um
+Spine                    200.3 um
+End strips               183.96 um
+======================== =========================
+
+The end strips run over the full height. The header pins (663) are
 spread along the west edge of the west strip, about 3 um apart. ``hdr_in``
 keeps two registers for each link bit, about 1,320 flip-flops that with their
-muxes take about 0.1 mm2, half of the 0.21 mm2 strip.
+muxes take about 0.1 mm2, a quarter of the 0.41 mm2 strip.
 The east strip has the same width and holds the result registers, with the
 result pins on the east edge at the spine. Both strips carry north-south supply
 straps for the top.
