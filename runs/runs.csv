@@ -15,3 +15,6 @@ kelpfish_lpm-3-clock-tree,kelpfish_lpm,,final,1.499,0.000,0.105,,0,521636,"gates
 kelpfish_lpm-4-route,kelpfish_lpm,,final,1.499,0.000,0.105,0,0,521636,"1188 slice-edge diodes; 2 congestion markers, none in the centre channel; synchronizers at the root and capture-mode repair took capture from -1.312 to +2.735 ns; equivalent to RTL"
 kelpfish_lpm-5-strip-straps,kelpfish_lpm,,final,1.499,0.000,0.105,0,0,521636,"extra 6 um VDD straps in the end strips: worst top-cell drop 10.1 to 7.4 mV with slice power lumped at the slice pins (11.0 and 12.9 mV there)"
 kelpfish_lpm-6-signoff,kelpfish_lpm,,final,1.266,0.000,0.094,,0,521636,"slack, electrical, clocks, placement, routing, antenna, grid pass; electrical and capture recovery failed in the first two runs"
+lpm_slice-10-signoff,lpm_slice,80b3906,final,0.187,0.000,0.081,0,0,456285,"full sign-off PASS (DRC, LVS, coverage 99.6/98.7%, gate-level, mutants); 515 inferred clock gates; outline 1365.6 x 982.8 um at 62.3%"
+power-1,kelpfish_lpm,80b3906,final,,,,,,,"idle 12.0% (limit 15%), quarter 42.9% (limit 40%) of 50.16 mW full load; from 23.0% and 55.8% on the first layout"
+ir-1,kelpfish_lpm,80b3906,final,,,,,,,"flat worst 13.08 mV (1.090%) at 1.25 times full load, VDD, slice 0; slice 0.553%, top 0.372% at full load"
