@@ -73,3 +73,32 @@ reason = "scan lockup latches, open while clk is low, where a chain crosses from
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
+
+# header bytes that no key kind reads
+[[allow]]
+what = "unread_input"
+names = ["hdr_data"]
+reason = "the header window is taken whole from the parser, and key extraction reads only the fields of its key kinds, so the remaining bits of the window are unread"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.write_gray", "u_ring_cdc.read_gray", "u_ring_cdc.request", "u_ring_cdc.acknowledge"]
+reason = "Gray pointers of the crossing FIFO and the snapshot request and acknowledge, each through two flip-flops of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.entry", "u_ring_cdc.holding"]
+reason = "FIFO words are read only behind the synchronized write pointer, and the snapshot is held from the request until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop synchronizers in each domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronizers are bypassed, so that the tester drives the resets; they are held inactive while the chains shift and change only with clk stopped"

@@ -58,17 +58,35 @@ if len(slices) != 4 or layout.cell(slices[0].cell_index).hierarchy_levels() < 2 
 # The slice GDS brings its own copies of the kit's cells, which the reader
 # renames (sg13g2_inv_1$1). Their instances are moved to the kit's cell of the
 # same name, and the copies deleted.
+# Changing an instance in place reorders its parent's instance list and leaves
+# the other instances found before stale, so the copies' instances are saved,
+# deleted with the copy and inserted again on the kit's cell.
 kit_cells = {cell.name for cell in macro_layouts[0].each_cell()}
 merged = 0
+moved = 0
+instances_before = sum(cell.child_instances() for cell in layout.each_cell())
 for cell in list(layout.each_cell()):
     base = cell.name.split("$")[0]
     if "$" not in cell.name or base not in kit_cells or not layout.has_cell(base):
         continue
     original = layout.cell(base).cell_index()
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original
+    saved = []
+    for parent_index in list(cell.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in parent.each_inst():
+            if instance.cell_index == cell.cell_index():
+                array = instance.cell_inst.dup()
+                array.cell_index = original
+                saved.append((parent_index, array, instance.prop_id))
     layout.delete_cell(cell.cell_index())
+    for parent_index, array, properties in saved:
+        layout.cell(parent_index).insert(array, properties)
     merged += 1
+    moved += len(saved)
+instances_after = sum(cell.child_instances() for cell in layout.each_cell())
+if instances_after != instances_before:
+    print(f"gds: the cell merge changed the instance count from {instances_before} to {instances_after}", flush=True)
+    sys.exit(1)
 
 # pins on drawing and pin datatypes
 # The DEF reader draws pins on the pin datatype (2). They are copied to the
@@ -84,4 +102,4 @@ for info in list(layout.layer_infos()):
     top.shapes(target).insert(shapes)
 
 layout.write(out_file)
-print(f"gds: {out_file} written, top {top.name}, {len(list(top.each_inst()))} instances, {merged} cell copies merged, {copied} pin shapes also on drawing")
+print(f"gds: {out_file} written, top {top.name}, {len(list(top.each_inst()))} instances, {merged} cell copies merged with {moved} instances, {copied} pin shapes also on drawing")
