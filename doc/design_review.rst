@@ -5,7 +5,7 @@ The plan was reviewed by reviewers who had only the requirements and the plan.
 Each finding was shown with a failing case, and the plan was revised. Findings
 R1 to R9 came from the review. S1 to S5 came from a second reading of the
 revised plan. P1 and P2 came from the power check on the first routed layout,
-and changed the clock plan. High severity means wrong results, lost data or a missed target in
+and changed the clock plan. P3 and P4 came from a review of that change. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong.
 
@@ -98,6 +98,16 @@ wrong.
      - At idle the collector's gate stayed open, because its enable followed ``res_ready``, which the link holds high. Its tree drew 1.2 mW, and idle power was 15.5% of full load.
      - The collector gate follows the slice results and the collector's busy, which covers a result held for ``res_ready``. An empty collector does not depend on ``res_ready``.
      - Bench run ``gating`` (``res_ready`` held low, then released), assertion ``collect_output_gated``, power check
+   * - P3
+     - medium
+     - The wrapper gates took ``test_mode`` as their test enable, so capture never saw their enables. A slice gate's enable stuck at 0, or ``hdr_valid`` lost from the header gate's enable, passed every scan pattern, and in use the first header after idle met a closed gate. The specification also still said that every gate is open in the test modes, while the inferred gates follow their enables in capture.
+     - Every clock gate takes ``scan_en`` as its test enable. The specification's test modes say that the gates are open while ``scan_en`` is high and follow their enables in capture.
+     - Scan shift check through all twelve chains, bench runs
+   * - P4
+     - medium
+     - The slice's equivalence job turned its pulse guard off because the chains' lockup latches have no RTL partner, which left the 515 gated branches unchecked for glitches.
+     - The netlist copy of the job replaces each lockup latch by a wire, which changes nothing while ``scan_en`` is 0, and the guard stays on.
+     - ``make slice-eq`` in CI
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -80,7 +80,8 @@ check-xprop:
 
 # Each check on an input that it must reject: tight limits on the routed slice,
 # the hand-drawn TopMetal2 lines, a chain listing one flop short, and the RTL
-# without reset. The power check reuses the slices' traces of check-power-slice.
+# without reset. The power check reweighs the traces of check-power against an
+# idle limit of 5%.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) passed a bad input"; status=1; \
@@ -99,7 +100,7 @@ check-own-bad:
 	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
 	  --chains tests/cases/own_checks/chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
 	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
-	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(SLICE_BUILD)/final.v --power-top lpm_slice \
-	  --spef $(SLICE_BUILD)/final.spef $(foreach slice,0 1 2 3,--scope '$(POWER_SCOPE)/g_slice[$(slice)]/u_slice') \
-	  --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power_slice --reuse-traces --quarter-limit 30) \
+	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
+	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power --reuse-traces --idle-limit 5) \
 	exit $$status
