@@ -18,3 +18,4 @@ kelpfish_lpm-6-signoff,kelpfish_lpm,,final,1.266,0.000,0.094,,0,521636,"slack, e
 lpm_slice-10-signoff,lpm_slice,80b3906,final,0.187,0.000,0.081,0,0,456285,"full sign-off PASS (DRC, LVS, coverage 99.6/98.7%, gate-level, mutants); 515 inferred clock gates; outline 1365.6 x 982.8 um at 62.3%"
 power-1,kelpfish_lpm,80b3906,final,,,,,,,"idle 12.0% (limit 15%), quarter 42.9% (limit 40%) of 50.16 mW full load; from 23.0% and 55.8% on the first layout"
 ir-1,kelpfish_lpm,80b3906,final,,,,,,,"flat worst 13.08 mV (1.090%) at 1.25 times full load, VDD, slice 0; slice 0.553%, top 0.372% at full load"
+own-checks-2,kelpfish_lpm,80b3906,final,0.307,0.000,0.002,,0,,"flat clock 2.916 ns insertion, 0.480 ns skew (func slow); flat hold 0.002 ns in shift and capture at the ring inputs; 12 chains shift; no unknown output after reset; TopMetal2 spacing and floorplan pass"
