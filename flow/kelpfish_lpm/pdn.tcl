@@ -226,7 +226,8 @@ foreach net {VDD VSS} {
       set y0 [expr {$side eq "south" ? $bus_width + $bus_gap : $die_height - 2 * $bus_width - $bus_gap}]
     }
     for {set tap 0} {$tap < $taps_per_edge} {incr tap} {
-      set x [expr {$die_width * (2 * $tap + 1) / (2.0 * $taps_per_edge)}]
+      # on a 10 nm grid, since the deck wants every TopMetal2 pin shape on 5 nm
+      set x [expr {round($die_width * (2 * $tap + 1) / (2.0 * $taps_per_edge) * 100) / 100.0}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_metal2 [microns [expr {$x - $tap_size / 2}]] [microns $y0] \
         [microns [expr {$x + $tap_size / 2}]] [microns [expr {$y0 + $bus_width}]]
