@@ -73,4 +73,16 @@ first), on 1 nm. They are now rounded to 10 nm.
    * - DRC markers
      - 64 (TopMetal2 pins off grid)
 
+Third run
+---------
 
+On the layout with the taps on grid (commit 7c8a3ee, the same as
+80b3906 but for the tap positions), every group passes::
+
+    PASS  lvs          10 of 10 items passed, 1564 s
+    PASS  drc          3 of 3 items passed, 2826 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS kelpfish_lpm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The slack, clock, power and coverage figures are those of the second run.
