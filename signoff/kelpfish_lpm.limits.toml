@@ -57,3 +57,8 @@ output_ns = [0.0, 18.0]
 [[goal]]
 figure = "bench_lookup_mpps"
 min = 65.5
+
+# outline fixed at RTL freeze: 3129.12 x 2233.98 um, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 6990392

@@ -69,11 +69,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, open while clk is low, where a chain crosses from one clock tree branch to another; only scan inputs read them, so they act only while scan_en is 1"
 
-# the die plan's area
-[[goal]]
-figure = "die_area_um2"
-max = 7000000
-
 # header bytes that no key kind reads
 [[allow]]
 what = "unread_input"

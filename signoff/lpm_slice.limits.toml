@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at RTL freeze: 1365.6 x 982.8 um for 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1342112
