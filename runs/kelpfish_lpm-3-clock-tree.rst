@@ -27,7 +27,7 @@ branch to each slice pin moved little::
     slow corner: top 4765 clock pins, insertion 2.778 ns, skew 0.176 ns (mean arrivals 2.469 to 2.645 ns)
     slow corner: flat estimate, insertion 2.778 ns, skew 0.512 ns (mean arrivals 2.134 to 2.645 ns)
 
-The tree repair on the global routes (a laypnr hook) took the top's own skew
+The tree repair on the global routes (a hook of the layout tool) took the top's own skew
 from 0.33 to 0.18 ns, but did not delay the slice branches, and the flat
 estimate stayed at 0.51 ns.
 

@@ -138,5 +138,5 @@ Not checked
 
 KLayout's DRC and LVS, and the kit's antenna deck on the GDS (the stricter copy
 that the sign-off notes describe), were not run. The flow gate fails on its
-unconstrained endpoints: laypnr's check_setup counts the 224 bits of
+unconstrained endpoints: the layout tool's check_setup counts the 224 bits of
 ``hdr_data`` that no logic reads as endpoints, where OpenROAD's counts none.
