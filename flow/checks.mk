@@ -60,7 +60,7 @@ check-power-slice:
 	  --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power_slice \
 	  --estimate "the top is simulated as RTL and left out of the power, only the four slices count"
 
-# scan shift through every chain
+# scan shift through the whole of every chain
 check-scan:
 	@status=0; \
 	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
@@ -79,9 +79,10 @@ check-xprop:
 	exit $$status
 
 # Each check on an input that it must reject: tight limits on the routed slice,
-# the hand-drawn TopMetal2 lines, a chain listing one flop short, and the RTL
-# without reset. The power check reweighs the traces of check-power against an
-# idle limit of 5%.
+# the hand-drawn TopMetal2 lines, chain listings one flop short and one flop
+# long, a slice netlist with one scan link tied high, and the RTL without
+# reset. The power check reweighs the traces of check-power against an idle
+# limit of 5%.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) passed a bad input"; status=1; \
@@ -99,6 +100,11 @@ check-own-bad:
 	$(call expect_fail,tm2-missing,$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds --require) \
 	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
 	  --chains tests/cases/own_checks/chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
+	$(call expect_fail,scan-long,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
+	  --chains tests/cases/own_checks/chains_long.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-long) \
+	sed "s/\.SCD(scan_lockup_1_136_q)/.SCD(1'b1)/" $(SLICE_BUILD)/final.v > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
+	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(CHECK_BUILD)/bad.scan-link.v \
+	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-link) \
 	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
 	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
