@@ -5,7 +5,11 @@ The plan was reviewed by reviewers who had only the requirements and the plan.
 Each finding was shown with a failing case, and the plan was revised. Findings
 R1 to R9 came from the review. S1 to S5 came from a second reading of the
 revised plan. P1 and P2 came from the power check on the first routed layout,
-and changed the clock plan. P3 and P4 came from a review of that change. High severity means wrong results, lost data or a missed target in
+and changed the clock plan. P3 and P4 came from a review of that change. P5 to
+P8 came from a review of the second change of the clock plan (lanes of the
+spine pipeline on the slice clocks, engine gates, registers that load only
+when they take something new), which was read against the requirements before
+the RTL changed. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong.
 
@@ -108,6 +112,27 @@ wrong.
      - The slice's equivalence job turned its pulse guard off because the chains' lockup latches have no RTL partner, which left the 515 gated branches unchecked for glitches.
      - The netlist copy of the job replaces each lockup latch by a wire, which changes nothing while ``scan_en`` is 0, and the guard stays on.
      - ``make slice-eq`` in CI
+
+   * - P5
+     - high
+     - With the lane on the slice's gated clock and the hold read as 8 cycles after ``stat_busy`` is seen low, a key that reaches an idle slice passes the lane and enters the slice, and the gate closes before the slice's ``stat_busy`` has come back through the two return stages. The key then waits in a stopped slice with ``stat_busy`` low at the end of the lane, and nothing opens the gate again.
+     - The hold count restarts in every cycle with an event in the first stage or ``stat_busy`` high at the end of the lane, so it runs 8 cycles from the last of these. ``stat_busy`` returns four gated edges after the event. The plan and the interface (Slice ports) say so, and assertions check that no slice gate closes while the slice's ``stat_busy`` or a lane output is high.
+     - Assertions ``slice_output_gated`` and ``lane_output_gated``, bench runs ``gating``, ``quarter``, ``bist`` and ``resets``
+   * - P6
+     - medium
+     - With random arrivals of IPv6 keys only at a quarter of the rate, the walks in flight in slice 0 reach the threshold of 12 often enough (about 11 to 16% of keys in a model of the arbiter) that slice 1 and its lane are open for much of the run, which the power estimate did not count.
+     - None in the design. The quarter run uses the line-rate mix with random arrivals, and there slice 1's clock ran in 24 of 6,000 cycles. The plan states the run's arrival pattern and threshold.
+     - Power check (gate activity of the quarter run)
+   * - P7
+     - low
+     - An enable that only saves power (a table register loading only when its input differs, a gate enable stuck at 1) changes nothing at any port when it is stuck at 1, so such mutants survive every test.
+     - An assertion checks that an engine gate is closed while its engine is empty and takes no key. The load-on-change enables are listed as equivalent mutants where they survive.
+     - Assertion ``engine_empty_closed``, sign-off mutants
+   * - P8
+     - low
+     - The interface still gave the round trip of ``stat_busy`` through the spine pipeline as the reason for the hold, the plan said that the valid and busy stages of the spine pipeline load in every cycle, and the clock tree section did not name the lane flip-flops on the slice clocks or the engine gates in the insertion delay.
+     - The interface (Slice ports) and the plan (Clock gates, Clock tree) are corrected.
+     - Flat clock check (insertion and skew in all modes)
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

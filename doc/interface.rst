@@ -707,6 +707,7 @@ clear when it is loaded into a walk slot returns a miss without a bank read.
 
 The clock of a slice may be stopped only while ``stat_busy`` is low and none of
 its inputs changes. The top holds the gate open from the cycle before any key,
-write, credit, BIST start or configuration change is presented, and for 8
-cycles after ``stat_busy`` is seen low, which is longer than the round trip of
-``stat_busy`` through the spine pipeline.
+write, credit, BIST start or configuration change is presented, and until 8
+cycles have passed with no such event and with ``stat_busy`` low at the end of
+the spine lane. The lane runs on the same gated clock, and ``stat_busy``
+reaches its end within four edges of that clock after an event is presented.

@@ -201,42 +201,75 @@ is 0.25 ns for setup and 0.05 ns for hold in all modes. The names ``clk`` and
 Clock gates
 ~~~~~~~~~~~
 
-Clock gates near the root stop the tree where a part of the block is idle. There
-is one gate per slice and one per top group, the header path (``hdr_in`` and
-``key_extract``) and the collector. ``dispatch``, ``update``, ``csr``, the spine
-pipeline, the core side of the crossing and the reset synchronizers run on the
-ungated clock. ``dispatch`` fills slices in order up to the occupancy threshold,
-so at partial load the later slices stay gated. At quarter load an IPv6 walk
-lasts about 75 cycles against one header per 7.6 cycles. About ten walks are
-then in flight and slice 0 takes nearly all of them at the default threshold of 12
-(estimate).
+Gating has three levels. Near the root there is one gate per slice and one per
+top group, the header path (``hdr_in`` and ``key_extract``) and the collector.
+Inside each slice there is one gate per walk engine. Below these, synthesis turns
+register enables into leaf gates. ``dispatch``, ``update``, ``csr``, the first
+stage of the spine pipeline, the core side of the crossing and the reset
+synchronizers run on the ungated clock.
 
-A gate's enable contains every event that will reach its domain (key, table
-write, credit, BIST start, configuration change), taken one pipeline stage
-before it arrives and held until it is captured. The header gate also follows
-``hdr_valid``, and the collector gate follows the slice results and the
-collector's own busy, which covers a result held for ``res_ready``. An empty
-collector does not depend on ``res_ready``, so the link's ready does not hold its
-gate open at idle.
-The enable also contains the returned ``stat_busy``, which includes every output
-pulse of the slice, and is held for 8 cycles after ``stat_busy`` is seen low.
-This is longer than the round trip of ``stat_busy`` through the spine pipeline.
-Without the hold time, a gate that closed just after a key arrived would hold the key's
-credit pulse high across the stopped clock, and the top would count it once per
-cycle. Assertions check that no event meets a closed gate and that no gate
-closes while its domain has a valid, credit or retire output high.
+``dispatch`` fills slices in order up to the occupancy threshold, so at partial
+load the later slices stay gated. At quarter load an IPv6 walk lasts about 75
+cycles against one header per 7.6 cycles. About ten walks are then in flight
+and slice 0 takes nearly all of them at the default threshold of 12 (estimate).
+
+Each slice's lane of the spine pipeline runs on the slice's gated clock. The
+lane holds the second stage toward the slice and both stages back from it, so
+at partial load the lanes of the gated slices stop with them, and only the
+first stage toward the slices, which all lanes share, runs on the ungated
+clock.
+
+A root gate's enable contains every event that will reach its domain (key,
+table write, credit, BIST start, configuration change), taken from the first
+stage of the spine pipeline, one stage before the lane captures it, and held
+until it is captured. The header gate also follows ``hdr_valid``, and the
+collector gate follows the slice results and the collector's own busy, which
+covers a result held for ``res_ready``. An empty collector does not depend on
+``res_ready``, so the link's ready does not hold its gate open at idle.
+The enable also contains the returned ``stat_busy``, which includes every
+output pulse of the slice. A hold count of 8 cycles restarts in every cycle
+that has an event in the first stage or ``stat_busy`` high at the end of the
+lane, and the gate closes only when the count has run out. From an event in
+the first stage, ``stat_busy`` reaches the end of the lane after four edges of
+the gated clock (the lane's second stage, the slice, and the two return
+stages), well inside the hold. A pulse and the ``stat_busy`` that covers it
+move through the lane side by side, so the lane is empty of pulses when its
+gate closes. Without the hold, a gate that closed just after a key arrived
+would stop the key in the slice with ``stat_busy`` still low at the end of the
+lane, and nothing would open the gate again.
+
+An engine's gate is open while one of its four slots holds a key or takes one.
+A read returns only to a slot in flight, and the slot leaves that state only
+after the node stage has decoded the word, so the held slots also cover the node
+stage. Keys fill the free slots of engine 0 first, then those of engine 1, and
+so on, so that at light load the later engines stay empty and gated. At full
+load every slot is refilled as soon as it hands its result over, and the order
+makes no difference. A slot that hands its result over still takes the next key
+at once.
+
+Assertions check that no event meets a closed gate, that no gate closes
+while its domain has a valid, credit, offer or retire output high or, for a
+slice, while the slice's own ``stat_busy`` is high, and that an engine gate is
+closed while the engine is empty and takes no key.
 
 Finer gating comes from register enables. Synthesis turns every enable shared
 by at least 4 register bits into a clock gate (the same scan-enabled gated latch
-as the wrappers), about 515 in a slice and 540 in the top, many of them behind
-the group gates. Enables that synthesis finds late or untimed keep their
-multiplexers, and the ring domain gets no gates. Their test enable is connected to ``scan_en`` after
-the floorplan, so that every flop behind them shifts. The test bypass of the
-reset synchronizers makes every clear a function of the reset pins and
-``test_mode``, and synthesis infers gates only behind timed clears, so the
-synthesis script alone times these pins to their clocks. Registers that load in
-every cycle (valid, credit and busy stages of the spine pipeline, counters of
-``update``, the core side of the crossing) stay on the ungated clock.
+as the wrappers), many of them behind the root and engine gates. Enables that
+synthesis finds late or untimed keep their multiplexers, and the ring domain
+gets no gates. Their test enable is connected to ``scan_en`` after the
+floorplan, so that every flop behind them shifts. The test bypass of the reset
+synchronizers makes every clear a function of the reset pins and ``test_mode``,
+and synthesis infers gates only behind timed clears, so the synthesis script
+alone times these pins to their clocks.
+
+Registers load only when they take something new. An entry of the key queue in
+``slice_in`` loads with ``key_valid``. The table registers of ``slice_in`` and
+the configuration copies of the spine pipeline (root bases and table-valid
+bits) load only when their input differs. The result fields and the error
+pointer of ``slice_out`` load for a pulse and in the cycle that clears it. The
+valid and credit registers of the spine pipeline, the counters of ``update``
+and the core side of the crossing load in every cycle, those of the lanes only
+while their slice's gate is open.
 
 Resets
 ~~~~~~
@@ -442,7 +475,12 @@ Clock tree
 The ``clk`` pin is at the centre of the south edge. The trunk runs up the centre
 channel between the south slices to the root at the spine centre, where
 ``clock_reset`` holds the slice and group gates. Each gated slice clock runs
-along the spine to the slice's ``clk`` port, where the slice's tree starts.
+along the spine to the slice's ``clk`` port, where the slice's tree starts, and
+also clocks the slice's lane of the spine pipeline (about 340 flip-flops near
+the slice). Inside the slice the engine gates stand between the slice's clock
+port and the engines' leaf gates, so the longest branch passes a root gate, an
+engine gate and a leaf gate. Each gate adds about 0.2 ns at slow, which the
+insertion limit below absorbs.
 
 The insertion delay must be at most 5.1 ns and the skew at most 0.7 ns, counted
 flat over both levels from the ``clk`` pin to all flip-flop clock pins and all
@@ -478,7 +516,9 @@ Run          Traffic                                   Target
 ============ ========================================= ==========================
 ``workload`` Line-rate mix at 65.5 Mpps offered, with  Full load, the reference
              table updates and commits                 for ratios and IR checks
-``quarter``  The same mix at a quarter of that rate    At most 40% of full load
+``quarter``  The same mix at a quarter of that rate,    At most 40% of full load
+             random (Bernoulli) arrivals, default
+             occupancy threshold
 ``idle``     Table loaded, no headers, status polls    At most 15% of full load
 ============ ========================================= ==========================
 
