@@ -52,6 +52,8 @@ module lpm_slice #(
   logic [ENGINES-1:0]            return_valid;
   logic [ENGINES-1:0][1:0]       return_slot;
   logic [ENGINES-1:0][1:0]       return_bank;
+  logic [ENGINES-1:0]            engine_enable;
+  logic [ENGINES-1:0]            engine_clk;
 
   logic        load_done;
   logic [55:0] load_key;
@@ -115,9 +117,24 @@ module lpm_slice #(
     .holding         (keys_held)
   );
 
+  // engine clock gates
+  // An engine's clock runs while one of its slots holds a key or takes one.
+  // A read returns only to a slot in flight, and a slot leaves that state
+  // only after its decode cycle, so the held slots cover the node stage.
+  for (genvar e = 0; e < ENGINES; e++) begin : engine_gate
+    assign engine_enable[e] = load[e] != 4'd0 || free[e] != 4'hf;
+
+    lpm_clock_gate gate (
+      .clk         (clk),
+      .enable      (engine_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (engine_clk[e])
+    );
+  end
+
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     walk walk (
-      .clk          (clk),
+      .clk          (engine_clk[e]),
       .rst_n        (rst_n),
       .load         (load[e]),
       .load_done    (load_done),
@@ -233,6 +250,16 @@ module lpm_slice #(
     .clear        (bist_clear),
     .bank_fail    (bank_fail)
   );
+
+  // engine gate checks
+  for (genvar e = 0; e < ENGINES; e++) begin : engine_check
+    engine_event_gated : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      (load[e] != 4'd0 || grant[e] != 4'd0 || return_valid[e] || push[e] != 4'd0) |-> engine_enable[e]);
+    engine_output_gated : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      (offer[e] != 4'd0 || done[e] != 4'd0) |-> engine_enable[e]);
+    engine_empty_closed : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      (load[e] == 4'd0 && free[e] == 4'hf) |-> !engine_enable[e]);
+  end
 
   // busy flag
   // Inputs are included so that the flag rises in the cycle after a key,

@@ -91,15 +91,15 @@ module slice_in #(
 
   // slot choice
   // A slot that hands its result over in this cycle takes the key at once.
-  // Otherwise slot 0 of every engine comes first, then slot 1, so that keys
-  // spread over the engines at light load.
+  // Otherwise engine 0 fills first, then engine 1, so that at light load the
+  // later engines stay empty and their clock gates closed.
   always_comb begin
     logic found;
     logic [ENGINES-1:0][3:0] first_free;
     found = 1'b0;
     first_free = '0;
-    for (int s = 0; s < 4; s++) begin
-      for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int s = 0; s < 4; s++) begin
         first_free[e][s] = free[e][s] && !found;
         found = found || free[e][s];
       end
