@@ -43,11 +43,10 @@ module slice_in #(
   logic [4:0]  base;
 
   // key queue
-  // The entry at the write index takes the key inputs in every cycle that
-  // the queue is not full, so key_valid only moves the index. The sender
-  // holds a credit for each free entry, so a key never meets a full queue.
+  // The sender holds a credit for each free entry, so a key never meets a
+  // full queue.
   always_ff @(posedge clk) begin
-    if (count != 4'd8) begin
+    if (key_valid) begin
       queue_key[write_index] <= key_data;
       queue_kind[write_index] <= key_kind;
       queue_tag[write_index] <= key_tag;
@@ -84,8 +83,12 @@ module slice_in #(
       root_base <= 20'd0;
       table_valid <= 4'd0;
     end else begin
-      root_base <= upd_root;
-      table_valid <= upd_table_valid;
+      if (upd_root != root_base) begin
+        root_base <= upd_root;
+      end
+      if (upd_table_valid != table_valid) begin
+        table_valid <= upd_table_valid;
+      end
     end
   end
 

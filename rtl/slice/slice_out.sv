@@ -130,10 +130,15 @@ module slice_out #(
       stat_perr <= 1'b0;
       stat_perr_ptr <= 11'd0;
     end else begin
+      // fields load for a pulse and for the cycle that clears it
       res_valid <= pop;
-      {res_tag, res_nodes, res_port, res_length, res_version, res_kind, res_perr, res_hit, res_result} <= pop ? head : 53'd0;
+      if (pop || res_valid) begin
+        {res_tag, res_nodes, res_port, res_length, res_version, res_kind, res_perr, res_hit, res_result} <= pop ? head : 53'd0;
+      end
       stat_perr <= accept && pushed_perr;
-      stat_perr_ptr <= accept && pushed_perr ? pushed_ptr : 11'd0;
+      if (accept && pushed_perr || stat_perr) begin
+        stat_perr_ptr <= accept && pushed_perr ? pushed_ptr : 11'd0;
+      end
     end
   end
 

@@ -94,8 +94,12 @@ module spine_pipe (
     end else begin
       key_valid_mid <= key_valid;
       upd_valid_mid <= upd_valid;
-      upd_root_mid <= upd_root;
-      upd_table_valid_mid <= upd_table_valid;
+      if (upd_root != upd_root_mid) begin
+        upd_root_mid <= upd_root;
+      end
+      if (upd_table_valid != upd_table_valid_mid) begin
+        upd_table_valid_mid <= upd_table_valid;
+      end
       res_credit_mid <= res_credit;
       bist_start_mid <= bist_start;
     end
@@ -130,8 +134,14 @@ module spine_pipe (
     end else begin
       slice_key_valid <= key_valid_mid;
       slice_upd_valid <= {4{upd_valid_mid}};
-      slice_upd_root <= {4{upd_root_mid}};
-      slice_upd_table_valid <= upd_table_valid_mid;
+      for (int s = 0; s < 4; s++) begin
+        if (upd_root_mid != slice_upd_root[s]) begin
+          slice_upd_root[s] <= upd_root_mid;
+        end
+        if (upd_table_valid_mid[s] != slice_upd_table_valid[s]) begin
+          slice_upd_table_valid[s] <= upd_table_valid_mid[s];
+        end
+      end
       slice_res_credit <= res_credit_mid;
       slice_bist_start <= bist_start_mid;
       for (int s = 0; s < 4; s++) begin
