@@ -314,6 +314,7 @@ module kelpfish_lpm (
 
   spine_pipe u_spine_pipe (
     .clk                   (clk),
+    .slice_clk             (slice_clk),
     .rst_n                 (core_rst_n),
     .key_valid             (dispatch_valid),
     .key_word              (dispatch_word),
@@ -455,7 +456,9 @@ module kelpfish_lpm (
     slice_event_gated : assert property (@(posedge clk) disable iff (!core_rst_n || test_mode)
       slice_event_now[s] |-> slice_enable[s]);
     slice_output_gated : assert property (@(posedge clk) disable iff (!core_rst_n || test_mode)
-      (slice_key_credit[s] | slice_res_valid[s] | slice_perr[s]) |-> slice_enable[s]);
+      (slice_key_credit[s] | slice_res_valid[s] | slice_perr[s] | slice_busy[s]) |-> slice_enable[s]);
+    lane_output_gated : assert property (@(posedge clk) disable iff (!core_rst_n || test_mode)
+      (returned_key_credit[s] | result_valid[s] | perr_seen[s] | busy_seen[s]) |-> slice_enable[s]);
   end
 
   header_output_gated : assert property (@(posedge clk) disable iff (!core_rst_n || test_mode)

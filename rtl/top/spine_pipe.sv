@@ -1,5 +1,6 @@
 module spine_pipe (
   input  logic                  clk,
+  input  logic [3:0]            slice_clk,
   input  logic                  rst_n,
 
   input  logic [3:0]            key_valid,
@@ -120,47 +121,91 @@ module spine_pipe (
     end
   end
 
-  // toward the slices, second stage near each slice
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slice_key_valid <= '0;
-      slice_upd_valid <= '0;
-      slice_upd_root <= '0;
-      slice_upd_table_valid <= '0;
-      slice_res_credit <= '0;
-      slice_bist_start <= '0;
-      slice_bist_inject <= '0;
-      config_changed <= '0;
-    end else begin
-      slice_key_valid <= key_valid_mid;
-      slice_upd_valid <= {4{upd_valid_mid}};
-      for (int s = 0; s < 4; s++) begin
+  // lanes near each slice
+  // A lane runs on its slice's gated clock. The gate opens for every event
+  // that the first stage holds, and stays open until the slice's busy flag
+  // has come back low through both return stages, so no pulse is held here.
+  for (genvar s = 0; s < 4; s++) begin : g_lane
+    always_ff @(posedge slice_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        slice_key_valid[s] <= 1'b0;
+        slice_upd_valid[s] <= 1'b0;
+        slice_upd_root[s] <= '0;
+        slice_upd_table_valid[s] <= '0;
+        slice_res_credit[s] <= 1'b0;
+        slice_bist_start[s] <= 1'b0;
+        slice_bist_inject[s] <= '0;
+        config_changed[s] <= 1'b0;
+      end else begin
+        slice_key_valid[s] <= key_valid_mid[s];
+        slice_upd_valid[s] <= upd_valid_mid;
         if (upd_root_mid != slice_upd_root[s]) begin
           slice_upd_root[s] <= upd_root_mid;
         end
         if (upd_table_valid_mid[s] != slice_upd_table_valid[s]) begin
           slice_upd_table_valid[s] <= upd_table_valid_mid[s];
         end
-      end
-      slice_res_credit <= res_credit_mid;
-      slice_bist_start <= bist_start_mid;
-      for (int s = 0; s < 4; s++) begin
+        slice_res_credit[s] <= res_credit_mid[s];
+        slice_bist_start[s] <= bist_start_mid[s];
         if (bist_start_mid[s]) begin
           slice_bist_inject[s] <= bist_inject_mid[s];
         end
+        config_changed[s] <= config_next[s];
       end
-      config_changed <= config_next;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    always_ff @(posedge slice_clk[s]) begin
       if (key_valid_mid[s]) begin
         slice_key_word[s] <= key_word_mid;
       end
       if (upd_valid_mid) begin
         slice_upd_ptr[s] <= upd_ptr_mid;
         slice_upd_data[s] <= upd_data_mid;
+      end
+    end
+
+    always_ff @(posedge slice_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        key_credit_mid[s] <= 1'b0;
+        res_valid_mid[s] <= 1'b0;
+        busy_mid[s] <= 1'b0;
+        perr_mid[s] <= 1'b0;
+        bist_done_mid[s] <= 1'b0;
+        bist_fail_mid[s] <= '0;
+        key_credit[s] <= 1'b0;
+        res_valid[s] <= 1'b0;
+        busy[s] <= 1'b0;
+        perr[s] <= 1'b0;
+        bist_done[s] <= 1'b0;
+        bist_fail[s] <= '0;
+      end else begin
+        key_credit_mid[s] <= slice_key_credit[s];
+        res_valid_mid[s] <= slice_res_valid[s];
+        busy_mid[s] <= slice_busy[s];
+        perr_mid[s] <= slice_perr[s];
+        bist_done_mid[s] <= slice_bist_done[s];
+        bist_fail_mid[s] <= slice_bist_fail[s];
+        key_credit[s] <= key_credit_mid[s];
+        res_valid[s] <= res_valid_mid[s];
+        busy[s] <= busy_mid[s];
+        perr[s] <= perr_mid[s];
+        bist_done[s] <= bist_done_mid[s];
+        bist_fail[s] <= bist_fail_mid[s];
+      end
+    end
+
+    always_ff @(posedge slice_clk[s]) begin
+      if (slice_res_valid[s]) begin
+        res_word_mid[s] <= slice_res_word[s];
+      end
+      if (res_valid_mid[s]) begin
+        res_word[s] <= res_word_mid[s];
+      end
+      if (slice_perr[s]) begin
+        perr_ptr_mid[s] <= slice_perr_ptr[s];
+      end
+      if (perr_mid[s]) begin
+        perr_ptr[s] <= perr_ptr_mid[s];
       end
     end
   end
@@ -174,54 +219,6 @@ module spine_pipe (
                            | key_valid_mid[s] | upd_valid_mid | res_credit_mid[s] | bist_start_mid[s] | config_next[s];
       slice_event_now[s] = slice_key_valid[s] | slice_upd_valid[s] | slice_res_credit[s] | slice_bist_start[s]
                          | config_changed[s];
-    end
-  end
-
-  // from the slices
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key_credit_mid <= '0;
-      res_valid_mid <= '0;
-      busy_mid <= '0;
-      perr_mid <= '0;
-      bist_done_mid <= '0;
-      bist_fail_mid <= '0;
-      key_credit <= '0;
-      res_valid <= '0;
-      busy <= '0;
-      perr <= '0;
-      bist_done <= '0;
-      bist_fail <= '0;
-    end else begin
-      key_credit_mid <= slice_key_credit;
-      res_valid_mid <= slice_res_valid;
-      busy_mid <= slice_busy;
-      perr_mid <= slice_perr;
-      bist_done_mid <= slice_bist_done;
-      bist_fail_mid <= slice_bist_fail;
-      key_credit <= key_credit_mid;
-      res_valid <= res_valid_mid;
-      busy <= busy_mid;
-      perr <= perr_mid;
-      bist_done <= bist_done_mid;
-      bist_fail <= bist_fail_mid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (slice_res_valid[s]) begin
-        res_word_mid[s] <= slice_res_word[s];
-      end
-      if (res_valid_mid[s]) begin
-        res_word[s] <= res_word_mid[s];
-      end
-      if (slice_perr[s]) begin
-        perr_ptr_mid[s] <= slice_perr_ptr[s];
-      end
-      if (perr_mid[s]) begin
-        perr_ptr[s] <= perr_ptr_mid[s];
-      end
     end
   end
 
