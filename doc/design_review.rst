@@ -9,7 +9,10 @@ and changed the clock plan. P3 and P4 came from a review of that change. P5 to
 P8 came from a review of the second change of the clock plan (lanes of the
 spine pipeline on the slice clocks, engine gates, registers that load only
 when they take something new), which was read against the requirements before
-the RTL changed. High severity means wrong results, lost data or a missed target in
+the RTL changed. P9 to P12 came from a review of the third change (gates for
+``update`` and the crossing's snapshot register, ``dispatch`` counters that
+load only when they move). P13 to P15 came from a review of the fourth change
+(the header and collector gates without the 8-cycle hold). High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong.
 
@@ -133,6 +136,43 @@ wrong.
      - The interface still gave the round trip of ``stat_busy`` through the spine pipeline as the reason for the hold, the plan said that the valid and busy stages of the spine pipeline load in every cycle, and the clock tree section did not name the lane flip-flops on the slice clocks or the engine gates in the insertion delay.
      - The interface (Slice ports) and the plan (Clock gates, Clock tree) are corrected.
      - Flat clock check (insertion and skew in all modes)
+
+   * - P9
+     - medium
+     - The plan said that ``update`` keeps the per-slice flag that a BIST start clears. With ``update`` gated, a start that ``csr`` accepts one cycle after the register-write strobe meets a closed gate, the flag stays set, and a full-reload commit then marks the slice fresh although writes before the start were overwritten by BIST.
+     - The flag is the missed bit of ``csr``, which runs on the ungated clock and sees the start itself. ``update`` keeps no copy of ``csr`` state and uses the slice masks without a register. The plan now says so.
+     - Bench run ``bist`` (a full reload that includes writes made before the BIST leaves the slice stale)
+   * - P10
+     - medium
+     - The plan's flag rule cleared the flag at every BIST start, which contradicts the interface's rule that only writes before the start or during the run count as missed. A slice tested by BIST with no write since the last commit would never come back.
+     - The plan gives the rule as built: an accepted start sets the missed bit only if a table write was broadcast since the previous commit.
+     - Bench run ``bist`` (a full reload made wholly after the BIST makes the slice fresh)
+   * - P11
+     - low
+     - A ring reset clears the crossing's pointers asynchronously, so the head-valid term of the ``update`` gate's enable can fall at any time against ``clk`` and the gate's latch can resolve late.
+     - None. The same asynchronous clear reached the registers that take the head before the gate existed. A late edge can only reach registers whose inputs the clear is changing in that cycle, which is the case without the gate as well.
+     - Bench run ``resets`` (ring reset alone in mid-traffic)
+   * - P12
+     - low
+     - The plan still placed ``update`` and the core side of the crossing on the ungated clock, the unit table did not name the new gates, and the assertion wording left out the register-write strobes and the commit flip.
+     - The plan (Units, Clock gates) is corrected, and the ``update`` gate's assertions name every one-cycle registered output.
+     - Assertions ``update_event_gated``, ``update_output_gated`` and ``update_idle_closed``
+
+   * - P13
+     - low
+     - The plan gave the 8-cycle hold and the first spine stage as the rule for every root gate, then said that the header and collector gates close one cycle after the last busy cycle. With the registered enable held one cycle they give edges for two cycles, so an assertion written from the text fires on a correct design.
+     - The plan states the header and collector enables, their two closing edges and why they need no hold, and restricts the hold to the slice gates.
+     - Assertions ``header_output_gated``, ``collect_event_gated`` and ``collect_output_gated`` in every bench run
+   * - P14
+     - medium
+     - After a core reset nothing is in the header path and ``hdr_valid`` is low, so if the post-reset hold of ``hdr_ready`` lived behind the closed header gate, ``hdr_ready`` would never rise and a parser that waits for it would stall for good.
+     - None in the design: the skid buffer counts a low ``hdr_ready`` as busy, so the gate stays open until ``hdr_ready`` rises. The plan now says so.
+     - Bench run ``resets`` (``hdr_ready`` low for 8 cycles after each reset, first header after it taken)
+   * - P15
+     - low
+     - ``hdr_valid`` opens the header gate directly. The gate stands at the root, about 1.5 mm from the header pins, and is clocked well before the leaves, so its enable has less time than the registers of ``hdr_in``.
+     - None. Sign-off times the gate's enable with the propagated clock against the port's input delay, which counts from the registers' mean clock arrival.
+     - Sign-off slack in mode ``func`` (clock gating check on ``u_header_gate``)
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -63,9 +63,9 @@ top   ``hdr_in``         Registered skid buffer for the 663-bit header link, in 
 top   ``key_extract``    Two pipeline stages that parse up to two VLAN tags and select the key and its kind
 top   ``dispatch``       Stamps the version, counts walks in flight per version, picks a slice by credits, and sends headers without a key or a valid table to the collector as misses
 top   ``spine_pipe``     Pipeline registers on every bus that crosses the spine (keys, results, update broadcast, credits, status)
-top   ``update``         Broadcasts table writes to all slices, numbers commits and flips the version
+top   ``update``         Broadcasts table writes to all slices, numbers commits and flips the version, behind a clock gate of its own
 top   ``ring_node``      Ring station and ring-side register file, in the ring clock domain
-top   ``ring_cdc``       Asynchronous write FIFO from ring to core and the status snapshot handshake back
+top   ``ring_cdc``       Asynchronous write FIFO from ring to core and the status snapshot handshake back, with a clock gate on the snapshot register
 top   ``csr``            Core-side configuration, counters, parity error log, BIST control and slice service state
 top   ``collect``        Merges the four slice result streams and the miss stream into the result port and retires walks per version
 top   ``clock_reset``    Reset synchronizers, slice and group clock gates, and the test clock mux of the ring domain
@@ -166,8 +166,9 @@ Four further rules keep software and the slices consistent:
 * A BIST start marks its slice stale. A stale slice is given no table-valid bits
   and takes no keys. It returns only after a commit with the full-reload flag
   whose writes since the previous commit all came after its BIST ended.
-  ``update`` tracks this per slice with a flag that each commit sets and that a
-  BIST start, or a write broadcast while that slice's BIST runs, clears.
+  ``csr`` tracks this per slice with a missed bit that each commit clears. An
+  accepted BIST start sets it if a table write was broadcast since the previous
+  commit, and so does a write broadcast while that slice's BIST runs.
 * After either reset the ring side loads its commit count from the core's count
   of received commits in the first snapshot. Until then commits are answered
   retry and the drained number reads invalid. An old drained number cannot
@@ -203,10 +204,11 @@ Clock gates
 
 Gating has three levels. Near the root there is one gate per slice and one per
 top group, the header path (``hdr_in`` and ``key_extract``) and the collector.
-Inside each slice there is one gate per walk engine. Below these, synthesis turns
-register enables into leaf gates. ``dispatch``, ``update``, ``csr``, the first
-stage of the spine pipeline, the core side of the crossing and the reset
-synchronizers run on the ungated clock.
+``update`` and the status snapshot register of the crossing have gates of their
+own on the root clock. Inside each slice there is one gate per walk engine.
+Below these, synthesis turns register enables into leaf gates. ``dispatch``,
+``csr``, the first stage of the spine pipeline, the pointers and synchronizers
+of the crossing and the reset synchronizers run on the ungated clock.
 
 ``dispatch`` fills slices in order up to the occupancy threshold, so at partial
 load the later slices stay gated. At quarter load an IPv6 walk lasts about 75
@@ -247,10 +249,33 @@ load every slot is refilled as soon as it hands its result over, and the order
 makes no difference. A slot that hands its result over still takes the next key
 at once.
 
+``update`` is open while a write waits at the head of the crossing FIFO, a
+commit or its settle count is in progress, a drain is still to be reported, or
+one of its one-cycle registered outputs (``upd_valid``, the table-write and
+register-write strobes, the commit flip) is high and must be cleared. Its only
+other inputs, ``version_busy`` and the slice masks of ``csr``, are read while a
+commit or drain keeps it open or are used without a register. Table writes and commits are rare
+outside table loads, so ``update`` is gated at idle and at quarter load. The
+status snapshot register of the crossing is clocked only in the cycle in which
+it loads, once a handshake with the ring side (about every 15 core cycles).
+
+The header and collector gates see every event a cycle before it is captured
+(``hdr_valid`` opens the header gate directly, and a result is seen in the
+first return stage of its lane) and follow their own units' busy flags without
+delay. Their enables are registered and held for one more cycle, so these
+gates give edges for two cycles after the last event or busy cycle, which
+clears a one-cycle output pulse and a second pulse stage behind it. The skid
+buffer of ``hdr_in`` counts a low ``hdr_ready`` as busy, so after a reset the
+header gate stays open until ``hdr_ready`` rises at the end of the port
+hold-off. The registered enables run on the ungated clock and are cleared by
+the core reset. The slice gates keep the hold of 8 cycles, and the sentences
+above on the first spine stage and the hold apply to them alone.
+
 Assertions check that no event meets a closed gate, that no gate closes
-while its domain has a valid, credit, offer or retire output high or, for a
-slice, while the slice's own ``stat_busy`` is high, and that an engine gate is
-closed while the engine is empty and takes no key.
+while its domain has a valid, credit, offer, retire or one-cycle registered
+output high or, for a slice, while the slice's own ``stat_busy`` is high, and
+that an engine gate and the ``update`` gate are closed while their units have
+nothing to do.
 
 Finer gating comes from register enables. Synthesis turns every enable shared
 by at least 4 register bits into a clock gate (the same scan-enabled gated latch
@@ -265,10 +290,11 @@ alone times these pins to their clocks.
 Registers load only when they take something new. An entry of the key queue in
 ``slice_in`` loads with ``key_valid``. The table registers of ``slice_in`` and
 the configuration copies of the spine pipeline (root bases and table-valid
-bits) load only when their input differs. The result fields and the error
+bits) load only when their input differs. The credit, walk and version counters
+of ``dispatch`` load only when they move. The result fields and the error
 pointer of ``slice_out`` load for a pulse and in the cycle that clears it. The
-valid and credit registers of the spine pipeline, the counters of ``update``
-and the core side of the crossing load in every cycle, those of the lanes only
+valid and credit registers of the spine pipeline and the pointers and
+synchronizers of the crossing load in every cycle, those of the lanes only
 while their slice's gate is open.
 
 Resets
