@@ -113,12 +113,20 @@ module dispatch (
       version_count <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        credits[s] <= credits[s] + {3'd0, key_credit[s]} - {3'd0, sent[s]};
-        in_flight[s] <= in_flight[s] + {5'd0, sent[s]} - {5'd0, retire_valid[s]};
+        if (key_credit[s] || sent[s]) begin
+          credits[s] <= credits[s] + {3'd0, key_credit[s]} - {3'd0, sent[s]};
+        end
+        if (sent[s] || retire_valid[s]) begin
+          in_flight[s] <= in_flight[s] + {5'd0, sent[s]} - {5'd0, retire_valid[s]};
+        end
       end
-      miss_credits <= miss_credits + {3'd0, miss_credit} - {3'd0, send_miss};
+      if (miss_credit || send_miss) begin
+        miss_credits <= miss_credits + {3'd0, miss_credit} - {3'd0, send_miss};
+      end
       for (int v = 0; v < 2; v++) begin
-        version_count[v] <= version_count[v] + {7'd0, send_key && version == 1'(v)} - {5'd0, retired[v]};
+        if (send_key || retired[v] != 3'd0) begin
+          version_count[v] <= version_count[v] + {7'd0, send_key && version == 1'(v)} - {5'd0, retired[v]};
+        end
       end
     end
   end

@@ -240,6 +240,7 @@ module kelpfish_lpm (
   update u_update (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .head_valid      (head_valid),
     .head_register   (head_register),
     .head_data       (head_data),
@@ -394,6 +395,7 @@ module kelpfish_lpm (
     .snapshot       (snapshot),
     .clk            (clk),
     .rst_n          (crossing_core_rst_n),
+    .test_enable    (scan_en),
     .head_valid     (head_valid),
     .head_register  (head_register),
     .head_data      (head_data),

@@ -12,6 +12,7 @@ module ring_cdc #(
 
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   output logic                    head_valid,
   output logic [3:0]              head_register,
   output logic [31:0]             head_data,
@@ -32,6 +33,7 @@ module ring_cdc #(
   logic                      acknowledge;
   logic                      acknowledge_core;
   logic [STATUS_WIDTH-1:0]   holding;
+  logic                      snapshot_clk;
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
@@ -86,7 +88,15 @@ module ring_cdc #(
   end
 
   // status snapshot, core side
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The snapshot loads once a handshake, so its clock runs only then.
+  lpm_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (request == acknowledge_core),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       holding <= '0;

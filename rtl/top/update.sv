@@ -1,6 +1,7 @@
 module update (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
 
   input  logic            head_valid,
   input  logic [3:0]      head_register,
@@ -62,7 +63,24 @@ module update (
   logic          root_change;
   logic          settle_start;
 
+  logic          active;
+  logic          update_clk;
+
   assign next_version = !version;
+
+  // unit clock gate
+  // The unit changes state only with a write at the head of the crossing, a
+  // commit or settle count in progress, a drain to report, or an output pulse
+  // to clear.
+  assign active = head_valid || commit_state != COMMIT_IDLE || settle_count != 4'd0 || drain_pending
+                  || upd_valid || table_write || csr_write || commit_flip;
+
+  lpm_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
 
   // posted writes are taken in order, and a commit holds back everything behind it
   assign bist_hold = head_register == REG_BIST_CTRL && head_data[4] && settle_count != 4'd0;
@@ -74,7 +92,7 @@ module update (
   assign settle_start = broadcast || root_change || commit_publish;
 
   // table writes and root bases
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
       high_held <= 1'b0;
@@ -107,7 +125,7 @@ module update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (pop && head_register == REG_TDATA && !high_held) begin
       high_word <= head_data;
     end
@@ -122,7 +140,7 @@ module update (
   end
 
   // commits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_state <= COMMIT_IDLE;
       commit_flags <= '0;
@@ -180,6 +198,15 @@ module update (
   end
 
   assign full_reload = commit_flags[2];
+
+  // unit gate checks
+  update_event_gated : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+    (head_valid || commit_state != COMMIT_IDLE || drain_pending) |-> active);
+  update_output_gated : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+    (upd_valid || table_write || csr_write || commit_flip) |-> active);
+  update_idle_closed : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+    (!head_valid && commit_state == COMMIT_IDLE && settle_count == 4'd0 && !drain_pending
+     && !upd_valid && !table_write && !csr_write && !commit_flip) |-> !active);
 
   // table-valid bits of each slice, by version
   always_comb begin
