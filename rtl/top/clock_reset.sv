@@ -29,7 +29,11 @@ module clock_reset (
   output logic       collect_enable
 );
 
-  localparam logic [3:0] HOLD_CYCLES = 4'd8;
+  // A slice's busy flag comes back through its lane two stages late, so a
+  // slice gate stays open 8 cycles after the last event or busy cycle. The
+  // header path and the collector see their own busy flags at once and need
+  // only the cycle that the registered enable lags.
+  localparam logic [5:0][3:0] HOLD_CYCLES = {4'd1, 4'd1, 4'd8, 4'd8, 4'd8, 4'd8};
 
   logic       both_rst_n;
   logic [2:0] open_count;
@@ -106,12 +110,12 @@ module clock_reset (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      hold_count <= {6{HOLD_CYCLES}};
+      hold_count <= HOLD_CYCLES;
       domain_enable <= '1;
     end else begin
       for (int d = 0; d < 6; d++) begin
         if (domain_active[d]) begin
-          hold_count[d] <= HOLD_CYCLES;
+          hold_count[d] <= HOLD_CYCLES[d];
         end else if (hold_count[d] != 4'd0) begin
           hold_count[d] <= hold_count[d] - 4'd1;
         end
