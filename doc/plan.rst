@@ -213,7 +213,8 @@ of the crossing and the reset synchronizers run on the ungated clock.
 ``dispatch`` fills slices in order up to the occupancy threshold, so at partial
 load the later slices stay gated. At quarter load an IPv6 walk lasts about 75
 cycles against one header per 7.6 cycles. About ten walks are then in flight
-and slice 0 takes nearly all of them at the default threshold of 12 (estimate).
+and slice 0 takes nearly all of them at the default threshold of 12. In the
+``quarter`` run slice 1's clock ran in 24 of 6,000 cycles (power run 2).
 
 Each slice's lane of the spine pipeline runs on the slice's gated clock. The
 lane holds the second stage toward the slice and both stages back from it, so
