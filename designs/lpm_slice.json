@@ -2,6 +2,7 @@
   "top": "lpm_slice",
   "files": [
     "rtl/wrap/lpm_sram.sv",
+    "rtl/wrap/lpm_clock_gate.sv",
     "rtl/slice/slice_in.sv",
     "rtl/slice/slice_out.sv",
     "rtl/slice/node_decode.sv",
