@@ -30,7 +30,6 @@
     "files": [
       "rtl/wrap/lpm_sync.sv",
       "rtl/wrap/lpm_reset_sync.sv",
-      "rtl/wrap/lpm_clock_gate.sv",
       "rtl/wrap/lpm_clock_mux.sv",
       "rtl/top/skid_buffer.sv",
       "rtl/top/small_fifo.sv",
