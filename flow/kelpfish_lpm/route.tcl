@@ -10,6 +10,106 @@ detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $bottom_la
 
 run_hook route_repair
 
+# hold in the test modes
+# In shift and capture the ring domain runs on clk behind the clock mux, whose
+# input the tree builder clocks like a register, so the ring registers come
+# about 0.15 ns after the mean arrival that the ring inputs count from. The
+# repairs before see only the functional constraints, and the estimates price
+# the channel wires from the south pins far slower than extraction does, so
+# hold of the test modes is measured here on the extracted routes. An end that
+# the test modes leave below the margin and below its functional hold gets the
+# smallest delay cell that reaches the margin. Only the new cells move.
+set test_hold_margin 0.1
+set test_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+set setup_before [worst_slack -max]
+set sdc_dir [file dirname $::env(TOP_SDC)]
+
+# ends short of the margin
+set short [dict create]
+foreach mode {shift capture} {
+  read_sdc [file join $sdc_dir $mode.sdc]
+  set_propagated_clock [all_clocks]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $test_hold_margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $short $name]} {
+      dict set short $name [list $pin $mode [get_property $path slack]]
+    }
+  }
+  # shift holds the resets by case analysis
+  unset_case_analysis [get_ports {rst_n ring_rst_n}]
+}
+
+# of those, the ends that the test modes make worse
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set repairs {}
+dict for {name entry} $short {
+  lassign $entry pin mode slack
+  set functional [get_property $pin slack_min]
+  if {$functional - $slack < 0.01} continue
+  # A cell ahead of a slice pin would leave the slice-edge diode on the other
+  # net, so such an end is only reported.
+  if {[get_property $pin is_port] == 0 && [get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} {
+    puts [format "route: %s hold at slice pin %s %.3f ns, left as it is" $mode $name $slack]
+    continue
+  }
+  dict lappend repairs $mode [list $pin $functional]
+}
+
+# delay cells
+set block [ord::get_db_block]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed_cells $inst
+  }
+}
+global_route -start_incremental
+set hold_cells 0
+dict for {mode ends} $repairs {
+  read_sdc [file join $sdc_dir $mode.sdc]
+  set_propagated_clock [all_clocks]
+  foreach end $ends {
+    lassign $end pin functional
+    set before [get_property $pin slack_min]
+    set delay_cell ""
+    foreach cell $test_hold_cells {
+      if {$delay_cell eq ""} {
+        set delay_cell [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name test_hold -net_name test_hold]
+      } else {
+        replace_cell $delay_cell $cell
+      }
+      if {[get_property $pin slack_min] >= $test_hold_margin} break
+    }
+    incr hold_cells
+    puts [format "route: %s hold at %s %.3f ns (func %.3f ns), %.3f ns behind %s" $mode [get_full_name $pin] \
+      $before $functional [get_property $pin slack_min] $cell]
+  }
+  unset_case_analysis [get_ports {rst_n ring_rst_n}]
+}
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+foreach inst $fixed_cells {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+if {$hold_cells} {
+  detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_drc_iterations -verbose 1
+}
+set setup_after [worst_slack -max]
+puts [format "route: %d delay cells for hold in the test modes, functional setup %.3f ns before, %.3f ns after" \
+  $hold_cells $setup_before $setup_after]
+if {$setup_after < min($setup_before, $setup_margin)} {
+  error "route: the delay cells of the test modes cost functional setup"
+}
+
 # antennas
 # The router cures what it can on its own routes. What it leaves gets diodes and
 # a second route of the touched nets.
