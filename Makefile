@@ -11,6 +11,7 @@ include flow/slice.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/ir.mk
+include flow/antenna.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk
