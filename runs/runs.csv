@@ -20,3 +20,4 @@ power-1,kelpfish_lpm,80b3906,final,,,,,,,"idle 12.0% (limit 15%), quarter 42.9% 
 ir-1,kelpfish_lpm,80b3906,final,,,,,,,"flat worst 13.08 mV (1.090%) at 1.25 times full load, VDD, slice 0; slice 0.553%, top 0.372% at full load"
 own-checks-2,kelpfish_lpm,80b3906,final,0.307,0.000,0.002,,0,,"flat clock 2.916 ns insertion, 0.480 ns skew (func slow); flat hold 0.002 ns in shift and capture at the ring inputs; 12 chains shift; no unknown output after reset; TopMetal2 spacing and floorplan pass"
 kelpfish_lpm-7-signoff,kelpfish_lpm,7c8a3ee,final,0.586,0.000,0.013,0,0,507930,"full sign-off PASS after three runs: GDS merge lost slice cells (LVS), crossings listed, supply pins put on grid (DRC)"
+kelpfish_lpm-8-hold-antenna,kelpfish_lpm,8ad0885,final,0.585,0.000,0.090,,,,"test-mode hold at the ring inputs 0.013 to 0.101 ns at sign-off (fast) with 15 delay cells placed on the extracted routes; strict antenna deck clean on both levels, 100 gates above 220 without the slice-edge diodes"
