@@ -12,6 +12,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/ir.mk
 include flow/power.mk
+include flow/antenna.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk

@@ -21,3 +21,4 @@ ir-1,kelpfish_lpm,80b3906,final,,,,,,,"flat worst 13.08 mV (1.090%) at 1.25 time
 own-checks-2,kelpfish_lpm,80b3906,final,0.307,0.000,0.002,,0,,"flat clock 2.916 ns insertion, 0.480 ns skew (func slow); flat hold 0.002 ns in shift and capture at the ring inputs; 12 chains shift; no unknown output after reset; TopMetal2 spacing and floorplan pass"
 kelpfish_lpm-7-signoff,kelpfish_lpm,7c8a3ee,final,0.586,0.000,0.013,0,0,507930,"full sign-off PASS after three runs: GDS merge lost slice cells (LVS), crossings listed, supply pins put on grid (DRC)"
 power-2,kelpfish_lpm,35fb0cc,final,,,,,,,"quarter 35.4%, idle 5.1% of 44.73 mW full load after the second gating redesign, from 42.9% and 12.0%; breakdown of the frozen layouts by unit, kind and gate"
+kelpfish_lpm-8-hold-antenna,kelpfish_lpm,8ad0885,final,0.585,0.000,0.090,,,,"test-mode hold at the ring inputs 0.013 to 0.101 ns at sign-off (fast) with 15 delay cells placed on the extracted routes; strict antenna deck clean on both levels, 100 gates above 220 without the slice-edge diodes"

@@ -13,11 +13,18 @@ signoff-early: slice-early top-early
 
 # every level to GDS, the sign-off command on each, then the project's own
 # checks; the IR check reads the workload trace of the power check
+# The antenna deck runs on one core for most of an hour, so it runs beside the
+# rest and its result is read at the end.
+SIGNOFF_FLAGS ?=
 signoff: slice-build top-build
+	@mkdir -p $(CHECK_BUILD)
 	status=0; \
+	$(MAKE) check-antenna > $(CHECK_BUILD)/check-antenna.out 2>&1 & antenna_job=$$!; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-floorplan || status=1; \
 	$(MAKE) check-ir || status=1; \
+	wait $$antenna_job || status=1; \
+	cat $(CHECK_BUILD)/check-antenna.out; \
 	exit $$status
