@@ -15,6 +15,7 @@ module kelpfish_lpm_tb;
   real ring_phase = 3.0;
   real watchdog_us = 4000.0;
   int errors = 0;
+  bit clk_stopped = 0;
 
   // ports
   logic         clk = 1'b0;
@@ -136,8 +137,19 @@ module kelpfish_lpm_tb;
     if ($value$plusargs("watchdog_us=%f", number))
       watchdog_us = number;
     ring_phase = 1.5 + real'(seed % 13) * 2.7;
+
+    // the resets run starts in test mode with clk stopped
+    if (test_name == "resets") begin
+      clk_stopped = 1;
+      test_mode = 1'b1;
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        wait (!clk_stopped);
+        forever #(clk_period / 2.0) clk = ~clk;
+      end
       begin
         #(ring_phase);
         forever #(ring_period / 2.0) ring_clk = ~ring_clk;
@@ -169,7 +181,7 @@ module kelpfish_lpm_tb;
     @(posedge rst_n);
     forever begin
       @(negedge clk);
-      if (rst_n && scan_out !== 12'd0) begin
+      if (rst_n && !test_mode && scan_out !== 12'd0) begin
         fail($sformatf("scan_out 0x%03h in mission mode", scan_out));
         @(negedge rst_n);
       end
@@ -1096,6 +1108,34 @@ module kelpfish_lpm_tb;
     final_checks();
   endtask
 
+  // In test mode the reset pins act directly, so a reset applied and released
+  // with clk stopped leaves no clock edge inside it. Every status register
+  // must still read its reset value once clk runs.
+  task automatic test_mode_reset();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(clk_period);
+    clk_stopped = 0;
+    repeat (40) @(posedge clk);
+
+    // leave test mode with clk and ring_clk both low
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    ring.idle(4);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a reset in test mode");
+    expect_register(REG_COMMIT_STATUS, 32'hFFFF_FFFF, 32'h0, "COMMIT_STATUS after a reset in test mode");
+    expect_register(REG_SLICE_STATUS, 32'hFFFF_FFFF, 32'h0000_9999, "SLICE_STATUS after a reset in test mode");
+    expect_register(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a reset in test mode");
+    expect_register(REG_PERR_LOG, 32'hFFFF_FFFF, 32'h0, "PERR_LOG after a reset in test mode");
+    expect_register(REG_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "LOOKUPS after a reset in test mode");
+    rst_n = 1'b0;
+    forget_core();
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [7:0] frame;
@@ -1103,6 +1143,8 @@ module kelpfish_lpm_tb;
     logic [3:0] service;
     logic [3:0] written;
     real offset;
+    $display("resets: reset in test mode with clk stopped");
+    test_mode_reset();
     bring_up();
     offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 60000);
     load_tables();
