@@ -727,6 +727,9 @@ module kelpfish_lpm_tb;
   // traffic
   localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
 
+  // the oldest result under throttled results is about 1,500 cycles old
+  localparam int AGE_LIMIT = 8000;
+
   task automatic offer(input int mode, input int rate, input bit random_pick, input int ready);
     traffic.offer_mode = mode;
     traffic.offer_rate = rate;
@@ -1482,9 +1485,58 @@ module kelpfish_lpm_tb;
     final_checks();
   endtask
 
+  // burst of slice 0, to which the others are compared
+  longint unsigned same_cycle [1024];
+  logic [15:0]     same_tag [1024];
+  int              same_count = 0;
+
+  task automatic same_burst(input int slice, input int count);
+    int mismatches;
+    traffic.wait_cycles(1);
+    traffic.random_state = 32'h1234_5678;
+    traffic.next_index = 0;
+    traffic.keyed_only = 1;
+    traffic.record_on = 1;
+    traffic.record_count = 0;
+    traffic.record_taken = 0;
+    offer(traffic.OFFER_FULL, 0, 1, 40000);
+    while (traffic.record_taken < count)
+      traffic.wait_cycles(1);
+    traffic.offer_mode = traffic.OFFER_OFF;
+    while (traffic.in_flight > 0)
+      traffic.wait_cycles(1);
+    traffic.record_on = 0;
+    traffic.keyed_only = 0;
+    traffic.ready_rate = 65536;
+    if (slice == 0) begin
+      same_count = traffic.record_count;
+      for (int i = 0; i < same_count; i++) begin
+        same_cycle[i] = traffic.record_cycle[i];
+        same_tag[i] = traffic.record_tag[i];
+      end
+      $display("gating: slice 0 returned %0d results, the last %0d cycles after the first header", same_count,
+               same_cycle[same_count - 1]);
+      return;
+    end
+    if (traffic.record_count != same_count)
+      fail($sformatf("slice %0d returned %0d results of the burst, slice 0 returned %0d", slice,
+                     traffic.record_count, same_count));
+    mismatches = 0;
+    for (int i = 0; i < same_count && i < traffic.record_count; i++)
+      if (traffic.record_cycle[i] != same_cycle[i] || traffic.record_tag[i] != same_tag[i]) begin
+        if (mismatches == 0)
+          fail($sformatf("slice %0d: result %0d is header %0d after %0d cycles, from slice 0 header %0d after %0d",
+                         slice, i, traffic.record_tag[i], traffic.record_cycle[i], same_tag[i], same_cycle[i]));
+        mismatches++;
+      end
+    if (mismatches > 0)
+      $display("gating: slice %0d differs from slice 0 in %0d of %0d results", slice, mismatches, same_count);
+  endtask
+
   task automatic test_gating();
     longint unsigned served [4];
     longint unsigned served_total;
+    longint unsigned results_before;
     int version;
     bring_up();
     load_tables();
@@ -1528,18 +1580,54 @@ module kelpfish_lpm_tb;
     write_root_base(version);
     publish(version, 32'd0);
     traffic.wait_cycles(1000);
+
+    // one result held for res_ready after idle
+    $display("gating: one result held back");
+    results_before = traffic.results;
+    traffic.ready_low = 1;
+    served_total = traffic.taken;
+    offer(traffic.OFFER_FULL, 0, 1, 65536);
+    while (traffic.taken < served_total + 1)
+      traffic.wait_cycles(1);
+    traffic.offer_mode = traffic.OFFER_OFF;
+    traffic.wait_cycles(300);
+    traffic.ready_low = 0;
+    traffic.wait_cycles(100);
+    if (traffic.results != results_before + 1)
+      fail($sformatf("%0d results for one header held back", traffic.results - results_before));
+
+    // The slices are copies of one design, so the same burst from reset must
+    // return from each slice alone with the same timing. Tables are kept
+    // through the core reset.
+    $display("gating: the same burst in each slice alone");
+    core_reset(200.0);
+    recover_core(0);
+    write_root_base(1);
+    publish(1, 32'd0);
+    write_root_base(0);
+    publish(0, 32'd0);
     for (int s = 0; s < 4; s++) begin
       $display("gating: slice %0d alone", s);
       set_slices(4'h1 << s);
       traffic.allow_slices(4'h1 << s);
       served[s] = traffic.slice_results[s];
       traffic.wait_cycles(500);
-      burst(traffic.header_count < 300 ? traffic.header_count : 300);
+      same_burst(s, 300);
       if (traffic.slice_results[s] == served[s])
         fail($sformatf("slice %0d served nothing while alone in service", s));
     end
     set_slices(4'hF);
     traffic.allow_slices(4'hF);
+
+    // results throttled while headers are offered at full rate
+    $display("gating: results throttled");
+    traffic.age_limit = AGE_LIMIT;
+    traffic.age_max = 0;
+    offer(traffic.OFFER_FULL, 0, 1, 8192);
+    traffic.wait_cycles(20000);
+    stop_and_drain();
+    traffic.age_limit = 0;
+    $display("gating: oldest result %0d cycles", traffic.age_max);
 
     // results held back for long stretches
     $display("gating: res_ready held low");

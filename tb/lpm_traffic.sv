@@ -61,7 +61,22 @@ module lpm_traffic #(
   logic [15:0]  tag_index [65536];
   logic [5:0]   tag_mask [65536];
   logic [3:0]   tag_slices [65536];
+  realtime      tag_time [65536];
   int unsigned  in_flight = 0;
+
+  // results older than this many cycles fail, 0 for no limit
+  longint unsigned age_limit = 0;
+  longint unsigned age_max = 0;
+
+  // arrival of each result of a recorded burst, relative to its first header
+  localparam int RECORD_SIZE = 1024;
+  bit           record_on = 0;
+  int           record_count = 0;
+  int           record_taken = 0;
+  longint unsigned record_start = 0;
+  logic [15:0]  record_first_tag = 16'd0;
+  longint unsigned record_cycle [RECORD_SIZE];
+  logic [15:0]  record_tag [RECORD_SIZE];
 
   // counters
   longint unsigned cycles = 0;
@@ -118,6 +133,7 @@ module lpm_traffic #(
       tag_index[i] = 16'd0;
       tag_mask[i] = 6'd0;
       tag_slices[i] = 4'd0;
+      tag_time[i] = 0;
     end
     for (int s = 0; s < 4; s++) begin
       slice_results[s] = 0;
@@ -436,6 +452,13 @@ module lpm_traffic #(
     tag_index[hdr_tag] = 16'(presented_index);
     tag_mask[hdr_tag] = exp_state;
     tag_slices[hdr_tag] = slice_allow;
+    tag_time[hdr_tag] = $realtime;
+    if (record_on && record_taken == 0) begin
+      record_start = cycles;
+      record_first_tag = hdr_tag;
+    end
+    if (record_on)
+      record_taken++;
     in_flight++;
     taken++;
     next_tag++;
@@ -461,6 +484,19 @@ module lpm_traffic #(
     if (!outstanding[tag]) begin
       fail($sformatf("result 0x%010h with tag 0x%04h that has no header in flight", data, tag));
       return;
+    end
+    if (record_on && record_count < RECORD_SIZE) begin
+      record_cycle[record_count] = cycles - record_start;
+      record_tag[record_count] = tag - record_first_tag;
+      record_count++;
+    end
+    if (age_limit > 0) begin
+      longint unsigned age;
+      age = longint'(($realtime - tag_time[tag]) / (2.0 * clock_half()));
+      if (age > age_max)
+        age_max = age;
+      if (age > age_limit)
+        fail($sformatf("tag 0x%04h returned %0d cycles after its header, above %0d", tag, age, age_limit));
     end
     outstanding[tag] = 1'b0;
     in_flight--;
