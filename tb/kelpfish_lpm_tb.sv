@@ -724,8 +724,154 @@ module kelpfish_lpm_tb;
     publish(version, 32'd0);
   endtask
 
+  // probe tables
+  // A probe table is a small IPv4 trie that the bench builds itself in rows
+  // that no word of the case uses, with a root base of its own. It is
+  // published in the inactive version, and only probe headers are sent while
+  // it is current.
+  localparam int PROBE_WORDS = 64;
+  bit          row_used [2048];
+  logic [10:0] probe_ptr [PROBE_WORDS];
+  logic [63:0] probe_word [PROBE_WORDS];
+  int          probe_words = 0;
+  logic [4:0]  probe_base = 5'd0;
+
+  task automatic probe_start();
+    bit free;
+    for (int p = 0; p < 2048; p++)
+      row_used[p] = 0;
+    for (int i = 0; i < version_words[0] + version_words[1]; i++)
+      row_used[word_pointer(i)] = 1;
+    probe_words = 0;
+    traffic.clear_probes();
+    free = 0;
+    for (int base = 31; base > 0 && !free; base--) begin
+      free = 1;
+      for (int p = 0; p < 64; p++)
+        if (row_used[{2'(p / 16), 5'(base), 4'(p % 16)}])
+          free = 0;
+      if (free)
+        probe_base = 5'(base);
+    end
+    if (!free)
+      fail("no free root base for a probe table");
+    for (int p = 0; p < 64; p++)
+      row_used[{2'(p / 16), probe_base, 4'(p % 16)}] = 1;
+  endtask
+
+  // consecutive free rows in one bank
+  task automatic probe_rows(input int bank, input int count, output logic [10:0] pointer);
+    bit free;
+    for (int row = 0; row + count <= 512; row++) begin
+      free = 1;
+      for (int k = 0; k < count; k++)
+        if (row_used[{2'(bank), 9'(row + k)}])
+          free = 0;
+      if (free) begin
+        for (int k = 0; k < count; k++)
+          row_used[{2'(bank), 9'(row + k)}] = 1;
+        pointer = {2'(bank), 9'(row)};
+        return;
+      end
+    end
+    fail($sformatf("no %0d free rows in bank %0d for a probe table", count, bank));
+    pointer = {2'(bank), 9'd0};
+  endtask
+
+  task automatic probe_add(input logic [10:0] pointer, input logic [63:0] word);
+    if (probe_words >= PROBE_WORDS) begin
+      fail("probe table too large");
+      return;
+    end
+    probe_ptr[probe_words] = pointer;
+    probe_word[probe_words] = word;
+    probe_words++;
+  endtask
+
+  function automatic logic [10:0] root_pointer(input logic [4:0] base, input logic [7:0] entry);
+    return {entry[3:2], base, entry[7:4]};
+  endfunction
+
+  function automatic logic [63:0] node_word(input logic [15:0] external, input logic [14:0] internal,
+                                            input logic [10:0] child, input logic [12:0] result_base);
+    return with_parity({external, internal, child, result_base, 9'd0});
+  endfunction
+
+  function automatic logic [639:0] ipv4_frame(input logic [31:0] source);
+    logic [639:0] frame;
+    frame = '0;
+    frame[639 - 8 * 12 -: 16] = 16'h0800;
+    frame[639 - 8 * 14 -: 8] = 8'h45;
+    frame[639 - 8 * 26 -: 32] = source;
+    return frame;
+  endfunction
+
+  // a hit through the probe table, in both halves of an expect.hex line
+  function automatic logic [79:0] probe_hit(input logic [15:0] value, input logic [6:0] length,
+                                            input logic [3:0] nodes, input logic [4:0] port);
+    logic [39:0] r;
+    r = '0;
+    r[15:0] = value;
+    r[16] = 1'b1;
+    r[28:22] = length;
+    r[33:29] = port;
+    r[39:36] = nodes;
+    return {r | (40'd1 << 21), r};
+  endfunction
+
+  task automatic do_publish_probe(input logic [31:0] extra);
+    int version;
+    int retries;
+    version = 1 - current_version;
+    for (int i = 0; i < probe_words; i++)
+      ring.table_word(probe_ptr[i], probe_word[i], retries);
+    ring.write_reg((version != 0) ? REG_ROOT_BASE1 : REG_ROOT_BASE0, {meta[version][31:5], probe_base});
+    do_publish(version, extra);
+  endtask
+
+  // A node with all 16 children, each a match of length 12 with its own
+  // result, so that every child count below the key's nibble is used.
+  task automatic build_dense_probe();
+    logic [7:0] entry;
+    logic [10:0] node;
+    logic [10:0] children;
+    logic [10:0] results;
+    logic [63:0] word;
+    logic [15:0] value [16];
+    logic [4:0] port;
+    int children_count;
+    int repeats;
+    children_count = 16;
+    repeats = 16;
+    probe_start();
+    entry = 8'hA4;
+    probe_rows(2, 1, node);
+    probe_rows(3, 16, children);
+    probe_rows(0, 4, results);
+    word = '0;
+    word[16 * entry[1:0] +: 16] = {1'b1, 4'd0, node};
+    probe_add(root_pointer(probe_base, entry), word);
+    probe_add(node, node_word(16'hFFFF, 15'd0, children, 13'd0));
+    for (int n = 0; n < children_count; n++) begin
+      value[n] = 16'hC000 | 16'(n * 16'h0111);
+      probe_add(children + 11'(n), node_word(16'd0, 15'd1, 11'd0, {results, 2'd0} + 13'(n)));
+    end
+    for (int k = 0; k < children_count / 4; k++)
+      probe_add(results + 11'(k), {value[4 * k + 3], value[4 * k + 2], value[4 * k + 1], value[4 * k]});
+    for (int r = 0; r < repeats; r++)
+      for (int n = 0; n < children_count; n++) begin
+        port = 5'((n + r) % 26);
+        traffic.add_probe(ipv4_frame({entry, 4'(n), 4'(r), 8'(17 * n + r), 8'h01}), port,
+                          probe_hit(value[n], 7'd12, 4'd2, port));
+      end
+  endtask
+
   // traffic
   localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
+
+  // a commit with no table write before it flips the version in 19 to 20
+  // cycles, and a settle time of its own would add 10
+  localparam int COMMIT_FLIP_CYCLES = 25;
 
   // the oldest result under throttled results is about 1,500 cycles old
   localparam int AGE_LIMIT = 8000;
@@ -783,6 +929,7 @@ module kelpfish_lpm_tb;
   localparam int SW_BURST        = 12;
   localparam int SW_DRAIN        = 13;
   localparam int SW_SLICES       = 14;
+  localparam int SW_PROBE        = 15;
 
   int          sw_kind = 0;
   bit          sw_busy = 0;
@@ -819,6 +966,7 @@ module kelpfish_lpm_tb;
         SW_BURST:        do_burst(sw_a);
         SW_DRAIN:        do_stop_and_drain();
         SW_SLICES:       do_set_slices(sw_d[3:0]);
+        SW_PROBE:        do_publish_probe(sw_d);
         default:         fail($sformatf("unknown software request %0d", sw_kind));
       endcase
       sw_busy = 0;
@@ -908,6 +1056,17 @@ module kelpfish_lpm_tb;
   task automatic set_slices(input logic [3:0] service);
     sw_d = {28'd0, service};
     software(SW_SLICES);
+  endtask
+
+  task automatic publish_probe(input logic [31:0] extra);
+    sw_d = extra;
+    software(SW_PROBE);
+  endtask
+
+  task automatic send_probes(input int count);
+    traffic.probes_only = 1;
+    burst(count);
+    traffic.probes_only = 0;
   endtask
 
   // tests
@@ -1017,10 +1176,34 @@ module kelpfish_lpm_tb;
       measure_slices(4'hC, 3.0, 0, rate);
       set_slices(4'hF);
       traffic.allow_slices(4'hF);
+      measure_commit();
     end
     set_deepest_bitmaps(int'(ipv6));
     burst(traffic.header_count);
+    if (!ipv6) begin
+      $display("capacity: a node with every child");
+      build_dense_probe();
+      publish_probe(32'd0);
+      send_probes(traffic.probe_count);
+    end
     final_checks();
+  endtask
+
+  // The flip is timed by the first header stamped with the new version, with
+  // headers on every other cycle so that none waits in front of dispatch.
+  task automatic measure_commit();
+    real latency;
+    offer(traffic.OFFER_EVEN, 32768, 1, 65536);
+    traffic.wait_cycles(300);
+    traffic.watch_version = 1 - current_version;
+    traffic.watch_first = 1.0e15;
+    refresh(4, 0, 32'd0);
+    latency = (traffic.watch_first - ring.commit_sent) / clk_period;
+    traffic.watch_version = -1;
+    $display("capacity: version flipped %0.1f cycles after the last beat of its commit", latency);
+    if (latency > COMMIT_FLIP_CYCLES)
+      fail($sformatf("commit took %0.1f cycles to flip the version, above %0d", latency, COMMIT_FLIP_CYCLES));
+    stop_and_drain();
   endtask
 
   task automatic test_subnet();

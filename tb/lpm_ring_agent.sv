@@ -47,6 +47,10 @@ module lpm_ring_agent (
   logic        frame_header  [256];
   int          frame_status  [256];
   logic [31:0] frame_data    [256];
+  logic        frame_commit  [256];
+
+  // time at which the last beat of the latest commit request was driven
+  realtime     commit_sent = 0;
 
   // table write pointer as the core holds it
   logic [10:0] next_ptr = 11'd0;
@@ -82,6 +86,7 @@ module lpm_ring_agent (
       frame_header[i] = 1'b0;
       frame_status[i] = 0;
       frame_data[i] = 32'd0;
+      frame_commit[i] = 1'b0;
     end
   end
 
@@ -96,6 +101,8 @@ module lpm_ring_agent (
       drive_frame = beat[26:19];
       drive_beat = beat[18:17];
       drive_own = 1'b1;
+      if (drive_beat == 2'd2 && frame_commit[drive_frame])
+        commit_sent = $realtime;
     end else begin
       ring_in_valid = 1'b0;
       ring_in_sof = 1'b0;
@@ -267,6 +274,7 @@ module lpm_ring_agent (
     header = {op, 2'(status), station, register};
     frame_request[id] = station == STATION && !op[1] && status == ST_REQUEST;
     frame_read[id] = op == OP_READ;
+    frame_commit[id] = frame_request[id] && op == OP_WRITE && register == REG_COMMIT;
     frame_final[id] = 1'b0;
     frame_header[id] = 1'b0;
     frame_status[id] = ANSWER_LOST;

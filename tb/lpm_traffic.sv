@@ -40,6 +40,7 @@ module lpm_traffic #(
   int unsigned  offer_rate = 0;
   bit           pick_random = 0;
   bit           keyed_only = 0;
+  bit           probes_only = 0;
   int unsigned  ready_rate = 65536;
   bit           ready_low = 0;
   logic [31:0]  random_state = 32'h1;
@@ -63,6 +64,15 @@ module lpm_traffic #(
   logic [3:0]   tag_slices [65536];
   realtime      tag_time [65536];
   int unsigned  in_flight = 0;
+
+  // probe headers, kept after the case's headers
+  int           probe_first = 0;
+  int           probe_count = 0;
+  int           probe_next = 0;
+
+  // first take of a header that the watched version served
+  int           watch_version = -1;
+  realtime      watch_first = 0;
 
   // results older than this many cycles fail, 0 for no limit
   longint unsigned age_limit = 0;
@@ -213,6 +223,27 @@ module lpm_traffic #(
       fail("no two-tag header to extend with a third tag");
   endtask
 
+  // probe headers follow the case's headers and are sent alone while
+  // probes_only is set
+  task automatic clear_probes();
+    probe_first = header_count;
+    probe_count = 0;
+    probe_next = 0;
+  endtask
+
+  task automatic add_probe(input logic [639:0] frame, input logic [4:0] port, input logic [79:0] both);
+    int index;
+    index = probe_first + probe_count;
+    if (index >= MAX_HEADERS) begin
+      fail("no room for another probe header");
+      return;
+    end
+    header_mem[index] = {frame, 16'd0, 3'd0, port};
+    expect_mem[index] = both;
+    vlan_count[index] = 2'd0;
+    probe_count++;
+  endtask
+
   // expectation state
   task automatic set_state(input logic [5:0] state);
     exp_state = state;
@@ -356,7 +387,10 @@ module lpm_traffic #(
   task automatic present();
     int index;
     for (int attempt = 0; attempt < 64; attempt++) begin
-      if (pick_random)
+      if (probes_only) begin
+        index = probe_first + probe_next;
+        probe_next = (probe_next + 1) % probe_count;
+      end else if (pick_random)
         index = int'(random() % header_count);
       else begin
         index = int'(next_index);
@@ -498,6 +532,8 @@ module lpm_traffic #(
       if (age > age_limit)
         fail($sformatf("tag 0x%04h returned %0d cycles after its header, above %0d", tag, age, age_limit));
     end
+    if (watch_version >= 0 && int'(data[21]) == watch_version && tag_time[tag] < watch_first)
+      watch_first = tag_time[tag];
     outstanding[tag] = 1'b0;
     in_flight--;
     index = int'(tag_index[tag]);
