@@ -866,6 +866,51 @@ module kelpfish_lpm_tb;
       end
   endtask
 
+  // Words that BIST wrote and nothing wrote since. March C- ends on reads of
+  // the final background, the checkerboard with bit j of row a equal to
+  // a[0] ^ j[0], and BIST runs on the four banks together, so the same row
+  // must read the same in every bank.
+  task automatic build_bist_probe();
+    logic [7:0] entry;
+    logic [10:0] node;
+    logic [63:0] root;
+    logic [8:0] row;
+    logic [15:0] value;
+    logic [4:0] port;
+    bit free;
+    int banks;
+    int repeats;
+    banks = 4;
+    repeats = 8;
+    probe_start();
+    entry = 8'h64;
+    free = 0;
+    for (int r = 511; r >= 0 && !free; r--) begin
+      free = !row_used[{2'd0, 9'(r)}] && !row_used[{2'd1, 9'(r)}] && !row_used[{2'd2, 9'(r)}]
+             && !row_used[{2'd3, 9'(r)}];
+      if (free)
+        row = 9'(r);
+    end
+    if (!free)
+      fail("no row free in every bank for the BIST probe");
+    for (int b = 0; b < banks; b++)
+      row_used[{2'(b), row}] = 1;
+    value = row[0] ? 16'h5555 : 16'hAAAA;
+    root = '0;
+    for (int b = 0; b < banks; b++) begin
+      probe_rows(b, 1, node);
+      root[16 * b +: 16] = {1'b1, 4'd9, node};
+      probe_add(node, node_word(16'd0, 15'd1, 11'd0, {2'(b), row, 2'(b)}));
+    end
+    probe_add(root_pointer(probe_base, entry), root);
+    for (int r = 0; r < repeats; r++)
+      for (int b = 0; b < banks; b++) begin
+        port = 5'(4 * r + b);
+        traffic.add_probe(ipv4_frame({entry | 8'(b), 8'(r), 16'h0BAD}), port,
+                          probe_hit(value, 7'd8, 4'd1, port));
+      end
+  endtask
+
   // traffic
   localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
 
@@ -1946,6 +1991,14 @@ module kelpfish_lpm_tb;
       if (32'(traffic.slice_results[s == 0 ? target : partner]) == data)
         fail($sformatf("slice %0d served nothing after its full reload", s == 0 ? target : partner));
     end
+
+    // words left by the last run, read through a probe table
+    $display("bist: background left in slice %0d", target);
+    set_slices(4'h1 << target);
+    traffic.allow_slices(4'h1 << target);
+    build_bist_probe();
+    publish_probe(32'h4);
+    send_probes(traffic.probe_count);
     set_slices(4'hF);
     traffic.allow_slices(4'hF);
     final_checks();
