@@ -914,11 +914,11 @@ module kelpfish_lpm_tb;
   // traffic
   localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
 
-  // a commit with no table write before it flips the version in 19 to 20
-  // cycles, and a settle time of its own would add 10
+  // room for the ring phase above the flip time of a commit with no table
+  // write before it, and below that time plus a 10-cycle settle
   localparam int COMMIT_FLIP_CYCLES = 25;
 
-  // the oldest result under throttled results is about 1,500 cycles old
+  // several times the age of the oldest result under throttled results
   localparam int AGE_LIMIT = 8000;
 
   task automatic offer(input int mode, input int rate, input bit random_pick, input int ready);
