@@ -15,6 +15,7 @@ module kelpfish_lpm_tb;
   real ring_phase = 3.0;
   real watchdog_us = 4000.0;
   int errors = 0;
+  bit clk_stopped = 0;
 
   // ports
   logic         clk = 1'b0;
@@ -136,8 +137,19 @@ module kelpfish_lpm_tb;
     if ($value$plusargs("watchdog_us=%f", number))
       watchdog_us = number;
     ring_phase = 1.5 + real'(seed % 13) * 2.7;
+
+    // the resets run starts in test mode with clk stopped
+    if (test_name == "resets") begin
+      clk_stopped = 1;
+      test_mode = 1'b1;
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        wait (!clk_stopped);
+        forever #(clk_period / 2.0) clk = ~clk;
+      end
       begin
         #(ring_phase);
         forever #(ring_period / 2.0) ring_clk = ~ring_clk;
@@ -169,7 +181,7 @@ module kelpfish_lpm_tb;
     @(posedge rst_n);
     forever begin
       @(negedge clk);
-      if (rst_n && scan_out !== 12'd0) begin
+      if (rst_n && !test_mode && scan_out !== 12'd0) begin
         fail($sformatf("scan_out 0x%03h in mission mode", scan_out));
         @(negedge rst_n);
       end
@@ -712,8 +724,202 @@ module kelpfish_lpm_tb;
     publish(version, 32'd0);
   endtask
 
+  // probe tables
+  // A probe table is a small IPv4 trie that the bench builds itself in rows
+  // that no word of the case uses, with a root base of its own. It is
+  // published in the inactive version, and only probe headers are sent while
+  // it is current.
+  localparam int PROBE_WORDS = 64;
+  bit          row_used [2048];
+  logic [10:0] probe_ptr [PROBE_WORDS];
+  logic [63:0] probe_word [PROBE_WORDS];
+  int          probe_words = 0;
+  logic [4:0]  probe_base = 5'd0;
+
+  task automatic probe_start();
+    bit free;
+    for (int p = 0; p < 2048; p++)
+      row_used[p] = 0;
+    for (int i = 0; i < version_words[0] + version_words[1]; i++)
+      row_used[word_pointer(i)] = 1;
+    probe_words = 0;
+    traffic.clear_probes();
+    free = 0;
+    for (int base = 31; base > 0 && !free; base--) begin
+      free = 1;
+      for (int p = 0; p < 64; p++)
+        if (row_used[{2'(p / 16), 5'(base), 4'(p % 16)}])
+          free = 0;
+      if (free)
+        probe_base = 5'(base);
+    end
+    if (!free)
+      fail("no free root base for a probe table");
+    for (int p = 0; p < 64; p++)
+      row_used[{2'(p / 16), probe_base, 4'(p % 16)}] = 1;
+  endtask
+
+  // consecutive free rows in one bank
+  task automatic probe_rows(input int bank, input int count, output logic [10:0] pointer);
+    bit free;
+    for (int row = 0; row + count <= 512; row++) begin
+      free = 1;
+      for (int k = 0; k < count; k++)
+        if (row_used[{2'(bank), 9'(row + k)}])
+          free = 0;
+      if (free) begin
+        for (int k = 0; k < count; k++)
+          row_used[{2'(bank), 9'(row + k)}] = 1;
+        pointer = {2'(bank), 9'(row)};
+        return;
+      end
+    end
+    fail($sformatf("no %0d free rows in bank %0d for a probe table", count, bank));
+    pointer = {2'(bank), 9'd0};
+  endtask
+
+  task automatic probe_add(input logic [10:0] pointer, input logic [63:0] word);
+    if (probe_words >= PROBE_WORDS) begin
+      fail("probe table too large");
+      return;
+    end
+    probe_ptr[probe_words] = pointer;
+    probe_word[probe_words] = word;
+    probe_words++;
+  endtask
+
+  function automatic logic [10:0] root_pointer(input logic [4:0] base, input logic [7:0] entry);
+    return {entry[3:2], base, entry[7:4]};
+  endfunction
+
+  function automatic logic [63:0] node_word(input logic [15:0] external, input logic [14:0] internal,
+                                            input logic [10:0] child, input logic [12:0] result_base);
+    return with_parity({external, internal, child, result_base, 9'd0});
+  endfunction
+
+  function automatic logic [639:0] ipv4_frame(input logic [31:0] source);
+    logic [639:0] frame;
+    frame = '0;
+    frame[639 - 8 * 12 -: 16] = 16'h0800;
+    frame[639 - 8 * 14 -: 8] = 8'h45;
+    frame[639 - 8 * 26 -: 32] = source;
+    return frame;
+  endfunction
+
+  // a hit through the probe table, in both halves of an expect.hex line
+  function automatic logic [79:0] probe_hit(input logic [15:0] value, input logic [6:0] length,
+                                            input logic [3:0] nodes, input logic [4:0] port);
+    logic [39:0] r;
+    r = '0;
+    r[15:0] = value;
+    r[16] = 1'b1;
+    r[28:22] = length;
+    r[33:29] = port;
+    r[39:36] = nodes;
+    return {r | (40'd1 << 21), r};
+  endfunction
+
+  task automatic do_publish_probe(input logic [31:0] extra);
+    int version;
+    int retries;
+    version = 1 - current_version;
+    for (int i = 0; i < probe_words; i++)
+      ring.table_word(probe_ptr[i], probe_word[i], retries);
+    ring.write_reg((version != 0) ? REG_ROOT_BASE1 : REG_ROOT_BASE0, {meta[version][31:5], probe_base});
+    do_publish(version, extra);
+  endtask
+
+  // A node with all 16 children, each a match of length 12 with its own
+  // result, so that every child count below the key's nibble is used.
+  task automatic build_dense_probe();
+    logic [7:0] entry;
+    logic [10:0] node;
+    logic [10:0] children;
+    logic [10:0] results;
+    logic [63:0] word;
+    logic [15:0] value [16];
+    logic [4:0] port;
+    int children_count;
+    int repeats;
+    children_count = 16;
+    repeats = 16;
+    probe_start();
+    entry = 8'hA4;
+    probe_rows(2, 1, node);
+    probe_rows(3, 16, children);
+    probe_rows(0, 4, results);
+    word = '0;
+    word[16 * entry[1:0] +: 16] = {1'b1, 4'd0, node};
+    probe_add(root_pointer(probe_base, entry), word);
+    probe_add(node, node_word(16'hFFFF, 15'd0, children, 13'd0));
+    for (int n = 0; n < children_count; n++) begin
+      value[n] = 16'hC000 | 16'(n * 16'h0111);
+      probe_add(children + 11'(n), node_word(16'd0, 15'd1, 11'd0, {results, 2'd0} + 13'(n)));
+    end
+    for (int k = 0; k < children_count / 4; k++)
+      probe_add(results + 11'(k), {value[4 * k + 3], value[4 * k + 2], value[4 * k + 1], value[4 * k]});
+    for (int r = 0; r < repeats; r++)
+      for (int n = 0; n < children_count; n++) begin
+        port = 5'((n + r) % 26);
+        traffic.add_probe(ipv4_frame({entry, 4'(n), 4'(r), 8'(17 * n + r), 8'h01}), port,
+                          probe_hit(value[n], 7'd12, 4'd2, port));
+      end
+  endtask
+
+  // Words that BIST wrote and nothing wrote since. March C- ends on reads of
+  // the final background, the checkerboard with bit j of row a equal to
+  // a[0] ^ j[0], and BIST runs on the four banks together, so the same row
+  // must read the same in every bank.
+  task automatic build_bist_probe();
+    logic [7:0] entry;
+    logic [10:0] node;
+    logic [63:0] root;
+    logic [8:0] row;
+    logic [15:0] value;
+    logic [4:0] port;
+    bit free;
+    int banks;
+    int repeats;
+    banks = 4;
+    repeats = 8;
+    probe_start();
+    entry = 8'h64;
+    free = 0;
+    for (int r = 511; r >= 0 && !free; r--) begin
+      free = !row_used[{2'd0, 9'(r)}] && !row_used[{2'd1, 9'(r)}] && !row_used[{2'd2, 9'(r)}]
+             && !row_used[{2'd3, 9'(r)}];
+      if (free)
+        row = 9'(r);
+    end
+    if (!free)
+      fail("no row free in every bank for the BIST probe");
+    for (int b = 0; b < banks; b++)
+      row_used[{2'(b), row}] = 1;
+    value = row[0] ? 16'h5555 : 16'hAAAA;
+    root = '0;
+    for (int b = 0; b < banks; b++) begin
+      probe_rows(b, 1, node);
+      root[16 * b +: 16] = {1'b1, 4'd9, node};
+      probe_add(node, node_word(16'd0, 15'd1, 11'd0, {2'(b), row, 2'(b)}));
+    end
+    probe_add(root_pointer(probe_base, entry), root);
+    for (int r = 0; r < repeats; r++)
+      for (int b = 0; b < banks; b++) begin
+        port = 5'(4 * r + b);
+        traffic.add_probe(ipv4_frame({entry | 8'(b), 8'(r), 16'h0BAD}), port,
+                          probe_hit(value, 7'd8, 4'd1, port));
+      end
+  endtask
+
   // traffic
   localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
+
+  // room for the ring phase above the flip time of a commit with no table
+  // write before it, and below that time plus a 10-cycle settle
+  localparam int COMMIT_FLIP_CYCLES = 25;
+
+  // several times the age of the oldest result under throttled results
+  localparam int AGE_LIMIT = 8000;
 
   task automatic offer(input int mode, input int rate, input bit random_pick, input int ready);
     traffic.offer_mode = mode;
@@ -768,6 +974,7 @@ module kelpfish_lpm_tb;
   localparam int SW_BURST        = 12;
   localparam int SW_DRAIN        = 13;
   localparam int SW_SLICES       = 14;
+  localparam int SW_PROBE        = 15;
 
   int          sw_kind = 0;
   bit          sw_busy = 0;
@@ -804,6 +1011,7 @@ module kelpfish_lpm_tb;
         SW_BURST:        do_burst(sw_a);
         SW_DRAIN:        do_stop_and_drain();
         SW_SLICES:       do_set_slices(sw_d[3:0]);
+        SW_PROBE:        do_publish_probe(sw_d);
         default:         fail($sformatf("unknown software request %0d", sw_kind));
       endcase
       sw_busy = 0;
@@ -893,6 +1101,17 @@ module kelpfish_lpm_tb;
   task automatic set_slices(input logic [3:0] service);
     sw_d = {28'd0, service};
     software(SW_SLICES);
+  endtask
+
+  task automatic publish_probe(input logic [31:0] extra);
+    sw_d = extra;
+    software(SW_PROBE);
+  endtask
+
+  task automatic send_probes(input int count);
+    traffic.probes_only = 1;
+    burst(count);
+    traffic.probes_only = 0;
   endtask
 
   // tests
@@ -1002,10 +1221,34 @@ module kelpfish_lpm_tb;
       measure_slices(4'hC, 3.0, 0, rate);
       set_slices(4'hF);
       traffic.allow_slices(4'hF);
+      measure_commit();
     end
     set_deepest_bitmaps(int'(ipv6));
     burst(traffic.header_count);
+    if (!ipv6) begin
+      $display("capacity: a node with every child");
+      build_dense_probe();
+      publish_probe(32'd0);
+      send_probes(traffic.probe_count);
+    end
     final_checks();
+  endtask
+
+  // The flip is timed by the first header stamped with the new version, with
+  // headers on every other cycle so that none waits in front of dispatch.
+  task automatic measure_commit();
+    real latency;
+    offer(traffic.OFFER_EVEN, 32768, 1, 65536);
+    traffic.wait_cycles(300);
+    traffic.watch_version = 1 - current_version;
+    traffic.watch_first = 1.0e15;
+    refresh(4, 0, 32'd0);
+    latency = (traffic.watch_first - ring.commit_sent) / clk_period;
+    traffic.watch_version = -1;
+    $display("capacity: version flipped %0.1f cycles after the last beat of its commit", latency);
+    if (latency > COMMIT_FLIP_CYCLES)
+      fail($sformatf("commit took %0.1f cycles to flip the version, above %0d", latency, COMMIT_FLIP_CYCLES));
+    stop_and_drain();
   endtask
 
   task automatic test_subnet();
@@ -1096,6 +1339,34 @@ module kelpfish_lpm_tb;
     final_checks();
   endtask
 
+  // In test mode the reset pins act directly, so a reset applied and released
+  // with clk stopped leaves no clock edge inside it. Every status register
+  // must still read its reset value once clk runs.
+  task automatic test_mode_reset();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(clk_period);
+    clk_stopped = 0;
+    repeat (40) @(posedge clk);
+
+    // leave test mode with clk and ring_clk both low
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    ring.idle(4);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a reset in test mode");
+    expect_register(REG_COMMIT_STATUS, 32'hFFFF_FFFF, 32'h0, "COMMIT_STATUS after a reset in test mode");
+    expect_register(REG_SLICE_STATUS, 32'hFFFF_FFFF, 32'h0000_9999, "SLICE_STATUS after a reset in test mode");
+    expect_register(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a reset in test mode");
+    expect_register(REG_PERR_LOG, 32'hFFFF_FFFF, 32'h0, "PERR_LOG after a reset in test mode");
+    expect_register(REG_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "LOOKUPS after a reset in test mode");
+    rst_n = 1'b0;
+    forget_core();
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [7:0] frame;
@@ -1103,6 +1374,8 @@ module kelpfish_lpm_tb;
     logic [3:0] service;
     logic [3:0] written;
     real offset;
+    $display("resets: reset in test mode with clk stopped");
+    test_mode_reset();
     bring_up();
     offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 60000);
     load_tables();
@@ -1440,9 +1713,58 @@ module kelpfish_lpm_tb;
     final_checks();
   endtask
 
+  // burst of slice 0, to which the others are compared
+  longint unsigned same_cycle [1024];
+  logic [15:0]     same_tag [1024];
+  int              same_count = 0;
+
+  task automatic same_burst(input int slice, input int count);
+    int mismatches;
+    traffic.wait_cycles(1);
+    traffic.random_state = 32'h1234_5678;
+    traffic.next_index = 0;
+    traffic.keyed_only = 1;
+    traffic.record_on = 1;
+    traffic.record_count = 0;
+    traffic.record_taken = 0;
+    offer(traffic.OFFER_FULL, 0, 1, 40000);
+    while (traffic.record_taken < count)
+      traffic.wait_cycles(1);
+    traffic.offer_mode = traffic.OFFER_OFF;
+    while (traffic.in_flight > 0)
+      traffic.wait_cycles(1);
+    traffic.record_on = 0;
+    traffic.keyed_only = 0;
+    traffic.ready_rate = 65536;
+    if (slice == 0) begin
+      same_count = traffic.record_count;
+      for (int i = 0; i < same_count; i++) begin
+        same_cycle[i] = traffic.record_cycle[i];
+        same_tag[i] = traffic.record_tag[i];
+      end
+      $display("gating: slice 0 returned %0d results, the last %0d cycles after the first header", same_count,
+               same_cycle[same_count - 1]);
+      return;
+    end
+    if (traffic.record_count != same_count)
+      fail($sformatf("slice %0d returned %0d results of the burst, slice 0 returned %0d", slice,
+                     traffic.record_count, same_count));
+    mismatches = 0;
+    for (int i = 0; i < same_count && i < traffic.record_count; i++)
+      if (traffic.record_cycle[i] != same_cycle[i] || traffic.record_tag[i] != same_tag[i]) begin
+        if (mismatches == 0)
+          fail($sformatf("slice %0d: result %0d is header %0d after %0d cycles, from slice 0 header %0d after %0d",
+                         slice, i, traffic.record_tag[i], traffic.record_cycle[i], same_tag[i], same_cycle[i]));
+        mismatches++;
+      end
+    if (mismatches > 0)
+      $display("gating: slice %0d differs from slice 0 in %0d of %0d results", slice, mismatches, same_count);
+  endtask
+
   task automatic test_gating();
     longint unsigned served [4];
     longint unsigned served_total;
+    longint unsigned results_before;
     int version;
     bring_up();
     load_tables();
@@ -1486,18 +1808,54 @@ module kelpfish_lpm_tb;
     write_root_base(version);
     publish(version, 32'd0);
     traffic.wait_cycles(1000);
+
+    // one result held for res_ready after idle
+    $display("gating: one result held back");
+    results_before = traffic.results;
+    traffic.ready_low = 1;
+    served_total = traffic.taken;
+    offer(traffic.OFFER_FULL, 0, 1, 65536);
+    while (traffic.taken < served_total + 1)
+      traffic.wait_cycles(1);
+    traffic.offer_mode = traffic.OFFER_OFF;
+    traffic.wait_cycles(300);
+    traffic.ready_low = 0;
+    traffic.wait_cycles(100);
+    if (traffic.results != results_before + 1)
+      fail($sformatf("%0d results for one header held back", traffic.results - results_before));
+
+    // The slices are copies of one design, so the same burst from reset must
+    // return from each slice alone with the same timing. Tables are kept
+    // through the core reset.
+    $display("gating: the same burst in each slice alone");
+    core_reset(200.0);
+    recover_core(0);
+    write_root_base(1);
+    publish(1, 32'd0);
+    write_root_base(0);
+    publish(0, 32'd0);
     for (int s = 0; s < 4; s++) begin
       $display("gating: slice %0d alone", s);
       set_slices(4'h1 << s);
       traffic.allow_slices(4'h1 << s);
       served[s] = traffic.slice_results[s];
       traffic.wait_cycles(500);
-      burst(traffic.header_count < 300 ? traffic.header_count : 300);
+      same_burst(s, 300);
       if (traffic.slice_results[s] == served[s])
         fail($sformatf("slice %0d served nothing while alone in service", s));
     end
     set_slices(4'hF);
     traffic.allow_slices(4'hF);
+
+    // results throttled while headers are offered at full rate
+    $display("gating: results throttled");
+    traffic.age_limit = AGE_LIMIT;
+    traffic.age_max = 0;
+    offer(traffic.OFFER_FULL, 0, 1, 8192);
+    traffic.wait_cycles(20000);
+    stop_and_drain();
+    traffic.age_limit = 0;
+    $display("gating: oldest result %0d cycles", traffic.age_max);
 
     // results held back for long stretches
     $display("gating: res_ready held low");
@@ -1633,6 +1991,14 @@ module kelpfish_lpm_tb;
       if (32'(traffic.slice_results[s == 0 ? target : partner]) == data)
         fail($sformatf("slice %0d served nothing after its full reload", s == 0 ? target : partner));
     end
+
+    // words left by the last run, read through a probe table
+    $display("bist: background left in slice %0d", target);
+    set_slices(4'h1 << target);
+    traffic.allow_slices(4'h1 << target);
+    build_bist_probe();
+    publish_probe(32'h4);
+    send_probes(traffic.probe_count);
     set_slices(4'hF);
     traffic.allow_slices(4'hF);
     final_checks();

@@ -40,6 +40,7 @@ module lpm_traffic #(
   int unsigned  offer_rate = 0;
   bit           pick_random = 0;
   bit           keyed_only = 0;
+  bit           probes_only = 0;
   int unsigned  ready_rate = 65536;
   bit           ready_low = 0;
   logic [31:0]  random_state = 32'h1;
@@ -61,7 +62,31 @@ module lpm_traffic #(
   logic [15:0]  tag_index [65536];
   logic [5:0]   tag_mask [65536];
   logic [3:0]   tag_slices [65536];
+  realtime      tag_time [65536];
   int unsigned  in_flight = 0;
+
+  // probe headers, kept after the case's headers
+  int           probe_first = 0;
+  int           probe_count = 0;
+  int           probe_next = 0;
+
+  // first take of a header that the watched version served
+  int           watch_version = -1;
+  realtime      watch_first = 0;
+
+  // results older than this many cycles fail, 0 for no limit
+  longint unsigned age_limit = 0;
+  longint unsigned age_max = 0;
+
+  // arrival of each result of a recorded burst, relative to its first header
+  localparam int RECORD_SIZE = 1024;
+  bit           record_on = 0;
+  int           record_count = 0;
+  int           record_taken = 0;
+  longint unsigned record_start = 0;
+  logic [15:0]  record_first_tag = 16'd0;
+  longint unsigned record_cycle [RECORD_SIZE];
+  logic [15:0]  record_tag [RECORD_SIZE];
 
   // counters
   longint unsigned cycles = 0;
@@ -118,6 +143,7 @@ module lpm_traffic #(
       tag_index[i] = 16'd0;
       tag_mask[i] = 6'd0;
       tag_slices[i] = 4'd0;
+      tag_time[i] = 0;
     end
     for (int s = 0; s < 4; s++) begin
       slice_results[s] = 0;
@@ -195,6 +221,27 @@ module lpm_traffic #(
     header_count = count + added;
     if (added == 0)
       fail("no two-tag header to extend with a third tag");
+  endtask
+
+  // probe headers follow the case's headers and are sent alone while
+  // probes_only is set
+  task automatic clear_probes();
+    probe_first = header_count;
+    probe_count = 0;
+    probe_next = 0;
+  endtask
+
+  task automatic add_probe(input logic [639:0] frame, input logic [4:0] port, input logic [79:0] both);
+    int index;
+    index = probe_first + probe_count;
+    if (index >= MAX_HEADERS) begin
+      fail("no room for another probe header");
+      return;
+    end
+    header_mem[index] = {frame, 16'd0, 3'd0, port};
+    expect_mem[index] = both;
+    vlan_count[index] = 2'd0;
+    probe_count++;
   endtask
 
   // expectation state
@@ -340,7 +387,10 @@ module lpm_traffic #(
   task automatic present();
     int index;
     for (int attempt = 0; attempt < 64; attempt++) begin
-      if (pick_random)
+      if (probes_only) begin
+        index = probe_first + probe_next;
+        probe_next = (probe_next + 1) % probe_count;
+      end else if (pick_random)
         index = int'(random() % header_count);
       else begin
         index = int'(next_index);
@@ -436,6 +486,13 @@ module lpm_traffic #(
     tag_index[hdr_tag] = 16'(presented_index);
     tag_mask[hdr_tag] = exp_state;
     tag_slices[hdr_tag] = slice_allow;
+    tag_time[hdr_tag] = $realtime;
+    if (record_on && record_taken == 0) begin
+      record_start = cycles;
+      record_first_tag = hdr_tag;
+    end
+    if (record_on)
+      record_taken++;
     in_flight++;
     taken++;
     next_tag++;
@@ -462,6 +519,21 @@ module lpm_traffic #(
       fail($sformatf("result 0x%010h with tag 0x%04h that has no header in flight", data, tag));
       return;
     end
+    if (record_on && record_count < RECORD_SIZE) begin
+      record_cycle[record_count] = cycles - record_start;
+      record_tag[record_count] = tag - record_first_tag;
+      record_count++;
+    end
+    if (age_limit > 0) begin
+      longint unsigned age;
+      age = longint'(($realtime - tag_time[tag]) / (2.0 * clock_half()));
+      if (age > age_max)
+        age_max = age;
+      if (age > age_limit)
+        fail($sformatf("tag 0x%04h returned %0d cycles after its header, above %0d", tag, age, age_limit));
+    end
+    if (watch_version >= 0 && int'(data[21]) == watch_version && tag_time[tag] < watch_first)
+      watch_first = tag_time[tag];
     outstanding[tag] = 1'b0;
     in_flight--;
     index = int'(tag_index[tag]);
