@@ -135,6 +135,15 @@ puts "grt: $clock_buffers buffers ahead of the slice clock pins"
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# scan enable and test mode limits
+# Both are held by case analysis in the functional constraints, so timing
+# repair strings rebuffers onto their trees without judging their slew, which
+# sign-off limits in every mode. Their case analysis is lifted while the
+# limits are repaired on the global routes.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental
 
