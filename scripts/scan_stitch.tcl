@@ -127,6 +127,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lreplace $members $moved $moved]
     lappend members $flop
   }
+
+  # A synchronizer's first stage may feed no lockup latch, so one that the
+  # order puts ahead of another branch moves in front of the nearest flop of
+  # its own branch.
+  set index 0
+  while {$index < [llength $members] - 1} {
+    lassign [lindex $members $index] inst clock
+    if {[scan_is_sync_first [$inst getName]] && [lindex $members [expr {$index + 1}] 1] ne $clock} {
+      set target -1
+      for {set other 0} {$other < [llength $members]} {incr other} {
+        lassign [lindex $members $other] candidate candidate_clock
+        if {$other != $index && $candidate_clock eq $clock && ![scan_is_sync_first [$candidate getName]]
+            && ($target < 0 || abs($other - $index) < abs($target - $index))} {
+          set target $other
+        }
+      }
+      if {$target < 0} {
+        error "scan stitch: no flop of the branch of [$inst getName] in chain $chain"
+      }
+      set flop [lindex $members $index]
+      set members [lreplace $members $index $index]
+      if {$target > $index} {
+        incr target -1
+      }
+      set members [linsert $members $target $flop]
+      puts "scan stitch: [$inst getName] moved ahead of [[lindex $members [expr {$target + 1}] 0] getName]"
+      continue
+    }
+    incr index
+  }
   lappend chains $members
 }
 
