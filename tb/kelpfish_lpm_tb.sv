@@ -1226,10 +1226,11 @@ module kelpfish_lpm_tb;
     set_deepest_bitmaps(int'(ipv6));
     burst(traffic.header_count);
     if (!ipv6) begin
-      // one slice at full rate, so that keys fill all four of its engines
+      // then one slice at full rate, so that keys fill all four of its engines
       $display("capacity: a node with every child");
       build_dense_probe();
       publish_probe(32'd0);
+      send_probes(traffic.probe_count);
       set_slices(4'h1);
       traffic.allow_slices(4'h1);
       offer(traffic.OFFER_FULL, 0, 0, 65536);
