@@ -174,5 +174,11 @@ wrong.
      - None. Sign-off times the gate's enable with the propagated clock against the port's input delay, which counts from the registers' mean clock arrival.
      - Sign-off slack in mode ``func`` (clock gating check on ``u_header_gate``)
 
+   * - P16
+     - high
+     - Sign-off's gate-level simulation from a random power-up state: a request bit of the crossing's snapshot register that powers up at 1 holds its own gate closed, and an engine whose slots power up free holds a random ``decode_valid``. The reset, low from time 0, acts only at a clock edge, so the first gives a random commit count after reset and the second a result without a header.
+     - These gates are also open while their reset is asserted. Found by the sign-off command, not by the review.
+     - Sign-off gate-level simulation (random start states), bench runs from random start states
+
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -272,6 +272,12 @@ hold-off. The registered enables run on the ungated clock and are cleared by
 the core reset. The slice gates keep the hold of 8 cycles, and the sentences
 above on the first spine stage and the hold apply to them alone.
 
+The engine gates, the ``update`` gate and the snapshot gate are also open
+while their reset is asserted. Their enables come from the registers behind
+them, and a register that powers up holding its gate closed would otherwise
+keep its power-up value, since a simulated reset that is low from time 0 acts
+only at a clock edge.
+
 Assertions check that no event meets a closed gate, that no gate closes
 while its domain has a valid, credit, offer, retire or one-cycle registered
 output high or, for a slice, while the slice's own ``stat_busy`` is high, and

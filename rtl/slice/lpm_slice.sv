@@ -120,9 +120,11 @@ module lpm_slice #(
   // engine clock gates
   // An engine's clock runs while one of its slots holds a key or takes one.
   // A read returns only to a slot in flight, and a slot leaves that state
-  // only after its decode cycle, so the held slots cover the node stage.
+  // only after its decode cycle, so the held slots cover the node stage. It
+  // also runs during reset, so that no register keeps its power-up value
+  // behind a closed gate where the reset only acts at an edge.
   for (genvar e = 0; e < ENGINES; e++) begin : engine_gate
-    assign engine_enable[e] = load[e] != 4'd0 || free[e] != 4'hf;
+    assign engine_enable[e] = !rst_n || load[e] != 4'd0 || free[e] != 4'hf;
 
     lpm_clock_gate gate (
       .clk         (clk),

@@ -88,10 +88,11 @@ module ring_cdc #(
   end
 
   // status snapshot, core side
-  // The snapshot loads once a handshake, so its clock runs only then.
+  // The snapshot loads once a handshake, so its clock runs only then and
+  // during reset.
   lpm_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (request == acknowledge_core),
+    .enable      (!rst_n || request == acknowledge_core),
     .test_enable (test_enable),
     .gated_clk   (snapshot_clk)
   );

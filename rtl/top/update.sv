@@ -71,8 +71,8 @@ module update (
   // unit clock gate
   // The unit changes state only with a write at the head of the crossing, a
   // commit or settle count in progress, a drain to report, or an output pulse
-  // to clear.
-  assign active = head_valid || commit_state != COMMIT_IDLE || settle_count != 4'd0 || drain_pending
+  // to clear, and during reset.
+  assign active = !rst_n || head_valid || commit_state != COMMIT_IDLE || settle_count != 4'd0 || drain_pending
                   || upd_valid || table_write || csr_write || commit_flip;
 
   lpm_clock_gate u_gate (
