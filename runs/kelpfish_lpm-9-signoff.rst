@@ -1,0 +1,42 @@
+Sign-off run 9: both levels after the second gating redesign
+===========================================================
+
+Both levels were built and signed off with ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout with an empty build folder.
+
+First release run (commit c9afbe1)
+----------------------------------
+
+The slice passed (``SIGNOFF PASS lpm_slice: 29 passed``). The top failed in
+three groups:
+
+* ``crossings``: the scan stitch had put a lockup latch behind a
+  synchronizer's first stage, because the crossing's snapshot register now has
+  a clock branch of its own next to the write-pointer synchronizer::
+
+      fail synchroniser/u_ring_cdc.write_gray: u_ring_cdc.write_gray[3] to
+      u_ring_cdc.u_write_sync.first[3]: stage 1 of 2 must feed one flip-flop of
+      its own clock and nothing else, and feeds scan_lockup_1_68,
+      u_ring_cdc.u_write_sync.q[3]
+
+  The stitch now moves such a first stage in front of the nearest flop of its
+  own branch (commit 06aaeb9). ``signoff run --only crossings`` then passed.
+
+* ``gatesim``: the synthesis netlist failed ten of twelve runs from the second
+  random start state, with a result that no header had asked for::
+
+      fail synth/test=idle: fails from seed2: BENCH FAIL: 1 errors, after:
+      ERROR 154273000 traffic: result 0xcbc284a93e with tag 0xc409 that has no
+      header in flight
+
+  The RTL from random start states showed the same result (seed 5) and a
+  random commit count after reset (seed 6). A register behind one of the new
+  gates could power up holding its own gate closed (an engine whose slots
+  power up free with ``decode_valid`` set, a snapshot request bit at 1), and a
+  reset that is low from time 0 acts in simulation only at a clock edge. These
+  gates are now also open during reset (commit 45a45eb, design review P16),
+  and the RTL then passed the ``idle`` run from twelve random start states.
+
+* ``drc`` stopped with an error after the disk of the machine filled up,
+  from logs of a scratch simulation, and was not judged.
+
