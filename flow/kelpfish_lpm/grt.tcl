@@ -142,8 +142,26 @@ repair_timing -hold -hold_margin $hold_margin
 # sign-off limits in every mode. Their case analysis is lifted while the
 # limits are repaired on the global routes.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# reset port buffers
+# Repair can leave a reset port driving logic directly, which sign-off
+# rejects, so such a port gets a buffer ahead of all its loads.
+foreach port {rst_n ring_rst_n} {
+  set net [get_nets -of_objects [get_ports $port]]
+  set logic 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr logic
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] -buffer_name ${port}_port_buffer \
+      -net_name ${port}_port_buffered
+    puts "grt: $port drove $logic logic pins, buffered"
+  }
+}
 detailed_placement
 global_route -end_incremental
 
