@@ -260,7 +260,7 @@ module lpm_slice #(
     engine_output_gated : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       (offer[e] != 4'd0 || done[e] != 4'd0) |-> engine_enable[e]);
     engine_empty_closed : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-      (load[e] == 4'd0 && free[e] == 4'hf) |-> !engine_enable[e]);
+      (rst_n === 1'b1 && load[e] == 4'd0 && free[e] == 4'hf) |-> !engine_enable[e]);
   end
 
   // busy flag

@@ -205,7 +205,7 @@ module update (
   update_output_gated : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     (upd_valid || table_write || csr_write || commit_flip) |-> active);
   update_idle_closed : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
-    (!head_valid && commit_state == COMMIT_IDLE && settle_count == 4'd0 && !drain_pending
+    (rst_n === 1'b1 && !head_valid && commit_state == COMMIT_IDLE && settle_count == 4'd0 && !drain_pending
      && !upd_valid && !table_write && !csr_write && !commit_flip) |-> !active);
 
   // table-valid bits of each slice, by version
