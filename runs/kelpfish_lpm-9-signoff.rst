@@ -40,3 +40,30 @@ three groups:
 * ``drc`` stopped with an error after the disk of the machine filled up,
   from logs of a scratch simulation, and was not judged.
 
+Second release run (commit 45a45eb)
+-----------------------------------
+
+The slice passed (``runs/lpm_slice-11-signoff.rst``). The top passed crossings
+and gate-level simulation, and failed in ``electrical``::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_slice[2].u_slice/res_port[2] 300.7 fF (at most 300)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The repair of the scan enable and test mode trees on the global routes had
+left ``rst_n`` driving a gate directly and a slice output 0.7 fF over its
+limit. The stage now repairs with a 10% capacitance margin and buffers a reset
+port that drives logic (commit d21331e). The run was stopped there.
+
+Top run on the build of d21331e
+-------------------------------
+
+``signoff run signoff/kelpfish_lpm.toml --record`` on the layouts that
+``make`` built at d21331e:
+
+Every group up to ``mutants`` passed. ``lvs`` failed one item::
+
+    FAIL  lvs          9 of 10 items passed, 1341 s
+            fail gds/macros: 1 macros differ from their own GDS files: lpm_slice
+
+The slice's GDS had been written again by ``make slice-build`` after the top's
+GDS merged its earlier copy, so the two differ in their stream dates.

@@ -22,3 +22,5 @@ own-checks-2,kelpfish_lpm,80b3906,final,0.307,0.000,0.002,,0,,"flat clock 2.916 
 kelpfish_lpm-7-signoff,kelpfish_lpm,7c8a3ee,final,0.586,0.000,0.013,0,0,507930,"full sign-off PASS after three runs: GDS merge lost slice cells (LVS), crossings listed, supply pins put on grid (DRC)"
 power-2,kelpfish_lpm,35fb0cc,final,,,,,,,"quarter 35.4%, idle 5.1% of 44.73 mW full load after the second gating redesign, from 42.9% and 12.0%; breakdown of the frozen layouts by unit, kind and gate"
 kelpfish_lpm-8-hold-antenna,kelpfish_lpm,8ad0885,final,0.585,0.000,0.090,,,,"test-mode hold at the ring inputs 0.013 to 0.101 ns at sign-off (fast) with 15 delay cells placed on the extracted routes; strict antenna deck clean on both levels, 100 gates above 220 without the slice-edge diodes"
+lpm_slice-11-signoff,lpm_slice,45a45eb,final,0.113,0.000,0.077,0,0,462921,"full sign-off PASS on a clean checkout after the second gating redesign"
+own-checks-3,kelpfish_lpm,d21331e,final,0.257,0.000,0.028,,0,,"quarter 35.7%, idle 5.3%; flat insertion 3.196 ns, skew 0.441 ns; flat hold 0.028 ns fast; IR 0.927% at 1.25x; 12 chains shift; antenna deck clean on the top"
