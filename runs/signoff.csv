@@ -21,22 +21,22 @@ kelpfish_lpm,synth_cells,12802
 kelpfish_lpm,timed_endpoints,39544
 kelpfish_lpm,wire_length_um,2.2435e+06
 lpm_slice,bench_cycles,25975
-lpm_slice,bench_idle_end_ns,205565
-lpm_slice,bench_idle_start_ns,161565
-lpm_slice,bench_lookup_mpps,90.83
+lpm_slice,bench_idle_end_ns,205525
+lpm_slice,bench_idle_start_ns,161525
+lpm_slice,bench_lookup_mpps,91.29
 lpm_slice,bench_quarter_end_ns,204321
 lpm_slice,bench_quarter_start_ns,156321
 lpm_slice,bench_workload_end_ns,204921
 lpm_slice,bench_workload_start_ns,156921
-lpm_slice,cell_area_um2,456285
+lpm_slice,cell_area_um2,462921
 lpm_slice,core_area_um2,1.33179e+06
 lpm_slice,die_area_um2,1.34211e+06
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,6
-lpm_slice,hold_slack_ns,0.081392
+lpm_slice,hold_slack_ns,0.076949
 lpm_slice,period_ns,8
-lpm_slice,power_mw,15.2897
-lpm_slice,setup_slack_ns,0.187395
-lpm_slice,synth_cells,15328
-lpm_slice,timed_endpoints,32557
-lpm_slice,wire_length_um,1.73023e+06
+lpm_slice,power_mw,14.0588
+lpm_slice,setup_slack_ns,0.112851
+lpm_slice,synth_cells,15574
+lpm_slice,timed_endpoints,32656
+lpm_slice,wire_length_um,1.77932e+06
