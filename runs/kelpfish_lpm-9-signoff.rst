@@ -67,3 +67,16 @@ Every group up to ``mutants`` passed. ``lvs`` failed one item::
 
 The slice's GDS had been written again by ``make slice-build`` after the top's
 GDS merged its earlier copy, so the two differ in their stream dates.
+
+With the top's GDS merged again (``make top-gds``), ``signoff run --only lvs``
+passed the macro item and stopped on the next one::
+
+    ERROR lvs          10 of 11 items passed, 962 s
+            error inside/lpm_slice: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+That run had no sign-off of the slice in its build folder. ``make signoff``
+signs the slice off first, in the same build. The top's DRC, started at the
+same time as LVS, had run for 85 minutes without a verdict when this record
+was written. The stamp of the top's GDS lists the slice's GDS, yet ``make
+top-gds`` found the merge up to date after the slice's GDS was written again;
+that was not traced.
