@@ -68,11 +68,12 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/kelpfish_lpm/final.tcl top-a
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BUILD)/route.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl $(TOP_FLOW) $(TOP_HOOKS),final)
 
 # GDS merge by KLayout: the routed DEF with the kit's cell and SRAM layouts and
-# the slice's own GDS
+# the slice's own GDS, which make builds first (without it as a prerequisite a
+# merge could read the slice GDS of an older layout)
 TOP_GDS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(SLICE_BUILD)/final.gds
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/gds.py top-always
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/kelpfish_lpm/gds.py top-always
 	$(call top_stage,klayout -zz -r flow/kelpfish_lpm/gds.py -rd def_path=$(TOP_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd slice_lef=$(SLICE_LEF) \
 	  -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS))),$(TOP_BUILD)/final.def flow/kelpfish_lpm/gds.py $(TOP_GDS_LIBS) $(SLICE_LEF),gds)
