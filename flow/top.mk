@@ -10,7 +10,7 @@ TOP_HOOKS = $(wildcard $(TOOL_HOOKS)/top_*.tcl)
 export TOP_BUILD TOP_SDC SLICE_LEF SLICE_LIB
 
 .PHONY: top-always top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-ir top-images \
-  top-early top-eq top-gate top-signoff check-floorplan check-floorplan-bad
+  top-early top-eq top-gate top-signoff top-abstract top-views check-floorplan check-floorplan-bad
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -81,6 +81,18 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/kel
 # TopMetal2 spacing of the wide supply lines, measured on the merged GDS
 top-gds: $(TOP_BUILD)/final.gds
 	$(PYTHON) scripts/tm2_spacing.py --require --cell kelpfish_lpm --markers $(TOP_BUILD)/tm2.markers $(TOP_BUILD)/final.gds
+
+# views for the chip: abstract LEF and one Liberty a corner, each corner in a
+# session of its own on the slice's view of the same corner
+TOP_CORNERS = slow typ fast
+TOP_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/kelpfish_lpm_$(corner).lib)
+top-abstract: $(TOP_BUILD)/kelpfish_lpm.lef
+top-views: $(TOP_BUILD)/kelpfish_lpm.lef $(TOP_LIBS)
+$(TOP_BUILD)/kelpfish_lpm.lef: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/abstract.tcl,$(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl,abstract)
+
+$(TOP_BUILD)/kelpfish_lpm_%.lib: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_%.lib flow/kelpfish_lpm/views.tcl top-always
+	$(call top_stage,TOP_CORNER=$* $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_$*.lib $(TOP_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_$*)
 
 # static drop of the routed top at the typical corner, with the slices' power
 top-ir: $(TOP_BUILD)/ir.log
