@@ -1,0 +1,14 @@
+module views_bad (clk,
+    rst_n,
+    data_in,
+    data_out,
+    ready);
+ input clk;
+ input rst_n;
+ input [3:0] data_in;
+ output [1:0] data_out;
+ output ready;
+
+ sg13g2_buf_1 out_buffer (.A(data_in[0]),
+    .X(ready));
+endmodule
