@@ -13,12 +13,13 @@ include flow/checks.mk
 include flow/ir.mk
 include flow/power.mk
 include flow/antenna.mk
+include flow/handoff.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk
 
 help:
-	@echo "targets: cases model-check model slice-synth slice-place slice-grt top-synth top-place check-floorplan ci signoff"
+	@echo "targets: cases model-check model slice-synth slice-place slice-grt top-synth top-place check-floorplan handoff ci signoff"
 
 # the test command of the README
 .PHONY: ci

@@ -1,0 +1,91 @@
+# hand-off set of both levels: layout, views, netlist, parasitics and the
+# constraints of each mode, with a manifest of the commit they came from
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LEVELS = lpm_slice kelpfish_lpm
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture
+
+.PHONY: handoff handoff-always check-views-bad
+
+# $(call handoff_files,name)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# $(call handoff_check,name,build folder)
+handoff_check = $(PYTHON) scripts/check_views.py $(1) $(HANDOFF)/$(1)/$(1).v $(2)/final.def $(HANDOFF)/$(1)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) || status=1;
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+	@status=0; \
+	$(call handoff_check,lpm_slice,$(SLICE_BUILD)) \
+	$(call handoff_check,kelpfish_lpm,$(TOP_BUILD)) \
+	exit $$status
+
+# copies, made when their source is newer
+# The netlist and the corners' SPEF files come out of the final and views stages
+# beside the files that those stages are named by.
+handoff_copy = @mkdir -p $(@D) && cp $(or $(1),$<) $@ && echo "handoff: $@"
+
+# $(call handoff_level,name,build folder)
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1).v: $(2)/final.odb
+	$$(call handoff_copy,$(2)/final.v)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/$(1)_%.lib
+	$$(call handoff_copy,$(2)/views_$$*.spef)
+$(HANDOFF)/$(1)/$(1)_%.sdc: sdc/$(1)/%.sdc
+	$$(handoff_copy)
+$(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1))
+endef
+$(eval $(call handoff_level,lpm_slice,$(SLICE_BUILD)))
+$(eval $(call handoff_level,kelpfish_lpm,$(TOP_BUILD)))
+
+# manifest
+handoff_layout_lpm_slice = routed layout merged with the kit's cell and SRAM layouts
+handoff_layout_kelpfish_lpm = routed layout merged with the kit's cell and SRAM layouts and the slice layout
+handoff_model_lpm_slice = mission-mode constraints without case analysis, so scan paths are included
+handoff_model_kelpfish_lpm = mission-mode constraints with test_mode at 0 and scan_en free, so scan paths are included
+handoff_nets_lpm_slice = every net of the slice
+handoff_nets_kelpfish_lpm = the top's own nets, with the slices as macros
+handoff_cells_slow = sg13g2_stdcell_slow_1p08V_125C
+handoff_cells_typ = sg13g2_stdcell_typ_1p20V_25C
+handoff_cells_fast = sg13g2_stdcell_fast_1p32V_m40C
+handoff_same_wires = The kit's rules hold one process corner, so every corner has the same wires \
+  and the files differ only in the fifth digit of a few couplings from run to run
+comma := ,
+handoff_line = printf '%-24s %-8s %-8s %s %s\n' $(1) $(2) $(3) "$$commit" "$(strip $(4))";
+
+$(HANDOFF)/%/MANIFEST.txt: handoff-always
+	@commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
+	{ \
+	  $(call handoff_line,$*.gds,gds,-,$(handoff_layout_$*)) \
+	  $(call handoff_line,$*.lef,lef,-,abstract with every used layer blocked over the die) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).lib,liberty,$(corner),timing model at the corner of $(handoff_cells_$(corner))$(comma) $(handoff_model_$*))) \
+	  $(call handoff_line,$*.v,netlist,-,routed netlist without supply ports) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).spef,spef,$(corner),nominal extraction of $(handoff_nets_$*)$(comma) written in the $(corner) session. $(handoff_same_wires))) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$*_$(mode).sdc,sdc,$(mode),copy of sdc/$*/$(mode).sdc$(comma) which sources /opt/signoff/sdc.tcl for at_mean_arrival)) \
+	} > $@
+	@echo "handoff: $@ ($$(head -1 $@ | awk '{print $$4}'))"
+
+handoff-always:
+
+# the check's own failure case, which must fail on every planted fault
+VIEWS_BAD = tests/cases/views_bad
+VIEWS_BAD_FAULTS = 5
+check-views-bad:
+	@output=$$($(PYTHON) scripts/check_views.py views_bad $(VIEWS_BAD)/views_bad.v $(VIEWS_BAD)/views_bad.def \
+	  $(VIEWS_BAD)/views_bad.lef $(VIEWS_BAD)/views_bad_slow.lib $(VIEWS_BAD)/views_bad_fast.lib 2>&1); status=$$?; \
+	echo "$$output"; \
+	failed=$$(echo "$$output" | grep -c '^FAIL'); \
+	if [ $$status -eq 0 ]; then \
+	  echo "check-views-bad: the bad views passed"; exit 1; \
+	elif [ $$failed -ne $(VIEWS_BAD_FAULTS) ]; then \
+	  echo "check-views-bad: $$failed items failed, not the $(VIEWS_BAD_FAULTS) with a planted fault"; exit 1; \
+	else \
+	  echo "check-views-bad: the bad views failed as they should"; \
+	fi
