@@ -26,7 +26,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 # beside the files that those stages are named by.
 handoff_copy = @mkdir -p $(@D) && cp $(or $(1),$<) $@ && echo "handoff: $@"
 
-# $(call handoff_level,name,build folder)
+# $(call handoff_level,name,build folder,settings)
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
 	$$(handoff_copy)
@@ -38,12 +38,15 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
 	$$(handoff_copy)
 $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/$(1)_%.lib
 	$$(call handoff_copy,$(2)/views_$$*.spef)
-$(HANDOFF)/$(1)/$(1)_%.sdc: sdc/$(1)/%.sdc
-	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(1)_%.sdc: sdc/$(1)/%.sdc $(2)/final.odb scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_SETTINGS=$(3) HANDOFF_SDC_IN=$$< HANDOFF_SDC_OUT=$$@ $$(PNR_RUN) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; rm -f $$@; exit 1; }
+	@echo "handoff: $$@"
 $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1))
 endef
-$(eval $(call handoff_level,lpm_slice,$(SLICE_BUILD)))
-$(eval $(call handoff_level,kelpfish_lpm,$(TOP_BUILD)))
+$(eval $(call handoff_level,lpm_slice,$(SLICE_BUILD),flow/lpm_slice/settings.tcl))
+$(eval $(call handoff_level,kelpfish_lpm,$(TOP_BUILD),flow/kelpfish_lpm/settings.tcl))
 
 # manifest
 handoff_layout_lpm_slice = routed layout merged with the kit's cell and SRAM layouts
@@ -68,7 +71,7 @@ $(HANDOFF)/%/MANIFEST.txt: handoff-always
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).lib,liberty,$(corner),timing model at the corner of $(handoff_cells_$(corner))$(comma) $(handoff_model_$*))) \
 	  $(call handoff_line,$*.v,netlist,-,routed netlist without supply ports) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).spef,spef,$(corner),nominal extraction of $(handoff_nets_$*)$(comma) written in the $(corner) session. $(handoff_same_wires))) \
-	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$*_$(mode).sdc,sdc,$(mode),copy of sdc/$*/$(mode).sdc$(comma) which sources /opt/signoff/sdc.tcl for at_mean_arrival)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$*_$(mode).sdc,sdc,$(mode),sdc/$*/$(mode).sdc written back from the final database$(comma) with the port budgets' reference pins resolved)) \
 	} > $@
 	@echo "handoff: $@ ($$(head -1 $@ | awk '{print $$4}'))"
 

@@ -28,7 +28,7 @@ step() {
 bench_job=$!
 
 # flow at full size at every level, its gates, equivalence and early sign-off
-for target in slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early check-floorplan check-floorplan-bad; do
+for target in slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early handoff check-views-bad check-floorplan check-floorplan-bad; do
   step $target make $target
 done
 
