@@ -78,6 +78,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/kel
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd slice_lef=$(SLICE_LEF) \
 	  -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS))),$(TOP_BUILD)/final.def flow/kelpfish_lpm/gds.py $(TOP_GDS_LIBS) $(SLICE_LEF),gds)
 
+# picture of the routed top from the merged GDS, slices and SRAMs drawn, for the
+# README (runs/kelpfish_lpm-routed.png is committed from it)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_PICTURE_LAYERS = Activ.drawing,Metal2.drawing,Metal3.drawing,Metal4.drawing
+top-picture: $(TOP_BUILD)/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $(TOP_BUILD)/routed.png --cell kelpfish_lpm --width 800 \
+	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --show $(TOP_PICTURE_LAYERS)
+
 # TopMetal2 spacing of the wide supply lines, measured on the merged GDS
 top-gds: $(TOP_BUILD)/final.gds
 	$(PYTHON) scripts/tm2_spacing.py --require --cell kelpfish_lpm --markers $(TOP_BUILD)/tm2.markers $(TOP_BUILD)/final.gds
