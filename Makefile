@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/ir.mk
 include flow/power.mk
 include flow/antenna.mk
+include flow/integration.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk
