@@ -153,8 +153,8 @@ class Figures:
                 where += f", pitch {pitch:.2f}"
             layers = ", ".join(sorted({layer for _, layer in pins}))
             rows.append([side, f"``{name}``", len(pins), layers, where])
-        table(self.caption("Signal pins by side; positions in um are y along the west and east edges "
-                           "and x along the south and north edges"),
+        table(self.caption("Signal pins by side, positions in um (y on the west and east edges, "
+                           "x on the south and north edges)"),
               ["Side", "Port", "Pins", "Layers", "Positions (um)"], rows)
 
     # port budgets and slack
@@ -512,8 +512,8 @@ class Figures:
             flat_copy, flat_mv, flat_pct, scaled_mv, scaled_pct, scale, limit = figures["flat"]
             rows.append([rail, f"{slice_mv} ({slice_pct}%) in ``{copy}``", f"{top_mv} ({top_pct}%)",
                          f"{flat_mv} ({flat_pct}%) in ``{flat_copy}``", f"{scaled_mv} ({scaled_pct}%)"])
-        table(self.caption(f"Static drop in mV from the taps, typical corner; limits {share}% a level at full load "
-                           f"and {limit}% flat at {scale} times"),
+        table(self.caption(f"Static drop from the taps in mV, typical corner (limits {share}% a level at full load, "
+                           f"{limit}% flat at {scale} times)"),
               ["Rail", "Slice, busiest copy, full load", "Top, full load", "Flat, worst copy, full load",
                f"Flat, worst copy, {scale} times"], rows)
 
