@@ -56,7 +56,7 @@ def table(caption, header, rows):
     lines = [f".. list-table:: {caption}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lines.append(f"   * - {cell}" if index == 0 else f"     - {cell}")
+            lines.append((f"   * - {cell}" if index == 0 else f"     - {cell}").rstrip())
     print("\n".join(lines) + "\n")
 
 
