@@ -1,92 +1,1009 @@
 Kelpfish-LPM integration notes
 ==============================
 
-Kelpfish-LPM is delivered as one hard block, ``kelpfish_lpm``, of about
-2.95 x 2.11 mm with four ``lpm_slice`` partitions and sixteen SRAMs inside. It
-takes headers from the ingress parser on its west edge, returns results at the
-east end and is configured over the register ring on its south edge. Ports and
-registers are specified in the Kelpfish-LPM interface, and the structure in the
-Kelpfish-LPM design plan.
+Kelpfish-LPM is delivered as one hard block, ``kelpfish_lpm``, of 3129.12 x
+2233.98 um with four ``lpm_slice`` partitions and sixteen SRAMs inside. It takes
+headers from the ingress parser on its west edge and returns results on its east
+edge at the spine. The register ring, both clocks, both resets and the test pins
+enter at the centre of the south edge, and the supply is fed at taps on the north
+and south edges. Ports and registers are specified in the Kelpfish-LPM
+interface, and the structure in the Kelpfish-LPM design plan.
 
-Views
------
+The block is not signed off at the top level. The figures in these notes come
+from the layouts and check results of the build of commit d21331e. Every table
+is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
+folder and names that build in its caption.
 
-``make views`` writes the hand-off views of each level to ``build/views/<level>/``,
-with ``<level>`` being ``kelpfish_lpm`` or ``lpm_slice``. Corners are
-``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+Outline and placement
+---------------------
 
-=========== ============================== =================================================
-View        Files                          Notes
-=========== ============================== =================================================
-GDS         ``<level>.gds``                The top's GDS has the slices and SRAMs merged in
-LEF         ``<level>.lef``                Abstract with pins and obstructions
-Liberty     ``<level>_<corner>.lib``       One per corner
-Netlist     ``<level>.v``                  The top's netlist instantiates ``lpm_slice``
-SPEF        ``<level>_<corner>.spef``      One per corner, each level on its own
-SDC         ``sdc/<level>/<mode>.sdc``     In the repository, modes ``func``, ``shift``, ``capture``
-=========== ============================== =================================================
+.. list-table:: Outline of the final layout, build of d21331e
+   :header-rows: 1
 
-Placement
----------
+   * - Item
+     - Value
+   * - Die
+     - 3129.12 x 2233.98 um
+   * - ``g_slice[0].u_slice``
+     - lower left corner at (183.84, 1217.16) um, R0
+   * - ``g_slice[1].u_slice``
+     - lower left corner at (1579.44, 1217.16) um, MY
+   * - ``g_slice[2].u_slice``
+     - lower left corner at (183.84, 34.02) um, MX
+   * - ``g_slice[3].u_slice``
+     - lower left corner at (1579.44, 34.02) um, R180
 
-The block is placed R0. MX is also possible, with the south pins then on the
-north edge. It uses every metal layer up to TopMetal2, so nothing of the chip
-may route over it.
+The slices sit two above and two below the horizontal spine, each with its SRAM
+column at its outer edge (the Kelpfish-LPM design plan, Floorplan). Signals are
+routed on Metal1 to Metal5 and the supply grid takes TopMetal1 and TopMetal2, so
+the chip routes nothing over the block. The block is drawn R0. Mirrored about
+the x axis (MX), its south pins lie on the north edge, and its supply taps stay
+where they are because the two edges carry the same taps.
 
-====================== ==================================================================
-Edge                   Pins
-====================== ==================================================================
-West                   ``hdr_valid``, ``hdr_ready``, ``hdr_data``, ``hdr_tag``, ``hdr_port``, spread over the edge
-East, at the spine     ``res_valid``, ``res_ready``, ``res_tag``, ``res_data``
-South, centre          ``clk``, ``rst_n``
-South                  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-North                  Supply taps only
-====================== ==================================================================
+Pins
+----
 
-Port timing assumes a ``sg13g2_buf_4`` driver and a 20 fF load on every pin.
-Header inputs and ``res_ready`` must arrive within 3.2 ns of the ``clk`` edge.
-``hdr_ready`` and the result outputs are valid 4.0 ns before the next edge, which
-leaves the receiver 4.0 ns. The ring pins have 18 ns outside the block in each
-direction, on ``ring_clk``.
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of d21331e
+   :header-rows: 1
+
+   * - Side
+     - Port
+     - Pins
+     - Layers
+     - Positions (um)
+   * - west
+     - ``hdr_data``
+     - 640
+     - Metal3
+     - 252.42 to 2131.08, pitch 2.94
+   * - west
+     - ``hdr_port``
+     - 5
+     - Metal3
+     - 2134.02 to 2145.78, pitch 2.94
+   * - west
+     - ``hdr_tag``
+     - 16
+     - Metal3
+     - 2148.72 to 2192.82, pitch 2.94
+   * - west
+     - ``hdr_ready``
+     - 1
+     - Metal3
+     - 2195.76
+   * - west
+     - ``hdr_valid``
+     - 1
+     - Metal3
+     - 2198.70
+   * - east
+     - ``res_data``
+     - 40
+     - Metal3
+     - 1024.38 to 1155.42, pitch 3.36
+   * - east
+     - ``res_tag``
+     - 16
+     - Metal3
+     - 1158.78 to 1209.18, pitch 3.36
+   * - east
+     - ``res_ready``
+     - 1
+     - Metal3
+     - 1212.54
+   * - east
+     - ``res_valid``
+     - 1
+     - Metal3
+     - 1215.90
+   * - south
+     - ``scan_out``
+     - 12
+     - Metal2, Metal4
+     - 1557.12 to 1572.48, pitch 0.48
+   * - south
+     - ``scan_in``
+     - 12
+     - Metal2, Metal4
+     - 1558.56 to 1571.04, pitch 0.48
+   * - south
+     - ``ring_out_data``
+     - 16
+     - Metal2, Metal4
+     - 1560.00 to 1569.60, pitch 0.48
+   * - south
+     - ``ring_in_data``
+     - 16
+     - Metal2, Metal4
+     - 1561.92 to 1567.20, pitch 0.48
+   * - south
+     - ``ring_in_sof``
+     - 1
+     - Metal4
+     - 1563.84
+   * - south
+     - ``ring_in_valid``
+     - 1
+     - Metal2
+     - 1563.84
+   * - south
+     - ``ring_clk``
+     - 1
+     - Metal2
+     - 1564.32
+   * - south
+     - ``ring_rst_n``
+     - 1
+     - Metal4
+     - 1564.32
+   * - south
+     - ``clk``
+     - 1
+     - Metal2
+     - 1564.80
+   * - south
+     - ``rst_n``
+     - 1
+     - Metal4
+     - 1564.80
+   * - south
+     - ``scan_en``
+     - 1
+     - Metal4
+     - 1565.28
+   * - south
+     - ``test_mode``
+     - 1
+     - Metal2
+     - 1565.28
+   * - south
+     - ``ring_out_sof``
+     - 1
+     - Metal4
+     - 1567.68
+   * - south
+     - ``ring_out_valid``
+     - 1
+     - Metal2
+     - 1567.68
+
+The header pins take most of the west edge at a pitch of 2.94 um on Metal3. The
+result pins lie on the east edge between the north and south slices, where the
+spine meets it. The 66 south pins are packed into 15.36 um at the mouth of the
+30 um centre channel, a Metal2 pin and a Metal4 pin at each position, with
+``clk`` 0.24 um east of the die centre. The north edge holds supply taps only.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints drive every input with a ``sg13g2_buf_4`` and load every output
+with 20 fF. A port delay counts from the clock edge as it arrives at the block's
+registers, not at the clock pin. In the sign-off of the top the constraints take
+the register nearest the mean clock arrival of the top's own registers as that
+reference, and the last table of this section gives its arrival. The chip tree
+must balance the registers on the other side of each link against it.
+
+In mission mode (``func``) the header inputs and ``res_ready`` must arrive
+within 3.2 ns of the reference edge, and ``hdr_ready`` and the result outputs
+leave the receiver 4.0 ns. The ring pins have 18 ns outside the block in each
+direction, on ``ring_clk``. Every link has a hold budget of 0 ns, so an input
+may change at the reference edge. Both resets must reach every register within
+8.0 ns of their pins and have no hold check, because they assert
+asynchronously. In the test modes ``clk`` runs at 40 ns and also times the ring
+pins. The scan ports have 10.0 ns outside the block in the test-mode
+constraints, while the sign-off configuration states 3.2 ns for ``scan_in`` and
+4.0 ns for ``scan_out``. With over 26 ns of setup slack they meet either budget.
+
+The slack is the lowest that the sign-off timing of the top lists for a path
+from an input port or at an output port, over the slow and fast corners. Of
+``hdr_data``, 224 bits are read by no key kind and have no path (the
+Kelpfish-LPM interface, Key kinds and extraction). The smallest margin is the
+hold of the header inputs at the fast corner. The project's flat timing check,
+whose reference register may lie in a slice, finds 0.028 ns (``func``) and
+0.029 ns (``shift``, ``capture``) of hold at ``res_data`` at the fast corner
+(Own checks 3).
+
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of d21331e
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Outside the block
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Ports with a path
+   * - ``hdr_data``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.827 (slow)
+     - 0.039 (fast)
+     - 416 of 640
+   * - ``hdr_port``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.674 (slow)
+     - 0.044 (fast)
+     - 5 of 5
+   * - ``hdr_tag``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.507 (slow)
+     - 0.047 (fast)
+     - 16 of 16
+   * - ``hdr_valid``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 1.450 (slow)
+     - 0.196 (fast)
+     - 1 of 1
+   * - ``res_ready``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 1.625 (slow)
+     - 0.091 (fast)
+     - 1 of 1
+   * - ``ring_in_data``
+     - input
+     - input delay 0.0 to 18.0 ns on ring_clk
+     - 20.328 (slow)
+     - 0.180 (fast)
+     - 16 of 16
+   * - ``ring_in_sof``
+     - input
+     - input delay 0.0 to 18.0 ns on ring_clk
+     - 20.567 (slow)
+     - 0.200 (fast)
+     - 1 of 1
+   * - ``ring_in_valid``
+     - input
+     - input delay 0.0 to 18.0 ns on ring_clk
+     - 20.445 (slow)
+     - 0.248 (fast)
+     - 1 of 1
+   * - ``ring_rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 7.139 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 6.363 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``scan_en``
+     - input
+     - held at 0
+     -
+     -
+     -
+   * - ``scan_in``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 1.947 (slow)
+     - 0.106 (fast)
+     - 12 of 12
+   * - ``test_mode``
+     - input
+     - held at 0
+     -
+     -
+     -
+   * - ``hdr_ready``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 2.386 (slow)
+     - 0.373 (fast)
+     - 1 of 1
+   * - ``res_data``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 2.744 (slow)
+     - 0.159 (fast)
+     - 40 of 40
+   * - ``res_tag``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 2.711 (slow)
+     - 0.213 (fast)
+     - 16 of 16
+   * - ``res_valid``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 3.052 (slow)
+     - 0.216 (fast)
+     - 1 of 1
+   * - ``ring_out_data``
+     - output
+     - output delay 0.0 to 18.0 ns on ring_clk
+     - 20.067 (slow)
+     - 0.271 (fast)
+     - 16 of 16
+   * - ``ring_out_sof``
+     - output
+     - output delay 0.0 to 18.0 ns on ring_clk
+     - 20.237 (slow)
+     - 0.408 (fast)
+     - 1 of 1
+   * - ``ring_out_valid``
+     - output
+     - output delay 0.0 to 18.0 ns on ring_clk
+     - 20.332 (slow)
+     - 0.377 (fast)
+     - 1 of 1
+   * - ``scan_out``
+     - output
+     - constant in this mode
+     -
+     -
+     -
+
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of d21331e
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Outside the block
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Ports with a path
+   * - ``hdr_data``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.819 (slow)
+     - 0.040 (fast)
+     - 416 of 640
+   * - ``hdr_port``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.665 (slow)
+     - 0.045 (fast)
+     - 5 of 5
+   * - ``hdr_tag``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.499 (slow)
+     - 0.048 (fast)
+     - 16 of 16
+   * - ``hdr_valid``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.441 (slow)
+     - 0.197 (fast)
+     - 1 of 1
+   * - ``res_ready``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.617 (slow)
+     - 0.092 (fast)
+     - 1 of 1
+   * - ``ring_clk``
+     - input
+     - no constraint in this mode
+     -
+     -
+     -
+   * - ``ring_in_data``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.264 (slow)
+     - 0.111 (fast)
+     - 16 of 16
+   * - ``ring_in_sof``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.504 (slow)
+     - 0.131 (fast)
+     - 1 of 1
+   * - ``ring_in_valid``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.381 (slow)
+     - 0.179 (fast)
+     - 1 of 1
+   * - ``ring_rst_n``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``rst_n``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``scan_en``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``scan_in``
+     - input
+     - input delay 0.0 to 10.0 ns on clk
+     - 27.139 (slow)
+     - 0.107 (fast)
+     - 12 of 12
+   * - ``test_mode``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``hdr_ready``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.395 (slow)
+     - 0.372 (fast)
+     - 1 of 1
+   * - ``res_data``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.753 (slow)
+     - 0.158 (fast)
+     - 40 of 40
+   * - ``res_tag``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.720 (slow)
+     - 0.212 (fast)
+     - 16 of 16
+   * - ``res_valid``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 35.061 (slow)
+     - 0.215 (fast)
+     - 1 of 1
+   * - ``ring_out_data``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 19.985 (slow)
+     - 0.280 (fast)
+     - 16 of 16
+   * - ``ring_out_sof``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.155 (slow)
+     - 0.417 (fast)
+     - 1 of 1
+   * - ``ring_out_valid``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.250 (slow)
+     - 0.386 (fast)
+     - 1 of 1
+   * - ``scan_out``
+     - output
+     - output delay 0.0 to 10.0 ns on clk
+     - 26.380 (slow)
+     - 0.410 (fast)
+     - 12 of 12
+
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of d21331e
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Outside the block
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Ports with a path
+   * - ``hdr_data``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.819 (slow)
+     - 0.040 (fast)
+     - 416 of 640
+   * - ``hdr_port``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.665 (slow)
+     - 0.045 (fast)
+     - 5 of 5
+   * - ``hdr_tag``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.499 (slow)
+     - 0.048 (fast)
+     - 16 of 16
+   * - ``hdr_valid``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.441 (slow)
+     - 0.197 (fast)
+     - 1 of 1
+   * - ``res_ready``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.617 (slow)
+     - 0.092 (fast)
+     - 1 of 1
+   * - ``ring_clk``
+     - input
+     - no constraint in this mode
+     -
+     -
+     -
+   * - ``ring_in_data``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.264 (slow)
+     - 0.111 (fast)
+     - 16 of 16
+   * - ``ring_in_sof``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.504 (slow)
+     - 0.131 (fast)
+     - 1 of 1
+   * - ``ring_in_valid``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.381 (slow)
+     - 0.179 (fast)
+     - 1 of 1
+   * - ``ring_rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 2.793 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 2.272 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``scan_en``
+     - input
+     - held at 0
+     -
+     -
+     -
+   * - ``scan_in``
+     - input
+     - input delay 0.0 to 10.0 ns on clk
+     - 27.139 (slow)
+     - 0.107 (fast)
+     - 12 of 12
+   * - ``test_mode``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``hdr_ready``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.395 (slow)
+     - 0.372 (fast)
+     - 1 of 1
+   * - ``res_data``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.753 (slow)
+     - 0.158 (fast)
+     - 40 of 40
+   * - ``res_tag``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.720 (slow)
+     - 0.212 (fast)
+     - 16 of 16
+   * - ``res_valid``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 35.061 (slow)
+     - 0.215 (fast)
+     - 1 of 1
+   * - ``ring_out_data``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 19.985 (slow)
+     - 0.280 (fast)
+     - 16 of 16
+   * - ``ring_out_sof``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.155 (slow)
+     - 0.417 (fast)
+     - 1 of 1
+   * - ``ring_out_valid``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.250 (slow)
+     - 0.386 (fast)
+     - 1 of 1
+   * - ``scan_out``
+     - output
+     - output delay 0.0 to 10.0 ns on clk
+     - 26.380 (slow)
+     - 0.410 (fast)
+     - 12 of 12
+
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of d21331e
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Register
+     - Arrival (ns)
+   * - func
+     - slow
+     - clk
+     - ``u_spine_pipe.key_word_mid[70]$_DFFE_PP_/CLK``
+     - 2.902
+   * - func
+     - slow
+     - ring_clk
+     - ``u_ring_cdc.entry[44]$_DFFE_PP_/CLK``
+     - 1.533
+   * - func
+     - fast
+     - clk
+     - ``u_spine_pipe.res_word[187]$_DFFE_PP_/CLK``
+     - 1.211
+   * - func
+     - fast
+     - ring_clk
+     - ``u_ring_cdc.entry[76]$_DFFE_PP_/CLK``
+     - 0.622
+   * - shift
+     - slow
+     - clk
+     - ``u_collect.g_slice_buffer[3].u_buffer.entry[140]$_DFFE_PP_/CLK``
+     - 2.910
+   * - shift
+     - fast
+     - clk
+     - ``u_collect.u_miss_buffer.entry[174]$_DFFE_PP_/CLK``
+     - 1.212
+   * - capture
+     - slow
+     - clk
+     - ``u_collect.g_slice_buffer[3].u_buffer.entry[140]$_DFFE_PP_/CLK``
+     - 2.910
+   * - capture
+     - fast
+     - clk
+     - ``u_collect.u_miss_buffer.entry[174]$_DFFE_PP_/CLK``
+     - 1.212
+
+Clocks
+------
+
+``clk`` (125 MHz in mission mode) enters at the centre of the south edge. Its
+trunk runs up the centre channel to the root at the spine centre, where the
+slice and group clock gates stand (the Kelpfish-LPM design plan, Clock tree).
+``ring_clk`` (25 MHz) enters beside it and is asynchronous to ``clk``. The block
+gates its own clocks and needs no gating from the chip.
+
+The insertion delay from the ``clk`` pin must be at most 5.1 ns and the skew at
+most 0.7 ns, counted flat over both levels at every flip-flop and at both clock
+pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
+check measures them in every mode at the slow and fast corners. Lockup latches
+are not counted as sinks.
+
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of d21331e
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flip-flops (ns)
+     - SRAM clock pins (ns)
+     - Skew (ns)
+     - Sinks
+   * - func
+     - slow
+     - 2.493 to 3.196
+     - 2.601 to 2.968
+     - 0.441
+     - 21541
+   * - func
+     - fast
+     - 1.085 to 1.373
+     - 1.133 to 1.295
+     - 0.173
+     - 21541
+   * - shift
+     - slow
+     - 2.493 to 3.196
+     - 2.601 to 2.968
+     - 0.441
+     - 22084
+   * - shift
+     - fast
+     - 1.085 to 1.373
+     - 1.133 to 1.295
+     - 0.173
+     - 22084
+   * - capture
+     - slow
+     - 2.493 to 3.196
+     - 2.601 to 2.968
+     - 0.441
+     - 22084
+   * - capture
+     - fast
+     - 1.085 to 1.373
+     - 1.133 to 1.295
+     - 0.173
+     - 22084
+
+In the test modes the ring domain runs on ``clk`` through the ring clock mux,
+and the check counts its 543 flip-flops as sinks of ``clk``. The table above
+leaves them out of the flip-flop column, and the table below gives them apart.
+No check measures the insertion delay of ``ring_clk`` in mode ``func`` yet. The
+ring ports count their budgets from the ``ring_clk`` arrival at the reference
+register of the port budget section.
+
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of d21331e
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Flip-flops
+     - Arrivals (ns)
+   * - func
+     - slow
+     - ``ring_clk``
+     - not measured
+     - not measured
+   * - func
+     - fast
+     - ``ring_clk``
+     - not measured
+     - not measured
+   * - shift
+     - slow
+     - ``clk`` through the ring clock mux
+     - 543
+     - 2.630 to 3.077
+   * - shift
+     - fast
+     - ``clk`` through the ring clock mux
+     - 543
+     - 1.130 to 1.315
+   * - capture
+     - slow
+     - ``clk`` through the ring clock mux
+     - 543
+     - 2.630 to 3.077
+   * - capture
+     - fast
+     - ``clk`` through the ring clock mux
+     - 543
+     - 1.130 to 1.315
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are fed at five taps per rail on each of the north and south
-edges, twenty taps in all. The taps sit on TopMetal2 buses that run along those
-edges and feed TopMetal2 straps running north to south over the whole die. The
-chip grid must connect to every tap and keep the kit's 5 um spacing between wide
-TopMetal2 lines there. The block draws about 100 mA per rail at full load
-(estimate). Its own drop, measured from the taps, is at most 1.6% at full load,
-so the chip grid's drop to the taps is not part of that figure.
+edges, twenty taps in all. Each tap is an 8 x 8 um TopMetal2 pin on an 8 um
+TopMetal2 bus along the edge, with the ``VDD`` bus outermost and the ``VSS`` bus
+5 um inside it. The buses feed TopMetal2 straps that run north to south over the
+whole die above the TopMetal1 straps of the top and the slices. The chip grid
+must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-Clocking
---------
+.. list-table:: Supply taps, build of d21331e
+   :header-rows: 1
 
-``clk`` (125 MHz) enters at the centre of the south edge and ``ring_clk``
-(25 MHz) is asynchronous to it. The insertion delay from the ``clk`` pin to every
-sink is at most 5.1 ns, with a skew of at most 0.7 ns, so that the chip tree can
-balance the block against the parser and the forwarding logic on either side.
-The Liberty views carry the measured latency of ``clk``. The block gates its own
-clocks and needs no gating from the chip.
+   * - Rail
+     - Edge
+     - Layer
+     - Taps
+     - Centres, x (um)
+     - Width (um)
+     - Extent, y (um)
+   * - VDD
+     - south
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 0.00 to 8.00
+   * - VDD
+     - north
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 2225.98 to 2233.98
+   * - VSS
+     - south
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 13.00 to 21.00
+   * - VSS
+     - north
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 2212.98 to 2220.98
+
+The current comes from the power of the ``workload`` run at the typical corner,
+with the standard cells and the SRAMs of every slice copy.
+
+.. list-table:: Load of the drop analysis at full load, typical corner, build of d21331e
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Of which SRAMs (mW)
+   * - own cells of the top
+     - 17.48
+     -
+   * - ``g_slice[0].u_slice``
+     - 22.95
+     - 7.99
+   * - ``g_slice[1].u_slice``
+     - 14.25
+     - 3.36
+   * - ``g_slice[2].u_slice``
+     - 1.37
+     - 0.02
+   * - ``g_slice[3].u_slice``
+     - 0.34
+     - 0.01
+   * - Block
+     - 56.39
+     - 11.38
+
+.. list-table:: Supply current of each rail at 1.20 V, build of d21331e
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+   * - Full load
+     - 56.39
+     - 47.0
+   * - 1.25 times full load
+     - 70.49
+     - 58.7
+
+The static drop is measured from the taps at the typical corner with the
+activity of the ``workload`` run. The top's analysis joins the supply pins of
+each slice at one node and gives the drop at those pins. The slice's analysis
+gives the drop inside each copy from its TopMetal1 supply pins. The flat figure
+adds both for each copy, which bounds the drop from above. Each level may lose
+0.8% at full load and the block 2% flat at 1.25 times full load (the
+Kelpfish-LPM design plan, Power grid and IR drop).
+
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of d21331e
+   :header-rows: 1
+
+   * - Rail
+     - Slice, busiest copy, full load
+     - Top, full load
+     - Flat, worst copy, full load
+     - Flat, worst copy, 1.25 times
+   * - VDD
+     - 5.26 (0.438%) in ``g_slice[0].u_slice``
+     - 4.36 (0.364%)
+     - 8.90 (0.742%) in ``g_slice[0].u_slice``
+     - 11.13 (0.927%)
+   * - VSS
+     - 3.70 (0.308%) in ``g_slice[0].u_slice``
+     - 4.20 (0.350%)
+     - 7.90 (0.658%) in ``g_slice[0].u_slice``
+     - 9.87 (0.823%)
+
+The maps show the top's drop at full load, with each slice filled with the drop
+at its supply pins. The drop check wrote them on the build of d21331e.
+
+.. figure:: ../runs/kelpfish_lpm-ir-VDD.png
+   :width: 480
+
+   ``VDD`` drop at full load, build of d21331e
+
+.. figure:: ../runs/kelpfish_lpm-ir-VSS.png
+   :width: 480
+
+   ``VSS`` drop at full load, build of d21331e
+
+Power
+-----
+
+Standard-cell power is weighed at the typical corner on the final netlists and
+parasitics of both levels, with the activity of three testbench runs:
+
+* ``workload``, the line-rate mix at 65.5 Mpps offered with table updates and
+  commits, which is full load
+* ``quarter``, the same mix at a quarter of that rate with random arrivals
+* ``idle``, with a table loaded, no headers and status polls
+
+The ratios compare standard cells alone. SRAM power is listed beside them and is
+part of the load of the drop analysis. No SRAM is selected in an idle cycle,
+which the power check confirms on the ``idle`` run. Glitch power and corners
+other than typical are not weighed.
+
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of d21331e
+   :header-rows: 1
+
+   * - Run
+     - Load
+     - Standard cells (mW)
+     - Against full load
+     - Limit
+     - SRAMs (mW)
+   * - ``workload``
+     - full
+     - 44.98
+     -
+     -
+     - 11.39
+   * - ``quarter``
+     - quarter
+     - 16.04
+     - 35.7%
+     - at most 40%
+     - 1.66
+   * - ``idle``
+     - idle
+     - 2.38
+     - 5.3%
+     - at most 15%
+     - 0.02
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are synchronized inside.
-Their minimum lengths, the order rules and what each reset alone clears are
-given in the Kelpfish-LPM interface (Resets). Both clocks must run for the
-release to take effect. At power-up both resets are held low together for at
-least the minimum length and released in any order. After the release:
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both assert
+asynchronously, are released through synchronizers and must be held low for at
+least 200 ns (five ring cycles, 25 core cycles). They may be asserted together
+and in any order. The synchronizers need their clocks, so both clocks must run
+for a release to take effect. The full lists of what each reset clears are in
+the Kelpfish-LPM interface (Resets).
 
-1. ``hdr_ready`` rises 8 core cycles after the synchronized release of ``rst_n``.
-2. Software reads ``RING_STATUS``. If the core-reset bit is set, it writes 1 to
-   bit 0 of ``RING_CTRL``. Every other write is answered error until then.
-3. Software waits until ``RING_STATUS`` bit 2 shows the commit count loaded
-   before it commits.
+A reset of one domain alone leaves the other working. ``rst_n`` alone clears the
+whole core domain, including the version, the table-valid bits, the root bases
+and the commit numbers, and keeps the SRAM contents. Headers taken before the
+reset produce no result, and the ring side keeps forwarding frames and sets its
+core-reset bit. ``ring_rst_n`` alone clears the ring station, the register file
+of the ring side and the crossing FIFO, so writes answered done that had not
+left the FIFO are lost. The core keeps its tables and goes on with lookups.
+Either reset unloads the commit count, which the ring side loads again from the
+core's first status snapshot.
+
+At power-up both resets are held low together for at least 200 ns and released
+in any order. After the release:
+
+1. ``hdr_ready`` and ``res_valid`` stay low until 8 core cycles after the
+   synchronized release of ``rst_n``.
+2. Software reads ``RING_STATUS``, which shows the core-reset bit (bit 0), the
+   retry lock (bit 1) and the ring-reset bit (bit 3). It writes 3 to
+   ``RING_CTRL`` to clear both reset bits. Until then every write other than
+   ``RING_CTRL`` is answered error.
+3. Software waits until ``RING_STATUS`` bit 2 shows the commit count loaded,
+   and then loads the first table. Its first write is ``TADDR``, which also
+   clears the retry lock.
 
 After a core reset the table-valid bits are clear, so every lookup misses until
-the tables are loaded again and committed.
+a table has been loaded and committed.
+
+Software keeps the rules of the Kelpfish-LPM interface (Ring) for every update.
+In short:
+
+* No ``TADDR`` is sent while a ``TDATA`` or ``COMMIT`` frame is unanswered.
+* After a retry, or a frame that came back unanswered, the burst restarts with a
+  ``TADDR`` at the word that failed.
+* After an error answer, software waits for every answer, reads
+  ``RING_STATUS``, clears the reset bits that it saw set and waits until the
+  commit count is loaded. After a core reset it writes a full table. After a
+  ring reset alone it repeats the whole update if the commit count equals the
+  number of the last drained commit, and polls for the commit if the count is
+  one more.
+* At most one commit is outstanding, and no write of the next update is posted
+  before that commit has drained.
 
 Loading a table
 ---------------
@@ -105,28 +1022,34 @@ into the version that ``COMMIT_STATUS`` bit 17 does not show as current.
 6. Poll ``COMMIT_STATUS`` until bit 16 is set and bits 15:8 equal that number.
    Only then may words that only the retired version reaches be rewritten.
 
-A write answered retry was not performed. After a retry on ``TDATA`` or
-``COMMIT``, both are answered retry until ``TADDR`` is written again, so software
-restarts the burst at the address it writes. A ``COMMIT`` answered retry is
-repeated. Tables must be built to the builder rules of the Kelpfish-LPM
-interface (Table format) for the specified rates to hold.
+A write answered retry was not performed. After a retry on ``TADDR``, ``TDATA``
+or ``COMMIT``, both ``TDATA`` and ``COMMIT`` are answered retry until a
+``TADDR`` write is posted, so software restarts the burst at the address it
+writes. A ``COMMIT`` answered retry is sent again after such a ``TADDR`` write.
+Tables must be built to the builder rules of the Kelpfish-LPM interface (Table
+builder rules) for the specified rates to hold.
 
 BIST
 ----
 
-BIST runs on one slice at a time while the other three carry the traffic.
+BIST runs on one slice at a time while the other three carry the traffic. It is
+started between updates, after a commit and before the first write of the next
+update. A table write broadcast between the last commit and the BIST start
+counts as missed, and the first full reload would then leave the slice stale.
 
 1. Clear the slice's bit in ``SLICE_CTRL``.
-2. Poll ``SLICE_STATUS`` until the slice shows empty.
-3. Write ``BIST_CTRL`` with the slice number and the start bit. Bank bits set in
-   bits 11:8 invert the expected data of those banks, which shows that a
-   failure is reported.
-4. Check that ``SLICE_STATUS`` bit 17 (start rejected) is clear, then poll bit 16
-   until BIST is done, about 82 us later.
-5. Read the slice's four fail bits in ``BIST_RESULT``.
-6. Write the complete next table and commit it with the full-reload flag. The
-   slice is stale until such a commit, and only writes made after its BIST
-   ended count toward it.
+2. Poll ``SLICE_STATUS`` until the slice shows empty (bit ``4s+3`` for slice
+   ``s``).
+3. Write ``BIST_CTRL`` with the slice number in bits 1:0 and the start bit
+   (bit 4). Bank bits set in bits 11:8 invert the expected data of those banks,
+   which shows that a failure is reported.
+4. Check that ``SLICE_STATUS`` bit 17 (start rejected) is clear, then poll bit
+   16 until BIST is done, 10,240 core cycles (about 82 us) later.
+5. Read the slice's four fail bits in ``BIST_RESULT`` (bit ``4s+b`` for bank
+   ``b``).
+6. Write the complete next table and commit it with the full-reload flag
+   (``COMMIT`` bit 2). The slice is stale until such a commit, and only writes
+   made after its BIST ended count toward it.
 7. Set the slice's bit in ``SLICE_CTRL`` again.
 
 The other version's words in that slice still hold BIST patterns after step 6,
@@ -135,15 +1058,120 @@ so the table after that must also be written in full before it is committed.
 Test
 ----
 
-``test_mode`` is held at 1 in the test modes and at 0 in mission mode.
-``scan_en`` selects shift. Twelve chains shift at 25 MHz on ``clk``, with the
-ring domain clocked from ``clk`` and ``ring_clk`` unused. The chain pins are
-numbered in the Kelpfish-LPM interface (Top ports). The reset synchronizers are
-bypassed in test modes, so ``rst_n`` and ``ring_rst_n`` must be held high while
-the chains shift. The chain order and lengths are written with the layout of
-each level.
+``test_mode`` is held at 1 in the test modes and at 0 in mission mode, and
+``scan_out`` reads 0 while it is low. With ``test_mode`` high the ring domain is
+clocked by ``clk`` through the ring clock mux, ``ring_clk`` is unused, and the
+reset synchronizers pass the reset pins straight through. ``scan_en`` at 1
+selects shift and opens every clock gate, and the twelve chains shift one bit per
+``clk`` cycle at 25 MHz. ``rst_n`` and ``ring_rst_n`` must be held high while
+``scan_en`` is high, because a reset would clear the chains through the bypassed
+synchronizers. In capture (``scan_en`` at 0) every clock gate follows its
+enable. The tester may pulse either reset between shifts with the clock stopped,
+and the resets then reach every register within 8.0 ns.
+
+Bits ``2s+1:2s`` of ``scan_in`` and ``scan_out`` serve slice ``s`` and bits 11:8
+the top (the Kelpfish-LPM interface, Top ports). A chain shifts as many cycles as
+it has flip-flops. Where it crosses from one clock tree branch to another it
+passes a lockup latch, open while ``clk`` is low, which adds no shift cycle. The
+order of each chain is listed with the layout of its level
+(``build/<level>/chains.txt``). The project's scan check shifted every bit of
+every chain through the final netlists of the build of d21331e with none wrong
+(Own checks 3). Capture is not simulated.
+
+.. list-table:: Scan chains, 12 chains and 2705 lockup latches in all, build of d21331e
+   :header-rows: 1
+
+   * - Pins
+     - Chain
+     - Length (flip-flops)
+     - Lockup latches
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``g_slice[0].u_slice`` chain 0
+     - 2094
+     - 258
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``g_slice[0].u_slice`` chain 1
+     - 2095
+     - 273
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``g_slice[1].u_slice`` chain 0
+     - 2094
+     - 258
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``g_slice[1].u_slice`` chain 1
+     - 2095
+     - 273
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``g_slice[2].u_slice`` chain 0
+     - 2094
+     - 258
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``g_slice[2].u_slice`` chain 1
+     - 2095
+     - 273
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``g_slice[3].u_slice`` chain 0
+     - 2094
+     - 258
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``g_slice[3].u_slice`` chain 1
+     - 2095
+     - 273
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - top chain 0
+     - 1324
+     - 167
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - top chain 1
+     - 1324
+     - 149
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - top chain 2
+     - 1324
+     - 91
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - top chain 3
+     - 1324
+     - 174
+
+Memory BIST is started over the ring, as described under BIST, and needs no
+test pin.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of a level into ``build/handoff/NAME/``,
+with ``NAME`` being ``kelpfish_lpm`` or ``lpm_slice``. The corners are
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - Layout. The top's GDS has the routed slices and the SRAM layouts merged in.
+   * - ``NAME.lef``
+     - Abstract for placement and routing
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - Timing views, one per corner
+   * - ``NAME.v``
+     - Final netlist. The top's netlist instantiates ``lpm_slice``.
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - Parasitics of the level's own nets, one per corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+     - Constraints of the three modes
+   * - ``MANIFEST.txt``
+     - List of the files of the folder
+
+The constraints find their reference register with ``at_mean_arrival``, a
+procedure that the sign-off command provides. A chip flow that reads them needs
+that procedure, or the reference registers of the port budget section in its
+place.
 
 Status
 ------
 
-The block is not signed off yet.
+The block is not signed off at the top level. The slice passed its sign-off in
+the clean release run of commit 45a45eb (Slice sign-off run 11). The figures of
+these notes come from the build of d21331e, and each table names its build.
