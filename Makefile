@@ -14,6 +14,7 @@ include flow/ir.mk
 include flow/power.mk
 include flow/antenna.mk
 include flow/handoff.mk
+include flow/integration.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk
