@@ -23,11 +23,13 @@ flat_check = $(flat_$(3)) FLAT_MODE=$(4) FLAT_SDC=sdc/$(3)/$(4).sdc \
   $(STA_RUN) scripts/$(1) > $(CHECK_BUILD)/$(2).$(3).$(4).log 2>&1 || status=1; \
   $(CHECK_SUMMARY) $(CHECK_BUILD)/$(2).$(3).$(4).log;
 
-# clock tree: insertion, skew and clock-path slew
+# clock tree: insertion, skew and clock-path slew, and the same for ring_clk at
+# the top in mission mode (the test modes clock the ring domain from clk)
 check-clock:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(call flat_check,clock_report.tcl,clock,$(level),$(mode)))) \
+	$(if $(filter kelpfish_lpm,$(CHECK_LEVELS)),CLOCK_NAME=ring_clk $(call flat_check,clock_report.tcl,clock_ring,kelpfish_lpm,func)) \
 	exit $$status
 
 # setup and hold across the hierarchy

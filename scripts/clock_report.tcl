@@ -1,16 +1,17 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
-set clock_name clk
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 5.1}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.7}]
 set report_file $::env(CLOCK_REPORT)
 set failed 0
 
 # clock sinks
-# Every edge-triggered register that clk reaches in this mode and both clock
-# pins of every SRAM. The register query ignores case analysis, so a register
-# behind the ring clock mux is kept only where clk passes the mux. Cells whose
-# outputs are clocks (the clock gates) are part of the tree, not sinks.
+# Every edge-triggered register that the clock reaches in this mode and the SRAM
+# clock pins that it reaches, which for clk must be both pins of every SRAM. The
+# register query ignores case analysis, so a register behind the ring clock mux
+# is kept only where the clock passes the mux. Cells whose outputs are clocks
+# (the clock gates) are part of the tree, not sinks.
 set sinks {}
 foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
   if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
@@ -20,10 +21,15 @@ foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
 }
 set srams [get_cells -hierarchical -quiet -filter "ref_name == $sram_master"]
 foreach pin [get_pins -quiet -of_objects $srams -filter "name == A_CLK || name == A_BIST_CLK"] {
+  if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
   dict set sinks [get_full_name $pin] $pin
 }
+set sram_pins [llength [lsearch -all -glob [dict keys $sinks] */A_*CLK]]
 puts [format "clock: %d sinks of %s, %d of them on %d SRAMs" [dict size $sinks] $clock_name \
-  [expr {2 * [llength $srams]}] [llength $srams]]
+  $sram_pins [llength $srams]]
+if {$clock_name eq "clk" && $sram_pins != 2 * [llength $srams]} {
+  error "$sram_pins SRAM clock pins are on $clock_name, not all [expr {2 * [llength $srams]}]"
+}
 if {![dict size $sinks]} {
   error "no register of $clock_name found"
 }
