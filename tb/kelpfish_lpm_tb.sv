@@ -103,6 +103,7 @@ module kelpfish_lpm_tb;
   // what software knows of the core
   int          current_version = 0;
   int          commit_count = 0;
+  logic [31:0] commit_flags = 32'd0;
   logic [1:0]  versions_current = 2'b01;
   logic [1:0]  versions_notable = 2'b11;
   logic [1:0]  versions_loaded = 2'b00;
@@ -579,6 +580,7 @@ module kelpfish_lpm_tb;
     push_state();
     ring.commit_write(flags, retries);
     commit_count++;
+    commit_flags = flags;
     ring.read_reg(REG_RING_STATUS, data);
     if ((data & 32'hFF0D) != {16'd0, 8'(commit_count), 8'h04})
       fail($sformatf("RING_STATUS 0x%08h after commit %0d", data, commit_count));
@@ -870,6 +872,8 @@ module kelpfish_lpm_tb;
   // the final background, the checkerboard with bit j of row a equal to
   // a[0] ^ j[0], and BIST runs on the four banks together, so the same row
   // must read the same in every bank.
+  int bist_row = 0;
+
   task automatic build_bist_probe();
     logic [7:0] entry;
     logic [10:0] node;
@@ -893,6 +897,7 @@ module kelpfish_lpm_tb;
     end
     if (!free)
       fail("no row free in every bank for the BIST probe");
+    bist_row = int'(row);
     for (int b = 0; b < banks; b++)
       row_used[{2'(b), row}] = 1;
     value = row[0] ? 16'h5555 : 16'hAAAA;
@@ -1914,6 +1919,9 @@ module kelpfish_lpm_tb;
     ring.read_reg(REG_SLICE_STATUS, data);
     if (!data[4 * target + 1] || data[4 * target])
       fail($sformatf("SLICE_STATUS 0x%08h: slice %0d not stale %s", data, target, what));
+    else
+      $display("bist: slice %0d stale at commit %0d (full reload %0d) %s, SLICE_STATUS 0x%08h", target, commit_count,
+               commit_flags[2], what, data);
   endtask
 
   task automatic expect_fresh(input int target, input string what);
@@ -1922,6 +1930,16 @@ module kelpfish_lpm_tb;
     ring.read_reg(REG_SLICE_STATUS, data);
     if (data[4 * target + 1])
       fail($sformatf("SLICE_STATUS 0x%08h: slice %0d stale %s", data, target, what));
+    else
+      $display("bist: slice %0d fresh at commit %0d (full reload %0d) %s, SLICE_STATUS 0x%08h", target, commit_count,
+               commit_flags[2], what, data);
+  endtask
+
+  task automatic expect_bist_pass(input int target, input logic [31:0] data);
+    if (data[4 * target +: 4] != 4'd0)
+      fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, target));
+    else
+      $display("bist: slice %0d passed March C- in banks 0 to 3, BIST_RESULT 0x%08h", target, data);
   endtask
 
   // The target and its partner are tested together, so that a full reload
@@ -1932,6 +1950,9 @@ module kelpfish_lpm_tb;
     int partner;
     int bank;
     logic [3:0] others;
+    int enabled_at;
+    longint unsigned served;
+    longint unsigned results;
     target = int'(seed % 4);
     partner = target ^ 2;
     bank = int'((seed / 4) % 4);
@@ -1956,12 +1977,10 @@ module kelpfish_lpm_tb;
                   (32'h8 << (4 * target)) | (32'h8 << (4 * partner)), 100, "slices empty", data);
     traffic.allow_slices(others);
     run_bist(partner, 4'd0, 0, data);
-    if (data[4 * partner +: 4] != 4'd0)
-      fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, partner));
+    expect_bist_pass(partner, data);
     write_words(1 - current_version, 0, 8, 0);
     run_bist(target, 4'd0, 0, data);
-    if (data[4 * target +: 4] != 4'd0)
-      fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, target));
+    expect_bist_pass(target, data);
 
     // the partner's run ended before every write since the last commit, the
     // target's started after some of them
@@ -1975,28 +1994,44 @@ module kelpfish_lpm_tb;
     run_bist(target, 4'h1 << bank, 8, data);
     if (data[4 * target +: 4] != (4'h1 << bank))
       fail($sformatf("BIST_RESULT 0x%08h: expected only bank %0d of slice %0d to fail", data, bank, target));
-    $display("bist: slice %0d, injected bank %0d, BIST_RESULT 0x%08h", target, bank, data);
+    else
+      $display("bist: slice %0d failed in injected bank %0d and passed in the other three, BIST_RESULT 0x%08h",
+               target, bank, data);
     refresh(0, 0, 32'h4);
     expect_stale(target, "after a full reload that includes writes made during BIST");
 
-    // a commit without full reload
+    // a commit without full reload, then the slice enabled while stale
     refresh(0, 0, 32'd0);
     ring.write_reg(REG_SLICE_CTRL, 32'hF);
-    expect_stale(target, "after a commit without full reload");
+    enabled_at = commit_count;
+    expect_stale(target, "after a commit without full reload and SLICE_CTRL 0xF");
+    served = traffic.slice_results[target];
+    results = traffic.results;
     traffic.wait_cycles(1000);
+    if (traffic.slice_results[target] != served)
+      fail($sformatf("slice %0d served %0d lookups while stale", target, traffic.slice_results[target] - served));
+    else
+      $display("bist: slice %0d served none of %0d results in 1000 cycles while stale with its SLICE_CTRL bit set",
+               target, traffic.results - results);
 
     // full reload returns it, from the commit on
     traffic.allow_slices(4'hF);
     refresh(0, 0, 32'h4);
     wait_register(REG_SLICE_STATUS, 32'h3 << (4 * target), 32'h1 << (4 * target), 50, "slice back in service", data);
+    if ((data & (32'h3 << (4 * target))) == (32'h1 << (4 * target)))
+      $display("bist: slice %0d in service at commit %0d (full reload %0d), its SLICE_CTRL bit set since commit %0d, %s",
+               target, commit_count, commit_flags[2], enabled_at, $sformatf("SLICE_STATUS 0x%08h", data));
     stop_and_drain();
     for (int s = 0; s < 2; s++) begin
       set_slices(4'h1 << (s == 0 ? target : partner));
       traffic.allow_slices(4'h1 << (s == 0 ? target : partner));
-      data = 32'(traffic.slice_results[s == 0 ? target : partner]);
+      served = traffic.slice_results[s == 0 ? target : partner];
       burst(traffic.header_count < 400 ? traffic.header_count : 400);
-      if (32'(traffic.slice_results[s == 0 ? target : partner]) == data)
+      if (traffic.slice_results[s == 0 ? target : partner] == served)
         fail($sformatf("slice %0d served nothing after its full reload", s == 0 ? target : partner));
+      else
+        $display("bist: slice %0d alone served %0d lookups after commit %0d (full reload %0d)", s == 0 ? target : partner,
+                 traffic.slice_results[s == 0 ? target : partner] - served, commit_count, commit_flags[2]);
     end
 
     // words left by the last run, read through a probe table
@@ -2005,7 +2040,14 @@ module kelpfish_lpm_tb;
     traffic.allow_slices(4'h1 << target);
     build_bist_probe();
     publish_probe(32'h4);
+    served = traffic.slice_results[target];
     send_probes(traffic.probe_count);
+    if (traffic.slice_results[target] - served != longint'(traffic.probe_count))
+      fail($sformatf("slice %0d returned %0d correct results of %0d probes of the BIST background", target,
+                     traffic.slice_results[target] - served, traffic.probe_count));
+    else
+      $display("bist: slice %0d row %0d holds the final checkerboard in banks 0 to 3, %0d probe results correct",
+               target, bist_row, traffic.probe_count);
     set_slices(4'hF);
     traffic.allow_slices(4'hF);
     final_checks();
