@@ -8,9 +8,9 @@ SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
-.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-own-bad
+.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-sram check-own-bad
 
-check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop
+check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram
 
 # flat loads
 flat_lpm_slice = FLAT_TOP=lpm_slice FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
@@ -78,11 +78,22 @@ check-xprop:
 	  --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v || status=1; \
 	exit $$status
 
+# SRAM selects at the macro pins in the bist runs, the slice netlist under the
+# top's RTL and both netlists flat
+check-sram:
+	@status=0; \
+	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
+	  --work $(CHECK_BUILD)/sram.lpm_slice || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/sram.kelpfish_lpm || status=1; \
+	exit $$status
+
 # Each check on an input that it must reject: tight limits on the routed slice,
 # the hand-drawn TopMetal2 lines, chain listings one flop short and one flop
 # long, a slice netlist with one scan link tied high, and the RTL without
 # reset. The power check reweighs the traces of check-power against an idle
-# limit of 5%.
+# limit of 5%. The SRAM check watches the slice that runs BIST in place of the
+# idle one.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) passed a bad input"; status=1; \
@@ -105,6 +116,8 @@ check-own-bad:
 	sed "s/\.SCD(scan_lockup_1_136_q)/.SCD(1'b1)/" $(SLICE_BUILD)/final.v > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
 	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(CHECK_BUILD)/bad.scan-link.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-link) \
+	$(call expect_fail,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v \
+	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.sram --runs +test=bist +sram_watch_running) \
 	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
 	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \

@@ -80,6 +80,13 @@ package lpm_tb_pkg;
     return int'(kind[0]);
   endfunction
 
+  // A monitor of the SRAM pins reaches inside the design, which the sign-off
+  // bench must not do. The own check of SRAM selects binds one, which reads
+  // these marks and adds its errors here.
+  int idle_slice = -1;
+  int idle_running = -1;
+  int sram_errors = 0;
+
   // the bench keeps its own random sequence so that runs repeat in every simulator
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] x;
