@@ -27,6 +27,75 @@ read_spef $build/route.spef
 set setup_before [worst_slack -max]
 set sdc_dir [file dirname $::env(TOP_SDC)]
 
+# Only the cells added below may move.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed_cells $inst
+  }
+}
+global_route -start_incremental
+
+# slice clock delay on the extracted routes
+# The global routes priced the top's clock branches slower than extraction
+# does, so after routing the slices' registers still lie ahead of the top's,
+# and flat over both levels the earliest slice register sets the skew. A slice
+# gets another buffer ahead of its clock pin while its earliest register is
+# ahead of the top's earliest by more than the tolerance, and none once its
+# latest would pass the top's latest. Late arrivals at the slow corner are
+# counted, as the flat clock check counts them.
+set inner_lates {}
+set handle [open $slice_arrivals]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line sink_corner sink early late
+  if {$sink_corner eq "slow"} {
+    lappend inner_lates $late
+  }
+}
+close $handle
+set inner_first [tcl::mathfunc::min {*}$inner_lates]
+set inner_last [tcl::mathfunc::max {*}$inner_lates]
+set top_lates {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} continue
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend top_lates $late
+  }
+}
+set top_first [tcl::mathfunc::min {*}$top_lates]
+set top_last [tcl::mathfunc::max {*}$top_lates]
+puts [format "route: top registers at %.3f to %.3f ns, slice registers %.3f to %.3f ns behind their clock pin" \
+  $top_first $top_last $inner_first $inner_last]
+set clock_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lpm_slice"] -filter "name == clk"] {
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  set inst [$iterm getInst]
+  set north [expr {[$inst getOrient] in {R0 MY}}]
+  for {set round 0} {$round < $slice_clock_rounds} {incr round} {
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no arrival of clk at $name"
+    }
+    set first [expr {$late + $inner_first}]
+    set last [expr {$late + $inner_last}]
+    puts [format "route: slice clock %s at %.3f ns, its registers at %.3f to %.3f ns" $name $late $first $last]
+    if {$top_first - $first < $slice_clock_tolerance || $last + $slice_clock_tolerance > $top_last} break
+    set box [$iterm getBBox]
+    set y [expr {$north ? [[$inst getBBox] yMin] - round(($slice_halo + 8.0) * $dbu) : [[$inst getBBox] yMax] + round(($slice_halo + 4.0) * $dbu)}]
+    insert_buffer -buffer_cell $slice_clock_buffer -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slice_clock_delay -net_name slice_clock_delay
+    incr clock_buffers
+  }
+}
+puts "route: $clock_buffers buffers ahead of the slice clock pins on the extracted routes"
+
 # ends short of the margin
 set short [dict create]
 foreach mode {shift capture} {
@@ -61,15 +130,6 @@ dict for {name entry} $short {
 }
 
 # delay cells
-set block [ord::get_db_block]
-set fixed_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed_cells $inst
-  }
-}
-global_route -start_incremental
 set hold_cells 0
 dict for {mode ends} $repairs {
   read_sdc [file join $sdc_dir $mode.sdc]
@@ -99,7 +159,7 @@ foreach inst $fixed_cells {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-if {$hold_cells} {
+if {$hold_cells || $clock_buffers} {
   detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter $route_drc_iterations -verbose 1
 }

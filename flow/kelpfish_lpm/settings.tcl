@@ -81,10 +81,13 @@ set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes
 # read the spine's clock branches about 0.2 ns later than extraction does, so a
-# buffer goes in only where a whole buffer's delay is missing.
+# buffer goes in only where a whole buffer's delay is missing. On the extracted
+# routes a slice gets more while its earliest register is ahead of the top's
+# earliest by more than the tolerance.
 set slice_clock_buffer sg13g2_buf_2
 set slice_clock_step 0.18
 set slice_clock_rounds 8
+set slice_clock_tolerance 0.03
 
 # global route
 set layer_adjustment {Metal1 0.5 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
