@@ -332,10 +332,10 @@ class Figures:
                      "groups have no slack there")
 
     # clock arrivals
-    def read_clock_log(self, mode):
-        path = os.path.join(self.checks, f"clock.{TOP}.{mode}.log")
+    def read_clock_log(self, mode, clock="clk", name="clock"):
+        path = os.path.join(self.checks, f"{name}.{TOP}.{mode}.log")
         text = read(path)
-        count = re.search(r"^clock: (\d+) sinks of clk, (\d+) of them on (\d+) SRAMs$", text, re.M)
+        count = re.search(rf"^clock: (\d+) sinks of {clock}, (\d+) of them on (\d+) SRAMs$", text, re.M)
         if not count:
             raise Missing(f"{path}: no count of the clock sinks")
         figures = {"sinks": int(count.group(1)), "sram_pins": int(count.group(2))}
@@ -347,8 +347,8 @@ class Figures:
                 figures[(figure, corner)] = float(found.group(1))
         return figures
 
-    def read_clock_report(self, mode):
-        path = os.path.join(self.checks, f"clock.{TOP}.{mode}.rpt")
+    def read_clock_report(self, mode, name="clock"):
+        path = os.path.join(self.checks, f"{name}.{TOP}.{mode}.rpt")
         arrivals = {corner: {} for corner in CORNERS}
         with open(need(path)) as report:
             for number, line in enumerate(report, 1):
@@ -431,9 +431,17 @@ class Figures:
               ["Mode", "Corner", "Flip-flops (ns)", "SRAM clock pins (ns)", "Skew (ns)", "Sinks"], rows)
 
         rows = []
+        ring_log = self.read_clock_log("func", "ring_clk", "clock_ring")
+        ring_path, ring_arrivals = self.read_clock_report("func", "clock_ring")
         for corner in CORNERS:
-            rows.append(["func", corner, "``ring_clk``", "not measured", "not measured"])
-        self.problem("clock: no check measures ring_clk in mode func, the clock check times clk alone")
+            sinks = ring_arrivals[corner]
+            lates = [late for _, late in sinks.values()]
+            if len(sinks) != ring_log["sinks"] or not sinks:
+                raise Missing(f"{ring_path}: {len(sinks)} {corner} sinks against {ring_log['sinks']} in its log")
+            if abs(max(lates) - ring_log[("insertion", corner)]) > LOG_TOLERANCE or \
+                    abs(max(lates) - min(lates) - ring_log[("skew", corner)]) > LOG_TOLERANCE:
+                raise Missing(f"{ring_path}: insertion or skew at the {corner} corner differs from its log")
+            rows.append(["func", corner, "``ring_clk``", len(sinks), arrival_span(sinks, list(sinks))])
         for mode in MODES[1:]:
             arrivals = reports[mode][0]
             for corner in CORNERS:
