@@ -17,7 +17,7 @@ folder and names that build in its caption.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of d21331e
+.. list-table:: Outline of the final layout, build of 71dc5db
    :header-rows: 1
 
    * - Item
@@ -43,7 +43,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of d21331e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 71dc5db
    :header-rows: 1
 
    * - Side
@@ -199,11 +199,11 @@ from an input port or at an output port, over the slow and fast corners. Of
 ``hdr_data``, 224 bits are read by no key kind and have no path (the
 Kelpfish-LPM interface, Key kinds and extraction). The smallest margin is the
 hold of the header inputs at the fast corner. The project's flat timing check,
-whose reference register may lie in a slice, finds 0.028 ns (``func``) and
-0.029 ns (``shift``, ``capture``) of hold at ``res_data`` at the fast corner
-(Own checks 3).
+whose reference register may lie in a slice, finds 0.038 ns (``func``) and
+0.041 ns (``shift``, ``capture``) of hold at ``hdr_data`` at the fast corner
+(Own checks 4).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of d21331e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 71dc5db
    :header-rows: 1
 
    * - Port
@@ -215,61 +215,61 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.827 (slow)
-     - 0.039 (fast)
+     - 2.622 (slow)
+     - 0.057 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.674 (slow)
-     - 0.044 (fast)
+     - 2.667 (slow)
+     - 0.067 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.507 (slow)
-     - 0.047 (fast)
+     - 2.608 (slow)
+     - 0.071 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.450 (slow)
-     - 0.196 (fast)
+     - 1.420 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.625 (slow)
-     - 0.091 (fast)
+     - 1.025 (slow)
+     - 0.149 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.328 (slow)
-     - 0.180 (fast)
+     - 20.409 (slow)
+     - 0.167 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.567 (slow)
-     - 0.200 (fast)
+     - 20.397 (slow)
+     - 0.244 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.445 (slow)
-     - 0.248 (fast)
+     - 20.468 (slow)
+     - 0.224 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 7.139 (slow)
+     - 7.135 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.363 (slow)
+     - 6.781 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -281,8 +281,8 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.947 (slow)
-     - 0.106 (fast)
+     - 1.866 (slow)
+     - 0.184 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -293,44 +293,44 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.386 (slow)
-     - 0.373 (fast)
+     - 2.031 (slow)
+     - 0.455 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.744 (slow)
-     - 0.159 (fast)
+     - 2.644 (slow)
+     - 0.226 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.711 (slow)
-     - 0.213 (fast)
+     - 2.795 (slow)
+     - 0.241 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 3.052 (slow)
-     - 0.216 (fast)
+     - 2.963 (slow)
+     - 0.250 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.067 (slow)
-     - 0.271 (fast)
+     - 20.144 (slow)
+     - 0.255 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.237 (slow)
-     - 0.408 (fast)
+     - 20.380 (slow)
+     - 0.370 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.332 (slow)
-     - 0.377 (fast)
+     - 20.454 (slow)
+     - 0.343 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -339,7 +339,7 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of d21331e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 71dc5db
    :header-rows: 1
 
    * - Port
@@ -351,32 +351,32 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.819 (slow)
-     - 0.040 (fast)
+     - 34.614 (slow)
+     - 0.057 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.665 (slow)
-     - 0.045 (fast)
+     - 34.659 (slow)
+     - 0.068 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.499 (slow)
-     - 0.048 (fast)
+     - 34.600 (slow)
+     - 0.071 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.441 (slow)
-     - 0.197 (fast)
+     - 33.412 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.617 (slow)
-     - 0.092 (fast)
+     - 33.017 (slow)
+     - 0.149 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -387,20 +387,20 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.264 (slow)
-     - 0.111 (fast)
+     - 20.314 (slow)
+     - 0.098 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.504 (slow)
-     - 0.131 (fast)
+     - 20.301 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.381 (slow)
-     - 0.179 (fast)
+     - 20.373 (slow)
+     - 0.155 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -423,8 +423,8 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.139 (slow)
-     - 0.107 (fast)
+     - 27.058 (slow)
+     - 0.184 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -435,53 +435,53 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.395 (slow)
-     - 0.372 (fast)
+     - 34.039 (slow)
+     - 0.454 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.753 (slow)
-     - 0.158 (fast)
+     - 34.652 (slow)
+     - 0.225 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.720 (slow)
-     - 0.212 (fast)
+     - 34.803 (slow)
+     - 0.241 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 35.061 (slow)
-     - 0.215 (fast)
+     - 34.971 (slow)
+     - 0.250 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.985 (slow)
-     - 0.280 (fast)
+     - 20.073 (slow)
+     - 0.255 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.155 (slow)
-     - 0.417 (fast)
+     - 20.309 (slow)
+     - 0.370 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.250 (slow)
-     - 0.386 (fast)
+     - 20.383 (slow)
+     - 0.343 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.380 (slow)
-     - 0.410 (fast)
+     - 26.490 (slow)
+     - 0.429 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of d21331e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 71dc5db
    :header-rows: 1
 
    * - Port
@@ -493,32 +493,32 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.819 (slow)
-     - 0.040 (fast)
+     - 34.614 (slow)
+     - 0.057 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.665 (slow)
-     - 0.045 (fast)
+     - 34.659 (slow)
+     - 0.068 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.499 (slow)
-     - 0.048 (fast)
+     - 34.600 (slow)
+     - 0.071 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.441 (slow)
-     - 0.197 (fast)
+     - 33.412 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.617 (slow)
-     - 0.092 (fast)
+     - 33.017 (slow)
+     - 0.149 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -529,31 +529,31 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.264 (slow)
-     - 0.111 (fast)
+     - 20.314 (slow)
+     - 0.098 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.504 (slow)
-     - 0.131 (fast)
+     - 20.301 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.381 (slow)
-     - 0.179 (fast)
+     - 20.373 (slow)
+     - 0.155 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.793 (slow)
+     - 3.405 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.272 (slow)
+     - 2.084 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -565,8 +565,8 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.139 (slow)
-     - 0.107 (fast)
+     - 27.058 (slow)
+     - 0.184 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -577,53 +577,53 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.395 (slow)
-     - 0.372 (fast)
+     - 34.039 (slow)
+     - 0.454 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.753 (slow)
-     - 0.158 (fast)
+     - 34.652 (slow)
+     - 0.225 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.720 (slow)
-     - 0.212 (fast)
+     - 34.803 (slow)
+     - 0.241 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 35.061 (slow)
-     - 0.215 (fast)
+     - 34.971 (slow)
+     - 0.250 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.985 (slow)
-     - 0.280 (fast)
+     - 20.073 (slow)
+     - 0.255 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.155 (slow)
-     - 0.417 (fast)
+     - 20.309 (slow)
+     - 0.370 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.250 (slow)
-     - 0.386 (fast)
+     - 20.383 (slow)
+     - 0.343 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.380 (slow)
-     - 0.410 (fast)
+     - 26.490 (slow)
+     - 0.429 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of d21331e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 71dc5db
    :header-rows: 1
 
    * - Mode
@@ -634,43 +634,43 @@ whose reference register may lie in a slice, finds 0.028 ns (``func``) and
    * - func
      - slow
      - clk
-     - ``u_spine_pipe.key_word_mid[70]$_DFFE_PP_/CLK``
-     - 2.902
+     - ``u_hdr_in.u_skid.out_data[284]$_DFFE_PP_/CLK``
+     - 3.283
    * - func
      - slow
      - ring_clk
-     - ``u_ring_cdc.entry[44]$_DFFE_PP_/CLK``
-     - 1.533
+     - ``u_ring_node.ring_out_data[3]$_DFF_PP0_/CLK``
+     - 1.693
    * - func
      - fast
      - clk
-     - ``u_spine_pipe.res_word[187]$_DFFE_PP_/CLK``
-     - 1.211
+     - ``scan_lockup_3_52/GATE_N``
+     - 1.366
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[76]$_DFFE_PP_/CLK``
-     - 0.622
+     - ``u_ring_node.frame_register[3]$_DFFE_PP_/CLK``
+     - 0.671
    * - shift
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[3].u_buffer.entry[140]$_DFFE_PP_/CLK``
-     - 2.910
+     - ``u_spine_pipe.slice_upd_root[1]$_DFFE_PP0P_/CLK``
+     - 3.291
    * - shift
      - fast
      - clk
-     - ``u_collect.u_miss_buffer.entry[174]$_DFFE_PP_/CLK``
-     - 1.212
+     - ``u_hdr_in.u_skid.skid_data[35]$_DFFE_PP_/CLK``
+     - 1.367
    * - capture
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[3].u_buffer.entry[140]$_DFFE_PP_/CLK``
-     - 2.910
+     - ``u_spine_pipe.slice_upd_root[1]$_DFFE_PP0P_/CLK``
+     - 3.291
    * - capture
      - fast
      - clk
-     - ``u_collect.u_miss_buffer.entry[174]$_DFFE_PP_/CLK``
-     - 1.212
+     - ``u_hdr_in.u_skid.skid_data[35]$_DFFE_PP_/CLK``
+     - 1.367
 
 Clocks
 ------
@@ -687,7 +687,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of d21331e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 71dc5db
    :header-rows: 1
 
    * - Mode
@@ -698,49 +698,49 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.493 to 3.196
-     - 2.601 to 2.968
-     - 0.441
+     - 2.754 to 3.587
+     - 2.839 to 3.259
+     - 0.542
      - 21541
    * - func
      - fast
-     - 1.085 to 1.373
-     - 1.133 to 1.295
-     - 0.173
+     - 1.186 to 1.530
+     - 1.229 to 1.417
+     - 0.219
      - 21541
    * - shift
      - slow
-     - 2.493 to 3.196
-     - 2.601 to 2.968
-     - 0.441
+     - 2.754 to 3.587
+     - 2.839 to 3.259
+     - 0.542
      - 22084
    * - shift
      - fast
-     - 1.085 to 1.373
-     - 1.133 to 1.295
-     - 0.173
+     - 1.186 to 1.530
+     - 1.229 to 1.417
+     - 0.219
      - 22084
    * - capture
      - slow
-     - 2.493 to 3.196
-     - 2.601 to 2.968
-     - 0.441
+     - 2.754 to 3.587
+     - 2.839 to 3.259
+     - 0.542
      - 22084
    * - capture
      - fast
-     - 1.085 to 1.373
-     - 1.133 to 1.295
-     - 0.173
+     - 1.186 to 1.530
+     - 1.229 to 1.417
+     - 0.219
      - 22084
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
 and the check counts its 543 flip-flops as sinks of ``clk``. The table above
 leaves them out of the flip-flop column, and the table below gives them apart.
-No check measures the insertion delay of ``ring_clk`` in mode ``func`` yet. The
+The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of d21331e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 71dc5db
    :header-rows: 1
 
    * - Mode
@@ -751,33 +751,33 @@ register of the port budget section.
    * - func
      - slow
      - ``ring_clk``
-     - not measured
-     - not measured
+     - 543
+     - 1.465 to 1.760
    * - func
      - fast
      - ``ring_clk``
-     - not measured
-     - not measured
+     - 543
+     - 0.628 to 0.748
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 543
-     - 2.630 to 3.077
+     - 2.986 to 3.442
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 543
-     - 1.130 to 1.315
+     - 1.283 to 1.472
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 543
-     - 2.630 to 3.077
+     - 2.986 to 3.442
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 543
-     - 1.130 to 1.315
+     - 1.283 to 1.472
 
 Supply
 ------
@@ -790,7 +790,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of d21331e
+.. list-table:: Supply taps, build of 71dc5db
    :header-rows: 1
 
    * - Rail
@@ -832,14 +832,14 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of d21331e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 71dc5db
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 17.48
+     - 16.60
      -
    * - ``g_slice[0].u_slice``
      - 22.95
@@ -854,21 +854,21 @@ with the standard cells and the SRAMs of every slice copy.
      - 0.34
      - 0.01
    * - Block
-     - 56.39
+     - 55.51
      - 11.38
 
-.. list-table:: Supply current of each rail at 1.20 V, build of d21331e
+.. list-table:: Supply current of each rail at 1.20 V, build of 71dc5db
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 56.39
-     - 47.0
+     - 55.51
+     - 46.3
    * - 1.25 times full load
-     - 70.49
-     - 58.7
+     - 69.39
+     - 57.8
 
 The static drop is measured from the taps at the typical corner with the
 activity of the ``workload`` run. The top's analysis joins the supply pins of
@@ -878,7 +878,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of d21331e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 71dc5db
    :header-rows: 1
 
    * - Rail
@@ -888,27 +888,27 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - Flat, worst copy, 1.25 times
    * - VDD
      - 5.26 (0.438%) in ``g_slice[0].u_slice``
-     - 4.36 (0.364%)
+     - 3.72 (0.310%)
      - 8.90 (0.742%) in ``g_slice[0].u_slice``
-     - 11.13 (0.927%)
+     - 11.13 (0.928%)
    * - VSS
      - 3.70 (0.308%) in ``g_slice[0].u_slice``
-     - 4.20 (0.350%)
-     - 7.90 (0.658%) in ``g_slice[0].u_slice``
-     - 9.87 (0.823%)
+     - 4.18 (0.348%)
+     - 7.88 (0.656%) in ``g_slice[0].u_slice``
+     - 9.85 (0.821%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of d21331e.
+at its supply pins. The drop check wrote them on the build of 71dc5db.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of d21331e
+   ``VDD`` drop at full load, build of 71dc5db
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of d21331e
+   ``VSS`` drop at full load, build of 71dc5db
 
 Power
 -----
@@ -926,7 +926,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of d21331e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 71dc5db
    :header-rows: 1
 
    * - Run
@@ -937,20 +937,20 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 44.98
+     - 44.10
      -
      -
      - 11.39
    * - ``quarter``
      - quarter
-     - 16.04
-     - 35.7%
+     - 15.58
+     - 35.3%
      - at most 40%
      - 1.66
    * - ``idle``
      - idle
-     - 2.38
-     - 5.3%
+     - 2.24
+     - 5.1%
      - at most 15%
      - 0.02
 
@@ -1075,10 +1075,10 @@ it has flip-flops. Where it crosses from one clock tree branch to another it
 passes a lockup latch, open while ``clk`` is low, which adds no shift cycle. The
 order of each chain is listed with the layout of its level
 (``build/<level>/chains.txt``). The project's scan check shifted every bit of
-every chain through the final netlists of the build of d21331e with none wrong
-(Own checks 3). Capture is not simulated.
+every chain through the final netlists of the build of 71dc5db with none wrong
+(Own checks 4). Capture is not simulated.
 
-.. list-table:: Scan chains, 12 chains and 2705 lockup latches in all, build of d21331e
+.. list-table:: Scan chains, 12 chains and 2705 lockup latches in all, build of 71dc5db
    :header-rows: 1
 
    * - Pins
@@ -1164,10 +1164,10 @@ with ``NAME`` being ``kelpfish_lpm`` or ``lpm_slice``. The corners are
    * - ``MANIFEST.txt``
      - List of the files of the folder
 
-The constraints find their reference register with ``at_mean_arrival``, a
-procedure that the sign-off command provides. A chip flow that reads them needs
-that procedure, or the reference registers of the port budget section in its
-place.
+The constraints in ``sdc/`` find their reference register with
+``at_mean_arrival``, a procedure that the sign-off command provides. The
+hand-off copies are written back from the final database with that register
+named, so a chip flow can read them without it.
 
 Status
 ------

@@ -2,20 +2,18 @@ BIST run 1: gate-level bist runs of both levels
 ===============================================
 
 The ``bist`` runs (``test=bist`` and ``test=bist,seed=2``) were simulated on
-the final netlists of the slice and of the top by the sign-off command, and by
-the own check of SRAM selects. The layouts were those that ``make`` built at
-commit d21331e. The bench and the checks were those of commit d98cc03. The
-runs were::
+the final netlists of the slice and of the top by the gate-level group of the
+sign-off runs of the release build (commit 71dc5db, the release record), and
+by the own check of SRAM selects in ``make signoff`` on the same build. The
+lines below were pulled from their logs by::
 
-    signoff run signoff/lpm_slice.toml --only gatesim --out /var/cache/kelpfish/bist-slice
-    signoff run signoff/kelpfish_lpm.toml --only gatesim --out /var/cache/kelpfish/bist-top
-    make check-sram
-    scripts/bist_record.py --slice /var/cache/kelpfish/bist-slice --top /var/cache/kelpfish/bist-top
+    scripts/bist_record.py --slice build/signoff/lpm_slice --top build/signoff/kelpfish_lpm
 
-Both sign-off runs passed (``PASS gatesim 24 of 24 items passed``, 199 s for
-the slice and 149 s for the top), and so did the record script. Every line
-below was printed alike from all four starts (``seed1``, ``seed2``, ``seed3``
-and ``ones``), and the top printed the same ``bist:`` lines as the slice.
+Both gate-level groups passed (``PASS gatesim 24 of 24 items passed``, in 428
+s of the slice's run and 560 s of the top's), and so did the record script.
+Every line below was printed alike from all four starts (``seed1``,
+``seed2``, ``seed3`` and ``ones``), and the top printed the same ``bist:``
+lines as the slice.
 
 Netlist and RTL
 ---------------
@@ -78,7 +76,7 @@ The slice netlist under the top RTL gave the same counts.
 
    * - Fact
      - Bench of d165bd0
-     - Bench and own checks of d98cc03
+     - Bench and own checks of 71dc5db
    * - Good banks pass
      - Checked, not printed
      - One line per run with ``BIST_RESULT``
@@ -93,8 +91,8 @@ The slice netlist under the top RTL gave the same counts.
      - RTL assertions, absent from the slice netlist
      - Pin monitor in the own check, on RTL and netlists
 
-The twelve runs of the sign-off bench on the RTL took 21.0 s of simulation at
-commit d98cc03 (``signoff run signoff/lpm_slice.toml --only bench``).
+The twelve runs of the sign-off bench on the RTL took 21.0 s of simulation
+with the added checks (``signoff run signoff/lpm_slice.toml --only bench``).
 
 What was not checked
 --------------------

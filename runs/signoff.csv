@@ -1,25 +1,25 @@
 name,figure,value
 kelpfish_lpm,bench_cycles,25975
-kelpfish_lpm,bench_idle_end_ns,205565
-kelpfish_lpm,bench_idle_start_ns,161565
-kelpfish_lpm,bench_lookup_mpps,90.83
+kelpfish_lpm,bench_idle_end_ns,205525
+kelpfish_lpm,bench_idle_start_ns,161525
+kelpfish_lpm,bench_lookup_mpps,91.29
 kelpfish_lpm,bench_quarter_end_ns,204321
 kelpfish_lpm,bench_quarter_start_ns,156321
 kelpfish_lpm,bench_workload_end_ns,204921
 kelpfish_lpm,bench_workload_start_ns,156921
-kelpfish_lpm,cell_area_um2,507930
+kelpfish_lpm,cell_area_um2,512483
 kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
-kelpfish_lpm,excepted_endpoints,2590
+kelpfish_lpm,excepted_endpoints,2594
 kelpfish_lpm,exceptions,15
-kelpfish_lpm,hold_slack_ns,0.012658
+kelpfish_lpm,hold_slack_ns,0.039029
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,83.1064
-kelpfish_lpm,setup_slack_ns,0.586065
-kelpfish_lpm,synth_cells,12802
-kelpfish_lpm,timed_endpoints,39544
-kelpfish_lpm,wire_length_um,2.2435e+06
+kelpfish_lpm,power_mw,74.694
+kelpfish_lpm,setup_slack_ns,1.02533
+kelpfish_lpm,synth_cells,12836
+kelpfish_lpm,timed_endpoints,39770
+kelpfish_lpm,wire_length_um,2.33044e+06
 lpm_slice,bench_cycles,25975
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
