@@ -9,8 +9,8 @@ enter at the centre of the south edge, and the supply is fed at taps on the nort
 and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
-The block is not signed off at the top level. The figures in these notes come
-from the layouts and check results of the build of commit d21331e. Every table
+The figures in these notes come from the layouts and check results of the
+clean build of commit 71dc5db, whose layouts release 1.0 carries. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
 folder and names that build in its caption.
 
@@ -1172,6 +1172,7 @@ named, so a chip flow can read them without it.
 Status
 ------
 
-The block is not signed off at the top level. The slice passed its sign-off in
-the clean release run of commit 45a45eb (Slice sign-off run 11). The figures of
-these notes come from the build of d21331e, and each table names its build.
+Release 1.0 (commit dfc6d07) is signed off. Both levels give ``SIGNOFF PASS``
+in the sign-off command's release runs on the clean build of 71dc5db, whose
+layouts the release carries, and the project's own checks pass on the same
+layouts (Release 1.0, Own checks 4).

@@ -24,3 +24,7 @@ power-2,kelpfish_lpm,35fb0cc,final,,,,,,,"quarter 35.4%, idle 5.1% of 44.73 mW f
 kelpfish_lpm-8-hold-antenna,kelpfish_lpm,8ad0885,final,0.585,0.000,0.090,,,,"test-mode hold at the ring inputs 0.013 to 0.101 ns at sign-off (fast) with 15 delay cells placed on the extracted routes; strict antenna deck clean on both levels, 100 gates above 220 without the slice-edge diodes"
 lpm_slice-11-signoff,lpm_slice,45a45eb,final,0.113,0.000,0.077,0,0,462921,"full sign-off PASS on a clean checkout after the second gating redesign"
 own-checks-3,kelpfish_lpm,d21331e,final,0.257,0.000,0.028,,0,,"quarter 35.7%, idle 5.3%; flat insertion 3.196 ns, skew 0.441 ns; flat hold 0.028 ns fast; IR 0.927% at 1.25x; 12 chains shift; antenna deck clean on the top"
+kelpfish_lpm-10-clock-balance,kelpfish_lpm,09dcfed,final,1.125,0.000,0.050,,,,"one more buffer ahead of each slice clock pin on the extracted routes; flat skew 0.707 to 0.542 ns at slow, 0.284 to 0.219 ns at fast"
+own-checks-4,kelpfish_lpm,71dc5db,final,0.257,0.000,0.038,,0,,"clean build; quarter 35.3%, idle 5.1%; flat insertion 3.587 ns, skew 0.542 ns; ring_clk 1.760 ns; IR 0.928% at 1.25x; 12 chains shift; SRAM selects; antenna deck clean on both levels"
+lpm_slice-12-record,lpm_slice,71dc5db,final,0.113,0.000,0.077,0,0,462921,"signoff --record on the clean build of 71dc5db: PASS, figures unchanged from run 11"
+kelpfish_lpm-11-record,kelpfish_lpm,71dc5db,final,1.025,0.000,0.039,0,0,512483,"signoff --record on the clean build of 71dc5db: PASS in one run, LVS and DRC included"
