@@ -80,3 +80,8 @@ same time as LVS, had run for 85 minutes without a verdict when this record
 was written. The stamp of the top's GDS lists the slice's GDS, yet ``make
 top-gds`` found the merge up to date after the slice's GDS was written again;
 that was not traced.
+
+The stale merge had a plain cause: the slice's GDS was in the stamp of the
+top's merge but not among its make prerequisites, so make could merge before
+rewriting the slice's GDS. Commit d165bd0 makes it a prerequisite, and the
+top's LVS passed in one run on the clean builds that followed (Release 1.0).
