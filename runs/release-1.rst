@@ -86,3 +86,14 @@ The two levels' release runs ran side by side; the top's ``levels`` and
 ``power`` groups read the slice's run of step 2, on the same GDS and RTL.
 The SRAMs are checked as black boxes, and density was not checked by the
 sign-off command.
+
+A second clean checkout, of fe4ad42 (release 1.0 with documents only), with
+an empty build folder, then ran ``make signoff SIGNOFF_FLAGS=--record`` whole.
+It rebuilt the same DEF at both levels and gave both verdicts in one run,
+writing figures equal to the committed record::
+
+    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kelpfish_lpm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its own checks had not all ended when this was written; those of the same
+layouts are in own checks 4.
