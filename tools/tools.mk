@@ -32,3 +32,16 @@ EQ_JOBS = tools/eq
 EQ_REFERENCE = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
   -o $(4) --findings $(4).findings $(5)
 EQ_RUN = $(EQCHECK) --config
+
+# open tools: KLayout merges the GDS, runs the kit's antenna deck and, as a
+# Python module, draws the routed picture; OpenROAD's GUI draws the placement
+# and congestion pictures; Yosys writes the cells' simulation models from the
+# Liberty for the traced runs
+LAYOUT_EDIT_RUN = klayout -zz -r
+LAYOUT_DECK_RUN = klayout -b -r
+LAYOUT_EDIT_VERSION = $$(klayout -v)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+IMAGE_GUI_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+CELL_MODELS ?= $(TOOL_HOOKS)/cell_models.sh
+export CELL_MODELS
