@@ -30,15 +30,15 @@ antenna_deck = mkdir -p $(ANTENNA_BUILD) && \
 # stops or times out leaves no report, which fails the reading.
 # $(call antenna_level,cell,gds)
 antenna_level = \
-  if $(STAMP) check $(ANTENNA_BUILD)/$(1).stamp $(2) $(ANTENNA_DECK) -- $$(klayout -v); then \
+  if $(STAMP) check $(ANTENNA_BUILD)/$(1).stamp $(2) $(ANTENNA_DECK) -- $(LAYOUT_EDIT_VERSION); then \
     echo "antenna: $(1) report is that of the same GDS and deck"; \
   else \
     rm -f $(ANTENNA_BUILD)/$(1).lyrdb $(ANTENNA_BUILD)/$(1).stamp; start=$$(date +%s); \
-    timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) \
+    timeout $(ANTENNA_TIMEOUT) $(LAYOUT_DECK_RUN) $(ANTENNA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) \
       -rd report=$(abspath $(ANTENNA_BUILD)/$(1).lyrdb) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_BUILD)/$(1).log 2>&1; \
     deck_status=$$?; \
     if [ $$deck_status -eq 0 ] && [ -s $(ANTENNA_BUILD)/$(1).lyrdb ] && ! grep -q '^ERROR' $(ANTENNA_BUILD)/$(1).log; then \
-      $(STAMP) save $(ANTENNA_BUILD)/$(1).stamp $(2) $(ANTENNA_DECK) -- $$(klayout -v); \
+      $(STAMP) save $(ANTENNA_BUILD)/$(1).stamp $(2) $(ANTENNA_DECK) -- $(LAYOUT_EDIT_VERSION); \
     else \
       echo "FAIL antenna $(1): the deck stopped (status $$deck_status), see $(ANTENNA_BUILD)/$(1).log"; \
       rm -f $(ANTENNA_BUILD)/$(1).lyrdb; \

@@ -4,7 +4,7 @@ SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv rtl/wrap/*.sv))
 SLICE_FLOW = flow/lpm_slice/settings.tcl flow/lpm_slice/load.tcl
 SLICE_HOOKS = $(wildcard $(TOOL_HOOKS)/slice_*.tcl)
-SLICE_SCAN = $(wildcard scripts/scan_swap.tcl scripts/scan_stitch.tcl)
+SLICE_SCAN = scripts/scan_swap.tcl scripts/scan_stitch.tcl
 SLICE_KIT = $(SLICE_BUILD)/kit
 SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(SLICE_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 MACRO_LIBERTY = $(SLICE_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -85,7 +85,7 @@ space := $(empty) $(empty)
 SLICE_GDS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/lpm_slice/gds.py slice-always
-	$(call slice_stage,klayout -zz -r flow/lpm_slice/gds.py -rd def_path=$(SLICE_BUILD)/final.def -rd out=$@ \
+	$(call slice_stage,$(LAYOUT_EDIT_RUN) flow/lpm_slice/gds.py -rd def_path=$(SLICE_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd gds=$(subst $(space),:,$(strip $(SLICE_GDS_LIBS))),$(SLICE_BUILD)/final.def flow/lpm_slice/gds.py $(SLICE_GDS_LIBS),gds)
 
 # views for the top: abstract LEF and one Liberty a corner, each corner in a
@@ -110,7 +110,7 @@ $(SLICE_BUILD)/ir.log: $(SLICE_BUILD)/place.odb flow/lpm_slice/ir.tcl slice-alwa
 
 # placement and congestion pictures, drawn by OpenROAD from the DEF files
 slice-images: $(SLICE_BUILD)/grt.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/lpm_slice/images.tcl > $(SLICE_BUILD)/images.log 2>&1
+	$(IMAGE_GUI_RUN) flow/lpm_slice/images.tcl > $(SLICE_BUILD)/images.log 2>&1
 
 slice-early: $(SLICE_BUILD)/place.odb
 	$(SIGNOFF) run signoff/lpm_slice.toml --early $(SLICE_BUILD)/place.def

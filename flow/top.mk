@@ -74,16 +74,15 @@ TOP_GDS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(SLICE_BUILD)/final.gds
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/kelpfish_lpm/gds.py top-always
-	$(call top_stage,klayout -zz -r flow/kelpfish_lpm/gds.py -rd def_path=$(TOP_BUILD)/final.def -rd out=$@ \
+	$(call top_stage,$(LAYOUT_EDIT_RUN) flow/kelpfish_lpm/gds.py -rd def_path=$(TOP_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd slice_lef=$(SLICE_LEF) \
 	  -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS))),$(TOP_BUILD)/final.def flow/kelpfish_lpm/gds.py $(TOP_GDS_LIBS) $(SLICE_LEF),gds)
 
 # picture of the routed top from the merged GDS, slices and SRAMs drawn, for the
 # README (runs/kelpfish_lpm-routed.png is committed from it)
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_PICTURE_LAYERS = Activ.drawing,Metal2.drawing,Metal3.drawing,Metal4.drawing
 top-picture: $(TOP_BUILD)/final.gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $(TOP_BUILD)/routed.png --cell kelpfish_lpm --width 800 \
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $(TOP_BUILD)/routed.png --cell kelpfish_lpm --width 800 \
 	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --show $(TOP_PICTURE_LAYERS)
 
 # TopMetal2 spacing of the wide supply lines, measured on the merged GDS
@@ -109,7 +108,7 @@ $(TOP_BUILD)/ir.log: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/ir.tcl top-always
 
 # placement picture, drawn by OpenROAD from the DEF
 top-images: $(TOP_BUILD)/place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/kelpfish_lpm/images.tcl > $(TOP_BUILD)/images.log 2>&1
+	$(IMAGE_RUN) flow/kelpfish_lpm/images.tcl > $(TOP_BUILD)/images.log 2>&1
 
 top-early: $(TOP_BUILD)/place.odb
 	$(SIGNOFF) run signoff/kelpfish_lpm.toml --early $(TOP_BUILD)/place.def

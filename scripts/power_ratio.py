@@ -127,7 +127,7 @@ def simulate(args, design, work):
 
     # simulation sources
     models = os.path.join(work, "cells.v")
-    if run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {LIBERTY}; write_verilog -noattr {models}"],
+    if run(shlex.split(os.environ.get("CELL_MODELS", "tools/hooks/cell_models.sh")) + [LIBERTY, models],
            os.path.join(work, "cells.log")) != 0:
         fail("the cell models were not written")
     with open(models, "a") as out:

@@ -68,11 +68,7 @@ if {$pocket_top > [$core yMin]} {
 # Flops are swapped before the channel groups are made, because the swap
 # replaces each flop by a new instance.
 set scan_enable_port scan_en
-if {[file exists scripts/scan_swap.tcl]} {
-  source scripts/scan_swap.tcl
-} else {
-  puts "floorplan: scripts/scan_swap.tcl is not there yet, flops stay unswapped"
-}
+source scripts/scan_swap.tcl
 
 # pin channels
 # Each channel is fenced for the cells of its own two banks, which are the bank

@@ -13,12 +13,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The chain outputs are gated by test_mode, so they stay low in mission mode.
 set scan_chain_file $build/chains.txt
 set scan_mask_port test_mode
-if {[file exists scripts/scan_stitch.tcl]} {
-  source scripts/scan_stitch.tcl
-  global_placement -incremental -timing_driven -routability_driven -density $place_density
-} else {
-  puts "place: scripts/scan_stitch.tcl is not there yet, chains stay open"
-}
+source scripts/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # port buffers
 # Inputs under case analysis are passed over by buffer_ports, so test_mode and
