@@ -90,12 +90,12 @@ check-sram:
 	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/sram.kelpfish_lpm || status=1; \
 	exit $$status
 
-# Each check on an input that it must reject: tight limits on the routed slice,
-# the hand-drawn TopMetal2 lines, chain listings one flop short and one flop
-# long, a slice netlist with one scan link tied high, and the RTL without
-# reset. The power check reweighs the traces of check-power against an idle
-# limit of 5%. The SRAM check watches the slice that runs BIST in place of the
-# idle one.
+# Each check on an input that it must reject: tight limits on the routed slice
+# (clock, setup and the input hold margin), the hand-drawn TopMetal2 lines,
+# chain listings one flop short and one flop long, a slice netlist with the
+# scan input of its thousandth scan flop tied high, and the RTL without reset.
+# The power check reweighs the traces of check-power against an idle limit of
+# 5%. The SRAM check watches the slice that runs BIST in place of the idle one.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) passed a bad input"; status=1; \
@@ -109,13 +109,16 @@ check-own-bad:
 	  CLOCK_SLEW_LIMIT=0.1 CLOCK_REPORT=$(CHECK_BUILD)/bad.clock.rpt $(STA_RUN) scripts/clock_report.tcl) \
 	$(call expect_fail,flat-timing,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=0.5 \
 	  TIMING_REPORT=$(CHECK_BUILD)/bad.timing.rpt $(STA_RUN) scripts/flat_timing.tcl) \
+	$(call expect_fail,input-hold,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc INPUT_HOLD_LIMIT=1.0 \
+	  TIMING_REPORT=$(CHECK_BUILD)/bad.input-hold.rpt $(STA_RUN) scripts/flat_timing.tcl) \
 	$(call expect_fail,tm2,$(PYTHON) scripts/tm2_spacing.py tests/cases/own_checks/tm2_lines.gds) \
 	$(call expect_fail,tm2-missing,$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds --require) \
 	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
 	  --chains tests/cases/own_checks/chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
 	$(call expect_fail,scan-long,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
 	  --chains tests/cases/own_checks/chains_long.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-long) \
-	sed "s/\.SCD(scan_lockup_1_136_q)/.SCD(1'b1)/" $(SLICE_BUILD)/final.v > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
+	awk '/\.SCD\(/ && ++links == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b1)") } 1' $(SLICE_BUILD)/final.v \
+	  > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
 	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(CHECK_BUILD)/bad.scan-link.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-link) \
 	$(call expect_fail,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v \

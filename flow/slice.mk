@@ -63,10 +63,10 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb flow/lpm_slice/place.tcl slice-
 	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/place.tcl,$(SLICE_BUILD)/pdn.odb $(SLICE_SDC) flow/lpm_slice/place.tcl $(SLICE_FLOW) $(SLICE_HOOKS) $(SLICE_SCAN),place)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/lpm_slice/cts.tcl slice-always
-	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/cts.tcl,$(SLICE_BUILD)/place.odb $(SLICE_SDC) flow/lpm_slice/cts.tcl $(SLICE_FLOW) $(SLICE_HOOKS),cts)
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/cts.tcl,$(SLICE_BUILD)/place.odb $(SLICE_SDC) sdc/lpm_slice/shift.sdc flow/lpm_slice/cts.tcl $(SLICE_FLOW) $(SLICE_HOOKS),cts)
 
 $(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/cts.odb flow/lpm_slice/grt.tcl slice-always
-	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/grt.tcl,$(SLICE_BUILD)/cts.odb $(SLICE_SDC) flow/lpm_slice/grt.tcl $(SLICE_FLOW) $(SLICE_HOOKS),grt)
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/grt.tcl,$(SLICE_BUILD)/cts.odb $(SLICE_SDC) sdc/lpm_slice/shift.sdc flow/lpm_slice/grt.tcl $(SLICE_FLOW) $(SLICE_HOOKS),grt)
 
 # hold into the SRAM inputs, reported by the global route stage in hold.rpt
 slice-hold: slice-grt

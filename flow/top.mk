@@ -54,10 +54,10 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb flow/kelpfish_lpm/place.tcl scripts
 # The clock tree balances the top against the slices' own trees, which it reads
 # from their views and from the arrivals of the routed slice.
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/kelpfish_lpm/cts.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/cts.tcl,$(TOP_BUILD)/place.odb $(TOP_SDC) sdc/kelpfish_lpm/capture.sdc $(SLICE_BUILD)/final.arrivals.rpt flow/kelpfish_lpm/cts.tcl $(TOP_FLOW) $(TOP_HOOKS),cts)
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/cts.tcl,$(TOP_BUILD)/place.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc $(SLICE_BUILD)/final.arrivals.rpt flow/kelpfish_lpm/cts.tcl $(TOP_FLOW) $(TOP_HOOKS),cts)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/kelpfish_lpm/grt.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/grt.tcl,$(TOP_BUILD)/cts.odb $(TOP_SDC) flow/kelpfish_lpm/grt.tcl $(TOP_FLOW) $(TOP_HOOKS),grt)
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/grt.tcl,$(TOP_BUILD)/cts.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc flow/kelpfish_lpm/grt.tcl $(TOP_FLOW) $(TOP_HOOKS),grt)
 
 # The detailed router runs on more threads than the other stages.
 TOP_ROUTE_THREADS ?= 8

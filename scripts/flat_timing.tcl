@@ -27,4 +27,30 @@ foreach corner $corners {
   }
 }
 
+# hold at the input ports
+# The chip drives the inputs from its own registers with no minimum delay, so
+# each input port has a hold margin of its own, in every mode and corner.
+set input_limit [expr {[info exists ::env(INPUT_HOLD_LIMIT)] ? $::env(INPUT_HOLD_LIMIT) : 0.075}]
+foreach corner $corners {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set paths [find_timing_paths -from $port -path_delay min -scenes $corner]
+    if {[llength $paths]} {
+      lappend slacks [list [get_full_name $port] [get_property [lindex $paths 0] slack]]
+    }
+  }
+  if {![llength $slacks]} {
+    puts "FAIL input hold $mode $corner: no input port is timed"
+    incr failed
+    continue
+  }
+  set slacks [lsort -real -index 1 $slacks]
+  set short [llength [lmap entry $slacks {expr {[lindex $entry 1] < $input_limit ? 1 : [continue]}}]]
+  lassign [lindex $slacks 0] port worst
+  set verdict [expr {$short ? "FAIL" : "PASS"}]
+  puts [format "%s input hold %s %s: worst %.3f ns at %s (limit %.3f), %d of %d timed inputs short" \
+    $verdict $mode $corner $worst $port $input_limit $short [llength $slacks]]
+  incr failed [expr {$short > 0}]
+}
+
 finish "flat timing $mode" $failed

@@ -56,10 +56,29 @@ proc scan_is_sync_first {name} {
   return 0
 }
 
+# clock root of a branch
+# A branch's net is followed up through the clock gates to its root, the clk
+# port or the clock mux's output. Branches of one root are balanced by one tree.
+proc scan_clock_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {sg13g2_*lgcp_*} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+}
+
 # scan flops by clock branch
 # Before the tree is built, the net on a flop's clock pin is its branch: the
 # root, a clock gate's output or the clock mux's output.
 set flops {}
+set roots [dict create]
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} continue
@@ -70,36 +89,75 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} {
     error "scan stitch: [$inst getName] has no clock"
   }
+  if {![dict exists $roots [$clock getName]]} {
+    dict set roots [$clock getName] [scan_clock_root $clock]
+  }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst [$clock getName] $x $y]
+  lappend flops [list $inst [$clock getName] $x $y [dict get $roots [$clock getName]]]
 }
 if {[llength $flops] < $chain_count} {
   error "scan stitch: [llength $flops] scan flops for $chain_count chains"
 }
 
 # order
-# Branches follow each other from west to east by their centre, and within a
-# branch the flops run in a serpentine of horizontal bands.
+# The root with the most flops comes first, so that the scan inputs reach
+# registers of the main tree, and the others follow. Within a root the chain
+# takes one branch at a time, each in a serpentine of horizontal bands, and goes
+# on to the branch with the nearest end, entering it at that end.
 set branches [dict create]
 foreach flop $flops {
   dict lappend branches [lindex $flop 1] $flop
 }
-set branch_order {}
-dict for {clock members} $branches {
-  set xs [lmap flop $members { lindex $flop 2 }]
-  lappend branch_order [list $clock [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
-}
 set band [expr {round($scan_band * $dbu)}]
-set order {}
-foreach entry [lsort -real -index 1 $branch_order] {
+set root_branches [dict create]
+dict for {clock members} $branches {
   set keyed {}
-  foreach flop [dict get $branches [lindex $entry 0]] {
+  foreach flop $members {
     lassign $flop inst clock x y
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+  set path [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  dict lappend root_branches [lindex $members 0 4] $path
+}
+
+proc scan_distance {flop x y} {
+  expr {abs([lindex $flop 2] - $x) + abs([lindex $flop 3] - $y)}
+}
+
+set root_order {}
+dict for {root paths} $root_branches {
+  lappend root_order [list $root [llength [concat {*}$paths]]]
+}
+set order {}
+foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $root_order]] {
+  set root [lindex $entry 0]
+  set left [dict get $root_branches $root]
+  set x [tcl::mathfunc::min {*}[lmap path $left { lindex $path 0 2 }]]
+  set y 0
+  while {[llength $left]} {
+    set best -1
+    set best_distance 0
+    set best_reversed 0
+    set index 0
+    foreach path $left {
+      foreach reversed {0 1} end {0 end} {
+        set distance [scan_distance [lindex $path $end] $x $y]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+          set best_reversed $reversed
+        }
+      }
+      incr index
+    }
+    set path [lindex $left $best]
+    set left [lreplace $left $best $best]
+    if {$best_reversed} {
+      set path [lreverse $path]
+    }
+    lappend order {*}$path
+    lassign [lrange [lindex $path end] 2 3] x y
   }
 }
 
@@ -129,12 +187,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # A synchronizer's first stage may feed no lockup latch, so one that the
-  # order puts ahead of another branch moves in front of the nearest flop of
-  # its own branch.
+  # order puts ahead of another root moves in front of the nearest flop of its
+  # own branch.
   set index 0
   while {$index < [llength $members] - 1} {
-    lassign [lindex $members $index] inst clock
-    if {[scan_is_sync_first [$inst getName]] && [lindex $members [expr {$index + 1}] 1] ne $clock} {
+    lassign [lindex $members $index] inst clock x y root
+    if {[scan_is_sync_first [$inst getName]] && [lindex $members [expr {$index + 1}] 4] ne $root} {
       set target -1
       for {set other 0} {$other < [llength $members]} {incr other} {
         lassign [lindex $members $other] candidate candidate_clock
@@ -161,9 +219,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # stitch
-# A lockup latch, open while the launching branch's clock is low, sits wherever
-# a chain passes from one clock branch to another, so the shift has half a cycle
-# of hold margin against the skew between the branches.
+# A lockup latch, open while the launching branch's clock is low, sits only
+# where a chain passes from one clock root to another, whose trees are built
+# apart, so the shift has half a cycle of hold margin against the skew between
+# them. Between branches of one root the skew is the tree's own, which the hold
+# repair of the shift mode covers.
 set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set mask_master [[ord::get_db] findMaster sg13g2_and2_1]
@@ -189,8 +249,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   set chain_lockups 0
   foreach flop $members {
-    lassign $flop inst clock
-    if {$previous ne "" && [lindex $previous 1] ne $clock} {
+    lassign $flop inst clock x y root
+    if {$previous ne "" && [lindex $previous 4] ne $root} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$chain_lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_${chain}_${chain_lockups}_tie"]
       set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${chain_lockups}_reset"]

@@ -28,6 +28,7 @@ report_worst_slack -min -digits 3
 # repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 run_hook cts_repair
 
 # reset paths of the test modes

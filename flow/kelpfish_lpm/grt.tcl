@@ -135,6 +135,7 @@ puts "grt: $clock_buffers buffers ahead of the slice clock pins"
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 
 # scan enable and test mode limits
 # Both are held by case analysis in the functional constraints, so timing

@@ -155,3 +155,18 @@ proc clock_centres {corner} {
   }
   return $centres
 }
+
+# Scan links between branches of one clock root have no lockup latch, so hold
+# is repaired under the shift constraints too, after the functional repair.
+# Shift holds the resets by case analysis, which the functional constraints
+# do not undo.
+proc repair_shift_hold {} {
+  read_sdc [file join [file dirname $::env(TOP_SDC)] shift.sdc]
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min -digits 3
+  repair_timing -hold -hold_margin $::hold_margin
+  report_worst_slack -min -digits 3
+  unset_case_analysis [get_ports {rst_n ring_rst_n}]
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}

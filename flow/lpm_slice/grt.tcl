@@ -43,6 +43,7 @@ global_route -start_incremental
 run_hook grt_repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 detailed_placement
 global_route -end_incremental
 

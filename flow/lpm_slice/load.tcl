@@ -190,3 +190,15 @@ proc report_sram_hold {prefix} {
   close $out
   puts [join $summary \n]
 }
+
+# Scan links between branches of one clock root have no lockup latch, so hold
+# is repaired under the shift constraints too, after the functional repair.
+proc repair_shift_hold {} {
+  read_sdc [file join [file dirname $::env(SLICE_SDC)] shift.sdc]
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min -digits 3
+  repair_timing -hold -hold_margin $::hold_margin
+  report_worst_slack -min -digits 3
+  read_sdc $::env(SLICE_SDC)
+  set_propagated_clock [all_clocks]
+}
