@@ -67,7 +67,7 @@ output_ns = [0.0, 4.0]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches, open while clk is low, where a chain crosses from one clock tree branch to another; only scan inputs read them, so they act only while scan_en is 1"
+reason = "scan lockup latch, open while its launching clock is low, where a chain crosses from the clk tree to the ring clock mux tree; only a scan input reads it, so it acts only while scan_en is 1"
 
 # header bytes that no key kind reads
 [[allow]]

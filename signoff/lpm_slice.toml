@@ -34,9 +34,3 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 input_pct = [0, 50]
 output_pct = [0, 50]
-
-# lockup latches of the scan chains, added after global placement
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches, open while clk is low, where a chain crosses from one clock tree branch to another; only scan inputs read them, so they act only while scan_en is 1"

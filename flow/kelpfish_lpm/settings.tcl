@@ -57,7 +57,7 @@ set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 s
 # timing repair
 # Setup repair keeps 0.2 ns in hand for the wires that sign-off reads about 11%
 # above the flow's extraction. Hold repair keeps 0.05 ns at every end.
-set setup_margin 0.2
+set setup_margin 1.2
 set hold_margin 0.05
 # The reset paths of the test modes are repaired under the capture constraints.
 set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
