@@ -88,18 +88,25 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/lpm_slice/gds.py slice-a
 	$(call slice_stage,klayout -zz -r flow/lpm_slice/gds.py -rd def_path=$(SLICE_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd gds=$(subst $(space),:,$(strip $(SLICE_GDS_LIBS))),$(SLICE_BUILD)/final.def flow/lpm_slice/gds.py $(SLICE_GDS_LIBS),gds)
 
-# views for the top: abstract LEF and one Liberty a corner, each corner in a
-# session of its own
+# views for the top: abstract LEF and one Liberty a corner in each of mission
+# and test mode, each corner and mode in a session of its own
 SLICE_CORNERS = slow typ fast
 SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/lpm_slice_$(corner).lib)
+SLICE_TEST_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/lpm_slice_test_$(corner).lib)
+SLICE_TEST_SDC = $(dir $(SLICE_SDC))capture.sdc
 slice-abstract: $(SLICE_BUILD)/lpm_slice.lef
 $(SLICE_BUILD)/lpm_slice.lef: $(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl slice-always
 	$(call slice_stage,SLICE_ABSTRACT_FROM=final $(PNR_RUN) flow/lpm_slice/abstract.tcl,$(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl,abstract)
 
 $(SLICE_BUILD)/lpm_slice_%.lib: $(SLICE_BUILD)/final.odb flow/lpm_slice/views.tcl slice-always
-	$(call slice_stage,SLICE_CORNER=$* $(PNR_RUN) flow/lpm_slice/views.tcl,$(SLICE_BUILD)/final.odb $(SLICE_SDC) $(SRAM_VIEWS) flow/lpm_slice/views.tcl flow/lpm_slice/settings.tcl -- $*,views_$*)
+	$(call slice_stage,SLICE_CORNER=$* SLICE_VIEW_MODE=func $(PNR_RUN) flow/lpm_slice/views.tcl,$(SLICE_BUILD)/final.odb $(SLICE_SDC) $(SRAM_VIEWS) flow/lpm_slice/views.tcl flow/lpm_slice/settings.tcl -- $*,views_$*)
 
-$(SLICE_BUILD)/VIEWS_READY: $(SLICE_BUILD)/lpm_slice.lef $(SLICE_LIBS)
+# The test-mode view reads the SPEF that the mission-mode session of its corner
+# wrote.
+$(SLICE_BUILD)/lpm_slice_test_%.lib: $(SLICE_BUILD)/lpm_slice_%.lib flow/lpm_slice/views.tcl slice-always
+	$(call slice_stage,SLICE_CORNER=$* SLICE_VIEW_MODE=test $(PNR_RUN) flow/lpm_slice/views.tcl,$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/views_$*.spef $(SLICE_TEST_SDC) $(SRAM_VIEWS) flow/lpm_slice/views.tcl flow/lpm_slice/settings.tcl -- $*,views_test_$*)
+
+$(SLICE_BUILD)/VIEWS_READY: $(SLICE_BUILD)/lpm_slice.lef $(SLICE_LIBS) $(SLICE_TEST_LIBS)
 	@ls -l $^ > $@
 	@echo "views ready: $^"
 

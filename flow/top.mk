@@ -90,17 +90,25 @@ top-picture: $(TOP_BUILD)/final.gds
 top-gds: $(TOP_BUILD)/final.gds
 	$(PYTHON) scripts/tm2_spacing.py --require --cell kelpfish_lpm --markers $(TOP_BUILD)/tm2.markers $(TOP_BUILD)/final.gds
 
-# views for the chip: abstract LEF and one Liberty a corner, each corner in a
-# session of its own on the slice's view of the same corner
+# views for the chip: abstract LEF and one Liberty a corner in each of mission
+# and test mode, each corner and mode in a session of its own on the slice's
+# view of the same corner and mode
 TOP_CORNERS = slow typ fast
 TOP_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/kelpfish_lpm_$(corner).lib)
+TOP_TEST_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/kelpfish_lpm_test_$(corner).lib)
+TOP_TEST_SDC = $(dir $(TOP_SDC))capture.sdc
 top-abstract: $(TOP_BUILD)/kelpfish_lpm.lef
-top-views: $(TOP_BUILD)/kelpfish_lpm.lef $(TOP_LIBS)
+top-views: $(TOP_BUILD)/kelpfish_lpm.lef $(TOP_LIBS) $(TOP_TEST_LIBS)
 $(TOP_BUILD)/kelpfish_lpm.lef: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/abstract.tcl,$(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl,abstract)
 
 $(TOP_BUILD)/kelpfish_lpm_%.lib: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_%.lib flow/kelpfish_lpm/views.tcl top-always
-	$(call top_stage,TOP_CORNER=$* $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_$*.lib $(TOP_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_$*)
+	$(call top_stage,TOP_CORNER=$* TOP_VIEW_MODE=func $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_$*.lib $(TOP_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_$*)
+
+# The test-mode view reads the SPEF that the mission-mode session of its corner
+# wrote.
+$(TOP_BUILD)/kelpfish_lpm_test_%.lib: $(TOP_BUILD)/kelpfish_lpm_%.lib $(SLICE_BUILD)/lpm_slice_test_%.lib flow/kelpfish_lpm/views.tcl top-always
+	$(call top_stage,TOP_CORNER=$* TOP_VIEW_MODE=test $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(TOP_BUILD)/views_$*.spef $(SLICE_BUILD)/lpm_slice_test_$*.lib $(TOP_TEST_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_test_$*)
 
 # static drop of the routed top at the typical corner, with the slices' power
 top-ir: $(TOP_BUILD)/ir.log
