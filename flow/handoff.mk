@@ -79,10 +79,12 @@ handoff-always:
 
 # the check's own failure case, which must fail on every planted fault
 VIEWS_BAD = tests/cases/views_bad
-VIEWS_BAD_FAULTS = 5
+VIEWS_BAD_FAULTS = 9
+VIEWS_BAD_TESTS = $(addprefix $(VIEWS_BAD)/views_bad_test_,scan_in.lib scan_en.lib scan_out.lib mode.lib)
 check-views-bad:
 	@output=$$($(PYTHON) scripts/check_views.py views_bad $(VIEWS_BAD)/views_bad.v $(VIEWS_BAD)/views_bad.def \
-	  $(VIEWS_BAD)/views_bad.lef $(VIEWS_BAD)/views_bad_slow.lib $(VIEWS_BAD)/views_bad_fast.lib 2>&1); status=$$?; \
+	  $(VIEWS_BAD)/views_bad.lef $(VIEWS_BAD)/views_bad_slow.lib $(VIEWS_BAD)/views_bad_fast.lib \
+	  --test $(VIEWS_BAD_TESTS) 2>&1); status=$$?; \
 	echo "$$output"; \
 	failed=$$(echo "$$output" | grep -c '^FAIL'); \
 	if [ $$status -eq 0 ]; then \

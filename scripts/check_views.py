@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Read the views of one level back against its netlist and layout.
 
-    check_views.py NAME NETLIST DEF LEF LIBERTY...
+    check_views.py NAME NETLIST DEF LEF LIBERTY... [--test LIBERTY...]
 
 The LEF and each Liberty file must hold the ports of module NAME in the netlist,
 bus bits one by one, with the same directions. Supply pins are left out, since
 the netlist has none. The LEF's SIZE must equal the die of the DEF, and each
-LEF pin must touch the same die edges as that pin in the DEF. Every item prints
-PASS or FAIL, a file that cannot be read fails the items that need it, and any
-failure makes the exit status 1.
+LEF pin must touch the same die edges as that pin in the DEF. A test-mode view
+(--test) must also time the scan ports against clk: every bit of scan_in and
+scan_en with a setup and a hold check, every bit of scan_out with an arc from
+the clock, and test_mode with at least one arc, a check of its own or an arc to
+an output. Every item prints PASS or FAIL, a file that cannot be read fails the
+items that need it, and any failure makes the exit status 1.
 """
 
 import argparse
@@ -17,6 +20,13 @@ import re
 import sys
 
 EDGE_TOLERANCE = 0.005
+TEST_CLOCK = "clk"
+TEST_ARCS = {
+    "scan_in": ("setup_rising", "hold_rising"),
+    "scan_en": ("setup_rising", "hold_rising"),
+    "scan_out": ("rising_edge",),
+}
+TEST_MODE_PORT = "test_mode"
 SIZE_TOLERANCE = 0.001
 SUPPLY_USES = ("POWER", "GROUND")
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "output tristate": "output"}
@@ -250,6 +260,7 @@ def read_liberty(path, top):
             except (KeyError, ValueError, IndexError):
                 raise CheckError(f"{path}: type {group['arguments']} has no bit_from and bit_to")
     pins = {}
+    arcs = {}
 
     def add(name, value, where):
         if name in pins:
@@ -257,17 +268,31 @@ def read_liberty(path, top):
         if not value:
             raise CheckError(f"{path}: {where} {name} has no direction")
         pins[name] = direction(value, f"{path} pin {name}")
+        arcs[name] = set()
+
+    # (related pin, timing type) of each timing group
+    def timing(group):
+        found = set()
+        for arc in group["groups"]:
+            if arc["kind"] != "timing":
+                continue
+            kind = arc["attributes"].get("timing_type", "combinational")
+            for related in arc["attributes"].get("related_pin", "").split():
+                found.add((related, kind))
+        return found
 
     for group in cell["groups"]:
         if group["kind"] == "pin":
             for name in group["arguments"]:
                 add(name, group["attributes"].get("direction"), "pin")
+                arcs[name] |= timing(group)
         elif group["kind"] == "bus":
             bus = group["arguments"][0]
             kind = group["attributes"].get("bus_type")
             if kind not in types:
                 raise CheckError(f"{path}: bus {bus} has no known bus_type")
             members = {}
+            member_arcs = {}
             for member in group["groups"]:
                 if member["kind"] != "pin":
                     continue
@@ -279,15 +304,18 @@ def read_liberty(path, top):
                     low = int(found.group(2)) if found.group(2) else high
                     for bit in bits(bus, high, low):
                         members[bit] = member["attributes"].get("direction")
+                        member_arcs.setdefault(bit, set()).update(timing(member))
             expected = bits(bus, *types[kind])
             stray = [bit for bit in members if bit not in expected]
             if stray:
                 raise CheckError(f"{path}: pins {stray[:3]} lie outside bus {bus}")
+            shared = timing(group)
             for bit in expected:
                 add(bit, members.get(bit) or group["attributes"].get("direction"), "bus bit")
+                arcs[bit] |= shared | member_arcs.get(bit, set())
         elif group["kind"] == "bundle":
             raise CheckError(f"{path}: bundle {group['arguments']} is not read")
-    return pins
+    return {"pins": pins, "arcs": arcs}
 
 
 # items
@@ -346,6 +374,33 @@ def compare_ports(expected, found):
     return True, f"{len(expected)} port bits with their directions"
 
 
+def test_arcs(liberty):
+    pins, arcs = liberty["pins"], liberty["arcs"]
+    faults = []
+    counts = []
+    for port, kinds in TEST_ARCS.items():
+        port_bits = [name for name in pins if name == port or name.startswith(port + "[")]
+        if not port_bits:
+            faults.append(f"no port {port}")
+            continue
+        for bit in port_bits:
+            missing = [kind for kind in kinds if (TEST_CLOCK, kind) not in arcs[bit]]
+            if missing:
+                faults.append(f"{bit} has no {' or '.join(missing)} on {TEST_CLOCK}")
+        counts.append(f"{port} {len(port_bits)} {'bit' if len(port_bits) == 1 else 'bits'} with {' and '.join(kinds)}")
+    if TEST_MODE_PORT not in pins:
+        faults.append(f"no port {TEST_MODE_PORT}")
+    else:
+        checks = len(arcs[TEST_MODE_PORT])
+        driven = sorted(name for name, found in arcs.items() if any(related == TEST_MODE_PORT for related, _ in found))
+        if not checks and not driven:
+            faults.append(f"{TEST_MODE_PORT} has no arc")
+        counts.append(f"{TEST_MODE_PORT} with {checks} checks of its own and arcs to {len(driven)} outputs")
+    if faults:
+        return False, f"{len(faults)} {'fault' if len(faults) == 1 else 'faults'}: " + "; ".join(faults[:6])
+    return True, f"on {TEST_CLOCK}: " + ", ".join(counts)
+
+
 def sides(box, die):
     found = set()
     if abs(box[0] - die[0]) <= EDGE_TOLERANCE:
@@ -366,10 +421,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef")
     parser.add_argument("liberty", nargs="+")
+    parser.add_argument("--test", nargs="+", default=[], metavar="LIBERTY", help="test-mode views")
     args = parser.parse_args()
     files = Files()
     report = Report()
-    print(f"{args.name}: views {args.lef} {' '.join(args.liberty)}")
+    print(f"{args.name}: views {args.lef} {' '.join(args.liberty + args.test)}")
 
     def netlist():
         return files.get(read_netlist, args.netlist, args.name)
@@ -389,7 +445,10 @@ def main():
         return ok, f"{detail}, supplies {' '.join(supplies) or 'none'} aside"
 
     def liberty_ports(path):
-        return lambda: compare_ports(netlist()[0], files.get(read_liberty, path, args.name))
+        return lambda: compare_ports(netlist()[0], files.get(read_liberty, path, args.name)["pins"])
+
+    def liberty_test_arcs(path):
+        return lambda: test_arcs(files.get(read_liberty, path, args.name))
 
     def lef_size():
         lef = files.get(read_lef, args.lef, args.name)
@@ -426,8 +485,10 @@ def main():
 
     report.check("netlist ports", netlist_ports)
     report.check(f"LEF ports {os.path.basename(args.lef)}", lef_ports)
-    for path in args.liberty:
+    for path in args.liberty + args.test:
         report.check(f"Liberty ports {os.path.basename(path)}", liberty_ports(path))
+    for path in args.test:
+        report.check(f"test arcs {os.path.basename(path)}", liberty_test_arcs(path))
     report.check("LEF size", lef_size)
     report.check("pin sides", pin_sides)
     print(f"{args.name} views: {report.passed} passed, {report.failed} failed")

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN views_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 12000 ) ;
-PINS 9 ;
+PINS 15 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -140 -500 ) ( 140 500 )
@@ -41,5 +41,29 @@ PINS 9 ;
       + PORT
         + LAYER Metal3 ( -500 -140 ) ( 500 140 )
         + FIXED ( 19500 8000 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -140 -500 ) ( 140 500 )
+        + FIXED ( 11000 500 ) N ;
+    - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -140 -500 ) ( 140 500 )
+        + FIXED ( 12000 500 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -140 -500 ) ( 140 500 )
+        + FIXED ( 13000 500 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -140 -500 ) ( 140 500 )
+        + FIXED ( 14000 500 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -140 -500 ) ( 140 500 )
+        + FIXED ( 15000 500 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -140 -500 ) ( 140 500 )
+        + FIXED ( 16000 500 ) N ;
 END PINS
 END DESIGN

@@ -72,6 +72,54 @@ MACRO views_bad
         RECT  9.86 9 10.14 10 ;
     END
   END data_out[1]
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  10.86 0 11.14 1 ;
+    END
+  END scan_en
+  PIN test_mode
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  11.86 0 12.14 1 ;
+    END
+  END test_mode
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  12.86 0 13.14 1 ;
+    END
+  END scan_in[0]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  13.86 0 14.14 1 ;
+    END
+  END scan_in[1]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  14.86 0 15.14 1 ;
+    END
+  END scan_out[0]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  15.86 0 16.14 1 ;
+    END
+  END scan_out[1]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;

@@ -16,6 +16,20 @@ library (views_bad_slow) {
     bit_from : 1;
     bit_to : 0;
   }
+  type ("scan_in") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
+  type ("scan_out") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
 
   cell ("views_bad") {
     pg_pin("VDD") {
@@ -47,6 +61,22 @@ library (views_bad_slow) {
       pin("data_out[0]") {
         direction : input;
       }
+    }
+    pin("scan_en") {
+      direction : input;
+      capacitance : 0.0010;
+    }
+    pin("test_mode") {
+      direction : input;
+      capacitance : 0.0010;
+    }
+    bus("scan_in") {
+      bus_type : scan_in;
+      direction : input;
+    }
+    bus("scan_out") {
+      bus_type : scan_out;
+      direction : output;
     }
   }
 }
