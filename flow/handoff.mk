@@ -9,11 +9,13 @@ HANDOFF_MODES = func shift capture
 
 # $(call handoff_files,name)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _test_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # $(call handoff_check,name,build folder)
 handoff_check = $(PYTHON) scripts/check_views.py $(1) $(HANDOFF)/$(1)/$(1).v $(2)/final.def $(HANDOFF)/$(1)/$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) || status=1;
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+  --test $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_test_$(corner).lib) || status=1;
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 	@status=0; \
@@ -53,6 +55,8 @@ handoff_layout_lpm_slice = routed layout merged with the kit's cell and SRAM lay
 handoff_layout_kelpfish_lpm = routed layout merged with the kit's cell and SRAM layouts and the slice layout
 handoff_model_lpm_slice = mission-mode constraints without case analysis, so scan paths are included
 handoff_model_kelpfish_lpm = mission-mode constraints with test_mode at 0 and scan_en free, so scan paths are included
+handoff_test_lpm_slice = capture constraints with clk at 40 ns and without case analysis, for shift and capture alike
+handoff_test_kelpfish_lpm = capture constraints with clk at 40 ns and test_mode and scan_en free, for shift and capture alike
 handoff_nets_lpm_slice = every net of the slice
 handoff_nets_kelpfish_lpm = the top's own nets, with the slices as macros
 handoff_cells_slow = sg13g2_stdcell_slow_1p08V_125C
@@ -61,7 +65,7 @@ handoff_cells_fast = sg13g2_stdcell_fast_1p32V_m40C
 handoff_same_wires = The kit's rules hold one process corner, so every corner has the same wires \
   and the files differ only in the fifth digit of a few couplings from run to run
 comma := ,
-handoff_line = printf '%-24s %-8s %-8s %s %s\n' $(1) $(2) $(3) "$$commit" "$(strip $(4))";
+handoff_line = printf '%-28s %-8s %-8s %s %s\n' $(1) $(2) $(3) "$$commit" "$(strip $(4))";
 
 $(HANDOFF)/%/MANIFEST.txt: handoff-always
 	@commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
@@ -69,6 +73,7 @@ $(HANDOFF)/%/MANIFEST.txt: handoff-always
 	  $(call handoff_line,$*.gds,gds,-,$(handoff_layout_$*)) \
 	  $(call handoff_line,$*.lef,lef,-,abstract with every used layer blocked over the die) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).lib,liberty,$(corner),timing model at the corner of $(handoff_cells_$(corner))$(comma) $(handoff_model_$*))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_test_$(corner).lib,liberty,$(corner),test-mode timing model at the corner of $(handoff_cells_$(corner))$(comma) $(handoff_test_$*))) \
 	  $(call handoff_line,$*.v,netlist,-,routed netlist without supply ports) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).spef,spef,$(corner),nominal extraction of $(handoff_nets_$*)$(comma) written in the $(corner) session. $(handoff_same_wires))) \
 	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$*_$(mode).sdc,sdc,$(mode),sdc/$*/$(mode).sdc written back from the final database$(comma) with the port budgets' reference pins resolved)) \
