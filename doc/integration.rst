@@ -1154,7 +1154,9 @@ with ``NAME`` being ``kelpfish_lpm`` or ``lpm_slice``. The corners are
    * - ``NAME.lef``
      - Abstract for placement and routing
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - Timing views, one per corner
+     - Timing views of mission mode, one per corner
+   * - ``NAME_test_slow.lib``, ``NAME_test_typ.lib``, ``NAME_test_fast.lib``
+     - Timing views of the test modes, one per corner
    * - ``NAME.v``
      - Final netlist. The top's netlist instantiates ``lpm_slice``.
    * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
@@ -1168,6 +1170,90 @@ The constraints in ``sdc/`` find their reference register with
 ``at_mean_arrival``, a procedure that the sign-off command provides. The
 hand-off copies are written back from the final database with that register
 named, so a chip flow can read them without it.
+
+Timing views by mode
+~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, for one corner and one
+mode, from the final database and the parasitics of that corner, and without the
+driving cells of the constraints. The chip times mode ``func`` with the
+mission-mode view and both test modes with the test-mode view.
+
+.. list-table:: Liberty views by chip mode
+   :header-rows: 1
+
+   * - Chip mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - View
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 8 ns, ``ring_clk`` at 40 ns
+     - ``NAME_<corner>.lib``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 40 ns
+     - ``NAME_test_<corner>.lib``
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` at 40 ns
+     - ``NAME_test_<corner>.lib``
+
+The mission-mode view of the top is written with ``test_mode`` held at 0, so the
+ring pins are timed on ``ring_clk``, the resets through their synchronizers, and
+``scan_out``, which then reads 0, has no arc. ``scan_en`` is left free, so the
+scan paths are in the view as well. The exceptions between ``clk`` and
+``ring_clk`` use ``-to`` and are left out of the view, which makes it tighter
+than the block.
+
+The test-mode view of the top is written from the capture constraints, with
+``clk`` at 40 ns (25 MHz) and no case analysis at all. These constraints define
+no ``ring_clk``, so the clock mux can only pass ``clk`` to the ring domain, as it
+does with ``test_mode`` at 1, and the ring pins are timed on ``clk``. Because
+``scan_en`` is free, the view holds the shift paths into the scan inputs, the
+capture paths into the data inputs, and setup and hold checks of ``scan_en``
+itself. Because ``test_mode`` is free, it keeps its arcs: setup and hold checks
+against ``clk`` through the reset bypass, and an arc to every ``scan_out`` bit
+through the output gates. ``rst_n`` and ``ring_rst_n`` have setup checks
+alone, as capture bounds them (8.0 ns to any register, no hold check), which
+also covers shift, where they are held high. ``ring_clk`` has no arc.
+
+One test-mode view serves both test modes. ``scan_en`` changes between the last
+shift edge and the capture edge while ``clk`` runs, so its setup and hold at the
+block must be timed, and a view written with ``scan_en`` held at either value
+has no arc on it. Shift and capture share the clock and every port budget, and
+differ only in ``scan_en`` and, at the top, in the resets, which shift holds
+high. The arcs that one mode does not
+use (the capture paths in shift, the scan paths in capture) only add checks in
+that mode, so the view is not optimistic in either, and the chip's test timing
+needs one library set a corner. The chip may time shift and capture with
+``scan_en`` held at 1 and 0, or in one run with ``scan_en`` free, which also
+times the chip's ``scan_en`` tree against ``clk``.
+
+``test_mode`` is static in every mode, so the chip holds it at 1 by case
+analysis in its test modes, which removes its arcs. A chip that switches it with
+``clk`` running must meet them as it would a synchronous input.
+
+A test-mode view must never stand in for a mission-mode view. At the top its
+``clk`` also clocks the ring domain, so its minimum period at the slow corner is
+8.66 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+6.61 ns for ``clk`` there (layouts of the build of 71dc5db).
+
+In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
+both of its views are written without case analysis, the mission-mode view from
+the ``func`` constraints and the test-mode view from the capture constraints.
+The two hold the same arcs, and at the slow and fast corners their numbers agree
+within 0.02 ps. The top's test-mode view is written on the slice's test-mode
+view of the same corner.
+
+``make handoff`` reads every view back against the netlist and the layout. Each
+test-mode view must also hold a setup and a hold check against ``clk`` at every
+bit of ``scan_in`` and at ``scan_en``, an arc from ``clk`` at every bit of
+``scan_out``, and at least one arc at ``test_mode``.
 
 Status
 ------
