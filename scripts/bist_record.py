@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import sim_result
+
 RUNS = ["test=bist", "test=bist,seed=2"]
 STARTS = ["seed1", "seed2", "seed3", "ones"]
 SLICE_RTL = "rtl/slice/lpm_slice.sv"
@@ -52,14 +54,14 @@ def read(path):
 
 
 # The sign-off probes and the simulator print after the bench's verdict, so
-# the last BENCH line counts.
-def judge(text, path):
+# the last BENCH line counts. The exit status of a sign-off run is judged by
+# its report, that of an own run by the status file beside its log.
+def judge(text, path, status_file=False):
     verdicts = re.findall(r"^BENCH .*$", text, re.M)
-    errors = re.findall(r"^(?:ERROR .*|%Error.*)$", text, re.M)
-    if not verdicts or verdicts[-1] != "BENCH PASS" or len(verdicts) > 1:
-        problems.append(f"{path} ends with {verdicts[-1] if verdicts else 'no verdict'}")
-    if errors:
-        problems.append(f"{path} has {len(errors)} errors, first: {errors[0]}")
+    if len(verdicts) > 1:
+        problems.append(f"{path} has {len(verdicts)} BENCH lines")
+    found = sim_result.judge_log(path, "BENCH PASS") if status_file else sim_result.judge_messages(text, "BENCH PASS")
+    problems.extend(f"{path}: {problem}" for problem in found)
 
 
 def collect(label, start, text, path, patterns):
@@ -132,7 +134,7 @@ def sram_level(folder):
         text = read(path)
         if text is None:
             continue
-        judge(text, path)
+        judge(text, path, status_file=True)
         collect(f"{level} {run}", "", text, path, SRAM_LINES)
 
 

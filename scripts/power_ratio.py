@@ -10,10 +10,13 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import sim_result
+
 RUNS = ["workload", "quarter", "idle"]
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_COUNT = 16
 PERIOD_NS = 8
+TIMEOUT = 3600
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 SRAM_MODELS = [os.path.join(KIT, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"), os.path.join(KIT, f"{SRAM}.v")]
 LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
@@ -67,8 +70,11 @@ def build(name, sources, work, build_command):
     folder = os.path.join(work, name)
     command = shlex.split(build_command) + ["--top-module", "power_trace", "--timescale", "1ns/1ps",
                                             "--Mdir", folder, "-o", "power_trace"] + sources
-    if run(command, os.path.join(work, f"build_{name}.log")) != 0:
-        fail(f"the {name} simulation did not build, see {work}/build_{name}.log")
+    log_path = os.path.join(work, f"build_{name}.log")
+    status = run(command, log_path)
+    problems = sim_result.judge(open(log_path, errors="replace").read(), status)
+    if problems:
+        fail(f"the {name} simulation did not build: " + "; ".join(problems) + f", see {log_path}")
     return os.path.join(folder, "power_trace")
 
 
@@ -147,18 +153,21 @@ def simulate(args, design, work):
     windows = {}
     for name in RUNS:
         log_path = os.path.join(work, f"rtl_{name}.log")
-        run([reference, f"+test={name}", f"+period_ns={PERIOD_NS}"], log_path)
+        status = sim_result.run([reference, f"+test={name}", f"+period_ns={PERIOD_NS}"], log_path, TIMEOUT)
         found, text = figures(log_path)
-        if "BENCH PASS" not in text or f"{name}_start_ns" not in found or f"{name}_end_ns" not in found:
-            fail(f"the RTL run {name} gave no window or did not pass, see {log_path}")
+        problems = sim_result.judge(text, status, "BENCH PASS")
+        if problems:
+            fail(f"the RTL run {name} failed: " + "; ".join(problems) + f", see {log_path}")
+        if f"{name}_start_ns" not in found or f"{name}_end_ns" not in found:
+            fail(f"the RTL run {name} gave no window, see {log_path}")
         windows[name] = (found[f"{name}_start_ns"], found[f"{name}_end_ns"])
 
     def traced(name):
         start, end = windows[name]
         raw = os.path.join(work, f"{name}.raw.saif")
         log_path = os.path.join(work, f"gates_{name}.log")
-        status = run([gates, f"+test={name}", f"+period_ns={PERIOD_NS}", f"+trace_from_ns={start}",
-                      f"+trace_to_ns={end}", f"+trace_file={raw}"], log_path)
+        status = sim_result.run([gates, f"+test={name}", f"+period_ns={PERIOD_NS}", f"+trace_from_ns={start}",
+                                 f"+trace_to_ns={end}", f"+trace_file={raw}"], log_path, TIMEOUT)
         return name, status, log_path, raw
 
     with ThreadPoolExecutor(len(RUNS)) as pool:
@@ -166,8 +175,11 @@ def simulate(args, design, work):
     saifs = {}
     for name, status, log_path, raw in results:
         found, text = figures(log_path)
-        if status != 0 or re.search(r"^ERROR|BENCH FAIL", text, re.M) or not os.path.exists(raw):
-            fail(f"the netlist run {name} failed, see {log_path}")
+        problems = sim_result.judge(text, status)
+        if re.search(r"^BENCH FAIL", text, re.M):
+            problems.append("the bench failed")
+        if problems or not os.path.exists(raw):
+            fail(f"the netlist run {name} failed: " + "; ".join(problems or ["no trace"]) + f", see {log_path}")
         if found.get(f"{name}_start_ns") != windows[name][0]:
             fail(f"the netlist run {name} started its window at {found.get(f'{name}_start_ns')} ns, "
                  f"the RTL at {windows[name][0]} ns")

@@ -6,9 +6,10 @@ import os
 import random
 import re
 import shlex
-import subprocess
 import sys
 from dataclasses import dataclass
+
+import sim_result
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MODELS = [
@@ -170,18 +171,14 @@ def main():
     write_bench(bench, args.top, ports, chains, patterns, steps)
     command = shlex.split(args.sim) + MODELS + args.netlist + [bench, "--top", "scan_shift_tb"]
     log_path = os.path.join(args.work, "scan_shift.log")
-    with open(log_path, "w") as log:
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT).returncode
-        except subprocess.TimeoutExpired:
-            print(f"FAIL scan: the simulation did not end within {TIMEOUT} s")
-            return 1
-    log = open(log_path).read()
+    status = sim_result.run(command, log_path, TIMEOUT)
+    log = open(log_path, errors="replace").read()
+    problems = sim_result.judge(log, status)
     streams = dict(re.findall(r"^SCAN unloaded (\d+) ([01xzXZ]+)$", log, re.M))
-    if status != 0 or len(streams) != len(chains) or any(len(stream) != steps for stream in streams.values()):
+    if problems or len(streams) != len(chains) or any(len(stream) != steps for stream in streams.values()):
         print("\n".join(line[:200] for line in log.splitlines()[-15:]))
-        print(f"FAIL scan: the simulation ended with status {status} and unloaded {len(streams)} of {len(chains)} "
-              f"chains of {steps} shifts")
+        print(f"FAIL scan: the simulation unloaded {len(streams)} of {len(chains)} chains of {steps} shifts"
+              + "".join(f"; {problem}" for problem in problems))
         return 1
 
     # every bit out once the chain is loaded

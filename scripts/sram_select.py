@@ -6,9 +6,10 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
+
+import sim_result
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MODELS = [
@@ -25,18 +26,13 @@ WINDOWS = 2
 def judge(name, what, status, log_path):
     text = open(log_path).read()
     lines = [line for line in text.splitlines() if line.strip()]
-    errors = re.findall(r"^ERROR .*$", text, re.M)
     bench = [line for line in lines if line.startswith("BENCH ")]
     watched = re.search(r"^sram: (\d+) macros watched$", text, re.M)
     idle = re.findall(r"^sram: slice (\d) idle for (\d+) cycles while slice (\d) ran BIST, no A_MEN or A_BIST_MEN high$",
                       text, re.M)
     edges = re.search(r"^sram: (\d+) clock edges checked, (\d+) selects, each for a read or write on its own port$",
                       text, re.M)
-    problems = []
-    if status != 0:
-        problems.append(f"the simulation ended with status {status}")
-    if errors:
-        problems.append(f"{len(errors)} errors, first: {errors[0]}")
+    problems = sim_result.judge(text, status, "BENCH PASS")
     if bench != ["BENCH PASS"]:
         problems.append(f"the bench ended with {bench[-1] if bench else 'no verdict'}")
     if not watched or int(watched.group(1)) != MACROS:
@@ -92,8 +88,7 @@ def main():
         command = (shlex.split(args.sim) + ["-DFUNCTIONAL", "--timescale", timescale] + MODELS + rtl + args.netlist
                    + bench + [WATCH, "--top", design["bench"]["top"]] + entry.split() + args.plusargs
                    + [f"+period_ns={period:g}"])
-        with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        status = sim_result.run(command, log_path)
         return name, status, log_path
 
     with ThreadPoolExecutor(args.jobs) as pool:

@@ -6,8 +6,9 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
+
+import sim_result
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MODELS = [
@@ -17,6 +18,7 @@ MODELS = [
     os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
 ]
 BENCH = "tests/xprop/kelpfish_lpm_xprop_tb.sv"
+TIMEOUT = 1800
 
 
 def main():
@@ -41,21 +43,20 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
     command = shlex.split(args.sim) + MODELS + rtl + args.netlist + [BENCH, "--top", "kelpfish_lpm_xprop_tb"] + args.plusargs
-    with open(args.log, "w") as log:
-        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-    text = open(args.log).read()
+    status = sim_result.run(command, args.log, TIMEOUT)
+    text = open(args.log, errors="replace").read()
     for line in re.findall(r"^ERROR \d+ .*$", text, re.M)[:10]:
         print(f"  {line}")
+    problems = sim_result.judge(text, status, "XPROP PASS")
     summary = re.search(r"^XPROP (\d+) core cycles checked, (\d+) results, (\d+) ring beats, (\d+) unknown outputs", text, re.M)
-    passed = status == 0 and summary and re.search(r"^XPROP PASS", text, re.M)
     if summary:
         cycles, results, beats, unknown = summary.groups()
-        print(f"{'PASS' if passed else 'FAIL'} xprop on the {what}: {cycles} core cycles, {results} results and "
-              f"{beats} ring beats checked, {unknown} unknown outputs")
+        print(f"{'FAIL' if problems else 'PASS'} xprop on the {what}: {cycles} core cycles, {results} results and "
+              f"{beats} ring beats checked, {unknown} unknown outputs" + "".join(f"; {problem}" for problem in problems))
     else:
         print("\n".join(text.splitlines()[-10:]))
-        print(f"FAIL xprop on the {what}: the simulation ended with status {status} and no summary")
-    return 0 if passed else 1
+        print(f"FAIL xprop on the {what}: no summary; " + "; ".join(problems))
+    return 0 if summary and not problems else 1
 
 
 if __name__ == "__main__":
