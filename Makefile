@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/runners.mk
 include flow/ir.mk
 include flow/power.mk
 include flow/antenna.mk

@@ -40,6 +40,9 @@ module lpm_sram (
   bist_select : assert property (@(posedge clk) disable iff (!rst_n) bist_men |-> (bist_wen || bist_ren) && bist_en);
 
   // quiet cycle on both sides of a port switch
-  port_switch : assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men));
+  // Each attempt spans two edges, so that the first edge after the clock
+  // starts, which has no earlier sample to compare, is never read as a switch.
+  port_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    1'b1 |=> $stable(bist_en) || !(men || bist_men || $past(men || bist_men)));
 
 endmodule
