@@ -2092,10 +2092,13 @@ module kelpfish_lpm_tb;
     $display("slice results %0d %0d %0d %0d", traffic.slice_results[0], traffic.slice_results[1],
              traffic.slice_results[2], traffic.slice_results[3]);
     $display("FIGURE cycles %0d", traffic.cycles);
-    if (total_errors() == 0)
+    // a failed run also ends with an error, so that its exit status shows it
+    if (total_errors() == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", total_errors());
+      $error("the bench found %0d errors", total_errors());
+    end
     $finish;
   endtask
 
