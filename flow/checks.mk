@@ -10,7 +10,7 @@ CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMAT
 
 .PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-sram check-own-bad
 
-check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram
+check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram check-bench check-assert
 
 # flat loads
 flat_lpm_slice = FLAT_TOP=lpm_slice FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
