@@ -1,6 +1,7 @@
-# The bench's runs in the four-state simulator and the SRAM wrappers' port
-# switch assertion on a bench of its own. A run passes only on exit status 0
-# with no failed assertion, $error or $fatal in its log (scripts/sim_result.py).
+# The bench's runs in the four-state simulator, the SRAM wrappers' port switch
+# assertion on a bench of its own, and every runner of a simulation fed a
+# planted failure. A run passes only on exit status 0 with no failed assertion,
+# $error or $fatal in its log (scripts/sim_result.py).
 PDK_ROOT ?= /opt/pdk
 CHECK_BUILD ?= $(BUILD)/own-checks
 SIM_FOUR_STATE ?= $(TOOL_HOOKS)/sim_four_state.sh
@@ -8,8 +9,9 @@ SIM_TRACE_BUILD ?= $(TOOL_HOOKS)/sim_trace_build.sh
 SIM_RESULT = $(PYTHON) scripts/sim_result.py
 SRAM_MODEL_FILES = $(foreach file,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(file).v)
+SIGNOFF_BUILD ?= $(BUILD)/signoff
 
-.PHONY: check-bench check-assert check-assert-bad
+.PHONY: check-bench check-assert check-assert-bad check-runners-bad
 
 # every run of the design description on the RTL
 check-bench:
@@ -18,8 +20,9 @@ check-bench:
 # the port switch bench: a legal sequence, then each quiet edge taken away
 ASSERT_BUILD ?= $(CHECK_BUILD)/assert
 SWITCH_PLANTS = before_rise after_rise before_fall after_fall
+SWITCH_WRAPPER ?= rtl/wrap/lpm_sram.sv
 switch_run = SIM=$(SIM) $(SIM_RESULT) --log $(ASSERT_BUILD)/switch.$(1).log --name "port switch, plant $(1)" \
-  --verdict "SWITCH DONE" -- $(SIM_FOUR_STATE) -DFUNCTIONAL $(SRAM_MODEL_FILES) rtl/wrap/lpm_sram.sv \
+  --verdict "SWITCH DONE" -- $(SIM_FOUR_STATE) -DFUNCTIONAL $(SRAM_MODEL_FILES) $(SWITCH_WRAPPER) \
   tests/assert/lpm_sram_switch_tb.sv --top lpm_sram_switch_tb +plant=$(1)
 
 check-assert:
@@ -39,4 +42,52 @@ check-assert-bad:
 	    echo "check-assert-bad: plant $$plant failed, but not in port_switch, see $$log"; status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# Each runner must fail, and name the planted file in its verdict. The plant is
+# added to the simulator's command and binds itself into the design's top, so
+# no runner needs an option of its own for it.
+RUNNER_BUILD ?= $(CHECK_BUILD)/runners-bad
+PLANT = tests/plant/sim_plant.sv
+PLANT_KINDS = concurrent immediate error fatal
+PLANT_RUN = +test=idle
+# a cell that only the netlists hold (the lockup latches), so that the power
+# check's RTL runs pass and its netlist runs meet the plant
+PLANT_NETLIST_CELL = sg13g2_dllrq_1
+# $(call expect_plant,name,command)
+expect_plant = if $(2) > $(RUNNER_BUILD)/$(1).out 2>&1; then \
+    echo "check-runners-bad: $(1) passed a planted failure"; status=1; \
+  elif grep -q -E '^FAIL.*sim_plant' $(RUNNER_BUILD)/$(1).out; then \
+    echo "check-runners-bad: $(1) failed on the plant: $$(grep -m1 -E '^FAIL.*sim_plant' $(RUNNER_BUILD)/$(1).out | cut -c1-240)"; \
+  else \
+    echo "check-runners-bad: $(1) failed, but not on the plant, see $(RUNNER_BUILD)/$(1).out"; status=1; \
+  fi;
+
+check-runners-bad:
+	@rm -rf $(RUNNER_BUILD) && mkdir -p $(RUNNER_BUILD)
+	@status=0; \
+	$(foreach kind,$(PLANT_KINDS),$(call expect_plant,bench-$(kind),SIM=$(SIM) $(PYTHON) scripts/bench_runs.py \
+	  --sim "$(SIM_FOUR_STATE) $(PLANT)" --work $(RUNNER_BUILD)/bench-$(kind) --runs $(PLANT_RUN) +plant=$(kind))) \
+	cp $(RUNNER_BUILD)/bench-concurrent/run.test=idle.log $(RUNNER_BUILD)/status-zero.log && \
+	  echo 0 > $(RUNNER_BUILD)/status-zero.log.status; \
+	$(call expect_plant,log-alone,$(SIM_RESULT) --log $(RUNNER_BUILD)/status-zero.log --verdict "BENCH PASS") \
+	$(call expect_plant,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
+	  --log $(RUNNER_BUILD)/xprop/xprop.log) \
+	$(call expect_plant,xprop-netlist,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
+	  --log $(RUNNER_BUILD)/xprop-netlist/xprop.log --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v) \
+	$(call expect_plant,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
+	  --chains $(SLICE_BUILD)/chains.txt --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=lpm_slice $(PLANT)" \
+	  --work $(RUNNER_BUILD)/scan) \
+	$(call expect_plant,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
+	  --work $(RUNNER_BUILD)/sram --runs +test=bist) \
+	$(call expect_plant,bist-record,$(PYTHON) scripts/bist_record.py --slice $(SIGNOFF_BUILD)/lpm_slice \
+	  --top $(SIGNOFF_BUILD)/kelpfish_lpm --sram $(RUNNER_BUILD)/sram) \
+	$(call expect_plant,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
+	  --scope $(POWER_SCOPE) --sim-build "$(SIM_TRACE_BUILD) $(PLANT)" --sta "$(STA_RUN)" --work $(RUNNER_BUILD)/power) \
+	$(call expect_plant,power-netlist,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v \
+	  --netlist $(SLICE_BUILD)/final.v --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef \
+	  --block-spef lpm_slice=$(SLICE_BUILD)/final.spef --scope $(POWER_SCOPE) \
+	  --sim-build "$(SIM_TRACE_BUILD) -DPLANT_TOP=$(PLANT_NETLIST_CELL) $(PLANT)" --sta "$(STA_RUN)" \
+	  --work $(RUNNER_BUILD)/power-netlist) \
 	exit $$status
