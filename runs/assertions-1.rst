@@ -175,6 +175,11 @@ bench groups also passed on the changed RTL and bench, in Verilator::
     PASS  design       14 of 14 items passed, 2 s
     PASS  bench        16 of 16 items passed, 41 s
 
+``make check-own-bad`` on the same layouts still failed every bad input as it
+should (exit 0 in 3.5 minutes). Its reset case, the xprop run without reset,
+now also reports ``port_switch`` failures, because the wrappers' inputs stay
+unknown there.
+
 What was not checked
 --------------------
 
