@@ -40,6 +40,9 @@ module lpm_sram (
   bist_select : assert property (@(posedge clk) disable iff (!rst_n) bist_men |-> (bist_wen || bist_ren) && bist_en);
 
   // quiet cycle on both sides of a port switch
-  port_switch : assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men));
+  // Both edges compared must be out of reset. After a reset with the clock
+  // stopped, the first edge has no earlier sample, and a four-state
+  // simulator compares with unknown values there.
+  port_switch : assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men));
 
 endmodule
