@@ -1947,8 +1947,8 @@ module kelpfish_lpm_tb;
   endtask
 
   task automatic expect_bist_pass(input int target, input logic [31:0] data);
-    if (data[4 * target +: 4] != 4'd0)
-      fail($sformatf("BIST_RESULT 0x%08h: slice %0d fails without injection", data, target));
+    if (data != 32'd0)
+      fail($sformatf("BIST_RESULT 0x%08h: a bank fails after a run of slice %0d without injection", data, target));
     else
       $display("bist: slice %0d passed March C- in banks 0 to 3, BIST_RESULT 0x%08h", target, data);
   endtask
@@ -1966,7 +1966,7 @@ module kelpfish_lpm_tb;
     longint unsigned results;
     target = int'(seed % 4);
     partner = target ^ 2;
-    bank = int'((seed / 4) % 4);
+    bank = int'((3 * seed + 1) % 4);
     others = 4'hF ^ (4'h1 << target) ^ (4'h1 << partner);
     bring_up();
     load_tables();
@@ -2008,7 +2008,7 @@ module kelpfish_lpm_tb;
 
     // a run with one bank inverted and table writes during it
     run_bist(target, 4'h1 << bank, 8, data);
-    if (data[4 * target +: 4] != (4'h1 << bank))
+    if (data != 32'h1 << (4 * target + bank))
       fail($sformatf("BIST_RESULT 0x%08h: expected only bank %0d of slice %0d to fail", data, bank, target));
     else
       $display("bist: slice %0d failed in injected bank %0d and passed in the other three, BIST_RESULT 0x%08h",
