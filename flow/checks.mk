@@ -80,22 +80,27 @@ check-xprop:
 	  --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v || status=1; \
 	exit $$status
 
-# SRAM selects at the macro pins in the bist runs, the slice netlist under the
-# top's RTL and both netlists flat
+# SRAM selects and March C- at the macro pins in every run of the bench, on
+# the RTL, the slice netlist under the top's RTL and both netlists flat
+SRAM_JOBS ?= 2
 check-sram:
+	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
+	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) \
+	  --work $(CHECK_BUILD)/sram.rtl || status=1; \
 	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
-	  --work $(CHECK_BUILD)/sram.lpm_slice || status=1; \
+	  --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.lpm_slice || status=1; \
 	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
-	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/sram.kelpfish_lpm || status=1; \
+	  --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.kelpfish_lpm || status=1; \
 	exit $$status
 
 # Each check on an input that it must reject: tight limits on the routed slice,
 # the hand-drawn TopMetal2 lines, chain listings one flop short and one flop
 # long, a slice netlist with one scan link tied high, and the RTL without
 # reset. The power check reweighs the traces of check-power against an idle
-# limit of 5%. The SRAM check watches the slice that runs BIST in place of the
-# idle one.
+# limit of 5%. The SRAM check gets a read planted in an idle cycle of slice 3,
+# a BIST sequencer whose element 2 runs down and element 3 up, and one that
+# inverts the expected data of the bank after the injected one.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) passed a bad input"; status=1; \
@@ -118,8 +123,17 @@ check-own-bad:
 	sed "s/\.SCD(scan_lockup_1_136_q)/.SCD(1'b1)/" $(SLICE_BUILD)/final.v > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
 	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(CHECK_BUILD)/bad.scan-link.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-link) \
-	$(call expect_fail,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v \
-	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.sram --runs +test=bist +sram_watch_running) \
+	$(call expect_fail,sram-idle,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v \
+	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.sram-idle --runs +test=idle +sram_plant=3) \
+	sed "s/element == 3'd3 || element == 3'd4;/element == 3'd2 || element == 3'd4;/" rtl/slice/mbist.sv \
+	  > $(CHECK_BUILD)/bad.march-direction.sv || status=1; \
+	$(call expect_fail,march-direction,SIM=$(SIM) $(PYTHON) scripts/sram_select.py \
+	  --netlist $(CHECK_BUILD)/bad.march-direction.sv --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.march-direction \
+	  --runs +test=bist) \
+	sed "s/({4{read}} & inject)/({4{read}} \& {inject[2:0], inject[3]})/" rtl/slice/mbist.sv \
+	  > $(CHECK_BUILD)/bad.bist-bank.sv || status=1; \
+	$(call expect_fail,bist-bank,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(CHECK_BUILD)/bad.bist-bank.sv \
+	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.bist-bank --runs "+test=bist +seed=2") \
 	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
 	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""SRAM selects at the macro pins in the bench's BIST runs, on the RTL or on final netlists."""
+"""SRAM selects and March C- at the macro pins in every run of the bench, on the RTL or on final netlists."""
 
 import argparse
 import json
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
+import threading
+import time
 from concurrent.futures import ThreadPoolExecutor
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -19,19 +22,27 @@ MODELS = [
 ]
 WATCH = "tests/sram/lpm_sram_watch.sv"
 MACROS = 16
-WINDOWS = 2
+SLICES = 4
+LOG_LIMIT = 8 << 20
+TIME_LIMIT = 3600
+SLICE_LINE = (r"^sram: slice (\d): (\d+) cycles judged, (\d+) idle with no SRAM selected, (\d+) reads each with a key in "
+              r"flight, (\d+) writes each due to a table write, (\d+) table writes dropped during BIST, (\d+) BIST "
+              r"operations in (\d+) runs, (\d+) results, (\d+) keys in flight at the end$")
+MARCH_LINE = (r"^sram: slice (\d) ran March C- in banks 0 to 3 from cycle \d+ to \d+, done \d+ cycles after its start, "
+              r"bist_fail [01]{4} as injected$")
 
 
 def judge(name, what, status, log_path):
     text = open(log_path).read()
     lines = [line for line in text.splitlines() if line.strip()]
-    errors = re.findall(r"^ERROR .*$", text, re.M)
+    errors = re.findall(r"^.*\bERROR\b.*$", text, re.M)
     bench = [line for line in lines if line.startswith("BENCH ")]
-    watched = re.search(r"^sram: (\d+) macros watched$", text, re.M)
-    idle = re.findall(r"^sram: slice (\d) idle for (\d+) cycles while slice (\d) ran BIST, no A_MEN or A_BIST_MEN high$",
-                      text, re.M)
-    edges = re.search(r"^sram: (\d+) clock edges checked, (\d+) selects, each for a read or write on its own port$",
-                      text, re.M)
+    watched = re.search(r"^sram: (\d+) macros and (\d+) slices watched$", text, re.M)
+    slices = re.findall(SLICE_LINE, text, re.M)
+    marches = re.findall(MARCH_LINE, text, re.M)
+    done = re.findall(r"^bist: slice (\d) done after \d+ cycles$", text, re.M)
+    pins = re.search(r"^sram: (\d+) macro cycles checked, (\d+) selects, each for a read or write on the port in use$",
+                     text, re.M)
     problems = []
     if status != 0:
         problems.append(f"the simulation ended with status {status}")
@@ -39,19 +50,28 @@ def judge(name, what, status, log_path):
         problems.append(f"{len(errors)} errors, first: {errors[0]}")
     if bench != ["BENCH PASS"]:
         problems.append(f"the bench ended with {bench[-1] if bench else 'no verdict'}")
-    if not watched or int(watched.group(1)) != MACROS:
-        problems.append(f"{watched.group(1) if watched else 'no'} macros watched, not {MACROS}")
-    if len(idle) != WINDOWS:
-        problems.append(f"{len(idle)} idle windows passed, not {WINDOWS}")
-    if not edges or int(edges.group(2)) == 0:
-        problems.append("no count of selects checked at clock edges")
+    if re.search(r"^sram_select: .* left out", text, re.M):
+        problems.append(f"the log was cut at {LOG_LIMIT} bytes")
+    if not watched or (int(watched.group(1)), int(watched.group(2))) != (MACROS, SLICES):
+        problems.append(f"{'/'.join(watched.groups()) if watched else 'no'} macros and slices watched, "
+                        f"not {MACROS}/{SLICES}")
+    if sorted(int(fields[0]) for fields in slices) != list(range(SLICES)):
+        problems.append(f"summaries of slices {[int(fields[0]) for fields in slices]}, not of each of {SLICES}")
+    for fields in slices:
+        if int(fields[1]) == 0 or int(fields[2]) == 0:
+            problems.append(f"slice {fields[0]}: {fields[1]} cycles judged, {fields[2]} of them idle")
+    if sorted(marches) != sorted(done):
+        problems.append(f"complete March C- runs at the pins of slices {sorted(marches)}, while the bench saw BIST "
+                        f"done in slices {sorted(done)}")
+    if not pins or int(pins.group(1)) == 0:
+        problems.append("no count of macro cycles checked")
     if problems:
         print(f"FAIL sram {name} on the {what}: " + "; ".join(problems) + f" (see {log_path})")
         return 1
-    windows = ", ".join(f"slice {slice} idle {cycles} cycles during BIST of slice {running}"
-                        for slice, cycles, running in idle)
-    print(f"PASS sram {name} on the {what}: {MACROS} macros, {windows}, {edges.group(2)} selects at "
-          f"{edges.group(1)} clock edges each with an access on its own port")
+    total = [sum(int(fields[i]) for fields in slices) for i in range(1, 9)]
+    print(f"PASS sram {name} on the {what}: {MACROS} macros, {total[0]} slice cycles judged, {total[1]} idle with no "
+          f"SRAM selected, {total[2]} reads with a key in flight, {total[3]} writes each due, {total[5]} BIST "
+          f"operations in {len(marches)} March C- runs, each in order at every macro")
     return 0
 
 
@@ -62,16 +82,16 @@ def main():
     parser.add_argument("--sim", required=True, help="four-state simulator command, given the files and the top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--runs", action="append", default=[],
-                        help="plusargs of one run; default: every bist run of the design description")
+                        help="plusargs of one run; default: every run of the design description")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("plusargs", nargs="*", help="added to every run, such as +sram_watch_running")
+    parser.add_argument("plusargs", nargs="*", help="added to every run, such as +sram_plant=3")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
     bench = design["bench"]["files"]
-    runs = args.runs or [entry for entry in design["bench"]["plusargs"] if "+test=bist" in entry.split()]
+    runs = args.runs or design["bench"]["plusargs"]
     if not runs:
-        print("FAIL sram: no bist run in the design description")
+        print("FAIL sram: no run in the design description")
         return 1
     for path in design["files"] + bench + args.netlist + MODELS + [WATCH]:
         if not os.path.exists(path):
@@ -92,13 +112,34 @@ def main():
         command = (shlex.split(args.sim) + ["-DFUNCTIONAL", "--timescale", timescale] + MODELS + rtl + args.netlist
                    + bench + [WATCH, "--top", design["bench"]["top"]] + entry.split() + args.plusargs
                    + [f"+period_ns={period:g}"])
+        start = time.monotonic()
         with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-        return name, status, log_path
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                       errors="replace", start_new_session=True)
+            timer = threading.Timer(TIME_LIMIT, os.killpg, (process.pid, signal.SIGKILL))
+            timer.start()
+            written = 0
+            left_out = 0
+            for line in process.stdout:
+                if written + len(line) <= LOG_LIMIT:
+                    log.write(line)
+                    written += len(line)
+                else:
+                    left_out += 1
+            status = process.wait()
+            timer.cancel()
+            seconds = time.monotonic() - start
+            if left_out:
+                log.write(f"sram_select: {left_out} lines left out\n")
+            if seconds >= TIME_LIMIT:
+                log.write(f"sram_select: stopped after {TIME_LIMIT} s\n")
+        return name, status, log_path, seconds
 
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(simulate, runs))
-    failed = sum(judge(name, what, status, log_path) for name, status, log_path in results)
+    failed = sum(judge(name, what, status, log_path) for name, status, log_path, _ in results)
+    print(f"sram: {len(results)} runs on the {what} in " + ", ".join(f"{name} {seconds:.0f} s"
+                                                                  for name, _, _, seconds in results))
     return 1 if failed else 0
 
 

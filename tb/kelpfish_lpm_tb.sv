@@ -1935,17 +1935,6 @@ module kelpfish_lpm_tb;
                commit_flags[2], what, data);
   endtask
 
-  // a slice out of service with no table write while the other runs BIST
-  task automatic idle_start(input int target, input int running);
-    idle_running = running;
-    idle_slice = target;
-  endtask
-
-  task automatic idle_end();
-    idle_slice = -1;
-    idle_running = -1;
-  endtask
-
   task automatic expect_bist_pass(input int target, input logic [31:0] data);
     if (data != 32'd0)
       fail($sformatf("BIST_RESULT 0x%08h: a bank fails after a run of slice %0d without injection", data, target));
@@ -1987,15 +1976,11 @@ module kelpfish_lpm_tb;
     wait_register(REG_SLICE_STATUS, (32'h9 << (4 * target)) | (32'h9 << (4 * partner)),
                   (32'h8 << (4 * target)) | (32'h8 << (4 * partner)), 100, "slices empty", data);
     traffic.allow_slices(others);
-    idle_start(target, partner);
     run_bist(partner, 4'd0, 0, data);
-    idle_end();
     expect_bist_pass(partner, data);
     write_words(1 - current_version, 0, 8, 0);
     wait_us(2.0);
-    idle_start(partner, target);
     run_bist(target, 4'd0, 0, data);
-    idle_end();
     expect_bist_pass(target, data);
 
     // the partner's run ended before every write since the last commit, the

@@ -81,10 +81,8 @@ package lpm_tb_pkg;
   endfunction
 
   // A monitor of the SRAM pins reaches inside the design, which the sign-off
-  // bench must not do. The own check of SRAM selects binds one, which reads
-  // these marks and adds its errors here.
-  int idle_slice = -1;
-  int idle_running = -1;
+  // bench must not do. The own check of SRAM selects binds one, which adds
+  // its errors here.
   int sram_errors = 0;
 
   // the bench keeps its own random sequence so that runs repeat in every simulator
