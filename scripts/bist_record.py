@@ -26,9 +26,13 @@ BENCH_LINES = [
     ("service", r"bist: slice \d alone served \d+ lookups after commit \d+ \(full reload 1\)", 2),
 ]
 SRAM_LINES = [
-    ("idle", r"sram: 16 macros watched", 1),
-    ("idle", r"sram: slice \d idle for \d+ cycles while slice \d ran BIST, no A_MEN or A_BIST_MEN high", 2),
-    ("idle", r"sram: \d+ clock edges checked, \d+ selects, each for a read or write on its own port", 1),
+    ("march", r"sram: slice \d ran March C- in banks 0 to 3 from cycle \d+ to \d+, done \d+ cycles after its start, "
+              r"bist_fail [01]{4} as injected", 3),
+    ("idle", r"sram: 16 macros and 4 slices watched", 1),
+    ("idle", r"sram: slice \d: \d+ cycles judged, \d+ idle with no SRAM selected, \d+ reads each with a key in flight, "
+             r"\d+ writes each due to a table write, \d+ table writes dropped during BIST, \d+ BIST operations in \d+ "
+             r"runs, \d+ results, \d+ keys in flight at the end", 4),
+    ("idle", r"sram: \d+ macro cycles checked, \d+ selects, each for a read or write on the port in use", 1),
 ]
 FACTS = [
     ("netlist", "Netlist and RTL in each level"),
