@@ -17,7 +17,7 @@ Runs and results
 
 ``make check-sram`` ran on the frozen release 1.0 layouts (``SLICE_BUILD`` and
 ``TOP_BUILD`` set to them) and passed all 36 runs, twelve on each of the RTL,
-the slice netlist under the top's RTL and both netlists::
+the slice netlist under the top's RTL and both netlists (paths shortened)::
 
     PASS sram test=bist on the netlists .../kelpfish_lpm/final.v, .../lpm_slice/final.v: 16 macros, 375084 slice cycles judged, 244284 idle with no SRAM selected, 121520 reads with a key in flight, 7300 writes each due, 122880 BIST operations in 3 March C- runs, each in order at every macro
     PASS sram test=bist,seed=2 on the netlists .../kelpfish_lpm/final.v, .../lpm_slice/final.v: 16 macros, 375120 slice cycles judged, 244811 idle with no SRAM selected, 120785 reads with a key in flight, 7300 writes each due, 122880 BIST operations in 3 March C- runs, each in order at every macro
@@ -46,8 +46,9 @@ The four-state ``resets`` run used to print 16 failures of the SRAM wrappers'
 through that run's first reset, so the edge has no earlier sample and the
 simulator compared ``bist_en`` with an unknown value. The assertion now
 compares two edges that are both out of reset, and the run passes. A BIST
-sequencer that skips its lead cycle still fails the assertion (12 failures
-and simulator status 1 in the ``bist`` run on the RTL).
+sequencer that goes from ``SETUP`` straight to ``MARCH``, with no quiet cycle
+after ``A_BIST_EN`` rises, still fails the assertion (12 failures and
+simulator status 1 in the ``bist`` run on the RTL).
 
 Failures on bad inputs
 ----------------------
