@@ -42,13 +42,13 @@ The sign-off bench passed in Verilator at both levels
     bist: slice 2 failed in injected bank 3 and passed in the other three, BIST_RESULT 0x00000800
 
 The four-state ``resets`` run used to print 16 failures of the SRAM wrappers'
-``port_switch`` assertion at 214 ns, its first clock edge. The clock is stopped
-through that run's first reset, so the edge has no earlier sample and the
-simulator compared ``bist_en`` with an unknown value. The assertion now
-compares two edges that are both out of reset, and the run passes. A BIST
-sequencer that goes from ``SETUP`` straight to ``MARCH``, with no quiet cycle
-after ``A_BIST_EN`` rises, still fails the assertion (12 failures and
-simulator status 1 in the ``bist`` run on the RTL).
+``port_switch`` assertion at 214 ns. Its cause and the corrected assertion are
+in the run record Assertions 1. Before that correction was merged, this work
+used a form of its own, which compared two edges that are both out of reset. A
+BIST sequencer that goes from ``SETUP`` straight to ``MARCH``, with no quiet
+cycle after ``A_BIST_EN`` rises, failed that form (12 failures and simulator
+status 1 in the ``bist`` run on the RTL). The form now in the wrapper fails
+each switch planted without a quiet edge in ``make check-assert-bad``.
 
 Failures on bad inputs
 ----------------------
