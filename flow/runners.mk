@@ -51,8 +51,8 @@ RUNNER_BUILD ?= $(CHECK_BUILD)/runners-bad
 PLANT = tests/plant/sim_plant.sv
 PLANT_KINDS = concurrent immediate error fatal
 PLANT_RUN = +test=idle
-# a cell that only the netlists hold (the lockup latches), so that the power
-# check's RTL runs pass and its netlist runs meet the plant
+# a cell that only the netlists hold (the top's one lockup latch), so that
+# the power check's RTL runs pass and its netlist runs meet the plant
 PLANT_NETLIST_CELL = sg13g2_dllrq_1
 # $(call expect_plant,name,command)
 expect_plant = if $(2) > $(RUNNER_BUILD)/$(1).out 2>&1; then \
