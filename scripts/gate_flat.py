@@ -224,8 +224,8 @@ def main():
           f"{', '.join(places)}")
     print(f"gate-flat: {block} of {args.block_netlist} holds {expected[places[0]][1]}")
 
-    # A counter bound into a cell with logic slows the simulator about
-    # fourteen times, so only cells without logic count.
+    # A counter bound into cells with logic slowed the workload run from 35 s
+    # to 917 s, so only cells without logic are counted.
     os.makedirs(args.work, exist_ok=True)
     binds = os.path.abspath(os.path.join(args.work, "cell_binds.sv"))
     with open(binds, "w") as out:
