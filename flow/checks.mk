@@ -8,9 +8,10 @@ SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
-.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-sram check-own-bad
+.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-sram \
+  check-gate-flat check-gate-flat-bad check-own-bad
 
-check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram
+check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram check-gate-flat
 
 # flat loads
 flat_lpm_slice = FLAT_TOP=lpm_slice FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
@@ -90,6 +91,41 @@ check-sram:
 	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/sram.kelpfish_lpm || status=1; \
 	exit $$status
 
+# every bench run on the routed top, with each slice instance built from the
+# routed slice netlist and no RTL of the design
+GATE_FLAT_JOBS ?= 2
+GATE_FLAT = SIM=$(SIM) $(PYTHON) scripts/gate_flat.py --top-netlist $(TOP_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
+  --jobs $(GATE_FLAT_JOBS)
+check-gate-flat:
+	@mkdir -p $(CHECK_BUILD)
+	$(GATE_FLAT) --block-netlist $(SLICE_BUILD)/final.v --work $(CHECK_BUILD)/gate_flat
+
+# A slice netlist whose buffer to res_result[0] is cut and the port tied low
+# must make the bench fail, and the slice RTL under the top netlist must fail
+# the cell census although its bench run passes. A bad case that fails for
+# another reason counts as passed.
+# $(call expect_bench_fail,name,pattern,command)
+expect_bench_fail = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
+    echo "check-own-bad: $(1) passed a bad input"; status=1; \
+  elif grep -q -E '$(2)' $(CHECK_BUILD)/bad.$(1).log; then \
+    echo "check-own-bad: $(1) failed as it should: $$(grep -m1 -E '^FAIL' $(CHECK_BUILD)/bad.$(1).log)"; \
+  else \
+    echo "check-own-bad: $(1) failed for another reason: $$(grep -m1 -E '^FAIL' $(CHECK_BUILD)/bad.$(1).log)"; status=1; \
+  fi;
+gate_flat_bad = \
+  $(PYTHON) scripts/tie_output.py $(SLICE_BUILD)/final.v --module lpm_slice --net 'res_result[0]' \
+    -o $(CHECK_BUILD)/bad.gate-flat.v || status=1; \
+  $(call expect_bench_fail,gate-flat,^FAIL gate-flat test=workload: .*the bench printed BENCH FAIL,$(GATE_FLAT) \
+    --block-netlist $(CHECK_BUILD)/bad.gate-flat.v --work $(CHECK_BUILD)/bad.gate-flat --runs +test=workload) \
+  $(call expect_bench_fail,gate-flat-census,^FAIL gate-flat test=idle: .*lpm_slice with [0-9]+ census cells$(comma) the netlist has lpm_slice,\
+    $(GATE_FLAT) --block-netlist $(SLICE_BUILD)/final.v --work $(CHECK_BUILD)/bad.gate-flat-census --runs +test=idle --rtl-block)
+comma := ,
+check-gate-flat-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(gate_flat_bad) \
+	exit $$status
+
 # Each check on an input that it must reject: tight limits on the routed slice,
 # the hand-drawn TopMetal2 lines, chain listings one flop short and one flop
 # long, a slice netlist with one scan link tied high, and the RTL without
@@ -124,4 +160,5 @@ check-own-bad:
 	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power --reuse-traces --idle-limit 5) \
+	$(gate_flat_bad) \
 	exit $$status
