@@ -124,7 +124,7 @@ class Judge:
         found = CENSUS_LINE.match(text)
         if found:
             self.census.append((found.group(1), found.group(2), int(found.group(3))))
-        if self.written + len(text) + 1 <= self.limit:
+        if not self.dropped and self.written + len(text) + 1 <= self.limit:
             self.log.write(text + "\n")
             self.written += len(text) + 1
         else:
@@ -143,6 +143,8 @@ def verdict(name, judge, status, seconds, expected):
     problems = []
     if status is None:
         problems.append("time-out")
+    elif isinstance(status, str):
+        problems.append(status)
     elif status != 0:
         problems.append(f"the simulation ended with status {status}")
     if judge.error_count:
@@ -256,8 +258,12 @@ def main():
             out.write(f"cd {folder} && " + " ".join(shlex.quote(word) for word in command) + "\n")
         judge = Judge(os.path.join(folder, "sim.log"), args.log_limit)
         start = time.monotonic()
-        process = subprocess.Popen(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   text=True, errors="replace", start_new_session=True)
+        try:
+            process = subprocess.Popen(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                       text=True, errors="replace", start_new_session=True)
+        except OSError as problem:
+            judge.close()
+            return name, judge, f"the simulator did not start: {problem}", 0.0
         stopped = threading.Event()
 
         def stop():
