@@ -103,7 +103,7 @@ check-gate-flat:
 # A slice netlist whose buffer to res_result[0] is cut and the port tied low
 # must make the bench fail, and the slice RTL under the top netlist must fail
 # the cell census although its bench run passes. A bad case that fails for
-# another reason counts as passed.
+# another reason fails the target.
 # $(call expect_bench_fail,name,pattern,command)
 expect_bench_fail = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) passed a bad input"; status=1; \
