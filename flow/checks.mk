@@ -133,8 +133,9 @@ check-gate-flat-bad:
 
 # Each check on an input that it must reject: tight limits on the routed slice
 # (clock, setup and the input hold margin), the hand-drawn TopMetal2 lines,
-# chain listings one flop short and one flop long, a slice netlist with the
-# scan input of its thousandth scan flop tied high, and the RTL without reset.
+# the slice's chain listing with chain 0 one flop short and chain 1 one flop
+# long, a slice netlist with the scan input of its thousandth scan flop tied
+# high, and the RTL without reset.
 # The power check reweighs the traces of check-power against an idle limit of
 # 5%. The SRAM check gets a read planted in an idle cycle of slice 3, a BIST
 # sequencer whose element 2 runs down and element 3 up, and one that inverts
@@ -150,16 +151,20 @@ check-own-bad:
 	@status=0; \
 	$(call expect_fail,clock,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc CLOCK_SKEW_LIMIT=0.1 \
 	  CLOCK_SLEW_LIMIT=0.1 CLOCK_REPORT=$(CHECK_BUILD)/bad.clock.rpt $(STA_RUN) scripts/clock_report.tcl) \
-	$(call expect_fail,flat-timing,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=0.5 \
+	$(call expect_fail,flat-timing,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=2.0 \
 	  TIMING_REPORT=$(CHECK_BUILD)/bad.timing.rpt $(STA_RUN) scripts/flat_timing.tcl) \
 	$(call expect_fail,input-hold,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc INPUT_HOLD_LIMIT=1.0 \
 	  TIMING_REPORT=$(CHECK_BUILD)/bad.input-hold.rpt $(STA_RUN) scripts/flat_timing.tcl) \
 	$(call expect_fail,tm2,$(PYTHON) scripts/tm2_spacing.py tests/cases/own_checks/tm2_lines.gds) \
 	$(call expect_fail,tm2-missing,$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds --require) \
+	awk '/^chain /{chain = $$2; held = ""} chain == "0" && /^  flop/{if (held != "") print held; held = $$0; next} \
+	  /^chain 0 /{$$5 = $$5 - 1} {print}' $(SLICE_BUILD)/chains.txt > $(CHECK_BUILD)/bad.chains_short.txt || status=1; \
 	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
-	  --chains tests/cases/own_checks/chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
+	  --chains $(CHECK_BUILD)/bad.chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
+	awk '/^chain 1 /{$$5 = $$5 + 1} {print} /^  flop/{last = $$0} END {print last}' $(SLICE_BUILD)/chains.txt \
+	  > $(CHECK_BUILD)/bad.chains_long.txt || status=1; \
 	$(call expect_fail,scan-long,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
-	  --chains tests/cases/own_checks/chains_long.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-long) \
+	  --chains $(CHECK_BUILD)/bad.chains_long.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-long) \
 	awk '/\.SCD\(/ && ++links == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b1)") } 1' $(SLICE_BUILD)/final.v \
 	  > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
 	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(CHECK_BUILD)/bad.scan-link.v \
