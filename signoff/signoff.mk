@@ -16,6 +16,8 @@ signoff-early: slice-early top-early
 # The antenna deck runs on one core for most of an hour, so it runs beside the
 # rest and its result is read at the end.
 SIGNOFF_FLAGS ?=
+# The own checks run side by side, each simulation on two threads.
+OWN_JOBS ?= 3
 signoff: slice-build top-build
 	@mkdir -p $(CHECK_BUILD)
 	status=0; \
@@ -23,7 +25,7 @@ signoff: slice-build top-build
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram check-gate-flat \
+	$(MAKE) -k -j $(OWN_JOBS) --output-sync=target check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram check-gate-flat \
 	  check-bench check-assert \
 	  check-floorplan || status=1; \
 	$(MAKE) check-ir || status=1; \
