@@ -12,9 +12,11 @@ when they take something new), which was read against the requirements before
 the RTL changed. P9 to P12 came from a review of the third change (gates for
 ``update`` and the crossing's snapshot register, ``dispatch`` counters that
 load only when they move). P13 to P15 came from a review of the fourth change
-(the header and collector gates without the 8-cycle hold). High severity means wrong results, lost data or a missed target in
+(the header and collector gates without the 8-cycle hold). Q1 to Q10 came from
+the points that release 1.0 left open. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
-wrong.
+wrong. Low means that the design is right but a check, a view or the layout
+could let a fault pass or costs more than it needs.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +181,57 @@ wrong.
      - Sign-off's gate-level simulation from a random power-up state: a request bit of the crossing's snapshot register that powers up at 1 holds its own gate closed, and an engine whose slots power up free holds a random ``decode_valid``. The reset, low from time 0, acts only at a clock edge, so the first gives a random commit count after reset and the second a result without a header.
      - These gates are also open while their reset is asserted. Found by the sign-off command, not by the review.
      - Sign-off gate-level simulation (random start states), bench runs from random start states
+
+   * - Q1
+     - low
+     - The four-state ``resets`` run starts with ``clk`` stopped through the first reset. At the first edge the SRAM wrappers' ``port_switch`` assertion compared ``bist_en`` with a ``$past`` value from before any edge, which is unknown, and failed in all 16 wrappers at 214 ns. No port switched.
+     - The assertion spans two edges out of reset: ``bist_en`` may change only if neither port is selected at either edge.
+     - ``make check-assert`` (legal sequence from a stopped clock) and ``make check-assert-bad`` (four switches without a quiet edge)
+   * - Q2
+     - medium
+     - That ``resets`` run ended in ``BENCH PASS`` with 16 failed assertions, because the runners read the bench's verdict line. The power check's RTL runs ignored the exit status, and the BIST record and SRAM check saw only the bench's own error lines.
+     - Every runner judges a run by its exit status and its whole log (a failed assertion, ``$error`` or ``$fatal`` fails it), and a failed bench ends with ``$error``.
+     - ``make check-runners-bad`` (a planted failure of each kind in every runner)
+   * - Q3
+     - medium
+     - The chip drives the header inputs with no minimum delay. The header registers sit behind two clock gates, 0.22 ns after the mean arrival that the input budgets count from, and the top's hold repair stopped at its 0.05 ns margin, so flat hold at ``hdr_data[279]`` was 0.038 ns at the fast corner.
+     - The top's route stage gives every input port 0.1 ns of hold on the extracted routes in every mode.
+     - Own flat timing check, which fails an input under 0.075 ns (run record Top 12)
+   * - Q4
+     - low
+     - A lockup latch stood wherever a chain changed clock-gate branch, 2,705 in the block, with a tie cell each and a jump across each branch's extent, 276 mm of scan wire per slice.
+     - A latch only between the ``clk`` tree and the ring clock mux's tree (1 in the block), hold of the shift mode repaired between branches of one tree, and the next branch taken at its nearest end (86 mm per slice).
+     - Own scan shift check through every chain, sign-off slack in mode ``shift`` (run record Top 11)
+   * - Q5
+     - low
+     - Without ``scripts/scan_swap.tcl`` the slice floorplan went on with its flops unswapped, and without the stitch script the chains stayed open, each with only a message.
+     - Both stages stop with an error.
+     - Flow stage stamps, which list both scripts as inputs
+   * - Q6
+     - low
+     - Both ``bist`` runs injected the fault in bank 0, so a BIST that reported bank 0 whatever bank failed would pass.
+     - The injected bank follows the seed (bank 0 with seed 1, bank 3 with seed 2), and every read of ``BIST_RESULT`` must show that bank alone.
+     - Bench run ``bist``, own SRAM check with a sequencer that reports the wrong bank
+   * - Q7
+     - low
+     - The order and direction of the March C- elements were not checked, and the rule that no SRAM is selected in an idle cycle was checked only in two windows of the ``bist`` run.
+     - The SRAM monitor follows March C- at every macro's BIST pins and judges every cycle of every bench run against the keys, table writes and BIST runs in flight at the slice's ports.
+     - Own SRAM check on the RTL and both netlists, with a planted idle select and two broken sequencers
+   * - Q8
+     - low
+     - The scan check simulated shift only, so a broken capture path (a cut data input, an inverted scan select) would pass.
+     - A capture check loads random states through all chains, captures one cycle with random inputs and compares every captured bit with the synthesized netlist set to the same state.
+     - Own scan capture check, with a cut data input and an inverted scan select
+   * - Q9
+     - low
+     - The top's gate-level runs of the sign-off command simulate the slices as RTL, so no run had both routed netlists together.
+     - An own check runs every bench run on the routed top with the routed slice in each of the four places.
+     - Own flat gate-level check, with a cut slice output and the slice RTL in its place
+   * - Q10
+     - low
+     - Two bad inputs of the own scan check were chain listings of an old layout with 240 latches, so they failed for more than the one flop that they were meant to miss, and the timing bad case asked 0.5 ns of setup, which the new slice meets.
+     - The listings are written from the routed slice's chains, and the timing case asks 2 ns.
+     - ``make check-own-bad``
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -531,8 +531,11 @@ Twelve scan chains shift at 25 MHz on ``clk`` in mode ``shift``. Each slice has
 two, on its ``scan_in[1:0]`` and ``scan_out[1:0]``, and the top has four. The
 mapping to the top pins is given in the Kelpfish-LPM interface (Top ports).
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
-location after a first global placement, with chains balanced in length and
-lockup latches where a chain crosses between tree branches. ``scan_en`` gets its
+location after a first global placement, with chains balanced in length. A
+chain takes one clock-gate branch at a time, and a lockup latch stands only
+where it crosses from the ``clk`` tree to the tree of the ring clock mux.
+Between branches of one tree, hold is repaired under the shift constraints.
+``scan_en`` gets its
 own buffer tree. Every clock gate, in the wrappers and from synthesis, takes
 ``scan_en`` as its test enable, so that capture tests the enables, the
 ring domain runs on ``clk`` through ``lpm_clock_mux``, and the reset
