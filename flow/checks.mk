@@ -8,9 +8,10 @@ SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
-.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-xprop check-sram check-own-bad
+.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
+  check-xprop check-sram check-own-bad check-scan-capture-bad
 
-check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram
+check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram
 
 # flat loads
 flat_lpm_slice = FLAT_TOP=lpm_slice FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
@@ -72,6 +73,24 @@ check-scan:
 	  --work $(CHECK_BUILD)/scan.kelpfish_lpm || status=1; \
 	exit $$status
 
+# scan capture: random states loaded through the chains, one capture cycle, and
+# every unloaded bit against the synthesized netlist clocked once from the same
+# state and inputs
+SCAN_CAPTURE_PATTERNS ?= 256
+# $(call scan_capture_slice,netlist,work,patterns)
+scan_capture_slice = SIM=$(SIM) $(PYTHON) scripts/scan_capture.py --top lpm_slice --design designs/lpm_slice.json \
+  --netlist $(1) --reference $(SLICE_BUILD)/synth.v --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
+  --patterns $(3) --work $(2)
+check-scan-capture:
+	@status=0; \
+	$(call scan_capture_slice,$(SLICE_BUILD)/final.v,$(CHECK_BUILD)/capture.lpm_slice,$(SCAN_CAPTURE_PATTERNS)) || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/scan_capture.py --top kelpfish_lpm --design design.json \
+	  --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	  --reference $(TOP_BUILD)/synth.v --reference $(SLICE_BUILD)/synth.v \
+	  --chains $(TOP_BUILD)/chains.txt --slice-chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
+	  --patterns $(SCAN_CAPTURE_PATTERNS) --work $(CHECK_BUILD)/capture.kelpfish_lpm || status=1; \
+	exit $$status
+
 # no unknown control output after reset, on the RTL and on the final netlists
 check-xprop:
 	@status=0; \
@@ -98,9 +117,9 @@ check-sram:
 # idle one.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
-    echo "check-own-bad: $(1) passed a bad input"; status=1; \
+    echo "$@: $(1) passed a bad input"; status=1; \
   else \
-    echo "check-own-bad: $(1) failed as it should: $$(grep -m1 -E '^FAIL' $(CHECK_BUILD)/bad.$(1).log)"; \
+    echo "$@: $(1) failed as it should: $$(grep -m1 -E '^FAIL' $(CHECK_BUILD)/bad.$(1).log)"; \
   fi;
 check-own-bad:
 	@mkdir -p $(CHECK_BUILD)
@@ -124,4 +143,19 @@ check-own-bad:
 	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power --reuse-traces --idle-limit 5) \
+	exit $$status
+
+# The capture check on slice netlists with one planted fault each: the data
+# input of a flop that every capture clocks left open, and the scan select of a
+# flop in the middle of the first chain inverted.
+SCAN_CAPTURE_BAD_PATTERNS ?= 4
+check-scan-capture-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for fault in cut-data invert-select; do \
+	  $(PYTHON) scripts/scan_fault.py $$fault --netlist $(SLICE_BUILD)/final.v --chains $(SLICE_BUILD)/chains.txt \
+	    --output $(CHECK_BUILD)/bad.capture-$$fault.v || status=1; \
+	done; \
+	$(call expect_fail,capture-cut-data,$(call scan_capture_slice,$(CHECK_BUILD)/bad.capture-cut-data.v,$(CHECK_BUILD)/bad.capture-cut-data,$(SCAN_CAPTURE_BAD_PATTERNS))) \
+	$(call expect_fail,capture-invert-select,$(call scan_capture_slice,$(CHECK_BUILD)/bad.capture-invert-select.v,$(CHECK_BUILD)/bad.capture-invert-select,$(SCAN_CAPTURE_BAD_PATTERNS))) \
 	exit $$status
