@@ -23,7 +23,8 @@ signoff: slice-build top-build
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k check-clock check-flat-timing check-tm2 check-power check-scan check-xprop check-sram check-floorplan || status=1; \
+	$(MAKE) -k check-clock check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram \
+	  check-floorplan || status=1; \
 	$(MAKE) check-ir || status=1; \
 	wait $$antenna_job || status=1; \
 	cat $(CHECK_BUILD)/check-antenna.out; \
