@@ -1076,7 +1076,10 @@ passes a lockup latch, open while ``clk`` is low, which adds no shift cycle. The
 order of each chain is listed with the layout of its level
 (``build/<level>/chains.txt``). The project's scan check shifted every bit of
 every chain through the final netlists of the build of 71dc5db with none wrong
-(Own checks 4). Capture is not simulated.
+(Own checks 4). The capture check loaded 256 random states a level through the
+chains of the release 1.0 layouts, captured once with random inputs, and found
+every unloaded bit equal to the synthesized netlist clocked from the same state
+(Scan capture run 1).
 
 .. list-table:: Scan chains, 12 chains and 2705 lockup latches in all, build of 71dc5db
    :header-rows: 1
