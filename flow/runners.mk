@@ -75,8 +75,10 @@ check-runners-bad:
 	  --log $(RUNNER_BUILD)/xprop/xprop.log) \
 	$(call expect_plant,xprop-netlist,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
 	  --log $(RUNNER_BUILD)/xprop-netlist/xprop.log --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v) \
-	$(call expect_plant,gate-flat,$(GATE_FLAT) --sim "$(SIM_FOUR_STATE) $(PLANT)" --block-netlist $(SLICE_BUILD)/final.v \
-	  --work $(RUNNER_BUILD)/gate-flat --runs $(PLANT_RUN)) \
+	$(call expect_plant,gate-flat,$(GATE_FLAT) --sim "$(SIM_FOUR_STATE) $(abspath $(PLANT))" \
+	  --block-netlist $(SLICE_BUILD)/final.v --work $(RUNNER_BUILD)/gate-flat --runs $(PLANT_RUN)) \
+	$(call expect_plant,scan-capture,$(call scan_capture_slice,$(SLICE_BUILD)/final.v,$(RUNNER_BUILD)/scan-capture,4) \
+	  --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=lpm_slice $(abspath $(PLANT))") \
 	$(call expect_plant,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=lpm_slice $(PLANT)" \
 	  --work $(RUNNER_BUILD)/scan) \
