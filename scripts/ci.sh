@@ -27,8 +27,11 @@ step() {
 ( step signoff-bench make signoff-bench; echo "$passed $failed $failures" > build/ci/signoff.result ) &
 bench_job=$!
 
-# flow at full size at every level, its gates, equivalence and early sign-off
-for target in slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early handoff check-views-bad check-floorplan check-floorplan-bad; do
+# the bench's runs in the four-state simulator and the port switch bench,
+# then the flow at full size at every level, its gates, equivalence and early
+# sign-off
+for target in check-bench check-assert check-assert-bad slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early \
+    handoff check-views-bad check-floorplan check-floorplan-bad; do
   step $target make $target
 done
 
