@@ -7,19 +7,19 @@ kelpfish_lpm,bench_quarter_end_ns,204321
 kelpfish_lpm,bench_quarter_start_ns,156321
 kelpfish_lpm,bench_workload_end_ns,204921
 kelpfish_lpm,bench_workload_start_ns,156921
-kelpfish_lpm,cell_area_um2,512483
+kelpfish_lpm,cell_area_um2,493669
 kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
-kelpfish_lpm,excepted_endpoints,2594
+kelpfish_lpm,excepted_endpoints,2592
 kelpfish_lpm,exceptions,15
-kelpfish_lpm,hold_slack_ns,0.039029
+kelpfish_lpm,hold_slack_ns,0.082453
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,74.694
-kelpfish_lpm,setup_slack_ns,1.02533
-kelpfish_lpm,synth_cells,12836
-kelpfish_lpm,timed_endpoints,39770
-kelpfish_lpm,wire_length_um,2.33044e+06
+kelpfish_lpm,power_mw,71.0467
+kelpfish_lpm,setup_slack_ns,1.44743
+kelpfish_lpm,synth_cells,12848
+kelpfish_lpm,timed_endpoints,38030
+kelpfish_lpm,wire_length_um,2.14467e+06
 lpm_slice,bench_cycles,25975
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
@@ -28,15 +28,15 @@ lpm_slice,bench_quarter_end_ns,204321
 lpm_slice,bench_quarter_start_ns,156321
 lpm_slice,bench_workload_end_ns,204921
 lpm_slice,bench_workload_start_ns,156921
-lpm_slice,cell_area_um2,462921
+lpm_slice,cell_area_um2,435501
 lpm_slice,core_area_um2,1.33179e+06
 lpm_slice,die_area_um2,1.34211e+06
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,6
-lpm_slice,hold_slack_ns,0.076949
+lpm_slice,hold_slack_ns,0.087287
 lpm_slice,period_ns,8
-lpm_slice,power_mw,14.0588
-lpm_slice,setup_slack_ns,0.112851
+lpm_slice,power_mw,13.405
+lpm_slice,setup_slack_ns,0.442552
 lpm_slice,synth_cells,15574
-lpm_slice,timed_endpoints,32656
-lpm_slice,wire_length_um,1.77932e+06
+lpm_slice,timed_endpoints,31063
+lpm_slice,wire_length_um,1.53462e+06
