@@ -559,8 +559,9 @@ class Figures:
         except (KeyError, ValueError):
             raise Missing(f"{units}: cannot read the totals by block")
         names = sorted({block for runs in blocks.values() for block in runs}, key=lambda block: (block != "top", block))
-        rows = [[f"``{run}``", *(f"{blocks[run][block]:.2f}" for block in names), f"{sum(blocks[run].values()):.2f}"]
-                for run, _ in RUNS if run in blocks]
+        # the breakdown names its runs by load (full, quarter, idle)
+        rows = [[f"``{run}``", *(f"{blocks[load][block]:.2f}" for block in names), f"{sum(blocks[load].values()):.2f}"]
+                for run, load in RUNS if load in blocks]
         if len(rows) != len(RUNS):
             raise Missing(f"{units}: not every run is there")
         table(self.caption("Standard-cell power by block (mW), typical corner"), ["Run", *names, "All"], rows)
