@@ -10,14 +10,14 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit 71dc5db, whose layouts release 1.0 carries. Every table
+clean build of commit af88cc4, which is release 1.1. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
 folder and names that build in its caption.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of 71dc5db
+.. list-table:: Outline of the final layout, build of af88cc4
    :header-rows: 1
 
    * - Item
@@ -43,7 +43,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 71dc5db
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of af88cc4
    :header-rows: 1
 
    * - Side
@@ -197,13 +197,14 @@ constraints, while the sign-off configuration states 3.2 ns for ``scan_in`` and
 The slack is the lowest that the sign-off timing of the top lists for a path
 from an input port or at an output port, over the slow and fast corners. Of
 ``hdr_data``, 224 bits are read by no key kind and have no path (the
-Kelpfish-LPM interface, Key kinds and extraction). The smallest margin is the
-hold of the header inputs at the fast corner. The project's flat timing check,
-whose reference register may lie in a slice, finds 0.038 ns (``func``) and
-0.041 ns (``shift``, ``capture``) of hold at ``hdr_data`` at the fast corner
-(Own checks 4).
+Kelpfish-LPM interface, Key kinds and extraction). The layout gives every input
+port at least 0.1 ns of hold at the fast corner in every mode, measured on the
+extracted routes of the top. The project's flat timing check, whose reference
+register may lie in a slice, holds every input to at least 0.075 ns and finds
+0.158 ns (``func``) and 0.102 ns (``shift``, ``capture``) at ``ring_in_data[3]``
+(Own checks 5).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 71dc5db
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of af88cc4
    :header-rows: 1
 
    * - Port
@@ -215,61 +216,61 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.622 (slow)
-     - 0.057 (fast)
+     - 2.735 (slow)
+     - 0.188 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.667 (slow)
-     - 0.067 (fast)
+     - 2.837 (slow)
+     - 0.178 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.608 (slow)
-     - 0.071 (fast)
+     - 2.765 (slow)
+     - 0.166 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.420 (slow)
-     - 0.174 (fast)
+     - 1.447 (slow)
+     - 0.256 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.025 (slow)
-     - 0.149 (fast)
+     - 1.537 (slow)
+     - 0.265 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.409 (slow)
-     - 0.167 (fast)
+     - 20.456 (slow)
+     - 0.146 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.397 (slow)
-     - 0.244 (fast)
+     - 20.501 (slow)
+     - 0.206 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.468 (slow)
-     - 0.224 (fast)
+     - 20.673 (slow)
+     - 0.172 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 7.135 (slow)
+     - 7.040 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.781 (slow)
+     - 6.701 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -281,8 +282,8 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.866 (slow)
-     - 0.184 (fast)
+     - 2.145 (slow)
+     - 0.190 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -293,44 +294,44 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.031 (slow)
-     - 0.455 (fast)
+     - 2.449 (slow)
+     - 0.368 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.644 (slow)
-     - 0.226 (fast)
+     - 2.738 (slow)
+     - 0.203 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.795 (slow)
-     - 0.241 (fast)
+     - 2.780 (slow)
+     - 0.204 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.963 (slow)
-     - 0.250 (fast)
+     - 2.929 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.144 (slow)
-     - 0.255 (fast)
+     - 19.778 (slow)
+     - 0.328 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.380 (slow)
-     - 0.370 (fast)
+     - 20.548 (slow)
+     - 0.324 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.454 (slow)
-     - 0.343 (fast)
+     - 20.059 (slow)
+     - 0.453 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -339,7 +340,7 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 71dc5db
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of af88cc4
    :header-rows: 1
 
    * - Port
@@ -351,32 +352,32 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.614 (slow)
-     - 0.057 (fast)
+     - 34.729 (slow)
+     - 0.188 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.659 (slow)
-     - 0.068 (fast)
+     - 34.832 (slow)
+     - 0.179 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.600 (slow)
-     - 0.071 (fast)
+     - 34.759 (slow)
+     - 0.166 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.412 (slow)
-     - 0.174 (fast)
+     - 33.442 (slow)
+     - 0.256 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.017 (slow)
-     - 0.149 (fast)
+     - 33.532 (slow)
+     - 0.265 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -387,20 +388,20 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.314 (slow)
-     - 0.098 (fast)
+     - 20.368 (slow)
+     - 0.090 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.301 (slow)
-     - 0.174 (fast)
+     - 20.413 (slow)
+     - 0.150 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.373 (slow)
-     - 0.155 (fast)
+     - 20.585 (slow)
+     - 0.116 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -423,8 +424,8 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.058 (slow)
-     - 0.184 (fast)
+     - 27.339 (slow)
+     - 0.190 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -435,53 +436,53 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.039 (slow)
-     - 0.454 (fast)
+     - 34.455 (slow)
+     - 0.368 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.652 (slow)
-     - 0.225 (fast)
+     - 34.743 (slow)
+     - 0.203 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.803 (slow)
-     - 0.241 (fast)
+     - 34.785 (slow)
+     - 0.203 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.971 (slow)
-     - 0.250 (fast)
+     - 34.934 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.073 (slow)
-     - 0.255 (fast)
+     - 19.729 (slow)
+     - 0.329 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.309 (slow)
-     - 0.370 (fast)
+     - 20.499 (slow)
+     - 0.325 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.383 (slow)
-     - 0.343 (fast)
+     - 20.010 (slow)
+     - 0.454 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.490 (slow)
-     - 0.429 (fast)
+     - 26.953 (slow)
+     - 0.395 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 71dc5db
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of af88cc4
    :header-rows: 1
 
    * - Port
@@ -493,32 +494,32 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.614 (slow)
-     - 0.057 (fast)
+     - 34.729 (slow)
+     - 0.188 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.659 (slow)
-     - 0.068 (fast)
+     - 34.832 (slow)
+     - 0.179 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.600 (slow)
-     - 0.071 (fast)
+     - 34.759 (slow)
+     - 0.166 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.412 (slow)
-     - 0.174 (fast)
+     - 33.442 (slow)
+     - 0.256 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.017 (slow)
-     - 0.149 (fast)
+     - 33.532 (slow)
+     - 0.265 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -529,31 +530,31 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.314 (slow)
-     - 0.098 (fast)
+     - 20.368 (slow)
+     - 0.090 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.301 (slow)
-     - 0.174 (fast)
+     - 20.413 (slow)
+     - 0.150 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.373 (slow)
-     - 0.155 (fast)
+     - 20.585 (slow)
+     - 0.116 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.405 (slow)
+     - 3.522 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.084 (slow)
+     - 2.338 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -565,8 +566,8 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.058 (slow)
-     - 0.184 (fast)
+     - 27.339 (slow)
+     - 0.190 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -577,53 +578,53 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.039 (slow)
-     - 0.454 (fast)
+     - 34.455 (slow)
+     - 0.368 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.652 (slow)
-     - 0.225 (fast)
+     - 34.743 (slow)
+     - 0.203 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.803 (slow)
-     - 0.241 (fast)
+     - 34.785 (slow)
+     - 0.203 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.971 (slow)
-     - 0.250 (fast)
+     - 34.934 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.073 (slow)
-     - 0.255 (fast)
+     - 19.729 (slow)
+     - 0.329 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.309 (slow)
-     - 0.370 (fast)
+     - 20.499 (slow)
+     - 0.325 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.383 (slow)
-     - 0.343 (fast)
+     - 20.010 (slow)
+     - 0.454 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.490 (slow)
-     - 0.429 (fast)
+     - 26.953 (slow)
+     - 0.395 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 71dc5db
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of af88cc4
    :header-rows: 1
 
    * - Mode
@@ -634,43 +635,43 @@ whose reference register may lie in a slice, finds 0.038 ns (``func``) and
    * - func
      - slow
      - clk
-     - ``u_hdr_in.u_skid.out_data[284]$_DFFE_PP_/CLK``
-     - 3.283
+     - ``u_ring_cdc.holding[40]$_DFFE_PP0P_/CLK``
+     - 2.778
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.ring_out_data[3]$_DFF_PP0_/CLK``
-     - 1.693
+     - ``u_ring_node.ring_out_data[7]$_DFF_PP0_/CLK``
+     - 1.464
    * - func
      - fast
      - clk
-     - ``scan_lockup_3_52/GATE_N``
-     - 1.366
+     - ``u_spine_pipe.slice_key_word[196]$_DFFE_PP_/CLK``
+     - 1.153
    * - func
      - fast
      - ring_clk
-     - ``u_ring_node.frame_register[3]$_DFFE_PP_/CLK``
-     - 0.671
+     - ``u_ring_cdc.entry[107]$_DFFE_PP_/CLK``
+     - 0.603
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.slice_upd_root[1]$_DFFE_PP0P_/CLK``
-     - 3.291
+     - ``u_spine_pipe.res_word_mid[39]$_DFFE_PP_/CLK``
+     - 2.783
    * - shift
      - fast
      - clk
-     - ``u_hdr_in.u_skid.skid_data[35]$_DFFE_PP_/CLK``
-     - 1.367
+     - ``u_hdr_in.u_skid.out_data[173]$_DFFE_PP_/CLK``
+     - 1.153
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.slice_upd_root[1]$_DFFE_PP0P_/CLK``
-     - 3.291
+     - ``u_spine_pipe.res_word_mid[39]$_DFFE_PP_/CLK``
+     - 2.783
    * - capture
      - fast
      - clk
-     - ``u_hdr_in.u_skid.skid_data[35]$_DFFE_PP_/CLK``
-     - 1.367
+     - ``u_hdr_in.u_skid.out_data[173]$_DFFE_PP_/CLK``
+     - 1.153
 
 Clocks
 ------
@@ -687,7 +688,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 71dc5db
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of af88cc4
    :header-rows: 1
 
    * - Mode
@@ -698,39 +699,39 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.754 to 3.587
-     - 2.839 to 3.259
-     - 0.542
+     - 2.382 to 2.983
+     - 2.455 to 2.805
+     - 0.350
      - 21541
    * - func
      - fast
-     - 1.186 to 1.530
-     - 1.229 to 1.417
-     - 0.219
+     - 1.019 to 1.279
+     - 1.048 to 1.202
+     - 0.154
      - 21541
    * - shift
      - slow
-     - 2.754 to 3.587
-     - 2.839 to 3.259
-     - 0.542
+     - 2.382 to 2.983
+     - 2.455 to 2.805
+     - 0.350
      - 22084
    * - shift
      - fast
-     - 1.186 to 1.530
-     - 1.229 to 1.417
-     - 0.219
+     - 1.019 to 1.279
+     - 1.048 to 1.202
+     - 0.154
      - 22084
    * - capture
      - slow
-     - 2.754 to 3.587
-     - 2.839 to 3.259
-     - 0.542
+     - 2.382 to 2.983
+     - 2.455 to 2.805
+     - 0.350
      - 22084
    * - capture
      - fast
-     - 1.186 to 1.530
-     - 1.229 to 1.417
-     - 0.219
+     - 1.019 to 1.279
+     - 1.048 to 1.202
+     - 0.154
      - 22084
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
@@ -740,7 +741,7 @@ The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 71dc5db
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of af88cc4
    :header-rows: 1
 
    * - Mode
@@ -752,32 +753,32 @@ register of the port budget section.
      - slow
      - ``ring_clk``
      - 543
-     - 1.465 to 1.760
+     - 1.261 to 1.534
    * - func
      - fast
      - ``ring_clk``
      - 543
-     - 0.628 to 0.748
+     - 0.547 to 0.657
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 543
-     - 2.986 to 3.442
+     - 2.509 to 2.913
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 543
-     - 1.283 to 1.472
+     - 1.073 to 1.239
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 543
-     - 2.986 to 3.442
+     - 2.509 to 2.913
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 543
-     - 1.283 to 1.472
+     - 1.073 to 1.239
 
 Supply
 ------
@@ -790,7 +791,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of 71dc5db
+.. list-table:: Supply taps, build of af88cc4
    :header-rows: 1
 
    * - Rail
@@ -832,43 +833,43 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 71dc5db
+.. list-table:: Load of the drop analysis at full load, typical corner, build of af88cc4
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 16.60
+     - 15.62
      -
    * - ``g_slice[0].u_slice``
-     - 22.95
+     - 21.96
      - 7.99
    * - ``g_slice[1].u_slice``
-     - 14.25
+     - 13.63
      - 3.36
    * - ``g_slice[2].u_slice``
-     - 1.37
+     - 1.35
      - 0.02
    * - ``g_slice[3].u_slice``
-     - 0.34
+     - 0.35
      - 0.01
    * - Block
-     - 55.51
+     - 52.91
      - 11.38
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 71dc5db
+.. list-table:: Supply current of each rail at 1.20 V, build of af88cc4
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 55.51
-     - 46.3
+     - 52.91
+     - 44.1
    * - 1.25 times full load
-     - 69.39
-     - 57.8
+     - 66.14
+     - 55.1
 
 The static drop is measured from the taps at the typical corner with the
 activity of the ``workload`` run. The top's analysis joins the supply pins of
@@ -878,7 +879,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 71dc5db
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of af88cc4
    :header-rows: 1
 
    * - Rail
@@ -887,28 +888,28 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - Flat, worst copy, full load
      - Flat, worst copy, 1.25 times
    * - VDD
-     - 5.26 (0.438%) in ``g_slice[0].u_slice``
-     - 3.72 (0.310%)
-     - 8.90 (0.742%) in ``g_slice[0].u_slice``
-     - 11.13 (0.928%)
+     - 3.61 (0.301%) in ``g_slice[0].u_slice``
+     - 3.50 (0.292%)
+     - 7.11 (0.593%) in ``g_slice[0].u_slice``
+     - 8.89 (0.741%)
    * - VSS
-     - 3.70 (0.308%) in ``g_slice[0].u_slice``
-     - 4.18 (0.348%)
-     - 7.88 (0.656%) in ``g_slice[0].u_slice``
-     - 9.85 (0.821%)
+     - 2.25 (0.188%) in ``g_slice[0].u_slice``
+     - 4.02 (0.335%)
+     - 6.28 (0.523%) in ``g_slice[0].u_slice``
+     - 7.84 (0.654%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of 71dc5db.
+at its supply pins. The drop check wrote them on the build of af88cc4.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of 71dc5db
+   ``VDD`` drop at full load, build of af88cc4
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of 71dc5db
+   ``VSS`` drop at full load, build of af88cc4
 
 Power
 -----
@@ -926,7 +927,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 71dc5db
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of af88cc4
    :header-rows: 1
 
    * - Run
@@ -937,22 +938,54 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 44.10
+     - 41.51
      -
      -
      - 11.39
    * - ``quarter``
      - quarter
-     - 15.58
-     - 35.3%
+     - 14.96
+     - 36.0%
      - at most 40%
-     - 1.66
+     - 1.67
    * - ``idle``
      - idle
-     - 2.24
-     - 5.1%
+     - 2.40
+     - 5.8%
      - at most 15%
      - 0.02
+
+.. list-table:: Standard-cell power by block (mW), typical corner, build of af88cc4
+   :header-rows: 1
+
+   * - Run
+     - top
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+     - All
+   * - ``workload``
+     - 15.38
+     - 14.09
+     - 10.37
+     - 1.33
+     - 0.34
+     - 41.51
+   * - ``quarter``
+     - 6.81
+     - 8.12
+     - 0.02
+     - 0.01
+     - 0.01
+     - 14.96
+   * - ``idle``
+     - 2.36
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 2.40
 
 Resets
 ------
@@ -1071,17 +1104,19 @@ and the resets then reach every register within 8.0 ns.
 
 Bits ``2s+1:2s`` of ``scan_in`` and ``scan_out`` serve slice ``s`` and bits 11:8
 the top (the Kelpfish-LPM interface, Top ports). A chain shifts as many cycles as
-it has flip-flops. Where it crosses from one clock tree branch to another it
-passes a lockup latch, open while ``clk`` is low, which adds no shift cycle. The
-order of each chain is listed with the layout of its level
-(``build/<level>/chains.txt``). The project's scan check shifted every bit of
-every chain through the final netlists of the build of 71dc5db with none wrong
-(Own checks 4). The capture check loaded 256 random states a level through the
-chains of the release 1.0 layouts, captured once with random inputs, and found
-every unloaded bit equal to the synthesized netlist clocked from the same state
-(Scan capture run 1).
+it has flip-flops. A chain takes one clock-gate branch at a time. The one
+lockup latch of the block stands in the top's chain 3, where it crosses from
+the ``clk`` tree to the ring domain's tree behind the clock mux. It is open
+while ``clk`` is low and adds no shift cycle. Between branches of one tree the
+shift relies on the hold repair of the layout. The order of each chain is
+listed with the layout of its level (``build/<level>/chains.txt``). The
+project's scan check shifted every bit of every chain through the final
+netlists of the build of af88cc4 with none wrong, and the capture check loaded
+256 random states a level through the chains, captured once with random
+inputs, and found every unloaded bit equal to the synthesized netlist clocked
+from the same state (Own checks 5).
 
-.. list-table:: Scan chains, 12 chains and 2705 lockup latches in all, build of 71dc5db
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of af88cc4
    :header-rows: 1
 
    * - Pins
@@ -1091,51 +1126,51 @@ every unloaded bit equal to the synthesized netlist clocked from the same state
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``g_slice[0].u_slice`` chain 0
      - 2094
-     - 258
+     - 0
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``g_slice[0].u_slice`` chain 1
      - 2095
-     - 273
+     - 0
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``g_slice[1].u_slice`` chain 0
      - 2094
-     - 258
+     - 0
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``g_slice[1].u_slice`` chain 1
      - 2095
-     - 273
+     - 0
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``g_slice[2].u_slice`` chain 0
      - 2094
-     - 258
+     - 0
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``g_slice[2].u_slice`` chain 1
      - 2095
-     - 273
+     - 0
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``g_slice[3].u_slice`` chain 0
      - 2094
-     - 258
+     - 0
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``g_slice[3].u_slice`` chain 1
      - 2095
-     - 273
+     - 0
    * - ``scan_in[8]``, ``scan_out[8]``
      - top chain 0
      - 1324
-     - 167
+     - 0
    * - ``scan_in[9]``, ``scan_out[9]``
      - top chain 1
      - 1324
-     - 149
+     - 0
    * - ``scan_in[10]``, ``scan_out[10]``
      - top chain 2
      - 1324
-     - 91
+     - 0
    * - ``scan_in[11]``, ``scan_out[11]``
      - top chain 3
      - 1324
-     - 174
+     - 1
 
 Memory BIST is started over the ring, as described under BIST, and needs no
 test pin.
@@ -1243,8 +1278,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-8.66 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-6.61 ns for ``clk`` there (layouts of the build of 71dc5db).
+8.89 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+6.17 ns for ``clk`` there (layouts of the build of af88cc4).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
