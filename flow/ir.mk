@@ -11,8 +11,10 @@ IR_LIMIT_PCT ?= 2.0
 IR_SHARE_PCT ?= 0.8
 IR_SCALE ?= 1.25
 IR_THREADS ?= 4
-# maps for the hand-off
-IR_MAPS ?= runs
+# Maps for the hand-off go into the build, so that a sign-off run leaves the
+# checkout clean and the hand-off manifest names a clean commit. The committed
+# copies in runs/ are taken from there.
+IR_MAPS ?= $(CHECK_BUILD)/ir-maps
 IR_RUN = IR_BUILD=$(IR_BUILD) IR_SAIF=$(IR_SAIF) IR_SCOPE=$(IR_SCOPE) IR_COPIES="$(IR_COPIES)" \
   IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_SHARE_PCT=$(IR_SHARE_PCT) IR_SCALE=$(IR_SCALE) SLICE_KIT=$(SLICE_KIT) \
   $(call PNR_RUN_ON,$(IR_THREADS)) scripts/ir_flat.tcl
