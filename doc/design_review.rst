@@ -12,8 +12,8 @@ when they take something new), which was read against the requirements before
 the RTL changed. P9 to P12 came from a review of the third change (gates for
 ``update`` and the crossing's snapshot register, ``dispatch`` counters that
 load only when they move). P13 to P15 came from a review of the fourth change
-(the header and collector gates without the 8-cycle hold). Q1 to Q10 came from
-the points that release 1.0 left open. High severity means wrong results, lost data or a missed target in
+(the header and collector gates without the 8-cycle hold). Q1 to Q13 came from
+the points that release 1.0 left open and from the work on release 1.1. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -232,6 +232,22 @@ could let a fault pass or costs more than it needs.
      - Two bad inputs of the own scan check were chain listings of an old layout with 240 latches, so they failed for more than the one flop that they were meant to miss, and the timing bad case asked 0.5 ns of setup, which the new slice meets.
      - The listings are written from the routed slice's chains, and the timing case asks 2 ns.
      - ``make check-own-bad``
+
+   * - Q11
+     - low
+     - With the new chains the top's setup repair, which kept only 0.2 ns in hand, left a clock-gate enable in ``update`` at +0.786 ns, its logic driving 0.1 pF with 1.7 ns slews.
+     - The top's repair keeps 1.2 ns in hand (top setup +1.447 ns in sign-off, against +1.025 ns at release 1.0).
+     - Sign-off slack of the top (run record Top 11)
+   * - Q12
+     - low
+     - The integration figures looked up the power breakdown's runs by trace name, while the breakdown names them by load, so the table of power by block could not be printed.
+     - The figures read the runs by load name.
+     - ``make integration-figures`` on the release 1.1 build, ``make integration-figures-bad``
+   * - Q13
+     - low
+     - The drop check wrote its maps into ``runs/`` of the checkout, so a hand-off made after ``make signoff`` in the same checkout named its commit with ``-dirty``.
+     - The maps go into the build, and the committed copies are taken from there.
+     - The commit field of the hand-off manifests
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -28,3 +28,9 @@ kelpfish_lpm-10-clock-balance,kelpfish_lpm,09dcfed,final,1.125,0.000,0.050,,,,"o
 own-checks-4,kelpfish_lpm,71dc5db,final,0.257,0.000,0.038,,0,,"clean build; quarter 35.3%, idle 5.1%; flat insertion 3.587 ns, skew 0.542 ns; ring_clk 1.760 ns; IR 0.928% at 1.25x; 12 chains shift; SRAM selects; antenna deck clean on both levels"
 lpm_slice-12-record,lpm_slice,71dc5db,final,0.113,0.000,0.077,0,0,462921,"signoff --record on the clean build of 71dc5db: PASS, figures unchanged from run 11"
 kelpfish_lpm-11-record,kelpfish_lpm,71dc5db,final,1.025,0.000,0.039,0,0,512483,"signoff --record on the clean build of 71dc5db: PASS in one run, LVS and DRC included"
+kelpfish_lpm-11-scan-chains,kelpfish_lpm,80e34cb,final,1.551,0.000,0.073,,,,"lockup latches only between clock roots: 2,705 to 1 in the block; scan wire 276.2 to 85.9 mm a slice, 259.4 to 152.9 mm at the top; hold repaired under the shift constraints; top setup margin 1.2 ns"
+kelpfish_lpm-12-port-hold,kelpfish_lpm,80e34cb,final,1.551,0.000,0.073,,,,"every input port 0.1 ns hold on the extracted routes in every mode; flat input hold at fast 0.038 to 0.158 ns (func), 0.041 to 0.102 ns (shift, capture)"
+lpm_slice-13-record,lpm_slice,aa047e8,final,0.443,0.000,0.087,0,0,435501,"release 1.1: make signoff --record on a clean checkout with an empty build: PASS"
+kelpfish_lpm-13-record,kelpfish_lpm,aa047e8,final,1.447,0.000,0.082,0,0,493669,"release 1.1: make signoff --record on a clean checkout with an empty build: PASS in one run, LVS and DRC included"
+own-checks-5,kelpfish_lpm,aa047e8,final,0.507,0.000,0.073,,0,,"release 1.1 build; quarter 36.0%, idle 5.8%; flat insertion 2.983 ns, skew 0.350 ns; input hold 0.102 ns; IR 0.741% at 1.25x; 12 chains shift and capture; SRAM selects every cycle; gate-level flat; antenna deck clean"
+lpm_slice-14-release,lpm_slice,af88cc4,final,0.443,0.000,0.087,0,0,435501,"release 1.1: signoff --release PASS, record 22 of 22"
