@@ -1296,7 +1296,10 @@ bit of ``scan_in`` and at ``scan_en``, an arc from ``clk`` at every bit of
 Status
 ------
 
-Release 1.0 (commit dfc6d07) is signed off. Both levels give ``SIGNOFF PASS``
-in the sign-off command's release runs on the clean build of 71dc5db, whose
-layouts the release carries, and the project's own checks pass on the same
-layouts (Release 1.0, Own checks 4).
+Release 1.1 (commit af88cc4) is signed off. Both levels give ``SIGNOFF PASS``
+in the sign-off command's record runs and release runs on the clean build of
+the release, and the project's own checks pass on the same layouts (Release
+1.1, Own checks 5). Release 1.0 (commit dfc6d07) was signed off on the layouts
+of the build of 71dc5db (Release 1.0, Own checks 4). The two releases have the
+same logic. Release 1.1 has one lockup latch in place of 2,705, at least 0.1
+ns of hold at every input port in the layout and the test-mode views.

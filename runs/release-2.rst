@@ -44,7 +44,16 @@ aa047e8, on a build folder that started empty, in this order.
        PASS  record       22 of 22 items passed, 0 s
        SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-TOP_RELEASE
+       signoff run signoff/kelpfish_lpm.toml --release --out build/signoff/kelpfish_lpm-release
+       PASS  gatesim      24 of 24 items passed, 440 s
+       PASS  drc          3 of 3 items passed, 1133 s
+       PASS  mutants      2 of 2 items passed, 1224 s
+       PASS  lvs          10 of 10 items passed, 1254 s
+       PASS  levels       1 of 1 items passed, 0 s
+       PASS  record       23 of 23 items passed, 0 s
+       SIGNOFF PASS kelpfish_lpm: 31 passed; not applicable: frozen, rebuilt, faults
+
+   The slice's release run took 8 minutes and the top's 21.
 
    Both reports carry ``"release": true`` and the verdict ``PASS``. In the
    release runs the DRC check leaves out the kit's extra rules for a design of

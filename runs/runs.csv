@@ -34,3 +34,4 @@ lpm_slice-13-record,lpm_slice,aa047e8,final,0.443,0.000,0.087,0,0,435501,"releas
 kelpfish_lpm-13-record,kelpfish_lpm,aa047e8,final,1.447,0.000,0.082,0,0,493669,"release 1.1: make signoff --record on a clean checkout with an empty build: PASS in one run, LVS and DRC included"
 own-checks-5,kelpfish_lpm,aa047e8,final,0.507,0.000,0.073,,0,,"release 1.1 build; quarter 36.0%, idle 5.8%; flat insertion 2.983 ns, skew 0.350 ns; input hold 0.102 ns; IR 0.741% at 1.25x; 12 chains shift and capture; SRAM selects every cycle; gate-level flat; antenna deck clean"
 lpm_slice-14-release,lpm_slice,af88cc4,final,0.443,0.000,0.087,0,0,435501,"release 1.1: signoff --release PASS, record 22 of 22"
+kelpfish_lpm-14-release,kelpfish_lpm,af88cc4,final,1.447,0.000,0.082,0,0,493669,"release 1.1: signoff --release PASS in one run, record 23 of 23, levels read the slice record run"
