@@ -206,10 +206,8 @@ that case was not simulated.
 The flat gate-level check and the scan capture check were added after this
 record with judgements of their own, and ``make check-runners-bad`` now plants
 the failure in both. On the layouts of 80e34cb (those of release 1.1) every
-runner failed on the plant, these two with::
-
-    check-runners-bad: gate-flat failed on the plant: FAIL gate-flat test=idle: the simulation ended with status 1; 1 error lines, first: ERROR: .../tests/plant/sim_plant.sv:26: [ProcAssertFail] concurrent assertion failed
-    check-runners-bad: scan-capture failed on the plant: FAIL scan capture lpm_slice: the netlist run ended with status 1; 2 lines of the netlist run are not the bench's, first 'ERROR: .../tests/plant/sim_plant.sv:26: [ProcAssertFail] ...
+runner failed on the plant, these two on the plant's own assertion line (the
+lines are kept with the simulator's other excerpts in ``tools/``).
 
 The RTL of release 1.1 carries the corrected assertion, and its synthesized
 netlists equal, byte for byte, those of the RTL before it.
