@@ -107,5 +107,6 @@ both levels equal, byte for byte, those of the build of 80e34cb.
      - 93.3%
      - 93.3%
 
-A CI trial of ``.ci/run`` on a clean clone of aa047e8 with an empty home
-passed 16 of 16 steps in 836 s.
+CI trials of ``.ci/run`` with an empty home passed 16 of 16 steps on a clean
+clone of aa047e8 (836 s) and on one of 4a05277, which adds the documents of
+the release (799 s).
