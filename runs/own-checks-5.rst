@@ -131,7 +131,7 @@ Floorplan and scan targets, TopMetal2 and the stricter antenna deck::
 Idle power rose from 2.24 to 2.40 mW while full load fell by 2.6 mW, so the
 idle ratio went from 5.1% to 5.8%. The difference was not split by unit.
 
-``make check-own-bad`` on the same layouts failed each of its 16 bad inputs as
+``make check-own-bad`` on the same layouts failed each of its 15 bad inputs as
 it should, and ``make check-runners-bad`` saw every runner fail on the planted
 assertion (Assertions 1).
 
