@@ -1,0 +1,27 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# not above the 24-port slice until the outline is fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1342112
