@@ -1,7 +1,7 @@
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: cases model-check
+.PHONY: cases model-check model-rates
 
 cases:
 	$(PYTHON) -B model/make_cases.py --out tests/cases
@@ -12,3 +12,7 @@ model-check:
 	rm -rf $(BUILD)/model/cases
 	$(PYTHON) -B model/make_cases.py --out $(BUILD)/model/cases
 	for entry in $$(ls $(BUILD)/model/cases); do diff -r tests/cases/$$entry $(BUILD)/model/cases/$$entry || exit 1; done
+
+# per-slice rates of both products, nonzero exit when one misses
+model-rates:
+	$(PYTHON) -B model/slice_rates.py $(RATES_ARGS)
