@@ -28,7 +28,10 @@
     "rtl/top/clock_reset.sv",
     "rtl/top/kelpfish_lpm.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/slice",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -12,7 +12,9 @@
     "rtl/slice/mbist.sv",
     "rtl/slice/lpm_slice.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/slice"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -49,7 +51,10 @@
       "tb/lpm_traffic.sv",
       "tb/kelpfish_lpm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/slice",
+      "rtl/top"
+    ],
     "data": [
       "tests/cases"
     ],

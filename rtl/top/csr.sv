@@ -1,4 +1,7 @@
-module csr (
+module csr #(
+  // occupancy threshold after reset
+  parameter logic [4:0] THRESHOLD_RESET = 5'd12
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -78,7 +81,7 @@ module csr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_ctrl <= 4'hF;
-      threshold <= 5'd12;
+      threshold <= THRESHOLD_RESET;
       bist_start <= '0;
       bist_inject <= '0;
       bist_running <= '0;

@@ -1,5 +1,7 @@
 module ring_node #(
-  parameter int STATUS_WIDTH = 121
+  parameter int STATUS_WIDTH = 121,
+  // tells the products apart
+  parameter logic [31:0] ID_VALUE = 32'h4B4C504D
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -23,7 +25,6 @@ module ring_node #(
 );
 
   localparam logic [3:0] STATION = 4'd1;
-  localparam logic [31:0] ID_VALUE = 32'h4B4C504D;
 
   localparam logic [1:0] STATUS_DONE = 2'd1;
   localparam logic [1:0] STATUS_RETRY = 2'd2;
