@@ -34,7 +34,12 @@ if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
 }
 
-read_rtl -top $top {*}$sources
+# include files lie beside the sources that include them
+set includes {}
+foreach folder [lsort -unique [lmap source $sources {file dirname $source}]] {
+  lappend includes -include $folder
+}
+read_rtl -top $top {*}$includes {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 

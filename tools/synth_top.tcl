@@ -14,7 +14,7 @@ if {$slice_lib ne "" && [file exists $slice_lib]} {
   read_liberty $slice_lib
   set sources [lsearch -all -inline -not -glob $sources rtl/slice/*]
 } else {
-  read_rtl -blackbox lpm_slice
+  read_rtl -blackbox $::env(SLICE_NAME)
 }
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -32,7 +32,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$sources
+# include files lie beside the sources that include them
+set includes {}
+foreach folder [lsort -unique [lmap source $sources {file dirname $source}]] {
+  lappend includes -include $folder
+}
+read_rtl -top $top {*}$includes {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 

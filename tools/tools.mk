@@ -30,7 +30,7 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1) $(shell $(PNR
 # $(call EQ_REFERENCE,top,libraries,ports taken off,output,sources)
 EQ_JOBS = tools/eq
 EQ_REFERENCE = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
-  -o $(4) --findings $(4).findings $(5)
+  $(foreach folder,$(sort $(dir $(5))),-I $(folder)) -o $(4) --findings $(4).findings $(5)
 EQ_RUN = $(EQCHECK) --config
 
 # open tools: KLayout merges the GDS, runs the kit's antenna deck and, as a
