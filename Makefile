@@ -3,6 +3,15 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
+# product: empty for the 24-port block, 8 for the 8-port variant, whose slices
+# have two walk engines
+PRODUCT ?=
+SLICE_NAME := lpm_slice$(PRODUCT)
+TOP_NAME := kelpfish_lpm$(PRODUCT)
+TOP_DESIGN := $(if $(PRODUCT),designs/$(TOP_NAME).json,design.json)
+SLICE_DESIGN := designs/$(SLICE_NAME).json
+export PRODUCT SLICE_NAME TOP_NAME
+
 .PHONY: all help
 all: slice-place top-place
 
@@ -21,7 +30,7 @@ include murphi/murphi.mk
 -include signoff/signoff.mk
 
 help:
-	@echo "targets: cases model-check model slice-synth slice-place slice-grt top-synth top-place check-floorplan handoff ci signoff"
+	@echo "targets (PRODUCT=8 for the 8-port variant): cases model-check model-rates model slice-synth slice-place slice-grt top-synth top-place check-floorplan handoff ci signoff"
 
 # the test command of the README
 .PHONY: ci

@@ -1,14 +1,14 @@
 # Antenna ratios of both levels' GDS by a stricter copy of the kit's antenna
 # deck. The slice abstract has no antenna values, so neither the router's check
 # nor the sign-off command sees the ratio of a net that crosses a slice edge.
-CHECK_BUILD ?= $(BUILD)/own-checks
+CHECK_BUILD ?= $(BUILD)/own-checks$(PRODUCT)
 ANTENNA_BUILD ?= $(CHECK_BUILD)/antenna
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK = $(ANTENNA_BUILD)/antenna_strict.drc
 ANTENNA_LIMIT ?= 220
 ANTENNA_THREADS ?= 4
 ANTENNA_TIMEOUT ?= 3h
-ANTENNA_LEVELS ?= kelpfish_lpm=$(TOP_BUILD)/final.gds lpm_slice=$(SLICE_BUILD)/final.gds
+ANTENNA_LEVELS ?= $(TOP_NAME)=$(TOP_BUILD)/final.gds $(SLICE_NAME)=$(SLICE_BUILD)/final.gds
 
 .PHONY: check-antenna check-antenna-bad
 

@@ -1,7 +1,7 @@
 # Checks of what the sign-off command does not measure, on the slice alone and
 # on the top with its four slices, flat. A level without its final files fails.
-CHECK_BUILD ?= $(BUILD)/own-checks
-CHECK_LEVELS ?= lpm_slice kelpfish_lpm
+CHECK_BUILD ?= $(BUILD)/own-checks$(PRODUCT)
+CHECK_LEVELS ?= $(SLICE_NAME) $(TOP_NAME)
 CHECK_MODES ?= func shift capture
 STA_RUN ?= $(TIMING_RUN)
 SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
@@ -15,12 +15,16 @@ check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-
   check-gate-flat check-bench check-assert
 
 # flat loads
-flat_lpm_slice = FLAT_TOP=lpm_slice FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
-flat_kelpfish_lpm = FLAT_TOP=kelpfish_lpm FLAT_NETLISTS="$(TOP_BUILD)/final.v $(SLICE_BUILD)/final.v" \
-  FLAT_SPEF=$(TOP_BUILD)/final.spef FLAT_BLOCKS="lpm_slice $(SLICE_BUILD)/final.spef"
+flat_$(SLICE_NAME) = FLAT_TOP=$(SLICE_NAME) FLAT_NETLISTS="$(SLICE_BUILD)/final.v" FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS=
+flat_$(TOP_NAME) = FLAT_TOP=$(TOP_NAME) FLAT_NETLISTS="$(TOP_BUILD)/final.v $(SLICE_BUILD)/final.v" \
+  FLAT_SPEF=$(TOP_BUILD)/final.spef FLAT_BLOCKS="$(SLICE_NAME) $(SLICE_BUILD)/final.spef"
+
+# constraints of each level, shared by both products
+sdc_$(SLICE_NAME) = sdc/lpm_slice
+sdc_$(TOP_NAME) = sdc/kelpfish_lpm
 
 # $(call flat_check,script,name,level,mode)
-flat_check = $(flat_$(3)) FLAT_MODE=$(4) FLAT_SDC=sdc/$(3)/$(4).sdc \
+flat_check = $(flat_$(3)) FLAT_MODE=$(4) FLAT_SDC=$(sdc_$(3))/$(4).sdc \
   CLOCK_REPORT=$(CHECK_BUILD)/$(2).$(3).$(4).rpt TIMING_REPORT=$(CHECK_BUILD)/$(2).$(3).$(4).rpt \
   $(STA_RUN) scripts/$(1) > $(CHECK_BUILD)/$(2).$(3).$(4).log 2>&1 || status=1; \
   $(CHECK_SUMMARY) $(CHECK_BUILD)/$(2).$(3).$(4).log;
@@ -31,7 +35,7 @@ check-clock:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(call flat_check,clock_report.tcl,clock,$(level),$(mode)))) \
-	$(if $(filter kelpfish_lpm,$(CHECK_LEVELS)),CLOCK_NAME=ring_clk $(call flat_check,clock_report.tcl,clock_ring,kelpfish_lpm,func)) \
+	$(if $(filter $(TOP_NAME),$(CHECK_LEVELS)),CLOCK_NAME=ring_clk $(call flat_check,clock_report.tcl,clock_ring,$(TOP_NAME),func)) \
 	exit $$status
 
 # setup and hold across the hierarchy
@@ -46,20 +50,20 @@ check-tm2:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
 	$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds || status=1; \
-	$(PYTHON) scripts/tm2_spacing.py $(TOP_BUILD)/final.gds --require --markers $(CHECK_BUILD)/tm2.kelpfish_lpm.txt || status=1; \
+	$(PYTHON) scripts/tm2_spacing.py $(TOP_BUILD)/final.gds --require --markers $(CHECK_BUILD)/tm2.$(TOP_NAME).txt || status=1; \
 	exit $$status
 
 # standard-cell power ratios from the final netlists of both levels
 POWER_SCOPE = power_trace/bench/dut
 check-power:
 	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
-	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
+	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power
 
 # Until the top is routed, the slices' share alone, with the top simulated as
 # RTL. It ends as an estimate, never as a pass.
 check-power-slice:
-	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(SLICE_BUILD)/final.v --power-top lpm_slice \
+	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(SLICE_BUILD)/final.v --power-top $(SLICE_NAME) \
 	  --spef $(SLICE_BUILD)/final.spef $(foreach slice,0 1 2 3,--scope '$(POWER_SCOPE)/g_slice[$(slice)]/u_slice') \
 	  --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power_slice \
 	  --estimate "the top is simulated as RTL and left out of the power, only the four slices count"
@@ -67,11 +71,11 @@ check-power-slice:
 # scan shift through the whole of every chain
 check-scan:
 	@status=0; \
-	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
-	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/scan.lpm_slice || status=1; \
-	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top kelpfish_lpm --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(SLICE_BUILD)/final.v \
+	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/scan.$(SLICE_NAME) || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(TOP_NAME) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --chains $(TOP_BUILD)/chains.txt --slice-chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
-	  --work $(CHECK_BUILD)/scan.kelpfish_lpm || status=1; \
+	  --work $(CHECK_BUILD)/scan.$(TOP_NAME) || status=1; \
 	exit $$status
 
 # scan capture: random states loaded through the chains, one capture cycle, and
@@ -79,17 +83,17 @@ check-scan:
 # state and inputs
 SCAN_CAPTURE_PATTERNS ?= 256
 # $(call scan_capture_slice,netlist,work,patterns)
-scan_capture_slice = SIM=$(SIM) $(PYTHON) scripts/scan_capture.py --top lpm_slice --design designs/lpm_slice.json \
+scan_capture_slice = SIM=$(SIM) $(PYTHON) scripts/scan_capture.py --top $(SLICE_NAME) --design $(SLICE_DESIGN) \
   --netlist $(1) --reference $(SLICE_BUILD)/synth.v --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
   --patterns $(3) --work $(2)
 check-scan-capture:
 	@status=0; \
-	$(call scan_capture_slice,$(SLICE_BUILD)/final.v,$(CHECK_BUILD)/capture.lpm_slice,$(SCAN_CAPTURE_PATTERNS)) || status=1; \
-	SIM=$(SIM) $(PYTHON) scripts/scan_capture.py --top kelpfish_lpm --design design.json \
+	$(call scan_capture_slice,$(SLICE_BUILD)/final.v,$(CHECK_BUILD)/capture.$(SLICE_NAME),$(SCAN_CAPTURE_PATTERNS)) || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/scan_capture.py --top $(TOP_NAME) --design $(TOP_DESIGN) \
 	  --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --reference $(TOP_BUILD)/synth.v --reference $(SLICE_BUILD)/synth.v \
 	  --chains $(TOP_BUILD)/chains.txt --slice-chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
-	  --patterns $(SCAN_CAPTURE_PATTERNS) --work $(CHECK_BUILD)/capture.kelpfish_lpm || status=1; \
+	  --patterns $(SCAN_CAPTURE_PATTERNS) --work $(CHECK_BUILD)/capture.$(TOP_NAME) || status=1; \
 	exit $$status
 
 # no unknown control output after reset, on the RTL and on the final netlists
@@ -109,9 +113,9 @@ check-sram:
 	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) \
 	  --work $(CHECK_BUILD)/sram.rtl || status=1; \
 	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
-	  --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.lpm_slice || status=1; \
+	  --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.$(SLICE_NAME) || status=1; \
 	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
-	  --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.kelpfish_lpm || status=1; \
+	  --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.$(TOP_NAME) || status=1; \
 	exit $$status
 
 # every bench run on the routed top, with each slice instance built from the
@@ -136,11 +140,11 @@ expect_bench_fail = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "check-own-bad: $(1) failed for another reason: $$(grep -m1 -E '^FAIL' $(CHECK_BUILD)/bad.$(1).log)"; status=1; \
   fi;
 gate_flat_bad = \
-  $(PYTHON) scripts/tie_output.py $(SLICE_BUILD)/final.v --module lpm_slice --net 'res_result[0]' \
+  $(PYTHON) scripts/tie_output.py $(SLICE_BUILD)/final.v --module $(SLICE_NAME) --net 'res_result[0]' \
     -o $(CHECK_BUILD)/bad.gate-flat.v || status=1; \
   $(call expect_bench_fail,gate-flat,^FAIL gate-flat test=workload: .*the bench printed BENCH FAIL,$(GATE_FLAT) \
     --block-netlist $(CHECK_BUILD)/bad.gate-flat.v --work $(CHECK_BUILD)/bad.gate-flat --runs +test=workload) \
-  $(call expect_bench_fail,gate-flat-census,^FAIL gate-flat test=idle: .*lpm_slice with [0-9]+ census cells$(comma) the netlist has lpm_slice,\
+  $(call expect_bench_fail,gate-flat-census,^FAIL gate-flat test=idle: .*$(SLICE_NAME) with [0-9]+ census cells$(comma) the netlist has $(SLICE_NAME),\
     $(GATE_FLAT) --block-netlist $(SLICE_BUILD)/final.v --work $(CHECK_BUILD)/bad.gate-flat-census --runs +test=idle --rtl-block)
 comma := ,
 check-gate-flat-bad:
@@ -167,25 +171,25 @@ expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
 check-own-bad:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
-	$(call expect_fail,clock,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc CLOCK_SKEW_LIMIT=0.1 \
+	$(call expect_fail,clock,$(flat_$(SLICE_NAME)) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc CLOCK_SKEW_LIMIT=0.1 \
 	  CLOCK_SLEW_LIMIT=0.1 CLOCK_REPORT=$(CHECK_BUILD)/bad.clock.rpt $(STA_RUN) scripts/clock_report.tcl) \
-	$(call expect_fail,flat-timing,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=2.0 \
+	$(call expect_fail,flat-timing,$(flat_$(SLICE_NAME)) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=2.0 \
 	  TIMING_REPORT=$(CHECK_BUILD)/bad.timing.rpt $(STA_RUN) scripts/flat_timing.tcl) \
-	$(call expect_fail,input-hold,$(flat_lpm_slice) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc INPUT_HOLD_LIMIT=1.0 \
+	$(call expect_fail,input-hold,$(flat_$(SLICE_NAME)) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc INPUT_HOLD_LIMIT=1.0 \
 	  TIMING_REPORT=$(CHECK_BUILD)/bad.input-hold.rpt $(STA_RUN) scripts/flat_timing.tcl) \
 	$(call expect_fail,tm2,$(PYTHON) scripts/tm2_spacing.py tests/cases/own_checks/tm2_lines.gds) \
 	$(call expect_fail,tm2-missing,$(PYTHON) scripts/tm2_spacing.py $(SLICE_BUILD)/final.gds --require) \
 	awk '/^chain /{chain = $$2; held = ""} chain == "0" && /^  flop/{if (held != "") print held; held = $$0; next} \
 	  /^chain 0 /{$$5 = $$5 - 1} {print}' $(SLICE_BUILD)/chains.txt > $(CHECK_BUILD)/bad.chains_short.txt || status=1; \
-	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
+	$(call expect_fail,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(SLICE_BUILD)/final.v \
 	  --chains $(CHECK_BUILD)/bad.chains_short.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan) \
 	awk '/^chain 1 /{$$5 = $$5 + 1} {print} /^  flop/{last = $$0} END {print last}' $(SLICE_BUILD)/chains.txt \
 	  > $(CHECK_BUILD)/bad.chains_long.txt || status=1; \
-	$(call expect_fail,scan-long,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
+	$(call expect_fail,scan-long,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(SLICE_BUILD)/final.v \
 	  --chains $(CHECK_BUILD)/bad.chains_long.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-long) \
 	awk '/\.SCD\(/ && ++links == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b1)") } 1' $(SLICE_BUILD)/final.v \
 	  > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
-	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(CHECK_BUILD)/bad.scan-link.v \
+	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(CHECK_BUILD)/bad.scan-link.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-link) \
 	$(call expect_fail,sram-idle,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v \
 	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.sram-idle --runs +test=idle +sram_plant=3) \
@@ -200,7 +204,7 @@ check-own-bad:
 	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.bist-bank --runs "+test=bist +seed=2") \
 	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
 	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
-	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
+	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power --reuse-traces --idle-limit 5) \
 	$(gate_flat_bad) \
 	exit $$status

@@ -1,7 +1,7 @@
-# hand-off set of both levels: layout, views, netlist, parasitics and the
+# hand-off set of every level of both products: layout, views, netlist, parasitics and the
 # constraints of each mode, with a manifest of the commit they came from
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LEVELS = lpm_slice kelpfish_lpm
+HANDOFF_LEVELS = lpm_slice kelpfish_lpm lpm_slice8 kelpfish_lpm8
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 
@@ -19,8 +19,7 @@ handoff_check = $(PYTHON) scripts/check_views.py $(1) $(HANDOFF)/$(1)/$(1).v $(2
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 	@status=0; \
-	$(call handoff_check,lpm_slice,$(SLICE_BUILD)) \
-	$(call handoff_check,kelpfish_lpm,$(TOP_BUILD)) \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(BUILD)/$(level))) \
 	exit $$status
 
 # copies, made when their source is newer
@@ -28,7 +27,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 # beside the files that those stages are named by.
 handoff_copy = @mkdir -p $(@D) && cp $(or $(1),$<) $@ && echo "handoff: $@"
 
-# $(call handoff_level,name,build folder,settings)
+# $(call handoff_level,name,build folder,settings,constraints folder)
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
 	$$(handoff_copy)
@@ -40,15 +39,17 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
 	$$(handoff_copy)
 $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/$(1)_%.lib
 	$$(call handoff_copy,$(2)/views_$$*.spef)
-$(HANDOFF)/$(1)/$(1)_%.sdc: sdc/$(1)/%.sdc $(2)/final.odb scripts/handoff_sdc.tcl
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(4)/%.sdc $(2)/final.odb scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	HANDOFF_SETTINGS=$(3) HANDOFF_SDC_IN=$$< HANDOFF_SDC_OUT=$$@ $$(PNR_RUN) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
 	  || { tail -20 $$@.log; rm -f $$@; exit 1; }
 	@echo "handoff: $$@"
 $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1))
 endef
-$(eval $(call handoff_level,lpm_slice,$(SLICE_BUILD),flow/lpm_slice/settings.tcl))
-$(eval $(call handoff_level,kelpfish_lpm,$(TOP_BUILD),flow/kelpfish_lpm/settings.tcl))
+$(foreach level,lpm_slice lpm_slice8,\
+  $(eval $(call handoff_level,$(level),$(BUILD)/$(level),flow/lpm_slice/settings.tcl,sdc/lpm_slice)))
+$(foreach level,kelpfish_lpm kelpfish_lpm8,\
+  $(eval $(call handoff_level,$(level),$(BUILD)/$(level),flow/kelpfish_lpm/settings.tcl,sdc/kelpfish_lpm)))
 
 # manifest
 handoff_layout_lpm_slice = routed layout merged with the kit's cell and SRAM layouts
@@ -59,6 +60,10 @@ handoff_test_lpm_slice = capture constraints with clk at 40 ns and without case 
 handoff_test_kelpfish_lpm = capture constraints with clk at 40 ns and test_mode and scan_en free, for shift and capture alike
 handoff_nets_lpm_slice = every net of the slice
 handoff_nets_kelpfish_lpm = the top's own nets, with the slices as macros
+handoff_sdc_lpm_slice = sdc/lpm_slice
+handoff_sdc_kelpfish_lpm = sdc/kelpfish_lpm
+$(foreach kind,layout model test nets sdc,$(eval handoff_$(kind)_lpm_slice8 = $(handoff_$(kind)_lpm_slice)) \
+  $(eval handoff_$(kind)_kelpfish_lpm8 = $(handoff_$(kind)_kelpfish_lpm)))
 handoff_cells_slow = sg13g2_stdcell_slow_1p08V_125C
 handoff_cells_typ = sg13g2_stdcell_typ_1p20V_25C
 handoff_cells_fast = sg13g2_stdcell_fast_1p32V_m40C
@@ -76,7 +81,7 @@ $(HANDOFF)/%/MANIFEST.txt: handoff-always
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_test_$(corner).lib,liberty,$(corner),test-mode timing model at the corner of $(handoff_cells_$(corner))$(comma) $(handoff_test_$*))) \
 	  $(call handoff_line,$*.v,netlist,-,routed netlist without supply ports) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_line,$*_$(corner).spef,spef,$(corner),nominal extraction of $(handoff_nets_$*)$(comma) written in the $(corner) session. $(handoff_same_wires))) \
-	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$*_$(mode).sdc,sdc,$(mode),sdc/$*/$(mode).sdc written back from the final database$(comma) with the port budgets' reference pins resolved)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_line,$*_$(mode).sdc,sdc,$(mode),$(handoff_sdc_$*)/$(mode).sdc written back from the final database$(comma) with the port budgets' reference pins resolved)) \
 	} > $@
 	@echo "handoff: $@ ($$(head -1 $@ | awk '{print $$4}'))"
 

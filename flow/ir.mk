@@ -1,7 +1,7 @@
 # Static IR drop at full load, in the slice, in the top and added up over both
 # levels. The activity is the workload trace of check-power, which must be
 # traced on the same final netlists.
-CHECK_BUILD ?= $(BUILD)/own-checks
+CHECK_BUILD ?= $(BUILD)/own-checks$(PRODUCT)
 CHECK_SUMMARY ?= grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 IR_BUILD ?= $(CHECK_BUILD)/ir
 IR_SAIF ?= $(CHECK_BUILD)/power/workload.saif
@@ -37,9 +37,9 @@ ir_map = if [ -f $(IR_BUILD)/$(1).$(2).csv ]; then \
 ir_check = mkdir -p $(IR_BUILD) $(IR_MAPS); \
   rm -f $(IR_BUILD)/*.csv $(IR_BUILD)/*.drops $(IR_BUILD)/*.outline $(IR_BUILD)/*.sources; \
   status=0; \
-  $(call ir_level,lpm_slice) \
-  if [ -f $(IR_BUILD)/lpm_slice.drops ]; then $(call ir_level,kelpfish_lpm) fi; \
-  $(foreach level,lpm_slice kelpfish_lpm,$(foreach rail,VDD VSS,$(call ir_map,$(level),$(rail)))) \
+  $(call ir_level,$(SLICE_NAME)) \
+  if [ -f $(IR_BUILD)/$(SLICE_NAME).drops ]; then $(call ir_level,$(TOP_NAME)) fi; \
+  $(foreach level,$(SLICE_NAME) $(TOP_NAME),$(foreach rail,VDD VSS,$(call ir_map,$(level),$(rail)))) \
   exit $$status
 
 .PHONY: check-ir check-ir-bad

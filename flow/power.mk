@@ -1,11 +1,11 @@
 # Standard-cell power of the final netlists by unit, by kind of cell and by
 # clock-gate domain, on the traces that check-power leaves. The layout tool
 # weighs every cell, and the parts must add up to its totals.
-TOP_BUILD ?= $(BUILD)/kelpfish_lpm
-SLICE_BUILD ?= $(BUILD)/lpm_slice
-CHECK_BUILD ?= $(BUILD)/own-checks
+TOP_BUILD ?= $(BUILD)/$(TOP_NAME)
+SLICE_BUILD ?= $(BUILD)/$(SLICE_NAME)
+CHECK_BUILD ?= $(BUILD)/own-checks$(PRODUCT)
 POWER_TRACES ?= $(CHECK_BUILD)/power
-BREAKDOWN_BUILD ?= $(BUILD)/power-breakdown
+BREAKDOWN_BUILD ?= $(BUILD)/power-breakdown$(PRODUCT)
 BREAKDOWN_SCOPE ?= power_trace/bench/dut
 BREAKDOWN_RUN = $(PYTHON) scripts/power_breakdown.py --top-netlist $(TOP_BUILD)/final.v \
   --slice-netlist $(SLICE_BUILD)/final.v --top-spef $(TOP_BUILD)/final.spef --slice-spef $(SLICE_BUILD)/final.spef \

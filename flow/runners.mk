@@ -3,7 +3,7 @@
 # planted failure. A run passes only on exit status 0 with no failed assertion,
 # $error or $fatal in its log (scripts/sim_result.py).
 PDK_ROOT ?= /opt/pdk
-CHECK_BUILD ?= $(BUILD)/own-checks
+CHECK_BUILD ?= $(BUILD)/own-checks$(PRODUCT)
 SIM_FOUR_STATE ?= $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD ?= $(TOOL_HOOKS)/sim_trace_build.sh
 SIM_RESULT = $(PYTHON) scripts/sim_result.py
@@ -78,20 +78,20 @@ check-runners-bad:
 	$(call expect_plant,gate-flat,$(GATE_FLAT) --sim "$(SIM_FOUR_STATE) $(abspath $(PLANT))" \
 	  --block-netlist $(SLICE_BUILD)/final.v --work $(RUNNER_BUILD)/gate-flat --runs $(PLANT_RUN)) \
 	$(call expect_plant,scan-capture,$(call scan_capture_slice,$(SLICE_BUILD)/final.v,$(RUNNER_BUILD)/scan-capture,4) \
-	  --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=lpm_slice $(abspath $(PLANT))") \
-	$(call expect_plant,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top lpm_slice --netlist $(SLICE_BUILD)/final.v \
-	  --chains $(SLICE_BUILD)/chains.txt --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=lpm_slice $(PLANT)" \
+	  --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(SLICE_NAME) $(abspath $(PLANT))") \
+	$(call expect_plant,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(SLICE_BUILD)/final.v \
+	  --chains $(SLICE_BUILD)/chains.txt --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(SLICE_NAME) $(PLANT)" \
 	  --work $(RUNNER_BUILD)/scan) \
 	$(call expect_plant,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
 	  --work $(RUNNER_BUILD)/sram --runs +test=bist) \
-	$(call expect_plant,bist-record,$(PYTHON) scripts/bist_record.py --slice $(SIGNOFF_BUILD)/lpm_slice \
-	  --top $(SIGNOFF_BUILD)/kelpfish_lpm --sram $(RUNNER_BUILD)/sram) \
+	$(call expect_plant,bist-record,$(PYTHON) scripts/bist_record.py --slice $(SIGNOFF_BUILD)/$(SLICE_NAME) \
+	  --top $(SIGNOFF_BUILD)/$(TOP_NAME) --sram $(RUNNER_BUILD)/sram) \
 	$(call expect_plant,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
-	  --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef --block-spef lpm_slice=$(SLICE_BUILD)/final.spef \
+	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build "$(SIM_TRACE_BUILD) $(PLANT)" --sta "$(STA_RUN)" --work $(RUNNER_BUILD)/power) \
 	$(call expect_plant,power-netlist,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v \
-	  --netlist $(SLICE_BUILD)/final.v --power-top kelpfish_lpm --spef $(TOP_BUILD)/final.spef \
-	  --block-spef lpm_slice=$(SLICE_BUILD)/final.spef --scope $(POWER_SCOPE) \
+	  --netlist $(SLICE_BUILD)/final.v --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef \
+	  --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef --scope $(POWER_SCOPE) \
 	  --sim-build "$(SIM_TRACE_BUILD) -DPLANT_TOP=$(PLANT_NETLIST_CELL) $(PLANT)" --sta "$(STA_RUN)" \
 	  --work $(RUNNER_BUILD)/power-netlist) \
 	exit $$status

@@ -1,7 +1,9 @@
-SLICE_BUILD ?= $(BUILD)/lpm_slice
+SLICE_BUILD ?= $(BUILD)/$(SLICE_NAME)
 SLICE_SDC ?= sdc/lpm_slice/func.sdc
 SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
-SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv rtl/wrap/*.sv))
+SLICE_RTL ?= $(sort $(filter-out rtl/slice/lpm_slice.sv rtl/slice/lpm_slice8.sv,$(wildcard rtl/slice/*.sv rtl/wrap/*.sv)) \
+  rtl/slice/$(SLICE_NAME).sv)
+SLICE_INCLUDES = $(wildcard rtl/slice/*.svh)
 SLICE_FLOW = flow/lpm_slice/settings.tcl flow/lpm_slice/load.tcl
 SLICE_HOOKS = $(wildcard $(TOOL_HOOKS)/slice_*.tcl)
 SLICE_SCAN = scripts/scan_swap.tcl scripts/scan_stitch.tcl
@@ -50,8 +52,8 @@ $(SLICE_KIT)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	@mkdir -p $(SLICE_KIT)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) slice-always
-	$(call slice_stage,$(SYNTH_RUN) lpm_slice $(SLICE_BUILD) $(SLICE_SDC) $(SLICE_RTL),$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) -- $(SYNTH_KEEP),synth)
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) slice-always
+	$(call slice_stage,$(SYNTH_RUN) $(SLICE_NAME) $(SLICE_BUILD) $(SLICE_SDC) $(SLICE_RTL),$(SLICE_RTL) $(SLICE_INCLUDES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) -- $(SYNTH_KEEP),synth)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_NETLIST) $(SRAM_VIEWS) flow/lpm_slice/floorplan.tcl slice-always
 	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/floorplan.tcl,$(SLICE_NETLIST) $(SRAM_VIEWS) $(SLICE_SDC) flow/lpm_slice/floorplan.tcl $(SLICE_FLOW) $(SLICE_HOOKS) $(SLICE_SCAN),floorplan)
@@ -91,22 +93,22 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/lpm_slice/gds.py slice-a
 # views for the top: abstract LEF and one Liberty a corner in each of mission
 # and test mode, each corner and mode in a session of its own
 SLICE_CORNERS = slow typ fast
-SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/lpm_slice_$(corner).lib)
-SLICE_TEST_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/lpm_slice_test_$(corner).lib)
+SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/$(SLICE_NAME)_$(corner).lib)
+SLICE_TEST_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/$(SLICE_NAME)_test_$(corner).lib)
 SLICE_TEST_SDC = $(dir $(SLICE_SDC))capture.sdc
-slice-abstract: $(SLICE_BUILD)/lpm_slice.lef
-$(SLICE_BUILD)/lpm_slice.lef: $(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl slice-always
+slice-abstract: $(SLICE_BUILD)/$(SLICE_NAME).lef
+$(SLICE_BUILD)/$(SLICE_NAME).lef: $(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl slice-always
 	$(call slice_stage,SLICE_ABSTRACT_FROM=final $(PNR_RUN) flow/lpm_slice/abstract.tcl,$(SLICE_BUILD)/final.odb flow/lpm_slice/abstract.tcl,abstract)
 
-$(SLICE_BUILD)/lpm_slice_%.lib: $(SLICE_BUILD)/final.odb flow/lpm_slice/views.tcl slice-always
+$(SLICE_BUILD)/$(SLICE_NAME)_%.lib: $(SLICE_BUILD)/final.odb flow/lpm_slice/views.tcl slice-always
 	$(call slice_stage,SLICE_CORNER=$* SLICE_VIEW_MODE=func $(PNR_RUN) flow/lpm_slice/views.tcl,$(SLICE_BUILD)/final.odb $(SLICE_SDC) $(SRAM_VIEWS) flow/lpm_slice/views.tcl flow/lpm_slice/settings.tcl -- $*,views_$*)
 
 # The test-mode view reads the SPEF that the mission-mode session of its corner
 # wrote.
-$(SLICE_BUILD)/lpm_slice_test_%.lib: $(SLICE_BUILD)/lpm_slice_%.lib flow/lpm_slice/views.tcl slice-always
+$(SLICE_BUILD)/$(SLICE_NAME)_test_%.lib: $(SLICE_BUILD)/$(SLICE_NAME)_%.lib flow/lpm_slice/views.tcl slice-always
 	$(call slice_stage,SLICE_CORNER=$* SLICE_VIEW_MODE=test $(PNR_RUN) flow/lpm_slice/views.tcl,$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/views_$*.spef $(SLICE_TEST_SDC) $(SRAM_VIEWS) flow/lpm_slice/views.tcl flow/lpm_slice/settings.tcl -- $*,views_test_$*)
 
-$(SLICE_BUILD)/VIEWS_READY: $(SLICE_BUILD)/lpm_slice.lef $(SLICE_LIBS) $(SLICE_TEST_LIBS)
+$(SLICE_BUILD)/VIEWS_READY: $(SLICE_BUILD)/$(SLICE_NAME).lef $(SLICE_LIBS) $(SLICE_TEST_LIBS)
 	@ls -l $^ > $@
 	@echo "views ready: $^"
 
@@ -120,7 +122,7 @@ slice-images: $(SLICE_BUILD)/grt.odb
 	$(IMAGE_GUI_RUN) flow/lpm_slice/images.tcl > $(SLICE_BUILD)/images.log 2>&1
 
 slice-early: $(SLICE_BUILD)/place.odb
-	$(SIGNOFF) run signoff/lpm_slice.toml --early $(SLICE_BUILD)/place.def
+	$(SIGNOFF) run signoff/$(SLICE_NAME).toml --early $(SLICE_BUILD)/place.def
 
 slice-always:
 
@@ -139,14 +141,14 @@ slice-eq: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/synth.v
 	mkdir -p $(SLICE_EQ)/in
 	cp $(SLICE_EQ_LIBS) $(SLICE_EQ)/in/
 	cp -r $(SLICE_BUILD)/synth_stages $(SLICE_EQ)/in/stages
-	$(call EQ_REFERENCE,lpm_slice,$(SLICE_EQ_LIBS),scan_out,$(SLICE_EQ)/in/ref.v,$(SLICE_RTL)) > $(SLICE_EQ)/ref.log 2>&1
+	$(call EQ_REFERENCE,$(SLICE_NAME),$(SLICE_EQ_LIBS),scan_out,$(SLICE_EQ)/in/ref.v,$(SLICE_RTL)) > $(SLICE_EQ)/ref.log 2>&1
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
 	  $(SLICE_BUILD)/final.v | perl -0pe 's/ sg13g2_dllrq_1 scan_lockup_\S+ \(\.D\(([^)]+)\),\s*\.GATE_N\([^)]*\),\s*\.RESET_B\([^)]*\),\s*\.Q\(([^)]+)\)\);/ assign $$2 = $$1;/g' \
 	  > $(SLICE_EQ)/in/final.v
 	test $$(grep -c 'sg13g2_dllrq_1' $(SLICE_EQ)/in/final.v) -eq 0
 	test $$(grep -c '^ assign scan_lockup_' $(SLICE_EQ)/in/final.v) -eq $$(grep -c 'sg13g2_dllrq_1 scan_lockup_' $(SLICE_BUILD)/final.v)
-	cp $(EQ_JOBS)/lpm_slice.yaml $(SLICE_EQ)/
-	cd $(SLICE_EQ) && $(EQ_RUN) lpm_slice.yaml
+	cp $(EQ_JOBS)/$(SLICE_NAME).yaml $(SLICE_EQ)/
+	cd $(SLICE_EQ) && $(EQ_RUN) $(SLICE_NAME).yaml
 
 # CI gate on the last stage that the flow reached: each stage counts once its
 # stamp is newer than that of the stage before
@@ -160,7 +162,7 @@ slice-gate:
 	done; \
 	test -n "$$stage" || { echo "slice-gate: the slice flow has no placed database"; exit 1; }; \
 	echo "slice-gate: $$stage"; \
-	GATE_LEVEL=lpm_slice GATE_STAGE=$$stage GATE_DB=$(SLICE_BUILD)/$$stage.odb GATE_SDC=$(SLICE_SDC) \
+	GATE_LEVEL=$(SLICE_NAME) GATE_STAGE=$$stage GATE_DB=$(SLICE_BUILD)/$$stage.odb GATE_SDC=$(SLICE_SDC) \
 	  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_LIBERTY)" \
 	  GATE_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" \
 	  GATE_DRC=$(SLICE_BUILD)/$$stage.drc.rpt GATE_LAYERS=Metal1-Metal5 \
@@ -170,4 +172,4 @@ slice-gate:
 # sign-off groups that judge the routed slice
 SLICE_SIGNOFF_GROUPS ?= slack,electrical,clocks,placement,routing,antenna
 slice-signoff: $(SLICE_BUILD)/final.gds
-	$(SIGNOFF) run signoff/lpm_slice.toml --only $(SLICE_SIGNOFF_GROUPS)
+	$(SIGNOFF) run signoff/$(SLICE_NAME).toml --only $(SLICE_SIGNOFF_GROUPS)

@@ -1,10 +1,12 @@
-TOP_BUILD ?= $(BUILD)/kelpfish_lpm
+TOP_BUILD ?= $(BUILD)/$(TOP_NAME)
 TOP_SDC ?= sdc/kelpfish_lpm/func.sdc
-TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv rtl/wrap/*.sv)) rtl/slice/lpm_slice.sv
+TOP_RTL ?= $(sort $(filter-out rtl/top/kelpfish_lpm.sv rtl/top/kelpfish_lpm8.sv,$(wildcard rtl/top/*.sv rtl/wrap/*.sv)) \
+  rtl/top/$(TOP_NAME).sv) rtl/slice/$(SLICE_NAME).sv
+TOP_INCLUDES = $(wildcard rtl/top/*.svh rtl/slice/*.svh)
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
-SLICE_LEF ?= $(SLICE_BUILD)/lpm_slice.lef
-SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/lpm_slice_slow.lib)
-SLICE_VIEWS = $(wildcard $(foreach corner,slow fast typ,$(SLICE_BUILD)/lpm_slice_$(corner).lib))
+SLICE_LEF ?= $(SLICE_BUILD)/$(SLICE_NAME).lef
+SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib)
+SLICE_VIEWS = $(wildcard $(foreach corner,slow fast typ,$(SLICE_BUILD)/$(SLICE_NAME)_$(corner).lib))
 TOP_FLOW = flow/kelpfish_lpm/settings.tcl flow/kelpfish_lpm/load.tcl
 TOP_HOOKS = $(wildcard $(TOOL_HOOKS)/top_*.tcl)
 export TOP_BUILD TOP_SDC SLICE_LEF SLICE_LIB
@@ -36,8 +38,8 @@ define top_stage
 endef
 
 # The slices are black boxes in synthesis until their timing view exists.
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
-	$(call top_stage,$(SYNTH) $(TOP_SYNTH_SCRIPT) kelpfish_lpm $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(SLICE_LIB),synth)
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
+	$(call top_stage,$(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(SLICE_LIB),synth)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) flow/kelpfish_lpm/floorplan.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_VIEWS) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
@@ -82,32 +84,32 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/kel
 # README (runs/kelpfish_lpm-routed.png is committed from it)
 TOP_PICTURE_LAYERS = Activ.drawing,Metal2.drawing,Metal3.drawing,Metal4.drawing
 top-picture: $(TOP_BUILD)/final.gds
-	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $(TOP_BUILD)/routed.png --cell kelpfish_lpm --width 800 \
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $(TOP_BUILD)/routed.png --cell $(TOP_NAME) --width 800 \
 	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --show $(TOP_PICTURE_LAYERS)
 
 # TopMetal2 spacing of the wide supply lines, measured on the merged GDS
 top-gds: $(TOP_BUILD)/final.gds
-	$(PYTHON) scripts/tm2_spacing.py --require --cell kelpfish_lpm --markers $(TOP_BUILD)/tm2.markers $(TOP_BUILD)/final.gds
+	$(PYTHON) scripts/tm2_spacing.py --require --cell $(TOP_NAME) --markers $(TOP_BUILD)/tm2.markers $(TOP_BUILD)/final.gds
 
 # views for the chip: abstract LEF and one Liberty a corner in each of mission
 # and test mode, each corner and mode in a session of its own on the slice's
 # view of the same corner and mode
 TOP_CORNERS = slow typ fast
-TOP_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/kelpfish_lpm_$(corner).lib)
-TOP_TEST_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/kelpfish_lpm_test_$(corner).lib)
+TOP_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP_NAME)_$(corner).lib)
+TOP_TEST_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP_NAME)_test_$(corner).lib)
 TOP_TEST_SDC = $(dir $(TOP_SDC))capture.sdc
-top-abstract: $(TOP_BUILD)/kelpfish_lpm.lef
-top-views: $(TOP_BUILD)/kelpfish_lpm.lef $(TOP_LIBS) $(TOP_TEST_LIBS)
-$(TOP_BUILD)/kelpfish_lpm.lef: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl top-always
+top-abstract: $(TOP_BUILD)/$(TOP_NAME).lef
+top-views: $(TOP_BUILD)/$(TOP_NAME).lef $(TOP_LIBS) $(TOP_TEST_LIBS)
+$(TOP_BUILD)/$(TOP_NAME).lef: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/abstract.tcl,$(TOP_BUILD)/final.odb flow/kelpfish_lpm/abstract.tcl,abstract)
 
-$(TOP_BUILD)/kelpfish_lpm_%.lib: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_%.lib flow/kelpfish_lpm/views.tcl top-always
-	$(call top_stage,TOP_CORNER=$* TOP_VIEW_MODE=func $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/lpm_slice_$*.lib $(TOP_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_$*)
+$(TOP_BUILD)/$(TOP_NAME)_%.lib: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/$(SLICE_NAME)_%.lib flow/kelpfish_lpm/views.tcl top-always
+	$(call top_stage,TOP_CORNER=$* TOP_VIEW_MODE=func $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/$(SLICE_NAME)_$*.lib $(TOP_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_$*)
 
 # The test-mode view reads the SPEF that the mission-mode session of its corner
 # wrote.
-$(TOP_BUILD)/kelpfish_lpm_test_%.lib: $(TOP_BUILD)/kelpfish_lpm_%.lib $(SLICE_BUILD)/lpm_slice_test_%.lib flow/kelpfish_lpm/views.tcl top-always
-	$(call top_stage,TOP_CORNER=$* TOP_VIEW_MODE=test $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(TOP_BUILD)/views_$*.spef $(SLICE_BUILD)/lpm_slice_test_$*.lib $(TOP_TEST_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_test_$*)
+$(TOP_BUILD)/$(TOP_NAME)_test_%.lib: $(TOP_BUILD)/$(TOP_NAME)_%.lib $(SLICE_BUILD)/$(SLICE_NAME)_test_%.lib flow/kelpfish_lpm/views.tcl top-always
+	$(call top_stage,TOP_CORNER=$* TOP_VIEW_MODE=test $(PNR_RUN) flow/kelpfish_lpm/views.tcl,$(TOP_BUILD)/final.odb $(TOP_BUILD)/views_$*.spef $(SLICE_BUILD)/$(SLICE_NAME)_test_$*.lib $(TOP_TEST_SDC) flow/kelpfish_lpm/views.tcl flow/kelpfish_lpm/settings.tcl -- $*,views_test_$*)
 
 # static drop of the routed top at the typical corner, with the slices' power
 top-ir: $(TOP_BUILD)/ir.log
@@ -119,7 +121,7 @@ top-images: $(TOP_BUILD)/place.odb
 	$(IMAGE_RUN) flow/kelpfish_lpm/images.tcl > $(TOP_BUILD)/images.log 2>&1
 
 top-early: $(TOP_BUILD)/place.odb
-	$(SIGNOFF) run signoff/kelpfish_lpm.toml --early $(TOP_BUILD)/place.def
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_BUILD)/place.def
 
 # equivalence of the routed top netlist with the top RTL, the slices and SRAMs
 # as boxes
@@ -129,18 +131,18 @@ top-early: $(TOP_BUILD)/place.odb
 # outputs are taken off the reference and off a copy of the netlist (scan_out is
 # the last port there), and scan_en is held low by the job.
 TOP_EQ = $(shell realpath -m $(TOP_BUILD))/eq
-TOP_EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/lpm_slice_slow.lib
+TOP_EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib
 top-eq: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
 	rm -rf $(TOP_EQ)
 	mkdir -p $(TOP_EQ)/in
 	cp $(TOP_EQ_LIBS) $(TOP_EQ)/in/
 	cp -r $(TOP_BUILD)/synth_stages $(TOP_EQ)/in/stages
-	$(call EQ_REFERENCE,kelpfish_lpm,$(TOP_EQ_LIBS),scan_out,$(TOP_EQ)/in/ref.v,$(filter-out rtl/slice/%,$(TOP_RTL))) > $(TOP_EQ)/ref.log 2>&1
+	$(call EQ_REFERENCE,$(TOP_NAME),$(TOP_EQ_LIBS),scan_out,$(TOP_EQ)/in/ref.v,$(filter-out rtl/slice/%,$(TOP_RTL))) > $(TOP_EQ)/ref.log 2>&1
 	sed -e '/^    scan_in,$$/{N;s/^    scan_in,\n    scan_out);$$/    scan_in);/}' \
 	  -e 's/^ output \[11:0\] scan_out;$$/ wire [11:0] scan_out;/' $(TOP_BUILD)/final.v > $(TOP_EQ)/in/final.v
 	test $$(diff $(TOP_BUILD)/final.v $(TOP_EQ)/in/final.v | grep -c '^[<>]') -eq 5
-	cp $(EQ_JOBS)/kelpfish_lpm.yaml $(TOP_EQ)/
-	cd $(TOP_EQ) && $(EQ_RUN) kelpfish_lpm.yaml
+	cp $(EQ_JOBS)/$(TOP_NAME).yaml $(TOP_EQ)/
+	cd $(TOP_EQ) && $(EQ_RUN) $(TOP_NAME).yaml
 
 # CI gate on the last stage that the flow reached: each stage counts once its
 # stamp is newer than that of the stage before
@@ -154,9 +156,9 @@ top-gate:
 	done; \
 	test -n "$$stage" || { echo "top-gate: the top flow has no placed database"; exit 1; }; \
 	echo "top-gate: $$stage"; \
-	GATE_LEVEL=kelpfish_lpm GATE_STAGE=$$stage GATE_DB=$(TOP_BUILD)/$$stage.odb GATE_SDC=$(TOP_SDC) \
-	  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/lpm_slice_slow.lib" \
-	  GATE_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_BUILD)/lpm_slice_fast.lib" \
+	GATE_LEVEL=$(TOP_NAME) GATE_STAGE=$$stage GATE_DB=$(TOP_BUILD)/$$stage.odb GATE_SDC=$(TOP_SDC) \
+	  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib" \
+	  GATE_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_BUILD)/$(SLICE_NAME)_fast.lib" \
 	  GATE_DRC=$(TOP_BUILD)/$$stage.drc.rpt GATE_LAYERS=Metal1-Metal5 \
 	  $(PNR_RUN) scripts/flow_gate.tcl > $(TOP_BUILD)/gate.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|FLOW GATE)|rror' $(TOP_BUILD)/gate.log; exit $$status
@@ -164,12 +166,12 @@ top-gate:
 # sign-off groups that judge the routed top
 TOP_SIGNOFF_GROUPS ?= slack,electrical,clocks,placement,routing,antenna,grid
 top-signoff: $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/kelpfish_lpm.toml --only $(TOP_SIGNOFF_GROUPS)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --only $(TOP_SIGNOFF_GROUPS)
 
 # floorplan and scan targets of both levels, and the check's own failure case
 check-floorplan: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py lpm_slice $(SLICE_BUILD)/place.def flow/lpm_slice/settings.tcl $(SLICE_BUILD)/chains.txt
-	$(PYTHON) scripts/check_floorplan.py kelpfish_lpm $(TOP_BUILD)/place.def flow/kelpfish_lpm/settings.tcl $(TOP_BUILD)/chains.txt \
+	$(PYTHON) scripts/check_floorplan.py $(SLICE_NAME) $(SLICE_BUILD)/place.def flow/lpm_slice/settings.tcl $(SLICE_BUILD)/chains.txt
+	$(PYTHON) scripts/check_floorplan.py $(TOP_NAME) $(TOP_BUILD)/place.def flow/kelpfish_lpm/settings.tcl $(TOP_BUILD)/chains.txt \
 	  --lef $(SLICE_LEF)
 
 check-floorplan-bad:

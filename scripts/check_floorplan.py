@@ -25,6 +25,9 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTS = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SLICE_ORIENTS = {0: "R0", 1: "MY", 2: "MX", 3: "R180"}
 UTILIZATION_TOLERANCE = 5.0
+OUTLINE_RATIO = 1.4
+OUTLINE_RATIO_TOLERANCE = 0.01
+OUTLINE_AREA_MM2 = 7.0
 EDGE_TOLERANCE = 2.0
 
 
@@ -398,12 +401,12 @@ def check_slice(design, macros, settings, chains_path, report):
     report.check("routing layers", lambda: check_routing_layers(design, settings))
 
 
-def check_top(design, macros, settings, chains_path, report):
+def check_top(design, macros, settings, chains_path, report, slice_master):
     netlist = Netlist(design, macros)
     die = design["die"]
     slices = {}
     for name, component in design["components"].items():
-        if component["master"] == "lpm_slice":
+        if component["master"] == slice_master:
             index = re.search(r"(\d+)", name)
             slices[int(index.group(1)) if index else name] = (name, component)
     halo = number(settings, "slice_halo")
@@ -412,8 +415,8 @@ def check_top(design, macros, settings, chains_path, report):
     def need_slices():
         if sorted(slices) != [0, 1, 2, 3]:
             raise CheckError(f"slices found: {sorted(slices)}")
-        if "lpm_slice" not in macros:
-            raise CheckError("no LEF for lpm_slice")
+        if slice_master not in macros:
+            raise CheckError(f"no LEF for {slice_master}")
 
     def orientations():
         need_slices()
@@ -437,7 +440,7 @@ def check_top(design, macros, settings, chains_path, report):
         for index, (name, component) in slices.items():
             box = placed_box(component, macros)
             facing = box[1] if index in (0, 1) else box[3]
-            off = [pin for pin, data in macros["lpm_slice"]["pins"].items() if data["use"] not in ("POWER", "GROUND")
+            off = [pin for pin, data in macros[slice_master]["pins"].items() if data["use"] not in ("POWER", "GROUND")
                    and any(abs((place_rect(r[1:], component, macros)[1] if index in (0, 1)
                                 else place_rect(r[1:], component, macros)[3]) - facing) > EDGE_TOLERANCE for r in data["rects"])]
             if off:
@@ -489,6 +492,14 @@ def check_top(design, macros, settings, chains_path, report):
         free = free_row_area(design, row_height)
         return free > 0, f"{100.0 * area / free:.1f}% of the top's rows ({area:.0f} um2 of cells), no target at the top"
 
+    def outline():
+        width, height = die[2] - die[0], die[3] - die[1]
+        ratio, area = width / height, width * height / 1e6
+        ok = abs(ratio - OUTLINE_RATIO) <= OUTLINE_RATIO_TOLERANCE and area <= OUTLINE_AREA_MM2
+        return ok, (f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1 and {area:.3f} mm2 against "
+                    f"{OUTLINE_RATIO}:1 within {OUTLINE_RATIO_TOLERANCE} and at most {OUTLINE_AREA_MM2} mm2")
+
+    report.check("outline", outline)
     report.check("macro orientation", orientations)
     report.check("channels", channels)
     report.check("pin sides", pin_sides)
@@ -500,7 +511,7 @@ def check_top(design, macros, settings, chains_path, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=["lpm_slice", "kelpfish_lpm"])
+    parser.add_argument("level", choices=["lpm_slice", "kelpfish_lpm", "lpm_slice8", "kelpfish_lpm8"])
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("chains")
@@ -518,10 +529,10 @@ def main():
         print(f"FAIL inputs: cannot run: {error}")
         return 1
     print(f"{args.level}: {args.def_file}")
-    if args.level == "lpm_slice":
+    if args.level.startswith("lpm_slice"):
         check_slice(design, macros, settings, args.chains, report)
     else:
-        check_top(design, macros, settings, args.chains, report)
+        check_top(design, macros, settings, args.chains, report, args.level.replace("kelpfish_lpm", "lpm_slice"))
     print(f"{args.level}: {'FAIL' if report.failed else 'PASS'}, {report.failed} checks failed")
     return 1 if report.failed else 0
 

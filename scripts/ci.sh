@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI sequence: sign-off of the testbench at both levels runs beside the flow,
+# CI sequence: sign-off of the testbench at every level runs beside the flows,
 # each step is logged under build/ci, and every step runs even after a failure
 set -u
 cd "$(dirname "$0")/.."
@@ -23,23 +23,39 @@ step() {
   fi
 }
 
-# testbench, coverage of the groups that CI runs, mutants
-( step signoff-bench make signoff-bench; echo "$passed $failed $failures" > build/ci/signoff.result ) &
+# testbench, coverage of the groups that CI runs, mutants, at all four levels
+( step signoff-bench make signoff-bench; echo "$passed $failed $failures" > build/ci/bench.result ) &
 bench_job=$!
 
+# the 8-port variant's flow at full size, its gates, equivalence and early
+# sign-off, beside the 24-port block's
+variant() {
+  for target in slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early check-floorplan; do
+    step $target-8 make PRODUCT=8 $target
+  done
+  echo "$passed $failed $failures" > build/ci/variant.result
+}
+( variant ) &
+variant_job=$!
+
 # the bench's runs in the four-state simulator and the port switch bench,
-# then the flow at full size at every level, its gates, equivalence and early
-# sign-off
-for target in check-bench check-assert check-assert-bad slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early \
-    handoff check-views-bad check-floorplan check-floorplan-bad; do
+# then the 24-port flow at full size at every level, its gates, equivalence and
+# early sign-off, and the hand-off views of all four levels
+for target in model-rates check-bench check-assert check-assert-bad slice-build slice-gate slice-eq slice-early top-build top-gate top-eq \
+    top-early check-floorplan check-floorplan-bad; do
   step $target make $target
 done
 
-wait $bench_job
-read bench_passed bench_failed bench_failures < build/ci/signoff.result
-passed=$((passed + bench_passed))
-failed=$((failed + bench_failed))
-failures="$failures ${bench_failures:-}"
+for job in bench:$bench_job variant:$variant_job; do
+  wait ${job#*:}
+  read job_passed job_failed job_failures < build/ci/${job%%:*}.result
+  passed=$((passed + job_passed))
+  failed=$((failed + job_failed))
+  failures="$failures ${job_failures:-}"
+done
+
+step handoff make handoff
+step check-views-bad make check-views-bad
 
 [ $failed -eq 0 ] || echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"

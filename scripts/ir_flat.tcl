@@ -1,4 +1,6 @@
 set level $::env(IR_LEVEL)
+set slice_name $::env(SLICE_NAME)
+set top_name $::env(TOP_NAME)
 set work $::env(IR_BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -136,12 +138,12 @@ proc write_outline {path} {
 # typical corner
 define_corners typical
 read_liberty -corner typical [need_file $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-if {$level eq "lpm_slice"} {
+if {$level eq $slice_name} {
   read_liberty -corner typical [need_file $::env(SLICE_KIT)/${sram_master}_typ_1p20V_25C.lib]
   set build $::env(SLICE_BUILD)
   set source_layer TopMetal1
 } else {
-  read_liberty -corner typical [need_file $::env(SLICE_BUILD)/lpm_slice_typ.lib]
+  read_liberty -corner typical [need_file $::env(SLICE_BUILD)/${slice_name}_typ.lib]
   set build $::env(TOP_BUILD)
   set source_layer TopMetal2
 }
@@ -154,22 +156,22 @@ foreach net {VDD VSS} {
 }
 
 # slice copies, each with its own activity
-if {$level eq "lpm_slice"} {
+if {$level eq $slice_name} {
   set results {}
   set busiest ""
   set busiest_power 0.0
   foreach copy $::env(IR_COPIES) {
     read_activity $::env(IR_SCOPE)/$copy
     lassign [power_totals] power sram_power
-    puts [format "ir: lpm_slice %s draws %.2f mW, of which the SRAMs %.2f mW" $copy [expr {$power * 1e3}] \
+    puts [format "ir: $slice_name %s draws %.2f mW, of which the SRAMs %.2f mW" $copy [expr {$power * 1e3}] \
       [expr {$sram_power * 1e3}]]
     set result [list $copy $power]
     foreach net {VDD VSS} {
-      set csv $work/lpm_slice.$copy.$net.csv
-      analyze_power_grid -net $net -corner typical -vsrc $work/lpm_slice.$net.sources -voltage_file $csv
+      set csv $work/$slice_name.$copy.$net.csv
+      analyze_power_grid -net $net -corner typical -vsrc $work/$slice_name.$net.sources -voltage_file $csv
       set drop [lindex [read_drops $csv $net] 0]
       lappend result $net $drop
-      puts [format "ir: lpm_slice %s worst %s drop %.2f mV (%.3f%%)" $copy $net [expr {$drop * 1e3}] [percent $drop]]
+      puts [format "ir: $slice_name %s worst %s drop %.2f mV (%.3f%%)" $copy $net [expr {$drop * 1e3}] [percent $drop]]
       set worst($copy,$net) $drop
     }
     lappend results $result
@@ -178,14 +180,14 @@ if {$level eq "lpm_slice"} {
       set busiest_power $power
     }
   }
-  set handle [open $work/lpm_slice.drops w]
+  set handle [open $work/$slice_name.drops w]
   puts $handle [join $results \n]
   close $handle
 
   foreach net {VDD VSS} {
-    file copy -force $work/lpm_slice.$busiest.$net.csv $work/lpm_slice.$net.csv
+    file copy -force $work/$slice_name.$busiest.$net.csv $work/$slice_name.$net.csv
     set drop $worst($busiest,$net)
-    verdict [expr {[percent $drop] <= $share_pct}] [format "lpm_slice %s: %.2f mV (%.3f%%) in %s at full load, %.2f mW (share %g%%)" \
+    verdict [expr {[percent $drop] <= $share_pct}] [format "$slice_name %s: %.2f mV (%.3f%%) in %s at full load, %.2f mW (share %g%%)" \
       $net [expr {$drop * 1e3}] [percent $drop] $busiest [expr {$busiest_power * 1e3}] $share_pct]
   }
   exit [expr {$failed ? 1 : 0}]
@@ -195,14 +197,14 @@ if {$level eq "lpm_slice"} {
 # The slice run must come first, because each slice copy is given the power
 # and the inner drop that it wrote.
 read_activity $::env(IR_SCOPE)
-puts [format "ir: kelpfish_lpm own cells draw %.2f mW" [expr {[lindex [power_totals] 0] * 1e3}]]
-set handle [open [need_file $work/lpm_slice.drops]]
+puts [format "ir: $top_name own cells draw %.2f mW" [expr {[lindex [power_totals] 0] * 1e3}]]
+set handle [open [need_file $work/$slice_name.drops]]
 set slice_lines [split [string trim [read $handle]] \n]
 close $handle
 set block [ord::get_db_block]
 set copies {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lpm_slice"} {
+  if {[[$inst getMaster] getName] eq $slice_name} {
     set copy [string map {\\ {}} [$inst getName]]
     lappend copies $copy
     set instance($copy) [$inst getName]
@@ -213,7 +215,7 @@ if {[lsort $copies] ne [lsort $::env(IR_COPIES)]} {
 }
 foreach line $slice_lines {
   if {[llength $line] != 6} {
-    error "cannot read line '$line' of $work/lpm_slice.drops"
+    error "cannot read line '$line' of $work/$slice_name.drops"
   }
   lassign $line copy power
   set inside($copy,VDD) [lindex $line 3]
@@ -222,14 +224,14 @@ foreach line $slice_lines {
   set slice_power($copy) $power
 }
 if {[llength $slice_lines] != [llength $copies]} {
-  error "$work/lpm_slice.drops holds [llength $slice_lines] slices, the top [llength $copies]"
+  error "$work/$slice_name.drops holds [llength $slice_lines] slices, the top [llength $copies]"
 }
 
 foreach net {VDD VSS} {
-  set csv $work/kelpfish_lpm.$net.csv
-  analyze_power_grid -net $net -corner typical -vsrc $work/kelpfish_lpm.$net.sources -voltage_file $csv
+  set csv $work/$top_name.$net.csv
+  analyze_power_grid -net $net -corner typical -vsrc $work/$top_name.$net.sources -voltage_file $csv
   lassign [read_drops $csv $net $copies] drop pins
-  verdict [expr {[percent $drop] <= $share_pct}] [format "kelpfish_lpm %s: %.2f mV (%.3f%%) at full load (share %g%%)" \
+  verdict [expr {[percent $drop] <= $share_pct}] [format "$top_name %s: %.2f mV (%.3f%%) at full load (share %g%%)" \
     $net [expr {$drop * 1e3}] [percent $drop] $share_pct]
 
   # The drop at a slice's pins adds to the worst drop inside it. The network is

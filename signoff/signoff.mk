@@ -1,24 +1,34 @@
 # sign-off runs and the CI sequence
-LEVELS := lpm_slice kelpfish_lpm
+LEVELS := $(SLICE_NAME) $(TOP_NAME)
+ALL_LEVELS := lpm_slice kelpfish_lpm lpm_slice8 kelpfish_lpm8
 CI_GROUPS ?= lock,design,bench,mutants,coverage
 
-.PHONY: signoff-bench signoff-early signoff ci ci-flow ci-signoff
+.PHONY: signoff-bench signoff-early signoff signoff-24 signoff-8 signoff-product ci ci-flow ci-signoff
 
 signoff-bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_GROUPS) || exit 1; \
-	done
+	status=0; \
+	for level in $(ALL_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_GROUPS) --out $(BUILD)/signoff-bench/$$level || status=1; \
+	done; \
+	exit $$status
 
 signoff-early: slice-early top-early
 
-# every level to GDS, the sign-off command on each, then the project's own
-# checks; the IR check reads the workload trace of the power check
+# both products, one after the other, or side by side with make -j2
+signoff: signoff-24 signoff-8
+signoff-24:
+	$(MAKE) PRODUCT= signoff-product
+signoff-8:
+	$(MAKE) PRODUCT=8 signoff-product
+
+# every level of one product to GDS, the sign-off command on each, then the
+# project's own checks; the IR check reads the workload trace of the power check
 # The antenna deck runs on one core for most of an hour, so it runs beside the
 # rest and its result is read at the end.
 SIGNOFF_FLAGS ?=
 # The own checks run side by side, each simulation on two threads.
 OWN_JOBS ?= 3
-signoff: slice-build top-build
+signoff-product: slice-build top-build
 	@mkdir -p $(CHECK_BUILD)
 	status=0; \
 	$(MAKE) check-antenna > $(CHECK_BUILD)/check-antenna.out 2>&1 & antenna_job=$$!; \

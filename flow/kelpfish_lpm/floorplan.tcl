@@ -4,7 +4,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $slice_lef
 read_verilog $build/synth.v
-link_design kelpfish_lpm
+link_design $::top_name
 read_sdc $::env(TOP_SDC)
 run_hook floorplan_start
 
@@ -14,11 +14,11 @@ run_hook floorplan_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slices [lsort [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lpm_slice"} continue
+  if {[[$inst getMaster] getName] ne $::slice_name} continue
   $inst getName
 }]]
 if {[llength $slices] != 4} {
-  error "expected four lpm_slice instances, found [llength $slices]: $slices"
+  error "expected four $::slice_name instances, found [llength $slices]: $slices"
 }
 set slice_master [[$block findInst [lindex $slices 0]] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
@@ -35,6 +35,7 @@ set core_bottom [expr {ceil($bus_margin / $row_height) * $row_height}]
 set core_height [expr {ceil((2 * $slice_height + $spine_height) / $row_height) * $row_height}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_height [expr {$core_top + $core_bottom}]
+set end_strip_width [expr {($die_width - 2 * $slice_width - $slice_channel) / 2}]
 set west_x [expr {round($end_strip_width / $site_width) * $site_width}]
 set east_x [expr {$west_x + $slice_width + $slice_channel}]
 set die_width [expr {ceil(($east_x + $slice_width + $end_strip_width) / $site_width) * $site_width}]

@@ -26,7 +26,7 @@ proc place_diode {net x y} {
   incr diodes
 }
 foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] ne "lpm_slice"} continue
+  if {[[$slice getMaster] getName] ne $::slice_name} continue
   set box [$slice getBBox]
   set north [expr {[$slice getOrient] in {R0 MY}}]
   set halo [expr {round(($slice_halo + 1.0) * $dbu)}]
@@ -63,7 +63,7 @@ set channel_right [[$block getDieArea] xMax]
 set spine_bottom 0
 set spine_top [[$block getDieArea] yMax]
 foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] ne "lpm_slice"} continue
+  if {[[$slice getMaster] getName] ne $::slice_name} continue
   set box [$slice getBBox]
   if {[$slice getOrient] in {R0 MX}} {
     set channel_left [expr {max($channel_left, [$box xMax])}]

@@ -9,4 +9,4 @@ read_def $build/place.def
 # Metal layers are left out so that the cells in the spine and the end strips
 # stay visible beside the slice outlines.
 save_image -resolution 2.5 -display_option {Layers/* false} -display_option {Nets/* false} \
-  [file normalize runs/kelpfish_lpm-place.png]
+  [file normalize runs/$::top_name-place.png]

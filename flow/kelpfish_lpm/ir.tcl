@@ -25,7 +25,7 @@ if {$slice_power eq ""} {
 }
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lpm_slice"} continue
+  if {[[$inst getMaster] getName] ne $::slice_name} continue
   set_pdnsim_inst_power -inst [$inst getName] -power $slice_power -corner typical
   puts [format "ir: %s draws %.1f mW" [$inst getName] [expr {$slice_power * 1e3}]]
 }

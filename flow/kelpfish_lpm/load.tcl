@@ -51,10 +51,10 @@ proc report_clock_arrivals {file} {
   set registers {}
   set slice_pins {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} continue
     lappend registers $pin
   }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lpm_slice"] -filter "name == clk"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::slice_name"] -filter "name == clk"] {
     lappend slice_pins $pin
   }
 
@@ -142,11 +142,11 @@ proc clock_centres {corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
     set mean [expr {($early + $late) / 2.0}]
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} continue
     lappend top_means $mean
   }
   dict set centres top [expr {([tcl::mathfunc::min {*}$top_means] + [tcl::mathfunc::max {*}$top_means]) / 2.0}]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lpm_slice"] -filter "name == clk"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::slice_name"] -filter "name == clk"] {
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       error "no arrival of clk at [get_full_name $pin]"

@@ -21,7 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set slice_straps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] ne "lpm_slice"} continue
+  if {[$master getName] ne $::slice_name} continue
   set box [$inst getBBox]
   set mirrored [expr {[$inst getOrient] in {MY R180}}]
   foreach mterm [$master getMTerms] {
@@ -99,7 +99,7 @@ foreach layer {TopMetal1 TopMetal2} {
 set slice_left 1e9
 set slice_right 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lpm_slice"} continue
+  if {[[$inst getMaster] getName] ne $::slice_name} continue
   set slice_left [expr {min($slice_left, [[$inst getBBox] xMin] / double($dbu))}]
   set slice_right [expr {max($slice_right, [[$inst getBBox] xMax] / double($dbu))}]
 }
@@ -123,7 +123,7 @@ foreach {low high} [list 0.0 $slice_left $slice_right $die_width] {
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns $stack_columns
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
-define_pdn_grid -macro -name slices -cells lpm_slice -grid_over_boundary
+define_pdn_grid -macro -name slices -cells $::slice_name -grid_over_boundary
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 pdngen
 $top_metal2 setDirection HORIZONTAL

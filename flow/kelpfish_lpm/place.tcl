@@ -19,7 +19,7 @@ set pin_box [[$block findBTerm clk] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set spine_bottom 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lpm_slice"} continue
+  if {[[$inst getMaster] getName] ne $::slice_name} continue
   if {[$inst getOrient] in {MX R180}} {
     set spine_bottom [expr {max($spine_bottom, [[$inst getBBox] yMax])}]
   }

@@ -61,7 +61,7 @@ set inner_first [tcl::mathfunc::min {*}$inner_lates]
 set inner_last [tcl::mathfunc::max {*}$inner_lates]
 set top_lates {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} continue
   with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     lappend top_lates $late
@@ -72,7 +72,7 @@ set top_last [tcl::mathfunc::max {*}$top_lates]
 puts [format "route: top registers at %.3f to %.3f ns, slice registers %.3f to %.3f ns behind their clock pin" \
   $top_first $top_last $inner_first $inner_last]
 set clock_buffers 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lpm_slice"] -filter "name == clk"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::slice_name"] -filter "name == clk"] {
   set name [get_full_name $pin]
   set iterm [$block findITerm $name]
   set inst [$iterm getInst]
@@ -112,7 +112,7 @@ foreach mode {func shift capture} {
   foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
       -slack_max $input_hold_margin] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || [get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} {
+    if {[get_property $pin is_port] || [get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} {
       puts [format "route: %s input hold at %s %.3f ns, left as it is" $mode [get_full_name $pin] [get_property $path slack]]
       continue
     }
@@ -165,7 +165,7 @@ dict for {name entry} $short {
   if {$functional - $slack < 0.01} continue
   # A cell ahead of a slice pin would leave the slice-edge diode on the other
   # net, so such an end is only reported.
-  if {[get_property $pin is_port] == 0 && [get_property [get_cells -of_objects $pin] ref_name] eq "lpm_slice"} {
+  if {[get_property $pin is_port] == 0 && [get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} {
     puts [format "route: %s hold at slice pin %s %.3f ns, left as it is" $mode $name $slack]
     continue
   }

@@ -1,4 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set top_name $::env(TOP_NAME)
+set slice_name $::env(SLICE_NAME)
 set build $::env(TOP_BUILD)
 set slice_lef $::env(SLICE_LEF)
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
@@ -6,15 +8,15 @@ set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 # libraries
 # The slices are timed by their views, one a corner, once they exist.
 set slice_build $::env(SLICE_BUILD)
-set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $slice_build/lpm_slice_slow.lib]
-set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $slice_build/lpm_slice_fast.lib]
-set liberty(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $slice_build/lpm_slice_typ.lib]
+set liberty(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $slice_build/${slice_name}_slow.lib]
+set liberty(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $slice_build/${slice_name}_fast.lib]
+set liberty(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $slice_build/${slice_name}_typ.lib]
 
 # floorplan
 set site CoreSite
-# The die keeps its 1.4:1 outline within 7 mm2 (3129.12 x 2233.98 um), and the
-# end strips take the width that the slices leave.
-set end_strip_width 183.96
+# The die keeps its 1.4:1 outline within 7 mm2 in both products, and the end
+# strips share the width that the slices leave equally, west and east.
+set die_width 3129.12
 set slice_channel 30.0
 set spine_height 200.0
 set slice_halo 5.0

@@ -12,7 +12,7 @@ if {$mode ni {func test}} {
 # a corner is the cell library and the slice's view of that corner in the same
 # mode.
 if {$mode eq "test"} {
-  set liberty($corner) [list [lindex $liberty($corner) 0] $slice_build/lpm_slice_test_$corner.lib]
+  set liberty($corner) [list [lindex $liberty($corner) 0] $slice_build/${::slice_name}_test_$corner.lib]
 }
 define_corners $corner
 foreach file $liberty($corner) {
@@ -35,13 +35,13 @@ read_spef $build/views_$corner.spef
 # scan_en, so that the view carries the scan paths too.
 if {$mode eq "func"} {
   set sdc $::env(TOP_SDC)
-  set view kelpfish_lpm_$corner
+  set view ${::top_name}_$corner
   set views_sdc $build/views_$corner.sdc
   # test_mode stays at 0, or the clock mux would run the ring domain on clk and ring_clk at once
   set keep_test_mode 1
 } else {
   set sdc $capture_sdc
-  set view kelpfish_lpm_test_$corner
+  set view ${::top_name}_test_$corner
   set views_sdc $build/views_test_$corner.sdc
   # The capture constraints define clk alone, so with test_mode free the clock
   # mux still runs the ring domain on clk, and test_mode keeps its own arcs (the
@@ -64,4 +64,4 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -corner $corner -library_name $view -cell_name kelpfish_lpm $build/$view.lib
+write_timing_model -corner $corner -library_name $view -cell_name $::top_name $build/$view.lib

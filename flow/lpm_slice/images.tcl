@@ -13,7 +13,7 @@ gui::fit
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Instances/*" visible true
-save_image -area $area -width 1000 $runs/lpm_slice-place.png
+save_image -area $area -width 1000 $runs/$::design-place.png
 
 # congestion
 # The DEF holds no routes, so the router runs again here with the same layers and
@@ -25,4 +25,4 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -allow_congestion
 gui::set_heatmap Routing rebuild
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area $area -width 1000 $runs/lpm_slice-congestion.png
+save_image -area $area -width 1000 $runs/$::design-congestion.png

@@ -1,4 +1,4 @@
-set design lpm_slice
+set design $::env(SLICE_NAME)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(SLICE_BUILD)
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
@@ -15,11 +15,11 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # floorplan
-# The outline was fixed at RTL freeze, with the frozen netlist placed at 62% of
-# the free rows. The height follows the SRAM column. The width stays a multiple
-# of 2.4 um, so that it lies on the site grid and the supply strap step below
-# stays on the manufacturing grid.
-set die_width 1365.6
+# Each product's outline was fixed at its RTL freeze, with the frozen netlist
+# placed at 62% of the free rows. The height follows the SRAM column. The width
+# stays a multiple of 2.4 um, so that it lies on the site grid and the supply
+# strap step below stays on the manufacturing grid.
+set die_width [dict get {lpm_slice 1365.6 lpm_slice8 1113.6} $design]
 set core_bottom 3.78
 set row_count 258
 set die_height [expr {$core_bottom + $row_count * 3.78 + 3.78}]

@@ -34,11 +34,11 @@ read_spef $build/views_$corner.spef
 # view takes the capture constraints, with clk at 40 ns.
 if {$mode eq "func"} {
   set sdc $::env(SLICE_SDC)
-  set view lpm_slice_$corner
+  set view ${::design}_$corner
   set views_sdc $build/views_$corner.sdc
 } else {
   set sdc [file join [file dirname $::env(SLICE_SDC)] capture.sdc]
-  set view lpm_slice_test_$corner
+  set view ${::design}_test_$corner
   set views_sdc $build/views_test_$corner.sdc
 }
 set source [open $sdc]
@@ -54,4 +54,4 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -corner $corner -library_name $view -cell_name lpm_slice $build/$view.lib
+write_timing_model -corner $corner -library_name $view -cell_name $::design $build/$view.lib
