@@ -65,6 +65,9 @@
       "tb/kelpfish_lpm_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "KELPFISH_PORTS=24"
+    ],
     "data": [
       "tests/cases"
     ],

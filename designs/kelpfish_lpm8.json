@@ -65,6 +65,9 @@
       "tb/kelpfish_lpm_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "KELPFISH_PORTS=8"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -83,9 +86,6 @@
       "+test=gating",
       "+test=bist",
       "+test=bist +seed=2"
-    ],
-    "defines": [
-      "KELPFISH_PORTS=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,6 +55,9 @@
       "rtl/slice",
       "rtl/top"
     ],
+    "defines": [
+      "KELPFISH_PORTS=24"
+    ],
     "data": [
       "tests/cases"
     ],

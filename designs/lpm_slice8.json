@@ -55,6 +55,9 @@
       "rtl/slice",
       "rtl/top"
     ],
+    "defines": [
+      "KELPFISH_PORTS=8"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -56,14 +56,14 @@ check-tm2:
 # standard-cell power ratios from the final netlists of both levels
 POWER_SCOPE = power_trace/bench/dut
 check-power:
-	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power
 
 # Until the top is routed, the slices' share alone, with the top simulated as
 # RTL. It ends as an estimate, never as a pass.
 check-power-slice:
-	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --netlist $(SLICE_BUILD)/final.v --power-top $(SLICE_NAME) \
+	SIM=$(SIM) $(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(SLICE_BUILD)/final.v --power-top $(SLICE_NAME) \
 	  --spef $(SLICE_BUILD)/final.spef $(foreach slice,0 1 2 3,--scope '$(POWER_SCOPE)/g_slice[$(slice)]/u_slice') \
 	  --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power_slice \
 	  --estimate "the top is simulated as RTL and left out of the power, only the four slices count"
@@ -99,8 +99,8 @@ check-scan-capture:
 # no unknown control output after reset, on the RTL and on the final netlists
 check-xprop:
 	@status=0; \
-	SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/xprop.rtl.log || status=1; \
-	SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/xprop.netlist.log \
+	SIM=$(SIM) $(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/xprop.rtl.log || status=1; \
+	SIM=$(SIM) $(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/xprop.netlist.log \
 	  --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v || status=1; \
 	exit $$status
 
@@ -110,18 +110,18 @@ SRAM_JOBS ?= 2
 check-sram:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
-	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) \
+	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) \
 	  --work $(CHECK_BUILD)/sram.rtl || status=1; \
-	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
+	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) --netlist $(SLICE_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
 	  --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.$(SLICE_NAME) || status=1; \
-	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --sim $(SIM_FOUR_STATE) --jobs $(SRAM_JOBS) --work $(CHECK_BUILD)/sram.$(TOP_NAME) || status=1; \
 	exit $$status
 
 # every bench run on the routed top, with each slice instance built from the
 # routed slice netlist and no RTL of the design
 GATE_FLAT_JOBS ?= 2
-GATE_FLAT = SIM=$(SIM) $(PYTHON) scripts/gate_flat.py --top-netlist $(TOP_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
+GATE_FLAT = SIM=$(SIM) $(PYTHON) scripts/gate_flat.py --design $(TOP_DESIGN) --top-netlist $(TOP_BUILD)/final.v --sim $(SIM_FOUR_STATE) \
   --jobs $(GATE_FLAT_JOBS)
 check-gate-flat:
 	@mkdir -p $(CHECK_BUILD)
@@ -191,19 +191,19 @@ check-own-bad:
 	  > $(CHECK_BUILD)/bad.scan-link.v || status=1; \
 	$(call expect_fail,scan-link,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(CHECK_BUILD)/bad.scan-link.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.scan-link) \
-	$(call expect_fail,sram-idle,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(SLICE_BUILD)/final.v \
+	$(call expect_fail,sram-idle,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) --netlist $(SLICE_BUILD)/final.v \
 	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.sram-idle --runs +test=idle +sram_plant=3) \
 	sed "s/element == 3'd3 || element == 3'd4;/element == 3'd2 || element == 3'd4;/" rtl/slice/mbist.sv \
 	  > $(CHECK_BUILD)/bad.march-direction.sv || status=1; \
-	$(call expect_fail,march-direction,SIM=$(SIM) $(PYTHON) scripts/sram_select.py \
+	$(call expect_fail,march-direction,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) \
 	  --netlist $(CHECK_BUILD)/bad.march-direction.sv --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.march-direction \
 	  --runs +test=bist) \
 	sed "s/({4{read}} & inject)/({4{read}} \& {inject[2:0], inject[3]})/" rtl/slice/mbist.sv \
 	  > $(CHECK_BUILD)/bad.bist-bank.sv || status=1; \
-	$(call expect_fail,bist-bank,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --netlist $(CHECK_BUILD)/bad.bist-bank.sv \
+	$(call expect_fail,bist-bank,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) --netlist $(CHECK_BUILD)/bad.bist-bank.sv \
 	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bad.bist-bank --runs "+test=bist +seed=2") \
-	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
-	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	$(call expect_fail,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --log $(CHECK_BUILD)/bad.xprop.sim.log +no_reset) \
+	$(call expect_fail,power,$(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power --reuse-traces --idle-limit 5) \
 	$(gate_flat_bad) \

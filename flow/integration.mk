@@ -3,7 +3,7 @@
 FIGURES_BUILD ?= $(BUILD)
 FIGURES_COMMIT ?=
 FIGURES_BAD ?= $(BUILD)/figures-bad
-FIGURES_SOURCES = kelpfish_lpm lpm_slice own-checks signoff/kelpfish_lpm/timing power-breakdown
+FIGURES_SOURCES = $(TOP_NAME) $(SLICE_NAME) own-checks$(PRODUCT) signoff/$(TOP_NAME)/timing power-breakdown$(PRODUCT)
 
 .PHONY: integration-figures integration-figures-bad
 
@@ -11,7 +11,7 @@ integration-figures:
 	@if [ -z "$(FIGURES_COMMIT)" ]; then \
 	  echo "integration-figures: set FIGURES_COMMIT to the commit that $(FIGURES_BUILD) was built from"; exit 1; \
 	fi
-	@$(PYTHON) scripts/integration_figures.py $(FIGURES_BUILD) --commit $(FIGURES_COMMIT)
+	@$(PYTHON) scripts/integration_figures.py $(FIGURES_BUILD) --commit $(FIGURES_COMMIT) --product "$(PRODUCT)"
 
 # Each case links the sources into a folder of its own, spoils one file, and
 # the figures must fail and name what they could not read.
@@ -24,7 +24,7 @@ figures_bad = rm -rf $(FIGURES_BAD)/$(1) && mkdir -p $(FIGURES_BAD)/$(1); \
     fi; \
   done; \
   source=$(FIGURES_BUILD)/$(2); target=$(FIGURES_BAD)/$(1)/$(2); rm -f $$target; $(3); \
-  if $(PYTHON) scripts/integration_figures.py $(FIGURES_BAD)/$(1) --commit bad > $(FIGURES_BAD)/$(1).log 2>&1; then \
+  if $(PYTHON) scripts/integration_figures.py $(FIGURES_BAD)/$(1) --commit bad --product "$(PRODUCT)" > $(FIGURES_BAD)/$(1).log 2>&1; then \
     echo "integration-figures-bad: $(1) passed"; status=1; \
   elif grep -q -F '$(4)' $(FIGURES_BAD)/$(1).log; then \
     echo "integration-figures-bad: $(1) failed as it should: $$(grep -m1 -F '$(4)' $(FIGURES_BAD)/$(1).log)"; \
@@ -34,9 +34,9 @@ figures_bad = rm -rf $(FIGURES_BAD)/$(1) && mkdir -p $(FIGURES_BAD)/$(1); \
 
 integration-figures-bad:
 	@status=0; \
-	$(call figures_bad,clock-cut,own-checks/clock.kelpfish_lpm.shift.rpt,head -c 300000 $$source > $$target,clock.kelpfish_lpm.shift.rpt) \
-	$(call figures_bad,clock-lines,own-checks/clock.kelpfish_lpm.func.rpt,head -n 30000 $$source > $$target,sinks against) \
-	$(call figures_bad,chain-short,kelpfish_lpm/chains.txt,sed 3d $$source > $$target,chains.txt: chain 0 counts) \
-	$(call figures_bad,power-missing,own-checks/power/power.log,:,power.log is missing) \
-	$(call figures_bad,ir-line,own-checks/ir/kelpfish_lpm.log,grep -v 'ir flat g_slice.2' $$source > $$target,flat copies are missing) \
+	$(call figures_bad,clock-cut,own-checks$(PRODUCT)/clock.$(TOP_NAME).shift.rpt,head -c 300000 $$source > $$target,clock.$(TOP_NAME).shift.rpt) \
+	$(call figures_bad,clock-lines,own-checks$(PRODUCT)/clock.$(TOP_NAME).func.rpt,head -n 30000 $$source > $$target,sinks against) \
+	$(call figures_bad,chain-short,$(TOP_NAME)/chains.txt,sed 3d $$source > $$target,chains.txt: chain 0 counts) \
+	$(call figures_bad,power-missing,own-checks$(PRODUCT)/power/power.log,:,power.log is missing) \
+	$(call figures_bad,ir-line,own-checks$(PRODUCT)/ir/$(TOP_NAME).log,grep -v 'ir flat g_slice.2' $$source > $$target,flat copies are missing) \
 	exit $$status

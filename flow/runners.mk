@@ -15,7 +15,7 @@ SIGNOFF_BUILD ?= $(BUILD)/signoff
 
 # every run of the design description on the RTL
 check-bench:
-	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bench.rtl
+	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bench.rtl
 
 # the port switch bench: a legal sequence, then each quiet edge taken away
 ASSERT_BUILD ?= $(CHECK_BUILD)/assert
@@ -66,30 +66,30 @@ expect_plant = if $(2) > $(RUNNER_BUILD)/$(1).out 2>&1; then \
 check-runners-bad:
 	@rm -rf $(RUNNER_BUILD) && mkdir -p $(RUNNER_BUILD)
 	@status=0; \
-	$(foreach kind,$(PLANT_KINDS),$(call expect_plant,bench-$(kind),SIM=$(SIM) $(PYTHON) scripts/bench_runs.py \
-	  --sim "$(SIM_FOUR_STATE) $(PLANT)" --work $(RUNNER_BUILD)/bench-$(kind) --runs $(PLANT_RUN) +plant=$(kind))) \
+	$(foreach kind,$(PLANT_KINDS),$(call expect_plant,bench-$(kind),SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) \
+	  --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(TOP_NAME) $(PLANT)" --work $(RUNNER_BUILD)/bench-$(kind) --runs $(PLANT_RUN) +plant=$(kind))) \
 	cp $(RUNNER_BUILD)/bench-concurrent/run.test=idle.log $(RUNNER_BUILD)/status-zero.log && \
 	  echo 0 > $(RUNNER_BUILD)/status-zero.log.status; \
 	$(call expect_plant,log-alone,$(SIM_RESULT) --log $(RUNNER_BUILD)/status-zero.log --verdict "BENCH PASS") \
-	$(call expect_plant,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
+	$(call expect_plant,xprop,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(TOP_NAME) $(PLANT)" \
 	  --log $(RUNNER_BUILD)/xprop/xprop.log) \
-	$(call expect_plant,xprop-netlist,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
+	$(call expect_plant,xprop-netlist,SIM=$(SIM) $(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(TOP_NAME) $(PLANT)" \
 	  --log $(RUNNER_BUILD)/xprop-netlist/xprop.log --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v) \
-	$(call expect_plant,gate-flat,$(GATE_FLAT) --sim "$(SIM_FOUR_STATE) $(abspath $(PLANT))" \
+	$(call expect_plant,gate-flat,$(GATE_FLAT) --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(TOP_NAME) $(abspath $(PLANT))" \
 	  --block-netlist $(SLICE_BUILD)/final.v --work $(RUNNER_BUILD)/gate-flat --runs $(PLANT_RUN)) \
 	$(call expect_plant,scan-capture,$(call scan_capture_slice,$(SLICE_BUILD)/final.v,$(RUNNER_BUILD)/scan-capture,4) \
 	  --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(SLICE_NAME) $(abspath $(PLANT))") \
 	$(call expect_plant,scan,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(SLICE_BUILD)/final.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(SLICE_NAME) $(PLANT)" \
 	  --work $(RUNNER_BUILD)/scan) \
-	$(call expect_plant,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --sim "$(SIM_FOUR_STATE) $(PLANT)" \
+	$(call expect_plant,sram,SIM=$(SIM) $(PYTHON) scripts/sram_select.py --design $(TOP_DESIGN) --sim "$(SIM_FOUR_STATE) -DPLANT_TOP=$(TOP_NAME) $(PLANT)" \
 	  --work $(RUNNER_BUILD)/sram --runs +test=bist) \
-	$(call expect_plant,bist-record,$(PYTHON) scripts/bist_record.py --slice $(SIGNOFF_BUILD)/$(SLICE_NAME) \
+	$(call expect_plant,bist-record,$(PYTHON) scripts/bist_record.py --product "$(PRODUCT)" --slice $(SIGNOFF_BUILD)/$(SLICE_NAME) \
 	  --top $(SIGNOFF_BUILD)/$(TOP_NAME) --sram $(RUNNER_BUILD)/sram) \
-	$(call expect_plant,power,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
+	$(call expect_plant,power,$(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build "$(SIM_TRACE_BUILD) $(PLANT)" --sta "$(STA_RUN)" --work $(RUNNER_BUILD)/power) \
-	$(call expect_plant,power-netlist,$(PYTHON) scripts/power_ratio.py --netlist $(TOP_BUILD)/final.v \
+	$(call expect_plant,power-netlist,$(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v \
 	  --netlist $(SLICE_BUILD)/final.v --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef \
 	  --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef --scope $(POWER_SCOPE) \
 	  --sim-build "$(SIM_TRACE_BUILD) -DPLANT_TOP=$(PLANT_NETLIST_CELL) $(PLANT)" --sta "$(STA_RUN)" \

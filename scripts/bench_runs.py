@@ -9,6 +9,7 @@ import shlex
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import design_options
 import sim_result
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -36,10 +37,11 @@ def main():
     design = json.load(open(args.design))
     bench = design["bench"]["files"]
     runs = args.runs or design["bench"]["plusargs"]
-    for path in design["files"] + bench + args.netlist + MODELS:
+    for path in design["files"] + bench + args.netlist + MODELS + design_options.includes(design):
         if not os.path.exists(path):
             print(f"FAIL bench: {path} is missing")
             return 1
+    compile_options = design_options.options(design)
     replaced = set()
     for path in args.netlist:
         replaced |= set(re.findall(r"^module\s+(\S+)", open(path).read(), re.M))
@@ -52,8 +54,8 @@ def main():
     def simulate(entry):
         name = entry.replace("+", "").replace(" ", ",")
         log_path = os.path.join(args.work, f"run.{name}.log")
-        command = (shlex.split(args.sim) + ["-DFUNCTIONAL", "--timescale", timescale] + MODELS + rtl + args.netlist
-                   + bench + ["--top", design["bench"]["top"]] + entry.split() + args.plusargs
+        command = (shlex.split(args.sim) + ["-DFUNCTIONAL", "--timescale", timescale] + compile_options + MODELS + rtl
+                   + args.netlist + bench + ["--top", design["bench"]["top"]] + entry.split() + args.plusargs
                    + [f"+period_ns={period:g}"])
         status = sim_result.run(command, log_path, TIMEOUT)
         return name, sim_result.judge(open(log_path, errors="replace").read(), status, "BENCH PASS"), log_path

@@ -11,6 +11,9 @@ import sim_result
 
 RUNS = ["test=bist", "test=bist,seed=2"]
 STARTS = ["seed1", "seed2", "seed3", "ones"]
+# product: empty for the 24-port block, 8 for the 8-port variant
+SLICE = "lpm_slice"
+TOP = "kelpfish_lpm"
 SLICE_RTL = "rtl/slice/lpm_slice.sv"
 
 # fact, line pattern and its count in every run
@@ -85,18 +88,18 @@ def netlist_files(level, final):
     if flat is None or command is None:
         return None
     defined = re.findall(r"^module\s+([^\s(]+)", flat, re.M)
-    instances = len(re.findall(r"^lpm_slice\s", flat, re.M))
+    instances = len(re.findall(rf"^{SLICE}\s", flat, re.M))
     rtl = re.search(rf"(^|\s)\S*{re.escape(SLICE_RTL)}(\s|$)", command) is not None
-    if level == "lpm_slice":
-        if defined != ["lpm_slice"]:
-            problems.append(f"{final}/flat.sv defines {defined}, not lpm_slice alone")
-        notes["netlist"].append(f"{level}: flat.sv defines lpm_slice from the final netlist; the build also reads "
+    if level == SLICE:
+        if defined != [SLICE]:
+            problems.append(f"{final}/flat.sv defines {defined}, not {SLICE} alone")
+        notes["netlist"].append(f"{level}: flat.sv defines {SLICE} from the final netlist; the build also reads "
                                 f"{SLICE_RTL}, and each netlist copy prints SIGNOFF netlist")
         return 4
-    if defined != ["kelpfish_lpm"] or instances != 4 or not rtl:
-        problems.append(f"{final}: flat.sv defines {defined} with {instances} lpm_slice instances, and the build "
+    if defined != [TOP] or instances != 4 or not rtl:
+        problems.append(f"{final}: flat.sv defines {defined} with {instances} {SLICE} instances, and the build "
                         f"{'reads' if rtl else 'does not read'} {SLICE_RTL}")
-    notes["netlist"].append(f"{level}: flat.sv defines kelpfish_lpm alone with {instances} lpm_slice instances, "
+    notes["netlist"].append(f"{level}: flat.sv defines {TOP} alone with {instances} {SLICE} instances, "
                             f"which the build takes from {SLICE_RTL}, so the slices run as RTL with their assertions")
     return 1
 
@@ -144,15 +147,19 @@ def sram_level(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice", required=True, help="sign-off output folder of lpm_slice with its gatesim runs")
-    parser.add_argument("--top", required=True, help="sign-off output folder of kelpfish_lpm with its gatesim runs")
+    parser.add_argument("--slice", required=True, help="sign-off output folder of the slice with its gatesim runs")
+    parser.add_argument("--top", required=True, help="sign-off output folder of the top with its gatesim runs")
+    parser.add_argument("--product", default="", choices=["", "8"], help="8 for the 8-port variant")
     parser.add_argument("--sram", action="append", default=[],
                         help="work folder of the own SRAM check; default: both levels under build/own-checks")
     args = parser.parse_args()
-    sram = args.sram or ["build/own-checks/sram.lpm_slice", "build/own-checks/sram.kelpfish_lpm"]
+    global SLICE, TOP, SLICE_RTL
+    SLICE, TOP = "lpm_slice" + args.product, "kelpfish_lpm" + args.product
+    SLICE_RTL = f"rtl/slice/{SLICE}.sv"
+    sram = args.sram or [f"build/own-checks{args.product}/sram.{SLICE}", f"build/own-checks{args.product}/sram.{TOP}"]
 
-    signoff_level("lpm_slice", args.slice)
-    signoff_level("kelpfish_lpm", args.top)
+    signoff_level(SLICE, args.slice)
+    signoff_level(TOP, args.top)
     for folder in sram:
         sram_level(folder)
 

@@ -14,6 +14,8 @@ import time
 from collections import deque
 from concurrent.futures import ThreadPoolExecutor
 
+import design_options
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MODELS = [
     os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
@@ -210,7 +212,7 @@ def main():
     netlists = [os.path.abspath(args.top_netlist), os.path.abspath(args.block_netlist)]
     census = os.path.join(root, CENSUS)
     rtl = design["files"] if args.rtl_block else []
-    for path in netlists + bench + MODELS + [census] + rtl:
+    for path in netlists + bench + MODELS + [census] + rtl + design_options.includes(design, root=root):
         if not os.path.exists(path):
             print(f"FAIL gate-flat: {path} is missing")
             return 1
@@ -241,6 +243,7 @@ def main():
     simulator = shlex.split(args.sim)
     if os.sep in simulator[0]:
         simulator[0] = os.path.abspath(simulator[0])
+    compile_options = design_options.options(design, root=root)
     sources = netlists
     if args.rtl_block:
         replaced = set(defined_modules(args.top_netlist))
@@ -251,7 +254,7 @@ def main():
         name = entry.replace("+", "").replace(" ", ",")
         folder = os.path.abspath(os.path.join(args.work, name))
         os.makedirs(folder, exist_ok=True)
-        command = (simulator + ["-DFUNCTIONAL", "--timescale", timescale] + MODELS + sources + bench
+        command = (simulator + ["-DFUNCTIONAL", "--timescale", timescale] + compile_options + MODELS + sources + bench
                    + [census, binds, "--top", design["bench"]["top"]] + entry.split()
                    + [f"+cases={cases[0]}", f"+period_ns={period:g}"])
         with open(os.path.join(folder, "sim.cmd"), "w") as out:

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+# product: empty for the 24-port block, 8 for the 8-port variant
+PRODUCT = ""
 TOP = "kelpfish_lpm"
 SLICE = "lpm_slice"
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -66,7 +68,7 @@ class Figures:
         self.commit = commit
         self.top = os.path.join(build, TOP)
         self.slice = os.path.join(build, SLICE)
-        self.checks = os.path.join(build, "own-checks")
+        self.checks = os.path.join(build, "own-checks" + PRODUCT)
         self.problems = []
 
     def caption(self, title):
@@ -470,7 +472,7 @@ class Figures:
             worst = max(flat, key=lambda found: float(found[1]))
             figures[rail] = {"slice": level.groups(), "top": top.groups(), "flat": worst}
         voltage = re.search(r"^Net\s+: VDD\n(?:.*\n){2}Supply voltage\s+: ([\d.e+-]+) V", top_log, re.M)
-        top_cells = re.search(r"^ir: kelpfish_lpm own cells draw ([\d.]+) mW", top_log, re.M)
+        top_cells = re.search(rf"^ir: {TOP} own cells draw ([\d.]+) mW", top_log, re.M)
         copies = re.findall(rf"^ir: {SLICE} (\S+) draws ([\d.]+) mW, of which the SRAMs ([\d.]+) mW", slice_log, re.M)
         if not voltage or not top_cells or len(copies) != SLICE_COPIES:
             raise Missing(f"{folder}: the supply voltage or the load of the top or of the slice copies is missing")
@@ -547,7 +549,7 @@ class Figures:
         table(self.caption("Power at the typical corner from the final netlists and their parasitics"),
               ["Run", "Load", "Standard cells (mW)", "Against full load", "Limit", "SRAMs (mW)"], rows)
 
-        units = os.path.join(self.build, "power-breakdown", "units.csv")
+        units = os.path.join(self.build, "power-breakdown" + PRODUCT, "units.csv")
         if not os.path.isfile(units):
             print(f"integration figures: {units} is missing, power by block left out", file=sys.stderr)
             return
@@ -621,7 +623,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", nargs="?", default="build", help="build folder (default build)")
     parser.add_argument("--commit", required=True, help="commit that the build was made from, for the captions")
+    parser.add_argument("--product", default="", choices=["", "8"], help="8 for the 8-port variant")
     args = parser.parse_args()
+    global PRODUCT, TOP, SLICE
+    PRODUCT, TOP, SLICE = args.product, "kelpfish_lpm" + args.product, "lpm_slice" + args.product
 
     figures = Figures(args.build, args.commit)
     for section in (figures.pins_by_side, figures.ports, figures.clock, figures.supply, figures.power, figures.test):

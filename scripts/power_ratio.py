@@ -10,6 +10,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import design_options
 import sim_result
 
 RUNS = ["workload", "quarter", "idle"]
@@ -145,7 +146,7 @@ def simulate(args, design, work):
     for path in args.netlist:
         replaced |= set(re.findall(r"^module\s+(\S+)", open(path).read(), re.M))
     rtl = [path for path in design["files"] if os.path.splitext(os.path.basename(path))[0] not in replaced]
-    common = [models] + SRAM_MODELS
+    common = design_options.options(design) + [models] + SRAM_MODELS
     reference = build("rtl", common + design["files"] + bench + [wrapper], work, args.sim_build)
     gates = build("gates", common + rtl + args.netlist + bench + [wrapper], work, args.sim_build)
 
@@ -214,7 +215,8 @@ def main():
     bench = design["bench"]["files"]
     if not args.spef and not args.estimate:
         fail("no parasitics given for the power top")
-    for path in design["files"] + bench + args.netlist + [args.spef or LIBERTY, LIBERTY] + SRAM_MODELS:
+    for path in (design["files"] + bench + args.netlist + [args.spef or LIBERTY, LIBERTY] + SRAM_MODELS
+                 + design_options.includes(design)):
         if not os.path.exists(path):
             fail(f"{path} is missing")
     os.makedirs(args.work, exist_ok=True)

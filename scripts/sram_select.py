@@ -10,6 +10,7 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+import design_options
 import sim_result
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -84,10 +85,11 @@ def main():
     if not runs:
         print("FAIL sram: no run in the design description")
         return 1
-    for path in design["files"] + bench + args.netlist + MODELS + [WATCH]:
+    for path in design["files"] + bench + args.netlist + MODELS + [WATCH] + design_options.includes(design):
         if not os.path.exists(path):
             print(f"FAIL sram: {path} is missing")
             return 1
+    compile_options = design_options.options(design)
     replaced = set()
     for path in args.netlist:
         replaced |= set(re.findall(r"^module\s+(\S+)", open(path).read(), re.M))
@@ -100,8 +102,8 @@ def main():
     def simulate(entry):
         name = entry.replace("+", "").replace(" ", ",")
         log_path = os.path.join(args.work, f"run.{name}.log")
-        command = (shlex.split(args.sim) + ["-DFUNCTIONAL", "--timescale", timescale] + MODELS + rtl + args.netlist
-                   + bench + [WATCH, "--top", design["bench"]["top"]] + entry.split() + args.plusargs
+        command = (shlex.split(args.sim) + ["-DFUNCTIONAL", "--timescale", timescale] + compile_options + MODELS + rtl
+                   + args.netlist + bench + [WATCH, "--top", design["bench"]["top"]] + entry.split() + args.plusargs
                    + [f"+period_ns={period:g}"])
         start = time.monotonic()
         status = sim_result.run(command, log_path, timeout=TIME_LIMIT, start_new_session=True)

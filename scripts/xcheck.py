@@ -8,6 +8,7 @@ import re
 import shlex
 import sys
 
+import design_options
 import sim_result
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -30,8 +31,9 @@ def main():
     parser.add_argument("plusargs", nargs="*", help="plusargs of the testbench, such as +no_reset")
     args = parser.parse_args()
 
-    files = json.load(open(args.design))["files"]
-    for path in files + args.netlist + MODELS + [BENCH]:
+    design = json.load(open(args.design))
+    files = design["files"]
+    for path in files + args.netlist + MODELS + [BENCH] + design_options.includes(design):
         if not os.path.exists(path):
             print(f"FAIL xprop: {path} is missing")
             return 1
@@ -42,7 +44,8 @@ def main():
     what = "netlists " + ", ".join(args.netlist) if args.netlist else "RTL"
 
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
-    command = shlex.split(args.sim) + MODELS + rtl + args.netlist + [BENCH, "--top", "kelpfish_lpm_xprop_tb"] + args.plusargs
+    command = (shlex.split(args.sim) + design_options.options(design) + MODELS + rtl + args.netlist
+               + [BENCH, "--top", "kelpfish_lpm_xprop_tb"] + args.plusargs)
     status = sim_result.run(command, args.log, TIMEOUT)
     text = open(args.log, errors="replace").read()
     for line in re.findall(r"^ERROR \d+ .*$", text, re.M)[:10]:

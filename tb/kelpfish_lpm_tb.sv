@@ -42,7 +42,12 @@ module kelpfish_lpm_tb;
   logic [11:0]  scan_in = 12'd0;
   logic [11:0]  scan_out;
 
-  kelpfish_lpm dut (
+  // the product's top
+  `define LPM_TB_DUT_24 kelpfish_lpm
+  `define LPM_TB_DUT_8 kelpfish_lpm8
+  `define LPM_TB_DUT(ports) `LPM_TB_DUT_``ports
+
+  `LPM_TB_DUT(`KELPFISH_PORTS) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -375,7 +380,7 @@ module kelpfish_lpm_tb;
 
   task automatic do_expect_refused(input string what);
     int status;
-    ring.write_raw(REG_CONFIG, 32'd12, status);
+    ring.write_raw(REG_CONFIG, {27'd0, THRESHOLD_RESET}, status);
     if (status != ST_ERROR)
       fail($sformatf("CONFIG write %s answered %s", what, status_name(status)));
     ring.write_raw(REG_TADDR, 32'd0, status);
@@ -917,15 +922,6 @@ module kelpfish_lpm_tb;
   endtask
 
   // traffic
-  localparam int LINE_RATE = 34342;  // 65.5 Mpps at 125 MHz, in 1/65536 per cycle
-
-  // room for the ring phase above the flip time of a commit with no table
-  // write before it, and below that time plus a 10-cycle settle
-  localparam int COMMIT_FLIP_CYCLES = 25;
-
-  // several times the age of the oldest result under throttled results
-  localparam int AGE_LIMIT = 8000;
-
   task automatic offer(input int mode, input int rate, input bit random_pick, input int ready);
     traffic.offer_mode = mode;
     traffic.offer_rate = rate;
@@ -1207,7 +1203,7 @@ module kelpfish_lpm_tb;
                   real'(traffic.window_cycles()) / real'(traffic.window_slice(s));
       $display("slice %0d: %0d lookups, %0.3f cycles per lookup", s, traffic.window_slice(s), per_slice);
       if (per_slice > limit)
-        fail($sformatf("slice %0d takes %0.3f cycles per lookup, above %0.1f", s, per_slice, limit));
+        fail($sformatf("slice %0d takes %0.3f cycles per lookup, above %0.2f", s, per_slice, limit));
     end
     stop_and_drain();
   endtask
@@ -1217,13 +1213,16 @@ module kelpfish_lpm_tb;
     bring_up();
     load_tables();
     if (ipv6) begin
-      measure_slices(4'hF, 6.0, 1, rate);
+      start_record();
+      measure_slices(4'hF, IPV6_CYCLES, 1, rate);
+      traffic.record_on = 0;
+      expect_threshold();
       $display("FIGURE lookup_mpps %0.2f", rate);
-      if (rate < 65.5)
-        fail($sformatf("lookup rate %0.2f Mpps below 65.5", rate));
+      if (rate < BLOCK_MPPS)
+        fail($sformatf("lookup rate %0.2f Mpps below %0.1f", rate, BLOCK_MPPS));
     end else begin
-      measure_slices(4'h3, 3.0, 0, rate);
-      measure_slices(4'hC, 3.0, 0, rate);
+      measure_slices(4'h3, IPV4_CYCLES, 0, rate);
+      measure_slices(4'hC, IPV4_CYCLES, 0, rate);
       set_slices(4'hF);
       traffic.allow_slices(4'hF);
       measure_commit();
@@ -1231,7 +1230,7 @@ module kelpfish_lpm_tb;
     set_deepest_bitmaps(int'(ipv6));
     burst(traffic.header_count);
     if (!ipv6) begin
-      // then one slice at full rate, so that keys fill all four of its engines
+      // then one slice at full rate, so that keys fill all of its engines
       $display("capacity: a node with every child");
       build_dense_probe();
       publish_probe(32'd0);
@@ -1244,6 +1243,44 @@ module kelpfish_lpm_tb;
       traffic.allow_slices(4'hF);
     end
     final_checks();
+  endtask
+
+  task automatic start_record();
+    traffic.record_on = 1;
+    traffic.record_count = 0;
+    traffic.record_taken = 0;
+  endtask
+
+  // Dispatch fills slice 0 up to the occupancy threshold before it sends a key
+  // to slice 1. An IPv6 walk of this case takes far longer than that many
+  // headers, so no result returns in between and the first keys of a burst
+  // from idle show the threshold that CONFIG holds after reset.
+  task automatic expect_threshold();
+    int slice_of [64];
+    int filled;
+    int next;
+    for (int t = 0; t < 64; t++)
+      slice_of[t] = -2;
+    for (int i = 0; i < traffic.record_count; i++)
+      if (int'(traffic.record_tag[i]) < 64)
+        slice_of[traffic.record_tag[i]] = traffic.record_slice[i];
+    filled = 0;
+    next = -1;
+    for (int t = 0; t < 64 && next < 0; t++) begin
+      if (slice_of[t] == -2) begin
+        fail($sformatf("no result recorded for key %0d of the burst", t));
+        return;
+      end
+      if (slice_of[t] == 0)
+        filled++;
+      else if (slice_of[t] > 0)
+        next = slice_of[t];
+    end
+    if (filled != int'(THRESHOLD_RESET))
+      fail($sformatf("slice 0 took %0d keys of a burst from idle before slice %0d, expected the threshold %0d",
+                     filled, next, THRESHOLD_RESET));
+    else
+      $display("capacity: slice 0 took the first %0d keys of the burst, then slice %0d", filled, next);
   endtask
 
   // The flip is timed by the first header stamped with the new version, with
@@ -1942,6 +1979,21 @@ module kelpfish_lpm_tb;
       $display("bist: slice %0d passed March C- in banks 0 to 3, BIST_RESULT 0x%08h", target, data);
   endtask
 
+  // Half the line rate is below what two slices carry on all-IPv6 traffic in
+  // either product, so the three slices left in service must keep up with it.
+  // The scoreboard fails any result from the slice in BIST.
+  task automatic expect_served_around(input int target);
+    if (traffic.window_taken() + 16 < traffic.window_offered())
+      fail($sformatf("%0d headers offered and %0d taken while slice %0d ran BIST", traffic.window_offered(),
+                     traffic.window_taken(), target));
+    else
+      $display("bist: slice %0d in BIST for %0d cycles, %0.2f Mpps offered, %0.2f Mpps taken, %s", target,
+               traffic.window_cycles(), mpps(traffic.window_offered(), traffic.window_cycles()),
+               mpps(traffic.window_taken(), traffic.window_cycles()),
+               $sformatf("lookups by slice %0d %0d %0d %0d", traffic.window_slice(0), traffic.window_slice(1),
+                         traffic.window_slice(2), traffic.window_slice(3)));
+  endtask
+
   // The target and its partner are tested together, so that a full reload
   // must return one of them and keep the other stale.
   task automatic test_bist();
@@ -1991,8 +2043,11 @@ module kelpfish_lpm_tb;
     expect_stale(target, "after a full reload that includes writes made before its BIST");
     expect_fresh(partner, "after a full reload made wholly after its BIST");
 
-    // a run with one bank inverted and table writes during it
+    // a run with one bank inverted and table writes during it, while the
+    // other three slices carry the traffic
+    traffic.open_window();
     run_bist(target, 4'h1 << bank, 8, data);
+    expect_served_around(target);
     if (data != 32'h1 << (4 * target + bank))
       fail($sformatf("BIST_RESULT 0x%08h: expected only bank %0d of slice %0d to fail", data, bank, target));
     else

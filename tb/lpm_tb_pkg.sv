@@ -21,8 +21,32 @@ package lpm_tb_pkg;
   localparam logic [7:0] REG_CONFIG        = 8'h27;
   localparam logic [7:0] REG_PERR_CLEAR    = 8'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B4C504D;
   localparam logic [3:0]  STATION  = 4'd1;
+
+  // product, from the bench define of the design description. Only 24 and 8
+  // name a design in kelpfish_lpm_tb, so any other value fails to compile.
+  localparam int PORTS = `KELPFISH_PORTS;
+  localparam bit EIGHT_PORT = PORTS == 8;
+
+  localparam logic [31:0] ID_VALUE        = EIGHT_PORT ? 32'h4B4C5038 : 32'h4B4C504D;
+  localparam logic [4:0]  THRESHOLD_RESET = EIGHT_PORT ? 5'd6 : 5'd12;
+
+  // line rate at minimum frames (41.67 or 65.5 Mpps) in 1/65536 headers per
+  // cycle at 125 MHz, rounded up
+  localparam int LINE_RATE = EIGHT_PORT ? 21848 : 34342;
+
+  // cycles per lookup of one slice, and the block's rate on all-IPv6 traffic
+  localparam real IPV4_CYCLES = EIGHT_PORT ? 5.75 : 3.0;
+  localparam real IPV6_CYCLES = EIGHT_PORT ? 11.5 : 6.0;
+  localparam real BLOCK_MPPS  = EIGHT_PORT ? 41.7 : 65.5;
+
+  // room for the ring phase above the flip time of a commit with no table
+  // write before it, and below that time plus a 10-cycle settle
+  localparam int COMMIT_FLIP_CYCLES = 25;
+
+  // about seven times the cycles that every header the block can hold takes
+  // to leave at one result in eight cycles
+  localparam int AGE_LIMIT = EIGHT_PORT ? 6200 : 8000;
 
   // ring header fields
   localparam logic [1:0] OP_READ  = 2'd0;

@@ -87,6 +87,7 @@ module lpm_traffic #(
   logic [15:0]  record_first_tag = 16'd0;
   longint unsigned record_cycle [RECORD_SIZE];
   logic [15:0]  record_tag [RECORD_SIZE];
+  int           record_slice [RECORD_SIZE];
 
   // counters
   longint unsigned cycles = 0;
@@ -512,6 +513,7 @@ module lpm_traffic #(
     bit matched;
     bit walked;
     bit trie_valid;
+    int record_index;
 
     results++;
     results_since_reset++;
@@ -519,9 +521,12 @@ module lpm_traffic #(
       fail($sformatf("result 0x%010h with tag 0x%04h that has no header in flight", data, tag));
       return;
     end
+    record_index = -1;
     if (record_on && record_count < RECORD_SIZE) begin
+      record_index = record_count;
       record_cycle[record_count] = cycles - record_start;
       record_tag[record_count] = tag - record_first_tag;
+      record_slice[record_count] = -1;
       record_count++;
     end
     if (age_limit > 0) begin
@@ -593,6 +598,8 @@ module lpm_traffic #(
       return;
     end
     if (walked) begin
+      if (record_index >= 0)
+        record_slice[record_index] = int'(data[35:34]);
       slice_results[data[35:34]]++;
       if (!tag_slices[tag][data[35:34]])
         fail($sformatf("tag 0x%04h served by slice %0d, which was out of service", tag, data[35:34]));

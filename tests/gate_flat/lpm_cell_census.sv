@@ -30,5 +30,15 @@ module lpm_cell_count;
 
 endmodule
 
-bind kelpfish_lpm lpm_cell_census #(.LEVEL("kelpfish_lpm")) lpm_cell_census ();
-bind lpm_slice lpm_cell_census #(.LEVEL("lpm_slice")) lpm_cell_census ();
+// the product comes from the bench define of the design file
+`define LPM_CENSUS_TOP_24 kelpfish_lpm
+`define LPM_CENSUS_TOP_8 kelpfish_lpm8
+`define LPM_CENSUS_SLICE_24 lpm_slice
+`define LPM_CENSUS_SLICE_8 lpm_slice8
+`define LPM_CENSUS_TOP(ports) `LPM_CENSUS_TOP_``ports
+`define LPM_CENSUS_SLICE(ports) `LPM_CENSUS_SLICE_``ports
+`define LPM_CENSUS_NAME(name) `"name`"
+bind `LPM_CENSUS_TOP(`KELPFISH_PORTS) lpm_cell_census #(.LEVEL(`LPM_CENSUS_NAME(`LPM_CENSUS_TOP(`KELPFISH_PORTS))))
+  lpm_cell_census ();
+bind `LPM_CENSUS_SLICE(`KELPFISH_PORTS) lpm_cell_census #(.LEVEL(`LPM_CENSUS_NAME(`LPM_CENSUS_SLICE(`KELPFISH_PORTS))))
+  lpm_cell_census ();

@@ -621,7 +621,11 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist lpm_sram_monitor sram_monitor (
   .bist_din  (A_BIST_DIN)
 );
 
-bind lpm_slice lpm_slice_watch slice_watch (
+// the product comes from the bench define of the design file
+`define LPM_WATCH_SLICE_24 lpm_slice
+`define LPM_WATCH_SLICE_8 lpm_slice8
+`define LPM_WATCH_SLICE(ports) `LPM_WATCH_SLICE_``ports
+bind `LPM_WATCH_SLICE(`KELPFISH_PORTS) lpm_slice_watch slice_watch (
   .rst_n       (rst_n),
   .key_valid   (key_valid),
   .key_tag     (key_tag),

@@ -26,7 +26,11 @@ module kelpfish_lpm_xprop_tb;
   logic [11:0]  scan_in = 'x;
   wire  [11:0]  scan_out;
 
-  kelpfish_lpm dut (.*);
+  // the product comes from the bench define of the design file
+  `define LPM_XPROP_DUT_24 kelpfish_lpm
+  `define LPM_XPROP_DUT_8 kelpfish_lpm8
+  `define LPM_XPROP_DUT(ports) `LPM_XPROP_DUT_``ports
+  `LPM_XPROP_DUT(`KELPFISH_PORTS) dut (.*);
 
   // The ring clock runs at a phase of its own, as it is asynchronous to clk.
   always #4 clk = ~clk;
