@@ -13,7 +13,8 @@ the RTL changed. P9 to P12 came from a review of the third change (gates for
 ``update`` and the crossing's snapshot register, ``dispatch`` counters that
 load only when they move). P13 to P15 came from a review of the fourth change
 (the header and collector gates without the 8-cycle hold). Q1 to Q13 came from
-the points that release 1.0 left open and from the work on release 1.1. High severity means wrong results, lost data or a missed target in
+the points that release 1.0 left open and from the work on release 1.1. V1 to
+V5 concern the 8-port variant. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -248,6 +249,32 @@ could let a fault pass or costs more than it needs.
      - The drop check wrote its maps into ``runs/`` of the checkout, so a hand-off made after ``make signoff`` in the same checkout named its commit with ``-dirty``.
      - The maps go into the build, and the committed copies are taken from there.
      - The commit field of the hand-off manifests
+
+   * - V1
+     - high
+     - With two engines per slice and the 24-port rates halved, four slices at 12 cycles per IPv6 lookup give 41.67 Mpps. That is below the 41.7 Mpps that the ``capacity_v6`` run must show, and the run's table writes win over reads in their banks.
+     - The variant's specification asks each slice for 5.75 cycles per IPv4 lookup and 11.5 per IPv6 lookup, 43.5 Mpps for four slices and about 1.57 and 1.48 of the two possible grants per cycle. The cycle-level model gives 5.11 to 5.13 and 9.45 cycles with and without the capacity run's writes (commit fc65a4b).
+     - ``make model-rates``, bench runs ``capacity_v4`` and ``capacity_v6`` asserting 5.75, 11.5 and 41.7 Mpps on the RTL and the netlists
+   * - V2
+     - high
+     - In release 1.1 (41.51 mW at full load, 14.96 mW at quarter load, 2.40 mW idle, typical) the top draws about half of the quarter-load power. The variant's full-load run carries 36% less traffic while the top's root tree, spine and ungated groups do not shrink, and at quarter load (10.4 Mpps) one two-engine slice runs near its full rate of 10.9 Mpps, so dispatch may wake a second. The quarter ratio then rises above 40% unless the top's quarter-load power falls.
+     - The variant's three runs are traced and both ratios measured at its first layout, before the outline was fixed (Kelpfish-LPM design plan, 8-port variant).
+     - The variant's power check at its first layout and on the final netlists, with the breakdown by unit
+   * - V3
+     - high
+     - A two-engine slice is narrower. With the end strips of the 24-port block (183.96 um) the die shrinks to 2625.12 x 2233.98 um, 1.175:1 against 1.4:1. A 2 x 2 block of macros in place of the column makes a slice about 1.58 mm wide and a die near 1.9:1.
+     - The SRAM column sets the slice height, and the die keeps the 24-port outline (3129.12 x 2233.98 um, 1.401:1, 6.990 mm2). The slice is 1113.6 um wide from its placed cell area at 62% (62.1% placed), and the end strips take the rest, split equally at 435.84 um west and 436.08 um east.
+     - Floorplan check on the variant (1.4:1 within 0.01 and 7 mm2, slice utilization within 5 points of 62%, channels at most 30 um), the locked die-area goal
+   * - V4
+     - high
+     - If the engine count came from a define, the file order or an override at the slice instance, a build with the files in another order or without the define would give the variant four engines or the 24-port block two under the expected names. With one ``ID`` value software could not tell the products apart.
+     - Each product has a separate slice module, whose ``ENGINES`` default is 4 in ``lpm_slice`` and 2 in ``lpm_slice8``, and a separate top, which names the slice, the ``ID`` value (0x4B4C504D or 0x4B4C5038) and the ``CONFIG`` reset value (12 or 6) and includes the shared top text. The top instantiates its slice with no override and no unit is copied. The 24-port netlists of both levels came out byte for byte equal to release 1.1's (commit 4094ddf).
+     - A bench compile without the product define, which fails, the variant's netlist runs printing its rates, and the 24-port runs unchanged
+   * - V5
+     - medium
+     - While one slice of the variant is out of service for BIST, the other three carry at most 3 x 125 / 11.5 = 32.6 Mpps, below the line rate of 41.67 Mpps. In the 24-port block three slices at release 1.1's measured 5.48 cycles per IPv6 lookup keep 68.4 Mpps against 65.5.
+     - BIST on the variant runs at start-up or with the offered load below 32.6 Mpps (Kelpfish-LPM interface, Slices).
+     - The variant's bench run ``bist`` with traffic below 32.6 Mpps, served by the other three slices
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -5,7 +5,9 @@ Kelpfish-LPM assigns a VLAN result to each packet header by a longest-prefix
 match on a 64-bit key taken from the header. This document specifies what is
 seen at the ports of the top ``kelpfish_lpm`` and of the hardened slice
 ``lpm_slice``, the table format in the SRAMs, the ring frames and the register
-map. It is written so that a testbench can be built from it alone.
+map. It is written so that a testbench can be built from it alone. It also
+covers the 8-port variant, whose top and slice are ``kelpfish_lpm8`` and
+``lpm_slice8`` (Products).
 
 Conventions
 -----------
@@ -14,6 +16,50 @@ Bit 0 is the least significant bit. Multi-byte fields of the header window are
 big-endian: byte 0 of the window is ``hdr_data[639:632]`` and byte ``n`` is
 ``hdr_data[639-8n -: 8]``. Core clock cycles are cycles of ``clk`` (8.0 ns).
 Ring cycles are cycles of ``ring_clk`` (40 ns).
+
+Products
+--------
+
+The block is built as two products from the same RTL. The 24-port block serves
+a switch with 24 GbE ports and two 10GbE uplinks, and the 8-port variant a
+switch with 8 GbE ports and the two uplinks. The variant has two walk engines
+per slice instead of four. Ports, table format, ring frames, registers, resets
+and test modes are the same in both products, except for the values that this
+document gives by product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 24-port block
+     - 8-port variant
+   * - Top module
+     - ``kelpfish_lpm``
+     - ``kelpfish_lpm8``
+   * - Slice module
+     - ``lpm_slice``
+     - ``lpm_slice8``
+   * - Top and slice RTL
+     - ``rtl/top/kelpfish_lpm.sv``, ``rtl/slice/lpm_slice.sv``
+     - ``rtl/top/kelpfish_lpm8.sv``, ``rtl/slice/lpm_slice8.sv``
+   * - Walk engines per slice
+     - 4
+     - 2
+   * - ``ID`` register
+     - 0x4B4C504D ("KLPM")
+     - 0x4B4C5038 ("KLP8")
+   * - ``CONFIG`` occupancy threshold at reset
+     - 12
+     - 6
+   * - Line rate at minimum frames
+     - 65.48 Mpps
+     - 41.67 Mpps
+
+Software tells the products apart by reading ``ID``. The reset threshold is
+three quarters of the key slots of a slice (16 or 8). The layout, abstract,
+netlist and timing views of each level carry its cell name, so those of the
+variant are named ``kelpfish_lpm8`` and ``lpm_slice8`` (for example
+``kelpfish_lpm8.lef`` and ``lpm_slice8_slow.lib``).
 
 Top ports
 ---------
@@ -372,16 +418,30 @@ a solid background and then with a checkerboard, in 10,240 core cycles. It
 reports done and a fail bit per bank. ``bist_inject`` inverts the expected data
 of the chosen banks, so that a run shows a failing bank.
 
+In the 8-port variant the three slices left in service while one runs BIST
+sustain at most 3 x 125 / 11.5 = 32.6 Mpps, below the variant's line rate.
+BIST on the variant is therefore run at start-up or while the offered load is
+below 32.6 Mpps.
+
 No SRAM is selected (``A_MEN`` or ``A_BIST_MEN`` high) in a cycle in which the
 slice has no read, write or BIST access for it.
 
 Throughput
 ----------
 
-A slice walks four keys per engine and sustains one IPv4 lookup per 3.0 core
-cycles and one IPv6 lookup per 6.0 cycles on tables built to the rules above.
-The top takes at most one header per cycle and returns at most one result per
-cycle.
+A slice walks four keys per engine. On tables built to the rules above a slice
+sustains at least the rates below, in core cycles per lookup.
+
+================================== ============= =============
+Product                            IPv4 lookup   IPv6 lookup
+================================== ============= =============
+24-port block, four engines        3.0           6.0
+8-port variant, two engines        5.75          11.5
+================================== ============= =============
+
+The four slices of the variant thus sustain 43.5 Mpps of IPv6 lookups, above
+its line rate (Products). The top takes at most one header per cycle and
+returns at most one result per cycle.
 
 Ring
 ----
@@ -469,7 +529,7 @@ Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
    * - 0x00
      - ``ID``
      - read
-     - 0x4B4C504D
+     - product identifier, by product (Products)
    * - 0x01
      - ``RING_STATUS``
      - read
@@ -529,7 +589,7 @@ Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
    * - 0x27
      - ``CONFIG``
      - write
-     - [4:0] occupancy threshold, reset value 12
+     - [4:0] occupancy threshold, reset value by product (Products)
    * - 0x28
      - ``PERR_CLEAR``
      - write
@@ -586,22 +646,25 @@ Outline and RTL freeze
 ----------------------
 
 The RTL was frozen with the interface described here. The outline derived at
-RTL freeze is binding for integration.
+RTL freeze is binding for integration. The variant keeps the same die, and its
+slice outline was fixed by the flow's settings at commit 9eb7ea5.
 
 ============== ==================================================
 Item           Value
 ============== ==================================================
-Die            3129.12 um wide, 2233.98 um high (1.401:1), ``die_area_um2`` 6,990,391
+Die            3129.12 um wide, 2233.98 um high (1.401:1), ``die_area_um2`` 6,990,391, both products
 Slice          ``lpm_slice``, 1365.6 um wide, 982.8 um high, four copies
+Variant slice  ``lpm_slice8``, 1113.6 um wide, 982.8 um high, four copies
 Pins           headers on the west edge, results on the east edge at the spine, ring and test pins on the south edge
 ============== ==================================================
 
 Slice ports
 -----------
 
-``lpm_slice`` is hardened and placed four times. All its ports lie on its
-spine-facing edge. Its clock is the slice's gated clock, and every input comes
-from a register of the spine pipeline.
+``lpm_slice`` (``lpm_slice8`` in the variant) is hardened and placed four
+times. Both slice modules have the ports below, all on the spine-facing edge.
+The clock is the slice's gated clock, and every input comes from a register of
+the spine pipeline.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ The block is built on IHP SG13G2 for 125 MHz at the slow corner (1.08 V,
 four times. What is seen at the ports, the table format and the registers are
 specified in the Kelpfish-LPM interface. This plan gives the structure behind
 them and derives the main sizes and margins. It was revised after the design
-review (Kelpfish-LPM design review).
+review (Kelpfish-LPM design review). The same checkout also builds the 8-port
+variant, which has two walk engines per slice (8-port variant).
 
 Throughput
 ----------
@@ -89,8 +90,8 @@ The sizing parameter is ``ENGINES``, the number of walk engines per slice. Value
 2 to 5 are accepted and 4 is planned. It is the default of ``lpm_slice``, since
 the top instantiates the slice with no override. After the first synthesis it is
 set to bring the slice nearest its estimate, but never below four, because the
-rates in the Kelpfish-LPM interface (Throughput) hold at four. At two engines the
-block serves the switch's 8-port variant.
+rates in the Kelpfish-LPM interface (Throughput) hold at four. The 8-port
+variant's slice ``lpm_slice8`` defaults to two engines (8-port variant).
 
 =================================== =============== ================ ==============
 Level                               Cells, estimate First synthesis  RTL freeze
@@ -561,24 +562,278 @@ Run          Traffic                                   Target
 No SRAM is selected in an idle cycle. SRAM power is left out of the ratios but
 is part of the IR load.
 
+8-port variant
+--------------
+
+The 8-port variant serves a switch with 8 GbE ports and the two 10GbE uplinks.
+At minimum frames its line rate is 8 x 1.488 + 2 x 14.881 = 41.67 Mpps, one
+header every 3.0 core cycles at 125 MHz. It is the same block with two walk
+engines per slice instead of four. The units, the four slices of four banks
+with sixteen SRAMs, the table format, the ports, clocks, modes, port budgets
+and uncertainties, scan, BIST and the power grid scheme are those of the
+24-port block. All targets are kept: the 1.4:1 outline within 7 mm2, 62% slice
+utilization, channels of at most 30 um, the limits on insertion delay, skew
+and IR drop, both power ratios, and no SRAM selected in an idle cycle.
+
+Product selection
+~~~~~~~~~~~~~~~~~
+
+Both products are built from one checkout. Each has separate top and slice
+modules, which take their text from shared include files.
+
+============================== ================== ==================
+Item                           24-port block      8-port variant
+============================== ================== ==================
+Top                            ``kelpfish_lpm``   ``kelpfish_lpm8``
+Hardened slice                 ``lpm_slice``      ``lpm_slice8``
+``ENGINES``                    4                  2
+Key slots per slice            16                 8
+Bank grants per cycle, at most 4                  2
+``ID`` register                0x4B4C504D (KLPM)  0x4B4C5038 (KLP8)
+``CONFIG`` threshold at reset  12                 6
+============================== ================== ==================
+
+``rtl/slice/lpm_slice8.sv`` opens the module with its own parameter
+``ENGINES = 2`` and includes ``rtl/slice/lpm_slice_body.svh``, the slice text
+that ``lpm_slice`` (``ENGINES = 4``) also includes. ``rtl/top/kelpfish_lpm8.sv``
+and ``rtl/top/kelpfish_lpm.sv`` each define the slice module, the ID value and
+the ``CONFIG`` reset value, and include ``rtl/top/kelpfish_lpm_body.svh``. The
+top instantiates its slice with no override, so neither a file order nor a
+define can change the engine count, and no unit is copied. After this change
+the 24-port netlists of both levels came out byte for byte equal to those of
+release 1.1 (commit 4094ddf).
+
+The occupancy threshold resets to three quarters of a slice's key slots in
+both products.
+
+Rates
+~~~~~
+
+A slice of the variant must sustain one IPv4 lookup per 5.75 cycles and one
+IPv6 lookup per 11.5 cycles, which is 43.5 Mpps for four slices on IPv6 traffic
+and about 1.57 and 1.48 grants per cycle of the two possible. The deepest IPv6
+walk has 17 bank reads, so two grants per cycle allow no better than 8.5 cycles
+per IPv6 lookup. Half the 24-port rate is not enough. Four slices at 12 cycles
+give 41.67 Mpps, below the 41.7 Mpps that the testbench must show, and the table
+writes of the capacity run win over reads and take bank cycles from the walks.
+
+The cycle-level model of the slice (``make model-rates``, commit fc65a4b) gives
+the rates below, with and without the table writes of the capacity run.
+
+======= ========== ================= ==========================
+Engines Key family Limit, cycles     Model, cycles per lookup
+======= ========== ================= ==========================
+4       IPv4       3.0               2.92
+4       IPv6       6.0               5.44
+2       IPv4       5.75              5.11 to 5.13
+2       IPv6       11.5              9.45
+======= ========== ================= ==========================
+
+At two engines the slots set the rate more than the banks do. A key holds its
+slot for 4 cycles per read and 1 more to load, so eight slots need at least
+8.63 cycles per IPv6 lookup, and waiting for a bank adds about 0.39 cycles per
+read. The capacity runs of the testbench assert the product's per-slice rates
+and, for the variant, at least 41.7 Mpps in ``FIGURE lookup_mpps`` of the
+``capacity_v6`` run.
+
+Size
+~~~~
+
+The variant's slice was estimated at 16,000 cells at the first-synthesis
+settings of the 24-port block. The 24-port slice went from 23,157 cells at first
+synthesis to 15,574 with clock gating in release 1.1, which scales the estimate
+to about 10,900 cells after gating. The first synthesis of ``lpm_slice8``
+(commit 4094ddf) gives 9,433 cells after clock gating, 13% below that estimate,
+and the planned size of the variant's slice is corrected to 9,433 cells.
+
+===================================================== =======================
+Slice                                                 Cells
+===================================================== =======================
+``lpm_slice``, first synthesis                        23,157
+``lpm_slice``, with clock gating, release 1.1         15,574
+``lpm_slice8``, estimate at first-synthesis settings  16,000
+``lpm_slice8``, estimate with clock gating            10,900
+``lpm_slice8``, first synthesis with clock gating     9,433 (2,913 registers)
+===================================================== =======================
+
+The variant's top netlist is the 24-port top's apart from the slice name, the
+ID and the threshold, so the top keeps its size.
+
+Slice width and end strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM column of four macros in facing pairs with 80 um pin channels sets
+the slice height at 982.8 um, as in the 24-port block, and two slices with the
+200 um spine set the die height at 2233.98 um. The 1.4:1 die is then the
+24-port die. A 2 x 2 block of macros would make a slice about 1.58 mm wide and
+a die near 1.9:1, so the column is kept.
+
+The slice width follows from the placed cell area at 62% utilization by the rule
+in Sizes, ``W = (A / 0.62 + F) / H``, where ``A`` is the placed cell area, ``F``
+the core area outside the free rows (the SRAMs with their halos) and ``H`` the
+core height. The first placement at a trial width of 1180.8 um held 277,834 um2
+of cells at 54.1% and asked for 1114.1 um. The width is the nearest multiple of
+2.4 um, which keeps the site grid and the strap step, so the slice is 1113.6 um
+wide. At that width the placement holds 277,988 um2 of cells over 447,583 um2 of
+free rows, 62.1%.
+
+The slices keep their places, two above and two below the spine, with the 30 um
+centre channel, and the end strips take the rest of the die width. The flow
+derives each strip as half of the die width less both slices and the channel,
+on the site grid, which gives 435.84 um west and 436.08 um east.
+
+======================== ============================== ==============================
+Item                     24-port block                  8-port variant
+======================== ============================== ==============================
+Die                      3129.12 x 2233.98 um, 1.401:1  3129.12 x 2233.98 um, 1.401:1
+Die area                 6.990 mm2                      6.990 mm2
+Slice                    1365.6 x 982.8 um              1113.6 x 982.8 um
+Slice utilization        62.3% of the free rows         62.1% of the free rows
+Centre channel           30.0 um                        30.0 um
+End strips, west / east  183.84 / 184.08 um             435.84 / 436.08 um
+======================== ============================== ==============================
+
+The end strips are split equally between west and east. In release 1.1's top
+placement the west strip holds 95,000 um2 of cells (the header input registers
+and key extraction, fed by the header pins along the west edge) and the east
+strip 104,000 um2 (result collection, feeding the result pins on the east edge
+at the spine). These are nearly equal. The clock root, the clock and reset pins
+and the clock gates stand at the centre of the channel mouth. An equal split
+keeps the channel and the root at the die centre, the four slices' clock pins
+at equal distance from the root, and the logic of each strip at the same reach
+from the spine.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The floorplan is that of the 24-port block with narrower slices and wider end
+strips, and the same scripts compute it from the slice outline. The slices keep
+their orientations, with the SRAM columns at the outer edges and the ports on
+the spine-facing edges. The header pins are spread along the west edge over the
+core height and the result pins sit on the east edge across the spine. The
+clock, reset, ring, test and scan pins are placed at the south mouth of the
+centre channel.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as in the 24-port block, and its limits of 5.1 ns
+insertion delay and 0.7 ns skew, flat over both levels, apply unchanged. The
+root stays at the die centre with the channel, and the four slices' clock pins
+lie at equal distance from it.
+
+Supply grid and IR shares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and the taps are computed by the same scripts from the slice outline.
+The TopMetal1 straps lie on a step of (slice width + 30 um) / 40, which is
+28.59 um in the variant against 34.89 um in the 24-port block. The TopMetal2
+straps above them, the TopMetal2 edge buses and the five taps per rail on each
+edge are built as before. The shorter step gives the top more straps per rail
+across the same die.
+
+The IR shares are those of the 24-port block, 0.8% in the slice and 0.8% in
+the top at full load. The IR section derives them from the 2% limit alone, and
+the slice width enters only the strap step. In the IR load estimate only the
+SRAM term scales with traffic, and it becomes 68.9 pJ x 41.67 Mpps x about 9
+reads per lookup = 26 mW. The standard-cell estimate of 80 mW is kept as a
+bound, since the variant has fewer cells and less traffic. The block estimate
+is then 106 mW, about 88 mA per rail at 1.2 V, and the top needs about 35 um of
+TopMetal2 per rail for its 9.6 mV, against 40 um in the 24-port block.
+
+Power
+~~~~~
+
+The power runs and targets are those in Power targets, at the variant's line
+rate.
+
+============ ========================================= ==========================
+Run          Traffic                                   Target
+============ ========================================= ==========================
+``workload`` Line-rate mix at 41.67 Mpps offered, with Full load, the reference
+             table updates and commits                 for ratios and IR checks
+``quarter``  The same mix at 10.4 Mpps, random          At most 40% of full load
+             (Bernoulli) arrivals, default occupancy
+             threshold (6)
+``idle``     Table loaded, no headers, status polls    At most 15% of full load
+============ ========================================= ==========================
+
+The quarter ratio is the harder one. In release 1.1 the block drew 41.51 mW at
+full load, 14.96 mW at quarter load and 2.40 mW at idle (typical), and the top
+drew about half of the quarter-load power. The variant's full-load run carries
+36% less traffic, while the top's root tree, the spine and the ungated groups do
+not shrink. At quarter load one two-engine slice runs near its full rate of
+10.9 Mpps, so dispatch may wake a second. The quarter ratio was therefore
+expected above 40% unless the top's quarter-load power falls.
+
+The three runs of the variant were traced on its first complete layout, whose
+slice width came from the first placement, and the standard-cell power of each
+run and both ratios were measured at typical (flow of commit 9eb7ea5, bench of
+commit 8a19075).
+
+============  ========  =====  =====
+Run           Power     Ratio  Limit
+============  ========  =====  =====
+``workload``  30.78 mW
+``quarter``   10.68 mW  34.7%  40%
+``idle``      2.17 mW   7.0%   15%
+============  ========  =====  =====
+
+Both ratios hold, so the occupancy threshold of 6 stays, the top's gating is
+not extended and the outline was kept. The breakdown by unit comes with the
+final netlists (integration notes).
+
+Scan and BIST
+~~~~~~~~~~~~~
+
+Scan is that of the 24-port block: twelve chains at 25 MHz, two per slice on
+``scan_in[1:0]`` and ``scan_out[1:0]`` and four in the top. BIST runs the same
+March C- sequence on the four banks of a slice.
+
+While one slice is out of service for BIST, the other three two-engine slices
+carry at most 3 x 125 / 11.5 = 32.6 Mpps, below the variant's line rate of
+41.67 Mpps. BIST on the variant therefore runs at start-up or while the offered
+load is below 32.6 Mpps (Kelpfish-LPM interface, Slices).
+
+First layout
+~~~~~~~~~~~~
+
+The first layout of both levels at the flow's settings of commit 9eb7ea5 gave
+the figures below. They are taken from the flow's reports, not from the
+sign-off command.
+
+================================================= ==================
+Figure                                            Value
+================================================= ==================
+``lpm_slice8`` setup, slow corner                 +0.595 ns
+``lpm_slice8`` hold, fast corner                  +0.102 ns
+``kelpfish_lpm8`` setup, slow corner              +1.633 ns
+``kelpfish_lpm8`` hold, fast corner               +0.069 ns
+Insertion delay of ``clk``, flat estimate, slow   3.08 ns
+Skew of ``clk``, flat estimate, slow              0.37 ns
+================================================= ==================
+
 Sign-off
 --------
 
-Both levels are signed off by the sign-off command, each with a
-configuration and the locked limits of the specification. Timing is checked in
+Both levels of each product are signed off by the sign-off command, each with
+a configuration and the locked limits of the specification. Timing is checked in
 modes ``func``, ``shift`` and ``capture`` at the slow and fast corners with
 extracted parasitics and 5% OCV.
 
-===== ============================= ====================================
-Level Configuration                 Locked limits
-===== ============================= ====================================
-top   ``signoff/kelpfish_lpm.toml`` ``signoff/kelpfish_lpm.limits.toml``
-slice ``signoff/lpm_slice.toml``    ``signoff/lpm_slice.limits.toml``
-===== ============================= ====================================
+======= ===== ============================== =====================================
+Product Level Configuration                  Locked limits
+======= ===== ============================== =====================================
+24-port top   ``signoff/kelpfish_lpm.toml``  ``signoff/kelpfish_lpm.limits.toml``
+24-port slice ``signoff/lpm_slice.toml``     ``signoff/lpm_slice.limits.toml``
+8-port  top   ``signoff/kelpfish_lpm8.toml`` ``signoff/kelpfish_lpm8.limits.toml``
+8-port  slice ``signoff/lpm_slice8.toml``    ``signoff/lpm_slice8.limits.toml``
+======= ===== ============================== =====================================
 
 The throughput figure is printed by the testbench as ``FIGURE lookup_mpps`` from
 the ``capacity_v6`` run, which offers back-to-back all-IPv6 longest-prefix
-traffic with table updates, and must be at least 65.5. No other run prints it.
+traffic with table updates, and must be at least 65.5 for the 24-port block
+and 41.7 for the 8-port variant. No other run prints it.
 The targets that the command does not measure are checked by project scripts.
 
 ========================================================= ==============================
