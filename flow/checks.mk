@@ -74,8 +74,8 @@ check-scan:
 	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(SLICE_BUILD)/final.v \
 	  --chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/scan.$(SLICE_NAME) || status=1; \
 	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(TOP_NAME) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
-	  --chains $(TOP_BUILD)/chains.txt --slice-chains $(SLICE_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) \
-	  --work $(CHECK_BUILD)/scan.$(TOP_NAME) || status=1; \
+	  --chains $(TOP_BUILD)/chains.txt --slice-chains $(SLICE_BUILD)/chains.txt --slice-top $(SLICE_NAME) \
+	  --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/scan.$(TOP_NAME) || status=1; \
 	exit $$status
 
 # scan capture: random states loaded through the chains, one capture cycle, and

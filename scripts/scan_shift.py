@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="final netlist, the top's first")
     parser.add_argument("--chains", required=True, help="chains.txt of the top level")
     parser.add_argument("--slice-chains", help="chains.txt of the slice, at the top")
+    parser.add_argument("--slice-top", default="lpm_slice", help="module of the slice, at the top")
     parser.add_argument("--sim", required=True, help="simulator command, given the files and the top module")
     parser.add_argument("--work", required=True, help="folder for the testbench and the log")
     parser.add_argument("--seed", type=int, default=1)
@@ -142,7 +143,7 @@ def main():
     # slice s shifts on scan_in and scan_out bits 2s+1:2s
     if args.slice_chains:
         for copy in range(SLICES):
-            for chain in read_chains(args.slice_chains, "lpm_slice"):
+            for chain in read_chains(args.slice_chains, args.slice_top):
                 chain.scan_in += 2 * copy
                 chain.scan_out += 2 * copy
                 chains.append(chain)
