@@ -1,6 +1,6 @@
-SLICE_BUILD ?= $(BUILD)/$(SLICE_NAME)
+SLICE_BUILD = $(BUILD)/$(SLICE_NAME)
 SLICE_SDC ?= sdc/lpm_slice/func.sdc
-SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
+SLICE_NETLIST = $(SLICE_BUILD)/synth.v
 SLICE_RTL ?= $(sort $(filter-out rtl/slice/lpm_slice.sv rtl/slice/lpm_slice8.sv,$(wildcard rtl/slice/*.sv rtl/wrap/*.sv)) \
   rtl/slice/$(SLICE_NAME).sv)
 SLICE_INCLUDES = $(wildcard rtl/slice/*.svh)

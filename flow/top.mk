@@ -1,11 +1,11 @@
-TOP_BUILD ?= $(BUILD)/$(TOP_NAME)
+TOP_BUILD = $(BUILD)/$(TOP_NAME)
 TOP_SDC ?= sdc/kelpfish_lpm/func.sdc
 TOP_RTL ?= $(sort $(filter-out rtl/top/kelpfish_lpm.sv rtl/top/kelpfish_lpm8.sv,$(wildcard rtl/top/*.sv rtl/wrap/*.sv)) \
   rtl/top/$(TOP_NAME).sv) rtl/slice/$(SLICE_NAME).sv
 TOP_INCLUDES = $(wildcard rtl/top/*.svh rtl/slice/*.svh)
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
-SLICE_LEF ?= $(SLICE_BUILD)/$(SLICE_NAME).lef
-SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib)
+SLICE_LEF = $(SLICE_BUILD)/$(SLICE_NAME).lef
+SLICE_LIB = $(wildcard $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib)
 SLICE_VIEWS = $(wildcard $(foreach corner,slow fast typ,$(SLICE_BUILD)/$(SLICE_NAME)_$(corner).lib))
 TOP_FLOW = flow/kelpfish_lpm/settings.tcl flow/kelpfish_lpm/load.tcl
 TOP_HOOKS = $(wildcard $(TOOL_HOOKS)/top_*.tcl)
