@@ -5,7 +5,7 @@ HANDOFF_LEVELS = lpm_slice kelpfish_lpm lpm_slice8 kelpfish_lpm8
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 
-.PHONY: handoff handoff-always check-views-bad
+.PHONY: handoff handoff-collect handoff-always check-views-bad
 
 # $(call handoff_files,name)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
@@ -17,7 +17,14 @@ handoff_check = $(PYTHON) scripts/check_views.py $(1) $(HANDOFF)/$(1)/$(1).v $(2
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
   --test $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_test_$(corner).lib) || status=1;
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+# each product's views are made by its own make, then all four levels are
+# collected and read back
+handoff:
+	$(MAKE) PRODUCT= slice-views top-views
+	$(MAKE) PRODUCT=8 slice-views top-views
+	$(MAKE) handoff-collect
+
+handoff-collect: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(BUILD)/$(level))) \
 	exit $$status
