@@ -921,6 +921,63 @@ module kelpfish_lpm_tb;
       end
   endtask
 
+  // node g fails parity in group g alone, with parity bit g inverted, so a
+  // walk through it must end at its first node with parity set
+  localparam int PARITY_GROUPS = 9;
+
+  task automatic build_parity_probe();
+    logic [7:0] entry;
+    logic [10:0] node;
+    logic [63:0] root [4];
+    bit root_used [4];
+    logic [39:0] r;
+    logic [4:0] port;
+    int repeats;
+    repeats = 4;
+    probe_start();
+    for (int b = 0; b < 4; b++) begin
+      root[b] = '0;
+      root_used[b] = 0;
+    end
+    for (int g = 0; g < PARITY_GROUPS; g++) begin
+      entry = 8'h20 + 8'(g);
+      probe_rows(g % 4, 1, node);
+      root[entry[3:2]][16 * entry[1:0] +: 16] = {1'b1, 4'd0, node};
+      root_used[entry[3:2]] = 1;
+      probe_add(node, node_word(16'd0, 15'd0, 11'd0, 13'd0) ^ (64'd1 << g));
+    end
+    for (int b = 0; b < 4; b++)
+      if (root_used[b])
+        probe_add(root_pointer(probe_base, {4'h2, 2'(b), 2'd0}), root[b]);
+    for (int k = 0; k < repeats; k++)
+      for (int g = 0; g < PARITY_GROUPS; g++) begin
+        port = 5'((g + 9 * k) % 26);
+        r = '0;
+        r[17] = 1'b1;
+        r[33:29] = port;
+        r[39:36] = 4'd1;
+        traffic.add_probe(ipv4_frame({8'h20 + 8'(g), 8'(k), 16'h0F0F}), port, {r | (40'd1 << 21), r});
+      end
+  endtask
+
+  // root words with every entry empty, so that each walk is one read that misses
+  task automatic build_miss_probe();
+    logic [39:0] r;
+    logic [4:0] port;
+    int repeats;
+    repeats = 4;
+    probe_start();
+    for (int b = 0; b < 4; b++)
+      probe_add(root_pointer(probe_base, {4'h0, 2'(b), 2'd0}), 64'd0);
+    for (int k = 0; k < repeats; k++)
+      for (int e = 0; e < 16; e++) begin
+        port = 5'((e + 16 * k) % 26);
+        r = '0;
+        r[33:29] = port;
+        traffic.add_probe(ipv4_frame({8'(e), 8'(k), 16'h5A5A}), port, {r | (40'd1 << 21), r});
+      end
+  endtask
+
   // traffic
   task automatic offer(input int mode, input int rate, input bit random_pick, input int ready);
     traffic.offer_mode = mode;
@@ -1385,6 +1442,32 @@ module kelpfish_lpm_tb;
       fail("no checked no-key result");
     if (traffic.nokey_tag_three == 0)
       fail("no checked header with three VLAN tags");
+
+    // one parity group failing at a time, with results held back until every
+    // slot of the slice in service holds a probe, in each slice alone
+    $display("keys: nodes failing parity in one group");
+    parity_before = traffic.parity_results;
+    build_parity_probe();
+    publish_probe(32'd0);
+    traffic.probes_only = 1;
+    for (int s = 0; s < 4; s++) begin
+      set_slices(4'h1 << s);
+      traffic.allow_slices(4'h1 << s);
+      for (int round = 0; round < PARITY_GROUPS; round++) begin
+        traffic.probe_next = round;
+        traffic.ready_low = 1;
+        offer(traffic.OFFER_FULL, 0, 0, 65536);
+        traffic.wait_cycles(150);
+        traffic.offer_mode = traffic.OFFER_OFF;
+        stop_and_drain();
+      end
+    end
+    traffic.probes_only = 0;
+    set_slices(4'hF);
+    traffic.allow_slices(4'hF);
+    $display("keys: %0d probe results with parity set", traffic.parity_results - parity_before);
+    if (traffic.parity_results == parity_before)
+      fail("no probe result with parity set");
     final_checks();
   endtask
 
@@ -1769,6 +1852,7 @@ module kelpfish_lpm_tb;
 
   task automatic same_burst(input int slice, input int count);
     int mismatches;
+    logic [31:0] signature;
     traffic.wait_cycles(1);
     traffic.random_state = 32'h1234_5678;
     traffic.next_index = 0;
@@ -1793,6 +1877,13 @@ module kelpfish_lpm_tb;
       end
       $display("gating: slice 0 returned %0d results, the last %0d cycles after the first header", same_count,
                same_cycle[same_count - 1]);
+      signature = 32'd0;
+      for (int i = 0; i < same_count; i++)
+        signature = xorshift(signature ^ {same_tag[i], 16'(same_cycle[i])});
+      if (signature != BURST_SIGNATURE)
+        fail($sformatf("slice 0 burst signature 0x%08h, expected 0x%08h", signature, BURST_SIGNATURE));
+      else
+        $display("gating: slice 0 burst signature 0x%08h", signature);
       return;
     end
     if (traffic.record_count != same_count)
@@ -1922,6 +2013,21 @@ module kelpfish_lpm_tb;
     for (int s = 0; s < 4; s++)
       if (traffic.slice_results[s] == served[s])
         fail($sformatf("slice %0d served none of a burst after res_ready was held low", s));
+
+    // walks of a single read with results throttled, so that every slot is
+    // done whenever its slice can hand a result over
+    $display("gating: single-read walks, results throttled");
+    build_miss_probe();
+    publish_probe(32'd0);
+    traffic.probes_only = 1;
+    traffic.age_limit = AGE_LIMIT;
+    traffic.age_max = 0;
+    offer(traffic.OFFER_FULL, 0, 0, 8192);
+    traffic.wait_cycles(12000);
+    stop_and_drain();
+    traffic.age_limit = 0;
+    traffic.probes_only = 0;
+    $display("gating: oldest single-read result %0d cycles", traffic.age_max);
     final_checks();
   endtask
 

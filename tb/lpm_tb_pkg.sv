@@ -48,6 +48,11 @@ package lpm_tb_pkg;
   // to leave at one result in eight cycles
   localparam int AGE_LIMIT = EIGHT_PORT ? 6200 : 8000;
 
+  // tags and arrival cycles of slice 0's burst from reset in the gating run,
+  // as the RTL of commit 1bc525a returns them. a change of the RTL that moves
+  // any of these results must record the value again.
+  localparam logic [31:0] BURST_SIGNATURE = EIGHT_PORT ? 32'h5841D0CA : 32'h85D05633;
+
   // ring header fields
   localparam logic [1:0] OP_READ  = 2'd0;
   localparam logic [1:0] OP_WRITE = 2'd1;
