@@ -35,3 +35,5 @@ kelpfish_lpm-13-record,kelpfish_lpm,aa047e8,final,1.447,0.000,0.082,0,0,493669,"
 own-checks-5,kelpfish_lpm,aa047e8,final,0.507,0.000,0.073,,0,,"release 1.1 build; quarter 36.0%, idle 5.8%; flat insertion 2.983 ns, skew 0.350 ns; input hold 0.102 ns; IR 0.741% at 1.25x; 12 chains shift and capture; SRAM selects every cycle; gate-level flat; antenna deck clean"
 lpm_slice-14-release,lpm_slice,af88cc4,final,0.443,0.000,0.087,0,0,435501,"release 1.1: signoff --release PASS, record 22 of 22"
 kelpfish_lpm-14-release,kelpfish_lpm,af88cc4,final,1.447,0.000,0.082,0,0,493669,"release 1.1: signoff --release PASS in one run, record 23 of 23, levels read the slice record run"
+variant-1,lpm_slice8,9eb7ea5,final,0.595,0.000,0.102,0,0,289957,"first layout of the 8-port variant: width 1113.6 um from the first placement (62.1%); signoff 29 groups pass, record not yet; own checks pass"
+variant-1,kelpfish_lpm8,9eb7ea5,final,1.633,0.000,0.069,0,0,,"first layout of the 8-port variant: quarter 34.7%, idle 7.0%; flat insertion 3.069 ns, skew 0.389 ns; input hold 0.127 ns; IR 0.553% at 1.25x; 12 chains shift and capture"
