@@ -88,7 +88,7 @@ check-runners-bad:
 	  --top $(SIGNOFF_BUILD)/$(TOP_NAME) --sram $(RUNNER_BUILD)/sram) \
 	$(call expect_plant,power,$(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v --netlist $(SLICE_BUILD)/final.v \
 	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
-	  --scope $(POWER_SCOPE) --sim-build "$(SIM_TRACE_BUILD) $(PLANT)" --sta "$(STA_RUN)" --work $(RUNNER_BUILD)/power) \
+	  --scope $(POWER_SCOPE) --sim-build "$(SIM_TRACE_BUILD) -DPLANT_TOP=$(TOP_NAME) $(PLANT)" --sta "$(STA_RUN)" --work $(RUNNER_BUILD)/power) \
 	$(call expect_plant,power-netlist,$(PYTHON) scripts/power_ratio.py --design $(TOP_DESIGN) --netlist $(TOP_BUILD)/final.v \
 	  --netlist $(SLICE_BUILD)/final.v --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef \
 	  --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef --scope $(POWER_SCOPE) \
