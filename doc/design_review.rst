@@ -275,6 +275,31 @@ could let a fault pass or costs more than it needs.
      - While one slice of the variant is out of service for BIST, the other three carry at most 3 x 125 / 11.5 = 32.6 Mpps, below the line rate of 41.67 Mpps. In the 24-port block three slices at release 1.1's measured 5.48 cycles per IPv6 lookup keep 68.4 Mpps against 65.5.
      - BIST on the variant runs at start-up or with the offered load below 32.6 Mpps (Kelpfish-LPM interface, Slices).
      - The variant's bench run ``bist`` with traffic below 32.6 Mpps, served by the other three slices
+   * - V6
+     - high
+     - CI builds both products side by side from one make. The calling make exported the 24-port block's build folders, and the variant's make kept them, because a default assignment does not override the environment. The variant's top synthesis then wrote ``build/kelpfish_lpm/synth.v`` with ``lpm_slice8`` slices, and the 24-port floorplan stopped on a missing LEF master.
+     - The build folders of each level are set from the product in the make files, so only the command line overrides them.
+     - CI trial of ``.ci/run`` on a clean clone, both products side by side
+   * - V7
+     - medium
+     - The scan shift check of the top looked for the slice chains in a module named ``lpm_slice`` and failed on the variant, where the slice is ``lpm_slice8``.
+     - The check takes the slice module from the flow.
+     - ``make PRODUCT=8 check-scan``, all 12 chains
+   * - V8
+     - medium
+     - ``make handoff`` collected the variant's views but had no rule for its top views, because each make builds the views of its own product only. The CI trial stopped there.
+     - The hand-off target makes each product's views with its own make before it collects all four levels.
+     - ``make handoff`` in the CI trial, 13 views read back at each level
+   * - V9
+     - medium
+     - The planted assertion of the runner check binds to the top named by ``PLANT_TOP``, which defaults to ``kelpfish_lpm``. The power check's RTL runs were not given the product's top, so on the variant the plant bound to no module and the run passed.
+     - Every runner of the check gets ``PLANT_TOP`` of the product. A bind to a module that is not in the design still passes without a message, so a runner check depends on the name being right.
+     - ``make PRODUCT=8 check-runners-bad``, 14 runners failing on the plant
+   * - V10
+     - medium
+     - The mutant group on ``lpm_slice8`` left four survivors: a stuck parity group of engine 1, a stuck slot-mask bit of the arbiter, a result-choice pointer that did not move after slot 0, and an inverted reset term of an engine's clock-gate enable. The bench had no node failing one parity group alone, and no check on the order and timing of results.
+     - The ``keys`` run looks up nine probe nodes, each failing one parity group, through every slice alone. The ``gating`` run sends single-read walks with results throttled to one cycle in eight under the age bound and compares the tags and arrival cycles of one burst with a signature recorded for each product. The clock-gate term is equivalent at the ports (testbench notes, Surviving mutants).
+     - Mutant group on ``lpm_slice8`` (29 of 30, 20 of 20 control) and ``lpm_slice`` (28 of 30, 20 of 20 control), survivors equivalent
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.
