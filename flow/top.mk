@@ -37,9 +37,12 @@ define top_stage
 	fi
 endef
 
-# The slices are black boxes in synthesis until their timing view exists.
+# The slices are black boxes in synthesis. Their ports face registers on both
+# sides, and the layout times them by their views. Synthesis once read the
+# slice view when it existed, so a parallel make, which reached the top before
+# the slice views, gave another netlist than a serial one.
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
-	$(call top_stage,$(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(SLICE_LIB),synth)
+	$(call top_stage,SLICE_LIB= $(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT),synth)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) flow/kelpfish_lpm/floorplan.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_VIEWS) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
