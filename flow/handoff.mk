@@ -20,8 +20,8 @@ handoff_check = $(PYTHON) scripts/check_views.py $(1) $(HANDOFF)/$(1)/$(1).v $(2
 # each product's views are made by its own make, then all four levels are
 # collected and read back
 handoff:
-	$(MAKE) PRODUCT= slice-views top-views
-	$(MAKE) PRODUCT=8 slice-views top-views
+	$(MAKE) PRODUCT= slice-flow top-build top-views
+	$(MAKE) PRODUCT=8 slice-flow top-build top-views
 	$(MAKE) handoff-collect
 
 handoff-collect: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)

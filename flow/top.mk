@@ -44,7 +44,9 @@ endef
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
 	$(call top_stage,SLICE_LIB= $(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT),synth)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) flow/kelpfish_lpm/floorplan.tcl top-always
+# The floorplan waits for every view of the slice, whose timing views its
+# stamp includes, so that a parallel make cannot stamp it with only some.
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_BUILD)/VIEWS_READY flow/kelpfish_lpm/floorplan.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_VIEWS) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
 
 $(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl top-always
