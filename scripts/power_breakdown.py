@@ -441,6 +441,44 @@ def gate_toggles(path, scope, gates):
     return found, clock
 
 
+def traced_instances(path, scope):
+    # instances directly under the scope
+    scope_names = scope.split("/")
+    path_names = []
+    found = set()
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "(INSTANCE":
+            path_names.append(unescape(words[1]))
+            if len(path_names) == len(scope_names) + 1 and path_names[:-1] == scope_names:
+                found.add(path_names[-1])
+        elif words[0] == "(NET":
+            path_names.append(None)
+        elif words[0] == ")" and path_names:
+            path_names.pop()
+    return found
+
+
+# A trace taken on another netlist leaves the cells that the two do not share
+# without activity, so the message counts the top's cells that the trace lacks.
+def unannotated_message(count, trace, saif, scope, list_path):
+    message = f"{count} pins have no activity from the {trace} trace"
+    if not os.path.exists(list_path):
+        return message
+    pins = [line.split()[0] for line in open(list_path) if line.startswith(" ")]
+    paths = {tuple(re.split(r"(?<!\\)/", pin)[:-1]) for pin in pins}
+    top = {unescape(path[0]) for path in paths if len(path) == 1}
+    message += (f", on {len(top)} cells of the top and {len(paths) - len(top)} in the slices, such as {pins[:2]} "
+                f"(list in {list_path})")
+    absent = sorted(top - traced_instances(saif, scope))
+    if absent:
+        message += (f"; the trace holds no instance of {len(absent)} of these top cells, such as {absent[:2]}, "
+                    f"so it was taken on another netlist")
+    return message
+
+
 def read_power(path):
     try:
         records = json.load(open(path))
@@ -496,7 +534,8 @@ def main():
     for trace, total, macro, pad, annotated, unannotated in re.findall(
             r"^TOTAL (\S+) (\S+) (\S+) (\S+) (\d+) (\d+)$", open(log_path).read(), re.M):
         if int(unannotated) or not int(annotated):
-            fail(f"{unannotated} pins have no activity from the {trace} trace")
+            fail(unannotated_message(unannotated, trace, saifs[trace], args.scope,
+                                     os.path.join(work, f"{trace}.unannotated.txt")))
         totals[trace] = float(total) - float(macro) - float(pad)
     if sorted(totals) != sorted(trace for _, trace in RUNS):
         fail(f"the layout tool reported the runs {sorted(totals)}, see {log_path}")

@@ -29,6 +29,10 @@ foreach {run saif scope} $::env(BREAKDOWN_SAIFS) {
   if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated] || ![regexp {saif\s+(\d+)} $annotation -> annotated]} {
     error "cannot read the activity annotation: $annotation"
   }
+  file delete $out_dir/$run.unannotated.txt
+  if {$unannotated} {
+    report_activity_annotation -report_unannotated > $out_dir/$run.unannotated.txt
+  }
   with_output_to_variable report [list report_power -scene typ -digits 6]
   puts [format "TOTAL %s %s %s %s %d %d" $run [group_total $report Total] [group_total $report Macro] \
     [group_total $report Pad] $annotated $unannotated]
