@@ -300,6 +300,16 @@ could let a fault pass or costs more than it needs.
      - The mutant group on ``lpm_slice8`` left four survivors: a stuck parity group of engine 1, a stuck slot-mask bit of the arbiter, a result-choice pointer that did not move after slot 0, and an inverted reset term of an engine's clock-gate enable. The bench had no node failing one parity group alone, and no check on the order and timing of results.
      - The ``keys`` run looks up nine probe nodes, each failing one parity group, through every slice alone. The ``gating`` run sends single-read walks with results throttled to one cycle in eight under the age bound and compares the tags and arrival cycles of one burst with a signature recorded for each product. The clock-gate term is equivalent at the ports (testbench notes, Surviving mutants).
      - Mutant group on ``lpm_slice8`` (29 of 30, 20 of 20 control) and ``lpm_slice`` (28 of 30, 20 of 20 control), survivors equivalent
+   * - V11
+     - high
+     - ``make -j2 signoff`` built both levels of a product side by side. The top was synthesized before the slice's timing view existed and took the slice as a black box, while a serial build read the view, so the two gave different top netlists. The synthesis stamp named the view only when it existed, and the top floorplan's stamp named the slice views that existed when it ran.
+     - Top synthesis always takes the slices as black boxes, and the top floorplan waits for all of the slice's views.
+     - The release build: ``make handoff`` after ``make -j2 signoff`` reruns no layout stage
+   * - V12
+     - high
+     - In the first release attempt the hand-off found those stamps changed, synthesized and laid out both tops again, and rebuilt the 24-port GDS but not the variant's, because each make has rules for its own product only. The release runs then judged layouts that the record runs had not, and the variant's LVS found a GDS that did not match its database.
+     - The hand-off brings each product's layouts up to date with that product's make before it writes the views, and the release was run again from a clean checkout.
+     - Release 2.0 run record
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

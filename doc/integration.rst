@@ -10,14 +10,16 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit af88cc4, which is release 1.1. Every table
+clean build of commit 7aad17e, which is release 2.0. The notes describe the
+24-port block, and the section 8-port variant gives what differs in
+``kelpfish_lpm8``. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
 folder and names that build in its caption.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of af88cc4
+.. list-table:: Outline of the final layout, build of 7aad17e
    :header-rows: 1
 
    * - Item
@@ -43,7 +45,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of af88cc4
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 7aad17e
    :header-rows: 1
 
    * - Side
@@ -204,7 +206,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
 0.158 ns (``func``) and 0.102 ns (``shift``, ``capture``) at ``ring_in_data[3]``
 (Own checks 5).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of af88cc4
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 7aad17e
    :header-rows: 1
 
    * - Port
@@ -216,61 +218,61 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.735 (slow)
-     - 0.188 (fast)
+     - 2.675 (slow)
+     - 0.193 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.837 (slow)
-     - 0.178 (fast)
+     - 2.781 (slow)
+     - 0.179 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.765 (slow)
-     - 0.166 (fast)
+     - 2.626 (slow)
+     - 0.177 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.447 (slow)
-     - 0.256 (fast)
+     - 1.599 (slow)
+     - 0.212 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.537 (slow)
-     - 0.265 (fast)
+     - 1.741 (slow)
+     - 0.196 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.456 (slow)
-     - 0.146 (fast)
+     - 20.253 (slow)
+     - 0.168 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.501 (slow)
-     - 0.206 (fast)
+     - 20.560 (slow)
+     - 0.217 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.673 (slow)
-     - 0.172 (fast)
+     - 20.524 (slow)
+     - 0.234 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 7.040 (slow)
+     - 6.733 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.701 (slow)
+     - 6.376 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -282,8 +284,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.145 (slow)
-     - 0.190 (fast)
+     - 2.148 (slow)
+     - 0.191 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -294,44 +296,44 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.449 (slow)
-     - 0.368 (fast)
+     - 2.486 (slow)
+     - 0.363 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.738 (slow)
-     - 0.203 (fast)
+     - 2.605 (slow)
+     - 0.216 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.780 (slow)
-     - 0.204 (fast)
+     - 2.561 (slow)
+     - 0.241 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.929 (slow)
-     - 0.240 (fast)
+     - 2.756 (slow)
+     - 0.308 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.778 (slow)
-     - 0.328 (fast)
+     - 20.095 (slow)
+     - 0.263 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.548 (slow)
-     - 0.324 (fast)
+     - 20.332 (slow)
+     - 0.389 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.059 (slow)
-     - 0.453 (fast)
+     - 20.434 (slow)
+     - 0.362 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -340,7 +342,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of af88cc4
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 7aad17e
    :header-rows: 1
 
    * - Port
@@ -352,32 +354,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.729 (slow)
-     - 0.188 (fast)
+     - 34.664 (slow)
+     - 0.196 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.832 (slow)
-     - 0.179 (fast)
+     - 34.770 (slow)
+     - 0.182 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.759 (slow)
-     - 0.166 (fast)
+     - 34.614 (slow)
+     - 0.180 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.442 (slow)
-     - 0.256 (fast)
+     - 33.588 (slow)
+     - 0.215 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.532 (slow)
-     - 0.265 (fast)
+     - 33.730 (slow)
+     - 0.199 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -388,20 +390,20 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.368 (slow)
-     - 0.090 (fast)
+     - 20.217 (slow)
+     - 0.084 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.413 (slow)
-     - 0.150 (fast)
+     - 20.525 (slow)
+     - 0.133 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.585 (slow)
-     - 0.116 (fast)
+     - 20.488 (slow)
+     - 0.150 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -424,8 +426,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.339 (slow)
-     - 0.190 (fast)
+     - 27.337 (slow)
+     - 0.193 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -436,53 +438,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.455 (slow)
-     - 0.368 (fast)
+     - 34.497 (slow)
+     - 0.360 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.743 (slow)
-     - 0.203 (fast)
+     - 34.616 (slow)
+     - 0.213 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.785 (slow)
-     - 0.203 (fast)
+     - 34.572 (slow)
+     - 0.238 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.934 (slow)
-     - 0.240 (fast)
+     - 34.766 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.729 (slow)
-     - 0.329 (fast)
+     - 19.985 (slow)
+     - 0.287 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.499 (slow)
-     - 0.325 (fast)
+     - 20.223 (slow)
+     - 0.413 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.010 (slow)
-     - 0.454 (fast)
+     - 20.325 (slow)
+     - 0.386 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.953 (slow)
-     - 0.395 (fast)
+     - 27.489 (slow)
+     - 0.398 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of af88cc4
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 7aad17e
    :header-rows: 1
 
    * - Port
@@ -494,32 +496,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.729 (slow)
-     - 0.188 (fast)
+     - 34.664 (slow)
+     - 0.196 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.832 (slow)
-     - 0.179 (fast)
+     - 34.770 (slow)
+     - 0.182 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.759 (slow)
-     - 0.166 (fast)
+     - 34.614 (slow)
+     - 0.180 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.442 (slow)
-     - 0.256 (fast)
+     - 33.588 (slow)
+     - 0.215 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.532 (slow)
-     - 0.265 (fast)
+     - 33.730 (slow)
+     - 0.199 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -530,31 +532,31 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.368 (slow)
-     - 0.090 (fast)
+     - 20.217 (slow)
+     - 0.084 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.413 (slow)
-     - 0.150 (fast)
+     - 20.525 (slow)
+     - 0.133 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.585 (slow)
-     - 0.116 (fast)
+     - 20.488 (slow)
+     - 0.150 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.522 (slow)
+     - 2.717 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.338 (slow)
+     - 2.223 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -566,8 +568,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.339 (slow)
-     - 0.190 (fast)
+     - 27.337 (slow)
+     - 0.193 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -578,53 +580,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.455 (slow)
-     - 0.368 (fast)
+     - 34.497 (slow)
+     - 0.360 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.743 (slow)
-     - 0.203 (fast)
+     - 34.616 (slow)
+     - 0.213 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.785 (slow)
-     - 0.203 (fast)
+     - 34.572 (slow)
+     - 0.238 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.934 (slow)
-     - 0.240 (fast)
+     - 34.767 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.729 (slow)
-     - 0.329 (fast)
+     - 19.985 (slow)
+     - 0.287 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.499 (slow)
-     - 0.325 (fast)
+     - 20.223 (slow)
+     - 0.413 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.010 (slow)
-     - 0.454 (fast)
+     - 20.325 (slow)
+     - 0.386 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.953 (slow)
-     - 0.395 (fast)
+     - 27.489 (slow)
+     - 0.398 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of af88cc4
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 7aad17e
    :header-rows: 1
 
    * - Mode
@@ -635,43 +637,43 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - func
      - slow
      - clk
-     - ``u_ring_cdc.holding[40]$_DFFE_PP0P_/CLK``
-     - 2.778
+     - ``u_collect.u_miss_buffer.entry[38]$_DFFE_PP_/CLK``
+     - 2.776
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.ring_out_data[7]$_DFF_PP0_/CLK``
-     - 1.464
+     - ``u_ring_node.status[37]$_DFFE_PP0P_/CLK``
+     - 1.440
    * - func
      - fast
      - clk
-     - ``u_spine_pipe.slice_key_word[196]$_DFFE_PP_/CLK``
-     - 1.153
+     - ``u_spine_pipe.res_word_mid[56]$_DFFE_PP_/CLK``
+     - 1.154
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[107]$_DFFE_PP_/CLK``
-     - 0.603
+     - ``u_ring_node.frame_value[13]$_DFFE_PP_/CLK``
+     - 0.586
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.res_word_mid[39]$_DFFE_PP_/CLK``
-     - 2.783
+     - ``u_collect.g_slice_buffer[2].u_buffer.entry[73]$_DFFE_PP_/CLK``
+     - 2.786
    * - shift
      - fast
      - clk
-     - ``u_hdr_in.u_skid.out_data[173]$_DFFE_PP_/CLK``
-     - 1.153
+     - ``u_collect.g_slice_buffer[3].u_buffer.entry[137]$_DFFE_PP_/CLK``
+     - 1.157
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.res_word_mid[39]$_DFFE_PP_/CLK``
-     - 2.783
+     - ``u_collect.g_slice_buffer[2].u_buffer.entry[73]$_DFFE_PP_/CLK``
+     - 2.786
    * - capture
      - fast
      - clk
-     - ``u_hdr_in.u_skid.out_data[173]$_DFFE_PP_/CLK``
-     - 1.153
+     - ``u_collect.g_slice_buffer[3].u_buffer.entry[137]$_DFFE_PP_/CLK``
+     - 1.157
 
 Clocks
 ------
@@ -688,7 +690,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of af88cc4
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 7aad17e
    :header-rows: 1
 
    * - Mode
@@ -699,39 +701,39 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.382 to 2.983
-     - 2.455 to 2.805
-     - 0.350
+     - 2.375 to 3.015
+     - 2.413 to 2.782
+     - 0.390
      - 21541
    * - func
      - fast
-     - 1.019 to 1.279
-     - 1.048 to 1.202
-     - 0.154
+     - 1.036 to 1.280
+     - 1.034 to 1.192
+     - 0.137
      - 21541
    * - shift
      - slow
-     - 2.382 to 2.983
-     - 2.455 to 2.805
-     - 0.350
+     - 2.375 to 3.015
+     - 2.413 to 2.782
+     - 0.390
      - 22084
    * - shift
      - fast
-     - 1.019 to 1.279
-     - 1.048 to 1.202
-     - 0.154
+     - 1.036 to 1.280
+     - 1.034 to 1.192
+     - 0.138
      - 22084
    * - capture
      - slow
-     - 2.382 to 2.983
-     - 2.455 to 2.805
-     - 0.350
+     - 2.375 to 3.015
+     - 2.413 to 2.782
+     - 0.390
      - 22084
    * - capture
      - fast
-     - 1.019 to 1.279
-     - 1.048 to 1.202
-     - 0.154
+     - 1.036 to 1.280
+     - 1.034 to 1.192
+     - 0.138
      - 22084
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
@@ -741,7 +743,7 @@ The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of af88cc4
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 7aad17e
    :header-rows: 1
 
    * - Mode
@@ -753,32 +755,32 @@ register of the port budget section.
      - slow
      - ``ring_clk``
      - 543
-     - 1.261 to 1.534
+     - 1.233 to 1.543
    * - func
      - fast
      - ``ring_clk``
      - 543
-     - 0.547 to 0.657
+     - 0.536 to 0.662
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 543
-     - 2.509 to 2.913
+     - 2.553 to 3.002
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 543
-     - 1.073 to 1.239
+     - 1.096 to 1.281
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 543
-     - 2.509 to 2.913
+     - 2.553 to 3.002
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 543
-     - 1.073 to 1.239
+     - 1.096 to 1.281
 
 Supply
 ------
@@ -791,7 +793,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of af88cc4
+.. list-table:: Supply taps, build of 7aad17e
    :header-rows: 1
 
    * - Rail
@@ -833,14 +835,14 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of af88cc4
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 7aad17e
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 15.62
+     - 16.15
      -
    * - ``g_slice[0].u_slice``
      - 21.96
@@ -855,21 +857,21 @@ with the standard cells and the SRAMs of every slice copy.
      - 0.35
      - 0.01
    * - Block
-     - 52.91
+     - 53.44
      - 11.38
 
-.. list-table:: Supply current of each rail at 1.20 V, build of af88cc4
+.. list-table:: Supply current of each rail at 1.20 V, build of 7aad17e
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 52.91
-     - 44.1
+     - 53.44
+     - 44.5
    * - 1.25 times full load
-     - 66.14
-     - 55.1
+     - 66.80
+     - 55.7
 
 The static drop is measured from the taps at the typical corner with the
 activity of the ``workload`` run. The top's analysis joins the supply pins of
@@ -879,7 +881,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of af88cc4
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 7aad17e
    :header-rows: 1
 
    * - Rail
@@ -890,26 +892,26 @@ Kelpfish-LPM design plan, Power grid and IR drop).
    * - VDD
      - 3.61 (0.301%) in ``g_slice[0].u_slice``
      - 3.50 (0.292%)
-     - 7.11 (0.593%) in ``g_slice[0].u_slice``
-     - 8.89 (0.741%)
+     - 7.12 (0.593%) in ``g_slice[0].u_slice``
+     - 8.90 (0.741%)
    * - VSS
      - 2.25 (0.188%) in ``g_slice[0].u_slice``
-     - 4.02 (0.335%)
-     - 6.28 (0.523%) in ``g_slice[0].u_slice``
-     - 7.84 (0.654%)
+     - 4.04 (0.336%)
+     - 6.29 (0.524%) in ``g_slice[0].u_slice``
+     - 7.86 (0.655%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of af88cc4.
+at its supply pins. The drop check wrote them on the build of 7aad17e.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of af88cc4
+   ``VDD`` drop at full load, build of 7aad17e
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of af88cc4
+   ``VSS`` drop at full load, build of 7aad17e
 
 Power
 -----
@@ -927,7 +929,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of af88cc4
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 7aad17e
    :header-rows: 1
 
    * - Run
@@ -938,24 +940,24 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 41.51
+     - 42.04
      -
      -
      - 11.39
    * - ``quarter``
      - quarter
-     - 14.96
+     - 15.11
      - 36.0%
      - at most 40%
      - 1.67
    * - ``idle``
      - idle
-     - 2.40
-     - 5.8%
+     - 2.22
+     - 5.3%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of af88cc4
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 7aad17e
    :header-rows: 1
 
    * - Run
@@ -966,26 +968,26 @@ other than typical are not weighed.
      - slice 3
      - All
    * - ``workload``
-     - 15.38
+     - 15.92
      - 14.09
-     - 10.37
+     - 10.36
      - 1.33
      - 0.34
-     - 41.51
+     - 42.04
    * - ``quarter``
-     - 6.81
-     - 8.12
+     - 6.96
+     - 8.11
      - 0.02
      - 0.01
      - 0.01
-     - 14.96
+     - 15.11
    * - ``idle``
-     - 2.36
+     - 2.18
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 2.40
+     - 2.22
 
 Resets
 ------
@@ -1111,12 +1113,12 @@ while ``clk`` is low and adds no shift cycle. Between branches of one tree the
 shift relies on the hold repair of the layout. The order of each chain is
 listed with the layout of its level (``build/<level>/chains.txt``). The
 project's scan check shifted every bit of every chain through the final
-netlists of the build of af88cc4 with none wrong, and the capture check loaded
+netlists of the build of 7aad17e with none wrong, and the capture check loaded
 256 random states a level through the chains, captured once with random
 inputs, and found every unloaded bit equal to the synthesized netlist clocked
 from the same state (Own checks 5).
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of af88cc4
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 7aad17e
    :header-rows: 1
 
    * - Pins
@@ -1278,8 +1280,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-8.89 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-6.17 ns for ``clk`` there (layouts of the build of af88cc4).
+8.61 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+6.11 ns for ``clk`` there (layouts of the build of 7aad17e).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
@@ -1293,10 +1295,956 @@ test-mode view must also hold a setup and a hold check against ``clk`` at every
 bit of ``scan_in`` and at ``scan_en``, an arc from ``clk`` at every bit of
 ``scan_out``, and at least one arc at ``test_mode``.
 
+8-port variant
+--------------
+
+The 8-port variant is delivered as the hard block ``kelpfish_lpm8``, with four
+``lpm_slice8`` partitions. It has the ports, pins, port budgets, clocks, resets,
+supply taps, test pins and scan chains of ``kelpfish_lpm`` on the same die of
+3129.12 x 2233.98 um, so the chip integrates either product in the same place.
+Its slices have two walk engines each and are 1113.6 um wide, and the end
+strips are 436 um wide on each side. The hand-off views carry the product's
+cell names (``kelpfish_lpm8``, ``lpm_slice8``), and software reads the product
+from the ``ID`` register (0x4B4C5038 for the variant, 0x4B4C504D for the
+24-port block). ``CONFIG`` resets to an occupancy threshold of 6.
+
+The variant sustains one IPv4 lookup per 5.75 cycles and one IPv6 lookup per
+11.5 cycles in each slice, at least 41.7 Mpps for the block, against a line
+rate of 41.67 Mpps. While one slice runs BIST the other three carry at most
+32.6 Mpps, so BIST on the variant is run at start-up or with the offered load
+below that rate (Kelpfish-LPM interface, Slices).
+
+The tables below are printed by ``make PRODUCT=8 integration-figures`` from the
+release build and name it in their captions. The sections above, on resets,
+table loading, BIST sequences, test and the timing views by mode, hold for the
+variant unchanged.
+
+.. list-table:: Outline of the final layout, build of 7aad17e
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3129.12 x 2233.98 um
+   * - ``g_slice[0].u_slice``
+     - lower left corner at (435.84, 1217.16) um, R0
+   * - ``g_slice[1].u_slice``
+     - lower left corner at (1579.44, 1217.16) um, MY
+   * - ``g_slice[2].u_slice``
+     - lower left corner at (435.84, 34.02) um, MX
+   * - ``g_slice[3].u_slice``
+     - lower left corner at (1579.44, 34.02) um, R180
+
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 7aad17e
+   :header-rows: 1
+
+   * - Side
+     - Port
+     - Pins
+     - Layers
+     - Positions (um)
+   * - west
+     - ``hdr_data``
+     - 640
+     - Metal3
+     - 252.42 to 2131.08, pitch 2.94
+   * - west
+     - ``hdr_port``
+     - 5
+     - Metal3
+     - 2134.02 to 2145.78, pitch 2.94
+   * - west
+     - ``hdr_tag``
+     - 16
+     - Metal3
+     - 2148.72 to 2192.82, pitch 2.94
+   * - west
+     - ``hdr_ready``
+     - 1
+     - Metal3
+     - 2195.76
+   * - west
+     - ``hdr_valid``
+     - 1
+     - Metal3
+     - 2198.70
+   * - east
+     - ``res_data``
+     - 40
+     - Metal3
+     - 1024.38 to 1155.42, pitch 3.36
+   * - east
+     - ``res_tag``
+     - 16
+     - Metal3
+     - 1158.78 to 1209.18, pitch 3.36
+   * - east
+     - ``res_ready``
+     - 1
+     - Metal3
+     - 1212.54
+   * - east
+     - ``res_valid``
+     - 1
+     - Metal3
+     - 1215.90
+   * - south
+     - ``scan_out``
+     - 12
+     - Metal2, Metal4
+     - 1557.12 to 1572.48, pitch 0.48
+   * - south
+     - ``scan_in``
+     - 12
+     - Metal2, Metal4
+     - 1558.56 to 1571.04, pitch 0.48
+   * - south
+     - ``ring_out_data``
+     - 16
+     - Metal2, Metal4
+     - 1560.00 to 1569.60, pitch 0.48
+   * - south
+     - ``ring_in_data``
+     - 16
+     - Metal2, Metal4
+     - 1561.92 to 1567.20, pitch 0.48
+   * - south
+     - ``ring_in_sof``
+     - 1
+     - Metal4
+     - 1563.84
+   * - south
+     - ``ring_in_valid``
+     - 1
+     - Metal2
+     - 1563.84
+   * - south
+     - ``ring_clk``
+     - 1
+     - Metal2
+     - 1564.32
+   * - south
+     - ``ring_rst_n``
+     - 1
+     - Metal4
+     - 1564.32
+   * - south
+     - ``clk``
+     - 1
+     - Metal2
+     - 1564.80
+   * - south
+     - ``rst_n``
+     - 1
+     - Metal4
+     - 1564.80
+   * - south
+     - ``scan_en``
+     - 1
+     - Metal4
+     - 1565.28
+   * - south
+     - ``test_mode``
+     - 1
+     - Metal2
+     - 1565.28
+   * - south
+     - ``ring_out_sof``
+     - 1
+     - Metal4
+     - 1567.68
+   * - south
+     - ``ring_out_valid``
+     - 1
+     - Metal2
+     - 1567.68
+
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 7aad17e
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Outside the block
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Ports with a path
+   * - ``hdr_data``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.618 (slow)
+     - 0.200 (fast)
+     - 416 of 640
+   * - ``hdr_port``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.753 (slow)
+     - 0.216 (fast)
+     - 5 of 5
+   * - ``hdr_tag``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.534 (slow)
+     - 0.178 (fast)
+     - 16 of 16
+   * - ``hdr_valid``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 1.592 (slow)
+     - 0.268 (fast)
+     - 1 of 1
+   * - ``res_ready``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 1.421 (slow)
+     - 0.256 (fast)
+     - 1 of 1
+   * - ``ring_in_data``
+     - input
+     - input delay 0.0 to 18.0 ns on ring_clk
+     - 19.635 (slow)
+     - 0.147 (fast)
+     - 16 of 16
+   * - ``ring_in_sof``
+     - input
+     - input delay 0.0 to 18.0 ns on ring_clk
+     - 20.528 (slow)
+     - 0.195 (fast)
+     - 1 of 1
+   * - ``ring_in_valid``
+     - input
+     - input delay 0.0 to 18.0 ns on ring_clk
+     - 20.552 (slow)
+     - 0.211 (fast)
+     - 1 of 1
+   * - ``ring_rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 7.041 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 6.687 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``scan_en``
+     - input
+     - held at 0
+     -
+     -
+     -
+   * - ``scan_in``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 2.256 (slow)
+     - 0.280 (fast)
+     - 12 of 12
+   * - ``test_mode``
+     - input
+     - held at 0
+     -
+     -
+     -
+   * - ``hdr_ready``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 2.568 (slow)
+     - 0.333 (fast)
+     - 1 of 1
+   * - ``res_data``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 3.038 (slow)
+     - 0.158 (fast)
+     - 40 of 40
+   * - ``res_tag``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 2.823 (slow)
+     - 0.196 (fast)
+     - 16 of 16
+   * - ``res_valid``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 2.869 (slow)
+     - 0.263 (fast)
+     - 1 of 1
+   * - ``ring_out_data``
+     - output
+     - output delay 0.0 to 18.0 ns on ring_clk
+     - 19.356 (slow)
+     - 0.331 (fast)
+     - 16 of 16
+   * - ``ring_out_sof``
+     - output
+     - output delay 0.0 to 18.0 ns on ring_clk
+     - 20.624 (slow)
+     - 0.315 (fast)
+     - 1 of 1
+   * - ``ring_out_valid``
+     - output
+     - output delay 0.0 to 18.0 ns on ring_clk
+     - 20.378 (slow)
+     - 0.375 (fast)
+     - 1 of 1
+   * - ``scan_out``
+     - output
+     - constant in this mode
+     -
+     -
+     -
+
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 7aad17e
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Outside the block
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Ports with a path
+   * - ``hdr_data``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.613 (slow)
+     - 0.198 (fast)
+     - 416 of 640
+   * - ``hdr_port``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.748 (slow)
+     - 0.215 (fast)
+     - 5 of 5
+   * - ``hdr_tag``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.529 (slow)
+     - 0.176 (fast)
+     - 16 of 16
+   * - ``hdr_valid``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.587 (slow)
+     - 0.266 (fast)
+     - 1 of 1
+   * - ``res_ready``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.416 (slow)
+     - 0.254 (fast)
+     - 1 of 1
+   * - ``ring_clk``
+     - input
+     - no constraint in this mode
+     -
+     -
+     -
+   * - ``ring_in_data``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 19.553 (slow)
+     - 0.104 (fast)
+     - 16 of 16
+   * - ``ring_in_sof``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.446 (slow)
+     - 0.151 (fast)
+     - 1 of 1
+   * - ``ring_in_valid``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.471 (slow)
+     - 0.167 (fast)
+     - 1 of 1
+   * - ``ring_rst_n``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``rst_n``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``scan_en``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``scan_in``
+     - input
+     - input delay 0.0 to 10.0 ns on clk
+     - 27.450 (slow)
+     - 0.278 (fast)
+     - 12 of 12
+   * - ``test_mode``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``hdr_ready``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.574 (slow)
+     - 0.334 (fast)
+     - 1 of 1
+   * - ``res_data``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 35.043 (slow)
+     - 0.159 (fast)
+     - 40 of 40
+   * - ``res_tag``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.828 (slow)
+     - 0.198 (fast)
+     - 16 of 16
+   * - ``res_valid``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.875 (slow)
+     - 0.265 (fast)
+     - 1 of 1
+   * - ``ring_out_data``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 19.308 (slow)
+     - 0.322 (fast)
+     - 16 of 16
+   * - ``ring_out_sof``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.577 (slow)
+     - 0.306 (fast)
+     - 1 of 1
+   * - ``ring_out_valid``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.331 (slow)
+     - 0.366 (fast)
+     - 1 of 1
+   * - ``scan_out``
+     - output
+     - output delay 0.0 to 10.0 ns on clk
+     - 26.624 (slow)
+     - 0.473 (fast)
+     - 12 of 12
+
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 7aad17e
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Outside the block
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Ports with a path
+   * - ``hdr_data``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.613 (slow)
+     - 0.198 (fast)
+     - 416 of 640
+   * - ``hdr_port``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.748 (slow)
+     - 0.215 (fast)
+     - 5 of 5
+   * - ``hdr_tag``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 34.529 (slow)
+     - 0.176 (fast)
+     - 16 of 16
+   * - ``hdr_valid``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.587 (slow)
+     - 0.266 (fast)
+     - 1 of 1
+   * - ``res_ready``
+     - input
+     - input delay 0.0 to 3.2 ns on clk
+     - 33.416 (slow)
+     - 0.254 (fast)
+     - 1 of 1
+   * - ``ring_clk``
+     - input
+     - no constraint in this mode
+     -
+     -
+     -
+   * - ``ring_in_data``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 19.553 (slow)
+     - 0.104 (fast)
+     - 16 of 16
+   * - ``ring_in_sof``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.446 (slow)
+     - 0.151 (fast)
+     - 1 of 1
+   * - ``ring_in_valid``
+     - input
+     - input delay 0.0 to 18.0 ns on clk
+     - 20.471 (slow)
+     - 0.167 (fast)
+     - 1 of 1
+   * - ``ring_rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 4.084 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``rst_n``
+     - input
+     - at most 8.0 ns to any register
+     - 2.803 (slow)
+     - no hold check
+     - 1 of 1
+   * - ``scan_en``
+     - input
+     - held at 0
+     -
+     -
+     -
+   * - ``scan_in``
+     - input
+     - input delay 0.0 to 10.0 ns on clk
+     - 27.450 (slow)
+     - 0.278 (fast)
+     - 12 of 12
+   * - ``test_mode``
+     - input
+     - held at 1
+     -
+     -
+     -
+   * - ``hdr_ready``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.574 (slow)
+     - 0.334 (fast)
+     - 1 of 1
+   * - ``res_data``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 35.043 (slow)
+     - 0.159 (fast)
+     - 40 of 40
+   * - ``res_tag``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.828 (slow)
+     - 0.198 (fast)
+     - 16 of 16
+   * - ``res_valid``
+     - output
+     - output delay 0.0 to 4.0 ns on clk
+     - 34.875 (slow)
+     - 0.265 (fast)
+     - 1 of 1
+   * - ``ring_out_data``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 19.308 (slow)
+     - 0.322 (fast)
+     - 16 of 16
+   * - ``ring_out_sof``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.577 (slow)
+     - 0.306 (fast)
+     - 1 of 1
+   * - ``ring_out_valid``
+     - output
+     - output delay 0.0 to 18.0 ns on clk
+     - 20.331 (slow)
+     - 0.366 (fast)
+     - 1 of 1
+   * - ``scan_out``
+     - output
+     - output delay 0.0 to 10.0 ns on clk
+     - 26.624 (slow)
+     - 0.473 (fast)
+     - 12 of 12
+
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 7aad17e
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Register
+     - Arrival (ns)
+   * - func
+     - slow
+     - clk
+     - ``u_spine_pipe.res_word_mid[168]$_DFFE_PP_/CLK``
+     - 2.751
+   * - func
+     - slow
+     - ring_clk
+     - ``u_ring_node.status[102]$_DFFE_PP0P_/CLK``
+     - 1.514
+   * - func
+     - fast
+     - clk
+     - ``u_spine_pipe.slice_key_word[50]$_DFFE_PP_/CLK``
+     - 1.156
+   * - func
+     - fast
+     - ring_clk
+     - ``u_ring_cdc.u_read_sync.q[2]$_DFF_PP0_/CLK``
+     - 0.619
+   * - shift
+     - slow
+     - clk
+     - ``u_spine_pipe.upd_data_mid[38]$_DFFE_PP_/CLK``
+     - 2.757
+   * - shift
+     - fast
+     - clk
+     - ``u_ring_node.status[61]$_DFFE_PP0P_/CLK``
+     - 1.155
+   * - capture
+     - slow
+     - clk
+     - ``u_spine_pipe.upd_data_mid[38]$_DFFE_PP_/CLK``
+     - 2.757
+   * - capture
+     - fast
+     - clk
+     - ``u_ring_node.status[61]$_DFFE_PP0P_/CLK``
+     - 1.155
+
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 7aad17e
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flip-flops (ns)
+     - SRAM clock pins (ns)
+     - Skew (ns)
+     - Sinks
+   * - func
+     - slow
+     - 2.349 to 3.068
+     - 2.353 to 2.690
+     - 0.472
+     - 16437
+   * - func
+     - fast
+     - 1.028 to 1.292
+     - 1.016 to 1.149
+     - 0.170
+     - 16437
+   * - shift
+     - slow
+     - 2.349 to 3.068
+     - 2.353 to 2.690
+     - 0.472
+     - 16980
+   * - shift
+     - fast
+     - 1.028 to 1.292
+     - 1.016 to 1.149
+     - 0.170
+     - 16980
+   * - capture
+     - slow
+     - 2.349 to 3.068
+     - 2.353 to 2.690
+     - 0.472
+     - 16980
+   * - capture
+     - fast
+     - 1.028 to 1.292
+     - 1.016 to 1.149
+     - 0.170
+     - 16980
+
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 7aad17e
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Flip-flops
+     - Arrivals (ns)
+   * - func
+     - slow
+     - ``ring_clk``
+     - 543
+     - 1.336 to 1.595
+   * - func
+     - fast
+     - ``ring_clk``
+     - 543
+     - 0.575 to 0.687
+   * - shift
+     - slow
+     - ``clk`` through the ring clock mux
+     - 543
+     - 2.518 to 2.902
+   * - shift
+     - fast
+     - ``clk`` through the ring clock mux
+     - 543
+     - 1.076 to 1.241
+   * - capture
+     - slow
+     - ``clk`` through the ring clock mux
+     - 543
+     - 2.518 to 2.902
+   * - capture
+     - fast
+     - ``clk`` through the ring clock mux
+     - 543
+     - 1.076 to 1.241
+
+.. list-table:: Supply taps, build of 7aad17e
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Layer
+     - Taps
+     - Centres, x (um)
+     - Width (um)
+     - Extent, y (um)
+   * - VDD
+     - south
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 0.00 to 8.00
+   * - VDD
+     - north
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 2225.98 to 2233.98
+   * - VSS
+     - south
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 13.00 to 21.00
+   * - VSS
+     - north
+     - TopMetal2
+     - 5
+     - 312.91, 938.74, 1564.56, 2190.38, 2816.21
+     - 8.00
+     - 2212.98 to 2220.98
+
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 7aad17e
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Of which SRAMs (mW)
+   * - own cells of the top
+     - 14.05
+     -
+   * - ``g_slice[0].u_slice``
+     - 9.77
+     - 2.08
+   * - ``g_slice[1].u_slice``
+     - 8.02
+     - 1.37
+   * - ``g_slice[2].u_slice``
+     - 4.02
+     - 0.24
+   * - ``g_slice[3].u_slice``
+     - 0.45
+     - 0.01
+   * - Block
+     - 36.31
+     - 3.70
+
+.. list-table:: Supply current of each rail at 1.20 V, build of 7aad17e
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+   * - Full load
+     - 36.31
+     - 30.3
+   * - 1.25 times full load
+     - 45.39
+     - 37.8
+
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 7aad17e
+   :header-rows: 1
+
+   * - Rail
+     - Slice, busiest copy, full load
+     - Top, full load
+     - Flat, worst copy, full load
+     - Flat, worst copy, 1.25 times
+   * - VDD
+     - 1.57 (0.131%) in ``g_slice[0].u_slice``
+     - 2.73 (0.227%)
+     - 3.22 (0.268%) in ``g_slice[0].u_slice``
+     - 4.02 (0.335%)
+   * - VSS
+     - 3.46 (0.288%) in ``g_slice[0].u_slice``
+     - 2.22 (0.185%)
+     - 5.34 (0.445%) in ``g_slice[0].u_slice``
+     - 6.68 (0.557%)
+
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 7aad17e
+   :header-rows: 1
+
+   * - Run
+     - Load
+     - Standard cells (mW)
+     - Against full load
+     - Limit
+     - SRAMs (mW)
+   * - ``workload``
+     - full
+     - 32.61
+     -
+     -
+     - 3.70
+   * - ``quarter``
+     - quarter
+     - 11.46
+     - 35.2%
+     - at most 40%
+     - 0.52
+   * - ``idle``
+     - idle
+     - 2.50
+     - 7.7%
+     - at most 15%
+     - 0.02
+
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 7aad17e
+   :header-rows: 1
+
+   * - Run
+     - top
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+     - All
+   * - ``workload``
+     - 13.84
+     - 7.80
+     - 6.74
+     - 3.80
+     - 0.44
+     - 32.61
+   * - ``quarter``
+     - 6.01
+     - 5.03
+     - 0.42
+     - 0.00
+     - 0.00
+     - 11.46
+   * - ``idle``
+     - 2.47
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 2.50
+
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 7aad17e
+   :header-rows: 1
+
+   * - Pins
+     - Chain
+     - Length (flip-flops)
+     - Lockup latches
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``g_slice[0].u_slice`` chain 0
+     - 1456
+     - 0
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``g_slice[0].u_slice`` chain 1
+     - 1457
+     - 0
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``g_slice[1].u_slice`` chain 0
+     - 1456
+     - 0
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``g_slice[1].u_slice`` chain 1
+     - 1457
+     - 0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``g_slice[2].u_slice`` chain 0
+     - 1456
+     - 0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``g_slice[2].u_slice`` chain 1
+     - 1457
+     - 0
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``g_slice[3].u_slice`` chain 0
+     - 1456
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``g_slice[3].u_slice`` chain 1
+     - 1457
+     - 0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - top chain 0
+     - 1324
+     - 0
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - top chain 1
+     - 1324
+     - 0
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - top chain 2
+     - 1324
+     - 0
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - top chain 3
+     - 1324
+     - 1
+
+
+The variant's drop maps, written by the drop check on the build of 7aad17e:
+
+.. figure:: ../runs/kelpfish_lpm8-ir-VDD.png
+   :width: 480
+
+   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 7aad17e
+
+.. figure:: ../runs/kelpfish_lpm8-ir-VSS.png
+   :width: 480
+
+   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 7aad17e
+
 Status
 ------
 
-Release 1.1 (commit af88cc4) is signed off. Both levels give ``SIGNOFF PASS``
+Release 2.0 (commit 7aad17e) is signed off for both products. All four levels
+give ``SIGNOFF PASS`` in the sign-off command's record runs on the clean build
+of the release, and the project's own checks pass on the same layouts (Release
+2.0, Own checks 6). Release 1.1 (commit af88cc4) was signed off before it. Both levels give ``SIGNOFF PASS``
 in the sign-off command's record runs and release runs on the clean build of
 the release, and the project's own checks pass on the same layouts (Release
 1.1, Own checks 5). Release 1.0 (commit dfc6d07) was signed off on the layouts
