@@ -68,15 +68,15 @@ build folder that started empty, in this order.
 Main figures of the record
 --------------------------
 
-============================ ============== ============== ============== ==============
-Figure                       ``lpm_slice``  ``kelpfish_lpm`` ``lpm_slice8`` ``kelpfish_lpm8``
-============================ ============== ============== ============== ==============
-Setup slack, slow            +0.443 ns      +1.582 ns      +0.444 ns      +1.279 ns
-Hold slack, fast             +0.087 ns      +0.084 ns      +0.076 ns      +0.070 ns
-Cells at synthesis           15,574         13,502         9,429          13,410
-Cell area                    435,501 um2    496,189 um2    289,957 um2    504,133 um2
-``lookup_mpps``              91.29          91.29          52.92          52.92
-============================ ============== ============== ============== ==============
+==================== ============== ================== ============== ==================
+Figure               ``lpm_slice``  ``kelpfish_lpm``   ``lpm_slice8`` ``kelpfish_lpm8``
+==================== ============== ================== ============== ==================
+Setup slack, slow    +0.443 ns      +1.582 ns          +0.444 ns      +1.279 ns
+Hold slack, fast     +0.087 ns      +0.084 ns          +0.076 ns      +0.070 ns
+Cells at synthesis   15,574         13,502             9,429          13,410
+Cell area            435,501 um2    496,189 um2        289,957 um2    504,133 um2
+``lookup_mpps``      91.29          91.29              52.92          52.92
+==================== ============== ================== ============== ==================
 
 The 24-port slice's figures and final DEF equal those of release 1.1. Its top
 was synthesized with the slices as black boxes, as every build now does (design

@@ -37,3 +37,9 @@ lpm_slice-14-release,lpm_slice,af88cc4,final,0.443,0.000,0.087,0,0,435501,"relea
 kelpfish_lpm-14-release,kelpfish_lpm,af88cc4,final,1.447,0.000,0.082,0,0,493669,"release 1.1: signoff --release PASS in one run, record 23 of 23, levels read the slice record run"
 variant-1,lpm_slice8,9eb7ea5,final,0.595,0.000,0.102,0,0,289957,"first layout of the 8-port variant: width 1113.6 um from the first placement (62.1%); signoff 29 groups pass, record not yet; own checks pass"
 variant-1,kelpfish_lpm8,9eb7ea5,final,1.633,0.000,0.069,0,0,,"first layout of the 8-port variant: quarter 34.7%, idle 7.0%; flat insertion 3.069 ns, skew 0.389 ns; input hold 0.127 ns; IR 0.553% at 1.25x; 12 chains shift and capture"
+own-checks-6,kelpfish_lpm,8be12a8,final,0.507,0.000,0.086,,0,,"release 2.0 build; quarter 36.0%, idle 5.3%; flat insertion 3.015 ns, skew 0.390 ns; input hold 0.093 ns; IR 0.741% at 1.25x; 12 chains shift and capture; SRAM selects every cycle; gate-level flat; antenna deck clean"
+own-checks-6,kelpfish_lpm8,8be12a8,final,0.595,0.000,0.044,,0,,"release 2.0 build; quarter 35.2%, idle 7.7%; flat insertion 3.068 ns, skew 0.472 ns; input hold 0.105 ns; IR 0.557% at 1.25x; 12 chains shift and capture; SRAM selects every cycle; gate-level flat; antenna deck clean"
+lpm_slice-15-release,lpm_slice,7aad17e,final,0.443,0.000,0.087,0,0,435501,"release 2.0: signoff --release PASS, record 22 of 22; DEF equal to release 1.1"
+kelpfish_lpm-15-release,kelpfish_lpm,7aad17e,final,1.582,0.000,0.084,0,0,496189,"release 2.0: signoff --release PASS, record 23 of 23; top synthesized with the slices as black boxes"
+lpm_slice8-1-release,lpm_slice8,7aad17e,final,0.444,0.000,0.076,0,0,289957,"release 2.0: signoff --release PASS, record 22 of 22"
+kelpfish_lpm8-1-release,kelpfish_lpm8,7aad17e,final,1.279,0.000,0.070,0,0,504133,"release 2.0: signoff --release PASS, record 23 of 23"
