@@ -7,19 +7,40 @@ kelpfish_lpm,bench_quarter_end_ns,204321
 kelpfish_lpm,bench_quarter_start_ns,156321
 kelpfish_lpm,bench_workload_end_ns,204921
 kelpfish_lpm,bench_workload_start_ns,156921
-kelpfish_lpm,cell_area_um2,493669
+kelpfish_lpm,cell_area_um2,496189
 kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
-kelpfish_lpm,excepted_endpoints,2592
+kelpfish_lpm,excepted_endpoints,2598
 kelpfish_lpm,exceptions,15
-kelpfish_lpm,hold_slack_ns,0.082453
+kelpfish_lpm,hold_slack_ns,0.084033
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,71.0467
-kelpfish_lpm,setup_slack_ns,1.44743
-kelpfish_lpm,synth_cells,12848
-kelpfish_lpm,timed_endpoints,38030
-kelpfish_lpm,wire_length_um,2.14467e+06
+kelpfish_lpm,power_mw,71.8536
+kelpfish_lpm,setup_slack_ns,1.58169
+kelpfish_lpm,synth_cells,13502
+kelpfish_lpm,timed_endpoints,37921
+kelpfish_lpm,wire_length_um,2.16047e+06
+kelpfish_lpm8,bench_cycles,25960
+kelpfish_lpm8,bench_idle_end_ns,205765
+kelpfish_lpm8,bench_idle_start_ns,161765
+kelpfish_lpm8,bench_lookup_mpps,52.92
+kelpfish_lpm8,bench_quarter_end_ns,204321
+kelpfish_lpm8,bench_quarter_start_ns,156321
+kelpfish_lpm8,bench_workload_end_ns,204721
+kelpfish_lpm8,bench_workload_start_ns,156721
+kelpfish_lpm8,cell_area_um2,504133
+kelpfish_lpm8,core_area_um2,6.77749e+06
+kelpfish_lpm8,die_area_um2,6.99039e+06
+kelpfish_lpm8,excepted_endpoints,2592
+kelpfish_lpm8,exceptions,15
+kelpfish_lpm8,hold_slack_ns,0.07007
+kelpfish_lpm8,max_delays_ns,8
+kelpfish_lpm8,period_ns,8
+kelpfish_lpm8,power_mw,42.6259
+kelpfish_lpm8,setup_slack_ns,1.279
+kelpfish_lpm8,synth_cells,13410
+kelpfish_lpm8,timed_endpoints,37919
+kelpfish_lpm8,wire_length_um,2.11963e+06
 lpm_slice,bench_cycles,25975
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
@@ -40,3 +61,23 @@ lpm_slice,setup_slack_ns,0.442552
 lpm_slice,synth_cells,15574
 lpm_slice,timed_endpoints,31063
 lpm_slice,wire_length_um,1.53462e+06
+lpm_slice8,bench_cycles,25960
+lpm_slice8,bench_idle_end_ns,205765
+lpm_slice8,bench_idle_start_ns,161765
+lpm_slice8,bench_lookup_mpps,52.92
+lpm_slice8,bench_quarter_end_ns,204321
+lpm_slice8,bench_quarter_start_ns,156321
+lpm_slice8,bench_workload_end_ns,204721
+lpm_slice8,bench_workload_start_ns,156721
+lpm_slice8,cell_area_um2,289957
+lpm_slice8,core_area_um2,1.08603e+06
+lpm_slice8,die_area_um2,1.09445e+06
+lpm_slice8,excepted_endpoints,0
+lpm_slice8,exceptions,6
+lpm_slice8,hold_slack_ns,0.076091
+lpm_slice8,period_ns,8
+lpm_slice8,power_mw,6.78551
+lpm_slice8,setup_slack_ns,0.44424
+lpm_slice8,synth_cells,9429
+lpm_slice8,timed_endpoints,22036
+lpm_slice8,wire_length_um,1.07515e+06
