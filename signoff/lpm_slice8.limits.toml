@@ -21,7 +21,7 @@ modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# not above the 24-port slice until the outline is fixed at RTL freeze
+# outline fixed at the variant's RTL freeze: 1113.6 x 982.8 um
 [[goal]]
 figure = "die_area_um2"
-max = 1342112
+max = 1094447
