@@ -9,7 +9,7 @@ SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
 .PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
-  check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad
+  check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad check-spares check-spares-bad
 
 check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram \
   check-gate-flat check-bench check-assert
@@ -222,4 +222,43 @@ check-scan-capture-bad:
 	done; \
 	$(call expect_fail,capture-cut-data,$(call scan_capture_slice,$(CHECK_BUILD)/bad.capture-cut-data.v,$(CHECK_BUILD)/bad.capture-cut-data,$(SCAN_CAPTURE_BAD_PATTERNS))) \
 	$(call expect_fail,capture-invert-select,$(call scan_capture_slice,$(CHECK_BUILD)/bad.capture-invert-select.v,$(CHECK_BUILD)/bad.capture-invert-select,$(SCAN_CAPTURE_BAD_PATTERNS))) \
+	exit $$status
+
+# spare cells and decaps in the final database of each level
+# $(call spare_report,level,name,environment)
+spare_report = $(3) SPARE_LEVEL=$(1) SPARE_REPORT=$(CHECK_BUILD)/$(2).rpt $(STA_RUN) scripts/spare_report.tcl
+check-spares:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call spare_report,$(level),spares.$(level)) > $(CHECK_BUILD)/spares.$(level).log 2>&1 \
+	  || status=1; $(CHECK_SUMMARY) $(CHECK_BUILD)/spares.$(level).log;) \
+	exit $$status
+
+# The spare report on three copies of the slice's final database: one with the
+# A input of a spare NAND2 taken off its tie net, one with the cells of a tile
+# cluster moved 400 um, and one without decaps. Each must fail for its fault.
+# $(call expect_fail_for,name,pattern,command)
+expect_fail_for = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
+    echo "$@: $(1) passed a bad input"; status=1; \
+  elif grep -q -E "$(2)" $(CHECK_BUILD)/bad.$(1).log; then \
+    echo "$@: $(1) failed as it should: $$(grep -m1 -E "$(2)" $(CHECK_BUILD)/bad.$(1).log)"; \
+  else \
+    echo "$@: $(1) failed for another reason: $$(grep -m1 -E '^(FAIL|Error)' $(CHECK_BUILD)/bad.$(1).log)"; status=1; \
+  fi;
+SPARE_FAULTS = open-input moved-cluster no-decap
+check-spares-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for fault in $(SPARE_FAULTS); do \
+	  SPARE_BAD_CASE=$$fault SPARE_BAD_FROM=$(SLICE_BUILD)/final.odb SPARE_BAD_DB=$(CHECK_BUILD)/bad.spares-$$fault.odb \
+	    $(STA_RUN) scripts/spare_bad.tcl > $(CHECK_BUILD)/bad.spares-$$fault.make.log 2>&1 \
+	    || { echo "$@: cannot make the $$fault database"; status=1; }; \
+	done; \
+	cluster=$$(sed -n 's/^spare_bad: moved \([^ ]*\) .*/\1/p' $(CHECK_BUILD)/bad.spares-moved-cluster.make.log); \
+	$(call expect_fail_for,spares-open-input,^FAIL spare inputs: .*spare_[^ ]*_nand2_1_[0-9]+/A is open,\
+	  $(call spare_report,$(SLICE_NAME),bad.spares-open-input,SPARE_DB=$(CHECK_BUILD)/bad.spares-open-input.odb)) \
+	$(call expect_fail_for,spares-moved-cluster,^FAIL spare places: .*$$cluster at .* from its tile,\
+	  $(call spare_report,$(SLICE_NAME),bad.spares-moved-cluster,SPARE_DB=$(CHECK_BUILD)/bad.spares-moved-cluster.odb)) \
+	$(call expect_fail_for,spares-no-decap,^FAIL decaps: no decap cell,\
+	  $(call spare_report,$(SLICE_NAME),bad.spares-no-decap,SPARE_DB=$(CHECK_BUILD)/bad.spares-no-decap.odb)) \
 	exit $$status

@@ -11,7 +11,7 @@ BREAKDOWN_RUN = $(PYTHON) scripts/power_breakdown.py --top-netlist $(TOP_BUILD)/
   --slice-netlist $(SLICE_BUILD)/final.v --top-spef $(TOP_BUILD)/final.spef --slice-spef $(SLICE_BUILD)/final.spef \
   --traces $(POWER_TRACES) --scope $(BREAKDOWN_SCOPE) --timing-run "$(TIMING_RUN)"
 
-.PHONY: power-breakdown power-breakdown-bad
+.PHONY: power-breakdown power-breakdown-bad decap-capacitance
 
 power-breakdown:
 	$(BREAKDOWN_RUN) --work $(BREAKDOWN_BUILD)
@@ -28,3 +28,7 @@ power-breakdown-bad:
 	else \
 	  echo "power-breakdown-bad: the idle report was not caught, see $(BREAKDOWN_BUILD)-bad/check.log"; exit 1; \
 	fi
+
+# capacitance of the decap cells, as the layout settings give it
+decap-capacitance:
+	$(PYTHON) scripts/decap_capacitance.py

@@ -7,6 +7,7 @@ SLICE_INCLUDES = $(wildcard rtl/slice/*.svh)
 SLICE_FLOW = flow/lpm_slice/settings.tcl flow/lpm_slice/load.tcl
 SLICE_HOOKS = $(wildcard $(TOOL_HOOKS)/slice_*.tcl)
 SLICE_SCAN = scripts/scan_swap.tcl scripts/scan_stitch.tcl
+SLICE_SPARE = scripts/spare_cells.tcl
 SLICE_KIT = $(SLICE_BUILD)/kit
 SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(SLICE_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
 MACRO_LIBERTY = $(SLICE_KIT)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -62,7 +63,7 @@ $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb flow/lpm_slice/pdn.tcl slic
 	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/pdn.tcl,$(SLICE_BUILD)/floorplan.odb flow/lpm_slice/pdn.tcl $(SLICE_FLOW) $(SLICE_HOOKS),pdn)
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb flow/lpm_slice/place.tcl slice-always
-	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/place.tcl,$(SLICE_BUILD)/pdn.odb $(SLICE_SDC) flow/lpm_slice/place.tcl $(SLICE_FLOW) $(SLICE_HOOKS) $(SLICE_SCAN),place)
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/place.tcl,$(SLICE_BUILD)/pdn.odb $(SLICE_SDC) flow/lpm_slice/place.tcl $(SLICE_FLOW) $(SLICE_HOOKS) $(SLICE_SCAN) $(SLICE_SPARE),place)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/lpm_slice/cts.tcl slice-always
 	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/cts.tcl,$(SLICE_BUILD)/place.odb $(SLICE_SDC) sdc/lpm_slice/shift.sdc flow/lpm_slice/cts.tcl $(SLICE_FLOW) $(SLICE_HOOKS),cts)

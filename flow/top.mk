@@ -55,8 +55,8 @@ $(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/kelpfish_lpm/scan_sw
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/pdn.tcl,$(TOP_BUILD)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl $(TOP_FLOW) $(TOP_HOOKS),pdn)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/place.tcl,$(TOP_BUILD)/pdn.odb $(TOP_SDC) flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl $(TOP_FLOW) $(TOP_HOOKS),place)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/place.tcl,$(TOP_BUILD)/pdn.odb $(TOP_SDC) flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl $(TOP_FLOW) $(TOP_HOOKS),place)
 
 # The clock tree balances the top against the slices' own trees, which it reads
 # from their views and from the arrivals of the routed slice.

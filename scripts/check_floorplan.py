@@ -179,6 +179,13 @@ def cells(design, macros):
             yield name, component, master
 
 
+def spare_share(design, macros, settings, area):
+    prefix = settings.get("spare_prefix", "spare") + "_"
+    spares = [m["size"][0] * m["size"][1] for name, _, m in cells(design, macros) if name.startswith(prefix)]
+    share = 100.0 * sum(spares) / area if area else 0.0
+    return f"{len(spares)} spare and tie cells of {sum(spares):.0f} um2 counted in it, {share:.2f}% of the cell area"
+
+
 def free_row_area(design, row_height):
     hard = [b[1:] for b in design["blockages"] if not b[0]]
     total = 0.0
@@ -358,7 +365,8 @@ def check_slice(design, macros, settings, chains_path, report):
         free = free_row_area(design, row_height)
         value = 100.0 * area / free
         ok = abs(value - target) <= UTILIZATION_TOLERANCE
-        return ok, f"{value:.1f}% ({area:.0f} um2 of cells over {free:.0f} um2 of free rows), target {target:.0f}%"
+        return ok, (f"{value:.1f}% ({area:.0f} um2 of cells over {free:.0f} um2 of free rows), target {target:.0f}%; "
+                    f"{spare_share(design, macros, settings, area)}")
 
     def orientations():
         if len(srams) != 4:
@@ -490,7 +498,8 @@ def check_top(design, macros, settings, chains_path, report, slice_master):
         row_height = macros["sg13g2_buf_1"]["size"][1]
         area = sum(m["size"][0] * m["size"][1] for _, _, m in cells(design, macros))
         free = free_row_area(design, row_height)
-        return free > 0, f"{100.0 * area / free:.1f}% of the top's rows ({area:.0f} um2 of cells), no target at the top"
+        return free > 0, (f"{100.0 * area / free:.1f}% of the top's rows ({area:.0f} um2 of cells), no target at the top; "
+                          f"{spare_share(design, macros, settings, area)}")
 
     def outline():
         width, height = die[2] - die[0], die[3] - die[1]

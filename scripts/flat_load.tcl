@@ -70,9 +70,25 @@ if {![info exists flat_constraints] || $flat_constraints} {
 
 # Nets without parasitics would be timed as ideal wires, so an incomplete
 # annotation fails the load.
+# An output that drives no net, such as that of a spare cell, has no wire to
+# annotate and is not counted.
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "cannot read the parasitic annotation report: $annotation"
+}
+if {$unannotated > 0} {
+  with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+  set open_outputs 0
+  foreach line [lrange [split $listing \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+      incr open_outputs
+    }
+  }
+  set unannotated [expr {$unannotated - $open_outputs}]
+  puts "flat: $open_outputs open outputs without parasitics"
 }
 if {$unannotated > 0 && $flat_estimate} {
   puts "ESTIMATE: $unannotated drivers have no parasitics"

@@ -37,7 +37,7 @@ signoff-product: slice-build top-build
 	done; \
 	$(MAKE) -k -j $(OWN_JOBS) --output-sync=target check-clock check-flat-timing check-tm2 check-power check-scan \
 	  check-scan-capture check-xprop check-sram check-gate-flat check-bench check-assert \
-	  check-floorplan || status=1; \
+	  check-floorplan check-spares || status=1; \
 	$(MAKE) check-ir || status=1; \
 	wait $$antenna_job || status=1; \
 	cat $(CHECK_BUILD)/check-antenna.out; \

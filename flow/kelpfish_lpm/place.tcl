@@ -96,6 +96,9 @@ source scripts/scan_stitch.tcl
 global_connect
 global_placement -incremental -timing_driven -density $place_density
 
+# spare cells
+source scripts/spare_cells.tcl
+
 # port buffers
 # Inputs under case analysis are passed over by buffer_ports, so test_mode and
 # scan_en get their buffers by name. The scan_en buffer then heads the tree that

@@ -3,6 +3,38 @@ read_stage grt
 set_routing_layers -signal $signal_layers
 run_hook route_start
 
+# decap cells
+# The decaps are placed before the router runs, so that it routes clear of
+# their Metal1, and are locked, since they are spacer cells like the fillers.
+# The drop that guides them is fed from the taps of the edge buses.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_pdnsim_net_voltage -net VDD -voltage 1.2
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set sources $build/route.VDD.sources
+set handle [open $sources w]
+foreach pin [[$block findBTerm VDD] getBPins] {
+  foreach box [$pin getBoxes] {
+    puts $handle [format "%.3f, %.3f, %.3f, 1.20" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {[$box getDX] / double($dbu)}]]
+  }
+}
+close $handle
+analyze_power_grid -net VDD -corner slow -vsrc $sources
+insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
+global_connect
+set decap_count 0
+set decap_capacitance 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $decap_cells $master]} continue
+  $inst setPlacementStatus LOCKED
+  incr decap_count
+  set decap_capacitance [expr {$decap_capacitance + [dict get $decap_cells $master]}]
+}
+puts [format "decap: %d cells, %.1f pF against %.1f pF" $decap_count $decap_capacitance $decap_target]
+check_placement
+
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

@@ -56,6 +56,34 @@ set scan_sync_first {*.first*}
 set place_density 0.55
 set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# spare cells
+# The top's setup slack of over 1.2 ns lets an added gate reach about 550 um,
+# so clusters stand about 300 um apart over the spine and the end strips'
+# logic. The ring station gets a cluster of its own, whose flops are on the
+# ring clock, so that a change on the ring side needs no new crossing.
+set spare_prefix spare
+set spare_pitch 300.0
+set spare_tile_registers 4
+set spare_mix {
+  sg13g2_sdfrbp_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_buf_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+}
+set spare_mouth_mix $spare_mix
+set spare_tie_fanout 8
+set spare_clock {port clk}
+set spare_domain_clusters {
+  {ring u_ring_node.* u_clock_reset.u_ring_clock_mux.* {
+    sg13g2_sdfrbp_1 4 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_dlygate4sd3_1 1
+  }}
+}
+# An ECO gate adds about 0.3 ns at the slow corner 100 um from its register
+# and 0.5 ns at 200 um, so a register with a setup slack of s ns can take a
+# spare within (s - 0.1) / 0.002 um.
+set spare_reach_base 0.1
+set spare_reach_slope 0.002
+# Legalization moves the centre of a cluster up to about 20 um off its anchor.
+set spare_place_tolerance 20.0
+
 # timing repair
 # Setup repair keeps 0.2 ns in hand for the wires that sign-off reads about 11%
 # above the flow's extraction. Hold repair keeps 0.05 ns at every end.
@@ -98,10 +126,18 @@ set layer_adjustment {Metal1 0.5 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# decap cells
+# Capacitance of each cell in pF, from an AC simulation of the kit's transistor
+# netlists at 1.2 V and the typical corner (make decap-capacitance). The target
+# is four times the capacitance that the top's own cells switch in a cycle at
+# full load.
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target [dict get {kelpfish_lpm 360.0 kelpfish_lpm8 310.0} $top_name]
+
 # detailed route
 set route_drc_iterations 64
 
 # fill
-# Filler cells only. The decap cells break the Metal1 spacing rule next to some
-# cells.
+# Fillers take the room left after routing. The decaps are placed before the
+# router runs (decap cells).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

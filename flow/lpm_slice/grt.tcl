@@ -36,14 +36,16 @@ if {[file exists $build/grt.congestion.rpt]} {
 puts "grt: $markers congestion markers, $in_channel of them in the pin channels"
 
 # repair on global routes
+# Hold is left to the tree stage and to the repair on the routed wires. The
+# global routes price the clock branches into the pin channels up to 0.4 ns
+# late, and the delay cells that this asked for on the SRAM inputs cost the
+# address paths up to 0.3 ns of setup once extracted.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 run_hook grt_repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold
 detailed_placement
 global_route -end_incremental
 

@@ -16,6 +16,9 @@ set scan_mask_port test_mode
 source scripts/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# spare cells
+source scripts/spare_cells.tcl
+
 # port buffers
 # Inputs under case analysis are passed over by buffer_ports, so test_mode and
 # scan_en get their buffers by name.

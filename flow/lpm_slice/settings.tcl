@@ -70,6 +70,29 @@ set sram_strap_pitch 20.0
 # placement
 set place_density 0.70
 
+# spare cells
+# Clusters stand about 150 um apart over the logic, so that a gate which a
+# metal-only change adds is within the reach that the slack allows, and at the
+# mouth, middle and far end of each pin channel. The mouths hold more delay
+# cells for hold on the SRAM inputs.
+set spare_prefix spare
+set spare_pitch 150.0
+set spare_tile_registers 4
+set spare_mix {
+  sg13g2_sdfrbp_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_mux2_1 1
+  sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_buf_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+}
+set spare_mouth_mix [dict replace $spare_mix sg13g2_dlygate4sd3_1 3]
+set spare_tie_fanout 8
+set spare_clock {port clk}
+# An ECO gate adds about 0.3 ns at the slow corner 100 um from its register
+# and 0.5 ns at 200 um, so a register with a setup slack of s ns can take a
+# spare within (s - 0.1) / 0.002 um.
+set spare_reach_base 0.1
+set spare_reach_slope 0.002
+# Legalization moves the centre of a cluster up to about 20 um off its anchor.
+set spare_place_tolerance 20.0
+
 # timing repair
 # Sign-off times the slow corner with wires about 11% above the nominal
 # extraction that the flow uses, which cost 0.17 ns of setup on the SRAM address
@@ -77,7 +100,7 @@ set place_density 0.70
 set setup_margin 0.2
 # Hold repair keeps 0.1 ns in hand at every end, because the SRAM inputs need
 # about 1 ns of hold at the slow corner and missed by up to 0.06 ns between the
-# global-route estimate and extraction.
+# placement estimate and extraction.
 set hold_margin 0.1
 
 # clock tree
@@ -98,11 +121,19 @@ set layer_adjustment {Metal1 0.5 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# decap cells
+# Capacitance of each cell in pF, from an AC simulation of the kit's transistor
+# netlists at 1.2 V and the typical corner (make decap-capacitance).
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+# Four times the capacitance that the busiest copy switches in a cycle at full
+# load, which leaves over half of the free row area for diodes and hold repair.
+set decap_target [dict get {lpm_slice 320.0 lpm_slice8 180.0} $design]
+
 # detailed route
 set route_threads 8
 set route_drc_iterations 64
 
 # fill
-# Filler cells only. The decap cells break the Metal1 spacing rule next to some
-# cells.
+# Fillers take the room left after routing. The decaps are placed before the
+# router runs (decap cells).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
