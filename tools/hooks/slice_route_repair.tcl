@@ -1,5 +1,5 @@
-# Hold into the SRAM inputs lost up to 0.06 ns from the global-route estimate to
-# extraction, so setup and hold are repaired again on the routed wires.
+# Hold is repaired here on the routed wires, for the first time since the tree
+# stage, and setup again with it.
 set_extraction_rules_file $platform/rcx_patterns.rules
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
