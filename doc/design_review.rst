@@ -14,7 +14,9 @@ the RTL changed. P9 to P12 came from a review of the third change (gates for
 load only when they move). P13 to P15 came from a review of the fourth change
 (the header and collector gates without the 8-cycle hold). Q1 to Q13 came from
 the points that release 1.0 left open and from the work on release 1.1. V1 to
-V5 concern the 8-port variant. High severity means wrong results, lost data or a missed target in
+V5 concern the 8-port variant, and V6 to V12 came from the work on it. W1 to W5
+came from a review of the plan's section on spare cells and decoupling, and W6
+to W10 from the work on it. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -310,6 +312,52 @@ could let a fault pass or costs more than it needs.
      - In the first release attempt the hand-off found those stamps changed, synthesized and laid out both tops again, and rebuilt the 24-port GDS but not the variant's, because each make has rules for its own product only. The release runs then judged layouts that the record runs had not, and the variant's LVS found a GDS that did not match its database.
      - The hand-off brings each product's layouts up to date with that product's make before it writes the views, and the release was run again from a clean checkout.
      - Release 2.0 run record
+
+   * - W1
+     - high
+     - The plan left the spare flip-flops' clocking open, and each choice fails: a tied clock pin is an unclocked register, which fails the ``constrained`` check at every level; a later change that hangs the flop on a full leaf (eight sinks) breaks the fanout limit or, split by a buffer, delays the moved sinks by about 0.09 ns at fast against +0.07 ns of hold slack; a dont_touch flop stops the clock tree builder; and spares all on ``clk`` turn a fix in the ring side into an unlisted crossing.
+     - Spare flip-flops join their domain's clock before the tree is built (slice clock, spine tree, four on ``ring_clk`` at the ring station) and are not dont_touch. Only their data, scan and reset inputs are tied. Combinational spares are dont_touch.
+     - Sign-off ``constrained``, ``crossings`` and clock checks at all four levels; the spare report's clock item, which names each spare flop's clock
+   * - W2
+     - high
+     - Reach set by what an added path can afford at 8 ns allows millimetres. At slow a spare NAND2 100 um away adds about 0.29 ns and 200 um about 0.49 ns, against +0.44 ns of slice slack, and no cluster served the SRAM pin channels, where a one-gate fix at the far bank read register, about 770 um from the logic, misses by about 1.2 ns.
+     - Clusters on a 150 um grid over the slice logic and a 300 um grid at the top, where the slack allows about 550 um, and at the mouth, middle and far end of each pin channel. The spare report checks every register's distance to the nearest spare of each kind against the reach that its slack allows.
+     - Spare report at every level, seen failing on a cluster moved 400 um (``make check-spares-bad``)
+   * - W3
+     - medium
+     - The mix had no delay cell. An enable term added through a spare NAND2 on an SRAM input at a channel mouth gives about 0.36 ns at fast against up to 0.53 ns of macro input hold, about 0.17 ns short. Spare flip-flops outside the chains would leave any added register unscanned.
+     - A delay cell in every cluster and three at each channel mouth. Spare flip-flops are resettable scan flip-flops, so a metal-only change can stitch one into a chain.
+     - Spare report (count by kind); the metal-only rehearsal
+   * - W4
+     - medium
+     - The kit's decap cells are spacer cells like the fillers, so a repair round that starts by removing fillers deletes every decap, and fill puts back fillers only. No check sees it: the sign-off command's cell area leaves decaps out, static drop does not depend on them, and DRC stays clean.
+     - Decaps are placed locked, metal-only changes do not remove fillers, and the spare report compares each final database's decap count and capacitance with the target.
+     - Spare report on every final database, seen failing on a database without decaps
+   * - W5
+     - low
+     - If decaps count as standard cells in utilization, the variant slice (64.8% routed) with spares and any useful amount of decap passes the floorplan check's bound of 67%.
+     - Utilization counts cells without fill and decap, as the sign-off command's cell area does. The spares are counted in it and their share is printed apart.
+     - Floorplan check at all four levels, with the spares' share printed
+   * - W6
+     - medium
+     - With spare flip-flops in the slice, the global routes priced the clock branches into the pin channels up to 0.4 ns late (estimated skew 0.37 to 0.76 ns against 0.17 ns before), and hold repair on those routes put delay cells of up to 0.74 ns on SRAM address inputs that also carry the longest paths. Extracted, the slice kept +0.22 to +0.24 ns of setup instead of +0.50 ns, which also cut the spares' reach to about 70 um. Spare flops on the nearest register's branch and spares without early legalization gave the same.
+     - Hold is repaired after the clock tree on placement estimates and after routing on extracted wires, not on the global routes. The slice keeps +0.41 ns (24-port) and +0.60 ns (8-port) at the flow's extraction.
+     - Slice layouts at commit 11069e6; sign-off ``timing`` at both slices; spare report reach items
+   * - W7
+     - medium
+     - The pin channels are exclusive placement regions, and the first channel clusters did not join the channel's group, so legalization moved them out of the channel, up to 710 um from their places, and the bank read registers were out of reach of every kind.
+     - The spares and tie cells of a channel cluster join the channel's group before legalization. The spare report checks each cluster's place.
+     - Spare report ``spare places`` and reach items at both slices
+   * - W8
+     - low
+     - The decap insertion stops just below its target (0.010 to 0.015 pF short), so a report that required the target or more failed every level with the plan met.
+     - The report requires the capacitance within one ``sg13g2_decap_8`` of the target, either side.
+     - Spare report ``decaps`` item at all four levels
+   * - W9
+     - low
+     - The flat timing load failed on 548 unannotated drivers, the open outputs of the spare cells, which drive no net and have no wire.
+     - The load does not count a driver pin that has no net, and says how many it left out.
+     - Flat timing and clock checks at all four levels
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

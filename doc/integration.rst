@@ -1177,6 +1177,139 @@ from the same state (Own checks 5).
 Memory BIST is started over the ring, as described under BIST, and needs no
 test pin.
 
+Spare cells and decaps
+----------------------
+
+Every level carries spare cells for metal-only changes and decap cells. The
+spares are counted apart from the logic (the Kelpfish-LPM design plan, Spare
+cells and decoupling).
+
+The spares stand in clusters. In a slice they lie on a 150 um grid over the
+logic region, beside the SRAM column, and three more clusters lie along each
+SRAM pin channel, at its mouth, its middle and its far end. In the top they
+lie on a 300 um grid over the spine and the end strips, and one cluster stands
+at the ring station. A spare is named ``spare_<cluster>_<cell>_<n>``, where the
+cluster is ``tCC_RR`` on the grid, ``cN_mouth``, ``cN_middle`` or ``cN_end`` in
+pin channel ``N``, or ``ring``. In a slice netlist the names sit below the slice
+instance, as ``g_slice[0].u_slice/spare_t05_00_nand2_1_0``.
+
+Every spare input is held by a tie cell of its cluster
+(``spare_<cluster>_tielo_<n>`` or ``spare_<cluster>_tiehi_<n>``, at most eight
+loads each), and every output is open. Spare flip-flops have D, SCD and SCE
+tied low and RESET_B tied high. Their clock pins are on the slice clock at the
+``clk`` port in a slice's logic clusters, on the clock branch of the nearest
+bank read register in its channel clusters, on the spine tree at ``clk`` in the
+top, and on the output of the ring clock mux in the ring cluster. No spare is
+in a scan chain. Combinational spares, tie cells and tie nets are dont_touch, so
+a change that uses them must lift that on the cells and nets that it touches.
+
+.. list-table:: Spare cells by kind, build of 11069e6
+   :header-rows: 1
+
+   * - Cell
+     - ``lpm_slice`` (each copy)
+     - ``kelpfish_lpm``
+   * - ``sg13g2_a21oi_1``
+     - 34
+     - 18
+   * - ``sg13g2_buf_1``
+     - 34
+     - 18
+   * - ``sg13g2_buf_4``
+     - 34
+     - 18
+   * - ``sg13g2_dlygate4sd3_1``
+     - 38
+     - 19
+   * - ``sg13g2_inv_1``
+     - 68
+     - 37
+   * - ``sg13g2_mux2_1``
+     - 34
+     - 19
+   * - ``sg13g2_nand2_1``
+     - 68
+     - 37
+   * - ``sg13g2_nor2_1``
+     - 68
+     - 37
+   * - ``sg13g2_sdfrbp_1``
+     - 68
+     - 40
+   * - ``sg13g2_xor2_1``
+     - 34
+     - 18
+   * - All spares
+     - 480
+     - 261
+   * - Tie cells (tiehi, tielo)
+     - 170 (34, 136)
+     - 94 (19, 75)
+
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 11069e6
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Centre
+   * - ``lpm_slice``
+     - 28 on the grid
+     - x 821 to 1300 um, y 76 to 919 um
+   * - ``lpm_slice``
+     - ``c0_end``
+     - (21, 284) um
+   * - ``lpm_slice``
+     - ``c0_middle``
+     - (398, 284) um
+   * - ``lpm_slice``
+     - ``c0_mouth``
+     - (773, 284) um
+   * - ``lpm_slice``
+     - ``c1_end``
+     - (21, 748) um
+   * - ``lpm_slice``
+     - ``c1_middle``
+     - (398, 748) um
+   * - ``lpm_slice``
+     - ``c1_mouth``
+     - (773, 748) um
+   * - ``kelpfish_lpm``
+     - 18 on the grid
+     - x 76 to 3016 um, y 503 to 1739 um
+   * - ``kelpfish_lpm``
+     - ``ring``
+     - (1026, 1070) um
+
+.. list-table:: Decap cells, build of 11069e6
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance (pF)
+     - Target (pF)
+   * - ``lpm_slice``
+     - 9921
+     - 8091
+     - 1830
+     - 320.0
+     - 320
+   * - ``kelpfish_lpm``
+     - 10793
+     - 9477
+     - 1316
+     - 360.0
+     - 360
+
+
+The decaps are placed before detailed routing and locked. Each ``sg13g2_decap_8``
+holds 35.5 fF and each ``sg13g2_decap_4`` 17.9 fF between the rails at 1.2 V and
+the typical corner. The four slice copies hold four times the slice figure. The
+decaps and spares are in the hand-off netlists and GDS. The decaps have supply
+pins only. The timing views leave them out, and their leakage is part of the
+power figures.
+
 Hand-off views
 --------------
 
@@ -2237,6 +2370,110 @@ The variant's drop maps, written by the drop check on the build of 7aad17e:
    :width: 480
 
    ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 7aad17e
+
+The variant's spares and decaps follow the same rules. Its slices have fewer
+grid clusters over their narrower logic region and the same six channel
+clusters.
+
+.. list-table:: Spare cells by kind, build of 11069e6
+   :header-rows: 1
+
+   * - Cell
+     - ``lpm_slice8`` (each copy)
+     - ``kelpfish_lpm8``
+   * - ``sg13g2_a21oi_1``
+     - 20
+     - 18
+   * - ``sg13g2_buf_1``
+     - 20
+     - 18
+   * - ``sg13g2_buf_4``
+     - 20
+     - 18
+   * - ``sg13g2_dlygate4sd3_1``
+     - 24
+     - 19
+   * - ``sg13g2_inv_1``
+     - 40
+     - 37
+   * - ``sg13g2_mux2_1``
+     - 20
+     - 19
+   * - ``sg13g2_nand2_1``
+     - 40
+     - 37
+   * - ``sg13g2_nor2_1``
+     - 40
+     - 37
+   * - ``sg13g2_sdfrbp_1``
+     - 40
+     - 40
+   * - ``sg13g2_xor2_1``
+     - 20
+     - 18
+   * - All spares
+     - 284
+     - 261
+   * - Tie cells (tiehi, tielo)
+     - 100 (20, 80)
+     - 94 (19, 75)
+
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 11069e6
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Centre
+   * - ``lpm_slice8``
+     - 14 on the grid
+     - x 869 to 1049 um, y 76 to 912 um
+   * - ``lpm_slice8``
+     - ``c0_end``
+     - (21, 284) um
+   * - ``lpm_slice8``
+     - ``c0_middle``
+     - (398, 284) um
+   * - ``lpm_slice8``
+     - ``c0_mouth``
+     - (772, 285) um
+   * - ``lpm_slice8``
+     - ``c1_end``
+     - (21, 748) um
+   * - ``lpm_slice8``
+     - ``c1_middle``
+     - (398, 748) um
+   * - ``lpm_slice8``
+     - ``c1_mouth``
+     - (773, 748) um
+   * - ``kelpfish_lpm8``
+     - 18 on the grid
+     - x 106 to 2987 um, y 510 to 1735 um
+   * - ``kelpfish_lpm8``
+     - ``ring``
+     - (703, 1078) um
+
+.. list-table:: Decap cells, build of 11069e6
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance (pF)
+     - Target (pF)
+   * - ``lpm_slice8``
+     - 5485
+     - 4648
+     - 837
+     - 180.0
+     - 180
+   * - ``kelpfish_lpm8``
+     - 9171
+     - 8286
+     - 885
+     - 310.0
+     - 310
+
 
 Status
 ------

@@ -813,6 +813,148 @@ Insertion delay of ``clk``, flat estimate, slow   3.08 ns
 Skew of ``clk``, flat estimate, slow              0.37 ns
 ================================================= ==================
 
+Spare cells and decoupling
+--------------------------
+
+From release 2.1 every level of both products carries spare cells for
+metal-only changes and decap cells, with no change of function, outline, pins,
+macro places, power grid or taps. That release is the base on which later
+metal-only changes are made. This section was revised after its review
+(Kelpfish-LPM design review, Spare cells and decoupling, W1 to W5).
+
+Spare cells are inserted by the physical flow after global placement, not by
+the RTL. They are counted apart from the logic in every table, so the logic's
+cell figures against the estimates are unchanged.
+
+Mix
+~~~
+
+A cluster holds the cells for the changes that a block like this takes late:
+a select or compare term, an enable or reset term, a status bit or counter
+stage, and a hold or setup fix.
+
+========================== ================ ======================================
+Cell                       In a cluster     Serves
+========================== ================ ======================================
+``sg13g2_sdfrbp_1``        2                A register stage or status bit, with
+                                            reset, stitchable into a chain (W3)
+``sg13g2_nand2_1``         2                Select, compare and enable terms
+``sg13g2_nor2_1``          2                Select, compare and enable terms
+``sg13g2_a21oi_1``         1                An enable or reset term in one cell
+``sg13g2_mux2_1``          1                A hold-or-load or a bypass
+``sg13g2_xor2_1``          1                A compare bit or a polarity fix
+``sg13g2_inv_1``           2                Polarity
+``sg13g2_buf_1``           1                A hold fix or a split load
+``sg13g2_buf_4``           1                A long or heavily loaded net
+``sg13g2_dlygate4sd3_1``   1, 3 at a        Hold, such as the SRAM inputs' hold
+                           channel mouth    of up to 1.05 ns at slow (W3)
+========================== ================ ======================================
+
+The ring cluster of the top holds four flip-flops on ``ring_clk``, a NAND2, a
+NOR2, a MUX2, an inverter and a delay cell. Tie cells (``sg13g2_tielo``,
+``sg13g2_tiehi``) of each cluster hold the spares' inputs, each with at most
+eight loads, the Liberty fanout limit.
+
+Reach and clusters
+~~~~~~~~~~~~~~~~~~
+
+Reach is set by slack, not by the period (W2). An ECO gate d um away adds
+about 0.3 ns at 100 um and 0.5 ns at 200 um at the slow corner, so a register
+with a setup slack of s ns can take a spare within (s - 0.1) / 0.002 um. The
+slice keeps about +0.4 ns, which allows about 150 um, so slice clusters stand
+on a 150 um grid over the logic region. The top keeps over +1.2 ns, which
+allows about 550 um, so its clusters stand on a 300 um grid over the spine and
+the end strips. A grid tile gets a cluster when it holds at least four
+registers, at the register nearest the tile's centre. Each slice also has three
+clusters along each SRAM pin channel, at its mouth (the end nearer the logic),
+its middle and its far end, for the bank read registers and the BIST logic
+there. These join the channel's placement group, since the channel is an
+exclusive region. The ring station of the top has its own cluster at the
+centre of the ring registers.
+
+The spare report of each final database gives every register's distance to
+the nearest spare of each kind against the reach that its slack allows.
+
+============== ======== ======== ======== ====== ============= =============
+Level          Tile     Channel  Other    Spares Share of      Share of
+               clusters clusters clusters        cells         cell area
+============== ======== ======== ======== ====== ============= =============
+lpm_slice      28       6        0        480    2.25%         1.94%
+lpm_slice8     14       6        0        284    2.07%         1.76%
+kelpfish_lpm   18       0        1        261    1.20%         1.00%
+kelpfish_lpm8  18       0        1        261    1.20%         0.99%
+============== ======== ======== ======== ====== ============= =============
+
+The tie cells add 170, 100, 94 and 94 cells, 0.14% to 0.27% of the cell area.
+The figures are those of the flow at commit 11069e6.
+
+Tie-off and clocking
+~~~~~~~~~~~~~~~~~~~~
+
+Combinational spares have every input on a tie cell and their outputs open.
+They and the tie cells and tie nets are set dont_touch, so that no repair
+takes them, and they are found by the name prefix ``spare_`` (names
+``spare_<cluster>_<cell>_<n>``). Spare flip-flops are not dont_touch, because
+a kept flop stops the clock tree builder. Only their data, scan and reset
+inputs are tied (D, SCD and SCE low, RESET_B high), and their clock pins join
+their domain's clock before the clock tree is built (W1). In a slice the
+flops of a logic cluster are on the slice clock at the ``clk`` port, and those
+of a channel cluster on the clock branch of the nearest bank read register,
+so that no branch of the root enters the crowded channel. In the top they are
+on the spine tree at the ``clk`` pin, and the ring cluster's flops on the
+output of the ring clock mux. No spare is in a scan chain, so the chains keep
+their members and lengths. Spares are placed, legalized and fixed in the
+placement stage, and no later stage moves them.
+
+A metal-only change connects spares by query, cuts and joins nets, and routes
+only the changed nets on the metal and via layers. Its stage runs on the routed
+database and never moves or adds a cell. A spare flop is stitched into a chain
+by a metal change of its SCD and SCE pins. A change on a tie net lifts
+dont_touch from exactly the nets and cells that it touches.
+
+Decap cells
+~~~~~~~~~~~
+
+The kit's decap cells ``sg13g2_decap_8`` and ``sg13g2_decap_4`` hold 35.5 fF
+and 17.9 fF between the rails, from an AC simulation of their transistor
+netlists at 1.2 V and the typical corner. The target of each level is four
+times the capacitance that its busiest copy switches in a cycle at full load,
+P / (V^2 f) at 1.2 V and 125 MHz with the power of release 2.0. Four times is
+what fits in the 24-port slice, the fullest level, within half of the row area
+that its cells leave, so that the other half stays for antenna diodes and hold
+repair. The same
+factor is used at every level. Dynamic drop is not a target of the
+requirements and is not analysed.
+
+============== ============= =========== ======= ====== ========== ==========
+Level          Busiest copy, Switched    Target  Decaps Decap area Rows left
+               full load     capacitance                           to fill
+============== ============= =========== ======= ====== ========== ==========
+lpm_slice      14.09 mW      78.3 pF     320 pF  9,921  16.7%      17.6%
+lpm_slice8     7.80 mW       43.3 pF     180 pF  5,485  14.5%      19.3%
+kelpfish_lpm   15.92 mW      88.4 pF     360 pF  10,793 10.1%      51.1%
+kelpfish_lpm8  13.84 mW      76.9 pF     310 pF  9,171  4.9%       73.3%
+============== ============= =========== ======= ====== ========== ==========
+
+The areas are shares of the rows (in a slice, the rows less the SRAMs and
+their halos), from the flow at commit 11069e6. In the 24-port slice the decaps
+take 48.8% of the room that the cells leave.
+
+Decaps are placed by the route stage before the detailed router runs, in the
+free sites that the clock tree and repair leave, guided by the static drop at
+the slow corner. Placed before routing, the router routes clear of their
+Metal1. The kit's decap cells are spacer cells like the fillers, so a repair
+round that removes fillers removes them too. They are therefore placed
+locked, metal-only changes never remove fillers, and the spare report compares
+each final database's decap count and capacitance with the target (W4).
+Fillers take the rest of the rows after routing.
+
+Utilization counts standard cells without fill and decap cells, as the
+sign-off command's cell area does, over the slice core less the SRAM
+footprints and halos. The spares are counted in it and their share is printed
+apart (W5). They add 1.45 points in the 24-port slice and 1.33 in the variant
+slice.
+
 Sign-off
 --------
 
@@ -845,4 +987,5 @@ Idle and quarter-load power ratios                        Power script on the th
 Utilization, keep-outs, pin sides, orientations, chains   Floorplan check
 Shift through all chains                                  Scan shift simulation
 No unknown control output after reset                     Four-state reset simulation
+Spare reach, ties, clocks, chains; decap capacitance      Spare and decap report
 ========================================================= ==============================

@@ -39,4 +39,5 @@ integration-figures-bad:
 	$(call figures_bad,chain-short,$(TOP_NAME)/chains.txt,sed 3d $$source > $$target,chains.txt: chain 0 counts) \
 	$(call figures_bad,power-missing,own-checks$(PRODUCT)/power/power.log,:,power.log is missing) \
 	$(call figures_bad,ir-line,own-checks$(PRODUCT)/ir/$(TOP_NAME).log,grep -v 'ir flat g_slice.2' $$source > $$target,flat copies are missing) \
+	$(call figures_bad,spares-failed,own-checks$(PRODUCT)/spares.$(SLICE_NAME).log,sed 's/^PASS decaps/FAIL decaps/' $$source > $$target,no passed spare report) \
 	exit $$status

@@ -568,6 +568,66 @@ class Figures:
             raise Missing(f"{units}: not every run is there")
         table(self.caption("Standard-cell power by block (mW), typical corner"), ["Run", *names, "All"], rows)
 
+    # spare cells and decaps, from the spare report of each level
+    def read_spares(self, level):
+        report = os.path.join(self.checks, f"spares.{level}.rpt")
+        log = os.path.join(self.checks, f"spares.{level}.log")
+        kinds, places, section = {}, {}, None
+        for number, line in enumerate(read(report).splitlines(), 1):
+            if line.startswith("# spares by cluster"):
+                section = "clusters"
+            elif line.startswith("# cluster places"):
+                section = "places"
+            elif line.startswith("#"):
+                section = None
+            elif section == "clusters":
+                words = line.split()
+                if len(words) < 3 or len(words) % 2 == 0:
+                    raise Missing(f"{report}:{number}: cannot read {line[:120]!r}")
+                for kind, count in zip(words[1::2], words[2::2]):
+                    kinds[kind] = kinds.get(kind, 0) + int(count)
+            elif section == "places":
+                words = line.split()
+                if len(words) != 4:
+                    raise Missing(f"{report}:{number}: cannot read {line[:120]!r}")
+                places[words[0]] = (float(words[1]), float(words[2]))
+        text = read(log)
+        ties = re.search(r"^tie cells: (\d+) \((\d+) tiehi, (\d+) tielo\)", text, re.M)
+        decaps = re.search(r"^PASS decaps: (\d+) cells \((\d+) sg13g2_decap_8, (\d+) sg13g2_decap_4\), "
+                           r"([0-9.]+) pF against ([0-9.]+) pF", text, re.M)
+        clocks = re.search(r"^PASS spare clocks: (\d+) flop clock pins", text, re.M)
+        if not kinds or not places or not ties or not decaps or not clocks:
+            raise Missing(f"{log}: no passed spare report with its spares, tie cells, clocks and decaps")
+        return kinds, places, ties.groups(), decaps.groups()
+
+    def spares(self):
+        levels = [SLICE, TOP]
+        read = {level: self.read_spares(level) for level in levels}
+        names = sorted(set().union(*(read[level][0] for level in levels)))
+        rows = [[f"``sg13g2_{kind}``", *(read[level][0].get(kind, 0) for level in levels)] for kind in names]
+        rows.append(["All spares", *(sum(read[level][0].values()) for level in levels)])
+        rows.append(["Tie cells (tiehi, tielo)", *(f"{read[level][2][0]} ({read[level][2][1]}, {read[level][2][2]})"
+                                                     for level in levels)])
+        table(self.caption("Spare cells by kind"), ["Cell", f"``{SLICE}`` (each copy)", f"``{TOP}``"], rows)
+        rows = []
+        for level in levels:
+            places = read[level][1]
+            tiles = [xy for name, xy in places.items() if re.fullmatch(r"t\d+_\d+", name)]
+            others = sorted(name for name in places if not re.fullmatch(r"t\d+_\d+", name))
+            if tiles:
+                xs, ys = [x for x, _ in tiles], [y for _, y in tiles]
+                rows.append([f"``{level}``", f"{len(tiles)} on the grid",
+                             f"x {min(xs):.0f} to {max(xs):.0f} um, y {min(ys):.0f} to {max(ys):.0f} um"])
+            for name in others:
+                x, y = places[name]
+                rows.append([f"``{level}``", f"``{name}``", f"({x:.0f}, {y:.0f}) um"])
+        table(self.caption("Spare clusters and their centres in the level's own coordinates"),
+              ["Level", "Cluster", "Centre"], rows)
+        rows = [[f"``{level}``", read[level][3][0], read[level][3][1], read[level][3][2],
+                 f"{float(read[level][3][3]):.1f}", f"{float(read[level][3][4]):.0f}"] for level in levels]
+        table(self.caption("Decap cells"), ["Level", "Cells", "``sg13g2_decap_8``", "``sg13g2_decap_4``",
+                                            "Capacitance (pF)", "Target (pF)"], rows)
+
     # scan chains
     def read_chains(self, path):
         chains = []
@@ -629,7 +689,8 @@ def main():
     PRODUCT, TOP, SLICE = args.product, "kelpfish_lpm" + args.product, "lpm_slice" + args.product
 
     figures = Figures(args.build, args.commit)
-    for section in (figures.pins_by_side, figures.ports, figures.clock, figures.supply, figures.power, figures.test):
+    for section in (figures.pins_by_side, figures.ports, figures.clock, figures.supply, figures.power, figures.test,
+                    figures.spares):
         try:
             section()
         except Missing as error:
