@@ -43,3 +43,7 @@ lpm_slice-15-release,lpm_slice,7aad17e,final,0.443,0.000,0.087,0,0,435501,"relea
 kelpfish_lpm-15-release,kelpfish_lpm,7aad17e,final,1.582,0.000,0.084,0,0,496189,"release 2.0: signoff --release PASS, record 23 of 23; top synthesized with the slices as black boxes"
 lpm_slice8-1-release,lpm_slice8,7aad17e,final,0.444,0.000,0.076,0,0,289957,"release 2.0: signoff --release PASS, record 22 of 22"
 kelpfish_lpm8-1-release,kelpfish_lpm8,7aad17e,final,1.279,0.000,0.070,0,0,504133,"release 2.0: signoff --release PASS, record 23 of 23"
+spares-1,lpm_slice,11069e6,final,0.414,0.000,0.102,0,0,455413,"spares and decaps; hold no longer repaired on global routes (+0.229 ns with it, +0.503 ns without spares)"
+spares-1,lpm_slice8,11069e6,final,0.600,0.000,0.101,0,0,296125,spares and decaps
+spares-1,kelpfish_lpm,11069e6,final,1.730,0.000,0.078,0,0,499229,spares and decaps
+spares-1,kelpfish_lpm8,11069e6,final,1.501,0.000,0.074,0,0,499709,spares and decaps
