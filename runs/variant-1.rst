@@ -65,9 +65,13 @@ Figure                     ``lpm_slice8`` ``kelpfish_lpm8``
 ========================== ============== ==============
 Setup, slow (flow)         +0.595 ns      +1.633 ns
 Hold, fast (flow)          +0.102 ns      +0.069 ns
-Flat insertion, slow       1.681 ns       3.069 ns
-Flat skew, slow            0.301 ns       0.389 ns
+Insertion, slow            1.681 ns       3.069 ns
+Skew, slow                 0.301 ns       0.389 ns
 ========================== ============== ==============
+
+The slice's insertion and skew are its own, counted from its ``clk`` pin. The
+top's are flat over both levels, from the ``clk`` pin of the block. An earlier
+version of this table labelled both columns as flat.
 
 ``signoff run signoff/lpm_slice8.toml`` passed 29 groups, DRC and LVS among
 them, and failed only ``record``, because ``runs/signoff.csv`` holds no row of
