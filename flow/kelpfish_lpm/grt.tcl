@@ -141,9 +141,12 @@ repair_shift_hold
 # Both are held by case analysis in the functional constraints, so timing
 # repair strings rebuffers onto their trees without judging their slew, which
 # sign-off limits in every mode. Their case analysis is lifted while the
-# limits are repaired on the global routes.
+# limits are repaired on the global routes. The slices' result outputs run up
+# to 1.5 mm to the east strip, and extraction read one of them 11% above its
+# global route (301 fF against the slice pin's 300 fF), so the limits are
+# repaired with 20% in hand.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -cap_margin 10
+repair_design -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # reset port buffers
