@@ -25,6 +25,7 @@ include flow/power.mk
 include flow/antenna.mk
 include flow/handoff.mk
 include flow/integration.mk
+include flow/eco.mk
 include model/model.mk
 include murphi/murphi.mk
 -include signoff/signoff.mk

@@ -1,0 +1,129 @@
+# Metal-only ECO on the routed layout of a level, from the change in eco/NAME/
+# and its sign-off configuration, which is named after the level
+# (lpm_slice.toml and so on). No release target depends on these.
+ECO ?=
+ECO_FOLDER = eco/$(ECO)
+ECO_BUILD ?= $(BUILD)/eco-$(ECO)
+ECO_LEVEL ?= $(firstword $(foreach level,$(SLICE_NAME) $(TOP_NAME),$(if $(wildcard $(ECO_FOLDER)/$(level).toml),$(level))))
+ECO_ROUTE_THREADS ?= 8
+ECO_SIGNOFF_GROUPS ?= frozen,drc,lvs
+ECO_SIGNOFF_CORES ?= 4
+
+# level
+eco_base_$(SLICE_NAME) = $(SLICE_BUILD)
+eco_base_$(TOP_NAME) = $(TOP_BUILD)
+eco_flow_$(SLICE_NAME) = flow/lpm_slice
+eco_flow_$(TOP_NAME) = flow/kelpfish_lpm
+eco_gds_$(SLICE_NAME) = -rd gds=$(subst $(space),:,$(strip $(SLICE_GDS_LIBS)))
+eco_gds_$(TOP_NAME) = -rd slice_lef=$(SLICE_LEF) -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS)))
+ECO_BASE = $(eco_base_$(ECO_LEVEL))
+ECO_FLOW = $(eco_flow_$(ECO_LEVEL))
+
+.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level
+
+eco-level:
+	@test -n "$(ECO)" || { echo "eco: give the change's folder name as ECO=NAME"; exit 1; }
+	@test -f $(ECO_FOLDER)/change.tcl || { echo "eco: $(ECO_FOLDER)/change.tcl is missing"; exit 1; }
+	@test -n "$(ECO_LEVEL)" || { echo "eco: $(ECO_FOLDER) has neither $(SLICE_NAME).toml nor $(TOP_NAME).toml"; exit 1; }
+	@echo "eco: $(ECO) on $(ECO_LEVEL) from $(ECO_BASE), built in $(ECO_BUILD)"
+
+eco: $(ECO_BUILD)/final.gds
+
+# The base is copied once, so that a later build of the release layout leaves
+# this ECO's start alone. The base's own rules are kept out of the
+# prerequisites, since make would renew their stamps in the base folder.
+$(ECO_BUILD)/base.odb: | eco-level
+	@test -f $(ECO_BASE)/final.odb -a -f $(ECO_BASE)/final.def -a -f $(ECO_BASE)/final.v || \
+	  { echo "eco: $(ECO_BASE) has no routed final layout"; exit 1; }
+	@test ! $(ECO_BASE)/final.def -ot $(ECO_BASE)/final.odb -a ! $(ECO_BASE)/final.v -ot $(ECO_BASE)/final.def || \
+	  { echo "eco: the DEF or netlist in $(ECO_BASE) is older than its database"; exit 1; }
+	mkdir -p $(ECO_BUILD)
+	cp $(ECO_BASE)/final.def $(ECO_BUILD)/base.def
+	cp $(ECO_BASE)/final.v $(ECO_BUILD)/base.v
+	cp $(ECO_BASE)/final.odb $@
+	ls -l --time-style=full-iso $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v > $(ECO_BUILD)/base.txt
+
+# $(call eco_run,build folder,change file)
+eco_run = ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(ECO_BUILD)/base.odb ECO_BUILD=$(1) ECO_CHANGE=$(2) \
+  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(PNR_RUN) scripts/eco_stage.tcl
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/base.odb $(ECO_FOLDER)/change.tcl scripts/eco_stage.tcl \
+  $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/load.tcl | eco-level
+	@echo "eco: $(ECO_FOLDER)/change.tcl on $(ECO_LEVEL)" && start=$$(date +%s) && \
+	$(call eco_run,$(ECO_BUILD),$(ECO_FOLDER)/change.tcl) > $(ECO_BUILD)/eco.log 2>&1 || \
+	  { rm -f $@; tail -20 $(ECO_BUILD)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.time
+	@grep -E '^eco: ' $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb | eco-level
+	start=$$(date +%s) && \
+	$(LAYOUT_EDIT_RUN) $(ECO_FLOW)/gds.py -rd def_path=$(ECO_BUILD)/final.def -rd out=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 $(eco_gds_$(ECO_LEVEL)) > $(ECO_BUILD)/gds.log 2>&1 || \
+	  { rm -f $@; cat $(ECO_BUILD)/gds.log; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/gds.time
+
+# sign-off of the ECO layout against its configuration, in a folder of its own
+eco-signoff: eco
+	$(SIGNOFF) run $(ECO_FOLDER)/$(ECO_LEVEL).toml -D eco_build=$(ECO_BUILD) --only $(ECO_SIGNOFF_GROUPS) \
+	  -j $(ECO_SIGNOFF_CORES) --out $(ECO_BUILD)/signoff
+
+# RTL of the change: a copy of rtl/ with the patch applied
+eco-rtl: | eco-level
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	if [ -f $(ECO_FOLDER)/rtl.patch ]; then patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch < $(ECO_FOLDER)/rtl.patch; fi
+
+# equivalence of a slice ECO's netlist with the patched RTL, prepared as
+# slice-eq prepares the base netlist, in the ECO's real folder
+ECO_EQ = $(shell realpath -m $(ECO_BUILD))/eq
+eco-eq: eco-rtl $(ECO_BUILD)/final.odb
+	@test "$(ECO_LEVEL)" = "$(SLICE_NAME)" || { echo "eco-eq: only an ECO of $(SLICE_NAME) is proved here"; exit 1; }
+	rm -rf $(ECO_EQ)
+	mkdir -p $(ECO_EQ)/in
+	cp $(SLICE_EQ_LIBS) $(ECO_EQ)/in/
+	cp -r $(SLICE_BUILD)/synth_stages $(ECO_EQ)/in/stages
+	$(call EQ_REFERENCE,$(SLICE_NAME),$(SLICE_EQ_LIBS),scan_out,$(ECO_EQ)/in/ref.v,$(addprefix $(ECO_BUILD)/,$(SLICE_RTL))) \
+	  > $(ECO_EQ)/ref.log 2>&1
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
+	  $(ECO_BUILD)/final.v | perl -0pe 's/ sg13g2_dllrq_1 scan_lockup_\S+ \(\.D\(([^)]+)\),\s*\.GATE_N\([^)]*\),\s*\.RESET_B\([^)]*\),\s*\.Q\(([^)]+)\)\);/ assign $$2 = $$1;/g' \
+	  > $(ECO_EQ)/in/final.v
+	test $$(grep -c 'sg13g2_dllrq_1' $(ECO_EQ)/in/final.v) -eq 0
+	test $$(grep -c '^ assign scan_lockup_' $(ECO_EQ)/in/final.v) -eq $$(grep -c 'sg13g2_dllrq_1 scan_lockup_' $(ECO_BUILD)/final.v)
+	cp $(EQ_JOBS)/$(SLICE_NAME).yaml $(ECO_EQ)/
+	cd $(ECO_EQ) && $(EQ_RUN) $(SLICE_NAME).yaml
+
+# testbench runs on both levels' netlists flat, the ECO's level from the ECO
+# (ECO_BENCH_ON=final) or from the copied base (ECO_BENCH_ON=base), the other
+# level from its build unless a copy is given
+ECO_BENCH_ON ?= final
+ECO_BENCH_RUNS ?= +test=workload
+ECO_BENCH_TOP ?= $(TOP_BUILD)/final.v
+ECO_BENCH_SLICE ?= $(SLICE_BUILD)/final.v
+eco_top_netlist = $(if $(filter $(TOP_NAME),$(ECO_LEVEL)),$(ECO_BUILD)/$(ECO_BENCH_ON).v,$(ECO_BENCH_TOP))
+eco_slice_netlist = $(if $(filter $(SLICE_NAME),$(ECO_LEVEL)),$(ECO_BUILD)/$(ECO_BENCH_ON).v,$(ECO_BENCH_SLICE))
+eco-bench: $(ECO_BUILD)/final.odb
+	SIM=$(SIM) $(PYTHON) scripts/gate_flat.py --design $(TOP_DESIGN) --top-netlist $(eco_top_netlist) \
+	  --block-netlist $(eco_slice_netlist) --sim $(SIM_FOUR_STATE) --jobs $(GATE_FLAT_JOBS) \
+	  --work $(ECO_BUILD)/bench-$(ECO_BENCH_ON) $(addprefix --runs ,$(ECO_BENCH_RUNS))
+
+# The stage on the same change with one placed cell moved by a site must fail
+# on its own count of moved cells.
+eco-bad: $(ECO_BUILD)/base.odb
+	rm -rf $(ECO_BUILD)/bad
+	mkdir -p $(ECO_BUILD)/bad
+	printf '%s\n' 'source $(ECO_FOLDER)/change.tcl' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {[$$inst getPlacementStatus] ne "PLACED" || [[$$inst getMaster] getType] ne "CORE"} continue' \
+	  '  lassign [$$inst getLocation] x y' \
+	  '  $$inst setLocation [expr {$$x + [[[$$inst getMaster] getSite] getWidth]}] $$y' \
+	  '  puts "eco: moved [$$inst getName] for the bad case"' \
+	  '  break' \
+	  '}' > $(ECO_BUILD)/bad/change.tcl
+	@if $(call eco_run,$(ECO_BUILD)/bad,$(ECO_BUILD)/bad/change.tcl) > $(ECO_BUILD)/bad/eco.log 2>&1; then \
+	  echo "eco-bad: the stage passed a moved cell"; exit 1; \
+	elif grep -q -E '^eco: .* [1-9][0-9]* cells added, removed or moved$$' $(ECO_BUILD)/bad/eco.log; then \
+	  echo "eco-bad: the stage failed as it should: $$(grep -m1 -E 'cells added, removed or moved$$' $(ECO_BUILD)/bad/eco.log)"; \
+	else \
+	  echo "eco-bad: the stage failed for another reason"; tail -5 $(ECO_BUILD)/bad/eco.log; exit 1; \
+	fi

@@ -1,0 +1,313 @@
+source [file join $::env(ECO_FLOW) load.tcl]
+set eco_build $::env(ECO_BUILD)
+set eco_change $::env(ECO_CHANGE)
+set eco_route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
+
+read_db $::env(ECO_BASE)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# wiring of every net
+proc eco_wiring {} {
+  set wiring [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set wiring [$net getName] {0 {}}
+      continue
+    }
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [$via getName] [$shape xMin] [$shape yMin]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set wiring [$net getName] [list [$wire getLength] [lsort -unique $shapes]]
+  }
+  return $wiring
+}
+
+proc eco_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+
+set wiring_before [eco_wiring]
+set places_before [eco_places]
+
+# netlist edits
+# The change file names every object by query. Spares, tie cells and tie nets
+# are dont_touch, so each edit lifts that flag on the instance and nets it
+# touches, and the stage sets it again once the nets are routed.
+set eco_touched {}
+set eco_lifted {}
+
+proc eco_lift {object kind name} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::eco_lifted [list $object $kind $name]
+    puts "eco: dont_touch lifted on $kind $name"
+  }
+}
+
+proc eco_touch {net} {
+  if {[lsearch -exact $::eco_touched [$net getName]] < 0} {
+    lappend ::eco_touched [$net getName]
+  }
+}
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {inst_name pin} {
+  set iterm [[eco_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $inst_name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: port $port is on no net"
+  }
+  return [$net getName]
+}
+
+proc eco_pin_net {inst_name pin} {
+  set net [[eco_iterm $inst_name $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $inst_name/$pin is on no net"
+  }
+  return [$net getName]
+}
+
+proc eco_driver {net_name} {
+  set drivers {}
+  foreach iterm [[eco_net $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "eco: net $net_name has [llength $drivers] cell drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc eco_centre {inst_name} {
+  set box [[eco_inst $inst_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# A spare is free while its output is open and every input is on a tie net.
+proc eco_spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match "*_tie*_net" [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# nearest free spare of a kind (inv_1, nand2_1 and so on) to the mean centre
+# of the given instances
+proc eco_nearest_spare {kind inst_names} {
+  set x 0.0
+  set y 0.0
+  foreach name $inst_names {
+    lassign [eco_centre $name] cx cy
+    set x [expr {$x + $cx / [llength $inst_names]}]
+    set y [expr {$y + $cy / [llength $inst_names]}]
+  }
+  set best ""
+  set best_distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "${::spare_prefix}_*_${kind}_*" [$inst getName]] || ![eco_spare_free $inst]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    if {$distance < $best_distance} {
+      set best [$inst getName]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare of kind $kind"
+  }
+  puts [format "eco: spare %s is %.1f um from the centre of %s" $best [expr {$best_distance / $::units}] [join $inst_names ", "]]
+  return $best
+}
+
+proc eco_create_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "eco: net $name exists already"
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  eco_touch $net
+  puts "eco: net $name created"
+  return $name
+}
+
+proc eco_cut {inst_name pin} {
+  set iterm [eco_iterm $inst_name $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: $inst_name/$pin is on no net"
+  }
+  eco_lift [$iterm getInst] instance $inst_name
+  eco_lift $net net [$net getName]
+  eco_touch $net
+  $iterm disconnect
+  puts "eco: $inst_name/$pin cut from [$net getName]"
+}
+
+proc eco_connect {inst_name pin net_name} {
+  set iterm [eco_iterm $inst_name $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    eco_cut $inst_name $pin
+  }
+  set net [eco_net $net_name]
+  eco_lift [$iterm getInst] instance $inst_name
+  eco_lift $net net $net_name
+  eco_touch $net
+  $iterm connect $net
+  puts "eco: $inst_name/$pin joined to $net_name"
+}
+
+global_route -start_incremental
+source $eco_change
+if {![llength $eco_touched]} {
+  error "eco: $eco_change changes no net"
+}
+foreach name $eco_touched {
+  set net [eco_net $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $name, [llength [$net getITerms]] cell pins and [llength [$net getBTerms]] ports, to be routed again"
+}
+global_route -end_incremental
+
+# detailed route
+# Only the changed nets are without wires. The router keeps the other wires but
+# may shift some to make room, which the report below lists.
+set_thread_count $eco_route_threads
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $eco_build/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_drc_iterations -verbose 1
+set_thread_count $threads
+
+foreach entry $eco_lifted {
+  lassign $entry object kind name
+  $object setDoNotTouch 1
+  puts "eco: dont_touch set again on $kind $name"
+}
+
+# no cell added or moved
+set places_after [eco_places]
+set cell_changes {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    lappend cell_changes "$name added ($place)"
+  } elseif {[dict get $places_before $name] ne $place} {
+    lappend cell_changes "$name was [dict get $places_before $name], is $place"
+  }
+}
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    lappend cell_changes "$name removed"
+  }
+}
+
+# wiring against the base
+proc eco_missing {shapes others} {
+  set count 0
+  foreach shape $shapes {
+    if {[lsearch -exact -sorted $others $shape] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set wiring_after [eco_wiring]
+set moved {}
+set report [open $eco_build/wiring.rpt w]
+puts $report "# net, changed by the edit or other, wire length before and after (um), shapes gone and new"
+dict for {name after} $wiring_after {
+  set before [expr {[dict exists $wiring_before $name] ? [dict get $wiring_before $name] : {0 {}}}]
+  if {$before eq $after} continue
+  set changed [expr {[lsearch -exact $eco_touched $name] >= 0 ? "changed" : "other"}]
+  puts $report [format "%s %s %.2f %.2f %d %d" $name $changed [expr {double([lindex $before 0]) / $units}] \
+    [expr {double([lindex $after 0]) / $units}] [eco_missing [lindex $before 1] [lindex $after 1]] \
+    [eco_missing [lindex $after 1] [lindex $before 1]]]
+  if {$changed eq "other"} {
+    lappend moved $name
+  }
+}
+close $report
+puts "eco: [llength $eco_touched] nets changed and routed again, [llength $moved] other nets rewired by the router"
+foreach name [lrange $moved 0 19] {
+  puts "eco: rewired $name"
+}
+
+# checks
+file delete -force $eco_build/final.drc.rpt
+drt::check_drc -output_file $eco_build/final.drc.rpt
+set drc [open $eco_build/final.drc.rpt]
+set router_violations [regexp -all {violation type} [read $drc]]
+close $drc
+set antenna_faults [check_antennas -report_file $eco_build/final.antenna.rpt]
+puts "eco: $router_violations router violations, $antenna_faults antenna violations, [llength $cell_changes] cells added, removed or moved"
+foreach line [lrange $cell_changes 0 19] {
+  puts "eco: $line"
+}
+
+write_db $eco_build/final.odb
+write_def $eco_build/final.def
+write_verilog -remove_cells $fill_cells $eco_build/final.v
+
+if {$router_violations || $antenna_faults || [llength $cell_changes]} {
+  error "eco: the change did not route clean in place"
+}
