@@ -19,6 +19,7 @@ from scan_shift import MODELS, module_text, read_chains, read_ports
 CELLS = MODELS[1]
 SCAN_PORTS = {"test_mode", "scan_en", "scan_in", "scan_out"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+SPARE_PREFIX = "spare_"
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])\w*")
 REFERENCE_FLOP = re.compile(r"sg13g2_dfrbpq_\d+")
 MACRO = re.compile(r"RM_IHPSG13_\w+")
@@ -483,6 +484,13 @@ def main():
         listed = [flop for link in read_links(listing, module) for flop in link.flops]
         scanned = flop_names(instances["final"][module], SCAN_FLOP, module, "final")
         reference = flop_names(instances["reference"][module], REFERENCE_FLOP, module, "synthesized")
+        # Spare flip-flops are scan flip-flops that the layout adds outside every
+        # chain, so they are left out here, and none may be in the synthesized
+        # netlist.
+        spares = {name for name in scanned if name.startswith(SPARE_PREFIX)}
+        if spares & reference:
+            fail(f"{module}: spare flops {sorted(spares & reference)[:3]} are in the synthesized netlist")
+        scanned -= spares
         if len(set(listed)) != len(listed) or set(listed) != scanned or scanned != reference:
             fail(f"{module}: {len(listed)} flops listed in chains, {len(scanned)} scan flops in the final netlist, "
                  f"{len(reference)} flops in the synthesized one, first differences "
