@@ -16,7 +16,7 @@ load only when they move). P13 to P15 came from a review of the fourth change
 the points that release 1.0 left open and from the work on release 1.1. V1 to
 V5 concern the 8-port variant, and V6 to V12 came from the work on it. W1 to W5
 came from a review of the plan's section on spare cells and decoupling, and W6
-to W10 from the work on it. High severity means wrong results, lost data or a missed target in
+to W12 from the work on it. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -358,6 +358,22 @@ could let a fault pass or costs more than it needs.
      - The flat timing load failed on 548 unannotated drivers, the open outputs of the spare cells, which drive no net and have no wire.
      - The load does not count a driver pin that has no net, and says how many it left out.
      - Flat timing and clock checks at all four levels
+
+   * - W10
+     - low
+     - The layout settings left decaps out because they were said to break the Metal1 spacing rule next to some cells, with no run behind it. Placed after routing by a step that ignored the wires, 6,924 of 19,985 decap sites of the slice would have overlapped (6,480, a short) or come within 0.18 um (444, M1.b) of the router's Metal1. Next to any cell a decap breaks nothing, since abutted cells keep at least 0.235 um of Metal1 apart.
+     - Decaps are placed before the detailed route and locked, and the router routes clear of them. The fill step after routing places fillers only. The settings say why.
+     - Run record Decaps and DRC (three placements, no marker outside the SRAMs, a planted Metal1 box failing M1.b); sign-off DRC at all four levels of release 2.1
+   * - W11
+     - low
+     - The scan capture check required the scan flip-flops of the final netlist to be exactly the chain members. The spare flip-flops are scan flip-flops outside every chain, so the check failed at all four levels in the release 2.1 record run, with the layouts right.
+     - Flip-flops named ``spare_`` are left out of that comparison, and the check fails if one of them is in the synthesized netlist.
+     - ``make check-scan-capture`` and ``make PRODUCT=8 check-scan-capture`` on the release 2.1 build; ``make check-scan-capture-bad``
+   * - W12
+     - low
+     - On a trial layout of the variant's top the sign-off command's routing check found one Metal1 spacing fault at ``u_spine_pipe.slice_upd_ptr[37]`` beside a scan flip-flop, where the flow's own check after routing had found none. The same trial read one slice output at 301 fF against 300 fF.
+     - The next layout, with the limits repaired with 20% in hand on the global routes, passed both. Why the flow's check and the command's differed was not found, so the command's routing check stays the judge.
+     - Sign-off ``routing`` and ``electrical`` at all four levels of release 2.1
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -47,3 +47,4 @@ spares-1,lpm_slice,11069e6,final,0.414,0.000,0.102,0,0,455413,"spares and decaps
 spares-1,lpm_slice8,11069e6,final,0.600,0.000,0.101,0,0,296125,spares and decaps
 spares-1,kelpfish_lpm,11069e6,final,1.730,0.000,0.078,0,0,499229,spares and decaps
 spares-1,kelpfish_lpm8,11069e6,final,1.501,0.000,0.074,0,0,499709,spares and decaps
+decap-drc,lpm_slice,7aad17e,final,,,,0,0,435501,"decaps after routing (2,213 and 14,137) and before (19,985) on the release 2.0 slice: no DRC marker outside the SRAMs in any case"

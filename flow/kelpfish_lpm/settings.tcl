@@ -138,6 +138,8 @@ set decap_target [dict get {kelpfish_lpm 360.0 kelpfish_lpm8 310.0} $top_name]
 set route_drc_iterations 64
 
 # fill
-# Fillers take the room left after routing. The decaps are placed before the
-# router runs (decap cells).
+# Filler cells only, after routing. A decap is clean beside every cell of the
+# kit, but a decap placed after routing without regard to the wires can sit on
+# the router's Metal1, so the decaps are placed and locked before the router
+# runs (decap cells).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
