@@ -178,4 +178,4 @@ The wall times were taken while other runs loaded the machine.
 
 The release 2.1 layouts, whose route stage places the decaps by
 ``insert_decap``, pass the sign-off command's DRC at all four levels (Release
-4).
+2.1).
