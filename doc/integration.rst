@@ -10,7 +10,7 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit 7aad17e, which is release 2.0. The notes describe the
+clean build of commit 0661c9e, which is release 2.1. The notes describe the
 24-port block, and the section 8-port variant gives what differs in
 ``kelpfish_lpm8``. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
@@ -19,7 +19,7 @@ folder and names that build in its caption.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of 7aad17e
+.. list-table:: Outline of the final layout, build of 0661c9e
    :header-rows: 1
 
    * - Item
@@ -45,7 +45,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 7aad17e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0661c9e
    :header-rows: 1
 
    * - Side
@@ -206,7 +206,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
 0.158 ns (``func``) and 0.102 ns (``shift``, ``capture``) at ``ring_in_data[3]``
 (Own checks 5).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 7aad17e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0661c9e
    :header-rows: 1
 
    * - Port
@@ -218,61 +218,61 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.675 (slow)
-     - 0.193 (fast)
+     - 2.661 (slow)
+     - 0.165 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.781 (slow)
-     - 0.179 (fast)
+     - 2.987 (slow)
+     - 0.151 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.626 (slow)
-     - 0.177 (fast)
+     - 2.764 (slow)
+     - 0.125 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.599 (slow)
-     - 0.212 (fast)
+     - 1.680 (slow)
+     - 0.262 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.741 (slow)
-     - 0.196 (fast)
+     - 1.712 (slow)
+     - 0.259 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.253 (slow)
-     - 0.168 (fast)
+     - 20.400 (slow)
+     - 0.153 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.560 (slow)
-     - 0.217 (fast)
+     - 20.654 (slow)
+     - 0.156 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.524 (slow)
-     - 0.234 (fast)
+     - 20.568 (slow)
+     - 0.180 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.733 (slow)
+     - 6.612 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.376 (slow)
+     - 7.023 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -284,8 +284,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.148 (slow)
-     - 0.191 (fast)
+     - 1.869 (slow)
+     - 0.275 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -296,44 +296,44 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.486 (slow)
-     - 0.363 (fast)
+     - 2.615 (slow)
+     - 0.307 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.605 (slow)
-     - 0.216 (fast)
+     - 2.709 (slow)
+     - 0.209 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.561 (slow)
-     - 0.241 (fast)
+     - 2.780 (slow)
+     - 0.209 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.756 (slow)
-     - 0.308 (fast)
+     - 2.889 (slow)
+     - 0.258 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.095 (slow)
-     - 0.263 (fast)
+     - 19.643 (slow)
+     - 0.252 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.332 (slow)
-     - 0.389 (fast)
+     - 20.224 (slow)
+     - 0.411 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.434 (slow)
-     - 0.362 (fast)
+     - 20.130 (slow)
+     - 0.439 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -342,7 +342,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 7aad17e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0661c9e
    :header-rows: 1
 
    * - Port
@@ -354,32 +354,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.664 (slow)
-     - 0.196 (fast)
+     - 34.655 (slow)
+     - 0.168 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.770 (slow)
-     - 0.182 (fast)
+     - 34.980 (slow)
+     - 0.154 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.614 (slow)
-     - 0.180 (fast)
+     - 34.758 (slow)
+     - 0.128 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.588 (slow)
-     - 0.215 (fast)
+     - 33.673 (slow)
+     - 0.265 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.730 (slow)
-     - 0.199 (fast)
+     - 33.706 (slow)
+     - 0.261 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -390,20 +390,20 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.217 (slow)
-     - 0.084 (fast)
+     - 20.333 (slow)
+     - 0.075 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.525 (slow)
-     - 0.133 (fast)
+     - 20.586 (slow)
+     - 0.079 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.488 (slow)
-     - 0.150 (fast)
+     - 20.501 (slow)
+     - 0.102 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -426,8 +426,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.337 (slow)
-     - 0.193 (fast)
+     - 27.062 (slow)
+     - 0.277 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -438,53 +438,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.497 (slow)
-     - 0.360 (fast)
+     - 34.621 (slow)
+     - 0.304 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.616 (slow)
-     - 0.213 (fast)
+     - 34.716 (slow)
+     - 0.206 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.572 (slow)
-     - 0.238 (fast)
+     - 34.787 (slow)
+     - 0.206 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.766 (slow)
-     - 0.305 (fast)
+     - 34.895 (slow)
+     - 0.256 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.985 (slow)
-     - 0.287 (fast)
+     - 19.577 (slow)
+     - 0.275 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.223 (slow)
-     - 0.413 (fast)
+     - 20.157 (slow)
+     - 0.433 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.325 (slow)
-     - 0.386 (fast)
+     - 20.064 (slow)
+     - 0.461 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 27.489 (slow)
-     - 0.398 (fast)
+     - 26.542 (slow)
+     - 0.483 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 7aad17e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0661c9e
    :header-rows: 1
 
    * - Port
@@ -496,32 +496,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.664 (slow)
-     - 0.196 (fast)
+     - 34.655 (slow)
+     - 0.168 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.770 (slow)
-     - 0.182 (fast)
+     - 34.980 (slow)
+     - 0.154 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.614 (slow)
-     - 0.180 (fast)
+     - 34.758 (slow)
+     - 0.128 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.588 (slow)
-     - 0.215 (fast)
+     - 33.673 (slow)
+     - 0.265 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.730 (slow)
-     - 0.199 (fast)
+     - 33.706 (slow)
+     - 0.261 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -532,31 +532,31 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.217 (slow)
-     - 0.084 (fast)
+     - 20.333 (slow)
+     - 0.075 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.525 (slow)
-     - 0.133 (fast)
+     - 20.586 (slow)
+     - 0.079 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.488 (slow)
-     - 0.150 (fast)
+     - 20.501 (slow)
+     - 0.102 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.717 (slow)
+     - 3.189 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.223 (slow)
+     - 2.327 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -568,8 +568,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.337 (slow)
-     - 0.193 (fast)
+     - 27.062 (slow)
+     - 0.277 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -580,53 +580,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.497 (slow)
-     - 0.360 (fast)
+     - 34.621 (slow)
+     - 0.304 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.616 (slow)
-     - 0.213 (fast)
+     - 34.716 (slow)
+     - 0.206 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.572 (slow)
-     - 0.238 (fast)
+     - 34.787 (slow)
+     - 0.206 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.767 (slow)
-     - 0.305 (fast)
+     - 34.895 (slow)
+     - 0.256 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.985 (slow)
-     - 0.287 (fast)
+     - 19.577 (slow)
+     - 0.275 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.223 (slow)
-     - 0.413 (fast)
+     - 20.157 (slow)
+     - 0.433 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.325 (slow)
-     - 0.386 (fast)
+     - 20.064 (slow)
+     - 0.461 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 27.489 (slow)
-     - 0.398 (fast)
+     - 26.542 (slow)
+     - 0.483 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 7aad17e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0661c9e
    :header-rows: 1
 
    * - Mode
@@ -637,43 +637,43 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - func
      - slow
      - clk
-     - ``u_collect.u_miss_buffer.entry[38]$_DFFE_PP_/CLK``
-     - 2.776
+     - ``u_spine_pipe.slice_key_word[204]$_DFFE_PP_/CLK``
+     - 2.830
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.status[37]$_DFFE_PP0P_/CLK``
-     - 1.440
+     - ``u_ring_node.frame_register[0]$_DFFE_PP_/CLK``
+     - 1.560
    * - func
      - fast
      - clk
-     - ``u_spine_pipe.res_word_mid[56]$_DFFE_PP_/CLK``
-     - 1.154
+     - ``u_hdr_in.u_skid.out_data[79]$_DFFE_PP_/CLK``
+     - 1.162
    * - func
      - fast
      - ring_clk
-     - ``u_ring_node.frame_value[13]$_DFFE_PP_/CLK``
-     - 0.586
+     - ``u_ring_cdc.entry[284]$_DFFE_PP_/CLK``
+     - 0.636
    * - shift
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[2].u_buffer.entry[73]$_DFFE_PP_/CLK``
-     - 2.786
+     - ``u_spine_pipe.res_word[65]$_DFFE_PP_/CLK``
+     - 2.836
    * - shift
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[3].u_buffer.entry[137]$_DFFE_PP_/CLK``
-     - 1.157
+     - ``u_spine_pipe.miss_word_mid[11]$_DFFE_PP_/CLK``
+     - 1.165
    * - capture
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[2].u_buffer.entry[73]$_DFFE_PP_/CLK``
-     - 2.786
+     - ``u_spine_pipe.res_word[65]$_DFFE_PP_/CLK``
+     - 2.836
    * - capture
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[3].u_buffer.entry[137]$_DFFE_PP_/CLK``
-     - 1.157
+     - ``u_spine_pipe.miss_word_mid[11]$_DFFE_PP_/CLK``
+     - 1.165
 
 Clocks
 ------
@@ -690,7 +690,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 7aad17e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0661c9e
    :header-rows: 1
 
    * - Mode
@@ -701,40 +701,40 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.375 to 3.015
-     - 2.413 to 2.782
-     - 0.390
-     - 21541
+     - 2.375 to 3.056
+     - 2.355 to 2.780
+     - 0.454
+     - 21849
    * - func
      - fast
-     - 1.036 to 1.280
-     - 1.034 to 1.192
-     - 0.137
-     - 21541
+     - 1.030 to 1.291
+     - 1.030 to 1.281
+     - 0.153
+     - 21849
    * - shift
      - slow
-     - 2.375 to 3.015
-     - 2.413 to 2.782
-     - 0.390
-     - 22084
+     - 2.375 to 3.056
+     - 2.355 to 2.780
+     - 0.454
+     - 22396
    * - shift
      - fast
-     - 1.036 to 1.280
-     - 1.034 to 1.192
-     - 0.138
-     - 22084
+     - 1.030 to 1.291
+     - 1.030 to 1.281
+     - 0.153
+     - 22396
    * - capture
      - slow
-     - 2.375 to 3.015
-     - 2.413 to 2.782
-     - 0.390
-     - 22084
+     - 2.375 to 3.056
+     - 2.355 to 2.780
+     - 0.454
+     - 22396
    * - capture
      - fast
-     - 1.036 to 1.280
-     - 1.034 to 1.192
-     - 0.138
-     - 22084
+     - 1.030 to 1.291
+     - 1.030 to 1.281
+     - 0.153
+     - 22396
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
 and the check counts its 543 flip-flops as sinks of ``clk``. The table above
@@ -743,7 +743,7 @@ The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 7aad17e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0661c9e
    :header-rows: 1
 
    * - Mode
@@ -754,33 +754,33 @@ register of the port budget section.
    * - func
      - slow
      - ``ring_clk``
-     - 543
-     - 1.233 to 1.543
+     - 547
+     - 1.350 to 1.596
    * - func
      - fast
      - ``ring_clk``
-     - 543
-     - 0.536 to 0.662
+     - 547
+     - 0.587 to 0.693
    * - shift
      - slow
      - ``clk`` through the ring clock mux
-     - 543
-     - 2.553 to 3.002
+     - 547
+     - 2.562 to 2.937
    * - shift
      - fast
      - ``clk`` through the ring clock mux
-     - 543
-     - 1.096 to 1.281
+     - 547
+     - 1.101 to 1.260
    * - capture
      - slow
      - ``clk`` through the ring clock mux
-     - 543
-     - 2.553 to 3.002
+     - 547
+     - 2.562 to 2.937
    * - capture
      - fast
      - ``clk`` through the ring clock mux
-     - 543
-     - 1.096 to 1.281
+     - 547
+     - 1.101 to 1.260
 
 Supply
 ------
@@ -793,7 +793,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of 7aad17e
+.. list-table:: Supply taps, build of 0661c9e
    :header-rows: 1
 
    * - Rail
@@ -835,43 +835,43 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 7aad17e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 0661c9e
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 16.15
+     - 16.29
      -
    * - ``g_slice[0].u_slice``
-     - 21.96
+     - 23.40
      - 7.99
    * - ``g_slice[1].u_slice``
-     - 13.63
+     - 14.86
      - 3.36
    * - ``g_slice[2].u_slice``
-     - 1.35
+     - 1.62
      - 0.02
    * - ``g_slice[3].u_slice``
-     - 0.35
+     - 0.45
      - 0.01
    * - Block
-     - 53.44
+     - 56.62
      - 11.38
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 7aad17e
+.. list-table:: Supply current of each rail at 1.20 V, build of 0661c9e
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 53.44
-     - 44.5
+     - 56.62
+     - 47.2
    * - 1.25 times full load
-     - 66.80
-     - 55.7
+     - 70.77
+     - 59.0
 
 The static drop is measured from the taps at the typical corner with the
 activity of the ``workload`` run. The top's analysis joins the supply pins of
@@ -881,7 +881,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 7aad17e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0661c9e
    :header-rows: 1
 
    * - Rail
@@ -890,28 +890,28 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - Flat, worst copy, full load
      - Flat, worst copy, 1.25 times
    * - VDD
-     - 3.61 (0.301%) in ``g_slice[0].u_slice``
-     - 3.50 (0.292%)
-     - 7.12 (0.593%) in ``g_slice[0].u_slice``
-     - 8.90 (0.741%)
+     - 6.77 (0.564%) in ``g_slice[0].u_slice``
+     - 3.73 (0.311%)
+     - 10.50 (0.875%) in ``g_slice[0].u_slice``
+     - 13.12 (1.093%)
    * - VSS
-     - 2.25 (0.188%) in ``g_slice[0].u_slice``
-     - 4.04 (0.336%)
-     - 6.29 (0.524%) in ``g_slice[0].u_slice``
-     - 7.86 (0.655%)
+     - 2.90 (0.242%) in ``g_slice[0].u_slice``
+     - 4.32 (0.360%)
+     - 7.22 (0.602%) in ``g_slice[0].u_slice``
+     - 9.02 (0.752%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of 7aad17e.
+at its supply pins. The drop check wrote them on the build of 0661c9e.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of 7aad17e
+   ``VDD`` drop at full load, build of 0661c9e
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of 7aad17e
+   ``VSS`` drop at full load, build of 0661c9e
 
 Power
 -----
@@ -929,7 +929,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 7aad17e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0661c9e
    :header-rows: 1
 
    * - Run
@@ -940,24 +940,24 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 42.04
+     - 45.22
      -
      -
      - 11.39
    * - ``quarter``
      - quarter
-     - 15.11
-     - 36.0%
+     - 16.60
+     - 36.7%
      - at most 40%
      - 1.67
    * - ``idle``
      - idle
-     - 2.22
-     - 5.3%
+     - 2.76
+     - 6.1%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 7aad17e
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 0661c9e
    :header-rows: 1
 
    * - Run
@@ -968,26 +968,26 @@ other than typical are not weighed.
      - slice 3
      - All
    * - ``workload``
-     - 15.92
-     - 14.09
-     - 10.36
-     - 1.33
-     - 0.34
-     - 42.04
+     - 16.06
+     - 15.53
+     - 11.60
+     - 1.61
+     - 0.44
+     - 45.22
    * - ``quarter``
-     - 6.96
-     - 8.11
+     - 7.32
+     - 9.21
+     - 0.03
      - 0.02
-     - 0.01
-     - 0.01
-     - 15.11
+     - 0.02
+     - 16.60
    * - ``idle``
-     - 2.18
-     - 0.01
-     - 0.01
-     - 0.01
-     - 0.01
-     - 2.22
+     - 2.69
+     - 0.02
+     - 0.02
+     - 0.02
+     - 0.02
+     - 2.76
 
 Resets
 ------
@@ -1113,12 +1113,12 @@ while ``clk`` is low and adds no shift cycle. Between branches of one tree the
 shift relies on the hold repair of the layout. The order of each chain is
 listed with the layout of its level (``build/<level>/chains.txt``). The
 project's scan check shifted every bit of every chain through the final
-netlists of the build of 7aad17e with none wrong, and the capture check loaded
+netlists of the build of 0661c9e with none wrong, and the capture check loaded
 256 random states a level through the chains, captured once with random
 inputs, and found every unloaded bit equal to the synthesized netlist clocked
-from the same state (Own checks 5).
+from the same state (Own checks 5 and 7).
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 7aad17e
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0661c9e
    :header-rows: 1
 
    * - Pins
@@ -1203,7 +1203,7 @@ top, and on the output of the ring clock mux in the ring cluster. No spare is
 in a scan chain. Combinational spares, tie cells and tie nets are dont_touch, so
 a change that uses them must lift that on the cells and nets that it touches.
 
-.. list-table:: Spare cells by kind, build of 11069e6
+.. list-table:: Spare cells by kind, build of 0661c9e
    :header-rows: 1
 
    * - Cell
@@ -1246,7 +1246,7 @@ a change that uses them must lift that on the cells and nets that it touches.
      - 170 (34, 136)
      - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 11069e6
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0661c9e
    :header-rows: 1
 
    * - Level
@@ -1280,7 +1280,7 @@ a change that uses them must lift that on the cells and nets that it touches.
      - ``ring``
      - (1026, 1070) um
 
-.. list-table:: Decap cells, build of 11069e6
+.. list-table:: Decap cells, build of 0661c9e
    :header-rows: 1
 
    * - Level
@@ -1296,9 +1296,9 @@ a change that uses them must lift that on the cells and nets that it touches.
      - 320.0
      - 320
    * - ``kelpfish_lpm``
-     - 10793
-     - 9477
-     - 1316
+     - 10797
+     - 9473
+     - 1324
      - 360.0
      - 360
 
@@ -1413,8 +1413,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-8.61 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-6.11 ns for ``clk`` there (layouts of the build of 7aad17e).
+8.16 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+6.13 ns for ``clk`` there (layouts of the build of 0661c9e).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
@@ -1452,7 +1452,7 @@ release build and name it in their captions. The sections above, on resets,
 table loading, BIST sequences, test and the timing views by mode, hold for the
 variant unchanged.
 
-.. list-table:: Outline of the final layout, build of 7aad17e
+.. list-table:: Outline of the final layout, build of 0661c9e
    :header-rows: 1
 
    * - Item
@@ -1468,7 +1468,7 @@ variant unchanged.
    * - ``g_slice[3].u_slice``
      - lower left corner at (1579.44, 34.02) um, R180
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 7aad17e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0661c9e
    :header-rows: 1
 
    * - Side
@@ -1592,7 +1592,7 @@ variant unchanged.
      - Metal2
      - 1567.68
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 7aad17e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0661c9e
    :header-rows: 1
 
    * - Port
@@ -1604,61 +1604,61 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.618 (slow)
-     - 0.200 (fast)
+     - 2.879 (slow)
+     - 0.153 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.753 (slow)
-     - 0.216 (fast)
+     - 2.706 (slow)
+     - 0.126 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.534 (slow)
-     - 0.178 (fast)
+     - 2.580 (slow)
+     - 0.116 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.592 (slow)
-     - 0.268 (fast)
+     - 1.614 (slow)
+     - 0.392 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.421 (slow)
-     - 0.256 (fast)
+     - 1.749 (slow)
+     - 0.157 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 19.635 (slow)
-     - 0.147 (fast)
+     - 19.724 (slow)
+     - 0.146 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.528 (slow)
-     - 0.195 (fast)
+     - 20.613 (slow)
+     - 0.167 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.552 (slow)
-     - 0.211 (fast)
+     - 20.732 (slow)
+     - 0.140 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 7.041 (slow)
+     - 6.405 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.687 (slow)
+     - 6.863 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1670,8 +1670,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.256 (slow)
-     - 0.280 (fast)
+     - 2.295 (slow)
+     - 0.193 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1682,44 +1682,44 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.568 (slow)
-     - 0.333 (fast)
+     - 2.857 (slow)
+     - 0.262 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 3.038 (slow)
-     - 0.158 (fast)
+     - 2.688 (slow)
+     - 0.226 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.823 (slow)
-     - 0.196 (fast)
+     - 2.758 (slow)
+     - 0.238 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.869 (slow)
-     - 0.263 (fast)
+     - 2.888 (slow)
+     - 0.281 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.356 (slow)
-     - 0.331 (fast)
+     - 19.370 (slow)
+     - 0.334 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.624 (slow)
-     - 0.315 (fast)
+     - 20.738 (slow)
+     - 0.285 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.378 (slow)
-     - 0.375 (fast)
+     - 20.177 (slow)
+     - 0.427 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -1728,7 +1728,7 @@ variant unchanged.
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 7aad17e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0661c9e
    :header-rows: 1
 
    * - Port
@@ -1740,32 +1740,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.613 (slow)
-     - 0.198 (fast)
+     - 34.878 (slow)
+     - 0.154 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.748 (slow)
-     - 0.215 (fast)
+     - 34.705 (slow)
+     - 0.127 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.529 (slow)
-     - 0.176 (fast)
+     - 34.578 (slow)
+     - 0.117 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.587 (slow)
-     - 0.266 (fast)
+     - 33.613 (slow)
+     - 0.392 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.416 (slow)
-     - 0.254 (fast)
+     - 33.748 (slow)
+     - 0.158 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1776,20 +1776,20 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.553 (slow)
-     - 0.104 (fast)
+     - 19.630 (slow)
+     - 0.097 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.446 (slow)
-     - 0.151 (fast)
+     - 20.519 (slow)
+     - 0.118 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.471 (slow)
-     - 0.167 (fast)
+     - 20.638 (slow)
+     - 0.090 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -1812,8 +1812,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.450 (slow)
-     - 0.278 (fast)
+     - 27.494 (slow)
+     - 0.194 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1824,53 +1824,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.574 (slow)
-     - 0.334 (fast)
+     - 34.858 (slow)
+     - 0.262 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 35.043 (slow)
-     - 0.159 (fast)
+     - 34.689 (slow)
+     - 0.225 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.828 (slow)
-     - 0.198 (fast)
+     - 34.759 (slow)
+     - 0.237 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.875 (slow)
-     - 0.265 (fast)
+     - 34.889 (slow)
+     - 0.281 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.308 (slow)
-     - 0.322 (fast)
+     - 19.359 (slow)
+     - 0.340 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.577 (slow)
-     - 0.306 (fast)
+     - 20.726 (slow)
+     - 0.290 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.331 (slow)
-     - 0.366 (fast)
+     - 20.166 (slow)
+     - 0.432 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.624 (slow)
-     - 0.473 (fast)
+     - 26.585 (slow)
+     - 0.403 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 7aad17e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0661c9e
    :header-rows: 1
 
    * - Port
@@ -1882,32 +1882,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.613 (slow)
-     - 0.198 (fast)
+     - 34.878 (slow)
+     - 0.154 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.748 (slow)
-     - 0.215 (fast)
+     - 34.705 (slow)
+     - 0.127 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.529 (slow)
-     - 0.176 (fast)
+     - 34.578 (slow)
+     - 0.117 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.587 (slow)
-     - 0.266 (fast)
+     - 33.613 (slow)
+     - 0.392 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.416 (slow)
-     - 0.254 (fast)
+     - 33.748 (slow)
+     - 0.158 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1918,31 +1918,31 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.553 (slow)
-     - 0.104 (fast)
+     - 19.630 (slow)
+     - 0.097 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.446 (slow)
-     - 0.151 (fast)
+     - 20.519 (slow)
+     - 0.118 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.471 (slow)
-     - 0.167 (fast)
+     - 20.638 (slow)
+     - 0.090 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 4.084 (slow)
+     - 3.520 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.803 (slow)
+     - 3.419 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1954,8 +1954,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.450 (slow)
-     - 0.278 (fast)
+     - 27.494 (slow)
+     - 0.194 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1966,53 +1966,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.574 (slow)
-     - 0.334 (fast)
+     - 34.858 (slow)
+     - 0.262 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 35.043 (slow)
-     - 0.159 (fast)
+     - 34.689 (slow)
+     - 0.225 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.828 (slow)
-     - 0.198 (fast)
+     - 34.759 (slow)
+     - 0.237 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.875 (slow)
-     - 0.265 (fast)
+     - 34.889 (slow)
+     - 0.281 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.308 (slow)
-     - 0.322 (fast)
+     - 19.359 (slow)
+     - 0.340 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.577 (slow)
-     - 0.306 (fast)
+     - 20.726 (slow)
+     - 0.290 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.331 (slow)
-     - 0.366 (fast)
+     - 20.166 (slow)
+     - 0.432 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.624 (slow)
-     - 0.473 (fast)
+     - 26.585 (slow)
+     - 0.403 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 7aad17e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0661c9e
    :header-rows: 1
 
    * - Mode
@@ -2023,45 +2023,45 @@ variant unchanged.
    * - func
      - slow
      - clk
-     - ``u_spine_pipe.res_word_mid[168]$_DFFE_PP_/CLK``
-     - 2.751
+     - ``u_dispatch.version_count[13]$_DFFE_PP0P_/CLK``
+     - 2.518
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.status[102]$_DFFE_PP0P_/CLK``
-     - 1.514
+     - ``u_ring_node.status[50]$_DFFE_PP0P_/CLK``
+     - 1.471
    * - func
      - fast
      - clk
-     - ``u_spine_pipe.slice_key_word[50]$_DFFE_PP_/CLK``
-     - 1.156
+     - ``u_key_extract.stage1_address[14]$_DFFE_PP_/CLK``
+     - 1.043
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.u_read_sync.q[2]$_DFF_PP0_/CLK``
-     - 0.619
+     - ``u_ring_node.status[31]$_DFFE_PP0P_/CLK``
+     - 0.611
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.upd_data_mid[38]$_DFFE_PP_/CLK``
-     - 2.757
+     - ``u_spine_pipe.key_credit_mid[3]$_DFF_PP0_/CLK``
+     - 2.519
    * - shift
      - fast
      - clk
-     - ``u_ring_node.status[61]$_DFFE_PP0P_/CLK``
-     - 1.155
+     - ``u_key_extract.u_stage2.out_data[83]$_DFFE_PP_/CLK``
+     - 1.044
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.upd_data_mid[38]$_DFFE_PP_/CLK``
-     - 2.757
+     - ``u_spine_pipe.key_credit_mid[3]$_DFF_PP0_/CLK``
+     - 2.519
    * - capture
      - fast
      - clk
-     - ``u_ring_node.status[61]$_DFFE_PP0P_/CLK``
-     - 1.155
+     - ``u_key_extract.u_stage2.out_data[83]$_DFFE_PP_/CLK``
+     - 1.044
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 7aad17e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0661c9e
    :header-rows: 1
 
    * - Mode
@@ -2072,42 +2072,42 @@ variant unchanged.
      - Sinks
    * - func
      - slow
-     - 2.349 to 3.068
-     - 2.353 to 2.690
-     - 0.472
-     - 16437
+     - 2.024 to 2.775
+     - 1.998 to 2.513
+     - 0.567
+     - 16633
    * - func
      - fast
-     - 1.028 to 1.292
-     - 1.016 to 1.149
-     - 0.170
-     - 16437
+     - 0.865 to 1.173
+     - 0.865 to 1.071
+     - 0.217
+     - 16633
    * - shift
      - slow
-     - 2.349 to 3.068
-     - 2.353 to 2.690
-     - 0.472
-     - 16980
+     - 2.024 to 2.775
+     - 1.998 to 2.513
+     - 0.567
+     - 17180
    * - shift
      - fast
-     - 1.028 to 1.292
-     - 1.016 to 1.149
-     - 0.170
-     - 16980
+     - 0.865 to 1.173
+     - 0.865 to 1.071
+     - 0.217
+     - 17180
    * - capture
      - slow
-     - 2.349 to 3.068
-     - 2.353 to 2.690
-     - 0.472
-     - 16980
+     - 2.024 to 2.775
+     - 1.998 to 2.513
+     - 0.567
+     - 17180
    * - capture
      - fast
-     - 1.028 to 1.292
-     - 1.016 to 1.149
-     - 0.170
-     - 16980
+     - 0.865 to 1.173
+     - 0.865 to 1.071
+     - 0.217
+     - 17180
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 7aad17e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0661c9e
    :header-rows: 1
 
    * - Mode
@@ -2118,35 +2118,35 @@ variant unchanged.
    * - func
      - slow
      - ``ring_clk``
-     - 543
-     - 1.336 to 1.595
+     - 547
+     - 1.258 to 1.527
    * - func
      - fast
      - ``ring_clk``
-     - 543
-     - 0.575 to 0.687
+     - 547
+     - 0.548 to 0.661
    * - shift
      - slow
      - ``clk`` through the ring clock mux
-     - 543
-     - 2.518 to 2.902
+     - 547
+     - 2.215 to 2.584
    * - shift
      - fast
      - ``clk`` through the ring clock mux
-     - 543
-     - 1.076 to 1.241
+     - 547
+     - 0.957 to 1.112
    * - capture
      - slow
      - ``clk`` through the ring clock mux
-     - 543
-     - 2.518 to 2.902
+     - 547
+     - 2.215 to 2.584
    * - capture
      - fast
      - ``clk`` through the ring clock mux
-     - 543
-     - 1.076 to 1.241
+     - 547
+     - 0.957 to 1.112
 
-.. list-table:: Supply taps, build of 7aad17e
+.. list-table:: Supply taps, build of 0661c9e
    :header-rows: 1
 
    * - Rail
@@ -2185,45 +2185,45 @@ variant unchanged.
      - 8.00
      - 2212.98 to 2220.98
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 7aad17e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 0661c9e
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 14.05
+     - 13.72
      -
    * - ``g_slice[0].u_slice``
-     - 9.77
+     - 9.88
      - 2.08
    * - ``g_slice[1].u_slice``
-     - 8.02
+     - 8.13
      - 1.37
    * - ``g_slice[2].u_slice``
-     - 4.02
+     - 4.13
      - 0.24
    * - ``g_slice[3].u_slice``
-     - 0.45
+     - 0.48
      - 0.01
    * - Block
-     - 36.31
+     - 36.34
      - 3.70
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 7aad17e
+.. list-table:: Supply current of each rail at 1.20 V, build of 0661c9e
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 36.31
+     - 36.34
      - 30.3
    * - 1.25 times full load
-     - 45.39
-     - 37.8
+     - 45.43
+     - 37.9
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 7aad17e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0661c9e
    :header-rows: 1
 
    * - Rail
@@ -2232,17 +2232,17 @@ variant unchanged.
      - Flat, worst copy, full load
      - Flat, worst copy, 1.25 times
    * - VDD
-     - 1.57 (0.131%) in ``g_slice[0].u_slice``
-     - 2.73 (0.227%)
-     - 3.22 (0.268%) in ``g_slice[0].u_slice``
-     - 4.02 (0.335%)
+     - 1.40 (0.117%) in ``g_slice[0].u_slice``
+     - 2.26 (0.188%)
+     - 3.07 (0.256%) in ``g_slice[0].u_slice``
+     - 3.83 (0.320%)
    * - VSS
-     - 3.46 (0.288%) in ``g_slice[0].u_slice``
-     - 2.22 (0.185%)
-     - 5.34 (0.445%) in ``g_slice[0].u_slice``
-     - 6.68 (0.557%)
+     - 3.48 (0.290%) in ``g_slice[0].u_slice``
+     - 2.52 (0.210%)
+     - 5.37 (0.448%) in ``g_slice[0].u_slice``
+     - 6.72 (0.560%)
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 7aad17e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0661c9e
    :header-rows: 1
 
    * - Run
@@ -2253,24 +2253,24 @@ variant unchanged.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 32.61
+     - 32.63
      -
      -
      - 3.70
    * - ``quarter``
      - quarter
-     - 11.46
-     - 35.2%
+     - 11.67
+     - 35.8%
      - at most 40%
      - 0.52
    * - ``idle``
      - idle
-     - 2.50
-     - 7.7%
+     - 2.66
+     - 8.2%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 7aad17e
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 0661c9e
    :header-rows: 1
 
    * - Run
@@ -2281,28 +2281,28 @@ variant unchanged.
      - slice 3
      - All
    * - ``workload``
-     - 13.84
-     - 7.80
-     - 6.74
-     - 3.80
-     - 0.44
-     - 32.61
+     - 13.53
+     - 7.88
+     - 6.85
+     - 3.91
+     - 0.47
+     - 32.63
    * - ``quarter``
-     - 6.01
-     - 5.03
-     - 0.42
-     - 0.00
-     - 0.00
-     - 11.46
+     - 6.07
+     - 5.15
+     - 0.43
+     - 0.01
+     - 0.01
+     - 11.67
    * - ``idle``
-     - 2.47
+     - 2.62
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 2.50
+     - 2.66
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 7aad17e
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0661c9e
    :header-rows: 1
 
    * - Pins
@@ -2359,23 +2359,23 @@ variant unchanged.
      - 1
 
 
-The variant's drop maps, written by the drop check on the build of 7aad17e:
+The variant's drop maps, written by the drop check on the build of 0661c9e:
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 7aad17e
+   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 0661c9e
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 7aad17e
+   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 0661c9e
 
 The variant's spares and decaps follow the same rules. Its slices have fewer
 grid clusters over their narrower logic region and the same six channel
 clusters.
 
-.. list-table:: Spare cells by kind, build of 11069e6
+.. list-table:: Spare cells by kind, build of 0661c9e
    :header-rows: 1
 
    * - Cell
@@ -2418,7 +2418,7 @@ clusters.
      - 100 (20, 80)
      - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 11069e6
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0661c9e
    :header-rows: 1
 
    * - Level
@@ -2452,7 +2452,7 @@ clusters.
      - ``ring``
      - (703, 1078) um
 
-.. list-table:: Decap cells, build of 11069e6
+.. list-table:: Decap cells, build of 0661c9e
    :header-rows: 1
 
    * - Level
@@ -2468,9 +2468,9 @@ clusters.
      - 180.0
      - 180
    * - ``kelpfish_lpm8``
-     - 9171
-     - 8286
-     - 885
+     - 9170
+     - 8287
+     - 883
      - 310.0
      - 310
 
@@ -2478,10 +2478,13 @@ clusters.
 Status
 ------
 
-Release 2.0 (commit 7aad17e) is signed off for both products. All four levels
-give ``SIGNOFF PASS`` in the sign-off command's record runs on the clean build
-of the release, and the project's own checks pass on the same layouts (Release
-2.0, Own checks 6). Release 1.1 (commit af88cc4) was signed off before it. Both levels give ``SIGNOFF PASS``
+Release 2.1 (commit 0661c9e) is signed off for both products, with spare
+cells and decaps at all four levels. All four levels give ``SIGNOFF PASS`` in
+the sign-off command's record runs and release runs on the clean build of the
+release, and the project's own checks pass on the same layouts, the scan
+capture check in its corrected form of commit 4145cf4 (Release 2.1, Own checks
+7). Release 2.0 (commit 7aad17e) was signed off before it, without spares or
+decaps (Release 2.0, Own checks 6). Release 1.1 (commit af88cc4) was signed off before it. Both levels give ``SIGNOFF PASS``
 in the sign-off command's record runs and release runs on the clean build of
 the release, and the project's own checks pass on the same layouts (Release
 1.1, Own checks 5). Release 1.0 (commit dfc6d07) was signed off on the layouts

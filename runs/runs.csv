@@ -48,3 +48,7 @@ spares-1,lpm_slice8,11069e6,final,0.600,0.000,0.101,0,0,296125,spares and decaps
 spares-1,kelpfish_lpm,11069e6,final,1.730,0.000,0.078,0,0,499229,spares and decaps
 spares-1,kelpfish_lpm8,11069e6,final,1.501,0.000,0.074,0,0,499709,spares and decaps
 decap-drc,lpm_slice,7aad17e,final,,,,0,0,435501,"decaps after routing (2,213 and 14,137) and before (19,985) on the release 2.0 slice: no DRC marker outside the SRAMs in any case"
+release-4,lpm_slice,0661c9e,final,0.385,0.000,0.039,0,0,455413,"release 2.1 with spares and decaps: signoff --release PASS"
+release-4,kelpfish_lpm,0661c9e,final,1.680,0.000,0.075,0,0,499276,"release 2.1 with spares and decaps: signoff --release PASS"
+release-4,lpm_slice8,0661c9e,final,0.456,0.000,0.075,0,0,296125,"release 2.1 with spares and decaps: signoff --release PASS"
+release-4,kelpfish_lpm8,0661c9e,final,0.928,0.000,0.085,0,0,499840,"release 2.1 with spares and decaps: signoff --release PASS"
