@@ -255,13 +255,45 @@ no key.
      - sender protocol address (bytes ``L+14`` to ``L+17``) in bits 63:32, bits 31:0 zero
    * - 3
      - Neighbor Solicitation for duplicate address detection
-     - type 0x86DD, next header 58 (byte ``L+6``), all 16 source bytes zero, ICMPv6 type 135 (byte ``L+40``)
+     - type 0x86DD, next header 58 (byte ``L+6``), all 16 source bytes zero, ICMPv6 type 135 (byte ``L+40``), first target byte (``L+48``) not 0xFF
      - upper 64 bits of the target address (bytes ``L+48`` to ``L+55``)
 
 Any other header has no key and returns a result with ``nokey`` set. Kinds 0
 and 2 are looked up in the IPv4 trie, kinds 1 and 3 in the IPv6 trie. A key
 whose trie has no valid table in the current version returns a miss with
 ``nokey`` clear, ``slice`` 0 and ``nodes`` 0.
+
+A Neighbor Solicitation is invalid when its target is a multicast address (RFC
+4861, Neighbor Discovery for IP version 6, section 7.1.1). This is the only
+validity test of that section that the block makes. A solicitation with an
+all-zero source whose first target byte is 0xFF is therefore kind 1, and its
+key is the upper half of its source, which is zero. Release 2.1 and earlier
+keyed it as kind 3 on its target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Validity test of RFC 4861, section 7.1.1
+     - Byte
+     - Made
+   * - Target address not multicast
+     - ``L+48``
+     - yes, a failing solicitation is kind 1
+   * - IP hop limit 255
+     - ``L+7``
+     - no
+   * - ICMP code 0
+     - ``L+41``
+     - no
+
+The hop limit and code tests are not made because the key extraction chooses
+the kind in its second stage from what its first stage registers (the type, the
+result of the solicitation test, the source and the target), and bytes
+``L+7`` and ``L+41`` are not registered. A solicitation with another hop limit
+or code is still kind 3 when it meets the conditions of the table of kinds. The
+remaining tests of the section, on the checksum, the message length, the
+options and the destination of a solicitation from the unspecified address, are
+not made either.
 
 Table format
 ------------

@@ -14,6 +14,9 @@ KIND_ARP = 2
 KIND_SOLICITATION = 3
 KIND_FAMILY = {KIND_IPV4: 4, KIND_IPV6: 6, KIND_ARP: 4, KIND_SOLICITATION: 6}
 
+# first byte of an IPv6 multicast address
+MULTICAST = 0xFF
+
 Key = namedtuple("Key", "kind value")
 
 
@@ -40,7 +43,9 @@ def extract_key(window):
             return Key(KIND_ARP, field(14, 4) << 32)
         return None
     if ether_type == TYPE_IPV6:
-        if field(6, 1) == 58 and field(8, 16) == 0 and field(40, 1) == 135:
+        # a solicitation of a multicast target is invalid (RFC 4861, section 7.1.1)
+        if (field(6, 1) == 58 and field(8, 16) == 0 and field(40, 1) == 135
+                and field(48, 1) != MULTICAST):
             return Key(KIND_SOLICITATION, field(48, 8))
         return Key(KIND_IPV6, field(8, 8))
     return None
@@ -158,6 +163,8 @@ def make_header(rng, kind, key, tags=()):
     """Builds a window whose extracted key is Key(kind, key)."""
     if kind in (KIND_IPV4, KIND_ARP) and key & 0xFFFFFFFF:
         raise ValueError("IPv4 keys have bits 31:0 clear")
+    if kind == KIND_SOLICITATION and key >> 56 == MULTICAST:
+        raise ValueError("a solicitation of a multicast target is kind 1")
     if kind == KIND_IPV4:
         return _frame(rng, _mac(rng), tags, TYPE_IPV4, _ipv4(rng, key >> 32))
     if kind == KIND_ARP:
@@ -173,6 +180,17 @@ def make_header(rng, kind, key, tags=()):
         destination = bytes([0x33, 0x33, 0xFF]) + low.to_bytes(3, "big")
         return _frame(rng, destination, tags, TYPE_IPV6, payload)
     raise ValueError(f"unknown kind {kind}")
+
+
+def make_target_header(rng, first, tags=()):
+    """Duplicate-address solicitation whose target starts with the byte first.
+
+    Returns the window and the 128-bit target.
+    """
+    target = (first << 120) | rng.randrange(1 << 120)
+    payload, low = _solicitation(rng, target)
+    destination = bytes([0x33, 0x33, 0xFF]) + low.to_bytes(3, "big")
+    return _frame(rng, destination, tags, TYPE_IPV6, payload), target
 
 
 # headers that look close to a keyed kind

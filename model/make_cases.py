@@ -7,8 +7,8 @@ import random
 import sys
 
 from header import (EDGE_STYLES, KIND_ARP, KIND_FAMILY, KIND_IPV4, KIND_IPV6, KIND_SOLICITATION,
-                    NO_KEY_STYLES, VLAN_TYPES, Key, encode_result, extract_key, make_edge_header,
-                    make_header, make_no_key_header)
+                    MULTICAST, NO_KEY_STYLES, VLAN_TYPES, Key, encode_result, extract_key,
+                    make_edge_header, make_header, make_no_key_header, make_target_header)
 from trie import LONGEST_PREFIX, Memory, Prefix, TableError, build_trie, parse_prefix
 from walk import linear_lookup, walk
 
@@ -488,12 +488,59 @@ def parity_case():
     return case
 
 
+# the multicast byte, the same with each single bit cleared, and zero
+TARGET_BYTES = [MULTICAST] + [MULTICAST ^ (0x80 >> bit) for bit in range(8)] + [0x00]
+TARGET_TAGS = ([], [0x8100], [0x88A8, 0x8100])
+
+
+def unique_result(rng, taken):
+    result = rng.randrange(1, 1 << 16)
+    while result in taken:
+        result = rng.randrange(1, 1 << 16)
+    taken.add(result)
+    return result
+
+
+def target_case():
+    case = Case("target", 1606, (
+        "Duplicate-address solicitations whose first target byte is 0xFF, 0xFF with one "
+        "bit cleared (0x7F to 0xFE) or 0x00, with 0, 1 and 2 VLAN tags. The other target "
+        "bytes are random. Header n has n // 10 tags, and its first target byte is entry "
+        "n % 10, counted from 0, of the list 0xFF, 0x7F, 0xBF, 0xDF, 0xEF, 0xF7, 0xFB, 0xFD, "
+        "0xFE, 0x00. A target that starts with 0xFF is multicast, so its header is kind 1 "
+        "with the zero source as its key and hits ::/64. Every other header is kind 3 and "
+        "hits the /64 of its target. Version 0 also holds the /8 of every first byte, "
+        "ff00::/8 among them, and version 1 only these /8 prefixes, each with a result of "
+        "its own. Only the IPv6 table is valid."))
+    rng = case.rng
+    taken = set()
+    headers = []
+    for tags in TARGET_TAGS:
+        for first in TARGET_BYTES:
+            window, target = make_target_header(rng, first, tags)
+            if first == MULTICAST:
+                key = Key(KIND_IPV6, 0)
+            else:
+                key = Key(KIND_SOLICITATION, target >> 64)
+            headers.append((window, key))
+
+    short = [Prefix(6, first << 56, 8, unique_result(rng, taken)) for first in TARGET_BYTES]
+    again = [prefix._replace(result=unique_result(rng, taken)) for prefix in short]
+    full = sorted({key.value for _, key in headers})
+    second = again + [Prefix(6, value, 64, unique_result(rng, taken)) for value in full]
+    case.build_tables({6: short}, {6: 3}, {6: second}, {6: 20})
+    for window, key in headers:
+        case.add_header(window, random_port(rng), key)
+    return case
+
+
 CASE_BUILDERS = {
     "mix": mix_case,
     "v6cap": lambda: capacity_case("v6cap", 1202, 6, 12, 2000, (2, 17)),
     "v4cap": lambda: capacity_case("v4cap", 1303, 4, 24, 2000, (25, 9)),
     "subnet": subnet_case,
     "parity": parity_case,
+    "target": target_case,
 }
 
 

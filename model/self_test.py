@@ -7,8 +7,8 @@ import sys
 
 import make_cases
 from header import (EDGE_STYLES, KIND_ARP, KIND_FAMILY, KIND_IPV4, KIND_IPV6, KIND_SOLICITATION,
-                    NO_KEY_STYLES, Key, decode_result, encode_result, extract_key, make_edge_header,
-                    make_header, make_no_key_header)
+                    MULTICAST, NO_KEY_STYLES, Key, decode_result, encode_result, extract_key,
+                    make_edge_header, make_header, make_no_key_header, make_target_header)
 from slice_timing import ARBITERS, maximum_matching, run_slice
 from trie import (LONGEST_PREFIX, Memory, Prefix, TableError, Trie, build_trie,
                   check_bank_rule, encode_node, encode_root_entry, key_nibble, parity_ok,
@@ -132,6 +132,9 @@ def test_headers():
                 key = rng.randrange(1 << 64)
                 if kind in (KIND_IPV4, KIND_ARP):
                     key &= prefix_mask(32)
+                # a multicast target makes a solicitation kind 1
+                if kind == KIND_SOLICITATION and key >> 56 == MULTICAST:
+                    key ^= 1 << 56
                 window = make_header(rng, kind, key, tags)
                 check(len(window) == 80, "window is not 80 bytes")
                 check(extract_key(window) == Key(kind, key), f"kind {kind} tags {tags} key lost")
@@ -150,6 +153,28 @@ def test_headers():
                       "version": 1, "length": 64, "port": 25, "slice": 2, "nodes": 15},
           f"result fields {decoded}")
     print(f"headers: {count} windows give the key of their kind, or none")
+
+
+def test_target_headers():
+    rng = random.Random(13)
+    count = 0
+    for tags in make_cases.TAG_SETS:
+        for first in range(256):
+            window, target = make_target_header(rng, first, tags)
+            if first == MULTICAST:
+                expected = Key(KIND_IPV6, 0)
+            else:
+                expected = Key(KIND_SOLICITATION, target >> 64)
+            check(extract_key(window) == expected, f"target byte 0x{first:02x} tags {tags} gives "
+                  f"{extract_key(window)}")
+            count += 1
+    try:
+        make_header(rng, KIND_SOLICITATION, MULTICAST << 56)
+        check(False, "a solicitation of a multicast target was built as kind 3")
+    except ValueError:
+        pass
+    print(f"targets: {count} solicitations, kind 1 with key 0 only for the first target "
+          "byte 0xFF, and no kind 3 header of a multicast target built")
 
 
 def test_placement_failure():
@@ -220,7 +245,7 @@ def read_hex(path):
 
 def test_case_files(folder):
     """Recomputes every expected result from the files alone."""
-    names = ("mix", "v6cap", "v4cap", "subnet", "parity")
+    names = ("mix", "v6cap", "v4cap", "subnet", "parity", "target")
     for name in names:
         path = os.path.join(folder, name)
         try:
@@ -278,6 +303,7 @@ def main():
     test_short_prefix_length()
     test_parity()
     test_headers()
+    test_target_headers()
     test_placement_failure()
     test_bank_rule_check()
     test_rates()

@@ -1378,6 +1378,8 @@ module kelpfish_lpm_tb;
   task automatic test_keys();
     logic [31:0] data;
     longint unsigned parity_before;
+    longint unsigned sent;
+    int checked;
     bring_up();
     traffic.add_three_tags(16);
 
@@ -1468,8 +1470,42 @@ module kelpfish_lpm_tb;
     $display("keys: %0d probe results with parity set", traffic.parity_results - parity_before);
     if (traffic.parity_results == parity_before)
       fail("no probe result with parity set");
+
+    // solicitations around the multicast target byte, each sent twice in order
+    $display("keys: target case");
+    rst_n = 1'b0;
+    forget_core();
+    case_name = "target";
+    load_case();
+    traffic.next_index = 0;
+    #(200.0);
+    rst_n = 1'b1;
+    recover_core(0);
+    load_tables();
+    traffic.next_index = 0;
+    sent = traffic.taken + 2 * traffic.header_count;
+    offer(traffic.OFFER_FULL, 0, 0, 65536);
+    while (traffic.taken < sent)
+      traffic.wait_cycles(1);
+    stop_and_drain();
+    checked = 0;
+    for (int i = 0; i < traffic.header_count; i++) begin
+      if (traffic.header_checked[i] != 0)
+        checked++;
+      else
+        fail($sformatf("target case header %0d (%0d VLAN tags, first target byte 0x%02h) has no checked result",
+                       i, traffic.vlan_count[i], target_byte(i)));
+    end
+    $display("keys: %0d of %0d target case headers checked", checked, traffic.header_count);
     final_checks();
   endtask
+
+  // first target byte of a solicitation, byte L + 48
+  function automatic logic [7:0] target_byte(input int index);
+    int start;
+    start = 14 + 4 * int'(traffic.vlan_count[index]);
+    return traffic.header_mem[index][663 - 8 * (start + 48) -: 8];
+  endfunction
 
   // In test mode the reset pins act directly, so a reset applied and released
   // with clk stopped leaves no clock edge inside it. Every status register

@@ -32,6 +32,7 @@ module lpm_traffic #(
   logic [663:0] header_mem [MAX_HEADERS];
   logic [79:0]  expect_mem [MAX_HEADERS];
   logic [1:0]   vlan_count [MAX_HEADERS];
+  int unsigned  header_checked [MAX_HEADERS];
   int           header_count = 0;
   logic [1:0]   table_flags [2];
 
@@ -173,6 +174,7 @@ module lpm_traffic #(
     for (int i = 0; i < MAX_HEADERS; i++) begin
       header_mem[i] = '0;
       expect_mem[i] = '0;
+      header_checked[i] = 0;
     end
     $readmemh({folder, "/headers.hex"}, header_mem, 0, count - 1);
     $readmemh({folder, "/expect.hex"}, expect_mem, 0, count - 1);
@@ -580,6 +582,7 @@ module lpm_traffic #(
         end else if (mask_slice(data) == expected) begin
           matched = 1;
           walked = 1;
+          header_checked[index]++;
           if (expected[17]) begin
             parity_results++;
             parity_since_reset++;

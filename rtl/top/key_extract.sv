@@ -142,7 +142,7 @@ module key_extract (
     select_key = '0;
     if (stage1_ipv4) begin
       select_key = {stage1_address[47:16], 32'd0};
-    end else if (stage1_ipv6 && stage1_solicit) begin
+    end else if (stage1_ipv6 && stage1_solicit && stage1_target[63:56] != 8'hFF) begin
       select_kind = 2'd3;
       select_key = stage1_target;
     end else if (stage1_ipv6) begin
