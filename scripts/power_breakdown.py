@@ -23,6 +23,12 @@ CLASSES = ["clock_tree", "gates", "register_clock", "register_data", "combinatio
 HEADINGS = ["clock tree", "gates", "reg clock", "reg data", "comb", "leakage"]
 REGISTER_KINDS = ("flop", "latch", "gate", "macro")
 ROOTS = ["ring_clk", "clk"]
+KINDS = ["clock_tree", "clock_gates", "register_clock", "spare_flops", "spares_ties", "hold_delay", "logic",
+         "decap_leakage", "spare_leakage"]
+KIND_HEADINGS = ["clock tree", "clock gates", "reg clock pins", "spare flops", "other spares, ties", "hold, delay",
+                 "logic", "decap leakage", "spare leakage"]
+SPARE_PREFIX = "spare_"
+HOLD_NAME = re.compile(r"^hold\d+$")
 
 
 def fail(message):
@@ -355,6 +361,7 @@ class ClockTree:
         self.children = defaultdict(list)
         self.gates = defaultdict(list)
         self.sinks = Counter()
+        self.spare_sinks = Counter()
         self.stray = Counter()
         self.cells = {}
         for root in ROOTS:
@@ -390,6 +397,8 @@ class ClockTree:
                     stack += [((block, output), gate, None) for output in outputs]
                 elif master.kind in REGISTER_KINDS and pin in master.clock_pins:
                     self.sinks[key] += 1
+                    if cell.startswith(SPARE_PREFIX):
+                        self.spare_sinks[key] += 1
                 else:
                     self.stray[f"{ref}/{pin}"] += 1
 
@@ -403,6 +412,11 @@ class ClockTree:
                 gates += child_gates
                 sinks += child_sinks
             memo[key] = (gates, sinks)
+        return memo[key]
+
+    def spares_below(self, key, memo):
+        if key not in memo:
+            memo[key] = self.spare_sinks[key] + sum(self.spares_below(child, memo) for child in self.children[key])
         return memo[key]
 
 
@@ -479,6 +493,43 @@ def unannotated_message(count, trace, saif, scope, list_path):
     return message
 
 
+# Spares and decaps are told by name and master. A spare's leakage is kept
+# apart from its dynamic power, which a tied spare flop still draws at its
+# clock pin.
+def cell_kind(name, ref, kind, group):
+    if kind == "macro":
+        return "srams"
+    if ref.startswith("sg13g2_decap_"):
+        return "decap"
+    if name.startswith(SPARE_PREFIX):
+        return "spare_flop" if group == "register" else "spare_cell"
+    if group in ("register", "gates", "clock_tree"):
+        return group
+    if kind == "tie":
+        return "tie"
+    if HOLD_NAME.match(name) or ref.startswith("sg13g2_dlygate"):
+        return "hold_delay"
+    return "logic"
+
+
+def kind_parts(kind, parts):
+    found = dict.fromkeys(KINDS, 0.0)
+    dynamic = sum(parts.values()) - parts["leakage"]
+    if kind == "decap":
+        found["decap_leakage"] = sum(parts.values())
+    elif kind in ("spare_flop", "spare_cell"):
+        found["spare_flops" if kind == "spare_flop" else "spares_ties"] = dynamic
+        found["spare_leakage"] = parts["leakage"]
+    elif kind == "register":
+        found["register_clock"] = parts["register_clock"]
+        found["logic"] = parts["register_data"] + parts["leakage"]
+    else:
+        target = {"gates": "clock_gates", "clock_tree": "clock_tree", "tie": "spares_ties",
+                  "hold_delay": "hold_delay"}.get(kind, "logic")
+        found[target] = sum(parts.values())
+    return found
+
+
 def read_power(path):
     try:
         records = json.load(open(path))
@@ -531,12 +582,14 @@ def main():
             print("\n".join(open(log_path).read().splitlines()[-10:]))
             fail(f"the layout tool ended with status {status}, see {log_path}")
     totals = {}
+    macro_totals = {}
     for trace, total, macro, pad, annotated, unannotated in re.findall(
             r"^TOTAL (\S+) (\S+) (\S+) (\S+) (\d+) (\d+)$", open(log_path).read(), re.M):
         if int(unannotated) or not int(annotated):
             fail(unannotated_message(unannotated, trace, saifs[trace], args.scope,
                                      os.path.join(work, f"{trace}.unannotated.txt")))
         totals[trace] = float(total) - float(macro) - float(pad)
+        macro_totals[trace] = float(macro)
     if sorted(totals) != sorted(trace for _, trace in RUNS):
         fail(f"the layout tool reported the runs {sorted(totals)}, see {log_path}")
     print(f"breakdown: layout tool done after {time.time() - started:.0f} s")
@@ -564,6 +617,7 @@ def main():
         print(f"breakdown: clock nets also reach {dict(tree.stray)}")
 
     cells = {}
+    cell_kinds = {}
     for block, module in blocks.items():
         for cell, (ref, _) in module.cells.items():
             if ref in modules:
@@ -581,6 +635,7 @@ def main():
             else:
                 group = "combinational"
             cells[flat_name(block, cell)] = (block, cell, ref, group, units[block].unit(cell))
+            cell_kinds[flat_name(block, cell)] = cell_kind(cell, ref, kind, group)
     methods = units["top"].methods + units[copies[0]].methods
     print("breakdown: units of the top and one slice by " + ", ".join(f"{method} {count}" for method, count in
                                                                   sorted(methods.items())))
@@ -616,9 +671,13 @@ def main():
                 below_gates += found_gates
                 below_sinks += found_sinks
             feeds[flat_name(block, cell)] = (domain, below_gates, below_sinks)
+    spare_memo = {}
+    spare_feeds = {cell: sum(tree.spares_below((cells[cell][0], net), spare_memo)
+                             for net in units[cells[cell][0]].outputs(cells[cell][1])) for cell in feeds}
 
     # power by cell
     power = {}
+    srams = {}
     for name, trace in RUNS:
         every = read_power(os.path.join(work, f"{trace}.cells.json"))
         stopped = read_power(os.path.join(work, f"{trace}.stopped.json"))
@@ -633,6 +692,7 @@ def main():
             parts = dict.fromkeys(CLASSES, 0.0)
             if group == "macro":
                 split[cell] = None
+                srams.setdefault(name, {})[cell] = internal + switching + leakage
                 continue
             parts["leakage"] = leakage
             if group == "register":
@@ -654,6 +714,27 @@ def main():
         failed += verdict == "FAIL"
         print(f"{verdict} power breakdown {name}: parts {parts * 1e3:.3f} mW, report {totals[trace] * 1e3:.3f} mW "
               f"({error:+.3f}%, limit {args.tolerance:g}%)")
+
+    # kinds
+    levels = ["top"] + copies
+    by_kind = {name: {level: dict.fromkeys(KINDS + ["srams"], 0.0) for level in levels} for name, _ in RUNS}
+    for name, trace in RUNS:
+        for cell, parts in power[name].items():
+            level = cells[cell][0]
+            if parts is None:
+                by_kind[name][level]["srams"] += srams[name][cell]
+                continue
+            for key, value in kind_parts(cell_kinds[cell], parts).items():
+                by_kind[name][level][key] += value
+        for label, found, report in (("kinds", sum(sum(by_kind[name][level][key] for key in KINDS) for level in levels),
+                                      totals[trace]),
+                                     ("srams", sum(by_kind[name][level]["srams"] for level in levels),
+                                      macro_totals[trace])):
+            error = 100.0 * (found - report) / report
+            verdict = "PASS" if abs(error) <= args.tolerance else "FAIL"
+            failed += verdict == "FAIL"
+            print(f"{verdict} power breakdown {name} {label}: parts {found * 1e3:.3f} mW, report {report * 1e3:.3f} mW "
+                  f"({error:+.3f}%, limit {args.tolerance:g}%)")
 
     # toggles of the gates
     toggles = {}
@@ -684,6 +765,32 @@ def main():
                 writer.writerow([name, labels[block], unit, counts[(block, unit)]]
                                 + [f"{values[key] * 1e3:.5f}" for key in CLASSES]
                                 + [f"{sum(values.values()) * 1e3:.5f}"])
+
+    # kinds by level
+    module_of = {"top": "top", **dict.fromkeys(copies, "slice")}
+    kind_counts = {module: Counter() for module in ("top", "slice")}
+    masters_of = {module: defaultdict(Counter) for module in ("top", "slice")}
+    for cell, kind in cell_kinds.items():
+        block, _, ref, _, _ = cells[cell]
+        if block not in ("top", copies[0]):
+            continue
+        module = module_of[block]
+        kind_counts[module][kind] += 1
+        masters_of[module][kind][ref] += 1
+    with open(os.path.join(work, "kinds.csv"), "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["run", "level", "kind", "mw"])
+        for name, _ in RUNS:
+            for level in levels:
+                for key in KINDS + ["srams"]:
+                    writer.writerow([name, labels[level], key, f"{by_kind[name][level][key] * 1e3:.5f}"])
+    with open(os.path.join(work, "kind_counts.csv"), "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["module", "kind", "ref", "cells"])
+        for module in ("top", "slice"):
+            for kind in sorted(masters_of[module]):
+                for ref, count in sorted(masters_of[module][kind].items()):
+                    writer.writerow([module, kind, ref, count])
 
     def dynamic(name, cell):
         parts = power[name][cell]
@@ -740,14 +847,15 @@ def main():
     with open(os.path.join(work, "cells.csv"), "w", newline="") as out:
         writer = csv.writer(out)
         writer.writerow(["cell", "ref", "block", "unit", "class", "domain"]
-                        + [f"{name}_mw" for name, _ in RUNS] + [f"{name}_clock_pin_mw" for name, _ in RUNS])
+                        + [f"{name}_mw" for name, _ in RUNS] + [f"{name}_clock_pin_mw" for name, _ in RUNS] + ["kind"])
         for cell, (block, local, ref, group, unit) in sorted(cells.items()):
             if group == "macro":
                 continue
             domain = tree.cells.get((block, local), (None, ""))[1]
             writer.writerow([cell, ref, labels[block], unit, group, domain]
                             + [f"{sum(power[name][cell].values()) * 1e3:.6f}" for name, _ in RUNS]
-                            + [f"{power[name][cell]['register_clock'] * 1e3:.6f}" for name, _ in RUNS])
+                            + [f"{power[name][cell]['register_clock'] * 1e3:.6f}" for name, _ in RUNS]
+                            + [cell_kinds[cell]])
 
     # summary
     lines = []
@@ -787,6 +895,54 @@ def main():
     for name, trace in RUNS:
         lines.append(f"{name}: parts {grand[name]['total'] * 1e3:.3f} mW, report {totals[trace] * 1e3:.3f} mW")
     lines.append("")
+
+    lines.append("Power by kind at typical, mW, SRAMs included")
+    for name, trace in RUNS:
+        lines.append("")
+        lines.append(f"{name:<22}" + "".join(f"{labels[level]:>9}" for level in levels) + f"{'all':>9}")
+        for key, heading in zip(KINDS + ["srams"], KIND_HEADINGS + ["SRAMs"]):
+            values = [by_kind[name][level][key] for level in levels]
+            lines.append(f"{heading:<22}" + "".join(f"{value * 1e3:9.3f}" for value in values)
+                         + f"{sum(values) * 1e3:9.3f}")
+        values = [sum(by_kind[name][level].values()) for level in levels]
+        lines.append(f"{'total':<22}" + "".join(f"{value * 1e3:9.3f}" for value in values)
+                     + f"{sum(values) * 1e3:9.3f}")
+    lines.append("")
+
+    lines.append("Clock tree that feeds spare flip-flops, dynamic mW (only: buffers that clock nothing but")
+    lines.append("spare flops; shared: every buffer's power shared out over the clock pins and gates it feeds)")
+    lines.append("")
+    lines.append(f"{'block':<10}" + "".join(f" {name + ' only':>12} {'shared':>8}" for name, _ in RUNS))
+    spare_power = {level: {name: [0.0, 0.0] for name, _ in RUNS} for level in levels}
+    for cell, (domain, below_gates, below_sinks) in feeds.items():
+        spares = spare_feeds[cell]
+        if not spares:
+            continue
+        for name, _ in RUNS:
+            value = dynamic(name, cell)
+            entry = spare_power[cells[cell][0]][name]
+            if spares == below_sinks and not below_gates:
+                entry[0] += value
+            entry[1] += value * spares / (len(below_gates) + below_sinks)
+    for level in levels:
+        lines.append(f"{labels[level]:<10}" + "".join(f" {spare_power[level][name][0] * 1e3:>12.3f} "
+                                                      f"{spare_power[level][name][1] * 1e3:>8.3f}" for name, _ in RUNS))
+    lines.append(f"{'all':<10}" + "".join(
+        f" {sum(spare_power[level][name][0] for level in levels) * 1e3:>12.3f} "
+        f"{sum(spare_power[level][name][1] for level in levels) * 1e3:>8.3f}" for name, _ in RUNS))
+    lines.append("")
+
+    lines.append("Cells by kind in the top and in one slice, by master")
+    lines.append("")
+    for module in ("top", "slice"):
+        for kind in ["clock_tree", "gates", "register", "spare_flop", "spare_cell", "tie", "hold_delay", "decap",
+                     "logic", "srams"]:
+            found = masters_of[module][kind]
+            detail = ", ".join(f"{ref.removeprefix('sg13g2_')} {count}" for ref, count in found.most_common(6))
+            if len(found) > 6:
+                detail += ", ..."
+            lines.append(f"{module:<6} {kind:<11} {kind_counts[module][kind]:>6}  {detail}")
+        lines.append("")
 
     lines.append("Clock tree by gate domain, dynamic mW, 15 highest at quarter load")
     lines.append("")
@@ -858,7 +1014,9 @@ def main():
     lines.append("A register's clock-pin power is the internal power that it loses when the layout tool stops that")
     lines.append("pin alone, with its duty kept. The clock tree holds the buffers, inverters and the ring clock mux")
     lines.append("on nets reached from clk and ring_clk through these and the clock gates. The mux is taken as set")
-    lines.append("in function mode, so the tree behind it is ring_clk's.")
+    lines.append("in function mode, so the tree behind it is ring_clk's. By kind, cells named spare_ are spares,")
+    lines.append("whose leakage is kept apart, the hold and delay cells are those named hold<n> by hold repair")
+    lines.append("and every other delay cell, and the logic holds register data power and all other leakage.")
     lines.append("")
     lines.append(f"Run time {time.time() - started:.0f} s.")
 
