@@ -236,7 +236,8 @@ check-spares:
 
 # The spare report on three copies of the slice's final database: one with the
 # A input of a spare NAND2 taken off its tie net, one with the cells of a tile
-# cluster moved 400 um, and one without decaps. Each must fail for its fault.
+# cluster moved 400 um, and one without decaps. Each must fail for its fault,
+# as must the report on the slice itself with a free spare listed as used.
 # $(call expect_fail_for,name,pattern,command)
 expect_fail_for = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "$@: $(1) passed a bad input"; status=1; \
@@ -261,4 +262,7 @@ check-spares-bad:
 	  $(call spare_report,$(SLICE_NAME),bad.spares-moved-cluster,SPARE_DB=$(CHECK_BUILD)/bad.spares-moved-cluster.odb)) \
 	$(call expect_fail_for,spares-no-decap,^FAIL decaps: no decap cell,\
 	  $(call spare_report,$(SLICE_NAME),bad.spares-no-decap,SPARE_DB=$(CHECK_BUILD)/bad.spares-no-decap.odb)) \
+	grep -o -m1 -E 'spare_[a-z0-9_]+_nand2_1_0 ' $(SLICE_BUILD)/final.def > $(CHECK_BUILD)/bad.spares-used-idle.used || status=1; \
+	$(call expect_fail_for,spares-used-idle,^FAIL spares used: .*spare_[^ ]*_nand2_1_0/Y drives nothing,\
+	  $(call spare_report,$(SLICE_NAME),bad.spares-used-idle,SPARE_USED=$(CHECK_BUILD)/bad.spares-used-idle.used)) \
 	exit $$status

@@ -179,6 +179,33 @@ proc eco_nearest_spare {kind inst_names} {
   return $best
 }
 
+# the one register whose name, without escapes, is the RTL's register name
+# followed by the suffix that synthesis gives
+proc eco_register {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers are named $name"
+  }
+  return [lindex $found 0]
+}
+
+# input pins on a net, as instance and pin pairs
+proc eco_loads {net_name} {
+  set loads {}
+  foreach iterm [[eco_net $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
 proc eco_create_net {name} {
   if {[[ord::get_db_block] findNet $name] ne "NULL"} {
     error "eco: net $name exists already"
@@ -213,6 +240,13 @@ proc eco_connect {inst_name pin net_name} {
   eco_touch $net
   $iterm connect $net
   puts "eco: $inst_name/$pin joined to $net_name"
+}
+
+set spares_before [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}_*" [$inst getName]] && ![string match *_tie* [$inst getName]]} {
+    dict set spares_before [$inst getName] [eco_spare_free $inst]
+  }
 }
 
 global_route -start_incremental
@@ -303,6 +337,21 @@ puts "eco: $router_violations router violations, $antenna_faults antenna violati
 foreach line [lrange $cell_changes 0 19] {
   puts "eco: $line"
 }
+
+# spares that the change used
+set used {}
+dict for {name free} $spares_before {
+  if {$free && ![eco_spare_free [$block findInst $name]]} {
+    lappend used $name
+  }
+}
+set handle [open $eco_build/spares.used w]
+puts $handle "# spares used by [file tail [file dirname $eco_change]]/[file tail $eco_change], one a line: spare and cell"
+foreach name $used {
+  puts $handle "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $handle
+puts "eco: [llength $used] spares used: [join $used {, }]"
 
 write_db $eco_build/final.odb
 write_def $eco_build/final.def

@@ -170,16 +170,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spares used by a change
+# A change lists the spares that it used. They keep their places and count in
+# the mix, and every other spare must still be free.
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : "$build/spares.used"}]
+set used_names {}
+if {[file exists $used_file]} {
+  set handle [open $used_file]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} continue
+    lappend used_names [lindex $line 0]
+  }
+  close $handle
+}
+set used_spares {}
+set free_spares {}
+foreach record $spares {
+  if {[plain_name [lindex $record 0]] in $used_names} {
+    lappend used_spares $record
+  } else {
+    lappend free_spares $record
+  }
+}
+set all_spares $spares
+set spares $free_spares
+
 # spares by kind and cluster
 set out [open $report_file w]
 check "spare mix" {
-  if {![llength $spares]} {
+  if {![llength $all_spares]} {
     error "no cell named ${spare_prefix}_* in $db_file"
   }
   set by_kind [dict create]
   set by_cluster [dict create]
   set spare_area 0.0
-  foreach record $spares {
+  foreach record $all_spares {
     lassign $record inst cluster kind area
     dict incr by_kind $kind
     dict update by_cluster $cluster kinds {
@@ -314,7 +340,7 @@ check "spare places" {
   }
 
   set sums [dict create]
-  foreach record [concat $spares $ties] {
+  foreach record [concat $all_spares $ties] {
     lassign $record inst cluster kind area x y
     dict lappend sums $cluster [list $x $y]
   }
@@ -572,6 +598,42 @@ check "spare connections" {
   verdict [expr {$clock_pins && ![llength $clock_faults]}] "spare clocks" [expr {[llength $clock_faults] ? [first $clock_faults 6] : \
     "$clock_pins flop clock pins, each on the clock of its cluster ([join $level_clocks +][join [lmap {name clocks} $cluster_clocks {string cat ", " [join $clocks +] " in " $name}] {}])"}]
   verdict [expr {![llength $driving]}] "spare outputs" [expr {[llength $driving] ? [first $driving 6] : "$open_outputs outputs open"}]
+}
+
+check "spares used" {
+  set faults {}
+  set found [lmap record $used_spares {plain_name [lindex $record 0]}]
+  foreach name $used_names {
+    if {$name ni $found} {
+      lappend faults "$name is listed in [file tail $used_file] but is no spare of $level"
+    }
+  }
+  puts $out "# spares used by the change in [file tail $used_file]: spare, kind, cluster, output net and its loads"
+  foreach record $used_spares {
+    lassign $record inst cluster kind
+    set output ""
+    foreach iterm [$inst getITerms] {
+      set pin_name "[plain_name $inst]/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+          lappend faults "$pin_name drives nothing"
+        } else {
+          set output "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend faults "$pin_name is open"
+        } elseif {[string match "*_tie*_net" [$net getName]]} {
+          lappend faults "$pin_name is still on [$net getName]"
+        }
+      }
+    }
+    puts $out "[plain_name $inst] $kind $cluster $output"
+  }
+  verdict [expr {![llength $faults]}] "spares used" [expr {[llength $faults] ? [first $faults 6] : \
+    [expr {[llength $used_spares] ? "[llength $used_spares] spares used by the change, each driving its net with every input on a signal;\
+ [llength $spares] free" : "no change uses a spare, [llength $spares] free"}]}]
 }
 
 check "spare tie fanout" {
