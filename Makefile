@@ -40,5 +40,5 @@ ci:
 
 # what CI builds before it judges each level
 .PHONY: slice-build top-build
-slice-build: slice-final slice-views slice-gds
+slice-build: slice-final slice-views slice-gds slice-base
 top-build: top-final top-gds
