@@ -127,3 +127,29 @@ eco-bad: $(ECO_BUILD)/base.odb
 	else \
 	  echo "eco-bad: the stage failed for another reason"; tail -5 $(ECO_BUILD)/bad/eco.log; exit 1; \
 	fi
+
+# Slack of every path that starts at the registers read by the release 2.2
+# change, on the base and on the changed top, in every mode and corner, one
+# corner a session and a session for each version and mode side by side.
+ECO_PATH_REGISTERS = ^u_key_extract\.stage1_solicit\$$ ^u_key_extract\.stage1_target\[(5[6-9]|6[0-3])\]\$$
+ECO_PATH_BUILD ?= $(BUILD)/eco-paths$(PRODUCT)
+eco_path_run = FLAT_TOP=$(TOP_NAME) FLAT_NETLISTS="$(2)/final.v $(SLICE_BUILD)/final.v" FLAT_SPEF=$(2)/final.spef \
+  FLAT_BLOCKS="$(SLICE_NAME) $(SLICE_BUILD)/final.spef" FLAT_MODE=$(3) FLAT_SDC=sdc/kelpfish_lpm/$(3).sdc FLAT_CORNERS=$(4) \
+  PATH_REPORT=$(ECO_PATH_BUILD)/$(1).$(3).$(4).rpt ECO_REGISTERS='$(ECO_PATH_REGISTERS)' \
+  $(STA_RUN) scripts/eco_paths.tcl > $(ECO_PATH_BUILD)/$(1).$(3).$(4).log 2>&1
+eco-paths: $(TOP_BUILD)/final.spef $(TOP_BASE)/final.odb
+	@rm -rf $(ECO_PATH_BUILD) && mkdir -p $(ECO_PATH_BUILD)
+	@$(foreach version,base:$(TOP_BASE) changed:$(TOP_BUILD),$(foreach mode,func shift capture,\
+	  ( $(foreach corner,slow fast,$(call eco_path_run,$(firstword $(subst :, ,$(version))),$(lastword $(subst :, ,$(version))),$(mode),$(corner));) ) & )) \
+	wait; \
+	status=0; \
+	for log in $(ECO_PATH_BUILD)/*.log; do \
+	  grep -q -E '^eco paths .*: PASS$$' $$log || { echo "eco-paths: $$log did not pass"; status=1; }; \
+	done; \
+	for log in $(ECO_PATH_BUILD)/*.log; do \
+	  version=$$(basename $$log | cut -d. -f1); \
+	  sed -n "s/^path /$$version /p" $$log; \
+	done > $(ECO_PATH_BUILD)/summary.txt; \
+	awk '{sub(/:$$/, "", $$5); sub(/,$$/, "", $$10); key = $$1 " " $$2 " " $$3 " " $$4; if (!(key in worst) || $$7 < worst[key]) {worst[key] = $$7; at[key] = $$5 " to " $$10}} \
+	  END {for (key in worst) print key, worst[key], at[key]}' $(ECO_PATH_BUILD)/summary.txt | sort | tee $(ECO_PATH_BUILD)/worst.txt; \
+	exit $$status
