@@ -15,8 +15,12 @@ load only when they move). P13 to P15 came from a review of the fourth change
 (the header and collector gates without the 8-cycle hold). Q1 to Q13 came from
 the points that release 1.0 left open and from the work on release 1.1. V1 to
 V5 concern the 8-port variant, and V6 to V12 came from the work on it. W1 to W5
-came from a review of the plan's section on spare cells and decoupling, and W6
-to W12 from the work on it. High severity means wrong results, lost data or a missed target in
+came from a review of the plan's section on spare cells and decoupling, W6
+to W12 from the work on it, and W13 from the record of release 2.1's power. X1
+to X5 came from a review of the plan's section on the metal-only change of
+release 2.2, by a reader with the requirements, the plan, the released
+implementation and the sign-off command's help, and X6 to X9 from the work on
+that change. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -374,6 +378,57 @@ could let a fault pass or costs more than it needs.
      - On a trial layout of the variant's top the sign-off command's routing check found one Metal1 spacing fault at ``u_spine_pipe.slice_upd_ptr[37]`` beside a scan flip-flop, where the flow's own check after routing had found none. The same trial read one slice output at 301 fF against 300 fF.
      - The next layout, with the limits repaired with 20% in hand on the global routes, passed both. Why the flow's check and the command's differed was not found, so the command's routing check stays the judge.
      - Sign-off ``routing`` and ``electrical`` at all four levels of release 2.1
+
+   * - W13
+     - low
+     - Release 2.1's 24-port block draws 3.18 mW more than release 2.0 at full load (45.22 against 42.04 mW). Every spare flip-flop is clocked whenever its domain runs, so the spare flops' clock pins cost 0.51 mW, their branches and the slice trunk, whose retune on the global routes was undone with spare flops present (359 ``sg13g2_buf_16`` against 19), 2.31 mW. The plan set no power allowance for spares, and the decap target rests on release 2.0's power (now 3.7 times the switched capacitance, not 4).
+     - For the next release that changes base layers: each cluster's spare flops behind a spare clock gate held off by the cluster's low tie, which a metal-only change turns on; a slice trunk that keeps its retune (smaller trunk buffers, or retune on routed wires) within the skew target; a power allowance for spares in the plan and a decap target from a layout that has them. Release 2.2 changes no base layer and carries the rise.
+     - Run record Power 3 (breakdown by kind of both releases, both products)
+   * - X1
+     - high
+     - The plan asked that the base equal release 2.1's DEF, but no DEF or hash of release 2.1 was committed or in the hand-off manifests, and a checkout of the release commit lacks the ECO stage and the corrected scan capture check, so rebuilding that commit whole fails its own checks.
+     - The present scripts, whose layout inputs are unchanged since release 2.1, rebuild the base from release 2.1's RTL taken from its commit, and stop if the commit is missing. A clean rebuild of release 2.1 gave the hashes of its four final DEFs, committed with the script that writes them, and every base and slice build is compared with them.
+     - ``top-base`` and ``slice-base`` in every build, CI and ``make signoff``; ``base-hash-bad``; a base built from this release's RTL failing the comparison (run record Release 2.2 change)
+   * - X2
+     - high
+     - With the RTL changed in place and nothing else, ``make signoff`` and CI would place and route a new top from the changed RTL and sign that off, so the metal-only top would never be judged. The equivalence job of the ECO stage proved only slice changes.
+     - The top's build target, CI and ``make signoff`` build the base and then the changed top. Each top's configuration names this release's RTL, takes the netlist synthesized from it as ``files.synth`` and holds ``[frozen]`` against the base. The equivalence job proves the changed top.
+     - ``signoff run --release`` at both tops with ``frozen`` passing; ``make top-eq`` at both tops; ``make top-eq-bad`` against release 2.1's RTL
+   * - X3
+     - high
+     - The test needs more cells than one top cluster holds, the stage-1 registers stand in the west strip where the top's clusters are 300 um apart, and by the reach rule one more hop costs about 0.7 ns against the top's smallest slack, before four levels of drive-1 gates.
+     - The slack at the stage-2 endpoints of the nine registers was read at both tops in every mode before the spares were chosen, the spares are the nearest of each kind, and the routed change is timed at slow and fast and checked for slew, load and antennas. A top that cannot carry the change would take new cells in free sites with no placed cell moved, and the metal-only result would be listed as missed there.
+     - ``make eco-paths`` before and after at both tops; sign-off timing and electrical checks of the changed tops
+   * - X4
+     - medium
+     - Cases of 0xFF and 0xFE differ only in bit 56, so an RTL that tests that bit alone passes them, equivalence then proves the netlist equal to the wrong RTL, and a netlist edit that leaves seven inputs tied high passes too.
+     - At each tag count the bench offers 0xFF, every value with exactly one bit cleared and 0x00, and checks kind and key.
+     - ``keys`` run in both products; 28 mutants of the new condition (run record Target check 1)
+   * - X5
+     - medium
+     - The net that reaches every kind-3 load is the solicitation register's output, which also feeds the next flip-flop's scan input. If that load moved behind the new gates, a 1 shifted out of the register would be lost whenever the eight target flip-flops hold all ones, and equivalence (scan enable held at 0), shift timing and scan checks that read the base netlist would all pass.
+     - The change moves only the functional loads and fails if the net has no scan load. Scan shift and scan capture run on the changed netlists, with the resynthesized netlist as the capture reference.
+     - ``check-scan`` and ``check-scan-capture`` on both changed tops; the shift check failing (chain 3, 3 bits) on a trial change that moved the scan load too
+   * - X6
+     - low
+     - The plan counted on the registers' inverted outputs to save a cell, but the stage-1 registers are ``sg13g2_sdfrbpq_1``, which have a true output only.
+     - An inverter from the same cluster gives the inverted solicitation bit. The change takes eight spares: four NAND2, two NOR2, an inverter and an AOI21.
+     - ``spares.used`` of the change stage and the spare report at both tops
+   * - X7
+     - low
+     - Besides the changed nets the router rewired a few um of five nets at the 24-port top and nine at the 8-port top, at slice pins far from the change. A run that only cut and rejoined one tie net at the far edge of the die rewired most of the same nets, so the router does this in any detailed routing of the base.
+     - The nets are listed under ``[frozen]`` ``except`` with this reason, and the frozen check shows that no other net and no layer outside Metal1 to Metal5 moved.
+     - Sign-off ``frozen`` at both tops; run record Release 2.2 change
+   * - X8
+     - low
+     - Both products build side by side in ``make -j2 signoff``, and a single extraction folder for release 2.1's RTL would be emptied by one product while the other read it.
+     - Each product extracts release 2.1's RTL into a folder of its own.
+     - ``make -j2 signoff`` of release 2.2
+   * - X9
+     - low
+     - The equivalence job against release 2.1's RTL ends inconclusive after about 12 minutes, with 130 points that differ and the change's spare gates named as suspects, but no trace of a case in which the designs part.
+     - ``top-eq-bad`` accepts only a run that reports a difference. Run once a product, not in CI, because of its time.
+     - ``make top-eq-bad`` at both tops (run record Release 2.2 change)
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

@@ -955,6 +955,116 @@ footprints and halos. The spares are counted in it and their share is printed
 apart (W5). They add 1.45 points in the 24-port slice and 1.33 in the variant
 slice.
 
+Release 2.2: target check of duplicate-address solicitations, as a metal-only change
+-------------------------------------------------------------------------------------
+
+A Neighbor Solicitation whose target is a multicast address is invalid (RFC
+4861, Neighbor Discovery for IP version 6, section 7.1.1). Up to release 2.1
+the block keyed such a solicitation as kind 3 on its target, so a host could
+select any result of the ff00::/8 range of the IPv6 table with invalid
+solicitations. From release 2.2 kind 3 also needs the first target byte
+(``L+48``) to differ from 0xFF, and a solicitation that fails only this test is
+kind 1, keyed on its all-zero source like any other IPv6 header that is not
+kind 3. The hop limit (``L+7``) and code (``L+41``) tests of that section would
+need bytes that stage 1 does not register, at three offsets each, and stay for
+a change of the base layers. Both products change, since they share
+``key_extract``. This section was revised after its review (Kelpfish-LPM
+design review, X1 to X5).
+
+The change is made as a late change to a block whose base layers are taped
+out: with the spare cells of release 2.1, on Metal1 to Metal5 and their vias,
+at ``kelpfish_lpm`` and ``kelpfish_lpm8``. No cell is added, moved or removed,
+and fillers, decaps, the power grid on TopMetal1 and TopMetal2, the pins and
+the outline stay. The slices do not change.
+
+Logic
+~~~~~
+
+The test reads the eight target bits that stage 1 already registers
+(``stage1_target[63:56]``) and gates the kind-3 selection in stage 2. The
+functional loads of the solicitation register move from its output to
+
+    stage1_solicit & ~&stage1_target[63:56]
+
+========================== ============================================= ===========================
+Cell                       Inputs                                        Output
+========================== ============================================= ===========================
+4 ``sg13g2_nand2_1``       target bits 56 and 57, 58 and 59, 60 and 61,  ``stage1_target_pair_0_n``
+                           62 and 63                                     to ``_3_n``
+2 ``sg13g2_nor2_1``        pairs 0 and 1, 2 and 3                        ``stage1_target_half_0``,
+                                                                         ``_1``
+``sg13g2_inv_1``           solicitation register                         ``stage1_solicit_n``
+``sg13g2_a21oi_1``         both halves (A1, A2), ``stage1_solicit_n``    ``stage1_solicit_checked``
+                           (B1)
+========================== ============================================= ===========================
+
+The stage-1 registers are ``sg13g2_sdfrbpq_1``, which have no inverted output,
+so an inverter supplies the inverted solicitation bit and the change takes
+eight cells (X6). That is more than one top cluster holds. Bits 56 to 60 lie
+near y = 880 um in the west strip and bits 61 to 63 and the solicitation
+register near y = 1,120 to 1,245 um (24-port top), so the change takes the two
+NAND2 and one NOR2 of cluster ``t00_02`` and the rest from ``t00_03``, except
+at the 8-port top, where the inverter nearest the register is that of
+``t00_04``. Each spare is the free one of its kind nearest the cells that it
+joins.
+
+Only the functional loads move. The solicitation register also feeds the scan
+input of the next flip-flop in its chain, and that load stays on the
+register's own net, so shift is unchanged (X5).
+
+Timing
+~~~~~~
+
+Before the spares were chosen, the paths from the nine registers were timed
+flat at both tops, in every mode, at slow and fast, one corner in a session.
+On release 2.1 the solicitation register had +3.43 ns of setup at slow in
+``func`` (+4.96 ns at the 8-port top) and the target bits at least +6.1 ns, so
+by the reach rule of the spares (0.1 ns plus 0.002 ns a um) every spare within
+1,600 um would do. The hold paths from these registers end at scan inputs,
+and the change only lengthens functional paths. The routed change is timed in
+the same way and checked for slew, load and antennas by the flow and by
+sign-off (run record Release 2.2 change).
+
+Base and flow
+~~~~~~~~~~~~~
+
+The layout inputs have not changed since release 2.1. Every layout stage of
+the top runs in ``build/TOP-base`` from release 2.1's RTL, which the flow
+takes from that release's commit (and fails if the commit is missing from the
+checkout), with the present scripts. A clean rebuild of release 2.1 at its
+commit gave final DEFs equal to the release build's, and their SHA-256 are
+committed with the script that makes them. The base's final DEF and each
+slice's must equal them, or the build stops (X1).
+
+The change stage then applies the committed netlist edit, which finds every
+object by query so that one script serves both tops, to the base's routed
+database. It routes the changed nets in place and fails on a cell added,
+removed or moved, and on a router or antenna violation. Its result is this
+release's top in ``build/TOP``, which every later step reads: views, drop,
+hand-off, the project's own checks and sign-off. Each top's sign-off
+configuration names this release's RTL, takes the netlist synthesized from it
+as ``files.synth``, and holds ``[frozen]`` with the base's DEF as its start,
+keeping ports, base layers, pins and outline, with Metal1 to Metal5 and their
+vias as the changed layers. The nets of the change, the tie nets that the used
+spares leave, and the nets that the router rewires besides them are listed
+under ``except`` with their reason (X2, X7). The project's equivalence job
+proves each changed top equal to this release's RTL and fails against release
+2.1's. Scan shift and scan capture run on the changed netlists, with the
+resynthesized netlist as the capture reference (X5). The spare report counts
+the spares that the change lists as used and keeps every check on the others.
+
+Verification
+~~~~~~~~~~~~
+
+The specification, model, bench and RTL changed in one commit. At each tag
+count (none, one and two VLAN tags) the bench offers solicitations whose first
+target byte is 0xFF, each value with exactly one bit cleared and 0x00, with
+the other target bytes random, and checks kind and key: kind 1 with key zero
+for 0xFF, kind 3 with the target's upper 64 bits for every other value (X4).
+The bench was first seen failing on release 2.1's RTL (run record Target check
+1). Every target of the requirements is measured again on the changed tops,
+and all four levels are signed off with ``--release``.
+
 Sign-off
 --------
 

@@ -152,4 +152,9 @@ eco-paths: $(TOP_BUILD)/final.spef $(TOP_BASE)/final.odb
 	done > $(ECO_PATH_BUILD)/summary.txt; \
 	awk '{sub(/:$$/, "", $$5); sub(/,$$/, "", $$10); key = $$1 " " $$2 " " $$3 " " $$4; if (!(key in worst) || $$7 < worst[key]) {worst[key] = $$7; at[key] = $$5 " to " $$10}} \
 	  END {for (key in worst) print key, worst[key], at[key]}' $(ECO_PATH_BUILD)/summary.txt | sort | tee $(ECO_PATH_BUILD)/worst.txt; \
+	echo "worst slack at the stage-2 register:"; \
+	for report in $(ECO_PATH_BUILD)/*.rpt; do \
+	  awk '$$6 ~ /u_stage2/ {key = $$1 " " $$2 " " $$3; if (!(key in worst) || $$5 < worst[key]) {worst[key] = $$5; at[key] = $$4 " to " $$6}} \
+	    END {for (key in worst) print key, worst[key], at[key]}' $$report | sed "s/^/$$(basename $$report | cut -d. -f1) /"; \
+	done | sort | tee $(ECO_PATH_BUILD)/worst-stage2.txt; \
 	exit $$status
