@@ -10,7 +10,7 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit 0661c9e, which is release 2.1. The notes describe the
+clean build of commit 0c19666, which is release 2.2. The notes describe the
 24-port block, and the section 8-port variant gives what differs in
 ``kelpfish_lpm8``. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
@@ -19,7 +19,7 @@ folder and names that build in its caption.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of 0661c9e
+.. list-table:: Outline of the final layout, build of 0c19666
    :header-rows: 1
 
    * - Item
@@ -45,7 +45,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0661c9e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0c19666
    :header-rows: 1
 
    * - Side
@@ -206,7 +206,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
 0.158 ns (``func``) and 0.102 ns (``shift``, ``capture``) at ``ring_in_data[3]``
 (Own checks 5).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0661c9e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0c19666
    :header-rows: 1
 
    * - Port
@@ -218,7 +218,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.661 (slow)
+     - 2.662 (slow)
      - 0.165 (fast)
      - 416 of 640
    * - ``hdr_port``
@@ -230,7 +230,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.764 (slow)
+     - 2.765 (slow)
      - 0.125 (fast)
      - 16 of 16
    * - ``hdr_valid``
@@ -242,7 +242,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.712 (slow)
+     - 1.713 (slow)
      - 0.259 (fast)
      - 1 of 1
    * - ``ring_in_data``
@@ -254,19 +254,19 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.654 (slow)
-     - 0.156 (fast)
+     - 20.657 (slow)
+     - 0.155 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.568 (slow)
-     - 0.180 (fast)
+     - 20.571 (slow)
+     - 0.179 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.612 (slow)
+     - 6.611 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
@@ -284,7 +284,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.869 (slow)
+     - 1.891 (slow)
      - 0.275 (fast)
      - 12 of 12
    * - ``test_mode``
@@ -296,7 +296,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.615 (slow)
+     - 2.614 (slow)
      - 0.307 (fast)
      - 1 of 1
    * - ``res_data``
@@ -314,26 +314,26 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.889 (slow)
+     - 2.888 (slow)
      - 0.258 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
      - 19.643 (slow)
-     - 0.252 (fast)
+     - 0.254 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.224 (slow)
-     - 0.411 (fast)
+     - 20.220 (slow)
+     - 0.412 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.130 (slow)
-     - 0.439 (fast)
+     - 20.127 (slow)
+     - 0.440 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -342,7 +342,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0661c9e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0c19666
    :header-rows: 1
 
    * - Port
@@ -361,19 +361,19 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 34.980 (slow)
-     - 0.154 (fast)
+     - 0.153 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 34.758 (slow)
-     - 0.128 (fast)
+     - 0.127 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 33.673 (slow)
-     - 0.265 (fast)
+     - 0.264 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
@@ -396,14 +396,14 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.586 (slow)
-     - 0.079 (fast)
+     - 20.589 (slow)
+     - 0.078 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.501 (slow)
-     - 0.102 (fast)
+     - 20.503 (slow)
+     - 0.101 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -426,8 +426,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.062 (slow)
-     - 0.277 (fast)
+     - 27.084 (slow)
+     - 0.278 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -439,7 +439,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      - output
      - output delay 0.0 to 4.0 ns on clk
      - 34.621 (slow)
-     - 0.304 (fast)
+     - 0.305 (fast)
      - 1 of 1
    * - ``res_data``
      - output
@@ -463,28 +463,28 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      - output
      - output delay 0.0 to 18.0 ns on clk
      - 19.577 (slow)
-     - 0.275 (fast)
+     - 0.276 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.157 (slow)
-     - 0.433 (fast)
+     - 20.154 (slow)
+     - 0.434 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.064 (slow)
-     - 0.461 (fast)
+     - 20.061 (slow)
+     - 0.462 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.542 (slow)
+     - 26.546 (slow)
      - 0.483 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0661c9e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0c19666
    :header-rows: 1
 
    * - Port
@@ -503,19 +503,19 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 34.980 (slow)
-     - 0.154 (fast)
+     - 0.153 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 34.758 (slow)
-     - 0.128 (fast)
+     - 0.127 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 33.673 (slow)
-     - 0.265 (fast)
+     - 0.264 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
@@ -538,14 +538,14 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.586 (slow)
-     - 0.079 (fast)
+     - 20.589 (slow)
+     - 0.078 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.501 (slow)
-     - 0.102 (fast)
+     - 20.503 (slow)
+     - 0.101 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -568,8 +568,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.062 (slow)
-     - 0.277 (fast)
+     - 27.084 (slow)
+     - 0.278 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -581,7 +581,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      - output
      - output delay 0.0 to 4.0 ns on clk
      - 34.621 (slow)
-     - 0.304 (fast)
+     - 0.305 (fast)
      - 1 of 1
    * - ``res_data``
      - output
@@ -598,35 +598,35 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.895 (slow)
+     - 34.896 (slow)
      - 0.256 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
      - 19.577 (slow)
-     - 0.275 (fast)
+     - 0.276 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.157 (slow)
-     - 0.433 (fast)
+     - 20.154 (slow)
+     - 0.434 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.064 (slow)
-     - 0.461 (fast)
+     - 20.061 (slow)
+     - 0.462 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.542 (slow)
+     - 26.546 (slow)
      - 0.483 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0661c9e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0c19666
    :header-rows: 1
 
    * - Mode
@@ -637,7 +637,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - func
      - slow
      - clk
-     - ``u_spine_pipe.slice_key_word[204]$_DFFE_PP_/CLK``
+     - ``u_spine_pipe.slice_key_word[202]$_DFFE_PP_/CLK``
      - 2.830
    * - func
      - slow
@@ -647,8 +647,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - func
      - fast
      - clk
-     - ``u_hdr_in.u_skid.out_data[79]$_DFFE_PP_/CLK``
-     - 1.162
+     - ``spare_t09_02_sdfrbp_1_1/CLK``
+     - 1.163
    * - func
      - fast
      - ring_clk
@@ -657,22 +657,22 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.res_word[65]$_DFFE_PP_/CLK``
-     - 2.836
+     - ``u_spine_pipe.slice_key_word[226]$_DFFE_PP_/CLK``
+     - 2.837
    * - shift
      - fast
      - clk
-     - ``u_spine_pipe.miss_word_mid[11]$_DFFE_PP_/CLK``
+     - ``u_collect.g_slice_buffer[2].u_buffer.entry[75]$_DFFE_PP_/CLK``
      - 1.165
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.res_word[65]$_DFFE_PP_/CLK``
-     - 2.836
+     - ``u_spine_pipe.slice_key_word[226]$_DFFE_PP_/CLK``
+     - 2.837
    * - capture
      - fast
      - clk
-     - ``u_spine_pipe.miss_word_mid[11]$_DFFE_PP_/CLK``
+     - ``u_collect.g_slice_buffer[2].u_buffer.entry[75]$_DFFE_PP_/CLK``
      - 1.165
 
 Clocks
@@ -690,7 +690,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0661c9e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0c19666
    :header-rows: 1
 
    * - Mode
@@ -701,38 +701,38 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.375 to 3.056
+     - 2.376 to 3.057
      - 2.355 to 2.780
      - 0.454
      - 21849
    * - func
      - fast
-     - 1.030 to 1.291
-     - 1.030 to 1.281
+     - 1.031 to 1.291
+     - 1.030 to 1.282
      - 0.153
      - 21849
    * - shift
      - slow
-     - 2.375 to 3.056
+     - 2.376 to 3.057
      - 2.355 to 2.780
      - 0.454
      - 22396
    * - shift
      - fast
-     - 1.030 to 1.291
-     - 1.030 to 1.281
+     - 1.031 to 1.291
+     - 1.030 to 1.282
      - 0.153
      - 22396
    * - capture
      - slow
-     - 2.375 to 3.056
+     - 2.376 to 3.057
      - 2.355 to 2.780
      - 0.454
      - 22396
    * - capture
      - fast
-     - 1.030 to 1.291
-     - 1.030 to 1.281
+     - 1.031 to 1.291
+     - 1.030 to 1.282
      - 0.153
      - 22396
 
@@ -743,7 +743,7 @@ The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0661c9e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0c19666
    :header-rows: 1
 
    * - Mode
@@ -765,22 +765,22 @@ register of the port budget section.
      - slow
      - ``clk`` through the ring clock mux
      - 547
-     - 2.562 to 2.937
+     - 2.563 to 2.938
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 547
-     - 1.101 to 1.260
+     - 1.101 to 1.261
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 547
-     - 2.562 to 2.937
+     - 2.563 to 2.938
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 547
-     - 1.101 to 1.260
+     - 1.101 to 1.261
 
 Supply
 ------
@@ -793,7 +793,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of 0661c9e
+.. list-table:: Supply taps, build of 0c19666
    :header-rows: 1
 
    * - Rail
@@ -835,7 +835,7 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 0661c9e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 0c19666
    :header-rows: 1
 
    * - Part
@@ -860,7 +860,7 @@ with the standard cells and the SRAMs of every slice copy.
      - 56.62
      - 11.38
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 0661c9e
+.. list-table:: Supply current of each rail at 1.20 V, build of 0c19666
    :header-rows: 1
 
    * - Load
@@ -881,7 +881,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0661c9e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0c19666
    :header-rows: 1
 
    * - Rail
@@ -901,17 +901,17 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - 9.02 (0.752%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of 0661c9e.
+at its supply pins. The drop check wrote them on the build of 0c19666.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of 0661c9e
+   ``VDD`` drop at full load, build of 0c19666
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of 0661c9e
+   ``VSS`` drop at full load, build of 0c19666
 
 Power
 -----
@@ -929,7 +929,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0661c9e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0c19666
    :header-rows: 1
 
    * - Run
@@ -940,7 +940,7 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 45.22
+     - 45.23
      -
      -
      - 11.39
@@ -957,7 +957,7 @@ other than typical are not weighed.
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 0661c9e
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 0c19666
    :header-rows: 1
 
    * - Run
@@ -973,7 +973,7 @@ other than typical are not weighed.
      - 11.60
      - 1.61
      - 0.44
-     - 45.22
+     - 45.23
    * - ``quarter``
      - 7.32
      - 9.21
@@ -982,7 +982,7 @@ other than typical are not weighed.
      - 0.02
      - 16.60
    * - ``idle``
-     - 2.69
+     - 2.70
      - 0.02
      - 0.02
      - 0.02
@@ -1113,12 +1113,12 @@ while ``clk`` is low and adds no shift cycle. Between branches of one tree the
 shift relies on the hold repair of the layout. The order of each chain is
 listed with the layout of its level (``build/<level>/chains.txt``). The
 project's scan check shifted every bit of every chain through the final
-netlists of the build of 0661c9e with none wrong, and the capture check loaded
+netlists of the build of 0c19666 with none wrong, and the capture check loaded
 256 random states a level through the chains, captured once with random
 inputs, and found every unloaded bit equal to the synthesized netlist clocked
-from the same state (Own checks 5 and 7).
+from the same state (Own checks 5, 7 and 8).
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0661c9e
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0c19666
    :header-rows: 1
 
    * - Pins
@@ -1203,7 +1203,7 @@ top, and on the output of the ring clock mux in the ring cluster. No spare is
 in a scan chain. Combinational spares, tie cells and tie nets are dont_touch, so
 a change that uses them must lift that on the cells and nets that it touches.
 
-.. list-table:: Spare cells by kind, build of 0661c9e
+.. list-table:: Spare cells by kind, build of 0c19666
    :header-rows: 1
 
    * - Cell
@@ -1246,7 +1246,7 @@ a change that uses them must lift that on the cells and nets that it touches.
      - 170 (34, 136)
      - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0661c9e
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0c19666
    :header-rows: 1
 
    * - Level
@@ -1280,7 +1280,7 @@ a change that uses them must lift that on the cells and nets that it touches.
      - ``ring``
      - (1026, 1070) um
 
-.. list-table:: Decap cells, build of 0661c9e
+.. list-table:: Decap cells, build of 0c19666
    :header-rows: 1
 
    * - Level
@@ -1413,8 +1413,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-8.16 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-6.13 ns for ``clk`` there (layouts of the build of 0661c9e).
+8.17 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+6.13 ns for ``clk`` there (layouts of the build of 0c19666).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
@@ -1452,7 +1452,7 @@ release build and name it in their captions. The sections above, on resets,
 table loading, BIST sequences, test and the timing views by mode, hold for the
 variant unchanged.
 
-.. list-table:: Outline of the final layout, build of 0661c9e
+.. list-table:: Outline of the final layout, build of 0c19666
    :header-rows: 1
 
    * - Item
@@ -1468,7 +1468,7 @@ variant unchanged.
    * - ``g_slice[3].u_slice``
      - lower left corner at (1579.44, 34.02) um, R180
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0661c9e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0c19666
    :header-rows: 1
 
    * - Side
@@ -1592,7 +1592,7 @@ variant unchanged.
      - Metal2
      - 1567.68
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0661c9e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0c19666
    :header-rows: 1
 
    * - Port
@@ -1604,7 +1604,7 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.879 (slow)
+     - 2.880 (slow)
      - 0.153 (fast)
      - 416 of 640
    * - ``hdr_port``
@@ -1623,7 +1623,7 @@ variant unchanged.
      - input
      - input delay 0.0 to 3.2 ns on clk
      - 1.614 (slow)
-     - 0.392 (fast)
+     - 0.391 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
@@ -1634,7 +1634,7 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 19.724 (slow)
+     - 19.725 (slow)
      - 0.146 (fast)
      - 16 of 16
    * - ``ring_in_sof``
@@ -1646,7 +1646,7 @@ variant unchanged.
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.732 (slow)
+     - 20.733 (slow)
      - 0.140 (fast)
      - 1 of 1
    * - ``ring_rst_n``
@@ -1670,8 +1670,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.295 (slow)
-     - 0.193 (fast)
+     - 2.296 (slow)
+     - 0.194 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1682,7 +1682,7 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.857 (slow)
+     - 2.856 (slow)
      - 0.262 (fast)
      - 1 of 1
    * - ``res_data``
@@ -1706,7 +1706,7 @@ variant unchanged.
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.370 (slow)
+     - 19.371 (slow)
      - 0.334 (fast)
      - 16 of 16
    * - ``ring_out_sof``
@@ -1728,7 +1728,7 @@ variant unchanged.
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0661c9e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0c19666
    :header-rows: 1
 
    * - Port
@@ -1740,8 +1740,8 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.878 (slow)
-     - 0.154 (fast)
+     - 34.879 (slow)
+     - 0.153 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
@@ -1752,7 +1752,7 @@ variant unchanged.
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.578 (slow)
+     - 34.579 (slow)
      - 0.117 (fast)
      - 16 of 16
    * - ``hdr_valid``
@@ -1776,20 +1776,20 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.630 (slow)
-     - 0.097 (fast)
+     - 19.627 (slow)
+     - 0.098 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.519 (slow)
-     - 0.118 (fast)
+     - 20.516 (slow)
+     - 0.119 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.638 (slow)
-     - 0.090 (fast)
+     - 20.635 (slow)
+     - 0.092 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -1812,8 +1812,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.494 (slow)
-     - 0.194 (fast)
+     - 27.495 (slow)
+     - 0.195 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1824,7 +1824,7 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.858 (slow)
+     - 34.857 (slow)
      - 0.262 (fast)
      - 1 of 1
    * - ``res_data``
@@ -1848,29 +1848,29 @@ variant unchanged.
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.359 (slow)
-     - 0.340 (fast)
+     - 19.362 (slow)
+     - 0.339 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.726 (slow)
-     - 0.290 (fast)
+     - 20.729 (slow)
+     - 0.289 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.166 (slow)
-     - 0.432 (fast)
+     - 20.169 (slow)
+     - 0.431 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
      - 26.585 (slow)
-     - 0.403 (fast)
+     - 0.402 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0661c9e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0c19666
    :header-rows: 1
 
    * - Port
@@ -1882,8 +1882,8 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.878 (slow)
-     - 0.154 (fast)
+     - 34.879 (slow)
+     - 0.153 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
@@ -1894,7 +1894,7 @@ variant unchanged.
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.578 (slow)
+     - 34.579 (slow)
      - 0.117 (fast)
      - 16 of 16
    * - ``hdr_valid``
@@ -1918,20 +1918,20 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.630 (slow)
-     - 0.097 (fast)
+     - 19.627 (slow)
+     - 0.098 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.519 (slow)
-     - 0.118 (fast)
+     - 20.516 (slow)
+     - 0.119 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.638 (slow)
-     - 0.090 (fast)
+     - 20.635 (slow)
+     - 0.092 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -1954,8 +1954,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.494 (slow)
-     - 0.194 (fast)
+     - 27.495 (slow)
+     - 0.195 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1966,7 +1966,7 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.858 (slow)
+     - 34.857 (slow)
      - 0.262 (fast)
      - 1 of 1
    * - ``res_data``
@@ -1990,29 +1990,29 @@ variant unchanged.
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.359 (slow)
-     - 0.340 (fast)
+     - 19.362 (slow)
+     - 0.339 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.726 (slow)
-     - 0.290 (fast)
+     - 20.729 (slow)
+     - 0.289 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.166 (slow)
-     - 0.432 (fast)
+     - 20.169 (slow)
+     - 0.431 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.585 (slow)
-     - 0.403 (fast)
+     - 26.584 (slow)
+     - 0.402 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0661c9e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0c19666
    :header-rows: 1
 
    * - Mode
@@ -2023,45 +2023,45 @@ variant unchanged.
    * - func
      - slow
      - clk
-     - ``u_dispatch.version_count[13]$_DFFE_PP0P_/CLK``
+     - ``u_spine_pipe.res_word[171]$_DFFE_PP_/CLK``
      - 2.518
    * - func
      - slow
      - ring_clk
      - ``u_ring_node.status[50]$_DFFE_PP0P_/CLK``
-     - 1.471
+     - 1.468
    * - func
      - fast
      - clk
-     - ``u_key_extract.stage1_address[14]$_DFFE_PP_/CLK``
+     - ``u_spine_pipe.slice_upd_data[250]$_DFFE_PP_/CLK``
      - 1.043
    * - func
      - fast
      - ring_clk
      - ``u_ring_node.status[31]$_DFFE_PP0P_/CLK``
-     - 0.611
+     - 0.610
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.key_credit_mid[3]$_DFF_PP0_/CLK``
+     - ``u_spine_pipe.res_word[176]$_DFFE_PP_/CLK``
      - 2.519
    * - shift
      - fast
      - clk
-     - ``u_key_extract.u_stage2.out_data[83]$_DFFE_PP_/CLK``
+     - ``u_ring_cdc.holding[0]$_DFFE_PP0P_/CLK``
      - 1.044
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.key_credit_mid[3]$_DFF_PP0_/CLK``
+     - ``u_spine_pipe.res_word[176]$_DFFE_PP_/CLK``
      - 2.519
    * - capture
      - fast
      - clk
-     - ``u_key_extract.u_stage2.out_data[83]$_DFFE_PP_/CLK``
+     - ``u_ring_cdc.holding[0]$_DFFE_PP0P_/CLK``
      - 1.044
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0661c9e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0c19666
    :header-rows: 1
 
    * - Mode
@@ -2072,42 +2072,42 @@ variant unchanged.
      - Sinks
    * - func
      - slow
-     - 2.024 to 2.775
+     - 2.024 to 2.774
      - 1.998 to 2.513
      - 0.567
      - 16633
    * - func
      - fast
-     - 0.865 to 1.173
+     - 0.865 to 1.175
      - 0.865 to 1.071
-     - 0.217
+     - 0.219
      - 16633
    * - shift
      - slow
-     - 2.024 to 2.775
+     - 2.024 to 2.774
      - 1.998 to 2.513
      - 0.567
      - 17180
    * - shift
      - fast
-     - 0.865 to 1.173
+     - 0.865 to 1.175
      - 0.865 to 1.071
-     - 0.217
+     - 0.219
      - 17180
    * - capture
      - slow
-     - 2.024 to 2.775
+     - 2.024 to 2.774
      - 1.998 to 2.513
      - 0.567
      - 17180
    * - capture
      - fast
-     - 0.865 to 1.173
+     - 0.865 to 1.175
      - 0.865 to 1.071
-     - 0.217
+     - 0.219
      - 17180
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0661c9e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0c19666
    :header-rows: 1
 
    * - Mode
@@ -2119,34 +2119,34 @@ variant unchanged.
      - slow
      - ``ring_clk``
      - 547
-     - 1.258 to 1.527
+     - 1.257 to 1.525
    * - func
      - fast
      - ``ring_clk``
      - 547
-     - 0.548 to 0.661
+     - 0.548 to 0.660
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 547
-     - 2.215 to 2.584
+     - 2.213 to 2.582
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 547
-     - 0.957 to 1.112
+     - 0.956 to 1.111
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 547
-     - 2.215 to 2.584
+     - 2.213 to 2.582
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 547
-     - 0.957 to 1.112
+     - 0.956 to 1.111
 
-.. list-table:: Supply taps, build of 0661c9e
+.. list-table:: Supply taps, build of 0c19666
    :header-rows: 1
 
    * - Rail
@@ -2185,14 +2185,14 @@ variant unchanged.
      - 8.00
      - 2212.98 to 2220.98
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 0661c9e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 0c19666
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 13.72
+     - 13.73
      -
    * - ``g_slice[0].u_slice``
      - 9.88
@@ -2207,23 +2207,23 @@ variant unchanged.
      - 0.48
      - 0.01
    * - Block
-     - 36.34
+     - 36.35
      - 3.70
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 0661c9e
+.. list-table:: Supply current of each rail at 1.20 V, build of 0c19666
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 36.34
+     - 36.35
      - 30.3
    * - 1.25 times full load
-     - 45.43
+     - 45.44
      - 37.9
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0661c9e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0c19666
    :header-rows: 1
 
    * - Rail
@@ -2235,14 +2235,14 @@ variant unchanged.
      - 1.40 (0.117%) in ``g_slice[0].u_slice``
      - 2.26 (0.188%)
      - 3.07 (0.256%) in ``g_slice[0].u_slice``
-     - 3.83 (0.320%)
+     - 3.83 (0.319%)
    * - VSS
      - 3.48 (0.290%) in ``g_slice[0].u_slice``
      - 2.52 (0.210%)
      - 5.37 (0.448%) in ``g_slice[0].u_slice``
      - 6.72 (0.560%)
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0661c9e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0c19666
    :header-rows: 1
 
    * - Run
@@ -2253,7 +2253,7 @@ variant unchanged.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 32.63
+     - 32.64
      -
      -
      - 3.70
@@ -2270,7 +2270,7 @@ variant unchanged.
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 0661c9e
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 0c19666
    :header-rows: 1
 
    * - Run
@@ -2286,7 +2286,7 @@ variant unchanged.
      - 6.85
      - 3.91
      - 0.47
-     - 32.63
+     - 32.64
    * - ``quarter``
      - 6.07
      - 5.15
@@ -2302,7 +2302,7 @@ variant unchanged.
      - 0.01
      - 2.66
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0661c9e
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0c19666
    :header-rows: 1
 
    * - Pins
@@ -2359,23 +2359,23 @@ variant unchanged.
      - 1
 
 
-The variant's drop maps, written by the drop check on the build of 0661c9e:
+The variant's drop maps, written by the drop check on the build of 0c19666:
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 0661c9e
+   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 0c19666
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 0661c9e
+   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 0c19666
 
 The variant's spares and decaps follow the same rules. Its slices have fewer
 grid clusters over their narrower logic region and the same six channel
 clusters.
 
-.. list-table:: Spare cells by kind, build of 0661c9e
+.. list-table:: Spare cells by kind, build of 0c19666
    :header-rows: 1
 
    * - Cell
@@ -2418,7 +2418,7 @@ clusters.
      - 100 (20, 80)
      - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0661c9e
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0c19666
    :header-rows: 1
 
    * - Level
@@ -2452,7 +2452,7 @@ clusters.
      - ``ring``
      - (703, 1078) um
 
-.. list-table:: Decap cells, build of 0661c9e
+.. list-table:: Decap cells, build of 0c19666
    :header-rows: 1
 
    * - Level
@@ -2477,6 +2477,16 @@ clusters.
 
 Status
 ------
+
+Release 2.2 (commit 0c19666) is signed off for both products. It changes the
+key kinds only (a solicitation of a multicast target is kind 1, Kelpfish-LPM
+interface, Key kinds), as a metal-only change with spare cells on release
+2.1's base layers at both tops, whose ports, pins, outline, cells, power grid
+and timing views keep their form. The slices are release 2.1's. All four
+levels give ``SIGNOFF PASS`` in the record and release runs on the clean build
+of the release, both tops with the sign-off command's ``frozen`` check against
+release 2.1's layout, and the project's own checks pass on the same layouts
+(Release 2.2, Own checks 8).
 
 Release 2.1 (commit 0661c9e) is signed off for both products, with spare
 cells and decaps at all four levels. All four levels give ``SIGNOFF PASS`` in
