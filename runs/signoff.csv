@@ -12,14 +12,14 @@ kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
 kelpfish_lpm,excepted_endpoints,2594
 kelpfish_lpm,exceptions,15
-kelpfish_lpm,hold_slack_ns,0.075278
+kelpfish_lpm,hold_slack_ns,0.075234
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,76.6025
-kelpfish_lpm,setup_slack_ns,1.67977
-kelpfish_lpm,synth_cells,13502
+kelpfish_lpm,power_mw,76.6053
+kelpfish_lpm,setup_slack_ns,1.67969
+kelpfish_lpm,synth_cells,13517
 kelpfish_lpm,timed_endpoints,37919
-kelpfish_lpm,wire_length_um,2.19406e+06
+kelpfish_lpm,wire_length_um,2.19526e+06
 kelpfish_lpm8,bench_cycles,25960
 kelpfish_lpm8,bench_idle_end_ns,205765
 kelpfish_lpm8,bench_idle_start_ns,161765
@@ -33,14 +33,14 @@ kelpfish_lpm8,core_area_um2,6.77749e+06
 kelpfish_lpm8,die_area_um2,6.99039e+06
 kelpfish_lpm8,excepted_endpoints,2592
 kelpfish_lpm8,exceptions,15
-kelpfish_lpm8,hold_slack_ns,0.084765
+kelpfish_lpm8,hold_slack_ns,0.08438
 kelpfish_lpm8,max_delays_ns,8
 kelpfish_lpm8,period_ns,8
-kelpfish_lpm8,power_mw,43.0812
-kelpfish_lpm8,setup_slack_ns,0.927523
-kelpfish_lpm8,synth_cells,13410
+kelpfish_lpm8,power_mw,43.0843
+kelpfish_lpm8,setup_slack_ns,0.941681
+kelpfish_lpm8,synth_cells,13434
 kelpfish_lpm8,timed_endpoints,37919
-kelpfish_lpm8,wire_length_um,2.10111e+06
+kelpfish_lpm8,wire_length_um,2.10219e+06
 lpm_slice,bench_cycles,25975
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
