@@ -55,3 +55,9 @@ release-4,kelpfish_lpm8,0661c9e,final,0.928,0.000,0.085,0,0,499840,"release 2.1 
 power-3,kelpfish_lpm,0661c9e,final,,,,,,,"full load 45.22 mW against 42.04 mW in release 2.0: clock tree +2.38 mW (slice trunk left at buf_16 with the retune undone, spare branches), spare flop clock pins +0.51 mW, hold and delay cells +0.09 mW, decap leakage +0.04 mW"
 target-check-1,kelpfish_lpm,08a500e,rtl,,,,,,,"keys run with solicitations of first target byte 0xFF, single-bit clears and 0x00 at 0-2 tags: passes on 08a500e in both products, fails on release 2.1 key extraction at the three 0xFF headers; 28 of 28 hand mutants of the new condition caught"
 own-checks-8,kelpfish_lpm,0c19666,final,0.413,0.000,0.082,0,0,,"release 2.2 build: base and slice DEFs equal release 2.1, every own check of both products on the changed tops passed; spares used 8 of 261 at each top; keys fails on the base top netlist flat at the 0xFF headers"
+release22-change,kelpfish_lpm,f8daaa4,final,1.721,0.000,0.082,0,0,,"metal-only change on release 2.1's base: 8 spares, 22 nets changed, 5 other nets rewired, 0 cells added or moved; changed paths func slow setup 3.429 -> 2.393 ns"
+release22-change,kelpfish_lpm8,f8daaa4,final,1.408,0.000,0.080,0,0,,"metal-only change on release 2.1's base: 8 spares, 23 nets changed, 9 other nets rewired, 0 cells added or moved; changed paths func slow setup 4.960 -> 3.466 ns"
+release-5,lpm_slice,0c19666,final,0.385,0.000,0.039,0,0,455413,"release 2.2, slice equal to release 2.1: signoff --release PASS"
+release-5,kelpfish_lpm,0c19666,final,1.680,0.000,0.075,0,0,499276,"release 2.2, metal-only change on release 2.1's top: signoff --release PASS with frozen"
+release-5,lpm_slice8,0c19666,final,0.456,0.000,0.075,0,0,296125,"release 2.2, slice equal to release 2.1: signoff --release PASS"
+release-5,kelpfish_lpm8,0c19666,final,0.942,0.000,0.084,0,0,499840,"release 2.2, metal-only change on release 2.1's top: signoff --release PASS with frozen"
