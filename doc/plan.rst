@@ -1018,9 +1018,9 @@ Timing
 Before the spares were chosen, the paths from the nine registers were timed
 flat at both tops, in every mode, at slow and fast, one corner in a session.
 On release 2.1 the solicitation register had +3.43 ns of setup at slow in
-``func`` (+4.96 ns at the 8-port top) and the target bits at least +6.1 ns, so
-by the reach rule of the spares (0.1 ns plus 0.002 ns a um) every spare within
-1,600 um would do. The hold paths from these registers end at scan inputs,
+``func`` (+4.96 ns at the 8-port top) and the target bits at least +6.1 ns
+(+5.8 ns), so by the reach rule of the spares (0.1 ns plus 0.002 ns a um)
+every spare within 1,600 um would do. The hold paths from these registers end at scan inputs,
 and the change only lengthens functional paths. The routed change is timed in
 the same way and checked for slew, load and antennas by the flow and by
 sign-off (run record Release 2.2 change).
