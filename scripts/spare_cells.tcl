@@ -3,7 +3,8 @@
 # spare_clock (the domain's clock port). Optional: spare_domain_clusters, a
 # list of {name anchor_pattern clock_cell_pattern mix} for clusters on another
 # clock, placed at the centre of the anchor's cells and clocked from the output
-# of the clock cell.
+# of the clock cell. spare_gate_limit is the most spare clock gates that the
+# level takes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -199,6 +200,166 @@ proc spare_clock_net {clock} {
   return $net
 }
 
+# spare clock gates
+# The flops of neighbouring clusters share a clock gate whose enable is tied
+# low, so that they take no clock until a change moves the enable to its logic.
+# The gate is a sink of the tree, so its flops are balanced before any change
+# uses them. Channel and domain clusters keep a gate of their own on the clock
+# that their flops took before, and the clusters of the logic are drawn into
+# the remaining gates by distance.
+proc spare_flop_count {mix} {
+  set count 0
+  foreach {master_name number} $mix {
+    if {[string match {*df*} $master_name]} {
+      incr count $number
+    }
+  }
+  return $count
+}
+
+set fixed_groups {}
+set logic_clusters {}
+set logic_flops 0
+foreach cluster $clusters {
+  lassign $cluster name x y mix clock group
+  if {[spare_flop_count $mix] == 0} continue
+  if {[lindex $clock 0] eq "port"} {
+    lappend logic_clusters $cluster
+    incr logic_flops [spare_flop_count $mix]
+  } elseif {[string match {c*_middle} $name]} {
+    lappend fixed_groups [list [regsub {_middle$} $name ""] $x $y $clock $group]
+  } elseif {[lindex $clock 0] eq "net"} {
+    lappend fixed_groups [list $name $x $y $clock $group]
+  }
+}
+set logic_gates [expr {min($spare_gate_limit - [llength $fixed_groups], max(1, ($logic_flops + 7) / 8))}]
+if {$logic_gates < 1 && [llength $logic_clusters]} {
+  error "spare cells: $spare_gate_limit gates leave none for the logic clusters"
+}
+
+# k-means on the logic clusters, started from clusters spread along x
+set sorted [lsort -real -index 1 $logic_clusters]
+set centres {}
+for {set index 0} {$index < $logic_gates} {incr index} {
+  set pick [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $logic_gates)}]]
+  lappend centres [list [lindex $pick 1] [lindex $pick 2]]
+}
+set assignment {}
+for {set round 0} {$round < 50} {incr round} {
+  set next {}
+  foreach cluster $logic_clusters {
+    lassign $cluster name x y
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach centre $centres {
+      lassign $centre centre_x centre_y
+      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend next $best
+  }
+  if {$next eq $assignment} break
+  set assignment $next
+  set sums [lrepeat $logic_gates {0.0 0.0 0}]
+  foreach cluster $logic_clusters index $assignment {
+    lassign [lindex $sums $index] sum_x sum_y count
+    lset sums $index [list [expr {$sum_x + [lindex $cluster 1]}] [expr {$sum_y + [lindex $cluster 2]}] [incr count]]
+  }
+  set index 0
+  foreach sum $sums {
+    lassign $sum sum_x sum_y count
+    if {$count} {
+      lset centres $index [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    incr index
+  }
+}
+
+# gates, their ties and clocks
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+  error "spare cells: no scan_en net for the spare clock gates"
+}
+set gate_master [spare_master sg13g2_slgcp_1]
+set tie_low_master [spare_master sg13g2_tielo]
+set spare_gate_nets [dict create]
+set gate_places {}
+set index 0
+foreach centre $centres {
+  set members {}
+  foreach cluster $logic_clusters group_index $assignment {
+    if {$group_index == $index} {
+      lappend members [lindex $cluster 0]
+    }
+  }
+  if {[llength $members]} {
+    # the member nearest the centre stands clear of every macro
+    set best {}
+    set best_distance inf
+    foreach cluster $logic_clusters group_index $assignment {
+      if {$group_index != $index} continue
+      set distance [expr {hypot([lindex $cluster 1] - [lindex $centre 0], [lindex $cluster 2] - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best [lrange $cluster 1 2]
+        set best_distance $distance
+      }
+    }
+    lappend gate_places [list $members {*}$best $spare_clock ""]
+  }
+  incr index
+}
+foreach fixed $fixed_groups {
+  lassign $fixed key x y clock group
+  set members {}
+  foreach cluster $clusters {
+    set name [lindex $cluster 0]
+    if {$name eq $key || [string match "${key}_*" $name]} {
+      if {[spare_flop_count [lindex $cluster 3]]} {
+        lappend members $name
+      }
+    }
+  }
+  lappend gate_places [list $members $x $y $clock $group]
+}
+if {[llength $gate_places] > $spare_gate_limit} {
+  error "spare cells: [llength $gate_places] spare clock gates, more than $spare_gate_limit"
+}
+set gate_index 0
+foreach place $gate_places {
+  lassign $place members x y clock group
+  set gate_name [format "%s_g%02d" $spare_prefix $gate_index]
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  set gate [odb::dbInst_create $block $gate_master "${gate_name}_gate"]
+  set tie [odb::dbInst_create $block $tie_low_master "${gate_name}_tielo"]
+  foreach inst [list $gate $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$group ne ""} {
+      $group addInst $inst
+    }
+  }
+  set tie_net [odb::dbNet_create $block "${gate_name}_tielo_net"]
+  [$tie findITerm L_LO] connect $tie_net
+  [$gate findITerm GATE] connect $tie_net
+  [$gate findITerm SCE] connect $scan_enable_net
+  [$gate findITerm CLK] connect [spare_clock_net $clock]
+  set gated_net [odb::dbNet_create $block "${gate_name}_clock"]
+  [$gate findITerm GCLK] connect $gated_net
+  $tie setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  foreach member $members {
+    dict set spare_gate_nets $member $gated_net
+  }
+  puts "spare cells: ${gate_name}_gate clocks [llength $members] clusters ([join $members { }])"
+  incr gate_index
+}
+
 # tie cells
 # Each tie cell drives at most spare_tie_fanout inputs, within the fanout
 # limit of the library.
@@ -249,7 +410,7 @@ foreach cluster $clusters {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$sequential && $pin eq "CLK"} {
-          $iterm connect [spare_clock_net $clock]
+          $iterm connect [dict get $spare_gate_nets $name]
         } elseif {$sequential && $pin eq "RESET_B"} {
           $iterm connect [spare_tie $name hi $x $y $group]
         } else {

@@ -71,6 +71,7 @@ set spare_mix {
 set spare_mouth_mix $spare_mix
 set spare_tie_fanout 8
 set spare_clock {port clk}
+set spare_gate_limit 16
 set spare_domain_clusters {
   {ring u_ring_node.* u_clock_reset.u_ring_clock_mux.* {
     sg13g2_sdfrbp_1 4 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_dlygate4sd3_1 1
@@ -104,8 +105,8 @@ set reset_sync_order {u_core_reset u_crossing_core_reset u_core_reset_ring u_rin
 set cts_cluster_size 8
 set cts_cluster_diameter 100.0
 set cts_max_skew 0.25
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr half
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One

@@ -85,6 +85,9 @@ set spare_mix {
 set spare_mouth_mix [dict replace $spare_mix sg13g2_dlygate4sd3_1 3]
 set spare_tie_fanout 8
 set spare_clock {port clk}
+# Spare flops take no clock until a change uses them. Each spare clock gate
+# costs about 2 uW when closed, so neighbouring clusters share one.
+set spare_gate_limit 8
 # An ECO gate adds about 0.3 ns at the slow corner 100 um from its register
 # and 0.5 ns at 200 um, so a register with a setup slack of s ns can take a
 # spare within (s - 0.1) / 0.002 um.
@@ -109,8 +112,12 @@ set hold_margin 0.1
 set cts_cluster_size 8
 set cts_cluster_diameter 100.0
 set cts_max_skew 0.15
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+# The tree builder puts a root buffer on every gated clock net too, so the roots
+# are sized by their load like the rest of the tree. With sg13g2_buf_16 as the
+# only root cell, each of some 470 gated nets took one, and the buffers drew 2.7
+# times the power of the clock pins that they drive.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr half
 set sram_clock_pins {A_CLK A_BIST_CLK}
 

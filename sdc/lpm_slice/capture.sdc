@@ -17,6 +17,12 @@ set_case_analysis 1 [get_ports test_mode]
 # its enable
 set_case_analysis 0 [get_ports scan_en]
 
+# spare clock gates
+# The spare gates' enables are tied low until a metal-only change takes one
+# over. Taken as unknown here, they keep the spare flops clocked and timed, so
+# that these stay balanced and constrained like the flops that a change uses.
+set_logic_dc [get_pins spare_g*_gate/GATE]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
