@@ -1,4 +1,8 @@
 # Setup and hold are repaired again on the routed and extracted wires.
 set_extraction_rules_file $platform/rcx_patterns.rules
+# The retune on the global routes is undone where their estimate misleads, so
+# the tree is evened out once more on the routed and extracted wires.
+repair_clock_tree -max_skew $cts_max_skew -judge_by skew \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
