@@ -40,5 +40,5 @@ ci:
 
 # what CI builds before it judges each level
 .PHONY: slice-build top-build
-slice-build: slice-final slice-views slice-gds slice-base
+slice-build: slice-final slice-views slice-gds
 top-build: top-final top-gds

@@ -15,7 +15,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 SYNTH_KEEP = bank
 export SLICE_BUILD SLICE_SDC SLICE_NETLIST SLICE_KIT MACRO_LIBERTY SYNTH_KEEP
 
-.PHONY: slice-always slice-base slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds \
+.PHONY: slice-always slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds \
   slice-views slice-hold slice-ir slice-abstract slice-images slice-early slice-flow slice-eq slice-gate slice-signoff
 
 slice-synth: $(SLICE_BUILD)/synth.v
@@ -25,10 +25,6 @@ slice-cts: $(SLICE_BUILD)/cts.odb
 slice-grt: $(SLICE_BUILD)/grt.odb
 slice-route: $(SLICE_BUILD)/route.odb
 slice-final: $(SLICE_BUILD)/final.odb
-
-# The slices of release 2.2 are release 2.1's to the byte.
-slice-base: $(SLICE_BUILD)/final.odb
-	$(PYTHON) scripts/base_hashes.py check --hashes $(BASE_HASHES) --level $(SLICE_NAME) $(SLICE_BUILD)/final.def
 slice-gds: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_BUILD)/VIEWS_READY
 slice-flow: slice-gds slice-views

@@ -1,5 +1,4 @@
 TOP_BUILD = $(BUILD)/$(TOP_NAME)
-TOP_BASE = $(BUILD)/$(TOP_NAME)-base
 TOP_SDC ?= sdc/kelpfish_lpm/func.sdc
 TOP_RTL ?= $(sort $(filter-out rtl/top/kelpfish_lpm.sv rtl/top/kelpfish_lpm8.sv,$(wildcard rtl/top/*.sv rtl/wrap/*.sv)) \
   rtl/top/$(TOP_NAME).sv) rtl/slice/$(SLICE_NAME).sv
@@ -12,136 +11,68 @@ TOP_FLOW = flow/kelpfish_lpm/settings.tcl flow/kelpfish_lpm/load.tcl
 TOP_HOOKS = $(wildcard $(TOOL_HOOKS)/top_*.tcl)
 export TOP_BUILD TOP_SDC SLICE_LEF SLICE_LIB
 
-BASE_HASHES = eco/release22/base.sha256
+.PHONY: top-always top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-ir top-images \
+  top-early top-eq top-gate top-signoff top-abstract top-views check-floorplan check-floorplan-bad
 
-.PHONY: top-always top-base-rtl top-base base-hashes base-hash-bad top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-ir top-images \
-  top-early top-eq top-eq-bad top-gate top-signoff top-abstract top-views check-floorplan check-floorplan-bad
-
-top-synth: $(TOP_BASE)/synth.v $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BASE)/pdn.odb
-top-place: $(TOP_BASE)/place.odb
-top-cts: $(TOP_BASE)/cts.odb
-top-grt: $(TOP_BASE)/grt.odb
-top-route: $(TOP_BASE)/route.odb
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
 
 # A stage runs when the stamp of its inputs differs from the stored one, whatever
 # the dates of the files say. Otherwise only the date of its stamp is renewed, so
 # that the stamps' dates tell how far the last make call went.
 define top_stage
-	@mkdir -p $(@D)
+	@mkdir -p $(TOP_BUILD)
 	@if $(STAMP) check $@.stamp $(2) -- $(TOOL_VERSIONS); then \
 	  echo "$@ is up to date"; touch $@.stamp; \
 	else \
 	  echo "$(1)" && start=$$(date +%s) && \
-	  $(1) > $(@D)/$(3).log 2>&1 || { tail -20 $(@D)/$(3).log; exit 1; }; \
-	  echo "$(3): $$(( $$(date +%s) - start )) s" | tee $(@D)/$(3).time; \
+	  $(1) > $(TOP_BUILD)/$(3).log 2>&1 || { tail -20 $(TOP_BUILD)/$(3).log; exit 1; }; \
+	  echo "$(3): $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/$(3).time; \
 	  $(STAMP) save $@.stamp $(2) -- $(TOOL_VERSIONS); \
 	fi
 endef
-
-# Release 2.2 is a metal-only change on the base layers of release 2.1. Every
-# layout stage of the top runs in the base folder from release 2.1's RTL, taken
-# from that release's commit, and the change stage then makes this release's
-# top from the base's routed database (see "Release 2.2" in the plan).
-BASE_RELEASE = 0661c9e8dd813776bcc22b246f06f89f1cf41737
-BASE_RTL = $(BUILD)/base-rtl$(PRODUCT)
-BASE_TOP_RTL = $(addprefix $(BASE_RTL)/,$(TOP_RTL))
-BASE_TOP_INCLUDES = $(addprefix $(BASE_RTL)/,$(TOP_INCLUDES))
-TOP_CHANGE ?= eco/release22/change.tcl
-
-# The base RTL is taken again whenever the extracted tree differs from the
-# commit's, so that an edit in the build folder cannot reach the base.
-top-base-rtl:
-	@git cat-file -e $(BASE_RELEASE)^{commit} 2>/dev/null || \
-	  { echo "top-base-rtl: release 2.1's commit $(BASE_RELEASE) is not in this checkout, so the base layers cannot be rebuilt; clone with the full history"; exit 1; }
-	@mkdir -p $(BASE_RTL)
-	@git archive $(BASE_RELEASE) rtl > $(BASE_RTL).tar.new
-	@if cmp -s $(BASE_RTL).tar.new $(BASE_RTL).tar && git archive $(BASE_RELEASE) rtl | tar -d -C $(BASE_RTL) > /dev/null 2>&1; then \
-	  rm $(BASE_RTL).tar.new; \
-	else \
-	  rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL) && tar -x -C $(BASE_RTL) -f $(BASE_RTL).tar.new && mv $(BASE_RTL).tar.new $(BASE_RTL).tar && \
-	  echo "top-base-rtl: rtl/ of $(BASE_RELEASE) taken into $(BASE_RTL)"; \
-	fi
 
 # The slices are black boxes in synthesis. Their ports face registers on both
 # sides, and the layout times them by their views. Synthesis once read the
 # slice view when it existed, so a parallel make, which reached the top before
 # the slice views, gave another netlist than a serial one.
-$(TOP_BASE)/synth.v: $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-base-rtl top-always
-	$(call top_stage,SLICE_LIB= $(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BASE) $(TOP_SDC) $(BASE_TOP_RTL),$(BASE_TOP_RTL) $(BASE_TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT),synth)
-
-# The floorplan waits for every view of the slice, whose timing views its
-# stamp includes, so that a parallel make cannot stamp it with only some.
-$(TOP_BASE)/floorplan.odb: $(TOP_BASE)/synth.v $(SLICE_BUILD)/VIEWS_READY flow/kelpfish_lpm/floorplan.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BASE)/synth.v $(SLICE_LEF) $(SLICE_VIEWS) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
-
-$(TOP_BASE)/scan_swap.odb: $(TOP_BASE)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/scan_swap.tcl,$(TOP_BASE)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl $(TOP_FLOW),scan_swap)
-
-$(TOP_BASE)/pdn.odb: $(TOP_BASE)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/pdn.tcl,$(TOP_BASE)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl $(TOP_FLOW) $(TOP_HOOKS),pdn)
-
-$(TOP_BASE)/place.odb: $(TOP_BASE)/pdn.odb flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/place.tcl,$(TOP_BASE)/pdn.odb $(TOP_SDC) flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl $(TOP_FLOW) $(TOP_HOOKS),place)
-
-# The clock tree balances the top against the slices' own trees, which it reads
-# from their views and from the arrivals of the routed slice.
-$(TOP_BASE)/cts.odb: $(TOP_BASE)/place.odb flow/kelpfish_lpm/cts.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/cts.tcl,$(TOP_BASE)/place.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc $(SLICE_BUILD)/final.arrivals.rpt flow/kelpfish_lpm/cts.tcl $(TOP_FLOW) $(TOP_HOOKS),cts)
-
-$(TOP_BASE)/grt.odb: $(TOP_BASE)/cts.odb flow/kelpfish_lpm/grt.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/grt.tcl,$(TOP_BASE)/cts.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc flow/kelpfish_lpm/grt.tcl $(TOP_FLOW) $(TOP_HOOKS),grt)
-
-# The detailed router runs on more threads than the other stages.
-TOP_ROUTE_THREADS ?= 8
-$(TOP_BASE)/route.odb: $(TOP_BASE)/grt.odb flow/kelpfish_lpm/route.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(call PNR_RUN_ON,$(TOP_ROUTE_THREADS)) flow/kelpfish_lpm/route.tcl,$(TOP_BASE)/grt.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc flow/kelpfish_lpm/route.tcl $(TOP_FLOW) $(TOP_HOOKS),route)
-
-$(TOP_BASE)/final.odb: $(TOP_BASE)/route.odb flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BASE)/route.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl $(TOP_FLOW) $(TOP_HOOKS),final)
-
-# The base must be release 2.1's routed top to the byte.
-top-base: $(TOP_BASE)/final.odb
-	$(PYTHON) scripts/base_hashes.py check --hashes $(BASE_HASHES) --level $(TOP_NAME) $(TOP_BASE)/final.def
-
-# hashes of release 2.1's final DEFs, from a clean checkout of its commit with
-# an empty build folder (the committed file is this target's output)
-BASE_REBUILD ?= $(BUILD)/base-rebuild
-base-hashes:
-	$(PYTHON) scripts/base_hashes.py write --release $(BASE_RELEASE) --rebuild $(BASE_REBUILD) --hashes $(BASE_HASHES)
-
-# The base's DEF with one placed cell moved by a site must fail the comparison.
-base-hash-bad: $(TOP_BASE)/final.odb
-	@mkdir -p $(TOP_BASE)/bad
-	@perl -pe 'if (!$$done && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 480)/e) { $$done = 1 }' $(TOP_BASE)/final.def > $(TOP_BASE)/bad/final.def
-	@if $(PYTHON) scripts/base_hashes.py check --hashes $(BASE_HASHES) --level $(TOP_NAME) $(TOP_BASE)/bad/final.def \
-	    > $(TOP_BASE)/bad/check.log 2>&1; then \
-	  echo "base-hash-bad: a moved cell passed"; exit 1; \
-	else \
-	  echo "base-hash-bad: failed as it should: $$(grep -m1 FAIL $(TOP_BASE)/bad/check.log)"; \
-	fi
-
-# this release's top
-# The change stage edits the base's routed netlist with the change script,
-# routes the changed nets in place and fails on any cell added, removed or
-# moved. The netlist synthesized from this release's RTL is the reference of
-# the equivalence and scan checks, and the chains are the base's.
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
 	$(call top_stage,SLICE_LIB= $(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT),synth)
 
-TOP_CHANGE_THREADS ?= 8
-$(TOP_BUILD)/final.odb: $(TOP_BASE)/final.odb $(TOP_CHANGE) scripts/eco_stage.tcl top-base top-always
-	$(call top_stage,ECO_FLOW=flow/kelpfish_lpm ECO_BASE=$(TOP_BASE)/final.odb ECO_BUILD=$(TOP_BUILD) ECO_CHANGE=$(TOP_CHANGE) \
-	  ECO_ROUTE_THREADS=$(TOP_CHANGE_THREADS) $(PNR_RUN) scripts/eco_stage.tcl,$(TOP_BASE)/final.def $(TOP_CHANGE) scripts/eco_stage.tcl $(TOP_FLOW),change)
-	@grep -E '^eco: ' $(TOP_BUILD)/change.log | grep -v -E 'dont_touch|joined to|cut from' || true
+# The floorplan waits for every view of the slice, whose timing views its
+# stamp includes, so that a parallel make cannot stamp it with only some.
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_BUILD)/VIEWS_READY flow/kelpfish_lpm/floorplan.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/floorplan.tcl,$(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_VIEWS) $(TOP_SDC) flow/kelpfish_lpm/floorplan.tcl $(TOP_FLOW) $(TOP_HOOKS),floorplan)
 
-$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/change_report.tcl flow/kelpfish_lpm/final_report.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/change_report.tcl,$(TOP_BUILD)/final.def $(TOP_SDC) flow/kelpfish_lpm/change_report.tcl flow/kelpfish_lpm/final_report.tcl $(TOP_FLOW),final)
+$(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/scan_swap.tcl,$(TOP_BUILD)/floorplan.odb flow/kelpfish_lpm/scan_swap.tcl scripts/scan_swap.tcl $(TOP_FLOW),scan_swap)
 
-$(TOP_BUILD)/chains.txt: $(TOP_BASE)/final.odb
-	cp $(TOP_BASE)/chains.txt $@
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/pdn.tcl,$(TOP_BUILD)/scan_swap.odb flow/kelpfish_lpm/pdn.tcl $(TOP_FLOW) $(TOP_HOOKS),pdn)
 
-top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/chains.txt $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/place.tcl,$(TOP_BUILD)/pdn.odb $(TOP_SDC) flow/kelpfish_lpm/place.tcl scripts/scan_stitch.tcl scripts/spare_cells.tcl $(TOP_FLOW) $(TOP_HOOKS),place)
+
+# The clock tree balances the top against the slices' own trees, which it reads
+# from their views and from the arrivals of the routed slice.
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/kelpfish_lpm/cts.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/cts.tcl,$(TOP_BUILD)/place.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc $(SLICE_BUILD)/final.arrivals.rpt flow/kelpfish_lpm/cts.tcl $(TOP_FLOW) $(TOP_HOOKS),cts)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/kelpfish_lpm/grt.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/grt.tcl,$(TOP_BUILD)/cts.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc flow/kelpfish_lpm/grt.tcl $(TOP_FLOW) $(TOP_HOOKS),grt)
+
+# The detailed router runs on more threads than the other stages.
+TOP_ROUTE_THREADS ?= 8
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/kelpfish_lpm/route.tcl top-always
+	$(call top_stage,$(call PNR_RUN_ON,$(TOP_ROUTE_THREADS)) flow/kelpfish_lpm/route.tcl,$(TOP_BUILD)/grt.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc flow/kelpfish_lpm/route.tcl $(TOP_FLOW) $(TOP_HOOKS),route)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BUILD)/route.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl $(TOP_FLOW) $(TOP_HOOKS),final)
 
 # GDS merge by KLayout: the routed DEF with the kit's cell and SRAM layouts and
 # the slice's own GDS, which make builds first (without it as a prerequisite a
@@ -191,11 +122,11 @@ $(TOP_BUILD)/ir.log: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/ir.tcl top-always
 	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/ir.tcl,$(TOP_BUILD)/final.odb $(SLICE_BUILD)/ir.power.rpt flow/kelpfish_lpm/ir.tcl $(TOP_FLOW),ir)
 
 # placement picture, drawn by OpenROAD from the DEF
-top-images: $(TOP_BASE)/place.odb
-	TOP_BUILD=$(TOP_BASE) $(IMAGE_RUN) flow/kelpfish_lpm/images.tcl > $(TOP_BASE)/images.log 2>&1
+top-images: $(TOP_BUILD)/place.odb
+	$(IMAGE_RUN) flow/kelpfish_lpm/images.tcl > $(TOP_BUILD)/images.log 2>&1
 
-top-early: $(TOP_BASE)/place.odb
-	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_BASE)/place.def
+top-early: $(TOP_BUILD)/place.odb
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_BUILD)/place.def
 
 # equivalence of the routed top netlist with the top RTL, the slices and SRAMs
 # as boxes
@@ -206,54 +137,34 @@ top-early: $(TOP_BASE)/place.odb
 # the last port there), and scan_en is held low by the job.
 TOP_EQ = $(shell realpath -m $(TOP_BUILD))/eq
 TOP_EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib
-# $(call top_eq_run,working folder,synthesis folder,RTL)
-define top_eq_run
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	cp $(TOP_EQ_LIBS) $(1)/in/
-	cp -r $(2)/synth_stages $(1)/in/stages
-	$(call EQ_REFERENCE,$(TOP_NAME),$(TOP_EQ_LIBS),scan_out,$(1)/in/ref.v,$(filter-out %/slice/$(SLICE_NAME).sv,$(3))) > $(1)/ref.log 2>&1
-	sed -e '/^    scan_in,$$/{N;s/^    scan_in,\n    scan_out);$$/    scan_in);/}' \
-	  -e 's/^ output \[11:0\] scan_out;$$/ wire [11:0] scan_out;/' $(TOP_BUILD)/final.v > $(1)/in/final.v
-	test $$(diff $(TOP_BUILD)/final.v $(1)/in/final.v | grep -c '^[<>]') -eq 5
-	cp $(EQ_JOBS)/$(TOP_NAME).yaml $(1)/
-endef
-
 top-eq: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
-	$(call top_eq_run,$(TOP_EQ),$(TOP_BUILD),$(TOP_RTL))
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/in
+	cp $(TOP_EQ_LIBS) $(TOP_EQ)/in/
+	cp -r $(TOP_BUILD)/synth_stages $(TOP_EQ)/in/stages
+	$(call EQ_REFERENCE,$(TOP_NAME),$(TOP_EQ_LIBS),scan_out,$(TOP_EQ)/in/ref.v,$(filter-out rtl/slice/%,$(TOP_RTL))) > $(TOP_EQ)/ref.log 2>&1
+	sed -e '/^    scan_in,$$/{N;s/^    scan_in,\n    scan_out);$$/    scan_in);/}' \
+	  -e 's/^ output \[11:0\] scan_out;$$/ wire [11:0] scan_out;/' $(TOP_BUILD)/final.v > $(TOP_EQ)/in/final.v
+	test $$(diff $(TOP_BUILD)/final.v $(TOP_EQ)/in/final.v | grep -c '^[<>]') -eq 5
+	cp $(EQ_JOBS)/$(TOP_NAME).yaml $(TOP_EQ)/
 	cd $(TOP_EQ) && $(EQ_RUN) $(TOP_NAME).yaml
 
-# The changed top against release 2.1's RTL must fail.
-top-eq-bad: $(TOP_BUILD)/final.odb $(TOP_BASE)/synth.v
-	$(call top_eq_run,$(TOP_EQ)-bad,$(TOP_BASE),$(BASE_TOP_RTL))
-	@if cd $(TOP_EQ)-bad && $(EQ_RUN) $(TOP_NAME).yaml > run.log 2>&1; then \
-	  echo "top-eq-bad: the changed top passed against release 2.1's RTL"; exit 1; \
-	elif grep -q 'Found difference' $(TOP_EQ)-bad/run.log; then \
-	  echo "top-eq-bad: failed as it should: $$(grep -m1 'points that differ' $(TOP_EQ)-bad/run.log | cut -c1-160)"; \
-	else \
-	  echo "top-eq-bad: failed without finding a difference, see $(TOP_EQ)-bad/run.log"; exit 1; \
-	fi
-
 # CI gate on the last stage that the flow reached: each stage counts once its
-# stamp is newer than that of the stage before, and the changed top follows the
-# base's final stage
+# stamp is newer than that of the stage before
 TOP_GATE_STAGES = place cts grt route final
 top-gate:
-	@stage=""; previous=""; folder=$(TOP_BASE); \
+	@stage=""; previous=""; \
 	for next in $(TOP_GATE_STAGES); do \
-	  test -f $(TOP_BASE)/$$next.odb -a -f $(TOP_BASE)/$$next.odb.stamp || break; \
-	  test -z "$$previous" || test ! $(TOP_BASE)/$$next.odb.stamp -ot $(TOP_BASE)/$$previous.odb.stamp || break; \
+	  test -f $(TOP_BUILD)/$$next.odb -a -f $(TOP_BUILD)/$$next.odb.stamp || break; \
+	  test -z "$$previous" || test ! $(TOP_BUILD)/$$next.odb.stamp -ot $(TOP_BUILD)/$$previous.odb.stamp || break; \
 	  stage=$$next; previous=$$next; \
 	done; \
 	test -n "$$stage" || { echo "top-gate: the top flow has no placed database"; exit 1; }; \
-	if [ "$$stage" = final ] && [ -f $(TOP_BUILD)/final.odb.stamp ] && [ ! $(TOP_BUILD)/final.odb.stamp -ot $(TOP_BASE)/final.odb.stamp ]; then \
-	  folder=$(TOP_BUILD); \
-	fi; \
-	echo "top-gate: $$stage in $$folder"; \
-	GATE_LEVEL=$(TOP_NAME) GATE_STAGE=$$stage GATE_DB=$$folder/$$stage.odb GATE_SDC=$(TOP_SDC) \
+	echo "top-gate: $$stage"; \
+	GATE_LEVEL=$(TOP_NAME) GATE_STAGE=$$stage GATE_DB=$(TOP_BUILD)/$$stage.odb GATE_SDC=$(TOP_SDC) \
 	  GATE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_BUILD)/$(SLICE_NAME)_slow.lib" \
 	  GATE_FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_BUILD)/$(SLICE_NAME)_fast.lib" \
-	  GATE_DRC=$$folder/$$stage.drc.rpt GATE_LAYERS=Metal1-Metal5 \
+	  GATE_DRC=$(TOP_BUILD)/$$stage.drc.rpt GATE_LAYERS=Metal1-Metal5 \
 	  $(PNR_RUN) scripts/flow_gate.tcl > $(TOP_BUILD)/gate.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|FLOW GATE)|rror' $(TOP_BUILD)/gate.log; exit $$status
 
@@ -263,9 +174,9 @@ top-signoff: $(TOP_BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP_NAME).toml --only $(TOP_SIGNOFF_GROUPS)
 
 # floorplan and scan targets of both levels, and the check's own failure case
-check-floorplan: $(SLICE_BUILD)/place.odb $(TOP_BASE)/place.odb
+check-floorplan: $(SLICE_BUILD)/place.odb $(TOP_BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_NAME) $(SLICE_BUILD)/place.def flow/lpm_slice/settings.tcl $(SLICE_BUILD)/chains.txt
-	$(PYTHON) scripts/check_floorplan.py $(TOP_NAME) $(TOP_BASE)/place.def flow/kelpfish_lpm/settings.tcl $(TOP_BASE)/chains.txt \
+	$(PYTHON) scripts/check_floorplan.py $(TOP_NAME) $(TOP_BUILD)/place.def flow/kelpfish_lpm/settings.tcl $(TOP_BUILD)/chains.txt \
 	  --lef $(SLICE_LEF)
 
 check-floorplan-bad:

@@ -6,24 +6,6 @@ synth = "build/kelpfish_lpm/synth.v"
 def = "build/kelpfish_lpm/final.def"
 gds = "build/kelpfish_lpm/final.gds"
 
-# Release 2.2 is a metal-only change on release 2.1's routed top, which the
-# flow rebuilds in build/kelpfish_lpm-base.
-[frozen]
-start = "build/kelpfish_lpm-base/final.def"
-keep = ["ports", "base_layers", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-except = [
-  "stage1_solicit_checked", "stage1_solicit_n", "stage1_target_half_0", "stage1_target_half_1",
-  "stage1_target_pair_0_n", "stage1_target_pair_1_n", "stage1_target_pair_2_n", "stage1_target_pair_3_n",
-  "u_key_extract.stage1_solicit", "u_key_extract.stage1_target[56]", "u_key_extract.stage1_target[57]",
-  "u_key_extract.stage1_target[58]", "u_key_extract.stage1_target[59]", "u_key_extract.stage1_target[60]",
-  "u_key_extract.stage1_target[61]", "u_key_extract.stage1_target[62]", "u_key_extract.stage1_target[63]",
-  "spare_t00_02_tielo_0_net", "spare_t00_02_tielo_1_net", "spare_t00_03_tielo_0_net",
-  "spare_t00_03_tielo_1_net", "spare_t00_03_tielo_2_net",
-  "_00208_", "_00249_", "_00287_", "_00324_", "_00328_"
-]
-reason = "The change (eco/release22) rewires the solicitation bit, the eight target bits and the new nets of its 8 gates, and takes spare inputs off the tie nets listed. The router also redoes a few um of wiring at the slice pins of 5 other nets, which it does in any detailed routing of the base: a run that only cut and rejoined one tie net at the far edge of the die rewired most of the same nets."
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
