@@ -2,11 +2,15 @@
 create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# the SRAM clock slew that the macros' input hold assumes
+set_max_transition -clock_path 0.2 [get_clocks clk]
 
 # ring clock
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+# the same clock-path slew as the core clock
+set_max_transition -clock_path 0.2 [get_clocks ring_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
