@@ -525,6 +525,26 @@ the latency at each slice's ``clk`` port, and the top balances its sinks
 against it. The flat figures are checked by the project's flat timing script,
 since the sign-off command counts only the registers of one level.
 
+Clock slew limit
+~~~~~~~~~~~~~~~~
+
+The hold of the SRAM inputs (Pin channels) is derived for a clock slew near
+0.2 ns at the macro. A slower edge at the macro raises the hold of every SRAM
+input at once. In the kit's slow tables the hold of the address pins grows by
+about 0.9 ps for each ps of clock slew above 0.19 ns, up to 1.38 ns at the
+slowest clock slew of the tables (0.60 ns), and the delay cells at the channel
+mouths are sized for the lower figure.
+
+The clock-path slew is therefore at most 0.2 ns at slow. The limit holds at
+every pin of the clock network (clock ports, tree buffers, clock gates, the
+ring clock mux, and register and SRAM clock pins), so a slow edge is found on
+the branch where it starts. It applies at both levels and in every mode, and
+the constraints set it on each clock with ``set_max_transition -clock_path``.
+The project's clock slew check measures it on the final layouts with extracted
+parasitics, on the slice alone and on the top flat with its slices, at slow and
+fast. The sign-off command separately holds register clock pins to 150 ps at
+typical.
+
 Test
 ----
 
