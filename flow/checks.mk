@@ -8,10 +8,11 @@ SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
-.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
-  check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad check-spares check-spares-bad
+.PHONY: check-own check-clock check-clock-slew check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
+  check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad check-spares check-spares-bad \
+  check-clock-slew-bad
 
-check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram \
+check-own: check-clock check-clock-slew check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram \
   check-gate-flat check-bench check-assert
 
 # flat loads
@@ -36,6 +37,32 @@ check-clock:
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(call flat_check,clock_report.tcl,clock,$(level),$(mode)))) \
 	$(if $(filter $(TOP_NAME),$(CHECK_LEVELS)),CLOCK_NAME=ring_clk $(call flat_check,clock_report.tcl,clock_ring,$(TOP_NAME),func)) \
+	exit $$status
+
+# slew at every pin of the clock network against the clock-path limit of the
+# constraints, one corner a session
+CLOCK_SLEW_CORNERS ?= slow fast
+check-clock-slew:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),\
+	  FLAT_CORNERS=$(corner) $(call flat_check,clock_slew.tcl,clock_slew.$(corner),$(level),$(mode))))) \
+	exit $$status
+
+# The slew check on the routed slice whose clock buffer to the first SRAM's
+# A_CLK is the smallest buffer, which must fail it for that slew.
+clock_slew_bad = \
+  CLOCK_SLEW_BAD_FROM=$(SLICE_BUILD)/final.odb CLOCK_SLEW_BAD_NETLIST=$(CHECK_BUILD)/bad.clock-slew.v \
+    $(STA_RUN) scripts/clock_slew_bad.tcl > $(CHECK_BUILD)/bad.clock-slew.make.log 2>&1 \
+    || { echo "$@: cannot write the netlist with the downsized clock buffer"; status=1; }; \
+  $(call expect_fail_for,clock-slew,^FAIL clock slew $(SLICE_NAME) func slow: .* [1-9][0-9]* over ,\
+    FLAT_TOP=$(SLICE_NAME) FLAT_NETLISTS=$(CHECK_BUILD)/bad.clock-slew.v FLAT_SPEF=$(SLICE_BUILD)/final.spef FLAT_BLOCKS= \
+    FLAT_MODE=func FLAT_CORNERS=slow FLAT_SDC=$(sdc_$(SLICE_NAME))/func.sdc CLOCK_REPORT=$(CHECK_BUILD)/bad.clock-slew.rpt \
+    $(STA_RUN) scripts/clock_slew.tcl)
+check-clock-slew-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	$(clock_slew_bad) \
 	exit $$status
 
 # setup and hold across the hierarchy
@@ -161,7 +188,8 @@ check-gate-flat-bad:
 # The power check reweighs the traces of check-power against an idle limit of
 # 5%. The SRAM check gets a read planted in an idle cycle of slice 3, a BIST
 # sequencer whose element 2 runs down and element 3 up, and one that inverts
-# the expected data of the bank after the injected one.
+# the expected data of the bank after the injected one. The gate-level and
+# clock slew checks get their own bad inputs, as in their *-bad targets.
 # $(call expect_fail,name,command)
 expect_fail = if $(2) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "$@: $(1) passed a bad input"; status=1; \
@@ -207,6 +235,7 @@ check-own-bad:
 	  --power-top $(TOP_NAME) --spef $(TOP_BUILD)/final.spef --block-spef $(SLICE_NAME)=$(SLICE_BUILD)/final.spef \
 	  --scope $(POWER_SCOPE) --sim-build $(SIM_TRACE_BUILD) --sta "$(STA_RUN)" --work $(CHECK_BUILD)/power --reuse-traces --idle-limit 5) \
 	$(gate_flat_bad) \
+	$(clock_slew_bad) \
 	exit $$status
 
 # The capture check on slice netlists with one planted fault each: the data

@@ -41,7 +41,7 @@ variant_job=$!
 # the bench's runs in the four-state simulator and the port switch bench,
 # then the 24-port flow at full size at every level, its gates, equivalence and
 # early sign-off, and the hand-off views of all four levels
-for target in model-rates check-bench check-assert check-assert-bad slice-build slice-gate slice-eq slice-early top-build base-hash-bad \
+for target in model-rates check-bench check-assert check-assert-bad slice-build check-clock-slew-bad slice-gate slice-eq slice-early top-build base-hash-bad \
     top-gate top-eq top-early check-floorplan check-floorplan-bad; do
   step $target make $target
 done

@@ -35,7 +35,7 @@ signoff-product: slice-build top-build
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k -j $(OWN_JOBS) --output-sync=target check-clock check-flat-timing check-tm2 check-power check-scan \
+	$(MAKE) -k -j $(OWN_JOBS) --output-sync=target check-clock check-clock-slew check-flat-timing check-tm2 check-power check-scan \
 	  check-scan-capture check-xprop check-sram check-gate-flat check-bench check-assert \
 	  check-floorplan check-spares || status=1; \
 	$(MAKE) check-ir || status=1; \
