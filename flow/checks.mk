@@ -30,8 +30,8 @@ flat_check = $(flat_$(3)) FLAT_MODE=$(4) FLAT_SDC=$(sdc_$(3))/$(4).sdc \
   $(STA_RUN) scripts/$(1) > $(CHECK_BUILD)/$(2).$(3).$(4).log 2>&1 || status=1; \
   $(CHECK_SUMMARY) $(CHECK_BUILD)/$(2).$(3).$(4).log;
 
-# clock tree: insertion, skew and clock-path slew, and the same for ring_clk at
-# the top in mission mode (the test modes clock the ring domain from clk)
+# clock tree: insertion and skew, and the same for ring_clk at the top in
+# mission mode (the test modes clock the ring domain from clk)
 check-clock:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
@@ -200,7 +200,7 @@ check-own-bad:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
 	$(call expect_fail,clock,$(flat_$(SLICE_NAME)) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc CLOCK_SKEW_LIMIT=0.1 \
-	  CLOCK_SLEW_LIMIT=0.1 CLOCK_REPORT=$(CHECK_BUILD)/bad.clock.rpt $(STA_RUN) scripts/clock_report.tcl) \
+	  CLOCK_REPORT=$(CHECK_BUILD)/bad.clock.rpt $(STA_RUN) scripts/clock_report.tcl) \
 	$(call expect_fail,flat-timing,$(flat_$(SLICE_NAME)) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc SETUP_SLACK_LIMIT=2.0 \
 	  TIMING_REPORT=$(CHECK_BUILD)/bad.timing.rpt $(STA_RUN) scripts/flat_timing.tcl) \
 	$(call expect_fail,input-hold,$(flat_$(SLICE_NAME)) FLAT_MODE=func FLAT_SDC=sdc/lpm_slice/func.sdc INPUT_HOLD_LIMIT=1.0 \

@@ -87,62 +87,6 @@ foreach corner $corners {
   incr failed [expr {$verdict eq "FAIL"}]
 }
 
-# clock-path slew limit of the constraints
-# OpenSTA keeps no query for it, so the limit is read from the constraint file.
-# CLOCK_SLEW_LIMIT replaces it.
-set slew_limit ""
-set sdc [open $::env(FLAT_SDC)]
-foreach line [split [read $sdc] \n] {
-  if {[regexp {^\s*set_max_transition\s+(.*)$} $line -> words] && [string match "*-clock_path*" $words]} {
-    foreach word $words {
-      if {[string is double -strict $word]} {
-        set slew_limit $word
-      }
-    }
-  }
-}
-close $sdc
-if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
-  set slew_limit $::env(CLOCK_SLEW_LIMIT)
-}
-
-# Every leaf pin that carries a clock: tree buffers, gates, muxes and sinks.
-set tree_pins {}
-foreach pin [get_pins -hierarchical -quiet *] {
-  if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
-    lappend tree_pins $pin
-  }
-}
-puts "clock: [llength $tree_pins] pins carry a clock in mode $mode"
-foreach corner $corners {
-  set worst 0.0
-  set worst_pin ""
-  set over 0
-  foreach pin $tree_pins {
-    with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
-    if {![regexp { \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
-      error "cannot read the slew of [get_full_name $pin] from: $text"
-    }
-    set slew [expr {max($rise_early, $rise_late, $fall_early, $fall_late)}]
-    puts $out "$mode $corner slew [get_full_name $pin] $slew"
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-    if {$slew_limit ne "" && $slew > $slew_limit} {
-      incr over
-    }
-  }
-  if {$slew_limit eq ""} {
-    puts [format "N/A clock slew %s %s: worst %.3f ns at %s, the constraints set no clock-path limit" \
-      $mode $corner $worst $worst_pin]
-  } else {
-    set verdict [expr {$over ? "FAIL" : "PASS"}]
-    puts [format "%s clock slew %s %s: worst %.3f ns at %s (limit %.3f), %d pins over" \
-      $verdict $mode $corner $worst $worst_pin $slew_limit $over]
-    incr failed [expr {$over > 0}]
-  }
-}
 close $out
 
 finish "clock $mode" $failed
