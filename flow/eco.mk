@@ -128,19 +128,35 @@ eco-bad: $(ECO_BUILD)/base.odb
 	  echo "eco-bad: the stage failed for another reason"; tail -5 $(ECO_BUILD)/bad/eco.log; exit 1; \
 	fi
 
-# Slack of every path that starts at the registers read by the release 2.2
-# change, on the base and on the changed top, in every mode and corner, one
-# corner a session and a session for each version and mode side by side.
-ECO_PATH_REGISTERS = ^u_key_extract\.stage1_solicit\$$ ^u_key_extract\.stage1_target\[(5[6-9]|6[0-3])\]\$$
+# Slack of every path that starts at the registers a change reads, in every
+# mode and corner, one corner a session and the sessions of each top and mode
+# side by side. ECO_PATH_REGISTERS holds regular expressions on the registers'
+# names as the netlist gives them, and ECO_PATH_TOPS the tops to time as
+# NAME:FOLDER, each with its final netlist and parasitics (the base and the
+# changed top, for a change). The base folder is read as it is, never rebuilt.
+# The patterns are read unexpanded, so that a $ anchor needs no escape. A
+# register's name ends in a $ suffix of synthesis (stage1_solicit$_DFFE_PP_),
+# which a pattern matches as \$.
+ECO_PATH_REGISTERS ?=
+ECO_PATH_TOPS ?= top:$(TOP_BUILD)
+ECO_PATH_ENDPOINT ?=
 ECO_PATH_BUILD ?= $(BUILD)/eco-paths$(PRODUCT)
 eco_path_run = FLAT_TOP=$(TOP_NAME) FLAT_NETLISTS="$(2)/final.v $(SLICE_BUILD)/final.v" FLAT_SPEF=$(2)/final.spef \
   FLAT_BLOCKS="$(SLICE_NAME) $(SLICE_BUILD)/final.spef" FLAT_MODE=$(3) FLAT_SDC=sdc/kelpfish_lpm/$(3).sdc FLAT_CORNERS=$(4) \
-  PATH_REPORT=$(ECO_PATH_BUILD)/$(1).$(3).$(4).rpt ECO_REGISTERS='$(ECO_PATH_REGISTERS)' \
-  $(STA_RUN) scripts/eco_paths.tcl > $(ECO_PATH_BUILD)/$(1).$(3).$(4).log 2>&1
-eco-paths: $(TOP_BUILD)/final.spef $(TOP_BASE)/final.odb
+  PATH_REPORT=$(5)/$(1).$(3).$(4).rpt ECO_REGISTERS='$(6)' \
+  $(STA_RUN) scripts/eco_paths.tcl > $(5)/$(1).$(3).$(4).log 2>&1
+
+.PHONY: eco-paths eco-paths-bad eco-paths-inputs
+eco-paths-inputs:
+	@for top in $(ECO_PATH_TOPS) $(SLICE_NAME):$(SLICE_BUILD); do \
+	  test -f $${top#*:}/final.v -a -f $${top#*:}/final.spef || { echo "eco-paths: $${top#*:} has no final.v and final.spef"; exit 1; }; \
+	done
+
+eco-paths: eco-paths-inputs
+	@test -n '$(value ECO_PATH_REGISTERS)' || { echo "eco-paths: give the registers as ECO_PATH_REGISTERS"; exit 1; }
 	@rm -rf $(ECO_PATH_BUILD) && mkdir -p $(ECO_PATH_BUILD)
-	@$(foreach version,base:$(TOP_BASE) changed:$(TOP_BUILD),$(foreach mode,func shift capture,\
-	  ( $(foreach corner,slow fast,$(call eco_path_run,$(firstword $(subst :, ,$(version))),$(lastword $(subst :, ,$(version))),$(mode),$(corner));) ) & )) \
+	@$(foreach top,$(ECO_PATH_TOPS),$(foreach mode,func shift capture,\
+	  ( $(foreach corner,slow fast,$(call eco_path_run,$(firstword $(subst :, ,$(top))),$(lastword $(subst :, ,$(top))),$(mode),$(corner),$(ECO_PATH_BUILD),$(value ECO_PATH_REGISTERS));) ) & )) \
 	wait; \
 	status=0; \
 	for log in $(ECO_PATH_BUILD)/*.log; do \
@@ -152,9 +168,23 @@ eco-paths: $(TOP_BUILD)/final.spef $(TOP_BASE)/final.odb
 	done > $(ECO_PATH_BUILD)/summary.txt; \
 	awk '{sub(/:$$/, "", $$5); sub(/,$$/, "", $$10); key = $$1 " " $$2 " " $$3 " " $$4; if (!(key in worst) || $$7 < worst[key]) {worst[key] = $$7; at[key] = $$5 " to " $$10}} \
 	  END {for (key in worst) print key, worst[key], at[key]}' $(ECO_PATH_BUILD)/summary.txt | sort | tee $(ECO_PATH_BUILD)/worst.txt; \
-	echo "worst slack at the stage-2 register:"; \
-	for report in $(ECO_PATH_BUILD)/*.rpt; do \
-	  awk '$$6 ~ /u_stage2/ {key = $$1 " " $$2 " " $$3; if (!(key in worst) || $$5 < worst[key]) {worst[key] = $$5; at[key] = $$4 " to " $$6}} \
-	    END {for (key in worst) print key, worst[key], at[key]}' $$report | sed "s/^/$$(basename $$report | cut -d. -f1) /"; \
-	done | sort | tee $(ECO_PATH_BUILD)/worst-stage2.txt; \
+	if [ -n '$(value ECO_PATH_ENDPOINT)' ]; then \
+	  echo 'worst slack at endpoints matching $(value ECO_PATH_ENDPOINT):'; \
+	  for report in $(ECO_PATH_BUILD)/*.rpt; do \
+	    awk -v endpoint='$(value ECO_PATH_ENDPOINT)' '$$6 ~ endpoint {key = $$1 " " $$2 " " $$3; if (!(key in worst) || $$5 < worst[key]) {worst[key] = $$5; at[key] = $$4 " to " $$6}} \
+	      END {for (key in worst) print key, worst[key], at[key]}' $$report | sed "s/^/$$(basename $$report | cut -d. -f1) /"; \
+	  done | sort | tee $(ECO_PATH_BUILD)/worst-endpoint.txt; \
+	fi; \
 	exit $$status
+
+# A pattern that matches no register must fail the session.
+eco-paths-bad: eco-paths-inputs
+	@rm -rf $(ECO_PATH_BUILD)-bad && mkdir -p $(ECO_PATH_BUILD)-bad
+	@top='$(firstword $(ECO_PATH_TOPS))'; \
+	if $(call eco_path_run,bad,$${top#*:},func,slow,$(ECO_PATH_BUILD)-bad,^no_such_register$$); then \
+	  echo "eco-paths-bad: a pattern without a register passed"; exit 1; \
+	elif grep -q '^FAIL no register matches' $(ECO_PATH_BUILD)-bad/bad.func.slow.log; then \
+	  echo "eco-paths-bad: failed as it should: $$(grep -m1 '^FAIL' $(ECO_PATH_BUILD)-bad/bad.func.slow.log)"; \
+	else \
+	  echo "eco-paths-bad: failed for another reason"; tail -5 $(ECO_PATH_BUILD)-bad/bad.func.slow.log; exit 1; \
+	fi
