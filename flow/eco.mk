@@ -188,3 +188,38 @@ eco-paths-bad: eco-paths-inputs
 	else \
 	  echo "eco-paths-bad: failed for another reason"; tail -5 $(ECO_PATH_BUILD)-bad/bad.func.slow.log; exit 1; \
 	fi
+
+# SHA-256 of the final DEFs of all four levels. def-hashes writes them from a
+# build for a later metal-only change, whose rebuilt base def-hashes-check
+# compares with the committed file. Neither runs in CI or the default build,
+# and neither builds a missing layout.
+DEF_HASHES ?= eco/release23/base.sha256
+DEF_HASHES_BUILD ?= $(BUILD)
+DEF_LEVELS = lpm_slice lpm_slice8 kelpfish_lpm kelpfish_lpm8
+def_hash_levels = $(foreach level,$(DEF_LEVELS),$(level)=$(DEF_HASHES_BUILD)/$(level)/final.def)
+
+.PHONY: def-hashes def-hashes-check def-hashes-bad
+def-hashes:
+	$(PYTHON) scripts/def_hashes.py write --hashes $(DEF_HASHES) $(def_hash_levels)
+
+def-hashes-check:
+	$(PYTHON) scripts/def_hashes.py check --hashes $(DEF_HASHES) $(def_hash_levels)
+
+# The top's DEF with one placed cell moved by a site must fail against the
+# hash of the DEF as built, which must pass.
+DEF_HASHES_BAD = $(BUILD)/def-hashes-bad$(PRODUCT)
+def-hashes-bad: $(TOP_BUILD)/final.odb
+	@rm -rf $(DEF_HASHES_BAD) && mkdir -p $(DEF_HASHES_BAD)
+	@$(PYTHON) scripts/def_hashes.py write --hashes $(DEF_HASHES_BAD)/base.sha256 $(TOP_NAME)=$(TOP_BUILD)/final.def > /dev/null
+	@$(PYTHON) scripts/def_hashes.py check --hashes $(DEF_HASHES_BAD)/base.sha256 $(TOP_NAME)=$(TOP_BUILD)/final.def \
+	  > $(DEF_HASHES_BAD)/good.log || { echo "def-hashes-bad: the DEF as built failed"; cat $(DEF_HASHES_BAD)/good.log; exit 1; }
+	@perl -pe 'if (!$$done && s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 480)/e) { $$done = 1 }' $(TOP_BUILD)/final.def > $(DEF_HASHES_BAD)/final.def
+	@! cmp -s $(TOP_BUILD)/final.def $(DEF_HASHES_BAD)/final.def || { echo "def-hashes-bad: no placed cell was moved"; exit 1; }
+	@if $(PYTHON) scripts/def_hashes.py check --hashes $(DEF_HASHES_BAD)/base.sha256 $(TOP_NAME)=$(DEF_HASHES_BAD)/final.def \
+	    > $(DEF_HASHES_BAD)/check.log 2>&1; then \
+	  echo "def-hashes-bad: a moved cell passed"; exit 1; \
+	elif grep -q '^FAIL $(TOP_NAME): .* has SHA-256' $(DEF_HASHES_BAD)/check.log; then \
+	  echo "def-hashes-bad: failed as it should: $$(grep -m1 '^FAIL' $(DEF_HASHES_BAD)/check.log)"; \
+	else \
+	  echo "def-hashes-bad: failed for another reason"; cat $(DEF_HASHES_BAD)/check.log; exit 1; \
+	fi
