@@ -1028,6 +1028,11 @@ sign-off (run record Release 2.2 change).
 Base and flow
 ~~~~~~~~~~~~~
 
+Release 2.2's metal-only build is made from its own commit (0c19666), whose
+flow this subsection describes. Later releases lay each top out afresh from
+their RTL, and the present flow neither rebuilds release 2.1's base nor
+applies this change.
+
 The layout inputs have not changed since release 2.1. Every layout stage of
 the top runs in ``build/TOP-base`` from release 2.1's RTL, which the flow
 takes from that release's commit (and fails if the commit is missing from the
