@@ -134,7 +134,9 @@ eco-bad: $(ECO_BUILD)/base.odb
 # names as the netlist gives them, and ECO_PATH_TOPS the tops to time as
 # NAME:FOLDER, each with its final netlist and parasitics (the base and the
 # changed top, for a change). The base folder is read as it is, never rebuilt.
-# The patterns are read unexpanded, so that a $ anchor needs no escape.
+# The patterns are read unexpanded, so that a $ anchor needs no escape. A
+# register's name ends in a $ suffix of synthesis (stage1_solicit$_DFFE_PP_),
+# which a pattern matches as \$.
 ECO_PATH_REGISTERS ?=
 ECO_PATH_TOPS ?= top:$(TOP_BUILD)
 ECO_PATH_ENDPOINT ?=
