@@ -7,27 +7,61 @@ CHECK_BUILD ?= $(BUILD)/own-checks$(PRODUCT)
 POWER_TRACES ?= $(CHECK_BUILD)/power
 BREAKDOWN_BUILD ?= $(BUILD)/power-breakdown$(PRODUCT)
 BREAKDOWN_SCOPE ?= power_trace/bench/dut
+
+# targets at full load, mW: standard cells of each product, and the spare
+# flops, spare gates, their branches and the other spares in either
+FULL_LOAD_LIMIT_kelpfish_lpm = 41.0
+FULL_LOAD_LIMIT_kelpfish_lpm8 = 30.5
+FULL_LOAD_LIMIT ?= $(FULL_LOAD_LIMIT_$(TOP_NAME))
+SPARE_POWER_LIMIT ?= 0.15
+
 BREAKDOWN_RUN = $(PYTHON) scripts/power_breakdown.py --top-netlist $(TOP_BUILD)/final.v \
   --slice-netlist $(SLICE_BUILD)/final.v --top-spef $(TOP_BUILD)/final.spef --slice-spef $(SLICE_BUILD)/final.spef \
   --traces $(POWER_TRACES) --scope $(BREAKDOWN_SCOPE) --timing-run "$(TIMING_RUN)"
+BREAKDOWN_LIMITS = --total-limit $(FULL_LOAD_LIMIT) --spare-limit $(SPARE_POWER_LIMIT)
 
 .PHONY: power-breakdown power-breakdown-bad decap-capacitance
 
 power-breakdown:
-	$(BREAKDOWN_RUN) --work $(BREAKDOWN_BUILD)
+	$(BREAKDOWN_RUN) $(BREAKDOWN_LIMITS) --work $(BREAKDOWN_BUILD)
 
-# The per-cell report of the idle trace stands in for the quarter-load one, so
-# the parts of the quarter-load run must miss the total.
+# Each case reruns the breakdown on a copy of the layout tool's reports and
+# must fail for its own reason. In the first, the per-cell report of the idle
+# trace stands in for the quarter-load one. The total case takes a limit just
+# under the measured total. The spare case swaps the records of the busiest
+# clock tree buffer and a spare flop in the full-load report, and takes a
+# limit just over the measured spare sum, which the reports as made must meet.
+# $(call breakdown_bad,name,pattern,limits)
+breakdown_bad = if $(BREAKDOWN_RUN) $(3) --work $(BREAKDOWN_BUILD)-bad-$(1) --reuse > $(BREAKDOWN_BUILD)-bad-$(1)/check.log 2>&1; then \
+    echo "$@: $(1) passed a bad input, see $(BREAKDOWN_BUILD)-bad-$(1)/check.log"; status=1; \
+  elif grep -q -E "$(2)" $(BREAKDOWN_BUILD)-bad-$(1)/check.log; then \
+    echo "$@: $(1) failed as it should: $$(grep -m1 -E "$(2)" $(BREAKDOWN_BUILD)-bad-$(1)/check.log)"; \
+  else \
+    echo "$@: $(1) failed for another reason: $$(grep -m1 -E '^FAIL' $(BREAKDOWN_BUILD)-bad-$(1)/check.log)"; status=1; \
+  fi;
+breakdown_copy = rm -rf $(BREAKDOWN_BUILD)-bad-$(1) && mkdir -p $(BREAKDOWN_BUILD)-bad-$(1) && \
+  cp $(BREAKDOWN_BUILD)/timing.log $(BREAKDOWN_BUILD)/*.json $(BREAKDOWN_BUILD)-bad-$(1)/
+breakdown_measured = $$(sed -n -E 's/^(PASS|FAIL) power breakdown $(1): ([0-9.]+) mW .*/\2/p' $(BREAKDOWN_BUILD)/summary.txt)
 power-breakdown-bad:
-	@rm -rf $(BREAKDOWN_BUILD)-bad && mkdir -p $(BREAKDOWN_BUILD)-bad
-	@cp $(BREAKDOWN_BUILD)/timing.log $(BREAKDOWN_BUILD)/*.json $(BREAKDOWN_BUILD)-bad/
-	@cp $(BREAKDOWN_BUILD)/idle.cells.json $(BREAKDOWN_BUILD)-bad/quarter.cells.json
-	@$(BREAKDOWN_RUN) --work $(BREAKDOWN_BUILD)-bad --reuse > $(BREAKDOWN_BUILD)-bad/check.log 2>&1; \
-	if [ $$? -ne 0 ] && grep -q -E '^FAIL power breakdown quarter: parts' $(BREAKDOWN_BUILD)-bad/check.log; then \
-	  echo "power-breakdown-bad: failed as it should: $$(grep -m1 -E '^FAIL' $(BREAKDOWN_BUILD)-bad/check.log)"; \
-	else \
-	  echo "power-breakdown-bad: the idle report was not caught, see $(BREAKDOWN_BUILD)-bad/check.log"; exit 1; \
-	fi
+	@status=0; \
+	$(call breakdown_copy,quarter) && cp $(BREAKDOWN_BUILD)/idle.cells.json $(BREAKDOWN_BUILD)-bad-quarter/quarter.cells.json \
+	  || status=1; \
+	$(call breakdown_bad,quarter,^FAIL power breakdown quarter: parts,$(BREAKDOWN_LIMITS)) \
+	total=$(call breakdown_measured,total); spares=$(call breakdown_measured,spares); \
+	if [ -z "$$total" ] || [ -z "$$spares" ]; then \
+	  echo "$@: no measured total or spare sum in $(BREAKDOWN_BUILD)/summary.txt"; exit 1; \
+	fi; \
+	$(call breakdown_copy,total) || status=1; \
+	$(call breakdown_bad,total,^FAIL power breakdown total: ,--total-limit $$(awk "BEGIN {print $$total - 0.01}") --spare-limit $(SPARE_POWER_LIMIT)) \
+	limit=$$(awk "BEGIN {print $$spares + 0.002}"); \
+	$(call breakdown_copy,spares) || status=1; \
+	$(BREAKDOWN_RUN) --total-limit $(FULL_LOAD_LIMIT) --spare-limit $$limit --work $(BREAKDOWN_BUILD)-bad-spares --reuse \
+	  > $(BREAKDOWN_BUILD)-bad-spares/control.log 2>&1; \
+	grep -q '^PASS power breakdown spares: ' $(BREAKDOWN_BUILD)-bad-spares/control.log \
+	  || { echo "$@: the reports as made miss the spare limit of $$limit mW"; status=1; }; \
+	$(PYTHON) scripts/power_swap.py $(BREAKDOWN_BUILD)-bad-spares/workload.cells.json || status=1; \
+	$(call breakdown_bad,spares,^FAIL power breakdown spares: ,--total-limit $(FULL_LOAD_LIMIT) --spare-limit $$limit) \
+	exit $$status
 
 # capacitance of the decap cells, as the layout settings give it
 decap-capacitance:

@@ -12,10 +12,9 @@ import sys
 import time
 from collections import Counter, defaultdict
 
+from gate_netlist import LIBERTY, NetlistError, connect, read_liberty, read_netlist, unescape
+
 RUNS = [("full", "workload"), ("quarter", "quarter"), ("idle", "idle")]
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib")
-LIBERTY = [os.path.join(PLATFORM, "sg13g2_stdcell_typ_1p20V_25C.lib"),
-           os.path.join(PLATFORM, "RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib")]
 TOP_UNITS = ["u_hdr_in", "u_key_extract", "u_dispatch", "u_update", "u_csr", "u_spine_pipe", "u_collect",
              "u_ring_node", "u_ring_cdc", "u_clock_reset"]
 SLICE_UNITS = ["engine[0]", "engine[1]", "engine[2]", "engine[3]", "keys", "results", "arbiter", "memory", "test"]
@@ -23,232 +22,19 @@ CLASSES = ["clock_tree", "gates", "register_clock", "register_data", "combinatio
 HEADINGS = ["clock tree", "gates", "reg clock", "reg data", "comb", "leakage"]
 REGISTER_KINDS = ("flop", "latch", "gate", "macro")
 ROOTS = ["ring_clk", "clk"]
-KINDS = ["clock_tree", "clock_gates", "register_clock", "spare_flops", "spares_ties", "hold_delay", "logic",
-         "decap_leakage", "spare_leakage"]
-KIND_HEADINGS = ["clock tree", "clock gates", "reg clock pins", "spare flops", "other spares, ties", "hold, delay",
-                 "logic", "decap leakage", "spare leakage"]
+KINDS = ["clock_tree", "clock_gates", "register_clock", "spare_flops", "spare_gates", "spare_branches", "spares_ties",
+         "hold_delay", "logic", "decap_leakage", "spare_leakage"]
+KIND_HEADINGS = ["clock tree", "clock gates", "reg clock pins", "spare flops", "spare clock gates", "spare branches",
+                 "other spares, ties", "hold, delay", "logic", "decap leakage", "spare leakage"]
+SPARE_KINDS = ["spare_flops", "spare_gates", "spare_branches", "spares_ties", "spare_leakage"]
 SPARE_PREFIX = "spare_"
+SPARE_GATE = re.compile(r"^spare_g\d+_gate$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 
 
 def fail(message):
     print(f"FAIL power breakdown: {message}")
     sys.exit(1)
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-# liberty
-class Master:
-    def __init__(self, name):
-        self.name = name
-        self.kind = None
-        self.directions = {}
-        self.functions = {}
-        self.clock_pins = set()
-
-    def inputs(self):
-        return [pin for pin, direction in self.directions.items() if direction == "input"]
-
-    def outputs(self):
-        return [pin for pin, direction in self.directions.items() if direction == "output"]
-
-
-def read_liberty(path, masters, macro):
-    depth = 0
-    master = None
-    pin = None
-    master_depth = pin_depth = 0
-    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
-    for line in text.splitlines():
-        head = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{', line)
-        attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;', line)
-        if head:
-            group, name = head.groups()
-            if group == "cell" and master is None:
-                master = masters.setdefault(name, Master(name))
-                master.kind = "macro" if macro else None
-                master_depth = depth + 1
-            elif group in ("pin", "bus") and master is not None and depth == master_depth:
-                pin = name
-                pin_depth = depth + 1
-            elif group in ("ff", "latch") and master is not None and depth == master_depth:
-                master.kind = master.kind or {"ff": "flop", "latch": "latch"}[group]
-        elif attribute and master is not None:
-            key, value = attribute.groups()
-            if pin is not None and depth == pin_depth:
-                if key == "direction":
-                    master.directions[pin] = value.strip()
-                elif key == "function":
-                    master.functions[pin] = value.replace(" ", "")
-                elif key == "clock" and value.strip() == "true":
-                    master.clock_pins.add(pin)
-            elif depth == master_depth and key == "clock_gating_integrated_cell":
-                master.kind = "gate"
-        depth += line.count("{") - line.count("}")
-        if pin is not None and depth < pin_depth:
-            pin = None
-        if master is not None and depth < master_depth:
-            if master.kind is None:
-                master.kind = classify(master)
-            master = None
-
-
-def classify(master):
-    inputs, outputs = master.inputs(), master.outputs()
-    if re.search(r"_mux2_", master.name):
-        return "mux"
-    if not outputs:
-        return "logic"
-    if not inputs:
-        return "tie"
-    if len(inputs) == 1 and len(outputs) == 1:
-        function = master.functions.get(outputs[0], "").strip("()")
-        if function in (inputs[0], "!" + inputs[0]):
-            return "buffer"
-    return "logic"
-
-
-# netlists
-TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(/\*.*?\*/|//[^\n]*)|(\S)",
-                   re.S)
-
-
-class Module:
-    def __init__(self, name):
-        self.name = name
-        self.ports = {}
-        self.cells = {}
-        self.drivers = {}
-        self.loads = defaultdict(list)
-
-
-def tokens(path):
-    for found in TOKEN.finditer(open(path).read()):
-        escaped, word, constant, number, comment, mark = found.groups()
-        if comment is None:
-            yield escaped if escaped is not None else word or constant or number or mark
-
-
-def read_netlist(path, modules):
-    stream = list(tokens(path))
-    position = 0
-
-    def take(expected=None):
-        nonlocal position
-        token = stream[position]
-        if expected is not None and token != expected:
-            fail(f"{path}: found '{token}' where '{expected}' belongs (token {position})")
-        position += 1
-        return token
-
-    def expression():
-        if stream[position] == "{":
-            take("{")
-            nets = []
-            while stream[position] != "}":
-                nets += expression()
-                if stream[position] == ",":
-                    take(",")
-            take("}")
-            return nets
-        if stream[position] == ")":
-            return []
-        token = take()
-        if re.match(r"\d+'", token):
-            return [None]
-        if stream[position] == "[":
-            take("[")
-            index = take()
-            take("]")
-            token = f"{token}[{index}]"
-        return [token]
-
-    while position < len(stream):
-        take("module")
-        module = Module(take())
-        modules[module.name] = module
-        while take() != ";":
-            pass
-        while stream[position] != "endmodule":
-            keyword = take()
-            if keyword in ("input", "output", "inout", "wire"):
-                width = None
-                if stream[position] == "[":
-                    take("[")
-                    high = int(take())
-                    take(":")
-                    low = int(take())
-                    take("]")
-                    width = (high, low)
-                names = [take()]
-                while stream[position] == ",":
-                    take(",")
-                    names.append(take())
-                take(";")
-                if keyword != "wire":
-                    for name in names:
-                        step = -1 if width and width[0] >= width[1] else 1
-                        bits = [f"{name}[{bit}]" for bit in range(width[0], width[1] + step, step)] if width else [name]
-                        module.ports[name] = (keyword, bits)
-            elif keyword == "assign":
-                fail(f"{path}: assignments are not read, only cell instances")
-            else:
-                name = take()
-                if name == "#":
-                    fail(f"{path}: parameters of {keyword} are not read")
-                take("(")
-                pins = {}
-                while stream[position] != ")":
-                    take(".")
-                    pin = take()
-                    take("(")
-                    pins[pin] = expression()
-                    take(")")
-                    if stream[position] == ",":
-                        take(",")
-                take(")")
-                take(";")
-                module.cells[name] = (keyword, pins)
-        take("endmodule")
-
-
-def connect(module, masters, modules):
-    for port, (direction, bits) in module.ports.items():
-        if direction == "input":
-            for bit in bits:
-                module.drivers[bit] = (None, bit)
-    for name, (ref, pins) in module.cells.items():
-        if ref in modules:
-            # a block's port takes its nets most significant bit first
-            for port, (direction, bits) in modules[ref].ports.items():
-                nets = pins.get(port, [])
-                if nets and len(nets) != len(bits):
-                    fail(f"{module.name}/{name}: port {port} has {len(bits)} bits and {len(nets)} nets")
-                for bit, net in zip(bits, nets):
-                    if net is None:
-                        continue
-                    if direction == "output":
-                        module.drivers[net] = (name, bit)
-                    else:
-                        module.loads[net].append((name, bit))
-            continue
-        master = masters.get(ref)
-        if master is None:
-            fail(f"{module.name}/{name}: no Liberty cell {ref}")
-        for pin, nets in pins.items():
-            direction = master.directions.get(pin)
-            if direction is None:
-                fail(f"{module.name}/{name}: {ref} has no pin {pin}")
-            for net in nets:
-                if net is None:
-                    continue
-                if direction == "output":
-                    module.drivers[net] = (name, pin)
-                else:
-                    module.loads[net].append((name, pin))
 
 
 # units
@@ -362,6 +148,7 @@ class ClockTree:
         self.gates = defaultdict(list)
         self.sinks = Counter()
         self.spare_sinks = Counter()
+        self.spare_gates = Counter()
         self.stray = Counter()
         self.cells = {}
         for root in ROOTS:
@@ -394,6 +181,8 @@ class ClockTree:
                     gate = flat_name(block, cell)
                     self.cells[(block, cell)] = ("gate", domain, key)
                     self.gates[key].append(gate)
+                    if SPARE_GATE.match(cell):
+                        self.spare_gates[key] += 1
                     stack += [((block, output), gate, None) for output in outputs]
                 elif master.kind in REGISTER_KINDS and pin in master.clock_pins:
                     self.sinks[key] += 1
@@ -414,9 +203,11 @@ class ClockTree:
             memo[key] = (gates, sinks)
         return memo[key]
 
+    # spare flops and spare gates that a net reaches without passing a gate
     def spares_below(self, key, memo):
         if key not in memo:
-            memo[key] = self.spare_sinks[key] + sum(self.spares_below(child, memo) for child in self.children[key])
+            memo[key] = (self.spare_sinks[key] + self.spare_gates[key]
+                         + sum(self.spares_below(child, memo) for child in self.children[key]))
         return memo[key]
 
 
@@ -495,12 +286,17 @@ def unannotated_message(count, trace, saif, scope, list_path):
 
 # Spares and decaps are told by name and master. A spare's leakage is kept
 # apart from its dynamic power, which a tied spare flop still draws at its
-# clock pin.
-def cell_kind(name, ref, kind, group):
+# clock pin. A spare branch is a clock tree buffer that clocks nothing but
+# spare flops and spare gates.
+def cell_kind(name, ref, kind, group, spare_branch):
     if kind == "macro":
         return "srams"
     if ref.startswith("sg13g2_decap_"):
         return "decap"
+    if group == "gates" and SPARE_GATE.match(name):
+        return "spare_gate"
+    if group == "clock_tree" and spare_branch:
+        return "spare_branch"
     if name.startswith(SPARE_PREFIX):
         return "spare_flop" if group == "register" else "spare_cell"
     if group in ("register", "gates", "clock_tree"):
@@ -517,15 +313,15 @@ def kind_parts(kind, parts):
     dynamic = sum(parts.values()) - parts["leakage"]
     if kind == "decap":
         found["decap_leakage"] = sum(parts.values())
-    elif kind in ("spare_flop", "spare_cell"):
-        found["spare_flops" if kind == "spare_flop" else "spares_ties"] = dynamic
+    elif kind in ("spare_flop", "spare_gate", "spare_cell"):
+        found[{"spare_flop": "spare_flops", "spare_gate": "spare_gates", "spare_cell": "spares_ties"}[kind]] = dynamic
         found["spare_leakage"] = parts["leakage"]
     elif kind == "register":
         found["register_clock"] = parts["register_clock"]
         found["logic"] = parts["register_data"] + parts["leakage"]
     else:
-        target = {"gates": "clock_gates", "clock_tree": "clock_tree", "tie": "spares_ties",
-                  "hold_delay": "hold_delay"}.get(kind, "logic")
+        target = {"gates": "clock_gates", "clock_tree": "clock_tree", "spare_branch": "spare_branches",
+                  "tie": "spares_ties", "hold_delay": "hold_delay"}.get(kind, "logic")
         found[target] = sum(parts.values())
     return found
 
@@ -553,6 +349,10 @@ def main():
     parser.add_argument("--work", required=True, help="output folder")
     parser.add_argument("--tolerance", type=float, default=0.5, help="parts against the report's total, percent")
     parser.add_argument("--reuse", action="store_true", help="take the layout tool's reports from an earlier call")
+    parser.add_argument("--total-limit", type=float, required=True,
+                        help="standard-cell power at full load, mW")
+    parser.add_argument("--spare-limit", type=float, required=True,
+                        help="spare flops, spare gates, their branches, other spares and spare leakage at full load, mW")
     args = parser.parse_args()
 
     started = time.time()
@@ -596,15 +396,18 @@ def main():
 
     # design
     masters = {}
-    for index, path in enumerate(LIBERTY):
-        read_liberty(path, masters, macro=index > 0)
     modules = {}
-    read_netlist(args.slice_netlist, modules)
-    slice_name = list(modules)[0]
-    read_netlist(args.top_netlist, modules)
-    top_name = [name for name in modules if name != slice_name][0]
-    for name in (slice_name, top_name):
-        connect(modules[name], masters, modules)
+    try:
+        for index, path in enumerate(LIBERTY):
+            read_liberty(path, masters, macro=index > 0)
+        read_netlist(args.slice_netlist, modules)
+        slice_name = list(modules)[0]
+        read_netlist(args.top_netlist, modules)
+        top_name = [name for name in modules if name != slice_name][0]
+        for name in (slice_name, top_name):
+            connect(modules[name], masters, modules)
+    except NetlistError as error:
+        fail(str(error))
     top = modules[top_name]
     copies = sorted(name for name, (ref, _) in top.cells.items() if ref == slice_name)
     blocks = {"top": top, **{copy: modules[slice_name] for copy in copies}}
@@ -617,7 +420,6 @@ def main():
         print(f"breakdown: clock nets also reach {dict(tree.stray)}")
 
     cells = {}
-    cell_kinds = {}
     for block, module in blocks.items():
         for cell, (ref, _) in module.cells.items():
             if ref in modules:
@@ -635,7 +437,6 @@ def main():
             else:
                 group = "combinational"
             cells[flat_name(block, cell)] = (block, cell, ref, group, units[block].unit(cell))
-            cell_kinds[flat_name(block, cell)] = cell_kind(cell, ref, kind, group)
     methods = units["top"].methods + units[copies[0]].methods
     print("breakdown: units of the top and one slice by " + ", ".join(f"{method} {count}" for method, count in
                                                                   sorted(methods.items())))
@@ -645,7 +446,12 @@ def main():
     for (block, cell), (role, domain, clock_net) in tree.cells.items():
         if role == "gate":
             name = flat_name(block, cell)
-            kind = "inferred" if re.search(r"(^|\.)clockgate\$_\d+$", cell) else "wrapper"
+            if SPARE_GATE.match(cell):
+                kind = "spare"
+            elif re.search(r"(^|\.)clockgate\$_\d+$", cell):
+                kind = "inferred"
+            else:
+                kind = "wrapper"
             gates[name] = {"block": block, "kind": kind, "parent": domain, "unit": cells[name][4]}
 
     def level(gate):
@@ -660,7 +466,7 @@ def main():
     roles = Counter(role for role, _, _ in tree.cells.values())
     kinds = Counter(entry["kind"] for entry in gates.values())
     print(f"breakdown: clock network of {roles['buffer']} buffers and inverters, {roles['mux']} mux, "
-          f"{kinds['wrapper']} wrapper gates and {kinds['inferred']} inferred gates")
+          f"{kinds['wrapper']} wrapper gates, {kinds['inferred']} inferred gates and {kinds['spare']} spare gates")
     memo = {}
     feeds = {}
     for (block, cell), (role, domain, clock_net) in tree.cells.items():
@@ -674,6 +480,11 @@ def main():
     spare_memo = {}
     spare_feeds = {cell: sum(tree.spares_below((cells[cell][0], net), spare_memo)
                              for net in units[cells[cell][0]].outputs(cells[cell][1])) for cell in feeds}
+    spare_branches = {cell for cell, (domain, below_gates, below_sinks) in feeds.items()
+                      if spare_feeds[cell] and spare_feeds[cell] == len(below_gates) + below_sinks}
+    cell_kinds = {cell: cell_kind(local, ref, masters[ref].kind, group, cell in spare_branches)
+                  for cell, (block, local, ref, group, unit) in cells.items()}
+    print(f"breakdown: {len(spare_branches)} clock tree buffers clock nothing but spare flops and spare gates")
 
     # power by cell
     power = {}
@@ -735,6 +546,22 @@ def main():
             failed += verdict == "FAIL"
             print(f"{verdict} power breakdown {name} {label}: parts {found * 1e3:.3f} mW, report {report * 1e3:.3f} mW "
                   f"({error:+.3f}%, limit {args.tolerance:g}%)")
+
+    # targets at full load
+    total = totals["workload"]
+    verdict = "PASS" if total * 1e3 <= args.total_limit else "FAIL"
+    failed += verdict == "FAIL"
+    targets = [f"{verdict} power breakdown total: {total * 1e3:.3f} mW of standard cells in {top_name} at full load "
+               f"(limit {args.total_limit:g} mW)"]
+    spare_parts = {key: sum(by_kind["full"][level][key] for level in levels) for key in SPARE_KINDS}
+    spare_total = sum(spare_parts.values())
+    verdict = "PASS" if spare_total * 1e3 <= args.spare_limit else "FAIL"
+    failed += verdict == "FAIL"
+    spare_labels = {"spare_flops": "spare flops", "spare_gates": "spare gates", "spare_branches": "spare branches",
+              "spares_ties": "other spares and ties", "spare_leakage": "spare leakage"}
+    targets.append(f"{verdict} power breakdown spares: {spare_total * 1e3:.3f} mW in {top_name} at full load "
+                   f"(limit {args.spare_limit:g} mW), "
+                   + ", ".join(f"{spare_labels[key]} {value * 1e3:.3f}" for key, value in spare_parts.items()))
 
     # toggles of the gates
     toggles = {}
@@ -909,8 +736,13 @@ def main():
                      + f"{sum(values) * 1e3:9.3f}")
     lines.append("")
 
-    lines.append("Clock tree that feeds spare flip-flops, dynamic mW (only: buffers that clock nothing but")
-    lines.append("spare flops; shared: every buffer's power shared out over the clock pins and gates it feeds)")
+    lines.append("Targets at full load")
+    lines.append("")
+    lines += targets
+    lines.append("")
+
+    lines.append("Clock tree that feeds spare flip-flops and spare gates, dynamic mW (only: buffers that clock")
+    lines.append("nothing but these; shared: every buffer's power shared out over the clock pins and gates it feeds)")
     lines.append("")
     lines.append(f"{'block':<10}" + "".join(f" {name + ' only':>12} {'shared':>8}" for name, _ in RUNS))
     spare_power = {level: {name: [0.0, 0.0] for name, _ in RUNS} for level in levels}
@@ -921,7 +753,7 @@ def main():
         for name, _ in RUNS:
             value = dynamic(name, cell)
             entry = spare_power[cells[cell][0]][name]
-            if spares == below_sinks and not below_gates:
+            if cell in spare_branches:
                 entry[0] += value
             entry[1] += value * spares / (len(below_gates) + below_sinks)
     for level in levels:
@@ -935,13 +767,13 @@ def main():
     lines.append("Cells by kind in the top and in one slice, by master")
     lines.append("")
     for module in ("top", "slice"):
-        for kind in ["clock_tree", "gates", "register", "spare_flop", "spare_cell", "tie", "hold_delay", "decap",
-                     "logic", "srams"]:
+        for kind in ["clock_tree", "gates", "register", "spare_flop", "spare_gate", "spare_branch", "spare_cell", "tie",
+                     "hold_delay", "decap", "logic", "srams"]:
             found = masters_of[module][kind]
             detail = ", ".join(f"{ref.removeprefix('sg13g2_')} {count}" for ref, count in found.most_common(6))
             if len(found) > 6:
                 detail += ", ..."
-            lines.append(f"{module:<6} {kind:<11} {kind_counts[module][kind]:>6}  {detail}")
+            lines.append(f"{module:<6} {kind:<12} {kind_counts[module][kind]:>6}  {detail}")
         lines.append("")
 
     lines.append("Clock tree by gate domain, dynamic mW, 15 highest at quarter load")
@@ -1015,7 +847,10 @@ def main():
     lines.append("pin alone, with its duty kept. The clock tree holds the buffers, inverters and the ring clock mux")
     lines.append("on nets reached from clk and ring_clk through these and the clock gates. The mux is taken as set")
     lines.append("in function mode, so the tree behind it is ring_clk's. By kind, cells named spare_ are spares,")
-    lines.append("whose leakage is kept apart, the hold and delay cells are those named hold<n> by hold repair")
+    lines.append("whose leakage is kept apart, and the spare clock gates are those named spare_g<n>_gate. Spare")
+    lines.append("branches are the clock tree buffers whose every clock pin and gate below is a spare flop or a")
+    lines.append("spare gate, with their leakage. The spare sum at full load adds these, the other spares, the")
+    lines.append("tie cells and the spare leakage. The hold and delay cells are those named hold<n> by hold repair")
     lines.append("and every other delay cell, and the logic holds register data power and all other leakage.")
     lines.append("")
     lines.append(f"Run time {time.time() - started:.0f} s.")
