@@ -8,7 +8,7 @@ SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
-.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
+.PHONY: check-own check-clock clock-tree-figures clock-tree-figures-bad check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
   check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad check-spares check-spares-bad
 
 check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram \
@@ -36,6 +36,40 @@ check-clock:
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(call flat_check,clock_report.tcl,clock,$(level),$(mode)))) \
 	$(if $(filter $(TOP_NAME),$(CHECK_LEVELS)),CLOCK_NAME=ring_clk $(call flat_check,clock_report.tcl,clock_ring,$(TOP_NAME),func)) \
+	exit $$status
+
+# Clock tree figures of the slice and the top from their final layouts, with
+# the insertion and skew of check-clock's logs, which must count the same sinks.
+CLOCK_FIGURES_BUILD ?= $(BUILD)/clock-tree$(PRODUCT)
+CLOCK_FIGURES_RUN = $(PYTHON) scripts/clock_tree_figures.py --slice-netlist $(SLICE_BUILD)/final.v \
+  --top-netlist $(TOP_BUILD)/final.v --top-db $(TOP_BUILD)/final.odb --timing-run "$(STA_RUN)"
+clock-tree-figures:
+	$(CLOCK_FIGURES_RUN) --slice-db $(SLICE_BUILD)/final.odb --clock-logs $(CHECK_BUILD) --work $(CLOCK_FIGURES_BUILD)
+
+# The figures on copies of the clock logs, one with the slice's sink count
+# raised by one and one without the ring clock's log, and with the top's
+# database given as the slice's. Each must fail for its fault.
+# $(call clock_figures_bad,name,pattern,logs,slice database)
+clock_figures_bad = if $(CLOCK_FIGURES_RUN) --clock-logs $(3) --slice-db $(4) --work $(CLOCK_FIGURES_BUILD)-bad/$(1) \
+    > $(CLOCK_FIGURES_BUILD)-bad/$(1).log 2>&1; then \
+    echo "$@: $(1) passed a bad input"; status=1; \
+  elif grep -q -E "$(2)" $(CLOCK_FIGURES_BUILD)-bad/$(1).log; then \
+    echo "$@: $(1) failed as it should: $$(grep -m1 -E "$(2)" $(CLOCK_FIGURES_BUILD)-bad/$(1).log)"; \
+  else \
+    echo "$@: $(1) failed for another reason: $$(grep -m1 -E '^(FAIL|Error)' $(CLOCK_FIGURES_BUILD)-bad/$(1).log)"; status=1; \
+  fi;
+clock-tree-figures-bad:
+	@rm -rf $(CLOCK_FIGURES_BUILD)-bad && mkdir -p $(CLOCK_FIGURES_BUILD)-bad/logs-sinks $(CLOCK_FIGURES_BUILD)-bad/logs-ring
+	@status=0; \
+	cp $(CHECK_BUILD)/clock.$(SLICE_NAME).func.log $(CHECK_BUILD)/clock.$(TOP_NAME).func.log \
+	  $(CHECK_BUILD)/clock_ring.$(TOP_NAME).func.log $(CLOCK_FIGURES_BUILD)-bad/logs-sinks/ || status=1; \
+	cp $(CHECK_BUILD)/clock.$(SLICE_NAME).func.log $(CHECK_BUILD)/clock.$(TOP_NAME).func.log $(CLOCK_FIGURES_BUILD)-bad/logs-ring/ \
+	  || status=1; \
+	awk '/^clock: [0-9]+ sinks of clk/ {$$2 = $$2 + 1} {print}' $(CHECK_BUILD)/clock.$(SLICE_NAME).func.log \
+	  > $(CLOCK_FIGURES_BUILD)-bad/logs-sinks/clock.$(SLICE_NAME).func.log || status=1; \
+	$(call clock_figures_bad,sinks,^FAIL clock tree figures: .*counts [0-9]+ sinks of clk,$(CLOCK_FIGURES_BUILD)-bad/logs-sinks,$(SLICE_BUILD)/final.odb) \
+	$(call clock_figures_bad,ring,^FAIL clock tree figures: .*clock_ring.$(TOP_NAME).func.log is missing,$(CLOCK_FIGURES_BUILD)-bad/logs-ring,$(SLICE_BUILD)/final.odb) \
+	$(call clock_figures_bad,database,^FAIL clock tree figures: .* holds $(TOP_NAME)$(comma) not $(SLICE_NAME),$(CHECK_BUILD),$(TOP_BUILD)/final.odb) \
 	exit $$status
 
 # setup and hold across the hierarchy
