@@ -8,7 +8,7 @@ import re
 import shlex
 import subprocess
 import sys
-from collections import Counter, defaultdict
+from collections import Counter, defaultdict, namedtuple
 
 from gate_netlist import LIBERTY, NetlistError, connect, read_liberty, read_netlist, unescape
 
@@ -18,6 +18,10 @@ ROOTS = ["ring_clk", "clk"]
 SPARE_PREFIX = "spare_"
 SPARE_GATE = re.compile(r"^spare_g\d+_gate$")
 CORNERS = ["slow", "fast"]
+
+# A sink is checked where the clock check counts it in function mode: latches
+# are left out, and so are the flops behind a spare gate, which is held closed.
+Sink = namedtuple("Sink", "cell pin kind depth net root block checked")
 
 
 def fail(message):
@@ -35,7 +39,6 @@ class Tree:
         self.children = defaultdict(list)
         self.sinks = []
         self.stray = Counter()
-        self.latches = 0
         self.roots = [root for root in ROOTS if module.ports.get(root, ("",))[0] == "input"]
         if "clk" not in self.roots:
             raise NetlistError(f"{module.name} has no clk input")
@@ -49,16 +52,16 @@ class Tree:
 
     # Depth counts the buffers, inverters, muxes and gates passed from the root.
     def walk(self, root):
-        stack = [(root, 0, None)]
+        stack = [(root, 0, None, False)]
         while stack:
-            net, depth, driver = stack.pop()
+            net, depth, driver, spare_domain = stack.pop()
             if net in self.nets:
                 continue
             self.nets[net] = (root, driver)
             for cell, pin in self.module.loads.get(net, ()):
                 ref = self.module.cells[cell][0]
                 if ref in self.modules:
-                    self.sinks.append((cell, pin, "macro", depth, net))
+                    self.sinks.append(Sink(cell, pin, "macro", depth, net, root, True, not spare_domain))
                     continue
                 master = self.masters[ref]
                 if master.kind == "buffer" or (master.kind == "mux" and pin in ("A0", "A1")):
@@ -67,8 +70,8 @@ class Tree:
                     role = "spare_gate" if SPARE_GATE.match(cell) else "gate"
                 elif master.kind in ("flop", "latch", "macro") and pin in master.clock_pins:
                     kind = "macro" if master.kind == "macro" else "spare" if cell.startswith(SPARE_PREFIX) else "register"
-                    self.sinks.append((cell, pin, kind, depth, net))
-                    self.latches += master.kind == "latch"
+                    checked = master.kind != "latch" and not spare_domain
+                    self.sinks.append(Sink(cell, pin, kind, depth, net, root, False, checked))
                     continue
                 else:
                     self.stray[f"{ref}/{pin}"] += 1
@@ -77,14 +80,14 @@ class Tree:
                     continue
                 self.cells[cell] = (ref, role, root, depth + 1)
                 self.children[net].append(cell)
-                stack += [(output, depth + 1, cell) for output in self.outputs(cell)]
+                stack += [(output, depth + 1, cell, spare_domain or role == "spare_gate") for output in self.outputs(cell)]
 
     # A spare branch is a buffer whose every sink and gate below, up to the
     # next gate, is a spare flop or a spare gate.
     def spare_branches(self):
         ends = defaultdict(Counter)
-        for cell, pin, kind, depth, net in self.sinks:
-            ends[net][kind == "spare"] += 1
+        for sink in self.sinks:
+            ends[sink.net][sink.kind == "spare"] += 1
         below = {}
 
         def count(net):
@@ -207,7 +210,7 @@ def main():
         module = modules[level]
         if tree.stray:
             print(f"clock tree: {level}: clock nets also reach {dict(tree.stray)}")
-        reached = set(tree.cells) | {sink[0] for sink in tree.sinks}
+        reached = set(tree.cells) | {sink.cell for sink in tree.sinks}
         unclocked = [cell for cell, (ref, _) in module.cells.items() if ref in masters
                      and masters[ref].kind in ("flop", "latch", "gate") and cell not in reached]
         if unclocked:
@@ -227,7 +230,7 @@ def main():
         spare_wire = sum(lengths.get(net, 0.0) for net in spare_nets)
 
         # sinks
-        kinds = Counter(kind for _, _, kind, _, _ in tree.sinks)
+        kinds = Counter(sink.kind for sink in tree.sinks)
         roles = Counter(role for _, role, _, _ in tree.cells.values())
         buffers = Counter(ref for ref, role, _, _ in tree.cells.values() if role in ("buffer", "mux"))
         entry = {"masters": buffers,
@@ -238,32 +241,27 @@ def main():
                  "register pins": kinds["register"],
                  "macro pins": kinds["macro"],
                  "spare pins": kinds["spare"],
-                 "levels": depth_range([depth for _, _, kind, depth, _ in tree.sinks if kind != "spare"]),
-                 "spare levels": depth_range([depth for _, _, kind, depth, _ in tree.sinks if kind == "spare"]),
+                 "levels": depth_range([sink.depth for sink in tree.sinks if sink.kind != "spare"]),
+                 "spare levels": depth_range([sink.depth for sink in tree.sinks if sink.kind == "spare"]),
                  "wire": wire,
                  "spare wire": spare_wire}
 
-        # The check's sinks are those of the flat design, so the top's count
-        # of clk takes each slice copy's sinks in place of its clock pin. The
-        # check leaves out latches, such as the scan lockup latches.
+        # The check's sinks are those of the flat design, so each slice copy
+        # on the top's tree counts with the slice's own checked sinks.
+        slice_checked = sum(sink.checked for sink in trees[slice_name].sinks)
         for root in tree.roots:
             name = "clock" if root == "clk" else "clock_ring"
             check = clock_check(os.path.join(args.clock_logs, f"{name}.{level}.func.log"), root)
-            sinks = sum(1 for cell, _, _, _, net in tree.sinks if tree.nets[net][0] == root
-                        and masters.get(module.cells[cell][0], None) is not None
-                        and masters[module.cells[cell][0]].kind != "latch")
-            sinks += sum(1 for cell, _, _, _, net in tree.sinks if tree.nets[net][0] == root
-                         and module.cells[cell][0] in modules)
-            if level == top_name and root == "clk":
-                slice_sinks = len(trees[slice_name].sinks) - trees[slice_name].latches
-                sinks += copies * (slice_sinks - 1)
+            sinks = sum(slice_checked if sink.block else 1 for sink in tree.sinks
+                        if sink.root == root and sink.checked)
             if sinks != check["sinks"]:
-                fail(f"{check['log']} counts {check['sinks']} sinks of {root} and the netlist {sinks}, "
+                fail(f"{check['log']} counts {check['sinks']} sinks of {root} and the netlist has {sinks}, "
                      f"so the check was run on another layout")
             entry[root] = check
         figures[level] = entry
         print(f"clock tree: {level}: {entry['buffers']} buffers, {entry['gates']} gates, {entry['spare gates']} "
-              f"spare gates, {len(tree.sinks)} sinks, {wire:.0f} um of clock wire")
+              f"spare gates, {len(tree.sinks)} sinks ({sum(sink.checked for sink in tree.sinks)} in the clock check), "
+              f"{wire:.0f} um of clock wire")
 
     # table
     rows = []
@@ -303,6 +301,7 @@ def main():
     lines.append("")
     lines.append("Insertion and skew are the clock check's in function mode, flat from each level's clock port,")
     lines.append("so the top's clk figures include the sinks in its slices. Skew is the spread of late arrivals.")
+    lines.append("The check leaves out latches and the flops behind a spare gate, which is held closed.")
     lines.append("Levels count the buffers, inverters, muxes and gates from the port to a clock pin. Spare")
     lines.append("branches are the buffers that clock nothing but spare flops and spare gates, and their wire is")
     lines.append("that of the nets they and the spare gates drive.")
