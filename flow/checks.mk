@@ -8,8 +8,9 @@ SIM_FOUR_STATE = $(TOOL_HOOKS)/sim_four_state.sh
 SIM_TRACE_BUILD = $(TOOL_HOOKS)/sim_trace_build.sh
 CHECK_SUMMARY = grep -h -E '^(PASS|FAIL|N/A|ESTIMATE|Error)|: (PASS|FAIL|ESTIMATE)'
 
-.PHONY: check-own check-clock clock-tree-figures clock-tree-figures-bad check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
-  check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad check-spares check-spares-bad
+.PHONY: check-own check-clock check-flat-timing check-tm2 check-power check-power-slice check-scan check-scan-capture \
+  check-xprop check-sram check-gate-flat check-gate-flat-bad check-own-bad check-scan-capture-bad check-spares check-spares-bad \
+  clock-tree-figures clock-tree-figures-bad
 
 check-own: check-clock check-flat-timing check-tm2 check-power check-scan check-scan-capture check-xprop check-sram \
   check-gate-flat check-bench check-assert
