@@ -138,6 +138,7 @@ set ties {}
 set decaps {}
 set srams {}
 set unparsed {}
+set gate_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -157,6 +158,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
   if {![string match "${spare_prefix}_*" $name]} continue
+  if {[regexp "^${spare_prefix}_g(\\d\\d)_(gate|tielo)\$" $name -> number role]} {
+    dict set gate_cells $number $role $inst
+    continue
+  }
   if {![regexp $name_pattern $name -> cluster name_kind index]} {
     lappend unparsed $name
     continue
@@ -437,6 +442,94 @@ proc cluster_clock {cluster} {
   return $::level_clocks
 }
 
+# tracing up the netlist
+proc is_spare_gate {inst} {
+  return [regexp "^${::spare_prefix}_g\\d\\d_gate\$" [$inst getName]]
+}
+
+set repeaters [dict create]
+proc repeater_kind {master} {
+  if {![dict exists $::repeaters $master]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set kind ""
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    dict set ::repeaters $master $kind
+  }
+  return [dict get $::repeaters $master]
+}
+
+proc domain_of_cell {inst} {
+  dict for {name pattern} $::domain_clock_cell {
+    if {[string match $pattern [plain_name $inst]]} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Follows a pin's net up through buffers, inverters and clock gates (GCLK to
+# CLK) and stops at a port, at a domain's clock cell or at any other cell.
+# Returns the kind of source (port, cell or fault), the port name, instance or
+# fault text, the number of inverters passed, the spare gates passed and the
+# other clock gates passed.
+proc trace_up {iterm} {
+  set inversions 0
+  set gates {}
+  set others {}
+  set net [$iterm getNet]
+  for {set step 0} {$step < 200} {incr step} {
+    if {$net eq "NULL"} {
+      return [list fault "an open pin" $inversions $gates $others]
+    }
+    set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
+    set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    set count [expr {[llength $ports] + [llength $drivers]}]
+    if {$count != 1} {
+      return [list fault "[$net getName] with $count drivers" $inversions $gates $others]
+    }
+    if {[llength $ports]} {
+      return [list port [lindex $ports 0] $inversions $gates $others]
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[domain_of_cell $inst] ne ""} {
+      return [list cell $inst $inversions $gates $others]
+    } elseif {[string match sg13g2_*lgcp_* $master] && [[$driver getMTerm] getName] eq "GCLK"} {
+      if {[is_spare_gate $inst]} {
+        lappend gates [plain_name $inst]
+      } else {
+        lappend others [plain_name $inst]
+      }
+      set input [$inst findITerm CLK]
+    } elseif {[repeater_kind $master] ne ""} {
+      incr inversions [expr {[repeater_kind $master] eq "inverter"}]
+      set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    } else {
+      return [list cell $inst $inversions $gates $others]
+    }
+    set net [$input getNet]
+  }
+  return [list fault "no source within $step cells" $inversions $gates $others]
+}
+
+proc source_text {kind source} {
+  switch $kind {
+    port {return "port $source"}
+    cell {return "[plain_name $source] ([[$source getMaster] getName])"}
+  }
+  return $source
+}
+
+proc spare_gate_above {inst} {
+  lassign [trace_up [$inst findITerm CLK]] kind source inversions gates
+  return [lindex $gates 0]
+}
+
 # reach
 # An ECO gate adds delay with its distance from the register that it serves, so
 # a register with less slack needs its spares nearer. A register without a timed
@@ -552,6 +645,7 @@ check "spare connections" {
   set tied 0
   set clock_faults {}
   set clock_pins 0
+  set gated 0
   set open_outputs 0
   set driving {}
   foreach record $spares {
@@ -570,11 +664,16 @@ check "spare connections" {
         continue
       }
       if {![$iterm isInputSignal]} continue
+      # A gated flop keeps its clock only while the constraints take its
+      # gate's GATE as unknown.
       if {$sequential && $pin eq "CLK"} {
         incr clock_pins
         set clocks [clock_names [sta_pin $inst CLK]]
+        set gate [spare_gate_above $inst]
+        set through [expr {$gate eq "" ? "" : " through $gate"}]
+        incr gated [expr {$gate ne ""}]
         if {$clocks ne [cluster_clock $cluster]} {
-          lappend clock_faults "$pin_name on [expr {[llength $clocks] ? [join $clocks +] : "no clock"}], not [join [cluster_clock $cluster] +]"
+          lappend clock_faults "$pin_name on [expr {[llength $clocks] ? [join $clocks +] : "no clock"}]$through, not [join [cluster_clock $cluster] +]"
         }
         continue
       }
@@ -596,15 +695,17 @@ check "spare connections" {
   verdict [expr {![llength $faults]}] "spare inputs" [expr {[llength $faults] ? [first $faults 6] : \
     "$tied inputs of [llength $spares] spares on tie cells, RESET_B on tiehi and every other input on tielo"}]
   verdict [expr {$clock_pins && ![llength $clock_faults]}] "spare clocks" [expr {[llength $clock_faults] ? [first $clock_faults 6] : \
-    "$clock_pins flop clock pins, each on the clock of its cluster ([join $level_clocks +][join [lmap {name clocks} $cluster_clocks {string cat ", " [join $clocks +] " in " $name}] {}])"}]
+    "$clock_pins flop clock pins, each on the clock of its cluster ([join $level_clocks +][join [lmap {name clocks} $cluster_clocks {string cat ", " [join $clocks +] " in " $name}] {}]),\
+ $gated of them through a spare gate"}]
   verdict [expr {![llength $driving]}] "spare outputs" [expr {[llength $driving] ? [first $driving 6] : "$open_outputs outputs open"}]
 }
 
 check "spares used" {
   set faults {}
   set found [lmap record $used_spares {plain_name [lindex $record 0]}]
+  set gate_names [lmap {number cells} $gate_cells {expr {[dict exists $cells gate] ? [plain_name [dict get $cells gate]] : [continue]}}]
   foreach name $used_names {
-    if {$name ni $found} {
+    if {$name ni $found && $name ni $gate_names} {
       lappend faults "$name is listed in [file tail $used_file] but is no spare of $level"
     }
   }
@@ -634,6 +735,207 @@ check "spares used" {
   verdict [expr {![llength $faults]}] "spares used" [expr {[llength $faults] ? [first $faults 6] : \
     [expr {[llength $used_spares] ? "[llength $used_spares] spares used by the change, each driving its net with every input on a signal;\
  [llength $spares] free" : "no change uses a spare, [llength $spares] free"}]}]
+}
+
+# spare clock gates
+# Neighbouring clusters share a clock gate, held off by its own tie cell until
+# a change uses one of its flops.
+if {![info exists scan_enable_port]} {
+  set scan_enable_port scan_en
+}
+
+proc drivers_text {net} {
+  set drivers [concat [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? "port [$bterm getName]" : [continue]}}] \
+    [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? "[[[$term getInst] getMaster] getName] [plain_name [$term getInst]]" : [continue]}}]]
+  return [expr {[llength $drivers] ? [join $drivers ", "] : "no driver"}]
+}
+
+check "spare gates" {
+  set gates [dict create]
+  set faults {}
+  dict for {number cells} $gate_cells {
+    if {![dict exists $cells gate]} {
+      lappend faults "[plain_name [dict get $cells tielo]] has no gate ${spare_prefix}_g${number}_gate"
+      continue
+    }
+    set inst [dict get $cells gate]
+    set master [[$inst getMaster] getName]
+    if {$master ne "sg13g2_slgcp_1"} {
+      lappend faults "[plain_name $inst] is a $master, not a sg13g2_slgcp_1"
+      continue
+    }
+    dict set gates [plain_name $inst] $inst
+  }
+  set gate_names [lsort -dictionary [dict keys $gates]]
+  set used_gates [lmap name $gate_names {expr {$name in $used_names ? $name : [continue]}}]
+  set gate_limit [expr {[info exists spare_gate_limit] ? $spare_gate_limit : "unset"}]
+  if {![dict size $gates]} {
+    lappend faults "no spare clock gate (${spare_prefix}_gNN_gate, sg13g2_slgcp_1) in $db_file"
+  }
+  if {$gate_limit eq "unset"} {
+    lappend faults "the settings of $level give no spare_gate_limit"
+  } elseif {[dict size $gates] > $gate_limit} {
+    lappend faults "[dict size $gates] spare clock gates against at most $gate_limit at $level"
+  }
+  verdict [expr {![llength $faults]}] "spare gates" [expr {[llength $faults] ? [first $faults 6] : \
+    "[dict size $gates] spare clock gates (at most $gate_limit), [llength $used_gates] of them used by the change"}]
+
+  # flops behind each gate
+  set behind [dict create]
+  set flop_faults {}
+  set flops 0
+  foreach record $all_spares {
+    lassign $record inst cluster kind
+    if {![is_flop_kind $kind]} continue
+    incr flops
+    lassign [trace_up [$inst findITerm CLK]] source_kind source inversions passed
+    set pin_name "[plain_name $inst]/CLK"
+    if {[llength $passed] > 1} {
+      lappend flop_faults "$pin_name is behind [llength $passed] spare gates ([join $passed {, }])"
+    } elseif {![llength $passed]} {
+      lappend flop_faults "$pin_name reaches [source_text $source_kind $source] without a spare gate"
+    } else {
+      dict lappend behind [lindex $passed 0] [list [plain_name $inst] $cluster]
+      if {$inversions % 2} {
+        lappend flop_faults "$pin_name is behind [lindex $passed 0] through an odd number of inverters"
+      }
+    }
+  }
+
+  # sinks below each gate, through the buffers that the tree builder adds
+  foreach name $gate_names {
+    if {$name ni [dict keys $behind]} {
+      lappend flop_faults "$name clocks no spare flop"
+    }
+    set nets [list [[[dict get $gates $name] findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} continue
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set sink [$term getInst]
+        set master [[$sink getMaster] getName]
+        if {[repeater_kind $master] ne ""} {
+          foreach output [$sink getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {![string match "${spare_prefix}_*" [$sink getName]] || ![is_flop_kind [regsub {^sg13g2_} $master ""]]} {
+          lappend flop_faults "$name clocks [plain_name $sink]/[[$term getMTerm] getName], which is no spare flop"
+        }
+      }
+    }
+  }
+  set stray [expr {$flops - [tcl::mathop::+ 0 {*}[lmap {name members} $behind {llength $members}]]}]
+  set lead [expr {$stray ? "$stray of $flops spare flop clock pins not behind exactly one spare gate: " : ""}]
+  if {!$flops} {
+    lappend flop_faults "no spare flop"
+  }
+  verdict [expr {![llength $flop_faults]}] "spare flop gates" [expr {[llength $flop_faults] ? "$lead[first $flop_faults 6]" : \
+    "$flops spare flop clock pins, each behind exactly one spare gate"}]
+
+  # GATE
+  set faults {}
+  set tied 0
+  foreach name $gate_names {
+    set inst [dict get $gates $name]
+    set net [[$inst findITerm GATE] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$name/GATE is open"
+      continue
+    }
+    set drivers [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    set tie [expr {[llength $drivers] == 1 && ![llength [$net getBTerms]] ? [[lindex $drivers 0] getInst] : ""}]
+    set own [regsub {_gate$} $name _tielo]
+    if {$name in $used_gates} {
+      if {$tie ne "" && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        lappend faults "$name is used by the change, but its GATE is still on [plain_name $tie]"
+      }
+    } elseif {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
+      lappend faults "$name/GATE is on [$net getName], driven by [drivers_text $net], not by a sg13g2_tielo alone"
+    } elseif {[plain_name $tie] ne $own} {
+      lappend faults "$name/GATE is on [plain_name $tie], not on its own $own"
+    } else {
+      incr tied
+    }
+  }
+  dict for {gate members} $behind {
+    if {$gate in $used_gates} continue
+    foreach member $members {
+      if {[lindex $member 0] in $used_names} {
+        lappend faults "[lindex $member 0] is used by the change, but $gate, which clocks it, is not"
+      }
+    }
+  }
+  if {![dict size $gates]} {
+    lappend faults "no spare clock gate to check"
+  }
+  verdict [expr {![llength $faults]}] "spare gate enables" [expr {[llength $faults] ? [first $faults 6] : \
+    "$tied gates with GATE on their own sg13g2_tielo, [llength $used_gates] used by the change"}]
+
+  # SCE
+  set faults {}
+  foreach name $gate_names {
+    lassign [trace_up [[dict get $gates $name] findITerm SCE]] source_kind source inversions passed
+    if {$source_kind ne "port" || $source ne $scan_enable_port} {
+      lappend faults "$name/SCE reaches [source_text $source_kind $source], not port $scan_enable_port"
+    } elseif {$inversions % 2} {
+      lappend faults "$name/SCE is on port $scan_enable_port through an odd number of inverters"
+    }
+  }
+  if {![dict size $gates]} {
+    lappend faults "no spare clock gate to check"
+  }
+  verdict [expr {![llength $faults]}] "spare gate scan enables" [expr {[llength $faults] ? [first $faults 6] : \
+    "[dict size $gates] gates with SCE on port $scan_enable_port through buffers"}]
+
+  # CLK
+  # A channel cluster's gate takes the branch of the nearest register, which
+  # may stand behind a clock gate of the logic.
+  set faults {}
+  set domains [dict create]
+  set above [dict create]
+  foreach name $gate_names {
+    lassign [trace_up [[dict get $gates $name] findITerm CLK]] source_kind source inversions passed others
+    dict set above $name $others
+    set domain ""
+    if {$source_kind eq "port" && $source eq $clock_source} {
+      set domain $clock_source
+    } elseif {$source_kind eq "cell"} {
+      set domain [domain_of_cell $source]
+    }
+    dict set domains $name $domain
+    if {[llength $passed]} {
+      lappend faults "$name/CLK is behind spare gate [join $passed {, }]"
+    } elseif {$domain eq ""} {
+      lappend faults "$name/CLK reaches [source_text $source_kind $source], which heads no domain's clock tree"
+    } elseif {$inversions % 2} {
+      lappend faults "$name/CLK is on the $domain tree through an odd number of inverters"
+    }
+  }
+  if {![dict size $gates]} {
+    lappend faults "no spare clock gate to check"
+  }
+  set counts [lmap domain [lsort -unique [dict values $domains]] {
+    string cat [llength [lsearch -all [dict values $domains] $domain]] " on " [expr {$domain eq "" ? "no tree" : $domain}]
+  }]
+  verdict [expr {![llength $faults]}] "spare gate clocks" [expr {[llength $faults] ? [first $faults 6] : \
+    "[dict size $gates] gates on a domain's clock tree ([join $counts {, }])"}]
+
+  puts $out "# spare clock gates: gate, x and y in um, clock domain, used or free, flop count, then the flops behind it"
+  foreach name $gate_names {
+    lassign [centre [dict get $gates $name]] x y
+    set members [expr {[dict exists $behind $name] ? [dict get $behind $name] : {}}]
+    set domain [dict get $domains $name]
+    set state [expr {$name in $used_gates ? "used" : "free"}]
+    puts $out [format "%s %.1f %.1f %s %s %d %s" $name $x $y [expr {$domain eq "" ? "none" : $domain}] $state \
+      [llength $members] [join [lmap member $members {lindex $member 0}] " "]]
+    set clusters [lsort -unique -dictionary [lmap member $members {lindex $member 1}]]
+    set behind_gates [expr {[llength [dict get $above $name]] ? " behind [join [dict get $above $name] {, }]" : ""}]
+    puts [format "spare gate %s at (%.1f, %.1f) on %s%s, %s, %s" $name $x $y [expr {$domain eq "" ? "no domain" : $domain}] $behind_gates $state \
+      [expr {[llength $members] ? "[llength $members] flops of [join $clusters {, }]" : "no flops"}]]
+  }
 }
 
 check "spare tie fanout" {
