@@ -234,10 +234,13 @@ check-spares:
 	  || status=1; $(CHECK_SUMMARY) $(CHECK_BUILD)/spares.$(level).log;) \
 	exit $$status
 
-# The spare report on three copies of the slice's final database: one with the
-# A input of a spare NAND2 taken off its tie net, one with the cells of a tile
-# cluster moved 400 um, and one without decaps. Each must fail for its fault,
-# as must the report on the slice itself with a free spare listed as used.
+# The spare report on copies of the slice's final database: one with the A
+# input of a spare NAND2 taken off its tie net, one with the cells of a tile
+# cluster moved 400 um, one without decaps, one with a spare flop clocked from
+# the tree leaf above its spare gate, one with a spare gate's GATE on a tie-high
+# net and one with its SCE on its tie-low net. Each must fail for its fault, as
+# must the report on the slice itself with a free spare listed as used. The
+# cases that move a pin read a copy of the SPEF with the moved nets lumped.
 # $(call expect_fail_for,name,pattern,command)
 expect_fail_for = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
     echo "$@: $(1) passed a bad input"; status=1; \
@@ -246,16 +249,23 @@ expect_fail_for = if $(3) > $(CHECK_BUILD)/bad.$(1).log 2>&1; then \
   else \
     echo "$@: $(1) failed for another reason: $$(grep -m1 -E '^(FAIL|Error)' $(CHECK_BUILD)/bad.$(1).log)"; status=1; \
   fi;
-SPARE_FAULTS = open-input moved-cluster no-decap
+SPARE_FAULTS = open-input moved-cluster no-decap gate-bypass gate-tiehi gate-sce-low
+# $(call spare_bad_report,fault)
+spare_bad_report = $(call spare_report,$(SLICE_NAME),bad.spares-$(1),SPARE_DB=$(CHECK_BUILD)/bad.spares-$(1).odb \
+  SPARE_SPEF=$(CHECK_BUILD)/bad.spares-$(1).spef)
 check-spares-bad:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
 	for fault in $(SPARE_FAULTS); do \
 	  SPARE_BAD_CASE=$$fault SPARE_BAD_FROM=$(SLICE_BUILD)/final.odb SPARE_BAD_DB=$(CHECK_BUILD)/bad.spares-$$fault.odb \
+	    SPARE_BAD_SPEF_FROM=$(SLICE_BUILD)/final.spef SPARE_BAD_SPEF=$(CHECK_BUILD)/bad.spares-$$fault.spef \
 	    $(STA_RUN) scripts/spare_bad.tcl > $(CHECK_BUILD)/bad.spares-$$fault.make.log 2>&1 \
-	    || { echo "$@: cannot make the $$fault database"; status=1; }; \
+	    || { echo "$@: cannot make the $$fault database: $$(grep -m1 -E '^Error' $(CHECK_BUILD)/bad.spares-$$fault.make.log)"; status=1; }; \
 	done; \
 	cluster=$$(sed -n 's/^spare_bad: moved \([^ ]*\) .*/\1/p' $(CHECK_BUILD)/bad.spares-moved-cluster.make.log); \
+	flop=$$(sed -n 's/^spare_bad: \([^ ]*\)\/CLK moved .*/\1/p' $(CHECK_BUILD)/bad.spares-gate-bypass.make.log); \
+	high=$$(sed -n 's/^spare_bad: \([^ ]*\)\/GATE moved .*/\1/p' $(CHECK_BUILD)/bad.spares-gate-tiehi.make.log); \
+	low=$$(sed -n 's/^spare_bad: \([^ ]*\)\/SCE moved .*/\1/p' $(CHECK_BUILD)/bad.spares-gate-sce-low.make.log); \
 	$(call expect_fail_for,spares-open-input,^FAIL spare inputs: .*spare_[^ ]*_nand2_1_[0-9]+/A is open,\
 	  $(call spare_report,$(SLICE_NAME),bad.spares-open-input,SPARE_DB=$(CHECK_BUILD)/bad.spares-open-input.odb)) \
 	$(call expect_fail_for,spares-moved-cluster,^FAIL spare places: .*$$cluster at .* from its tile,\
@@ -265,4 +275,10 @@ check-spares-bad:
 	grep -o -m1 -E 'spare_[a-z0-9_]+_nand2_1_0 ' $(SLICE_BUILD)/final.def > $(CHECK_BUILD)/bad.spares-used-idle.used || status=1; \
 	$(call expect_fail_for,spares-used-idle,^FAIL spares used: .*spare_[^ ]*_nand2_1_0/Y drives nothing,\
 	  $(call spare_report,$(SLICE_NAME),bad.spares-used-idle,SPARE_USED=$(CHECK_BUILD)/bad.spares-used-idle.used)) \
+	$(call expect_fail_for,spares-gate-bypass,^FAIL spare flop gates: .*$$flop/CLK reaches .* without a spare gate,\
+	  $(call spare_bad_report,gate-bypass)) \
+	$(call expect_fail_for,spares-gate-tiehi,^FAIL spare gate enables: .*$$high/GATE is on .*sg13g2_tiehi,\
+	  $(call spare_bad_report,gate-tiehi)) \
+	$(call expect_fail_for,spares-gate-sce-low,^FAIL spare gate scan enables: .*$$low/SCE reaches .*sg13g2_tielo.*not port,\
+	  $(call spare_bad_report,gate-sce-low)) \
 	exit $$status
