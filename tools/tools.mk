@@ -35,13 +35,16 @@ EQ_RUN = $(EQCHECK) --config
 
 # open tools: KLayout merges the GDS, runs the kit's antenna deck and, as a
 # Python module, draws the routed picture; OpenROAD's GUI draws the placement
-# and congestion pictures; Yosys writes the cells' simulation models from the
-# Liberty for the traced runs
+# and congestion pictures and OpenRCX extracts the routed layouts; Yosys writes
+# the cells' simulation models from the Liberty for the traced runs
 LAYOUT_EDIT_RUN = klayout -zz -r
 LAYOUT_DECK_RUN = klayout -b -r
 LAYOUT_EDIT_VERSION = $$(klayout -v)
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 IMAGE_GUI_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+# The extraction's version goes into the stamps of the stages that extract.
+EXTRACT_RUN = openroad -no_init -no_splash -exit -threads 1
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 CELL_MODELS ?= $(TOOL_HOOKS)/cell_models.sh
-export CELL_MODELS
+export CELL_MODELS EXTRACT_RUN
