@@ -83,8 +83,15 @@ SLICE_ROUTE_THREADS ?= 8
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb flow/lpm_slice/route.tcl slice-always
 	$(call slice_stage,$(call PNR_RUN_ON,$(SLICE_ROUTE_THREADS)) flow/lpm_slice/route.tcl,$(SLICE_BUILD)/grt.odb $(SLICE_SDC) flow/lpm_slice/route.tcl $(SLICE_FLOW) $(SLICE_HOOKS),route)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb flow/lpm_slice/final.tcl slice-always
-	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/final.tcl,$(SLICE_BUILD)/route.odb $(SLICE_SDC) flow/lpm_slice/final.tcl $(SLICE_FLOW) $(SLICE_HOOKS),final)
+# hold on the sign-off extraction, repaired where it misses the margin
+EXTRACT_SCRIPTS = scripts/corner_parasitics.tcl scripts/extract_rc.tcl
+$(SLICE_BUILD)/hold.odb: $(SLICE_BUILD)/route.odb scripts/hold_stage.tcl slice-always
+	$(call slice_stage,HOLD_FLOW=flow/lpm_slice $(PNR_RUN) scripts/hold_stage.tcl,$(SLICE_BUILD)/route.odb $(SLICE_SDC) \
+	  sdc/lpm_slice/shift.sdc scripts/hold_stage.tcl $(EXTRACT_SCRIPTS) $(SLICE_FLOW) $(SLICE_HOOKS) -- $(EXTRACT_VERSION),hold)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/hold.odb flow/lpm_slice/final.tcl slice-always
+	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/final.tcl,$(SLICE_BUILD)/hold.odb $(SLICE_SDC) flow/lpm_slice/final.tcl \
+	  $(EXTRACT_SCRIPTS) $(SLICE_FLOW) $(SLICE_HOOKS) -- $(EXTRACT_VERSION),final)
 
 # GDS merge by KLayout: the routed DEF with the kit's cell and SRAM layouts
 empty :=

@@ -97,8 +97,13 @@ TOP_ROUTE_THREADS ?= 8
 $(TOP_BASE)/route.odb: $(TOP_BASE)/grt.odb flow/kelpfish_lpm/route.tcl top-always
 	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(call PNR_RUN_ON,$(TOP_ROUTE_THREADS)) flow/kelpfish_lpm/route.tcl,$(TOP_BASE)/grt.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc flow/kelpfish_lpm/route.tcl $(TOP_FLOW) $(TOP_HOOKS),route)
 
-$(TOP_BASE)/final.odb: $(TOP_BASE)/route.odb flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl top-always
-	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BASE)/route.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl $(TOP_FLOW) $(TOP_HOOKS),final)
+# hold on the sign-off extraction, repaired where it misses the margin
+$(TOP_BASE)/hold.odb: $(TOP_BASE)/route.odb scripts/hold_stage.tcl top-always
+	$(call top_stage,TOP_BUILD=$(TOP_BASE) HOLD_FLOW=flow/kelpfish_lpm $(PNR_RUN) scripts/hold_stage.tcl,$(TOP_BASE)/route.odb $(TOP_SDC) \
+	  sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc scripts/hold_stage.tcl $(EXTRACT_SCRIPTS) $(TOP_FLOW) $(TOP_HOOKS) -- $(EXTRACT_VERSION),hold)
+
+$(TOP_BASE)/final.odb: $(TOP_BASE)/hold.odb flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl top-always
+	$(call top_stage,TOP_BUILD=$(TOP_BASE) $(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BASE)/hold.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl $(EXTRACT_SCRIPTS) $(TOP_FLOW) $(TOP_HOOKS) -- $(EXTRACT_VERSION),final)
 
 # The base must be release 2.1's routed top to the byte.
 top-base: $(TOP_BASE)/final.odb
@@ -136,7 +141,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BASE)/final.odb $(TOP_CHANGE) scripts/eco_stage.tc
 	@grep -E '^eco: ' $(TOP_BUILD)/change.log | grep -v -E 'dont_touch|joined to|cut from' || true
 
 $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb flow/kelpfish_lpm/change_report.tcl flow/kelpfish_lpm/final_report.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/change_report.tcl,$(TOP_BUILD)/final.def $(TOP_SDC) flow/kelpfish_lpm/change_report.tcl flow/kelpfish_lpm/final_report.tcl $(TOP_FLOW),final)
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/change_report.tcl,$(TOP_BUILD)/final.def $(TOP_SDC) flow/kelpfish_lpm/change_report.tcl flow/kelpfish_lpm/final_report.tcl $(EXTRACT_SCRIPTS) $(TOP_FLOW) -- $(EXTRACT_VERSION),final)
 
 $(TOP_BUILD)/chains.txt: $(TOP_BASE)/final.odb
 	cp $(TOP_BASE)/chains.txt $@

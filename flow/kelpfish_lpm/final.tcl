@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage route
+read_stage hold
 run_hook final_start
 
 # fill

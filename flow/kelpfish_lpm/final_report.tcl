@@ -1,8 +1,9 @@
 # extracted timing
-# One extraction serves both corners, whose Liberty sets the cell delays.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+source [file join [file dirname [info script]] .. .. scripts corner_parasitics.tcl]
+read_corner_parasitics $build/final.def $build/final
+# The port budgets count from the mean clock arrival when the constraints are
+# read, so they are read again on the extracted wires, as sign-off reads them.
+read_mode func
 set summary {}
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 20 -sort_by_slack -format full_clock \

@@ -33,6 +33,18 @@ proc read_stage {name} {
   set_dont_use $::dont_use_cells
 }
 
+# Constraints of one mode, func, shift or capture. Shift holds the resets by
+# case analysis, which the other modes' constraints do not undo.
+proc read_mode {mode} {
+  unset_case_analysis [get_ports {rst_n ring_rst_n}]
+  set sdc $::env(TOP_SDC)
+  if {$mode ne "func"} {
+    set sdc [file join [file dirname $sdc] $mode.sdc]
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Clock arrivals of clk at the top's own registers and at the slice clock pins,
 # one line a pin and corner, and the figures counted flat over both levels.
 # Skew is the spread of the mean of early and late arrivals, the measure of the

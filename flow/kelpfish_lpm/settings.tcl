@@ -91,6 +91,10 @@ set setup_margin 1.2
 set hold_margin 0.05
 # The reset paths of the test modes are repaired under the capture constraints.
 set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
+# The hold stage times the routed top on the sign-off extraction in every mode,
+# and repairs and routes again at most this often.
+set hold_modes {func shift capture}
+set hold_rounds 3
 
 # clock tree
 # The clock gates, the ring clock mux and the reset synchronizers stand in two
@@ -136,6 +140,9 @@ set decap_target [dict get {kelpfish_lpm 360.0 kelpfish_lpm8 310.0} $top_name]
 
 # detailed route
 set route_drc_iterations 64
+
+# extraction
+set extract_lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $slice_lef]
 
 # fill
 # Filler cells only, after routing. A decap is clean beside every cell of the

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage route
+source [file join [file dirname [info script]] .. .. scripts corner_parasitics.tcl]
+read_stage hold
 run_hook final_start
 
 # fill
@@ -22,10 +23,10 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # extracted timing
-# One extraction serves both corners, whose Liberty sets the cell delays.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_parasitics $build/final.def $build/final
+# The port budgets count from the mean clock arrival when the constraints are
+# read, so they are read again on the extracted wires, as sign-off reads them.
+read_mode func
 set summary {}
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 20 -sort_by_slack -format full_clock \

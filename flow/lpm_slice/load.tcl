@@ -30,6 +30,16 @@ proc read_stage {name} {
   source $::platform/setRC.tcl
 }
 
+# constraints of one mode, func, shift or capture
+proc read_mode {mode} {
+  set sdc $::env(SLICE_SDC)
+  if {$mode ne "func"} {
+    set sdc [file join [file dirname $sdc] $mode.sdc]
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Placeable area of the core, that is the rows less the SRAMs, their halos and the
 # hard placement blockages. Utilization is the standard-cell area over this.
 proc free_core_area {} {

@@ -102,6 +102,10 @@ set setup_margin 0.2
 # about 1 ns of hold at the slow corner and missed by up to 0.06 ns between the
 # placement estimate and extraction.
 set hold_margin 0.1
+# The hold stage times the routed slice on the sign-off extraction in the modes
+# whose hold the flow repairs, and repairs and routes again at most this often.
+set hold_modes {func shift}
+set hold_rounds 3
 
 # clock tree
 # Leaves drive at most eight sinks, the fanout limit of the IHP Liberty. The skew
@@ -132,6 +136,9 @@ set decap_target [dict get {lpm_slice 320.0 lpm_slice8 180.0} $design]
 # detailed route
 set route_threads 8
 set route_drc_iterations 64
+
+# extraction
+set extract_lefs [list $tech_lef $cell_lef $sram_lef]
 
 # fill
 # Filler cells only, after routing. A decap is clean beside every cell of the
