@@ -542,6 +542,42 @@ own buffer tree. Every clock gate, in the wrappers and from synthesis, takes
 ring domain runs on ``clk`` through ``lpm_clock_mux``, and the reset
 synchronizers are bypassed. No chain ends on a synchronizer's first stage.
 
+Parasitics and hold
+-------------------
+
+The routed layouts are timed on the parasitics that sign-off reads. OpenROAD's
+OpenRCX extracts the routed DEF once, with the kit's pattern rules and the
+cut resistances of the technology LEF:
+
+========= =========
+Cut layer Ohms
+========= =========
+Cont      22.0
+Via1-Via4 20.0
+TopVia1   4.0
+TopVia2   2.2
+========= =========
+
+The rules have one corner, so the fast corner reads a copy of the file with
+every capacitance scaled by 0.88 and the slow corner a copy scaled by 1.12.
+The nominal file serves the typical corner and the project's own checks. The
+repairs before this point still run on the layout tool's own extraction,
+which read hold at fast up to 0.06 ns more optimistic on release 2.2's
+24-port slice (run record Hold stage 1).
+
+A hold stage runs between the detailed route and the fill at both levels. It
+extracts, then times hold at both corners in every mode whose hold the flow
+repairs (``func`` and ``shift`` in the slice, all three modes at the top). Where
+an end is below the level's hold margin, 0.1 ns in the slice and 0.05 ns at the
+top, delay cells go in at those ends alone, and only the new cells are placed.
+The changed nets are routed again in place, and the layout is extracted and
+timed again, in at most three rounds. Setup at slow must stay at or above the
+setup margin, or at its value before the stage if that was lower, or the
+stage fails. The final timing reports read the same extraction. The port
+budgets count from the mean clock arrival at the time the constraints are
+read, so the constraints are read again after the parasitics, as sign-off
+reads them.
+
 Power targets
 -------------
 
