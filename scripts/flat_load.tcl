@@ -70,8 +70,9 @@ if {![info exists flat_constraints] || $flat_constraints} {
 
 # Nets without parasitics would be timed as ideal wires, so an incomplete
 # annotation fails the load.
-# An output that drives no net, such as that of a spare cell, has no wire to
-# annotate and is not counted.
+# An output that drives no net, such as that of a spare cell, and an input port
+# that drives no load, such as an unused header bit of the 8-port top, have no
+# wire to annotate and are not counted.
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "cannot read the parasitic annotation report: $annotation"
@@ -85,10 +86,18 @@ if {$unannotated > 0} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
       incr open_outputs
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1} {
+      set net [get_nets -quiet -of_objects $port]
+      if {$net in {{} NULL} || ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+        incr open_outputs
+      }
     }
   }
   set unannotated [expr {$unannotated - $open_outputs}]
-  puts "flat: $open_outputs open outputs without parasitics"
+  puts "flat: $open_outputs open outputs and unloaded input ports without parasitics"
 }
 if {$unannotated > 0 && $flat_estimate} {
   puts "ESTIMATE: $unannotated drivers have no parasitics"
