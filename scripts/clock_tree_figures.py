@@ -20,7 +20,8 @@ SPARE_GATE = re.compile(r"^spare_g\d+_gate$")
 CORNERS = ["slow", "fast"]
 
 # A sink is checked where the clock check counts it in function mode: latches
-# are left out, and so are the flops behind a spare gate, which is held closed.
+# are left out. The flops behind a spare gate count, since the constraints
+# hold the gate's enable as a don't-care and the clock passes it.
 Sink = namedtuple("Sink", "cell pin kind depth net root block checked")
 
 
@@ -52,16 +53,16 @@ class Tree:
 
     # Depth counts the buffers, inverters, muxes and gates passed from the root.
     def walk(self, root):
-        stack = [(root, 0, None, False)]
+        stack = [(root, 0, None)]
         while stack:
-            net, depth, driver, spare_domain = stack.pop()
+            net, depth, driver = stack.pop()
             if net in self.nets:
                 continue
             self.nets[net] = (root, driver)
             for cell, pin in self.module.loads.get(net, ()):
                 ref = self.module.cells[cell][0]
                 if ref in self.modules:
-                    self.sinks.append(Sink(cell, pin, "macro", depth, net, root, True, not spare_domain))
+                    self.sinks.append(Sink(cell, pin, "macro", depth, net, root, True, True))
                     continue
                 master = self.masters[ref]
                 if master.kind == "buffer" or (master.kind == "mux" and pin in ("A0", "A1")):
@@ -70,7 +71,7 @@ class Tree:
                     role = "spare_gate" if SPARE_GATE.match(cell) else "gate"
                 elif master.kind in ("flop", "latch", "macro") and pin in master.clock_pins:
                     kind = "macro" if master.kind == "macro" else "spare" if cell.startswith(SPARE_PREFIX) else "register"
-                    checked = master.kind != "latch" and not spare_domain
+                    checked = master.kind != "latch"
                     self.sinks.append(Sink(cell, pin, kind, depth, net, root, False, checked))
                     continue
                 else:
@@ -80,7 +81,7 @@ class Tree:
                     continue
                 self.cells[cell] = (ref, role, root, depth + 1)
                 self.children[net].append(cell)
-                stack += [(output, depth + 1, cell, spare_domain or role == "spare_gate") for output in self.outputs(cell)]
+                stack += [(output, depth + 1, cell) for output in self.outputs(cell)]
 
     # A spare branch is a buffer whose every sink and gate below, up to the
     # next gate, is a spare flop or a spare gate.
@@ -301,7 +302,7 @@ def main():
     lines.append("")
     lines.append("Insertion and skew are the clock check's in function mode, flat from each level's clock port,")
     lines.append("so the top's clk figures include the sinks in its slices. Skew is the spread of late arrivals.")
-    lines.append("The check leaves out latches and the flops behind a spare gate, which is held closed.")
+    lines.append("The check leaves out latches. The flops behind a spare gate count, since the clock passes it.")
     lines.append("Levels count the buffers, inverters, muxes and gates from the port to a clock pin. Spare")
     lines.append("branches are the buffers that clock nothing but spare flops and spare gates, and their wire is")
     lines.append("that of the nets they and the spare gates drive.")
