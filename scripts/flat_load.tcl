@@ -31,13 +31,26 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design -no_black_boxes $top
 
 # parasitics
+# Sign-off scales the extraction's capacitance at slow and fast, and the
+# layout's final stage writes those copies beside the nominal file. Each corner
+# reads its own copy where there is one, and typical the nominal file.
+proc read_corner_spef {spef args} {
+  foreach corner $::corners {
+    set copy [file rootname $spef].$corner.spef
+    if {$corner ne "typ" && ![file exists $copy]} {
+      error "$copy is missing beside $spef"
+    }
+    read_spef -corner $corner {*}$args [expr {$corner eq "typ" ? $spef : $copy}]
+  }
+}
+
 # Without the top's own extraction (before the top is routed) its wires are
 # ideal, and every figure is an estimate that cannot pass.
 set flat_estimate [expr {![info exists ::env(FLAT_SPEF)] || $::env(FLAT_SPEF) eq ""}]
 if {$flat_estimate} {
   puts "ESTIMATE: no parasitics for $top, whose own nets are timed as ideal wires"
 } else {
-  read_spef [need_file $::env(FLAT_SPEF)]
+  read_corner_spef [need_file $::env(FLAT_SPEF)]
 }
 
 # Every copy of a hardened block gets the block's own extraction under its
@@ -51,7 +64,7 @@ if {[info exists ::env(FLAT_BLOCKS)]} {
       error "no instance of $block in $top"
     }
     foreach copy $copies {
-      read_spef -path [get_full_name $copy] $spef
+      read_corner_spef $spef -path [get_full_name $copy]
       lappend block_copies [get_full_name $copy]
     }
   }
