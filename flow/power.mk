@@ -20,7 +20,7 @@ BREAKDOWN_RUN = $(PYTHON) scripts/power_breakdown.py --top-netlist $(TOP_BUILD)/
   --traces $(POWER_TRACES) --scope $(BREAKDOWN_SCOPE) --timing-run "$(TIMING_RUN)"
 BREAKDOWN_LIMITS = --total-limit $(FULL_LOAD_LIMIT) --spare-limit $(SPARE_POWER_LIMIT)
 
-.PHONY: power-breakdown power-breakdown-bad decap-capacitance
+.PHONY: power-breakdown power-breakdown-bad decap-capacitance decap-target decap-target-bad
 
 power-breakdown:
 	$(BREAKDOWN_RUN) $(BREAKDOWN_LIMITS) --work $(BREAKDOWN_BUILD)
@@ -66,3 +66,25 @@ power-breakdown-bad:
 # capacitance of the decap cells, as the layout settings give it
 decap-capacitance:
 	$(PYTHON) scripts/decap_capacitance.py
+
+# decap targets of both levels against four times the capacitance that the
+# busiest copy switches at full load, from the breakdown's totals
+DECAP_TARGET_RUN = $(PYTHON) scripts/decap_target.py --summary $(BREAKDOWN_BUILD)/summary.txt --top $(TOP_NAME) --slice $(SLICE_NAME)
+decap-target:
+	$(DECAP_TARGET_RUN) --top-settings flow/kelpfish_lpm/settings.tcl --slice-settings flow/lpm_slice/settings.tcl
+
+# The slice's target halved in a copy of its settings must fail.
+decap-target-bad:
+	@mkdir -p $(BREAKDOWN_BUILD)-bad-decap
+	sed -E 's/([{ ]$(SLICE_NAME) )([0-9.]+)/\1HALF\2/' flow/lpm_slice/settings.tcl | \
+	  awk '{ while (match($$0, /HALF[0-9.]+/)) { value = substr($$0, RSTART + 4, RLENGTH - 4) / 2; \
+	    $$0 = substr($$0, 1, RSTART - 1) value substr($$0, RSTART + RLENGTH) } print }' \
+	  > $(BREAKDOWN_BUILD)-bad-decap/settings.tcl
+	@if $(DECAP_TARGET_RUN) --top-settings flow/kelpfish_lpm/settings.tcl \
+	    --slice-settings $(BREAKDOWN_BUILD)-bad-decap/settings.tcl > $(BREAKDOWN_BUILD)-bad-decap/check.log 2>&1; then \
+	  echo "$@: a halved slice target passed"; exit 1; \
+	elif grep -q -E '^FAIL decap target $(SLICE_NAME): ' $(BREAKDOWN_BUILD)-bad-decap/check.log; then \
+	  echo "$@: failed as it should: $$(grep -m1 '^FAIL decap target $(SLICE_NAME): ' $(BREAKDOWN_BUILD)-bad-decap/check.log)"; \
+	else \
+	  echo "$@: failed for another reason: $$(grep -m1 '^FAIL' $(BREAKDOWN_BUILD)-bad-decap/check.log)"; exit 1; \
+	fi
