@@ -37,6 +37,54 @@ proc report_hold_round {label} {
   return $short
 }
 
+# Pins of the clock network whose slew at slow is above the aim in any
+# repaired mode, by name.
+proc clock_slew_pins {} {
+  set over [dict create]
+  foreach mode $::hold_modes {
+    read_mode $mode
+    set pins [lmap clock [all_clocks] {get_property $clock sources}]
+    foreach pin [get_pins -hierarchical -quiet *] {
+      if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+    foreach pin [join $pins] {
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_slew_aim} {
+        dict set over [get_full_name $pin] $pin
+      }
+    }
+  }
+  read_mode func
+  return $over
+}
+
+# The driver of each slow clock net grows one size. A clock port, a gate or
+# the largest buffer gets a buffer after it instead. Returns the cells that
+# were grown, which must be free to move.
+proc repair_clock_slew {pins} {
+  set grown {}
+  set done {}
+  dict for {name pin} $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [get_full_name $net] in $done} continue
+    lappend done [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set master [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+    set size [lsearch -exact $::clock_buffer_sizes $master]
+    if {$size >= 0 && $size < [llength $::clock_buffer_sizes] - 1} {
+      set cell [get_cells -of_objects $driver]
+      replace_cell $cell [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+      lappend grown [get_full_name $cell]
+      puts "hold: clock net [get_full_name $net] driven by [get_full_name $cell], $master grown"
+    } else {
+      insert_buffer -buffer_cell [lindex $::clock_buffer_sizes end-1] -net $net -buffer_name clock_slew -net_name clock_slew
+      puts "hold: clock net [get_full_name $net] driven by [expr {$master eq "" ? "a port" : $master}], buffered"
+    }
+  }
+  return $grown
+}
+
 # connections of every signal net, to find the nets that a repair touched
 proc net_connections {} {
   set connections [dict create]
@@ -56,12 +104,13 @@ file delete -force $build/hold.rounds.rpt
 write_def $build/hold.rc0.def
 read_corner_parasitics $build/hold.rc0.def $build/hold.rc0
 set short [report_hold_round "round 0"]
+set slow_clock [clock_slew_pins]
 set setup_before $setup_slack
 set round 0
 set added 0
-while {[dict size $short] && $round < $hold_rounds} {
+while {([dict size $short] || [dict size $slow_clock]) && $round < $hold_rounds} {
   incr round
-  puts "hold: round $round, [dict size $short] ends below $hold_margin ns"
+  puts "hold: round $round, [dict size $short] ends below $hold_margin ns, [dict size $slow_clock] clock pins above $clock_slew_aim ns"
 
   # Only the cells added below may move.
   set before [net_connections]
@@ -76,6 +125,9 @@ while {[dict size $short] && $round < $hold_rounds} {
   global_route -start_incremental
 
   # repair
+  foreach name [repair_clock_slew $slow_clock] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
   foreach mode $hold_modes {
     read_mode $mode
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
@@ -126,10 +178,11 @@ while {[dict size $short] && $round < $hold_rounds} {
   write_def $build/hold.rc$round.def
   read_corner_parasitics $build/hold.rc$round.def $build/hold.rc$round
   set short [report_hold_round "round $round"]
+  set slow_clock [clock_slew_pins]
 }
 
-puts [format "hold: %d rounds, %d cells added, %d ends below %.2f ns, setup at slow %.3f ns before and %.3f ns after" \
-  $round $added [dict size $short] $hold_margin $setup_before $setup_slack]
+puts [format "hold: %d rounds, %d cells added, %d ends below %.2f ns, %d clock pins above %.2f ns, setup at slow %.3f ns before and %.3f ns after" \
+  $round $added [dict size $short] $hold_margin [dict size $slow_clock] $clock_slew_aim $setup_before $setup_slack]
 if {$setup_slack < min($setup_before, $setup_margin)} {
   error "hold: the repair cost setup at the slow corner"
 }

@@ -96,6 +96,10 @@ set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
 # and repairs and routes again at most this often.
 set hold_modes {func shift capture}
 set hold_rounds 3
+# The same rounds grow the drivers of clock pins whose slew at slow is above
+# this aim, 10 ps inside the clock-path limit.
+set clock_slew_aim 0.19
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree
 # The clock gates, the ring clock mux and the reset synchronizers stand in two
@@ -112,6 +116,9 @@ set cts_max_skew 0.25
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr half
+# The root buffers stand at the spine centre, a millimetre of wire from the
+# clock pins, which the port's driver alone took to 0.23 ns of slew.
+set clock_port_buffer sg13g2_buf_8
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes
@@ -135,9 +142,9 @@ set antenna_margin 10
 # Capacitance of each cell in pF, from an AC simulation of the kit's transistor
 # netlists at 1.2 V and the typical corner (make decap-capacitance). The target
 # is four times the capacitance that the top's own cells switch in a cycle at
-# full load.
+# full load (make decap-target).
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target [dict get {kelpfish_lpm 360.0 kelpfish_lpm8 310.0} $top_name]
+set decap_target [dict get {kelpfish_lpm 330.0 kelpfish_lpm8 270.0} $top_name]
 
 # detailed route
 set route_drc_iterations 64

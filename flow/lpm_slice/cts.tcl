@@ -24,7 +24,7 @@ foreach region [$block getRegions] {
 # clock tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -apply_ndr $cts_ndr {*}$cts_options
+  -distance_between_buffers $cts_buffer_distance -apply_ndr $cts_ndr {*}$cts_options
 report_cts -out_file $build/cts.tree.rpt
 
 # sram clock pins

@@ -109,6 +109,10 @@ set hold_margin 0.1
 # whose hold the flow repairs, and repairs and routes again at most this often.
 set hold_modes {func shift}
 set hold_rounds 3
+# The same rounds grow the drivers of clock pins whose slew at slow is above
+# this aim, 10 ps inside the clock-path limit.
+set clock_slew_aim 0.19
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree
 # Leaves drive at most eight sinks, the fanout limit of the IHP Liberty. The skew
@@ -123,6 +127,12 @@ set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr half
+# The builder aims below the 0.2 ns clock-path limit by the 1.12 of the slow
+# extraction and a margin. A spare gate's branch runs the length of a pin
+# channel (750 um), which the builder left unbuffered at 0.38 ns of slew
+# without a distance between the cells of the tree.
+set cts_max_slew 0.17
+set cts_buffer_distance 400.0
 set sram_clock_pins {A_CLK A_BIST_CLK}
 
 # global route
@@ -137,8 +147,9 @@ set antenna_margin 10
 # netlists at 1.2 V and the typical corner (make decap-capacitance).
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 # Four times the capacitance that the busiest copy switches in a cycle at full
-# load, which leaves over half of the free row area for diodes and hold repair.
-set decap_target [dict get {lpm_slice 320.0 lpm_slice8 180.0} $design]
+# load (make decap-target), which leaves over half of the free row area for
+# diodes and hold repair.
+set decap_target [dict get {lpm_slice 310.0 lpm_slice8 170.0} $design]
 
 # detailed route
 set route_threads 8
