@@ -50,7 +50,12 @@ if {[llength $gates]} {
 }
 
 # register enables become clock gates
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 64
+# The smallest group is a make setting, which the stage stamp includes.
+set min_group [expr {[info exists ::env(CLOCK_GATE_MIN_GROUP)] ? $::env(CLOCK_GATE_MIN_GROUP) : ""}]
+if {![string is integer -strict $min_group] || $min_group < 2} {
+  error "CLOCK_GATE_MIN_GROUP must be a whole number of 2 or more, not '$min_group'"
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $min_group -max_bits 64
 
 synthesize -effort medium -stages $out/synth_stages
 report_results

@@ -13,6 +13,10 @@ export SYNTH_THREADS PNR_THREADS TOOL_HOOKS
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
+# fewest register bits sharing an enable that get a clock gate, both levels
+CLOCK_GATE_MIN_GROUP ?= 4
+export CLOCK_GATE_MIN_GROUP
+
 # layout scripts run in batch, one database in and one out, on PNR_THREADS
 # threads or on the number given to PNR_RUN_ON
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
