@@ -54,7 +54,7 @@ $(SLICE_KIT)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_INCLUDES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) slice-always
-	$(call slice_stage,$(SYNTH_RUN) $(SLICE_NAME) $(SLICE_BUILD) $(SLICE_SDC) $(SLICE_RTL),$(SLICE_RTL) $(SLICE_INCLUDES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) -- $(SYNTH_KEEP),synth)
+	$(call slice_stage,$(SYNTH_RUN) $(SLICE_NAME) $(SLICE_BUILD) $(SLICE_SDC) $(SLICE_RTL),$(SLICE_RTL) $(SLICE_INCLUDES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(SRAM_VIEWS) -- $(SYNTH_KEEP) $(CLOCK_GATE_MIN_GROUP),synth)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_NETLIST) $(SRAM_VIEWS) flow/lpm_slice/floorplan.tcl slice-always
 	$(call slice_stage,$(PNR_RUN) flow/lpm_slice/floorplan.tcl,$(SLICE_NETLIST) $(SRAM_VIEWS) $(SLICE_SDC) flow/lpm_slice/floorplan.tcl $(SLICE_FLOW) $(SLICE_HOOKS) $(SLICE_SCAN),floorplan)

@@ -42,7 +42,7 @@ endef
 # slice view when it existed, so a parallel make, which reached the top before
 # the slice views, gave another netlist than a serial one.
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) top-always
-	$(call top_stage,SLICE_LIB= $(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT),synth)
+	$(call top_stage,SLICE_LIB= $(SYNTH) $(TOP_SYNTH_SCRIPT) $(TOP_NAME) $(TOP_BUILD) $(TOP_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_INCLUDES) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) -- $(CLOCK_GATE_MIN_GROUP),synth)
 
 # The floorplan waits for every view of the slice, whose timing views its
 # stamp includes, so that a parallel make cannot stamp it with only some.
