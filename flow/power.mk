@@ -66,3 +66,48 @@ power-breakdown-bad:
 # capacitance of the decap cells, as the layout settings give it
 decap-capacitance:
 	$(PYTHON) scripts/decap_capacitance.py
+
+# Clock gates and the registers behind them in the final slice, and the four
+# slices' clock power by tree, gates and register clock pins on the traces of
+# check-power-slice. The parts must add up to that check's totals.
+GATING_BUILD ?= $(BUILD)/clock-gating$(PRODUCT)
+SLICE_POWER_TRACES ?= $(CHECK_BUILD)/power_slice
+GATE_GROUPS_RUN = $(PYTHON) scripts/gate_groups.py --netlist $(SLICE_BUILD)/final.v
+CLOCK_SPLIT_RUN = $(PYTHON) scripts/slice_clock_split.py --netlist $(SLICE_BUILD)/final.v --spef $(SLICE_BUILD)/final.spef \
+  --traces $(SLICE_POWER_TRACES) $(foreach slice,0 1 2 3,--scope '$(POWER_SCOPE)/g_slice[$(slice)]/u_slice') \
+  --timing-run "$(TIMING_RUN)"
+
+.PHONY: clock-gating-figures clock-gating-figures-bad clock-gating-trade
+
+clock-gating-figures:
+	@mkdir -p $(GATING_BUILD)
+	$(GATE_GROUPS_RUN) --final-log $(SLICE_BUILD)/final.log --out $(GATING_BUILD)/gate_groups.json
+	$(CLOCK_SPLIT_RUN) --work $(GATING_BUILD)
+
+# Each case must fail for its own reason: the final log with one clock pin
+# more than the netlist has, and the split on a copy of the reports whose
+# full-load report of the first slice is that of the idle run.
+# $(call gating_bad,name,pattern,command)
+gating_bad = if $(3) > $(GATING_BUILD)-bad/$(1).log 2>&1; then \
+    echo "$@: $(1) passed a bad input, see $(GATING_BUILD)-bad/$(1).log"; status=1; \
+  elif grep -q -E "$(2)" $(GATING_BUILD)-bad/$(1).log; then \
+    echo "$@: $(1) failed as it should: $$(grep -m1 -E "$(2)" $(GATING_BUILD)-bad/$(1).log)"; \
+  else \
+    echo "$@: $(1) failed for another reason: $$(grep -m1 -E '^FAIL' $(GATING_BUILD)-bad/$(1).log)"; status=1; \
+  fi;
+clock-gating-figures-bad:
+	@rm -rf $(GATING_BUILD)-bad && mkdir -p $(GATING_BUILD)-bad/split
+	@status=0; \
+	awk '/^slow corner: [0-9]+ clock pins,/ {$$3 = $$3 + 1} {print}' $(SLICE_BUILD)/final.log > $(GATING_BUILD)-bad/final.log \
+	  || status=1; \
+	$(call gating_bad,groups,^FAIL gate groups: .* counts [0-9]+ clock pins,\
+	  $(GATE_GROUPS_RUN) --final-log $(GATING_BUILD)-bad/final.log --out $(GATING_BUILD)-bad/gate_groups.json) \
+	cp $(GATING_BUILD)/timing.log $(GATING_BUILD)/*.json $(GATING_BUILD)-bad/split/ || status=1; \
+	cp $(GATING_BUILD)/idle_0.cells.json $(GATING_BUILD)-bad/split/workload_0.cells.json || status=1; \
+	$(call gating_bad,split,^FAIL clock split full: parts,$(CLOCK_SPLIT_RUN) --work $(GATING_BUILD)-bad/split --reuse) \
+	exit $$status
+
+# clock power traded between two settings of the smallest gated group, from
+# their clock-gating-figures folders (GATING_SMALLER and GATING_LARGER)
+clock-gating-trade:
+	$(PYTHON) scripts/gate_trade.py --smaller $(GATING_SMALLER) --larger $(GATING_LARGER)
