@@ -61,3 +61,9 @@ release-5,lpm_slice,0c19666,final,0.385,0.000,0.039,0,0,455413,"release 2.2, sli
 release-5,kelpfish_lpm,0c19666,final,1.680,0.000,0.075,0,0,499276,"release 2.2, metal-only change on release 2.1's top: signoff --release PASS with frozen"
 release-5,lpm_slice8,0c19666,final,0.456,0.000,0.075,0,0,296125,"release 2.2, slice equal to release 2.1: signoff --release PASS"
 release-5,kelpfish_lpm8,0c19666,final,0.942,0.000,0.084,0,0,499840,"release 2.2, metal-only change on release 2.1's top: signoff --release PASS with frozen"
+clock-gating-1,lpm_slice,0974dd2,final,0.176,0.000,0.101,,0,,"smallest gated group 2: 533 leaf gates, 23.309 mW at full load in four slices (tree retune kept); setup under the 0.2 ns margin"
+clock-gating-1,lpm_slice,0974dd2,final,0.324,0.000,0.101,,0,,"smallest gated group 4 (kept): 528 leaf gates, 25.011 mW at full load in four slices; DEF equal to the reference build's"
+clock-gating-1,lpm_slice,0974dd2,final,0.128,0.000,0.101,,0,,"smallest gated group 8: 524 leaf gates, 24.379 mW at full load in four slices; setup under the 0.2 ns margin"
+clock-gating-1,lpm_slice,0974dd2,final,0.375,0.000,0.101,,0,,"smallest gated group 16: 488 leaf gates, 24.526 mW at full load in four slices (tree retune kept); 0.62 mW more than 4 by the matched trade"
+clock-gating-1,lpm_slice8,0974dd2,final,0.262,0.000,0.101,,0,,"smallest gated group 2: 369 leaf gates, 17.547 mW at full load in four slices"
+clock-gating-1,lpm_slice8,0974dd2,final,0.312,0.000,0.102,,0,,"smallest gated group 4 (kept): 365 leaf gates, 17.492 mW at full load in four slices; DEF equal to the reference build's"
