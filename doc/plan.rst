@@ -295,6 +295,19 @@ synchronizers makes every clear a function of the reset pins and ``test_mode``,
 and synthesis infers gates only behind timed clears, so the synthesis script
 alone times these pins to their clocks.
 
+The smallest gated group of 4 bits was kept after layouts of both slices at
+other settings (Clock gating 1, layouts of commit 0974dd2). Matched register by
+register on the bench's full-load trace, a leaf gate of the busiest 24-port
+slice draws about 2.4 uW and a register behind it 0.34 uW at its clock pin,
+against 2.7 uW for a register on the ungated clock. Each larger minimum
+therefore costs power in the four 24-port slices at full load: 28 uW from 2 to
+4 (5 gates, 10 registers), 76 uW from 4 to 8 (4 gates, 17 registers) and
+0.52 mW from 8 to 16 (36 gates, 260 registers). A minimum of 2 would save the
+28 uW, but its 24-port layout left +0.176 ns of setup at slow, under the margin
+of 0.2 ns. The layouts' totals spread from 23.3 to 25.0 mW with the size of
+the clock tree, which does not follow the number of gates. The top uses the
+same setting.
+
 Registers load only when they take something new. An entry of the key queue in
 ``slice_in`` loads with ``key_valid``. The table registers of ``slice_in`` and
 the configuration copies of the spine pipeline (root bases and table-valid
