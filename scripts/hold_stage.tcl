@@ -78,7 +78,12 @@ proc repair_clock_slew {pins} {
       lappend grown [get_full_name $cell]
       puts "hold: clock net [get_full_name $net] driven by [get_full_name $cell], $master grown"
     } else {
-      insert_buffer -buffer_cell [lindex $::clock_buffer_sizes end-1] -net $net -buffer_name clock_slew -net_name clock_slew
+      # A kept driver takes its buffer ahead of the loads.
+      set buffer [lindex $::clock_buffer_sizes end-1]
+      if {[catch {insert_buffer -buffer_cell $buffer -net $net -buffer_name clock_slew -net_name clock_slew}]} {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+          -buffer_name clock_slew -net_name clock_slew
+      }
       puts "hold: clock net [get_full_name $net] driven by [expr {$master eq "" ? "a port" : $master}], buffered"
     }
   }
