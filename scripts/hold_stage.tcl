@@ -72,19 +72,39 @@ proc repair_clock_slew {pins} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set master [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
     set size [lsearch -exact $::clock_buffer_sizes $master]
-    if {$size >= 0 && $size < [llength $::clock_buffer_sizes] - 1} {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set steps [expr {$slew > 1.3 * $::clock_slew_aim ? 2 : 1}]
+    set largest [expr {[llength $::clock_buffer_sizes] - 1}]
+    if {$size >= 0 && $size < $largest} {
       set cell [get_cells -of_objects $driver]
-      replace_cell $cell [lindex $::clock_buffer_sizes [expr {$size + 1}]]
+      set bigger [lindex $::clock_buffer_sizes [expr {min($size + $steps, $largest)}]]
+      replace_cell $cell $bigger
       lappend grown [get_full_name $cell]
-      puts "hold: clock net [get_full_name $net] driven by [get_full_name $cell], $master grown"
+      puts [format "hold: clock net %s at %.3f ns, %s grown from %s to %s" [get_full_name $net] $slew [get_full_name $cell] \
+        $master $bigger]
     } else {
-      # A kept driver takes its buffer ahead of the loads.
-      set buffer [lindex $::clock_buffer_sizes end-1]
-      if {[catch {insert_buffer -buffer_cell $buffer -net $net -buffer_name clock_slew -net_name clock_slew}]} {
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] \
-          -buffer_name clock_slew -net_name clock_slew
+      # A port, a gate or the largest buffer gets a buffer half way to its
+      # loads. A kept driver takes it ahead of the loads.
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set points [lmap load $loads {[[ord::get_db_block] findITerm [get_full_name $load]] getAvgXY}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points])}]
+      if {[llength $driver]} {
+        lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+      } else {
+        set box [[lindex [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms] 0] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
       }
-      puts "hold: clock net [get_full_name $net] driven by [expr {$master eq "" ? "a port" : $master}], buffered"
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+      set buffer [lindex $::clock_buffer_sizes end-1]
+      if {[catch {insert_buffer -buffer_cell $buffer -net $net -location $location -buffer_name clock_slew \
+          -net_name clock_slew}]} {
+        insert_buffer -buffer_cell $buffer -load_pins $loads -location $location -buffer_name clock_slew -net_name clock_slew
+      }
+      puts [format "hold: clock net %s at %.3f ns, driven by %s, buffered at %.1f %.1f" [get_full_name $net] $slew \
+        [expr {$master eq "" ? "a port" : $master}] {*}$location]
     }
   }
   return $grown
@@ -112,10 +132,21 @@ set short [report_hold_round "round 0"]
 set slow_clock [clock_slew_pins]
 set setup_before $setup_slack
 set round 0
+set clock_round 0
 set added 0
-while {([dict size $short] || [dict size $slow_clock]) && $round < $hold_rounds} {
+# Clock rounds come first, since each moves the clock arrivals that hold is
+# judged against.
+while 1 {
+  if {[dict size $slow_clock] && $clock_round < $clock_rounds} {
+    set kind clock
+    incr clock_round
+  } elseif {[dict size $short] && $round - $clock_round < $hold_rounds} {
+    set kind hold
+  } else {
+    break
+  }
   incr round
-  puts "hold: round $round, [dict size $short] ends below $hold_margin ns, [dict size $slow_clock] clock pins above $clock_slew_aim ns"
+  puts "hold: round $round ($kind), [dict size $short] ends below $hold_margin ns, [dict size $slow_clock] clock pins above $clock_slew_aim ns"
 
   # Only the cells added below may move.
   set before [net_connections]
@@ -130,12 +161,15 @@ while {([dict size $short] || [dict size $slow_clock]) && $round < $hold_rounds}
   global_route -start_incremental
 
   # repair
-  foreach name [repair_clock_slew $slow_clock] {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-  foreach mode $hold_modes {
-    read_mode $mode
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
+  if {$kind eq "clock"} {
+    foreach name [repair_clock_slew $slow_clock] {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+  } else {
+    foreach mode $hold_modes {
+      read_mode $mode
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
+    }
   }
   read_mode func
   detailed_placement

@@ -96,9 +96,10 @@ set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
 # and repairs and routes again at most this often.
 set hold_modes {func shift capture}
 set hold_rounds 3
-# The same rounds grow the drivers of clock pins whose slew at slow is above
-# this aim, 10 ps inside the clock-path limit.
+# Rounds ahead of those grow the drivers of clock pins whose slew at slow is
+# above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
+set clock_rounds 3
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree
