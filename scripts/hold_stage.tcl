@@ -64,15 +64,23 @@ proc clock_slew_pins {} {
 # were grown, which must be free to move.
 proc repair_clock_slew {pins} {
   set grown {}
-  set done {}
+
+  # The nets are found before any change, since a new buffer moves loads to
+  # its own net.
+  set nets [dict create]
   dict for {name pin} $pins {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || [get_full_name $net] in $done} continue
-    lappend done [get_full_name $net]
+    if {![llength $net]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {![dict exists $nets [get_full_name $net]] || $slew > [lindex [dict get $nets [get_full_name $net]] 2]} {
+      dict set nets [get_full_name $net] [list $net $pin $slew]
+    }
+  }
+  dict for {name entry} $nets {
+    lassign $entry net pin slew
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set master [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
     set size [lsearch -exact $::clock_buffer_sizes $master]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set steps [expr {$slew > 1.3 * $::clock_slew_aim ? 2 : 1}]
     set largest [expr {[llength $::clock_buffer_sizes] - 1}]
     if {$size >= 0 && $size < $largest} {

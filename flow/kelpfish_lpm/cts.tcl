@@ -16,24 +16,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -apply_ndr $cts_ndr {*}$cts_options
 report_cts -out_file $build/cts.tree.rpt
 
-# clock pins
-set port_buffers {}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-foreach port {clk ring_clk} {
-  set box [[$block findBTerm $port] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {max([$box yMax], [$core yMin]) / double($dbu) + 5.0}]
-  lappend port_buffers [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets -of_objects [get_ports $port]] \
-    -location [list $x $y] -buffer_name ${port}_port -net_name ${port}_port]
-}
-# Setup repair moved them to the root, so they are locked once legal.
-detailed_placement
-foreach buffer $port_buffers {
-  [$block findInst [get_full_name $buffer]] setPlacementStatus LOCKED
-}
-
 # port budgets against the tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

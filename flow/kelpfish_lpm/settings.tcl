@@ -117,9 +117,6 @@ set cts_max_skew 0.25
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr half
-# The root buffers stand at the spine centre, a millimetre of wire from the
-# clock pins, which the port's driver alone took to 0.23 ns of slew.
-set clock_port_buffer sg13g2_buf_8
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes
