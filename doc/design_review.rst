@@ -20,7 +20,10 @@ to W12 from the work on it, and W13 from the record of release 2.1's power. X1
 to X5 came from a review of the plan's section on the metal-only change of
 release 2.2, by a reader with the requirements, the plan, the released
 implementation and the sign-off command's help, and X6 to X9 from the work on
-that change. High severity means wrong results, lost data or a missed target in
+that change. Y1 to Y6 came from a review of the plan's section on release 2.3,
+by a reader with the requirements, the plan and the released implementation's
+run records, settings and constraints, and Y7 to Y13 from the work on that
+release. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -429,6 +432,71 @@ could let a fault pass or costs more than it needs.
      - The equivalence job against release 2.1's RTL ends inconclusive after about 12 minutes, with 130 points that differ and the change's spare gates named as suspects, but no trace of a case in which the designs part.
      - ``top-eq-bad`` accepts only a run that reports a difference. Run once a product, not in CI, because of its time.
      - ``make top-eq-bad`` at both tops (run record Release 2.2 change)
+   * - Y1
+     - high
+     - One spare clock gate for each cluster means 155 gates in the 24-port block and 99 in the variant. At about 1.9 uW for a closed gate they draw 0.29 and 0.19 mW before any branch, over the allowance, and save only part of the spare flops' 0.51 mW.
+     - Neighbouring clusters share a spare gate, at most eight in a slice and sixteen in a top. The spare cells, their gates and the branches to them may draw at most 0.15 mW in each product at full load.
+     - ``make power-breakdown`` (spare kinds, limit 0.15 mW) and ``make check-spares`` (gate count) in both products; ``make power-breakdown-bad``
+   * - Y2
+     - high
+     - Neither power target followed from the breakdown of release 2.2. Undoing release 2.1's whole rise leaves the 24-port block near 42.2 mW, and the variant, which kept its retune, gains only 0.2 to 0.4 mW from the named causes.
+     - The targets are derived method by method, 41.0 mW and 30.5 mW, the part left after the spare and retune recovery being 15% of the tree buffers' power. The trial layouts measure each method's yield.
+     - ``make power-breakdown`` (total, limit of each product) on the trial and final layouts; run record Release 2.3 trial
+   * - Y3
+     - medium
+     - With a spare gate's test enable tied low, a spare flop that a later change stitches into a chain holds in every shift cycle in which its new enable is 0, so every later bit of that chain is wrong.
+     - The spare gates' test enable is on ``scan_en``, like every functional gate's. It is 0 in ``func``, so it costs no power.
+     - ``make check-spares`` (gate scan enables); scan shift of the metal-only rehearsal that stitches a spare flop into a chain (run record Spare flop rehearsal)
+   * - Y4
+     - medium
+     - The plan sized the trunk to a clock slew limit that neither level's constraints set. A smaller buffer on a branch to a bank slows the SRAM clock edge and raises the hold of every SRAM input, by up to 0.33 ns at the kit's slowest clock slew, against the derivation at about 0.2 ns.
+     - Both levels' constraints limit the clock-path slew to 0.2 ns in every mode. The project's check reads it at every pin of the clock network at slow and fast in every mode, and ``make signoff`` fails where one is over.
+     - ``make check-clock-slew`` at all four levels; ``make check-clock-slew-bad``
+   * - Y5
+     - medium
+     - Skew shares that add to 0.7 ns leave nothing for the gap between the tree builder's estimate and the extracted flat skew, measured at up to 0.16 ns, so the variant would land near 0.86 ns.
+     - Four terms: slice tree, top tree, the slice's insertion spread seen by the top and the measured gap. The first three add to at most 0.54 ns and were accepted after the flat clock check passed on the trial layouts.
+     - ``make check-clock`` (flat insertion and skew at slow and fast in every mode) on the trial and final layouts of both products
+   * - Y6
+     - low
+     - Set before the tree changed, the decap target could only rest on release 2.1's switched capacitance of 86.3 pF and come out at 345 pF.
+     - Each level's target is four times what its busiest copy switches at full load on the trial layout with all methods in place, and is checked again on the final layout.
+     - ``make decap-target`` on the final layouts of both products; ``make decap-target-bad``
+   * - Y7
+     - low
+     - Every gated clock net of release 2.2 had a ``sg13g2_buf_16`` at its root, since the tree builder was given that cell alone for roots. In the 24-port slice these were most of the 376 ``sg13g2_buf_16``, not the trunk.
+     - The roots take ``sg13g2_buf_4``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` by load, and the rest of the tree ``sg13g2_buf_2`` to ``sg13g2_buf_8``.
+     - ``make clock-tree-figures`` (buffers by size at each level)
+   * - Y8
+     - low
+     - With a spare gate's enable tied low the timer passes no clock through it, so the 68 spare flops of the 24-port slice were unclocked and untimed, and neither their balance nor their paths were checked.
+     - The constraints take each spare gate's enable as a don't-care in ``func`` and ``capture`` at both levels, so that the spare flops are clocked and timed like the flops that a change would use.
+     - ``make check-clock`` (spare flops among the sinks); sign-off timing at all four levels
+   * - Y9
+     - low
+     - A spare gate's branch runs the length of a pin channel, about 750 um, and the tree builder left it as one wire at 0.38 ns of clock slew at slow in the 8-port slice.
+     - The slice's tree builder aims at 0.17 ns with at most 400 um between tree cells, and the hold stage grows the drivers of clock nets above 0.19 ns at slow on the sign-off extraction.
+     - ``make check-clock-slew`` at all four levels
+   * - Y10
+     - low
+     - No row lies in the centre channel between the south slices, so a millimetre of wire runs from each clock pin of the top to its root. Driven as by a ``sg13g2_buf_4``, the pins read 0.26 ns of slew, and a buffer put beside a pin was legalized onto the spine.
+     - The chip must drive ``clk`` and ``ring_clk`` at least as strongly as a ``sg13g2_buf_16``, which the top's constraints model in every mode and the integration guide states.
+     - ``make check-clock-slew`` at both tops (clock pins)
+   * - Y11
+     - low
+     - The project's flat checks read the nominal extraction at slow and fast, while sign-off scales the capacitance by 1.12 and 0.88, so fast hold and slow slew read better than sign-off's (the 8-port slice's worst clock slew 0.377 against 0.418 ns).
+     - The flat checks read the corner copies that the final stage writes beside the nominal file, and the power check the nominal file.
+     - ``make check-flat-timing``, ``make check-clock`` and ``make check-clock-slew`` at all four levels
+   * - Y12
+     - low
+     - Extracted in a session of its own, the 8-port top's final parasitics have no net for the 224 unused header input bits, and every flat check failed on them as unannotated drivers.
+     - An input port that drives no load is counted like an open output.
+     - The flat checks of the 8-port top
+   * - Y13
+     - low
+     - The clock tree figures left the flops behind spare gates out of the sinks matched against the clock check, which times them once the gates' enables are don't-cares, so the figures failed on every layout with spare gates.
+     - The flops behind a spare gate count as sinks in the figures as in the check.
+     - ``make clock-tree-figures`` in both products; ``make clock-tree-figures-bad``
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.
