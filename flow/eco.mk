@@ -19,7 +19,7 @@ eco_gds_$(TOP_NAME) = -rd slice_lef=$(SLICE_LEF) -rd gds=$(subst $(space),:,$(st
 ECO_BASE = $(eco_base_$(ECO_LEVEL))
 ECO_FLOW = $(eco_flow_$(ECO_LEVEL))
 
-.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level
+.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level eco-scan eco-scan-bad eco-spares
 
 eco-level:
 	@test -n "$(ECO)" || { echo "eco: give the change's folder name as ECO=NAME"; exit 1; }
@@ -40,6 +40,8 @@ $(ECO_BUILD)/base.odb: | eco-level
 	mkdir -p $(ECO_BUILD)
 	cp $(ECO_BASE)/final.def $(ECO_BUILD)/base.def
 	cp $(ECO_BASE)/final.v $(ECO_BUILD)/base.v
+	if [ -f $(ECO_BASE)/chains.txt ]; then cp $(ECO_BASE)/chains.txt $(ECO_BUILD)/base.chains.txt; fi
+	if [ -f $(ECO_BASE)/final.spef ]; then cp $(ECO_BASE)/final.spef $(ECO_BUILD)/base.spef; fi
 	cp $(ECO_BASE)/final.odb $@
 	ls -l --time-style=full-iso $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v > $(ECO_BUILD)/base.txt
 
@@ -127,6 +129,51 @@ eco-bad: $(ECO_BUILD)/base.odb
 	else \
 	  echo "eco-bad: the stage failed for another reason"; tail -5 $(ECO_BUILD)/bad/eco.log; exit 1; \
 	fi
+
+# scan shift through every chain of a slice ECO's netlist, against the base
+# chain list with the flops that the change stitched in
+ECO_SCAN_NETLIST ?= $(ECO_BUILD)/final.v
+eco_scan = SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(1) \
+  --chains $(ECO_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(2)
+eco-scan: $(ECO_BUILD)/final.odb
+	@test "$(ECO_LEVEL)" = "$(SLICE_NAME)" || { echo "eco-scan: only an ECO of $(SLICE_NAME) is shifted here"; exit 1; }
+	@test -f $(ECO_BUILD)/chains.txt || { echo "eco-scan: $(ECO_BUILD) has no chain list"; exit 1; }
+	$(call eco_scan,$(ECO_SCAN_NETLIST),$(ECO_BUILD)/scan)
+
+# The changed chain list must fail on the base netlist, and on the change with
+# the SCE line taken out of change.tcl, which leaves every stitched flop's scan
+# enable on its tie-low net.
+# $(call eco_scan_bad,name,netlist)
+eco_scan_bad = if $(call eco_scan,$(2),$(ECO_BUILD)/scan-bad/$(1)) > $(ECO_BUILD)/scan-bad/$(1).log 2>&1; then \
+    echo "eco-scan-bad: $(1) passed"; status=1; \
+  elif grep -q -E '^FAIL scan chain .*, [1-9][0-9]* wrong' $(ECO_BUILD)/scan-bad/$(1).log; then \
+    echo "eco-scan-bad: $(1) failed as it should: $$(grep -m1 -E '^FAIL scan chain' $(ECO_BUILD)/scan-bad/$(1).log)"; \
+  else \
+    echo "eco-scan-bad: $(1) failed for another reason"; tail -5 $(ECO_BUILD)/scan-bad/$(1).log; status=1; \
+  fi;
+eco-scan-bad: $(ECO_BUILD)/final.odb
+	@test -f $(ECO_BUILD)/chains.txt || { echo "eco-scan-bad: $(ECO_BUILD) has no chain list"; exit 1; }
+	rm -rf $(ECO_BUILD)/scan-bad
+	mkdir -p $(ECO_BUILD)/scan-bad/sce-low
+	grep -v -E '^eco_connect .* SCE ' $(ECO_FOLDER)/change.tcl > $(ECO_BUILD)/scan-bad/sce-low/change.tcl
+	test $$(diff $(ECO_FOLDER)/change.tcl $(ECO_BUILD)/scan-bad/sce-low/change.tcl | grep -c '^<') -ge 1
+	$(call eco_run,$(ECO_BUILD)/scan-bad/sce-low,$(ECO_BUILD)/scan-bad/sce-low/change.tcl) \
+	  > $(ECO_BUILD)/scan-bad/sce-low/eco.log 2>&1 || { tail -5 $(ECO_BUILD)/scan-bad/sce-low/eco.log; exit 1; }
+	@status=0; \
+	$(call eco_scan_bad,base,$(ECO_BUILD)/base.v) \
+	$(call eco_scan_bad,sce-low,$(ECO_BUILD)/scan-bad/sce-low/final.v) \
+	exit $$status
+
+# the spare report on the ECO database, with the base parasitics, the
+# changed chain list and the spares that the change used
+ECO_SPARE_SPEF ?= $(ECO_BUILD)/base.spef
+eco-spares: $(ECO_BUILD)/final.odb
+	@test "$(ECO_LEVEL)" = "$(SLICE_NAME)" || { echo "eco-spares: only an ECO of $(SLICE_NAME) is reported here"; exit 1; }
+	@status=0; \
+	SPARE_DB=$(ECO_BUILD)/final.odb SPARE_SPEF=$(ECO_SPARE_SPEF) SPARE_CHAINS=$(ECO_BUILD)/chains.txt \
+	  SPARE_USED=$(ECO_BUILD)/spares.used SPARE_LEVEL=$(ECO_LEVEL) SPARE_REPORT=$(ECO_BUILD)/spares.rpt \
+	  $(STA_RUN) scripts/spare_report.tcl > $(ECO_BUILD)/spares.log 2>&1 || status=1; \
+	$(CHECK_SUMMARY) $(ECO_BUILD)/spares.log; exit $$status
 
 # Slack of every path that starts at the registers a change reads, in every
 # mode and corner, one corner a session and the sessions of each top and mode

@@ -135,8 +135,15 @@ proc eco_centre {inst_name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# A spare is free while its output is open and every input is on a tie net.
+# A spare is free while its output is open and every input is on a tie net. A
+# spare clock gate drives its flops and takes the scan enable from the start,
+# so it is free while its GATE is on a tie net.
 proc eco_spare_free {inst} {
+  set gate [$inst findITerm GATE]
+  if {$gate ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+    set net [$gate getNet]
+    return [expr {$net ne "NULL" && [string match "*_tie*_net" [$net getName]]}]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return 0
@@ -204,6 +211,93 @@ proc eco_loads {net_name} {
     }
   }
   return $loads
+}
+
+# The scan link from a net to the next flop may pass through buffers, delay
+# cells and lockup latches. Returns the flop whose SCD the net reaches, or
+# nothing at the end of a chain.
+proc eco_scan_next {net_name} {
+  set nets [list [eco_net $net_name]]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [[$inst getMaster] isSequential]} {
+        lappend found [$inst getName]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ([string match sg13g2_dllrq_* $master] && $pin eq "D")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "eco: net $net_name reaches the scan input of [llength $found] flops"
+  }
+  return [lindex $found 0]
+}
+
+# flops of the chain that starts at a scan input port, in shift order
+proc eco_chain {port} {
+  set flops {}
+  set next [eco_scan_next [eco_port_net $port]]
+  while {$next ne ""} {
+    if {[lsearch -exact $flops $next] >= 0} {
+      error "eco: the chain from $port loops at $next"
+    }
+    lappend flops $next
+    set next [eco_scan_next [eco_pin_net $next Q]]
+  }
+  if {![llength $flops]} {
+    error "eco: port $port reaches no scan flop"
+  }
+  return $flops
+}
+
+# registers clocked by a clock gate, below it through the clock tree buffers
+proc eco_gated_flops {gate_name} {
+  set nets [list [[eco_iterm $gate_name GCLK] getNet]]
+  set flops {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend flops [$inst getName]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# A flop that the change stitches into a chain is recorded here, and the
+# chain list of the base is written out with it after the flop before it.
+set eco_scan_inserts {}
+proc eco_scan_insert {flop after} {
+  eco_inst $flop
+  eco_inst $after
+  lappend ::eco_scan_inserts [list $flop $after]
+  puts "eco: $flop listed in its chain after $after"
+}
+
+proc eco_distance {first second} {
+  lassign [eco_centre $first] x0 y0
+  lassign [eco_centre $second] x1 y1
+  return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / $::units}]
 }
 
 proc eco_create_net {name} {
@@ -352,6 +446,44 @@ foreach name $used {
 }
 close $handle
 puts "eco: [llength $used] spares used: [join $used {, }]"
+
+# chain list
+set base_chains [file join [file dirname $::env(ECO_BASE)] base.chains.txt]
+if {[file exists $base_chains]} {
+  set handle [open $base_chains]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  foreach insert $eco_scan_inserts {
+    lassign $insert flop after
+    set clock [[[eco_iterm $flop CLK] getNet] getName]
+    set index -1
+    set heading -1
+    set position 0
+    foreach line $lines {
+      set words [split [string trim $line]]
+      if {[lindex $words 0] eq "chain"} {
+        set current $position
+      } elseif {[lindex $words 0] eq "flop" && [lindex $words 1] eq $after} {
+        set index $position
+        set heading $current
+      }
+      incr position
+    }
+    if {$index < 0} {
+      error "eco: $after is in no chain of $base_chains"
+    }
+    set words [split [lindex $lines $heading]]
+    lset words 4 [expr {[lindex $words 4] + 1}]
+    lset lines $heading [join $words]
+    set lines [linsert $lines [expr {$index + 1}] "  flop $flop $clock"]
+    puts "eco: chain [lindex $words 1] lists [lindex $words 4] flops"
+  }
+  set handle [open $eco_build/chains.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+} elseif {[llength $eco_scan_inserts]} {
+  error "eco: the change stitches flops, but $base_chains is missing"
+}
 
 write_db $eco_build/final.odb
 write_def $eco_build/final.def

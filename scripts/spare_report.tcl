@@ -965,10 +965,12 @@ check "spare tie fanout" {
     "[llength $ties] tie cells, at most $most loads each (limit $spare_tie_fanout), spare inputs only"}]
 }
 
+# A spare that a change used may stand in a chain, and no other.
 check "spare scan" {
   set chains [open [need_file $chains_file]]
   set members 0
   set found {}
+  set stitched {}
   while {[gets $chains line] >= 0} {
     set words [string map {\\ ""} [split [string trim $line]]]
     if {![llength $words] || [string match #* [lindex $words 0]] || [lindex $words 0] eq "chain"} continue
@@ -977,13 +979,17 @@ check "spare scan" {
       error "cannot read '$line' in $chains_file"
     }
     incr members
-    if {[string match "${spare_prefix}_*" [lindex $words 1]]} {
+    if {![string match "${spare_prefix}_*" [lindex $words 1]]} continue
+    if {[lindex $words 1] in $used_names} {
+      lappend stitched [lindex $words 1]
+    } else {
       lappend found [lindex $words 1]
     }
   }
   close $chains
-  verdict [expr {$members && ![llength $found]}] "spare scan" [expr {[llength $found] ? "spares in the chains: [first $found]" : \
-    "none of the $members chain members in [file tail $chains_file] is a spare"}]
+  set used_text [expr {[llength $stitched] ? ", and [llength $stitched] used by the change stand in them ([first $stitched])" : ""}]
+  verdict [expr {$members && ![llength $found]}] "spare scan" [expr {[llength $found] ? "free spares in the chains: [first $found]" : \
+    "none of the $members chain members in [file tail $chains_file] is a free spare$used_text"}]
 }
 
 # decaps
