@@ -71,8 +71,14 @@ TOP_ROUTE_THREADS ?= 8
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/kelpfish_lpm/route.tcl top-always
 	$(call top_stage,$(call PNR_RUN_ON,$(TOP_ROUTE_THREADS)) flow/kelpfish_lpm/route.tcl,$(TOP_BUILD)/grt.odb $(TOP_SDC) sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc flow/kelpfish_lpm/route.tcl $(TOP_FLOW) $(TOP_HOOKS),route)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl top-always
-	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BUILD)/route.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl $(TOP_FLOW) $(TOP_HOOKS),final)
+# hold on the sign-off extraction, repaired where it misses the margin
+$(TOP_BUILD)/hold.odb: $(TOP_BUILD)/route.odb scripts/hold_stage.tcl top-always
+	$(call top_stage,HOLD_FLOW=flow/kelpfish_lpm $(PNR_RUN) scripts/hold_stage.tcl,$(TOP_BUILD)/route.odb $(TOP_SDC) \
+	  sdc/kelpfish_lpm/shift.sdc sdc/kelpfish_lpm/capture.sdc scripts/hold_stage.tcl $(EXTRACT_SCRIPTS) $(TOP_FLOW) $(TOP_HOOKS) -- $(EXTRACT_VERSION),hold)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/hold.odb flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl top-always
+	$(call top_stage,$(PNR_RUN) flow/kelpfish_lpm/final.tcl,$(TOP_BUILD)/hold.odb $(TOP_SDC) flow/kelpfish_lpm/final.tcl flow/kelpfish_lpm/final_report.tcl \
+	  $(EXTRACT_SCRIPTS) $(TOP_FLOW) $(TOP_HOOKS) -- $(EXTRACT_VERSION),final)
 
 # GDS merge by KLayout: the routed DEF with the kit's cell and SRAM layouts and
 # the slice's own GDS, which make builds first (without it as a prerequisite a
