@@ -16,7 +16,8 @@ eco_flow_$(SLICE_NAME) = flow/lpm_slice
 eco_flow_$(TOP_NAME) = flow/kelpfish_lpm
 eco_gds_$(SLICE_NAME) = -rd gds=$(subst $(space),:,$(strip $(SLICE_GDS_LIBS)))
 eco_gds_$(TOP_NAME) = -rd slice_lef=$(SLICE_LEF) -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS)))
-ECO_BASE = $(eco_base_$(ECO_LEVEL))
+# ECO_BASE may name a routed layout outside the build, which is only read.
+ECO_BASE ?= $(eco_base_$(ECO_LEVEL))
 ECO_FLOW = $(eco_flow_$(ECO_LEVEL))
 
 .PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level eco-scan eco-scan-bad eco-spares
@@ -41,7 +42,7 @@ $(ECO_BUILD)/base.odb: | eco-level
 	cp $(ECO_BASE)/final.def $(ECO_BUILD)/base.def
 	cp $(ECO_BASE)/final.v $(ECO_BUILD)/base.v
 	if [ -f $(ECO_BASE)/chains.txt ]; then cp $(ECO_BASE)/chains.txt $(ECO_BUILD)/base.chains.txt; fi
-	if [ -f $(ECO_BASE)/final.spef ]; then cp $(ECO_BASE)/final.spef $(ECO_BUILD)/base.spef; fi
+	if [ -d $(ECO_BASE)/synth_stages ]; then rm -rf $(ECO_BUILD)/base.synth_stages && cp -r $(ECO_BASE)/synth_stages $(ECO_BUILD)/base.synth_stages; fi
 	cp $(ECO_BASE)/final.odb $@
 	ls -l --time-style=full-iso $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v > $(ECO_BUILD)/base.txt
 
@@ -50,7 +51,7 @@ eco_run = ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(ECO_BUILD)/base.odb ECO_BUILD=$(1) ECO
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(PNR_RUN) scripts/eco_stage.tcl
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/base.odb $(ECO_FOLDER)/change.tcl scripts/eco_stage.tcl \
-  $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/load.tcl | eco-level
+  $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/load.tcl | eco-level $(SRAM_VIEWS)
 	@echo "eco: $(ECO_FOLDER)/change.tcl on $(ECO_LEVEL)" && start=$$(date +%s) && \
 	$(call eco_run,$(ECO_BUILD),$(ECO_FOLDER)/change.tcl) > $(ECO_BUILD)/eco.log 2>&1 || \
 	  { rm -f $@; tail -20 $(ECO_BUILD)/eco.log; exit 1; }; \
@@ -84,7 +85,7 @@ eco-eq: eco-rtl $(ECO_BUILD)/final.odb
 	rm -rf $(ECO_EQ)
 	mkdir -p $(ECO_EQ)/in
 	cp $(SLICE_EQ_LIBS) $(ECO_EQ)/in/
-	cp -r $(SLICE_BUILD)/synth_stages $(ECO_EQ)/in/stages
+	cp -r $(ECO_BUILD)/base.synth_stages $(ECO_EQ)/in/stages
 	$(call EQ_REFERENCE,$(SLICE_NAME),$(SLICE_EQ_LIBS),scan_out,$(ECO_EQ)/in/ref.v,$(addprefix $(ECO_BUILD)/,$(SLICE_RTL))) \
 	  > $(ECO_EQ)/ref.log 2>&1
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
