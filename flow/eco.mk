@@ -165,10 +165,39 @@ eco-scan-bad: $(ECO_BUILD)/final.odb
 	$(call eco_scan_bad,sce-low,$(ECO_BUILD)/scan-bad/sce-low/final.v) \
 	exit $$status
 
-# the spare report on the ECO database, with the base parasitics, the
-# changed chain list and the spares that the change used
-ECO_SPARE_SPEF ?= $(ECO_BUILD)/base.spef
-eco-spares: $(ECO_BUILD)/final.odb
+# extraction and timing of the changed nets
+# Base and change are extracted alike, each in a session of its own, and timed
+# through every load pin of the nets that the change or the router touched.
+ECO_TIMING_SLACK ?= 0.0
+eco_timing_run = ECO_FLOW=$(ECO_FLOW) ECO_TIMING_DB=$(ECO_BUILD)/$(1).odb ECO_TIMING_DEF=$(ECO_BUILD)/$(1).def \
+  ECO_TIMING_PREFIX=$(ECO_BUILD)/$(1) ECO_WIRING=$(ECO_BUILD)/wiring.rpt ECO_TIMING_REPORT=$(ECO_BUILD)/$(1).paths.rpt \
+  $(PNR_RUN) scripts/eco_timing.tcl > $(ECO_BUILD)/$(1).paths.log 2>&1 || { tail -5 $(ECO_BUILD)/$(1).paths.log; exit 1; }
+eco_timing_table = $(PYTHON) scripts/eco_timing_table.py --base $(ECO_BUILD)/base.paths.rpt --change $(1) \
+  --table $(2) --slack $(ECO_TIMING_SLACK)
+
+$(ECO_BUILD)/%.paths.rpt: $(ECO_BUILD)/final.odb scripts/eco_timing.tcl $(EXTRACT_SCRIPTS) | eco-level $(SRAM_VIEWS)
+	$(call eco_timing_run,$*)
+
+.PHONY: eco-timing eco-timing-bad
+eco-timing: $(ECO_BUILD)/base.paths.rpt $(ECO_BUILD)/final.paths.rpt
+	$(call eco_timing_table,$(ECO_BUILD)/final.paths.rpt,$(ECO_BUILD)/paths.txt) | tee $(ECO_BUILD)/paths.log
+
+# The change's report with its first slack made negative must fail.
+eco-timing-bad: $(ECO_BUILD)/base.paths.rpt $(ECO_BUILD)/final.paths.rpt
+	@awk '!done && NF == 7 {$$5 = "-0.010"; done = 1} {print}' $(ECO_BUILD)/final.paths.rpt > $(ECO_BUILD)/bad.paths.rpt
+	@! cmp -s $(ECO_BUILD)/final.paths.rpt $(ECO_BUILD)/bad.paths.rpt || { echo "eco-timing-bad: no slack was changed"; exit 1; }
+	@if $(call eco_timing_table,$(ECO_BUILD)/bad.paths.rpt,$(ECO_BUILD)/bad.paths.txt) > $(ECO_BUILD)/bad.paths.log 2>&1; then \
+	  echo "eco-timing-bad: a negative slack passed"; exit 1; \
+	elif grep -q -E '^FAIL eco timing: .* -0\.010 ns, below' $(ECO_BUILD)/bad.paths.log; then \
+	  echo "eco-timing-bad: failed as it should: $$(grep -m1 '^FAIL' $(ECO_BUILD)/bad.paths.log)"; \
+	else \
+	  echo "eco-timing-bad: failed for another reason"; cat $(ECO_BUILD)/bad.paths.log; exit 1; \
+	fi
+
+# the spare report on the ECO database, with its own extraction, the changed
+# chain list and the spares that the change used
+ECO_SPARE_SPEF ?= $(ECO_BUILD)/final.spef
+eco-spares: $(ECO_BUILD)/final.paths.rpt
 	@test "$(ECO_LEVEL)" = "$(SLICE_NAME)" || { echo "eco-spares: only an ECO of $(SLICE_NAME) is reported here"; exit 1; }
 	@status=0; \
 	SPARE_DB=$(ECO_BUILD)/final.odb SPARE_SPEF=$(ECO_SPARE_SPEF) SPARE_CHAINS=$(ECO_BUILD)/chains.txt \
