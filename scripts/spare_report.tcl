@@ -710,6 +710,7 @@ check "spares used" {
     }
   }
   puts $out "# spares used by the change in [file tail $used_file]: spare, kind, cluster, output net and its loads"
+  # A flop used for its Q may leave Q_N open, so one driving output is enough.
   foreach record $used_spares {
     lassign $record inst cluster kind
     set output ""
@@ -717,10 +718,8 @@ check "spares used" {
       set pin_name "[plain_name $inst]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-          lappend faults "$pin_name drives nothing"
-        } else {
-          set output "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend output "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
         }
       } elseif {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
@@ -730,10 +729,13 @@ check "spares used" {
         }
       }
     }
-    puts $out "[plain_name $inst] $kind $cluster $output"
+    if {![llength $output]} {
+      lappend faults "[plain_name $inst] drives nothing"
+    }
+    puts $out "[plain_name $inst] $kind $cluster [join $output {, }]"
   }
   verdict [expr {![llength $faults]}] "spares used" [expr {[llength $faults] ? [first $faults 6] : \
-    [expr {[llength $used_spares] ? "[llength $used_spares] spares used by the change, each driving its net with every input on a signal;\
+    [expr {[llength $used_spares] ? "[llength $used_spares] spares used by the change, each driving a net with every input on a signal;\
  [llength $spares] free" : "no change uses a spare, [llength $spares] free"}]}]
 }
 
