@@ -20,7 +20,7 @@ eco_gds_$(TOP_NAME) = -rd slice_lef=$(SLICE_LEF) -rd gds=$(subst $(space),:,$(st
 ECO_BASE ?= $(eco_base_$(ECO_LEVEL))
 ECO_FLOW = $(eco_flow_$(ECO_LEVEL))
 
-.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level eco-scan eco-scan-bad eco-spares
+.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level eco-scan eco-scan-bad eco-spares eco-spares-bad
 
 eco-level:
 	@test -n "$(ECO)" || { echo "eco: give the change's folder name as ECO=NAME"; exit 1; }
@@ -204,6 +204,21 @@ eco-spares: $(ECO_BUILD)/final.paths.rpt
 	  SPARE_USED=$(ECO_BUILD)/spares.used SPARE_LEVEL=$(ECO_LEVEL) SPARE_REPORT=$(ECO_BUILD)/spares.rpt \
 	  $(STA_RUN) scripts/spare_report.tcl > $(ECO_BUILD)/spares.log 2>&1 || status=1; \
 	$(CHECK_SUMMARY) $(ECO_BUILD)/spares.log; exit $$status
+
+# The same report with the used spare gates left out of spares.used must fail
+# on the gates' enables.
+eco-spares-bad: $(ECO_BUILD)/final.paths.rpt
+	@grep -q -E '^\S+_g[0-9]+_gate ' $(ECO_BUILD)/spares.used || { echo "eco-spares-bad: the change used no spare gate"; exit 1; }
+	@grep -v -E '^\S+_g[0-9]+_gate ' $(ECO_BUILD)/spares.used > $(ECO_BUILD)/bad.spares.used
+	@if SPARE_DB=$(ECO_BUILD)/final.odb SPARE_SPEF=$(ECO_SPARE_SPEF) SPARE_CHAINS=$(ECO_BUILD)/chains.txt \
+	    SPARE_USED=$(ECO_BUILD)/bad.spares.used SPARE_LEVEL=$(ECO_LEVEL) SPARE_REPORT=$(ECO_BUILD)/bad.spares.rpt \
+	    $(STA_RUN) scripts/spare_report.tcl > $(ECO_BUILD)/bad.spares.log 2>&1; then \
+	  echo "eco-spares-bad: a used gate left out of spares.used passed"; exit 1; \
+	elif grep -q -E '^FAIL spare gate enables: .*GATE is on .*not by a sg13g2_tielo' $(ECO_BUILD)/bad.spares.log; then \
+	  echo "eco-spares-bad: failed as it should: $$(grep -m1 '^FAIL spare gate enables' $(ECO_BUILD)/bad.spares.log)"; \
+	else \
+	  echo "eco-spares-bad: failed for another reason"; $(CHECK_SUMMARY) $(ECO_BUILD)/bad.spares.log | grep -v '^PASS'; exit 1; \
+	fi
 
 # Slack of every path that starts at the registers a change reads, in every
 # mode and corner, one corner a session and the sessions of each top and mode
