@@ -141,9 +141,11 @@ eco-scan: $(ECO_BUILD)/final.odb
 	@test -f $(ECO_BUILD)/chains.txt || { echo "eco-scan: $(ECO_BUILD) has no chain list"; exit 1; }
 	$(call eco_scan,$(ECO_SCAN_NETLIST),$(ECO_BUILD)/scan)
 
-# The changed chain list must fail on the base netlist, and on the change with
-# the SCE line taken out of change.tcl, which leaves every stitched flop's scan
-# enable on its tie-low net.
+# The changed chain list must fail on the base netlist, on the change without
+# its SCE lines (the stitched flops' scan enables left on their tie-low nets),
+# and on the change with the SCE of every spare gate that it used moved to the
+# gate's own tie-low net. In that last case the gate opens in shift only when
+# its new enable is high, so the stitched flop holds in the other cycles.
 # $(call eco_scan_bad,name,netlist)
 eco_scan_bad = if $(call eco_scan,$(2),$(ECO_BUILD)/scan-bad/$(1)) > $(ECO_BUILD)/scan-bad/$(1).log 2>&1; then \
     echo "eco-scan-bad: $(1) passed"; status=1; \
@@ -152,17 +154,29 @@ eco_scan_bad = if $(call eco_scan,$(2),$(ECO_BUILD)/scan-bad/$(1)) > $(ECO_BUILD
   else \
     echo "eco-scan-bad: $(1) failed for another reason"; tail -5 $(ECO_BUILD)/scan-bad/$(1).log; status=1; \
   fi;
+# $(call eco_scan_bad_stage,name)
+eco_scan_bad_stage = $(call eco_run,$(ECO_BUILD)/scan-bad/$(1),$(ECO_BUILD)/scan-bad/$(1)/change.tcl) \
+  > $(ECO_BUILD)/scan-bad/$(1)/eco.log 2>&1 || { tail -5 $(ECO_BUILD)/scan-bad/$(1)/eco.log; exit 1; }
 eco-scan-bad: $(ECO_BUILD)/final.odb
 	@test -f $(ECO_BUILD)/chains.txt || { echo "eco-scan-bad: $(ECO_BUILD) has no chain list"; exit 1; }
 	rm -rf $(ECO_BUILD)/scan-bad
-	mkdir -p $(ECO_BUILD)/scan-bad/sce-low
+	mkdir -p $(ECO_BUILD)/scan-bad/sce-low $(ECO_BUILD)/scan-bad/gate-sce-low
 	grep -v -E '^eco_connect .* SCE ' $(ECO_FOLDER)/change.tcl > $(ECO_BUILD)/scan-bad/sce-low/change.tcl
 	test $$(diff $(ECO_FOLDER)/change.tcl $(ECO_BUILD)/scan-bad/sce-low/change.tcl | grep -c '^<') -ge 1
-	$(call eco_run,$(ECO_BUILD)/scan-bad/sce-low,$(ECO_BUILD)/scan-bad/sce-low/change.tcl) \
-	  > $(ECO_BUILD)/scan-bad/sce-low/eco.log 2>&1 || { tail -5 $(ECO_BUILD)/scan-bad/sce-low/eco.log; exit 1; }
+	$(call eco_scan_bad_stage,sce-low)
+	printf '%s\n' 'source $(ECO_FOLDER)/change.tcl' \
+	  'set moved 0' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {![string match "$${spare_prefix}_g*_gate" [$$inst getName]] || [eco_spare_free $$inst]} continue' \
+	  '  eco_connect [$$inst getName] SCE [regsub {_gate$$} [$$inst getName] _tielo_net]' \
+	  '  incr moved' \
+	  '}' \
+	  'if {!$$moved} {error "eco: the change uses no spare gate"}' > $(ECO_BUILD)/scan-bad/gate-sce-low/change.tcl
+	$(call eco_scan_bad_stage,gate-sce-low)
 	@status=0; \
 	$(call eco_scan_bad,base,$(ECO_BUILD)/base.v) \
 	$(call eco_scan_bad,sce-low,$(ECO_BUILD)/scan-bad/sce-low/final.v) \
+	$(call eco_scan_bad,gate-sce-low,$(ECO_BUILD)/scan-bad/gate-sce-low/final.v) \
 	exit $$status
 
 # extraction and timing of the changed nets
