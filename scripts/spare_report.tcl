@@ -714,12 +714,15 @@ check "spares used" {
   foreach record $used_spares {
     lassign $record inst cluster kind
     set output ""
+    set open_outputs {}
     foreach iterm [$inst getITerms] {
       set pin_name "[plain_name $inst]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           lappend output "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
+        } else {
+          lappend open_outputs $pin_name
         }
       } elseif {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
@@ -730,7 +733,7 @@ check "spares used" {
       }
     }
     if {![llength $output]} {
-      lappend faults "[plain_name $inst] drives nothing"
+      lappend faults "[join $open_outputs { and }] [expr {[llength $open_outputs] > 1 ? "drive" : "drives"}] nothing"
     }
     puts $out "[plain_name $inst] $kind $cluster [join $output {, }]"
   }
