@@ -26,9 +26,9 @@ if {![info exists spare_gate]} {
 puts [format "eco: spare gate %s, flop %s %.1f um from the middle of the chain from %s" \
   $spare_gate $spare_flop $best_distance $chain_port]
 
-# neighbours A and B nearest the spare flop
-# Only a direct link is taken, A's Q on B's SCD, so that no hold buffer of the
-# link is left behind in front of the spare flop.
+# chain neighbours nearest the spare flop
+# Only a direct link, the previous flop's Q on the next flop's SCD, is taken,
+# so that no hold buffer of the link is left in front of the spare flop.
 set best_distance inf
 set flops [dict get $chains $chain_port]
 foreach first [lrange $flops 0 end-1] second [lrange $flops 1 end] {
@@ -36,24 +36,25 @@ foreach first [lrange $flops 0 end-1] second [lrange $flops 1 end] {
   if {[eco_pin_net $second SCD] ne $link} continue
   set distance [expr {[eco_distance $first $spare_flop] + [eco_distance $second $spare_flop]}]
   if {$distance < $best_distance} {
-    lassign [list $distance $first $second $link] best_distance flop_a flop_b link_net
+    lassign [list $distance $first $second $link] best_distance previous_flop next_flop link_net
   }
 }
-if {![info exists flop_a]} {
+if {![info exists previous_flop]} {
   error "eco: the chain from $chain_port has no direct link"
 }
-puts [format "eco: link %s from %s to %s, %.1f um through the spare flop" $link_net $flop_a $flop_b $best_distance]
+puts [format "eco: link %s from %s to %s, %.1f um through the spare flop" $link_net $previous_flop $next_flop \
+  $best_distance]
 
-# enable of A's own clock gate
-# The spare gate then opens whenever A loads, and the spare flop, on A's D,
-# holds a copy of A in mission mode.
-set clock_net [eco_pin_net $flop_a CLK]
+# enable of the previous flop's clock gate
+# The spare gate then opens whenever that flop loads, and the spare flop, on
+# the same D, holds a copy of it in mission mode.
+set clock_net [eco_pin_net $previous_flop CLK]
 while {1} {
   set clock_driver [eco_driver $clock_net]
   set master [[[eco_inst $clock_driver] getMaster] getName]
   if {[string match sg13g2_*lgcp_* $master]} break
   if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-    error "eco: the clock of $flop_a reaches $clock_driver ($master) before any clock gate"
+    error "eco: the clock of $previous_flop reaches $clock_driver ($master) before any clock gate"
   }
   set clock_net [eco_pin_net $clock_driver A]
 }
@@ -61,21 +62,20 @@ set enable_net [eco_pin_net $clock_driver GATE]
 if {[string match sg13g2_tie* [[[eco_inst [eco_driver $enable_net]] getMaster] getName]]} {
   error "eco: the enable $enable_net of $clock_driver is tied"
 }
-puts [format "eco: enable %s of %s, which clocks %s, %.1f um from %s" $enable_net $clock_driver $flop_a \
+puts [format "eco: enable %s of %s, which clocks %s, %.1f um from %s" $enable_net $clock_driver $previous_flop \
   [eco_distance $clock_driver $spare_gate] $spare_gate]
 
-# spare gate on the enable
 eco_connect $spare_gate GATE $enable_net
 
-# spare flop between A and B
-# D and RESET_B take those of A, so that no input of the used flop is left on
-# a tie net. D must differ from the link, or a scan enable left low would go
-# unseen in shift.
-eco_cut $flop_b SCD
+# spare flop into the chain
+# D and RESET_B follow the previous flop, so that no input of the used flop is
+# left on a tie net. D must differ from the link, or a scan enable left low
+# would go unseen in shift.
+eco_cut $next_flop SCD
 eco_connect $spare_flop SCD $link_net
-eco_connect $spare_flop D [eco_pin_net $flop_a D]
-eco_connect $spare_flop SCE [eco_pin_net $flop_a SCE]
-eco_connect $spare_flop RESET_B [eco_pin_net $flop_a RESET_B]
+eco_connect $spare_flop D [eco_pin_net $previous_flop D]
+eco_connect $spare_flop SCE [eco_pin_net $previous_flop SCE]
+eco_connect $spare_flop RESET_B [eco_pin_net $previous_flop RESET_B]
 eco_connect $spare_flop Q [eco_create_net spare_flop_scan]
-eco_connect $flop_b SCD spare_flop_scan
-eco_scan_insert $spare_flop $flop_a
+eco_connect $next_flop SCD spare_flop_scan
+eco_scan_insert $spare_flop $previous_flop
