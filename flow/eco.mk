@@ -234,6 +234,19 @@ eco-spares-bad: $(ECO_BUILD)/final.paths.rpt
 	  echo "eco-spares-bad: failed for another reason"; $(CHECK_SUMMARY) $(ECO_BUILD)/bad.spares.log | grep -v '^PASS'; exit 1; \
 	fi
 
+# the stage, the own checks of a slice change and their bad cases, in about a
+# minute; eco-signoff stays apart
+.PHONY: eco-checks
+eco-checks: eco
+	$(MAKE) eco-bad
+	$(MAKE) eco-scan
+	$(MAKE) eco-scan-bad
+	$(MAKE) eco-timing
+	$(MAKE) eco-timing-bad
+	$(MAKE) eco-spares
+	$(MAKE) eco-spares-bad
+	$(MAKE) eco-eq
+
 # Slack of every path that starts at the registers a change reads, in every
 # mode and corner, one corner a session and the sessions of each top and mode
 # side by side. ECO_PATH_REGISTERS holds regular expressions on the registers'
