@@ -61,3 +61,4 @@ release-5,lpm_slice,0c19666,final,0.385,0.000,0.039,0,0,455413,"release 2.2, sli
 release-5,kelpfish_lpm,0c19666,final,1.680,0.000,0.075,0,0,499276,"release 2.2, metal-only change on release 2.1's top: signoff --release PASS with frozen"
 release-5,lpm_slice8,0c19666,final,0.456,0.000,0.075,0,0,296125,"release 2.2, slice equal to release 2.1: signoff --release PASS"
 release-5,kelpfish_lpm8,0c19666,final,0.942,0.000,0.084,0,0,499840,"release 2.2, metal-only change on release 2.1's top: signoff --release PASS with frozen"
+spare-flop-rehearsal,lpm_slice,f1dfe97,final,0.325,0.000,0.098,0,0,,"metal-only rehearsal on a trial slice of the new base: spare_g02_gate on net3036, spare_t07_01_sdfrbp_1_0 stitched into chain 0, 9 nets changed, 0 other nets rewired, 0 cells added or moved; new link hold at fast 0.172 -> 0.098 ns"
