@@ -16,10 +16,11 @@ eco_flow_$(SLICE_NAME) = flow/lpm_slice
 eco_flow_$(TOP_NAME) = flow/kelpfish_lpm
 eco_gds_$(SLICE_NAME) = -rd gds=$(subst $(space),:,$(strip $(SLICE_GDS_LIBS)))
 eco_gds_$(TOP_NAME) = -rd slice_lef=$(SLICE_LEF) -rd gds=$(subst $(space),:,$(strip $(TOP_GDS_LIBS)))
-ECO_BASE = $(eco_base_$(ECO_LEVEL))
+# ECO_BASE may name a routed layout outside the build, which is only read.
+ECO_BASE ?= $(eco_base_$(ECO_LEVEL))
 ECO_FLOW = $(eco_flow_$(ECO_LEVEL))
 
-.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level
+.PHONY: eco eco-signoff eco-rtl eco-eq eco-bench eco-bad eco-level eco-scan eco-scan-bad eco-spares eco-spares-bad
 
 eco-level:
 	@test -n "$(ECO)" || { echo "eco: give the change's folder name as ECO=NAME"; exit 1; }
@@ -40,6 +41,8 @@ $(ECO_BUILD)/base.odb: | eco-level
 	mkdir -p $(ECO_BUILD)
 	cp $(ECO_BASE)/final.def $(ECO_BUILD)/base.def
 	cp $(ECO_BASE)/final.v $(ECO_BUILD)/base.v
+	if [ -f $(ECO_BASE)/chains.txt ]; then cp $(ECO_BASE)/chains.txt $(ECO_BUILD)/base.chains.txt; fi
+	if [ -d $(ECO_BASE)/synth_stages ]; then rm -rf $(ECO_BUILD)/base.synth_stages && cp -r $(ECO_BASE)/synth_stages $(ECO_BUILD)/base.synth_stages; fi
 	cp $(ECO_BASE)/final.odb $@
 	ls -l --time-style=full-iso $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v > $(ECO_BUILD)/base.txt
 
@@ -48,7 +51,7 @@ eco_run = ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(ECO_BUILD)/base.odb ECO_BUILD=$(1) ECO
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(PNR_RUN) scripts/eco_stage.tcl
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/base.odb $(ECO_FOLDER)/change.tcl scripts/eco_stage.tcl \
-  $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/load.tcl | eco-level
+  $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/load.tcl | eco-level $(SRAM_VIEWS)
 	@echo "eco: $(ECO_FOLDER)/change.tcl on $(ECO_LEVEL)" && start=$$(date +%s) && \
 	$(call eco_run,$(ECO_BUILD),$(ECO_FOLDER)/change.tcl) > $(ECO_BUILD)/eco.log 2>&1 || \
 	  { rm -f $@; tail -20 $(ECO_BUILD)/eco.log; exit 1; }; \
@@ -82,7 +85,7 @@ eco-eq: eco-rtl $(ECO_BUILD)/final.odb
 	rm -rf $(ECO_EQ)
 	mkdir -p $(ECO_EQ)/in
 	cp $(SLICE_EQ_LIBS) $(ECO_EQ)/in/
-	cp -r $(SLICE_BUILD)/synth_stages $(ECO_EQ)/in/stages
+	cp -r $(ECO_BUILD)/base.synth_stages $(ECO_EQ)/in/stages
 	$(call EQ_REFERENCE,$(SLICE_NAME),$(SLICE_EQ_LIBS),scan_out,$(ECO_EQ)/in/ref.v,$(addprefix $(ECO_BUILD)/,$(SLICE_RTL))) \
 	  > $(ECO_EQ)/ref.log 2>&1
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[1:0\] scan_out;$$/ wire [1:0] scan_out;/' \
@@ -127,6 +130,122 @@ eco-bad: $(ECO_BUILD)/base.odb
 	else \
 	  echo "eco-bad: the stage failed for another reason"; tail -5 $(ECO_BUILD)/bad/eco.log; exit 1; \
 	fi
+
+# scan shift through every chain of a slice ECO's netlist, against the base
+# chain list with the flops that the change stitched in
+ECO_SCAN_NETLIST ?= $(ECO_BUILD)/final.v
+eco_scan = SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(1) \
+  --chains $(ECO_BUILD)/chains.txt --sim $(SIM_FOUR_STATE) --work $(2)
+eco-scan: $(ECO_BUILD)/final.odb
+	@test "$(ECO_LEVEL)" = "$(SLICE_NAME)" || { echo "eco-scan: only an ECO of $(SLICE_NAME) is shifted here"; exit 1; }
+	@test -f $(ECO_BUILD)/chains.txt || { echo "eco-scan: $(ECO_BUILD) has no chain list"; exit 1; }
+	$(call eco_scan,$(ECO_SCAN_NETLIST),$(ECO_BUILD)/scan)
+
+# The changed chain list must fail on the base netlist, on the change without
+# its SCE lines (the stitched flops' scan enables left on their tie-low nets),
+# and on the change with the SCE of every spare gate that it used moved to the
+# gate's own tie-low net. In that last case the gate opens in shift only when
+# its new enable is high, so the stitched flop holds in the other cycles.
+# $(call eco_scan_bad,name,netlist)
+eco_scan_bad = if $(call eco_scan,$(2),$(ECO_BUILD)/scan-bad/$(1)) > $(ECO_BUILD)/scan-bad/$(1).log 2>&1; then \
+    echo "eco-scan-bad: $(1) passed"; status=1; \
+  elif grep -q -E '^FAIL scan chain .*, [1-9][0-9]* wrong' $(ECO_BUILD)/scan-bad/$(1).log; then \
+    echo "eco-scan-bad: $(1) failed as it should: $$(grep -m1 -E '^FAIL scan chain' $(ECO_BUILD)/scan-bad/$(1).log)"; \
+  else \
+    echo "eco-scan-bad: $(1) failed for another reason"; tail -5 $(ECO_BUILD)/scan-bad/$(1).log; status=1; \
+  fi;
+# $(call eco_scan_bad_stage,name)
+eco_scan_bad_stage = $(call eco_run,$(ECO_BUILD)/scan-bad/$(1),$(ECO_BUILD)/scan-bad/$(1)/change.tcl) \
+  > $(ECO_BUILD)/scan-bad/$(1)/eco.log 2>&1 || { tail -5 $(ECO_BUILD)/scan-bad/$(1)/eco.log; exit 1; }
+eco-scan-bad: $(ECO_BUILD)/final.odb
+	@test -f $(ECO_BUILD)/chains.txt || { echo "eco-scan-bad: $(ECO_BUILD) has no chain list"; exit 1; }
+	rm -rf $(ECO_BUILD)/scan-bad
+	mkdir -p $(ECO_BUILD)/scan-bad/sce-low $(ECO_BUILD)/scan-bad/gate-sce-low
+	grep -v -E '^eco_connect .* SCE ' $(ECO_FOLDER)/change.tcl > $(ECO_BUILD)/scan-bad/sce-low/change.tcl
+	test $$(diff $(ECO_FOLDER)/change.tcl $(ECO_BUILD)/scan-bad/sce-low/change.tcl | grep -c '^<') -ge 1
+	$(call eco_scan_bad_stage,sce-low)
+	printf '%s\n' 'source $(ECO_FOLDER)/change.tcl' \
+	  'set moved 0' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {![string match "$${spare_prefix}_g*_gate" [$$inst getName]] || [eco_spare_free $$inst]} continue' \
+	  '  eco_connect [$$inst getName] SCE [regsub {_gate$$} [$$inst getName] _tielo_net]' \
+	  '  incr moved' \
+	  '}' \
+	  'if {!$$moved} {error "eco: the change uses no spare gate"}' > $(ECO_BUILD)/scan-bad/gate-sce-low/change.tcl
+	$(call eco_scan_bad_stage,gate-sce-low)
+	@status=0; \
+	$(call eco_scan_bad,base,$(ECO_BUILD)/base.v) \
+	$(call eco_scan_bad,sce-low,$(ECO_BUILD)/scan-bad/sce-low/final.v) \
+	$(call eco_scan_bad,gate-sce-low,$(ECO_BUILD)/scan-bad/gate-sce-low/final.v) \
+	exit $$status
+
+# extraction and timing of the changed nets
+# Base and change are extracted alike, each in a session of its own, and timed
+# through every load pin of the nets that the change or the router touched.
+ECO_TIMING_SLACK ?= 0.0
+eco_timing_run = ECO_FLOW=$(ECO_FLOW) ECO_TIMING_DB=$(ECO_BUILD)/$(1).odb ECO_TIMING_DEF=$(ECO_BUILD)/$(1).def \
+  ECO_TIMING_PREFIX=$(ECO_BUILD)/$(1) ECO_WIRING=$(ECO_BUILD)/wiring.rpt ECO_TIMING_REPORT=$(ECO_BUILD)/$(1).paths.rpt \
+  $(PNR_RUN) scripts/eco_timing.tcl > $(ECO_BUILD)/$(1).paths.log 2>&1 || { tail -5 $(ECO_BUILD)/$(1).paths.log; exit 1; }
+eco_timing_table = $(PYTHON) scripts/eco_timing_table.py --base $(ECO_BUILD)/base.paths.rpt --change $(1) \
+  --table $(2) --slack $(ECO_TIMING_SLACK)
+
+$(ECO_BUILD)/%.paths.rpt: $(ECO_BUILD)/final.odb scripts/eco_timing.tcl $(EXTRACT_SCRIPTS) | eco-level $(SRAM_VIEWS)
+	$(call eco_timing_run,$*)
+
+.PHONY: eco-timing eco-timing-bad
+eco-timing: $(ECO_BUILD)/base.paths.rpt $(ECO_BUILD)/final.paths.rpt
+	$(call eco_timing_table,$(ECO_BUILD)/final.paths.rpt,$(ECO_BUILD)/paths.txt) | tee $(ECO_BUILD)/paths.log
+
+# The change's report with its first slack made negative must fail.
+eco-timing-bad: $(ECO_BUILD)/base.paths.rpt $(ECO_BUILD)/final.paths.rpt
+	@awk '!done && NF == 7 {$$5 = "-0.010"; done = 1} {print}' $(ECO_BUILD)/final.paths.rpt > $(ECO_BUILD)/bad.paths.rpt
+	@! cmp -s $(ECO_BUILD)/final.paths.rpt $(ECO_BUILD)/bad.paths.rpt || { echo "eco-timing-bad: no slack was changed"; exit 1; }
+	@if $(call eco_timing_table,$(ECO_BUILD)/bad.paths.rpt,$(ECO_BUILD)/bad.paths.txt) > $(ECO_BUILD)/bad.paths.log 2>&1; then \
+	  echo "eco-timing-bad: a negative slack passed"; exit 1; \
+	elif grep -q -E '^FAIL eco timing: .* -0\.010 ns, below' $(ECO_BUILD)/bad.paths.log; then \
+	  echo "eco-timing-bad: failed as it should: $$(grep -m1 '^FAIL' $(ECO_BUILD)/bad.paths.log)"; \
+	else \
+	  echo "eco-timing-bad: failed for another reason"; cat $(ECO_BUILD)/bad.paths.log; exit 1; \
+	fi
+
+# the spare report on the ECO database, with its own extraction, the changed
+# chain list and the spares that the change used
+ECO_SPARE_SPEF ?= $(ECO_BUILD)/final.spef
+eco-spares: $(ECO_BUILD)/final.paths.rpt
+	@test "$(ECO_LEVEL)" = "$(SLICE_NAME)" || { echo "eco-spares: only an ECO of $(SLICE_NAME) is reported here"; exit 1; }
+	@status=0; \
+	SPARE_DB=$(ECO_BUILD)/final.odb SPARE_SPEF=$(ECO_SPARE_SPEF) SPARE_CHAINS=$(ECO_BUILD)/chains.txt \
+	  SPARE_USED=$(ECO_BUILD)/spares.used SPARE_LEVEL=$(ECO_LEVEL) SPARE_REPORT=$(ECO_BUILD)/spares.rpt \
+	  $(STA_RUN) scripts/spare_report.tcl > $(ECO_BUILD)/spares.log 2>&1 || status=1; \
+	$(CHECK_SUMMARY) $(ECO_BUILD)/spares.log; exit $$status
+
+# The same report with the used spare gates left out of spares.used must fail
+# on the gates' enables.
+eco-spares-bad: $(ECO_BUILD)/final.paths.rpt
+	@grep -q -E '^\S+_g[0-9]+_gate ' $(ECO_BUILD)/spares.used || { echo "eco-spares-bad: the change used no spare gate"; exit 1; }
+	@grep -v -E '^\S+_g[0-9]+_gate ' $(ECO_BUILD)/spares.used > $(ECO_BUILD)/bad.spares.used
+	@if SPARE_DB=$(ECO_BUILD)/final.odb SPARE_SPEF=$(ECO_SPARE_SPEF) SPARE_CHAINS=$(ECO_BUILD)/chains.txt \
+	    SPARE_USED=$(ECO_BUILD)/bad.spares.used SPARE_LEVEL=$(ECO_LEVEL) SPARE_REPORT=$(ECO_BUILD)/bad.spares.rpt \
+	    $(STA_RUN) scripts/spare_report.tcl > $(ECO_BUILD)/bad.spares.log 2>&1; then \
+	  echo "eco-spares-bad: a used gate left out of spares.used passed"; exit 1; \
+	elif grep -q -E '^FAIL spare gate enables: .*GATE is on .*not by a sg13g2_tielo' $(ECO_BUILD)/bad.spares.log; then \
+	  echo "eco-spares-bad: failed as it should: $$(grep -m1 '^FAIL spare gate enables' $(ECO_BUILD)/bad.spares.log)"; \
+	else \
+	  echo "eco-spares-bad: failed for another reason"; $(CHECK_SUMMARY) $(ECO_BUILD)/bad.spares.log | grep -v '^PASS'; exit 1; \
+	fi
+
+# the stage, the own checks of a slice change and their bad cases, in about a
+# minute; eco-signoff stays apart
+.PHONY: eco-checks
+eco-checks: eco
+	$(MAKE) eco-bad
+	$(MAKE) eco-scan
+	$(MAKE) eco-scan-bad
+	$(MAKE) eco-timing
+	$(MAKE) eco-timing-bad
+	$(MAKE) eco-spares
+	$(MAKE) eco-spares-bad
+	$(MAKE) eco-eq
 
 # Slack of every path that starts at the registers a change reads, in every
 # mode and corner, one corner a session and the sessions of each top and mode

@@ -710,17 +710,19 @@ check "spares used" {
     }
   }
   puts $out "# spares used by the change in [file tail $used_file]: spare, kind, cluster, output net and its loads"
+  # A flop used for its Q may leave Q_N open, so one driving output is enough.
   foreach record $used_spares {
     lassign $record inst cluster kind
     set output ""
+    set open_outputs {}
     foreach iterm [$inst getITerms] {
       set pin_name "[plain_name $inst]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-          lappend faults "$pin_name drives nothing"
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend output "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
         } else {
-          set output "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
+          lappend open_outputs $pin_name
         }
       } elseif {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
@@ -730,10 +732,13 @@ check "spares used" {
         }
       }
     }
-    puts $out "[plain_name $inst] $kind $cluster $output"
+    if {![llength $output]} {
+      lappend faults "[join $open_outputs { and }] [expr {[llength $open_outputs] > 1 ? "drive" : "drives"}] nothing"
+    }
+    puts $out "[plain_name $inst] $kind $cluster [join $output {, }]"
   }
   verdict [expr {![llength $faults]}] "spares used" [expr {[llength $faults] ? [first $faults 6] : \
-    [expr {[llength $used_spares] ? "[llength $used_spares] spares used by the change, each driving its net with every input on a signal;\
+    [expr {[llength $used_spares] ? "[llength $used_spares] spares used by the change, each driving a net with every input on a signal;\
  [llength $spares] free" : "no change uses a spare, [llength $spares] free"}]}]
 }
 
@@ -965,10 +970,12 @@ check "spare tie fanout" {
     "[llength $ties] tie cells, at most $most loads each (limit $spare_tie_fanout), spare inputs only"}]
 }
 
+# A spare that a change used may stand in a chain, and no other.
 check "spare scan" {
   set chains [open [need_file $chains_file]]
   set members 0
   set found {}
+  set stitched {}
   while {[gets $chains line] >= 0} {
     set words [string map {\\ ""} [split [string trim $line]]]
     if {![llength $words] || [string match #* [lindex $words 0]] || [lindex $words 0] eq "chain"} continue
@@ -977,13 +984,17 @@ check "spare scan" {
       error "cannot read '$line' in $chains_file"
     }
     incr members
-    if {[string match "${spare_prefix}_*" [lindex $words 1]]} {
+    if {![string match "${spare_prefix}_*" [lindex $words 1]]} continue
+    if {[lindex $words 1] in $used_names} {
+      lappend stitched [lindex $words 1]
+    } else {
       lappend found [lindex $words 1]
     }
   }
   close $chains
-  verdict [expr {$members && ![llength $found]}] "spare scan" [expr {[llength $found] ? "spares in the chains: [first $found]" : \
-    "none of the $members chain members in [file tail $chains_file] is a spare"}]
+  set used_text [expr {[llength $stitched] ? ", and [llength $stitched] used by the change stand in them ([first $stitched])" : ""}]
+  verdict [expr {$members && ![llength $found]}] "spare scan" [expr {[llength $found] ? "free spares in the chains: [first $found]" : \
+    "none of the $members chain members in [file tail $chains_file] is a free spare$used_text"}]
 }
 
 # decaps
