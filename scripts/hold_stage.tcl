@@ -25,6 +25,17 @@ proc report_hold_round {label} {
       lappend lines [format "%s %s %s: hold WNS %.3f ns, TNS %.3f ns, %d ends below %.2f ns" $label $mode $corner \
         [worst_slack -scene $corner -min] [total_negative_slack -scene $corner -min] $count $::hold_margin]
     }
+    if {[info exists ::input_hold_margin]} {
+      set count 0
+      foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+          -slack_max $::input_hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || [get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} continue
+        dict set short [get_full_name $pin] $pin
+        incr count
+      }
+      lappend lines [format "%s %s: %d ends from input ports below %.2f ns" $label $mode $count $::input_hold_margin]
+    }
   }
   read_mode func
   set ::setup_slack [worst_slack -scene slow -max]
@@ -178,6 +189,9 @@ while 1 {
       read_mode $mode
       repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
     }
+    if {[info procs repair_input_hold] ne ""} {
+      repair_input_hold hold
+    }
   }
   read_mode func
   detailed_placement
@@ -226,11 +240,21 @@ while 1 {
   read_corner_parasitics $build/hold.rc$round.def $build/hold.rc$round
   set short [report_hold_round "round $round"]
   set slow_clock [clock_slew_pins]
+  if {$kind eq "clock"} {
+    set setup_clock $setup_slack
+  }
 }
 
 puts [format "hold: %d rounds, %d cells added, %d ends below %.2f ns, %d clock pins above %.2f ns, setup at slow %.3f ns before and %.3f ns after" \
   $round $added [dict size $short] $hold_margin [dict size $slow_clock] $clock_slew_aim $setup_before $setup_slack]
-if {$setup_slack < min($setup_before, $setup_margin)} {
+# Clock rounds may spend setup down to the margin less the allowance, hold
+# rounds none of what the clock rounds left.
+set setup_floor [expr {min($setup_before, $setup_margin) - $clock_setup_allowance}]
+if {[info exists setup_clock] && $setup_clock < $setup_floor} {
+  error "hold: the clock rounds cost setup at the slow corner"
+}
+set setup_start [expr {[info exists setup_clock] ? $setup_clock : $setup_before}]
+if {$setup_slack < min($setup_start, $setup_margin)} {
   error "hold: the repair cost setup at the slow corner"
 }
 run_hook hold_end

@@ -182,3 +182,39 @@ proc repair_shift_hold {} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# Delay cells ahead of the registers that an input port reaches with less than
+# the input hold margin, in every mode. Returns the number of cells.
+proc repair_input_hold {label} {
+  set count 0
+  foreach mode {func shift capture} {
+    read_mode $mode
+    set ends [dict create]
+    foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $::input_hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port] || [get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} {
+        puts [format "%s: %s input hold at %s %.3f ns, left as it is" $label $mode [get_full_name $pin] [get_property $path slack]]
+        continue
+      }
+      dict set ends [get_full_name $pin] $pin
+    }
+    dict for {name pin} $ends {
+      set before [get_property $pin slack_min]
+      if {$before >= $::input_hold_margin} continue
+      set delay_cell ""
+      foreach cell $::test_hold_cells {
+        if {$delay_cell eq ""} {
+          set delay_cell [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name input_hold -net_name input_hold]
+        } else {
+          replace_cell $delay_cell $cell
+        }
+        if {[get_property $pin slack_min] >= $::input_hold_margin} break
+      }
+      incr count
+      puts [format "%s: %s input hold at %s %.3f ns, %.3f ns behind %s" $label $mode $name $before [get_property $pin slack_min] $cell]
+    }
+  }
+  read_mode func
+  return $count
+}

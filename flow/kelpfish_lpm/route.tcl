@@ -52,7 +52,6 @@ run_hook route_repair
 # the test modes leave below the margin and below its functional hold gets the
 # smallest delay cell that reaches the margin. Only the new cells move.
 set test_hold_margin 0.1
-set test_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
@@ -129,46 +128,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::slice_name"
 puts "route: $clock_buffers buffers ahead of the slice clock pins on the extracted routes"
 
 # hold at the input ports
-# The chip drives the inputs from its own registers with no minimum delay, and
-# the header registers sit behind two clock gates, about 0.2 ns after the mean
-# arrival that the input budgets count from, so their short paths from the
-# pins keep little hold margin. Every input port gets its own margin in every
-# mode, measured on the extracted routes, from the smallest delay cell ahead of
-# the register that reaches it.
-set input_hold_margin 0.1
-set input_hold_cells 0
-foreach mode {func shift capture} {
-  read_sdc [file join $sdc_dir $mode.sdc]
-  set_propagated_clock [all_clocks]
-  set ends [dict create]
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $input_hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || [get_property [get_cells -of_objects $pin] ref_name] eq $::slice_name} {
-      puts [format "route: %s input hold at %s %.3f ns, left as it is" $mode [get_full_name $pin] [get_property $path slack]]
-      continue
-    }
-    dict set ends [get_full_name $pin] $pin
-  }
-  dict for {name pin} $ends {
-    set before [get_property $pin slack_min]
-    if {$before >= $input_hold_margin} continue
-    set delay_cell ""
-    foreach cell $test_hold_cells {
-      if {$delay_cell eq ""} {
-        set delay_cell [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name input_hold -net_name input_hold]
-      } else {
-        replace_cell $delay_cell $cell
-      }
-      if {[get_property $pin slack_min] >= $input_hold_margin} break
-    }
-    incr input_hold_cells
-    puts [format "route: %s input hold at %s %.3f ns, %.3f ns behind %s" $mode $name $before [get_property $pin slack_min] $cell]
-  }
-  unset_case_analysis [get_ports {rst_n ring_rst_n}]
-}
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+set input_hold_cells [repair_input_hold route]
 puts "route: $input_hold_cells delay cells for hold at the input ports"
 
 # ends short of the margin

@@ -90,6 +90,13 @@ set spare_place_tolerance 20.0
 # above the flow's extraction. Hold repair keeps 0.05 ns at every end.
 set setup_margin 1.2
 set hold_margin 0.05
+# The chip drives the inputs from its own registers with no minimum delay, and
+# the header registers sit behind two clock gates, about 0.2 ns after the mean
+# arrival that the input budgets count from. Every input port therefore keeps
+# a hold margin of its own in every mode, from the smallest delay cell ahead of
+# the register that it reaches.
+set input_hold_margin 0.1
+set test_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # The reset paths of the test modes are repaired under the capture constraints.
 set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
 # The hold stage times the routed top on the sign-off extraction in every mode,
@@ -100,6 +107,9 @@ set hold_rounds 3
 # above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
 set clock_rounds 3
+# Setup that the clock rounds may spend below the margin. The spare reach of
+# the level's cluster grid still holds there (Reach and clusters).
+set clock_setup_allowance 0.1
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree
@@ -117,6 +127,9 @@ set cts_max_skew 0.25
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_ndr half
+# The builder aims below the 0.2 ns clock-path limit by the 1.12 of the slow
+# extraction and a margin.
+set cts_max_slew 0.17
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes

@@ -113,6 +113,9 @@ set hold_rounds 3
 # above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
 set clock_rounds 3
+# Setup that the clock rounds may spend below the margin. The spare reach of
+# the level's cluster grid still holds there (Reach and clusters).
+set clock_setup_allowance 0.1
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree
@@ -150,7 +153,7 @@ set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 # Four times the capacitance that the busiest copy switches in a cycle at full
 # load (make decap-target), which leaves over half of the free row area for
 # diodes and hold repair.
-set decap_target [dict get {lpm_slice 310.0 lpm_slice8 170.0} $design]
+set decap_target [dict get {lpm_slice 300.0 lpm_slice8 170.0} $design]
 
 # detailed route
 set route_threads 8
