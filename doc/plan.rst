@@ -965,13 +965,14 @@ They and the tie cells and tie nets are set dont_touch, so that no repair
 takes them, and they are found by the name prefix ``spare_`` (names
 ``spare_<cluster>_<cell>_<n>``). Spare flip-flops are not dont_touch, because
 a kept flop stops the clock tree builder. Only their data, scan and reset
-inputs are tied (D, SCD and SCE low, RESET_B high), and their clock pins join
-their domain's clock before the clock tree is built (W1). In a slice the
-flops of a logic cluster are on the slice clock at the ``clk`` port, and those
-of a channel cluster on the clock branch of the nearest bank read register,
-so that no branch of the root enters the crowded channel. In the top they are
-on the spine tree at the ``clk`` pin, and the ring cluster's flops on the
-output of the ring clock mux. No spare is in a scan chain, so the chains keep
+inputs are tied (D, SCD and SCE low, RESET_B high). From release 2.3 their
+clock pins join a spare clock gate on their domain's clock before the clock
+tree is built (W1, Y1). In a slice the gates of the logic clusters are on the
+slice clock at the ``clk`` port, and the gate of each pin channel on the clock
+branch of the bank read register nearest its middle cluster, so that no branch
+of the root enters the crowded channel. In the top they are on the spine tree
+at the ``clk`` pin, and the ring cluster's gate on the output of the ring
+clock mux (Release 2.3, Spare clock gates). No spare is in a scan chain, so the chains keep
 their members and lengths. Spares are placed, legalized and fixed in the
 placement stage, and no later stage moves them.
 
@@ -988,7 +989,9 @@ The kit's decap cells ``sg13g2_decap_8`` and ``sg13g2_decap_4`` hold 35.5 fF
 and 17.9 fF between the rails, from an AC simulation of their transistor
 netlists at 1.2 V and the typical corner. The target of each level is four
 times the capacitance that its busiest copy switches in a cycle at full load,
-P / (V^2 f) at 1.2 V and 125 MHz with the power of release 2.0. Four times is
+P / (V^2 f) at 1.2 V and 125 MHz. Release 2.1 took the power of release 2.0,
+and release 2.3 that of its own trial layout (Release 2.3, Decaps and the
+rest). Four times is
 what fits in the 24-port slice, the fullest level, within half of the row area
 that its cells leave, so that the other half stays for antenna diodes and hold
 repair. The same
@@ -1138,6 +1141,149 @@ for 0xFF, kind 3 with the target's upper 64 bits for every other value (X4).
 The bench was first seen failing on release 2.1's RTL (run record Target check
 1). Every target of the requirements is measured again on the changed tops,
 and all four levels are signed off with ``--release``.
+
+Release 2.3: clock power recovery on new base layers
+----------------------------------------------------
+
+Release 2.2's 24-port block draws 45.23 mW of standard-cell power at full load
+(typical), and its clock network 27.5 mW of it: tree buffers 17.0 mW, clock
+gates 4.2 mW and register clock pins 6.3 mW (run record Power 3). The tree
+buffers draw 2.7 times what the clock pins that they drive draw. Release 2.3
+lays out new base layers for both products from the present RTL, with the
+same function, ports, outline, macros and power grid, and with the spares and
+decaps kept for later metal-only changes. This section was revised after its
+review (Kelpfish-LPM design review, Y1 to Y6).
+
+Targets
+~~~~~~~
+
+============================================ ============= =============
+Figure                                       24-port       8-port
+============================================ ============= =============
+Full-load standard-cell power, typical       41.0 mW       30.5 mW
+Release 2.2                                  45.23 mW      32.64 mW
+Spare cells, their gates and branches        0.15 mW       0.15 mW
+Idle and quarter-load ratios                 15% and 40%   15% and 40%
+Flat ``clk`` insertion and skew, every mode  5.1 and 0.7 ns 5.1 and 0.7 ns
+Clock-path slew at slow, every tree pin      0.2 ns        0.2 ns
+Flow hold against sign-off hold at fast      10 ps         10 ps
+============================================ ============= =============
+
+The targets follow from the breakdown of Power 3 (Y2). In the 24-port block,
+spare gates shared by clusters save about 1.0 mW of the spare flops' clock pins
+(0.51 mW) and their own branches (0.63 mW), and a slice trunk that keeps its
+retune saves 0.88 mW, which gives about 43.3 mW. The remaining 2.3 mW is 15%
+of the tree buffers' remaining 15.5 mW, to come from sizing the tree and the
+gating. The 8-port variant kept its retune, so it gains only about 0.55 mW
+from the spares, and its 30.5 mW needs the same 15% of its tree. Power is
+measured as before, on the final netlists with extracted parasitics and the
+three runs of Power targets, and the bench and its case data stay as in
+release 2.2.
+
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+The spare flip-flops of neighbouring clusters sit behind a shared spare clock
+gate, a ``sg13g2_slgcp_1`` like the gates of synthesis, at most eight in a
+slice and sixteen in a top (Y1). A closed gate's clock pin draws about 1 uW, so
+the gates and the branches to them stay inside the 0.15 mW allowance. Each
+pin channel has one gate for the flops of its three clusters, clocked from the
+branch of the bank register nearest the channel's middle cluster, the logic
+clusters share the rest of the level's gates by position (one gate for up to
+eight flops), and the top's ring cluster has a gate of its own on the ring
+clock mux. Each gate's enable is held by a tie-low cell of its own
+(``spare_gNN_tielo``), and its test enable is on ``scan_en`` like every
+functional gate's, so a flop that a later change stitches into a chain shifts
+(Y3). The gates are sinks of the tree, so a flop that a change uses is already
+balanced, and the change moves only the gate's enable to its logic.
+
+With the enable tied low the timer passes no clock through the gate, and the
+spare flops were left unclocked. The constraints of both levels therefore take
+each spare gate's enable as a don't-care (``set_logic_dc``) in ``func`` and
+``capture``, so that the spare flops are clocked, timed and counted in the
+insertion and skew like every other flop.
+
+Clock tree
+~~~~~~~~~~
+
+Every gated clock net of release 2.2 had a ``sg13g2_buf_16`` at its root,
+because the tree builder was given that cell alone as the root buffer, and
+most of the slice's 376 ``sg13g2_buf_16`` were these roots, not the trunk. The
+roots now choose from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, and the tree from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, each sized by its load (Y4). The leaves drive at most eight
+sinks. The slice's tree builder aims at a slew of 0.17 ns, below the limit of
+Clock slew limit by the 1.12 of the slow extraction and a margin, with at
+most 400 um of wire between two cells of the tree, because a spare gate's
+branch along a 750 um pin channel was otherwise left as one wire at 0.38 ns.
+The tree is retuned on the routed and extracted wires before timing repair, in
+both levels.
+
+The hold stage of Parasitics and hold first runs up to three clock rounds on
+the sign-off extraction. Each grows the driver of every clock net that has a
+pin above 0.19 ns at slow in a repaired mode by one size (two above 0.25 ns),
+and a net driven by a port, a gate or a ``sg13g2_buf_16`` gets a buffer half
+way to its loads. Hold is then repaired against the clock arrivals that stay.
+
+No row lies in the centre channel between the south slices, so a millimetre
+of wire runs from each clock pin of the top to its root at the spine, and a
+buffer placed near the pin was legalized onto the spine. The chip must drive
+``clk`` and ``ring_clk`` at least as strongly as a ``sg13g2_buf_16``, and the
+top's constraints model that (Kelpfish-LPM integration guide, Port budgets).
+
+Skew shares
+~~~~~~~~~~~
+
+The flat skew limit of 0.7 ns is shared in four terms (Y5). The gap between
+the tree builder's estimate and the extracted flat skew was measured at up to
+0.16 ns in release 2.1, so the other three add to at most 0.54 ns.
+
+=============================================== ======= ================
+Term                                            Share   Trial layouts
+=============================================== ======= ================
+Slice tree (builder's bound)                    0.15 ns SLICE24 / SLICE8
+Top tree (builder's bound)                      0.25 ns TOP24 / TOP8
+Slice insertion spread seen by the top          0.14 ns SPREAD24 / SPREAD8
+Estimate against extracted flat skew            0.16 ns GAP24 / GAP8
+Flat skew at slow, limit 0.7 ns                 0.70 ns FLAT24 / FLAT8
+=============================================== ======= ================
+
+Clock gating
+~~~~~~~~~~~~
+
+The smallest gated group stays at 4 bits after layouts of both slices at
+other settings (Clocks, resets and modes, Clock gates; run record Clock gating
+1).
+
+Decaps and the rest
+~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired on the parasitics that sign-off reads at the fast corner
+(Parasitics and hold, W6). The decap target of each level is four times the
+capacitance that its busiest copy switches in a cycle at full load (Decap
+cells), measured on the trial layout with all three methods in place and
+checked on each final layout by ``make decap-target`` (Y6):
+
+============== ============= =========== =======
+Level          Busiest copy, Switched    Target
+               full load     capacitance
+============== ============= =========== =======
+DECAPTABLE
+============== ============= =========== =======
+
+IR drop, utilization, channels and the spare reach of every register are
+measured again on the new layouts.
+
+Base layers and builds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tops are laid out afresh from the present RTL, which carries release 2.2's
+target check as logic, so the new base layers carry it without spares. The
+default build, CI and ``make signoff`` no longer rebuild release 2.1's base or
+apply release 2.2's change, which stays buildable from its commit (0c19666).
+``make def-hashes`` writes the SHA-256 of the four final DEFs of a clean
+rebuild to ``eco/release23/base.sha256``, so that a later metal-only change
+can prove its base (``make def-hashes-check``).
 
 Sign-off
 --------
