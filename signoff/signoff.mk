@@ -22,7 +22,9 @@ signoff-8:
 	$(MAKE) PRODUCT=8 signoff-product
 
 # every level of one product to GDS, the sign-off command on each, then the
-# project's own checks; the IR check reads the workload trace of the power check
+# project's own checks; the IR check, the power breakdown and the decap targets
+# read the traces of the power check, and the clock tree figures the clock
+# check's logs
 # The antenna deck runs on one core for most of an hour, so it runs beside the
 # rest and its result is read at the end.
 SIGNOFF_FLAGS ?=
@@ -39,6 +41,9 @@ signoff-product: slice-build top-build
 	  check-scan-capture check-xprop check-sram check-gate-flat check-bench check-assert \
 	  check-floorplan check-spares || status=1; \
 	$(MAKE) check-ir || status=1; \
+	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) decap-target || status=1; \
+	$(MAKE) clock-tree-figures || status=1; \
 	wait $$antenna_job || status=1; \
 	cat $(CHECK_BUILD)/check-antenna.out; \
 	exit $$status
