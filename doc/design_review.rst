@@ -470,8 +470,8 @@ could let a fault pass or costs more than it needs.
    * - Y8
      - low
      - With a spare gate's enable tied low the timer passes no clock through it, so the 68 spare flops of the 24-port slice were unclocked and untimed, and neither their balance nor their paths were checked.
-     - The constraints take each spare gate's enable as a don't-care in ``func`` and ``capture`` at both levels, so that the spare flops are clocked and timed like the flops that a change would use.
-     - ``make check-clock`` (spare flops among the sinks); sign-off timing at all four levels
+     - The constraints hold open, by case analysis in ``func`` and ``capture`` at both levels, each spare gate's enable that is still on its tie net, so that the spare flops are clocked and timed like the flops that a change would use, and a connected gate's enable is timed. Taken as a don't-care instead, the enable was an endpoint that no path reaches, which the sign-off command's ``constrained`` group failed.
+     - ``make check-clock`` (spare flops among the sinks); sign-off ``constrained`` and timing at all four levels
    * - Y9
      - low
      - A spare gate's branch runs the length of a pin channel, about 750 um, and the tree builder left it as one wire at 0.38 ns of clock slew at slow in the 8-port slice.
@@ -494,7 +494,7 @@ could let a fault pass or costs more than it needs.
      - The flat checks of the 8-port top
    * - Y13
      - low
-     - The clock tree figures left the flops behind spare gates out of the sinks matched against the clock check, which times them once the gates' enables are don't-cares, so the figures failed on every layout with spare gates.
+     - The clock tree figures left the flops behind spare gates out of the sinks matched against the clock check, which times them once the tied gates are held open, so the figures failed on every layout with spare gates.
      - The flops behind a spare gate count as sinks in the figures as in the check.
      - ``make clock-tree-figures`` in both products; ``make clock-tree-figures-bad``
 

@@ -1198,10 +1198,14 @@ functional gate's, so a flop that a later change stitches into a chain shifts
 balanced, and the change moves only the gate's enable to its logic.
 
 With the enable tied low the timer passes no clock through the gate, and the
-spare flops were left unclocked. The constraints of both levels therefore take
-each spare gate's enable as a don't-care (``set_logic_dc``) in ``func`` and
-``capture``, so that the spare flops are clocked, timed and counted in the
-insertion and skew like every other flop.
+spare flops were left unclocked. Taken as a don't-care instead, the enable
+became an endpoint that no path reaches, which the sign-off command's
+``constrained`` group fails. The constraints of both levels therefore hold
+open, by case analysis in ``func`` and ``capture``, every gate enable that is
+still on its ``spare_gNN_tielo_net``, so that the spare flops are clocked,
+timed and counted in the insertion and skew like every other flop. A gate
+whose enable a change connects to its logic leaves that net, and its enable is
+then timed like a functional gate's.
 
 Clock tree
 ~~~~~~~~~~

@@ -21,7 +21,7 @@ CORNERS = ["slow", "fast"]
 
 # A sink is checked where the clock check counts it in function mode: latches
 # are left out. The flops behind a spare gate count, since the constraints
-# hold the gate's enable as a don't-care and the clock passes it.
+# hold a tied gate open and the clock passes it.
 Sink = namedtuple("Sink", "cell pin kind depth net root block checked")
 
 

@@ -27,9 +27,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # spare clock gates
 # The spare gates' enables are tied low until a metal-only change takes one
-# over. Taken as unknown here, they keep the spare flops clocked and timed, so
-# that these stay balanced and constrained like the flops that a change uses.
-set_logic_dc [get_pins -hierarchical spare_g*_gate/GATE]
+# over. Held open while they are on their ties, they keep the spare flops
+# clocked and timed like the flops that a change uses. A gate that a change
+# connects leaves its tie net, and its enable is then timed.
+set_case_analysis 1 [get_pins -of_objects [get_nets -hierarchical spare_g*_tielo_net] -filter "direction == input"]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
