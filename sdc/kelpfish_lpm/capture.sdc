@@ -28,10 +28,6 @@ set_case_analysis 1 [get_pins -of_objects [get_nets -hierarchical spare_g*_tielo
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-# A millimetre of wire without a row runs up the centre channel from each clock
-# pin to its root at the spine, so the chip must drive the clock pins at least
-# as strongly as a sg13g2_buf_16 to keep the clock slew limit there.
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk ring_clk}]
 set_load 0.020 [all_outputs]
 
 # header and result links
