@@ -54,16 +54,22 @@ proc clock_slew_pins {} {
   set over [dict create]
   foreach mode $::hold_modes {
     read_mode $mode
-    set pins [lmap clock [all_clocks] {get_property $clock sources}]
+    set pins {}
     foreach pin [get_pins -hierarchical -quiet *] {
       if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
         lappend pins $pin
       }
     }
-    foreach pin [join $pins] {
-      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_slew_aim} {
-        dict set over [get_full_name $pin] $pin
+    foreach pin $pins {
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::clock_slew_aim} continue
+      # A clock port's net runs where no row lies, so a buffer there would be
+      # legalized far from its place, and such a net is left out.
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == output"]]} {
+        dict set ::port_clock_pins [get_full_name $pin] 1
+        continue
       }
+      dict set over [get_full_name $pin] $pin
     }
   }
   read_mode func
@@ -90,7 +96,7 @@ proc repair_clock_slew {pins} {
   dict for {name entry} $nets {
     lassign $entry net pin slew
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set master [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
     set size [lsearch -exact $::clock_buffer_sizes $master]
     set steps [expr {$slew > 1.3 * $::clock_slew_aim ? 2 : 1}]
     set largest [expr {[llength $::clock_buffer_sizes] - 1}]
@@ -102,19 +108,13 @@ proc repair_clock_slew {pins} {
       puts [format "hold: clock net %s at %.3f ns, %s grown from %s to %s" [get_full_name $net] $slew [get_full_name $cell] \
         $master $bigger]
     } else {
-      # A port, a gate or the largest buffer gets a buffer half way to its
-      # loads. A kept driver takes it ahead of the loads.
+      # A gate or the largest buffer gets a buffer half way to its loads. A
+      # kept driver takes it ahead of the loads.
       set loads [get_pins -of_objects $net -filter "direction == input"]
       set points [lmap load $loads {[[ord::get_db_block] findITerm [get_full_name $load]] getAvgXY}]
       set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points])}]
-      if {[llength $driver]} {
-        lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
-      } else {
-        set box [[lindex [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms] 0] getBBox]
-        set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      }
+      lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
       set buffer [lindex $::clock_buffer_sizes end-1]
@@ -123,7 +123,7 @@ proc repair_clock_slew {pins} {
         insert_buffer -buffer_cell $buffer -load_pins $loads -location $location -buffer_name clock_slew -net_name clock_slew
       }
       puts [format "hold: clock net %s at %.3f ns, driven by %s, buffered at %.1f %.1f" [get_full_name $net] $slew \
-        [expr {$master eq "" ? "a port" : $master}] {*}$location]
+        $master {*}$location]
     }
   }
   return $grown
@@ -144,6 +144,7 @@ proc net_connections {} {
   return $connections
 }
 
+set port_clock_pins [dict create]
 file delete -force $build/hold.rounds.rpt
 write_def $build/hold.rc0.def
 read_corner_parasitics $build/hold.rc0.def $build/hold.rc0
@@ -245,6 +246,9 @@ while 1 {
   }
 }
 
+if {[dict size $port_clock_pins]} {
+  puts "hold: clock pins above $clock_slew_aim ns on the nets of clock ports, left as they are: [dict keys $port_clock_pins]"
+}
 puts [format "hold: %d rounds, %d cells added, %d ends below %.2f ns, %d clock pins above %.2f ns, setup at slow %.3f ns before and %.3f ns after" \
   $round $added [dict size $short] $hold_margin [dict size $slow_clock] $clock_slew_aim $setup_before $setup_slack]
 # Clock rounds may spend setup down to the margin less the allowance, hold

@@ -103,10 +103,10 @@ set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
 # and repairs and routes again at most this often.
 set hold_modes {func shift capture}
 set hold_rounds 3
-# Rounds ahead of those grow the drivers of clock pins whose slew at slow is
-# above this aim, 10 ps inside the clock-path limit.
+# Up to five rounds ahead of those grow the drivers of clock pins whose slew
+# at slow is above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
-set clock_rounds 3
+set clock_rounds 5
 # Setup that the clock rounds may spend below the margin. The spare reach of
 # the level's cluster grid still holds there (Reach and clusters).
 set clock_setup_allowance 0.1
@@ -130,6 +130,8 @@ set cts_ndr half
 # The builder aims below the 0.2 ns clock-path limit by the 1.12 of the slow
 # extraction and a margin.
 set cts_max_slew 0.17
+# Spacing of the clock pins' nets up the centre channel (clock pins in grt)
+set clock_pin_spacing {Metal2:Metal5 *12}
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes

@@ -109,10 +109,10 @@ set hold_margin 0.1
 # whose hold the flow repairs, and repairs and routes again at most this often.
 set hold_modes {func shift}
 set hold_rounds 3
-# Rounds ahead of those grow the drivers of clock pins whose slew at slow is
-# above this aim, 10 ps inside the clock-path limit.
+# Up to five rounds ahead of those grow the drivers of clock pins whose slew
+# at slow is above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
-set clock_rounds 3
+set clock_rounds 5
 # Setup that the clock rounds may spend below the margin. The spare reach of
 # the level's cluster grid still holds there (Reach and clusters).
 set clock_setup_allowance 0.1
