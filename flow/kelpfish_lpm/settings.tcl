@@ -131,7 +131,7 @@ set cts_ndr half
 # extraction and a margin.
 set cts_max_slew 0.17
 # Spacing of the clock pins' nets up the centre channel (clock pins in grt)
-set clock_pin_spacing {Metal2:Metal5 *12}
+set clock_pin_spacing {Metal2:Metal5 *8}
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes
