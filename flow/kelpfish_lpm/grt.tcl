@@ -6,15 +6,6 @@ foreach {layer adjustment} $layer_adjustment {
 }
 run_hook grt_start
 
-# clock pins
-# A millimetre of wire without a row runs up the centre channel from each clock
-# pin to its root at the spine, driven by the chip's sg13g2_buf_4. Wide
-# spacing keeps its coupling, and the slew at the root, low.
-create_ndr -name clock_pin -spacing $clock_pin_spacing
-foreach port {clk ring_clk} {
-  assign_ndr -ndr clock_pin -net [get_full_name [get_nets -of_objects [get_ports $port]]]
-}
-
 # diodes at the slice edges
 # The slice abstract has no antenna values, so a net that crosses a slice edge
 # can break the rule inside the slice or at the top's gate that the slice

@@ -130,8 +130,6 @@ set cts_ndr half
 # The builder aims below the 0.2 ns clock-path limit by the 1.12 of the slow
 # extraction and a margin.
 set cts_max_slew 0.17
-# Spacing of the clock pins' nets up the centre channel (clock pins in grt)
-set clock_pin_spacing {Metal2:Metal5 *8}
 set slice_arrivals $slice_build/final.arrivals.rpt
 # Delay ahead of the slice clock pins, added on the global routes. One
 # sg13g2_buf_2 there adds about 0.18 ns at the slow corner. The global routes
