@@ -1162,17 +1162,17 @@ review (Kelpfish-LPM design review, Y1 to Y6).
 Targets
 ~~~~~~~
 
-============================================ ============= =============
-Figure                                       24-port       8-port
-============================================ ============= =============
-Full-load standard-cell power, typical       41.0 mW       30.5 mW
-Release 2.2                                  45.23 mW      32.64 mW
-Spare cells, their gates and branches        0.15 mW       0.15 mW
-Idle and quarter-load ratios                 15% and 40%   15% and 40%
-Flat ``clk`` insertion and skew, every mode  5.1 and 0.7 ns 5.1 and 0.7 ns
-Clock-path slew at slow, every tree pin      0.2 ns        0.2 ns
-Flow hold against sign-off hold at fast      10 ps         10 ps
-============================================ ============= =============
+=========================================== ============== ==============
+Figure                                      24-port        8-port
+=========================================== ============== ==============
+Full-load standard-cell power, typical      41.0 mW        30.5 mW
+Release 2.2                                 45.23 mW       32.64 mW
+Spare cells, their gates and branches       0.15 mW        0.15 mW
+Idle and quarter-load ratios                15% and 40%    15% and 40%
+Flat ``clk`` insertion and skew, every mode 5.1 and 0.7 ns 5.1 and 0.7 ns
+Clock-path slew at slow, every tree pin     0.2 ns         0.2 ns
+Flow hold against sign-off hold at fast     10 ps          10 ps
+=========================================== ============== ==============
 
 The targets follow from the breakdown of Power 3 (Y2). In the 24-port block,
 spare gates shared by clusters save about 1.0 mW of the spare flops' clock pins

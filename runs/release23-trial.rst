@@ -88,29 +88,25 @@ Clock trees
 -----------
 
 Trial B, from ``make clock-tree-figures``. Insertion and skew are flat from each
-level's clock pin in mode ``func``, at slow and fast. Release 2.2's 24-port
+level's clock pin in mode ``func``, at slow and fast, and the buffers are
+``sg13g2_buf_*`` by drive. Release 2.2's 24-port
 slice had 1,006 buffers (376 ``sg13g2_buf_16``, 129 ``sg13g2_buf_8``, 501
 ``sg13g2_buf_4``), 8 to 10 levels, 102,276 um of clock wire and 4,265 sinks
 (Power 3).
 
-================================= ========= ============ ========== =============
-Figure                            lpm_slice kelpfish_lpm lpm_slice8 kelpfish_lpm8
-================================= ========= ============ ========== =============
-``sg13g2_buf_16`` / ``_8`` /       1 / 102 / 7 / 88 /    0 / 28 /   4 / 59 /
-``_4`` / ``_2``                    60 / 858  122 / 1078  50 / 577   97 / 1016
-Buffers, of them spare branches   1021, 55  1296, 38     655, 27    1177, 33
-Clock gates, spare gates          532, 8    544, 6       367, 6     544, 6
-Register, SRAM and spare flop     4189, 8,  5297, 4, 42  2913, 8,   5297, 4, 42
-clock pins                        68                     40
-Levels to a register or SRAM      9 to 11   5 to 20      8 to 10    5 to 19
-Clock wire, um                    105,276   155,715      71,724     140,553
-Insertion slow / fast, ns         2.279 /   3.321 /      2.138 /    3.304 /
-                                  0.887     1.381        0.835      1.373
-Skew slow / fast, ns              0.291 /   0.424 /      0.298 /    0.494 /
-                                  0.124     0.220        0.125      0.262
-Worst clock slew slow / fast, ns  0.187 /   0.190 /      0.188 /    0.190 /
-                                  0.078     0.111        0.078      0.106
-================================= ========= ============ ========== =============
+=============================== =============== ================ ============== ===============
+Figure                          lpm_slice       kelpfish_lpm     lpm_slice8     kelpfish_lpm8
+=============================== =============== ================ ============== ===============
+buf_16, buf_8, buf_4, buf_2     1, 102, 60, 858 7, 88, 122, 1078 0, 28, 50, 577 4, 59, 97, 1016
+Buffers, of them spare branches 1021, 55        1296, 38         655, 27        1177, 33
+Clock gates, spare gates        532, 8          544, 6           367, 6         544, 6
+Register, SRAM, spare flop pins 4189, 8, 68     5297, 4, 42      2913, 8, 40    5297, 4, 42
+Levels to a register or SRAM    9 to 11         5 to 20          8 to 10        5 to 19
+Clock wire, um                  105,276         155,715          71,724         140,553
+Insertion slow, fast, ns        2.279, 0.887    3.321, 1.381     2.138, 0.835   3.304, 1.373
+Skew slow, fast, ns             0.291, 0.124    0.424, 0.220     0.298, 0.125   0.494, 0.262
+Worst clock slew slow, fast, ns 0.187, 0.078    0.190, 0.111     0.188, 0.078   0.190, 0.106
+=============================== =============== ================ ============== ===============
 
 The skew shares of the plan were accepted on these figures. The tree builder
 estimated 0.183 and 0.238 ns of skew in the two slices and 0.264 and 0.236 ns
