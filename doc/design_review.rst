@@ -479,9 +479,9 @@ could let a fault pass or costs more than it needs.
      - ``make check-clock-slew`` at all four levels
    * - Y10
      - low
-     - No row lies in the centre channel between the south slices, so a millimetre of wire runs from each clock pin of the top to its root. Driven as by a ``sg13g2_buf_4``, the pins read 0.26 ns of slew, and a buffer put beside a pin was legalized onto the spine.
-     - The chip must drive ``clk`` and ``ring_clk`` at least as strongly as a ``sg13g2_buf_16``, which the top's constraints model in every mode and the integration guide states.
-     - ``make check-clock-slew`` at both tops (clock pins)
+     - No row lies in the centre channel between the south slices, so a millimetre of wire runs from each clock pin of the top to its root at the spine. On the specification's drive (``sg13g2_buf_4``) the root buffers' inputs read about 0.26 ns at slow, over the 0.2 ns limit.
+     - Not closed. A buffer put beside a pin was legalized onto the spine, a stronger drive of the clock pins breaks the specification's driving cell (sign-off ``sdc``), and eight times the spacing up the channel left 0.197 and 0.204 ns in the 8-port top while the changed channel routes cost skew, input hold and spare places elsewhere. The hold stage leaves these nets alone and names them, and the clock slew check fails on them.
+     - ``make check-clock-slew`` at both tops (root inputs of ``clk`` and ``ring_clk``)
    * - Y11
      - low
      - The project's flat checks read the nominal extraction at slow and fast, while sign-off scales the capacitance by 1.12 and 0.88, so fast hold and slow slew read better than sign-off's (the 8-port slice's worst clock slew 0.377 against 0.418 ns).

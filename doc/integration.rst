@@ -179,10 +179,11 @@ Port budgets
 ~~~~~~~~~~~~
 
 The constraints drive every input with a ``sg13g2_buf_4`` and load every output
-with 20 fF. The clock pins ``clk`` and ``ring_clk`` are driven as by a
-``sg13g2_buf_16``, and the chip's clock drivers must be at least that strong,
-because a millimetre of wire without a row runs up the centre channel from
-each pin to its root buffer at the spine. A port delay counts from the clock edge as it arrives at the block's
+with 20 fF. A millimetre of wire without a row runs up the centre channel from each clock
+pin to its root buffer at the spine. On that drive the slew at the root
+buffers' inputs is about 0.26 ns at slow, over the block's own clock-path
+limit of 0.2 ns, so a stronger clock driver at the chip level keeps the
+block's tree within it. A port delay counts from the clock edge as it arrives at the block's
 registers, not at the clock pin. In the sign-off of the top the constraints take
 the register nearest the mean clock arrival of the top's own registers as that
 reference, and the last table of this section gives its arrival. The chip tree

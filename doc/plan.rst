@@ -1235,10 +1235,14 @@ and a net driven by a port, a gate or a ``sg13g2_buf_16`` gets a buffer half
 way to its loads. Hold is then repaired against the clock arrivals that stay.
 
 No row lies in the centre channel between the south slices, so a millimetre
-of wire runs from each clock pin of the top to its root at the spine, and a
-buffer placed near the pin was legalized onto the spine. The chip must drive
-``clk`` and ``ring_clk`` at least as strongly as a ``sg13g2_buf_16``, and the
-top's constraints model that (Kelpfish-LPM integration guide, Port budgets).
+of wire runs from each clock pin of the top to its root at the spine. On the
+specification's drive of every input (``sg13g2_buf_4``) the root buffers'
+inputs read about 0.26 ns at slow, over the limit. A buffer placed near the
+pin was legalized onto the spine, a stronger drive breaks the specification,
+and eight times the spacing up the channel still left 0.204 ns at the 8-port
+top's ring clock while its changed routes cost skew and hold elsewhere. These
+two pins in each top stay over the limit (Y10). The hold stage leaves the
+clock ports' nets out of its clock rounds and names them.
 
 Skew shares
 ~~~~~~~~~~~
