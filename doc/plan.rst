@@ -974,12 +974,7 @@ of the root enters the crowded channel. In the top they are on the spine tree
 at the ``clk`` pin, and the ring cluster's gate on the output of the ring
 clock mux (Release 2.3, Spare clock gates). No spare is in a scan chain, so the chains keep
 their members and lengths. Spares are placed, legalized and fixed in the
-placement stage, and no later stage moves them. A slice legalizes them with
-its logic. The top plans its clusters from a trial legalization of its logic,
-because global placement leaves some registers over the slices, and their
-legalization moves the centre of the ring registers by about 25 um. The trial
-is then undone, each spare takes the free site nearest its cluster's point and
-is fixed, and the logic is legalized around the spares.
+placement stage, and no later stage moves them.
 
 A metal-only change connects spares by query, cuts and joins nets, and routes
 only the changed nets on the metal and via layers. Its stage runs on the routed

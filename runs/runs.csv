@@ -68,5 +68,3 @@ clock-gating-1,lpm_slice,0974dd2,final,0.375,0.000,0.101,,0,,"smallest gated gro
 clock-gating-1,lpm_slice8,0974dd2,final,0.262,0.000,0.101,,0,,"smallest gated group 2: 369 leaf gates, 17.547 mW at full load in four slices"
 clock-gating-1,lpm_slice8,0974dd2,final,0.312,0.000,0.102,,0,,"smallest gated group 4 (kept): 365 leaf gates, 17.492 mW at full load in four slices; DEF equal to the reference build's"
 spare-flop-rehearsal,lpm_slice,f1dfe97,final,0.325,0.000,0.098,0,0,,"metal-only rehearsal on a trial slice of the new base: spare_g02_gate on net3036, spare_t07_01_sdfrbp_1_0 stitched into chain 0, 9 nets changed, 0 other nets rewired, 0 cells added or moved; new link hold at fast 0.172 -> 0.098 ns"
-spares-2,kelpfish_lpm,02a9e84,final,1.560,0.000,0.054,,,,"spare clusters planned from a trial legalization and fixed on sites; t04_02 no longer made, ring 0.4 um from its registers (10.1 um before); setup 1.546 ns before"
-spares-2,kelpfish_lpm8,02a9e84,final,0.786,0.000,0.061,,,,"ring cluster 1.6 um from its 230 registers (24.7 um before); setup 1.178 ns before, lost on u_update.table_valid[1] to domain_enable[2] by two smaller cells and a later launch clock"

@@ -3,18 +3,14 @@
 # spare_clock (the domain's clock port). Optional: spare_domain_clusters, a
 # list of {name anchor_pattern clock_cell_pattern mix} for clusters on another
 # clock, placed at the centre of the anchor's cells and clocked from the output
-# of the clock cell, and spare_sites, 1 to fix the spares on sites around
-# their points before the logic is legalized. spare_gate_limit is the most
-# spare clock gates that the level takes.
+# of the clock cell. spare_gate_limit is the most spare clock gates that the
+# level takes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 if {![info exists spare_domain_clusters]} {
   set spare_domain_clusters {}
-}
-if {![info exists spare_sites]} {
-  set spare_sites 0
 }
 
 proc spare_master {name} {
@@ -38,16 +34,6 @@ set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set halo [$inst getHalo]
-  if {$halo eq "NULL"} {
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
@@ -79,22 +65,6 @@ proc spare_in_channel {x y} {
     }
   }
   return 0
-}
-
-# trial legalization
-# With spare_sites the clusters are planned from the registers' legal places,
-# because global placement leaves some registers over the macros, and their
-# legalization moved the centre of the top's ring registers 25 um. The trial is
-# undone before the spares are placed, so that the logic is legalized once,
-# around the fixed spares.
-if {$spare_sites} {
-  set global_places {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend global_places [list $inst {*}[$inst getLocation] [$inst getOrient]]
-    }
-  }
-  detailed_placement
 }
 
 # registers by tile
@@ -470,125 +440,9 @@ dict for {master_name count} $created {
 }
 puts "spare cells: $total spares in [llength $clusters] clusters, [llength $tie_nets] tie cells"
 
-# sites
-# With spare_sites every spare, tie and gate takes the free site nearest its
-# cluster's point and is fixed, and the logic is then legalized around them, so
-# that a cluster keeps its place in the densest logic. A fenced cluster keeps
-# to its region and the other clusters keep out of every region. Otherwise the
-# spares are legalized with the logic. Either way they are fixed, and no later
+# legalize and hold
+# The spares are legalized with the placed logic and then fixed, so no later
 # stage moves them.
-proc spare_cut {spans left right} {
-  set kept {}
-  foreach span $spans {
-    lassign $span span_left span_right
-    if {$right <= $span_left || $left >= $span_right} {
-      lappend kept $span
-      continue
-    }
-    if {$left > $span_left} {
-      lappend kept [list $span_left $left]
-    }
-    if {$right < $span_right} {
-      lappend kept [list $right $span_right]
-    }
-  }
-  return $kept
-}
-
-proc spare_site {inst x y fence} {
-  global site_rows
-  set width [[$inst getMaster] getWidth]
-  set order {}
-  set index 0
-  foreach row $site_rows {
-    lappend order [list [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2.0 - $y)}] $index]
-    incr index
-  }
-  set place {}
-  set best inf
-  foreach pair [lsort -real -index 0 $order] {
-    lassign $pair distance_y index
-    if {$distance_y >= $best} break
-    lassign [lindex $site_rows $index] bottom top origin site orient spans
-    if {![dict exists $spans $fence]} continue
-    foreach span [dict get $spans $fence] {
-      lassign $span left right
-      set first [expr {$origin + ($left - $origin + $site - 1) / $site * $site}]
-      set last [expr {$origin + ($right - $width - $origin) / $site * $site}]
-      if {$first > $last} continue
-      set cell_x [expr {$origin + round(($x - $width / 2.0 - $origin) / $site) * $site}]
-      set cell_x [expr {min(max($cell_x, $first), $last)}]
-      set distance [expr {abs($cell_x + $width / 2.0 - $x) + $distance_y}]
-      if {$distance < $best} {
-        set best $distance
-        set place [list $index $cell_x]
-      }
-    }
-  }
-  if {$place eq ""} {
-    error "spare cells: no free site for [$inst getName]"
-  }
-  lassign $place index cell_x
-  lassign [lindex $site_rows $index] bottom top origin site orient spans
-  $inst setOrient $orient
-  $inst setLocation $cell_x $bottom
-  $inst setPlacementStatus FIRM
-  dict for {key free} $spans {
-    dict set spans $key [spare_cut $free $cell_x [expr {$cell_x + $width}]]
-  }
-  lset site_rows $index 5 $spans
-}
-
-if {$spare_sites} {
-  # trial undone
-  foreach place $global_places {
-    lassign $place inst x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-  }
-
-  # free spans of each row, by fence
-  set blocked $keepouts
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
-    set box [$inst getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set site_rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set bottom [$box yMin]
-    set top [$box yMax]
-    set spans [dict create]
-    set outside [list [list [$box xMin] [$box xMax]]]
-    foreach channel $channels group $channel_groups {
-      lassign $channel x0 y0 x1 y1
-      if {$y0 >= $top || $y1 <= $bottom} continue
-      set outside [spare_cut $outside $x0 $x1]
-      set left [expr {max($x0, [$box xMin])}]
-      set right [expr {min($x1, [$box xMax])}]
-      if {$y0 <= $bottom && $y1 >= $top && $left < $right} {
-        dict lappend spans $group [list $left $right]
-      }
-    }
-    dict set spans NULL $outside
-    foreach cut $blocked {
-      lassign $cut x0 y0 x1 y1
-      if {$y0 >= $top || $y1 <= $bottom} continue
-      dict for {fence free} $spans {
-        dict set spans $fence [spare_cut $free $x0 $x1]
-      }
-    }
-    lappend site_rows [list $bottom $top [$box xMin] [[$row getSite] getWidth] [$row getOrient] $spans]
-  }
-
-  # spares on sites
-  foreach inst [$block getInsts] {
-    if {![string match "${spare_prefix}_*" [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    spare_site $inst $x $y [$inst getGroup]
-  }
-}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match "${spare_prefix}_*" [$inst getName]]} {

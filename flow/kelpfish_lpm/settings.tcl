@@ -72,12 +72,6 @@ set spare_mouth_mix $spare_mix
 set spare_tie_fanout 8
 set spare_clock {port clk}
 set spare_gate_limit 16
-# The clusters are planned from a trial legalization of the logic, and the
-# spares take free sites around their points and are fixed before the logic is
-# legalized. The slices keep their spares legalized with the logic, because two
-# trials of this there cost them 0.05 to 0.20 ns of setup and left channel
-# registers out of spare reach.
-set spare_sites 1
 set spare_domain_clusters {
   {ring u_ring_node.* u_clock_reset.u_ring_clock_mux.* {
     sg13g2_sdfrbp_1 4 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_dlygate4sd3_1 1
@@ -88,8 +82,7 @@ set spare_domain_clusters {
 # spare within (s - 0.1) / 0.002 um.
 set spare_reach_base 0.1
 set spare_reach_slope 0.002
-# Fixed on sites, a cluster's centre stays within a few um of its anchor. The
-# tolerance is that of the slices, where legalization moves it up to about 20 um.
+# Legalization moves the centre of a cluster up to about 20 um off its anchor.
 set spare_place_tolerance 20.0
 
 # timing repair
