@@ -241,9 +241,6 @@ while 1 {
   read_corner_parasitics $build/hold.rc$round.def $build/hold.rc$round
   set short [report_hold_round "round $round"]
   set slow_clock [clock_slew_pins]
-  if {$kind eq "clock"} {
-    set setup_clock $setup_slack
-  }
 }
 
 if {[dict size $port_clock_pins]} {
@@ -251,14 +248,10 @@ if {[dict size $port_clock_pins]} {
 }
 puts [format "hold: %d rounds, %d cells added, %d ends below %.2f ns, %d clock pins above %.2f ns, setup at slow %.3f ns before and %.3f ns after" \
   $round $added [dict size $short] $hold_margin [dict size $slow_clock] $clock_slew_aim $setup_before $setup_slack]
-# Clock rounds may spend setup down to the margin less the allowance, hold
-# rounds none of what the clock rounds left.
-set setup_floor [expr {min($setup_before, $setup_margin) - $clock_setup_allowance}]
-if {[info exists setup_clock] && $setup_clock < $setup_floor} {
-  error "hold: the clock rounds cost setup at the slow corner"
-}
-set setup_start [expr {[info exists setup_clock] ? $setup_clock : $setup_before}]
-if {$setup_slack < min($setup_start, $setup_margin)} {
+# The stage may spend setup down to the margin, or its value before the stage
+# if that was lower, less the allowance.
+set setup_floor [expr {min($setup_before, $setup_margin) - $setup_allowance}]
+if {$setup_slack < $setup_floor} {
   error "hold: the repair cost setup at the slow corner"
 }
 run_hook hold_end

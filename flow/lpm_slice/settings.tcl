@@ -113,9 +113,9 @@ set hold_rounds 3
 # at slow is above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
 set clock_rounds 5
-# Setup that the clock rounds may spend below the margin. The spare reach of
-# the level's cluster grid still holds there (Reach and clusters).
-set clock_setup_allowance 0.1
+# Setup that the stage may spend below the margin. The spare reach of the
+# level's cluster grid still holds there (Reach and clusters).
+set setup_allowance 0.1
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree
