@@ -163,7 +163,7 @@ Figure         Without the fix (trial B)       With the fix (55708c1)
 skew, slow
 8-port flat    0.494 ns                        0.611 ns
 skew, slow
-Input hold,    0.080 and 0.101 ns              0.059 and 0.066 ns
+Input hold,    0.080 and 0.078 ns              0.059 and 0.066 ns
 fast (24, 8)
 Spare places   t04_02 77.4 um (24-port), ring  pass at both tops
                24.7 um (8-port)
