@@ -103,10 +103,13 @@ set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
 # and repairs and routes again at most this often.
 set hold_modes {func shift capture}
 set hold_rounds 3
-# Up to five rounds ahead of those grow the drivers of clock pins whose slew
-# at slow is above this aim, 10 ps inside the clock-path limit.
+# The slice's hold stage grows the drivers of clock pins whose slew at slow is
+# above this aim in rounds of its own. The top takes none: timed with the
+# slices' views, its rounds misjudged the nets into the slice clock pins, and
+# each grown driver moved the arrivals that the tree had balanced, which cost
+# flat hold (-0.011 ns) and input hold at the 24-port top.
 set clock_slew_aim 0.19
-set clock_rounds 5
+set clock_rounds 0
 # Setup that the stage may spend below the margin. The spare reach of the
 # level's cluster grid still holds there (Reach and clusters).
 set setup_allowance 0.1
