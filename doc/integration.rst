@@ -204,8 +204,8 @@ The slack is the lowest that the sign-off timing of the top lists for a path
 from an input port or at an output port, over the slow and fast corners. Of
 ``hdr_data``, 224 bits are read by no key kind and have no path (the
 Kelpfish-LPM interface, Key kinds and extraction). The layout gives every input
-port at least 0.1 ns of hold at the fast corner in every mode, measured on the
-extracted routes of the top. The project's flat timing check, whose reference
+port at least 0.13 ns of hold at the fast corner in every mode, measured on the
+sign-off extraction of the top. The project's flat timing check, whose reference
 register may lie in a slice, holds every input to at least 0.075 ns and finds
 0.158 ns (``func``) and 0.102 ns (``shift``, ``capture``) at ``ring_in_data[3]``
 (Own checks 5).

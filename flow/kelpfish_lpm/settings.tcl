@@ -95,7 +95,9 @@ set hold_margin 0.05
 # arrival that the input budgets count from. Every input port therefore keeps
 # a hold margin of its own in every mode, from the smallest delay cell ahead of
 # the register that it reaches.
-set input_hold_margin 0.1
+# The flat check's reference register can lie in a slice, up to 0.055 ns
+# from the top's own, so the top keeps 0.13 ns for the check's 0.075 ns.
+set input_hold_margin 0.13
 set test_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # The reset paths of the test modes are repaired under the capture constraints.
 set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
@@ -103,13 +105,10 @@ set capture_sdc [file join [file dirname $::env(TOP_SDC)] capture.sdc]
 # and repairs and routes again at most this often.
 set hold_modes {func shift capture}
 set hold_rounds 3
-# The slice's hold stage grows the drivers of clock pins whose slew at slow is
-# above this aim in rounds of its own. The top takes none: timed with the
-# slices' views, its rounds misjudged the nets into the slice clock pins, and
-# each grown driver moved the arrivals that the tree had balanced, which cost
-# flat hold (-0.011 ns) and input hold at the 24-port top.
+# Up to five rounds ahead of those grow the drivers of clock pins whose slew
+# at slow is above this aim, 10 ps inside the clock-path limit.
 set clock_slew_aim 0.19
-set clock_rounds 0
+set clock_rounds 5
 # Setup that the stage may spend below the margin. The spare reach of the
 # level's cluster grid still holds there (Reach and clusters).
 set setup_allowance 0.1
