@@ -177,6 +177,30 @@ gates alone. Three further layouts led to trial B:
 3. Clock rounds ahead of the hold rounds, the clock pins' drive, a 0.17 ns aim
    at the top and the input ports' own margin in the hold stage gave trial B.
 
+Trial B drove the tops' clock pins as by a ``sg13g2_buf_16``. The sign-off
+command's ``sdc`` group refused that, since the specification drives every
+input with a ``sg13g2_buf_4``, and its ``constrained`` group failed the spare
+gates' enables taken as don't-cares (design review Y8). With the
+specification's drive the root buffers' inputs read 0.22 to 0.26 ns at slow
+in every later layout (Y10), and the tops came out differently in each:
+
+===================================== ====================== ======================
+Layout after trial B                  24-port top            8-port top
+===================================== ====================== ======================
+Eight times the spacing on the clock  slew 0.273 ns off the  ring root 0.204 ns,
+pins' nets (77cf7d0 at *12, then *8)  pins, spares 379 um    flat skew 0.740 ns
+Spare clusters on sites (55708c1)     flat skew 0.759 ns     skew 0.611 ns, input
+                                                             hold 0.066 ns
+Clock rounds of the hold stage at     flat hold -0.011 ns    skew 0.659 ns, spare
+the top (b4d5172 and bd3ba2e)         at ``ring_in_data``    reach 16 registers
+No clock rounds at the top (cf617f7)  input hold 0.045 ns    flat skew 0.766 ns
+===================================== ====================== ======================
+
+The release keeps the clock rounds at the top, which held the 8-port top's
+skew, and raises the input ports' own hold margin at the top from 0.1 to
+0.13 ns, since the flat check's reference register lay up to 0.055 ns from the
+top's own.
+
 Not closed in trial B: the spare report's placement item failed in each top
 (the ring cluster of the 8-port top 24.7 um and a tile cluster of the 24-port
 top 77.4 um from their places, against 20 um), since the legalizer pushed the
