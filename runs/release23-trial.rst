@@ -187,8 +187,8 @@ in every later layout (Y10), and the tops came out differently in each:
 ===================================== ====================== ======================
 Layout after trial B                  24-port top            8-port top
 ===================================== ====================== ======================
-Eight times the spacing on the clock  slew 0.273 ns off the  ring root 0.204 ns,
-pins' nets (77cf7d0 at 12, then 8)   pins, spares 379 um    flat skew 0.740 ns
+Wider spacing on the clock           slew 0.273 ns off the  ring root 0.204 ns,
+pins' nets (77cf7d0 at 12, then 8)    pins, spares 379 um    flat skew 0.740 ns
 Spare clusters on sites (55708c1)     flat skew 0.759 ns     skew 0.611 ns, input
                                                              hold 0.066 ns
 Clock rounds of the hold stage at     flat hold -0.011 ns    skew 0.659 ns, spare
