@@ -187,7 +187,7 @@ in every later layout (Y10), and the tops came out differently in each:
 ===================================== ====================== ======================
 Layout after trial B                  24-port top            8-port top
 ===================================== ====================== ======================
-Wider spacing on the clock           slew 0.273 ns off the  ring root 0.204 ns,
+Wider spacing on the clock            slew 0.273 ns off the  ring root 0.204 ns,
 pins' nets (77cf7d0 at 12, then 8)    pins, spares 379 um    flat skew 0.740 ns
 Spare clusters on sites (55708c1)     flat skew 0.759 ns     skew 0.611 ns, input
                                                              hold 0.066 ns
