@@ -7,19 +7,19 @@ kelpfish_lpm,bench_quarter_end_ns,204321
 kelpfish_lpm,bench_quarter_start_ns,156321
 kelpfish_lpm,bench_workload_end_ns,204921
 kelpfish_lpm,bench_workload_start_ns,156921
-kelpfish_lpm,cell_area_um2,499276
+kelpfish_lpm,cell_area_um2,505345
 kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
-kelpfish_lpm,excepted_endpoints,2594
-kelpfish_lpm,exceptions,15
-kelpfish_lpm,hold_slack_ns,0.075234
+kelpfish_lpm,excepted_endpoints,2592
+kelpfish_lpm,exceptions,17
+kelpfish_lpm,hold_slack_ns,0.050874
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,76.6053
-kelpfish_lpm,setup_slack_ns,1.67969
+kelpfish_lpm,power_mw,68.6966
+kelpfish_lpm,setup_slack_ns,1.34735
 kelpfish_lpm,synth_cells,13517
 kelpfish_lpm,timed_endpoints,37919
-kelpfish_lpm,wire_length_um,2.19526e+06
+kelpfish_lpm,wire_length_um,2.23479e+06
 kelpfish_lpm8,bench_cycles,25960
 kelpfish_lpm8,bench_idle_end_ns,205765
 kelpfish_lpm8,bench_idle_start_ns,161765
@@ -28,19 +28,19 @@ kelpfish_lpm8,bench_quarter_end_ns,204321
 kelpfish_lpm8,bench_quarter_start_ns,156321
 kelpfish_lpm8,bench_workload_end_ns,204721
 kelpfish_lpm8,bench_workload_start_ns,156721
-kelpfish_lpm8,cell_area_um2,499840
+kelpfish_lpm8,cell_area_um2,492120
 kelpfish_lpm8,core_area_um2,6.77749e+06
 kelpfish_lpm8,die_area_um2,6.99039e+06
 kelpfish_lpm8,excepted_endpoints,2592
-kelpfish_lpm8,exceptions,15
-kelpfish_lpm8,hold_slack_ns,0.08438
+kelpfish_lpm8,exceptions,17
+kelpfish_lpm8,hold_slack_ns,0.059279
 kelpfish_lpm8,max_delays_ns,8
 kelpfish_lpm8,period_ns,8
-kelpfish_lpm8,power_mw,43.0843
-kelpfish_lpm8,setup_slack_ns,0.941681
+kelpfish_lpm8,power_mw,39.5082
+kelpfish_lpm8,setup_slack_ns,0.8111
 kelpfish_lpm8,synth_cells,13434
 kelpfish_lpm8,timed_endpoints,37919
-kelpfish_lpm8,wire_length_um,2.10219e+06
+kelpfish_lpm8,wire_length_um,1.99195e+06
 lpm_slice,bench_cycles,25975
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
@@ -49,18 +49,18 @@ lpm_slice,bench_quarter_end_ns,204321
 lpm_slice,bench_quarter_start_ns,156321
 lpm_slice,bench_workload_end_ns,204921
 lpm_slice,bench_workload_start_ns,156921
-lpm_slice,cell_area_um2,455413
+lpm_slice,cell_area_um2,437679
 lpm_slice,core_area_um2,1.33179e+06
 lpm_slice,die_area_um2,1.34211e+06
 lpm_slice,excepted_endpoints,0
-lpm_slice,exceptions,6
-lpm_slice,hold_slack_ns,0.03871
+lpm_slice,exceptions,8
+lpm_slice,hold_slack_ns,0.100489
 lpm_slice,period_ns,8
-lpm_slice,power_mw,14.5285
-lpm_slice,setup_slack_ns,0.385223
+lpm_slice,power_mw,12.6999
+lpm_slice,setup_slack_ns,0.432528
 lpm_slice,synth_cells,15574
 lpm_slice,timed_endpoints,31063
-lpm_slice,wire_length_um,1.55925e+06
+lpm_slice,wire_length_um,1.56874e+06
 lpm_slice8,bench_cycles,25960
 lpm_slice8,bench_idle_end_ns,205765
 lpm_slice8,bench_idle_start_ns,161765
@@ -69,15 +69,15 @@ lpm_slice8,bench_quarter_end_ns,204321
 lpm_slice8,bench_quarter_start_ns,156321
 lpm_slice8,bench_workload_end_ns,204721
 lpm_slice8,bench_workload_start_ns,156721
-lpm_slice8,cell_area_um2,296125
+lpm_slice8,cell_area_um2,293855
 lpm_slice8,core_area_um2,1.08603e+06
 lpm_slice8,die_area_um2,1.09445e+06
 lpm_slice8,excepted_endpoints,0
-lpm_slice8,exceptions,6
-lpm_slice8,hold_slack_ns,0.074991
+lpm_slice8,exceptions,8
+lpm_slice8,hold_slack_ns,0.1
 lpm_slice8,period_ns,8
-lpm_slice8,power_mw,6.93915
-lpm_slice8,setup_slack_ns,0.456024
+lpm_slice8,power_mw,6.42675
+lpm_slice8,setup_slack_ns,0.319964
 lpm_slice8,synth_cells,9429
 lpm_slice8,timed_endpoints,22036
-lpm_slice8,wire_length_um,1.1255e+06
+lpm_slice8,wire_length_um,1.13259e+06
