@@ -1292,7 +1292,9 @@ The targets are four times the switched capacitance rounded up to 10 pF, set
 on trial A and confirmed on trial B, whose figures these are. The 24-port
 slice's target was lowered once, from 310 to 300 pF, when its busiest copy
 fell from 13.56 to 12.96 mW between the trials. Release 2.1's targets were
-320, 180, 360 and 310 pF.
+320, 180, 360 and 310 pF. On the release layout the 24-port top drew
+15.51 mW, which calls for 350 pF, and its 330 pF stay in release 2.3 as a
+listed miss of ``make decap-target``.
 
 IR drop, utilization, channels and the spare reach of every register are
 measured again on the new layouts.

@@ -26,7 +26,8 @@ order.
 
    The own checks failed in both products where the README lists it (clock
    slew at the tops, input hold flat at the 24-port top, spare places and
-   reach at the tops), so the call ended with status 2. Every other own check
+   reach at the tops, the 24-port top's decap target), so the call ended with
+   status 2 after 105.5 minutes. Every other own check
    passed, among them::
 
        PASS power breakdown total: 39.507 mW of standard cells in kelpfish_lpm at full load (limit 41 mW)
@@ -42,6 +43,7 @@ order.
        FAIL clock slew kelpfish_lpm8 func slow: 28900 pins, worst 0.244 ns at clkbuf_0_ring_clk/A, SRAM clock pins 0.125 ns at g_slice[0].u_slice/memory[1].bank.sram.macro/A_BIST_CLK, 4 over 0.200 ns
        FAIL input hold shift fast: worst 0.018 ns at ring_in_data[7] (limit 0.075), 18 of 469 timed inputs short
        FAIL spare places: 1 clusters away from their place (tolerance 20.0 um): t04_01 at (1569.3, 1027.1) is 379.0 um from its tile
+       FAIL decap target kelpfish_lpm: 330 pF set, busiest copy top 15.512 mW, 86.2 pF switched, 4 times is 344.7 pF, 350 pF in steps of 10 pF (allowed 350 to 360 pF)
        FAIL reach sdfrbp_1: worst margin -354.9 um at u_ring_cdc.entry[251]$_DFFE_PP_ (slack 1.686 ns, reach 792.9 um, 1147.7 um to ring); 5297 registers, 5297 of them timed, 16 out of reach
 
 2. The new record (``runs/signoff.csv``) was committed in the clone as
