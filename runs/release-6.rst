@@ -52,7 +52,38 @@ order.
 3. A second clone of 37242e6 beside the repository's usual place, whose
    ``build`` pointed at the first clone's build folder, ran ``signoff run
    NAME.toml --release`` on each level into a folder of its own, the four side
-   by side, and ``make handoff``. RELEASERUNS
+   by side, and ``make handoff``. In that clone the ``lock`` group compared
+   the locked limits and bench with the project and passed, and ``record``
+   matched the committed figures. Every level passed::
+
+       signoff run signoff/lpm_slice.toml --release --out <folder>/lpm_slice
+       PASS  lock         3 of 3 items passed, 0 s
+       PASS  record       22 of 22 items passed, 0 s
+       SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+       signoff run signoff/lpm_slice8.toml --release --out <folder>/lpm_slice8
+       SIGNOFF PASS lpm_slice8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+       signoff run signoff/kelpfish_lpm.toml --release --out <folder>/kelpfish_lpm
+       PASS  drc          3 of 3 items passed, 1218 s
+       PASS  record       23 of 23 items passed, 0 s
+       SIGNOFF PASS kelpfish_lpm: 31 passed; not applicable: frozen, rebuilt, faults
+
+       signoff run signoff/kelpfish_lpm8.toml --release --out <folder>/kelpfish_lpm8
+       PASS  drc          3 of 3 items passed, 1301 s
+       SIGNOFF PASS kelpfish_lpm8: 31 passed; not applicable: frozen, rebuilt, faults
+
+   ``make handoff`` reran no layout stage (91 stages up to date, only the
+   tops' abstracts and views were written), wrote the hand-off set of the four
+   levels and read it back::
+
+       lpm_slice views: 13 passed, 0 failed
+       kelpfish_lpm views: 13 passed, 0 failed
+       lpm_slice8 views: 13 passed, 0 failed
+       kelpfish_lpm8 views: 13 passed, 0 failed
+
+   Its manifests name ``37242e62aadcb2166acc91faa4ffc2c43c63d035``, with no
+   ``-dirty``.
 
 4. ``make def-hashes`` there wrote ``eco/release23/base.sha256``.
 

@@ -68,3 +68,7 @@ clock-gating-1,lpm_slice,0974dd2,final,0.375,0.000,0.101,,0,,"smallest gated gro
 clock-gating-1,lpm_slice8,0974dd2,final,0.262,0.000,0.101,,0,,"smallest gated group 2: 369 leaf gates, 17.547 mW at full load in four slices"
 clock-gating-1,lpm_slice8,0974dd2,final,0.312,0.000,0.102,,0,,"smallest gated group 4 (kept): 365 leaf gates, 17.492 mW at full load in four slices; DEF equal to the reference build's"
 spare-flop-rehearsal,lpm_slice,f1dfe97,final,0.325,0.000,0.098,0,0,,"metal-only rehearsal on a trial slice of the new base: spare_g02_gate on net3036, spare_t07_01_sdfrbp_1_0 stitched into chain 0, 9 nets changed, 0 other nets rewired, 0 cells added or moved; new link hold at fast 0.172 -> 0.098 ns"
+release-6,lpm_slice,37242e6,final,0.433,0.000,0.100,0,0,437679,"release 2.3, new base layers: signoff --release PASS; clock slew 0.187 ns"
+release-6,kelpfish_lpm,37242e6,final,1.347,0.000,0.051,0,0,505345,"release 2.3, new base layers: signoff --release PASS; 39.51 mW full load; own checks miss clock slew, flat input hold, spare places and decap target"
+release-6,lpm_slice8,37242e6,final,0.320,0.000,0.100,0,0,293855,"release 2.3, new base layers: signoff --release PASS; clock slew 0.188 ns"
+release-6,kelpfish_lpm8,37242e6,final,0.811,0.000,0.059,0,0,492120,"release 2.3, new base layers: signoff --release PASS; 29.21 mW full load; own checks miss clock slew at the clock pins, spare places and reach"
