@@ -20,7 +20,8 @@ to W12 from the work on it, and W13 from the record of release 2.1's power. X1
 to X5 came from a review of the plan's section on the metal-only change of
 release 2.2, by a reader with the requirements, the plan, the released
 implementation and the sign-off command's help, and X6 to X9 from the work on
-that change. Y1 to Y6 came from a review of the plan's section on release 2.3,
+that change, whose targets (``top-base``, ``slice-base``, ``top-eq-bad`` and
+the rest) stand in release 2.2's commit, 0c19666. Y1 to Y6 came from a review of the plan's section on release 2.3,
 by a reader with the requirements, the plan and the released implementation's
 run records, settings and constraints, and Y7 to Y13 from the work on that
 release. High severity means wrong results, lost data or a missed target in
