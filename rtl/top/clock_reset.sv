@@ -35,7 +35,8 @@ module clock_reset (
   // only the cycle that the registered enable lags.
   localparam logic [5:0][3:0] HOLD_CYCLES = {4'd1, 4'd1, 4'd8, 4'd8, 4'd8, 4'd8};
 
-  logic       both_rst_n;
+  logic       crossing_core_in_n;
+  logic       crossing_ring_in_n;
   logic [2:0] open_count;
   logic [5:0] domain_active;
   logic [5:0] domain_enable;
@@ -71,19 +72,24 @@ module clock_reset (
     .rst_sync_n (core_rst_ring_n)
   );
 
-  // each side of the crossing stays in reset while either domain is
-  assign both_rst_n = rst_n & ring_rst_n;
+  // In mission mode each side of the crossing is cleared by the reset of its
+  // own domain, and empties itself in step with its clock at a reset of the
+  // other. In the test modes one clock runs both sides, and either reset
+  // clears both, so that a reset pulsed with the clock stopped leaves them
+  // alike.
+  assign crossing_core_in_n = rst_n & (ring_rst_n | !test_mode);
+  assign crossing_ring_in_n = ring_rst_n & (rst_n | !test_mode);
 
   lpm_reset_sync u_crossing_core_reset (
     .clk        (clk),
-    .rst_n      (both_rst_n),
+    .rst_n      (crossing_core_in_n),
     .test_mode  (test_mode),
     .rst_sync_n (crossing_core_rst_n)
   );
 
   lpm_reset_sync u_crossing_ring_reset (
     .clk        (ring_clock),
-    .rst_n      (both_rst_n),
+    .rst_n      (crossing_ring_in_n),
     .test_mode  (test_mode),
     .rst_sync_n (crossing_ring_rst_n)
   );

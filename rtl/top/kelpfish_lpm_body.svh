@@ -42,6 +42,7 @@
   logic                    core_rst_ring_n;
   logic                    crossing_core_rst_n;
   logic                    crossing_ring_rst_n;
+  logic                    core_up_ring;
   logic [3:0]              slice_clk;
   logic                    header_clk;
   logic                    collect_clk;
@@ -373,7 +374,8 @@
     .clk            (ring_clock),
     .rst_n          (ring_rst_sync_n),
     .crossing_rst_n (crossing_ring_rst_n),
-    .core_alive     (core_rst_ring_n),
+    .core_reset_n   (core_rst_ring_n),
+    .core_up        (core_up_ring),
     .ring_in_valid  (ring_in_valid),
     .ring_in_sof    (ring_in_sof),
     .ring_in_data   (ring_in_data),
@@ -391,6 +393,8 @@
   ring_cdc #(.STATUS_WIDTH(STATUS_WIDTH)) u_ring_cdc (
     .ring_clk       (ring_clock),
     .ring_rst_n     (crossing_ring_rst_n),
+    .core_up_in     (rst_n),
+    .core_up        (core_up_ring),
     .write_valid    (fifo_write),
     .write_register (fifo_write_register),
     .write_data     (fifo_write_data),
@@ -399,6 +403,7 @@
     .snapshot       (snapshot),
     .clk            (clk),
     .rst_n          (crossing_core_rst_n),
+    .ring_up_in     (ring_rst_n),
     .test_enable    (scan_en),
     .head_valid     (head_valid),
     .head_register  (head_register),

@@ -1,8 +1,27 @@
+// Each side is cleared asynchronously only by the reset of its own domain (in
+// the test modes, where one clock runs both, by either reset). A reset of the
+// other domain reaches it as a level through a synchronizer, and it then
+// empties its side of the FIFO in step with its own clock. Each side reads the
+// other's Gray pointer through four stages and the other's reset through two,
+// so that the jump of a pointer to 0 at the other side's reset never reaches
+// its logic ahead of the reset level.
+//
+// Why four stages suffice: both resets reach every register within 8.0 ns, one
+// core cycle (constraints, asynchronous resets), so the reset level and the
+// cleared pointer reach this side's first stages at most one receiving edge
+// apart. Add one edge for a first stage that settles late: the level leaves
+// its second stage no later than the pointer leaves its fourth. Both then
+// change at one edge, and the side stops reading at that edge. The pointer
+// stays 0 until the reset level is released again, since each reset lasts at
+// least 200 ns and the other side is cleared within three of its own cycles.
 module ring_cdc #(
   parameter int STATUS_WIDTH = 121
 ) (
   input  logic                    ring_clk,
   input  logic                    ring_rst_n,
+  // the core reset pin, sampled by the ring side
+  input  logic                    core_up_in,
+  output logic                    core_up,
   input  logic                    write_valid,
   input  logic [3:0]              write_register,
   input  logic [31:0]             write_data,
@@ -12,6 +31,8 @@ module ring_cdc #(
 
   input  logic                    clk,
   input  logic                    rst_n,
+  // the ring reset pin, sampled by the core side
+  input  logic                    ring_up_in,
   input  logic                    test_enable,
   output logic                    head_valid,
   output logic [3:0]              head_register,
@@ -27,6 +48,7 @@ module ring_cdc #(
   logic [3:0]                read_ptr;
   logic [3:0]                read_gray;
   logic [3:0]                write_gray_core;
+  logic                      ring_up;
 
   logic                      request;
   logic                      request_ring;
@@ -40,10 +62,21 @@ module ring_cdc #(
   endfunction
 
   // write side, ring domain
-  assign full = write_gray == {~read_gray_ring[3:2], read_gray_ring[1:0]};
+  // While the core is in reset the write side stays empty and takes no write.
+  lpm_sync u_core_up_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (core_up_in),
+    .q     (core_up)
+  );
+
+  assign full = !core_up || write_gray == {~read_gray_ring[3:2], read_gray_ring[1:0]};
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+    end else if (!core_up) begin
       write_ptr <= '0;
       write_gray <= '0;
     end else if (write_valid && !full) begin
@@ -58,7 +91,7 @@ module ring_cdc #(
     end
   end
 
-  lpm_sync #(.WIDTH(4)) u_read_sync (
+  lpm_sync #(.WIDTH(4), .STAGES(4)) u_read_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (read_gray),
@@ -66,19 +99,31 @@ module ring_cdc #(
   );
 
   // read side, core domain
-  lpm_sync #(.WIDTH(4)) u_write_sync (
+  // While the ring side is in reset the read side shows no word and stays
+  // empty, so the update unit never sees the write pointer's jump.
+  lpm_sync u_ring_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_up_in),
+    .q     (ring_up)
+  );
+
+  lpm_sync #(.WIDTH(4), .STAGES(4)) u_write_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
 
-  assign head_valid = read_gray != write_gray_core;
+  assign head_valid = ring_up && read_gray != write_gray_core;
   assign head_register = entry[read_ptr[2:0]][35:32];
   assign head_data = entry[read_ptr[2:0]][31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else if (!ring_up) begin
       read_ptr <= '0;
       read_gray <= '0;
     end else if (pop && head_valid) begin
@@ -115,6 +160,12 @@ module ring_cdc #(
   );
 
   // status snapshot, ring side
+  // A reset of either side clears its half of the handshake, and the other side
+  // sees at most one extra change of a single bit. A core reset clears the
+  // request and the held snapshot together, and the ring side loads the
+  // snapshot no earlier than a ring cycle after the request changed, when it
+  // has long settled at its reset value. A ring reset clears the acknowledge,
+  // and the core side then only takes one more snapshot.
   lpm_sync u_request_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),

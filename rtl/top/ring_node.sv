@@ -6,7 +6,10 @@ module ring_node #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    crossing_rst_n,
-  input  logic                    core_alive,
+  // the ring side's core reset, which sets the core-reset bit
+  input  logic                    core_reset_n,
+  // the core reset pin synchronized to the ring clock, high while the core runs
+  input  logic                    core_up,
 
   input  logic                    ring_in_valid,
   input  logic                    ring_in_sof,
@@ -140,7 +143,7 @@ module ring_node #(
       answer = read_mapped ? STATUS_DONE : STATUS_ERROR;
     end else if (register_number == REG_RING_CTRL) begin
       answer = STATUS_DONE;
-    end else if (core_reset_bit || ring_reset_bit || !core_alive || !posted_register) begin
+    end else if (core_reset_bit || ring_reset_bit || !core_up || !posted_register) begin
       answer = STATUS_ERROR;
     end else if (burst_register && retry_lock) begin
       answer = STATUS_RETRY;
@@ -195,11 +198,13 @@ module ring_node #(
   assign write_data = {frame_high, beat_data};
 
   // ring-side state
-  // the core-reset bit has no reset of its own. it is set whenever the core
-  // reset is seen, also during a ring reset, so that it survives both resets
-  // in either order.
-  always_ff @(posedge clk) begin
-    if (!core_alive) begin
+  // the core-reset bit is set asynchronously by the core reset alone, also
+  // during a ring reset and with the clock stopped, so that it survives both
+  // resets in either order. it is a single bit that only a core reset sets, and
+  // whatever the station decides at the edge where it is set is undone by that
+  // reset, which empties the crossing FIFO.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       core_reset_bit <= 1'b1;
     end else if (data_low && frame_control && beat_data[0]) begin
       core_reset_bit <= 1'b0;
@@ -231,8 +236,13 @@ module ring_node #(
     end
   end
 
+  // the commit count is unloaded by a ring reset at once, and by a core reset
+  // through its synchronized level, in step with the ring clock
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
+      loaded <= 1'b0;
+      commit_count <= '0;
+    end else if (!core_up) begin
       loaded <= 1'b0;
       commit_count <= '0;
     end else if (!loaded && snapshot_valid) begin
