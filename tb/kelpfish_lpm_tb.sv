@@ -16,6 +16,13 @@ module kelpfish_lpm_tb;
   real watchdog_us = 4000.0;
   int errors = 0;
   bit clk_stopped = 0;
+  // the ring clock follows clk, as the ring domain does in test mode
+  bit ring_on_clk = 0;
+  // reset tree model of the reset_skew run (tests/reset_skew): the delays of
+  // the crossing's parts behind each side's reset net, in ns
+  bit skew_model = 0;
+  real skew_core [3] = '{0.0, 0.0, 0.0};
+  real skew_ring [3] = '{0.0, 0.0, 0.0};
 
   // ports
   logic         clk = 1'b0;
@@ -151,14 +158,28 @@ module kelpfish_lpm_tb;
       rst_n = 1'b1;
       ring_rst_n = 1'b1;
     end
+    // a stopped clk stops low
     fork
       begin
         wait (!clk_stopped);
-        forever #(clk_period / 2.0) clk = ~clk;
+        forever begin
+          #(clk_period / 2.0);
+          if (!clk_stopped || clk)
+            clk = ~clk;
+        end
       end
       begin
         #(ring_phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period / 2.0);
+          if (!ring_on_clk)
+            ring_clk = ~ring_clk;
+        end
+      end
+      forever begin
+        @(clk);
+        if (ring_on_clk)
+          ring_clk = clk;
       end
     join_none
   end
@@ -210,6 +231,7 @@ module kelpfish_lpm_tb;
       "subnet":      test_subnet();
       "keys":        test_keys();
       "resets":      test_resets();
+      "reset_skew":  test_reset_skew();
       "ring":        test_ring();
       "gating":      test_gating();
       "bist":        test_bist();
@@ -1519,6 +1541,7 @@ module kelpfish_lpm_tb;
     #(clk_period);
     clk_stopped = 0;
     repeat (40) @(posedge clk);
+    test_mode_reset_bits();
 
     // leave test mode with clk and ring_clk both low
     @(negedge ring_clk);
@@ -1533,6 +1556,50 @@ module kelpfish_lpm_tb;
     expect_register(REG_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "LOOKUPS after a reset in test mode");
     rst_n = 1'b0;
     forget_core();
+  endtask
+
+  // In test mode the ring domain runs on clk. A core reset pulsed with clk
+  // stopped must set the core-reset bit as one with clk running does, alone and
+  // with a ring reset, and the ring side must then load the commit count again
+  // (Interface, Resets; Integration notes, Test).
+  task automatic stopped_clock_pulse(input bit both, input string what);
+    logic [31:0] data;
+    @(negedge clk);
+    clk_stopped = 1;
+    #(clk_period);
+    if (both)
+      both_resets(200.0, 0.0);
+    else
+      core_reset(200.0);
+    #(clk_period);
+    clk_stopped = 0;
+    repeat (4) @(posedge clk);
+    // no TADDR has been posted since power-up, so the retry lock stays set
+    data = {28'd0, ring_reset_bit, 1'b0, 1'b1, core_reset_bit};
+    expect_register(REG_RING_STATUS, 32'hB, data, $sformatf("reset bits after %s pulsed with clk stopped", what));
+    wait_register(REG_RING_STATUS, 32'h4, 32'h4, 20, $sformatf("commit count loaded after %s", what), data);
+    ring.write_reg(REG_RING_CTRL, 32'h3);
+    core_reset_bit = 1'b0;
+    ring_reset_bit = 1'b0;
+    expect_register(REG_RING_STATUS, 32'h9, 32'h0, $sformatf("reset bits cleared after %s", what));
+  endtask
+
+  task automatic test_mode_reset_bits();
+    logic [31:0] data;
+    real period;
+    period = clk_period;
+    @(negedge clk);
+    clk_period = 40.0;
+    ring_on_clk = 1;
+    ring.write_reg(REG_RING_CTRL, 32'h3);
+    core_reset_bit = 1'b0;
+    ring_reset_bit = 1'b0;
+    wait_register(REG_RING_STATUS, 32'hD, 32'h4, 20, "commit count loaded in test mode", data);
+    stopped_clock_pulse(0, "a core reset");
+    stopped_clock_pulse(1, "both resets");
+    @(negedge clk);
+    ring_on_clk = 0;
+    clk_period = period;
   endtask
 
   task automatic test_resets();
@@ -1632,6 +1699,80 @@ module kelpfish_lpm_tb;
           write_root_base(1);
           publish(1, 32'd0);
         end
+      end
+    end
+    stop_and_drain();
+    final_checks();
+  endtask
+
+  // A reset of one domain alone, swept over the other domain's clock cycle in
+  // 80 steps, with the crossing's parts reached at different times (the reset
+  // tree model of tests/reset_skew, which also checks every word that the
+  // update unit takes). Before each ring reset the FIFO is empty, with its
+  // pointers at 9 and the last commit in entry 0, and after it the core must
+  // keep its commits, version and table-valid bits.
+  localparam int SKEW_STEPS = 80;
+  localparam int SKEW_PATTERNS = 3;
+
+  task automatic set_skew(input int pattern);
+    // pattern 0: the body of each side first, its synchronizers 0.2 ns later;
+    // 1: the reverse; 2: the pointer synchronizer last, the handshake's first
+    case (pattern)
+      0: begin skew_core = '{0.0, 0.2, 0.2}; skew_ring = '{0.0, 0.2, 0.2}; end
+      1: begin skew_core = '{0.2, 0.0, 0.0}; skew_ring = '{0.2, 0.0, 0.0}; end
+      default: begin skew_core = '{0.1, 0.3, 0.0}; skew_ring = '{0.1, 0.3, 0.0}; end
+    endcase
+  endtask
+
+  task automatic test_reset_skew();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int version;
+    if (!skew_model)
+      fail("reset_skew needs the reset tree model of tests/reset_skew among the sources");
+    bring_up();
+    load_tables();
+    ring_reset(200.0);
+    recover_ring();
+
+    $display("reset_skew: ring reset alone over the clk cycle");
+    for (int pattern = 0; pattern < SKEW_PATTERNS; pattern++) begin
+      for (int step = 0; step < SKEW_STEPS; step++) begin
+        // TADDR clears the retry lock of the last ring reset, and eight words
+        // put the commit into entry 0
+        version = 1 - current_version;
+        ring.post_taddr(11'd0);
+        for (int i = 0; i < 6; i++)
+          ring.write_reg(REG_CONFIG, {27'd0, THRESHOLD_RESET});
+        write_root_base(version);
+        publish(version, 32'd0);
+        ring.read_reg(REG_COMMIT_STATUS, status_before);
+        set_skew(pattern);
+        @(posedge clk);
+        #(real'(step) * clk_period / real'(SKEW_STEPS));
+        ring_reset(200.0);
+        recover_ring();
+        ring.read_reg(REG_COMMIT_STATUS, status_after);
+        if (status_after !== status_before)
+          fail($sformatf("COMMIT_STATUS 0x%08h after a ring reset %0.2f ns into the clk cycle (skew pattern %0d), 0x%08h before",
+                         status_after, real'(step) * clk_period / real'(SKEW_STEPS), pattern, status_before));
+        skew_core = '{0.0, 0.0, 0.0};
+        skew_ring = '{0.0, 0.0, 0.0};
+      end
+    end
+
+    $display("reset_skew: core reset alone over the ring clock cycle");
+    for (int pattern = 0; pattern < SKEW_PATTERNS; pattern++) begin
+      for (int step = 0; step < SKEW_STEPS; step++) begin
+        for (int i = 0; i < 5; i++)
+          ring.write_reg(REG_CONFIG, {27'd0, THRESHOLD_RESET});
+        set_skew(pattern);
+        @(posedge ring_clk);
+        #(real'(step) * ring_period / real'(SKEW_STEPS));
+        core_reset(200.0);
+        recover_core(0);
+        skew_core = '{0.0, 0.0, 0.0};
+        skew_ring = '{0.0, 0.0, 0.0};
       end
     end
     stop_and_drain();
