@@ -11,11 +11,40 @@ SRAM_MODEL_FILES = $(foreach file,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(file).v)
 SIGNOFF_BUILD ?= $(BUILD)/signoff
 
-.PHONY: check-bench check-assert check-assert-bad check-runners-bad
+.PHONY: check-bench check-assert check-assert-bad check-runners-bad check-reset-tests-bad
 
-# every run of the design description on the RTL
+# every run of the design description on the RTL, then the reset_skew run,
+# which needs the reset tree model among its sources
+RESET_SKEW_MODEL = tests/reset_skew/lpm_reset_skew.sv
 check-bench:
 	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bench.rtl
+	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) --sim "$(SIM_FOUR_STATE) $(RESET_SKEW_MODEL)" \
+	  --work $(CHECK_BUILD)/bench.rtl --runs +test=reset_skew
+
+# The reset tests must fail on the RTL of release 2.3, which sets the core-reset
+# bit only at a ring clock edge and clears the core side of the crossing
+# asynchronously at a ring reset. The present bench and tests run on that RTL.
+RESET_BAD_COMMIT = 37242e62aadcb2166acc91faa4ffc2c43c63d035
+RESET_BAD_BUILD = $(abspath $(CHECK_BUILD))/reset-tests-bad
+reset_bad_run = cd $(RESET_BAD_BUILD)/tree && SIM=$(SIM) $(PYTHON) $(CURDIR)/scripts/bench_runs.py --design $(TOP_DESIGN) \
+  --sim "$(abspath $(SIM_FOUR_STATE)) $(2)" --work $(RESET_BAD_BUILD)/$(1) --runs +test=$(1) > $(RESET_BAD_BUILD)/$(1).out 2>&1
+# $(call expect_reset_bad,run,model,message)
+expect_reset_bad = if $(call reset_bad_run,$(1),$(2)); then \
+    echo "check-reset-tests-bad: $(1) passed on release 2.3's RTL"; status=1; \
+  elif grep -q '$(3)' $(RESET_BAD_BUILD)/$(1)/run.test=$(1).log; then \
+    echo "check-reset-tests-bad: $(1) failed as it should: $$(grep -m1 '$(3)' $(RESET_BAD_BUILD)/$(1)/run.test=$(1).log | cut -c1-200)"; \
+  else \
+    echo "check-reset-tests-bad: $(1) failed, but not with '$(3)', see $(RESET_BAD_BUILD)/$(1)"; status=1; \
+  fi;
+
+check-reset-tests-bad:
+	@rm -rf $(RESET_BAD_BUILD) && mkdir -p $(RESET_BAD_BUILD)/tree
+	@git archive $(RESET_BAD_COMMIT) rtl | tar -x -C $(RESET_BAD_BUILD)/tree
+	@for path in tb tests design.json designs; do ln -s $(CURDIR)/$$path $(RESET_BAD_BUILD)/tree/$$path; done
+	@status=0; \
+	$(call expect_reset_bad,resets,,pulsed with clk stopped) \
+	$(call expect_reset_bad,reset_skew,$(CURDIR)/$(RESET_SKEW_MODEL),the update unit took) \
+	exit $$status
 
 # the port switch bench: a legal sequence, then each quiet edge taken away
 ASSERT_BUILD ?= $(CHECK_BUILD)/assert

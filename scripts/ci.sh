@@ -30,7 +30,7 @@ bench_job=$!
 # the 8-port variant's flow at full size, its gates, equivalence and early
 # sign-off, beside the 24-port block's
 variant() {
-  for target in slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early check-floorplan; do
+  for target in check-reset-tests-bad slice-build slice-gate slice-eq slice-early top-build top-gate top-eq top-early check-floorplan; do
     step $target-8 make PRODUCT=8 $target
   done
   echo "$passed $failed $failures" > build/ci/variant.result
@@ -41,7 +41,7 @@ variant_job=$!
 # the bench's runs in the four-state simulator and the port switch bench,
 # then the 24-port flow at full size at every level, its gates, equivalence and
 # early sign-off, and the hand-off views of all four levels
-for target in model-rates check-bench check-assert check-assert-bad slice-build check-clock-slew-bad slice-gate slice-eq slice-early top-build top-gate top-eq \
+for target in model-rates check-bench check-reset-tests-bad check-assert check-assert-bad slice-build check-clock-slew-bad slice-gate slice-eq slice-early top-build top-gate top-eq \
     top-early check-floorplan check-floorplan-bad; do
   step $target make $target
 done

@@ -49,7 +49,8 @@ set scan_enable_port scan_en
 set scan_mask_port test_mode
 set scan_in_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}
 set scan_out_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
-# The first stage of every synchronizer wrapper is the register named first.
+# Every stage of a synchronizer wrapper ahead of its last is a register named
+# first.
 set scan_sync_first {*.first*}
 
 # placement
