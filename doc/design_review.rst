@@ -24,7 +24,8 @@ that change, whose targets (``top-base``, ``slice-base``, ``top-eq-bad`` and
 the rest) stand in release 2.2's commit, 0c19666. Y1 to Y6 came from a review of the plan's section on release 2.3,
 by a reader with the requirements, the plan and the released implementation's
 run records, settings and constraints, and Y7 to Y13 from the work on that
-release. High severity means wrong results, lost data or a missed target in
+release. Z1 and Z2 are faults of the reset design that simulation found in
+release 2.3, and Z3 to Z6 came from the work on their mend. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -498,6 +499,36 @@ could let a fault pass or costs more than it needs.
      - The clock tree figures left the flops behind spare gates out of the sinks matched against the clock check, which times them once the tied gates are held open, so the figures failed on every layout with spare gates.
      - The flops behind a spare gate count as sinks in the figures as in the check.
      - ``make clock-tree-figures`` in both products; ``make clock-tree-figures-bad``
+   * - Z1
+     - medium
+     - In test mode the ring domain runs on ``clk`` and the synchronizers pass the resets straight through. The core-reset bit was set only at a ring clock edge that saw the core reset, so ``rst_n`` pulsed with ``clk`` stopped, as the tester may do between shifts, left it clear. ``RING_STATUS`` then read 0x6 (0xE with both resets), and writes were answered done although the core had lost its version and tables.
+     - The ring side's core reset sets the bit asynchronously.
+     - Bench run ``resets`` (core reset and both resets pulsed with ``clk`` stopped in test mode); ``make check-reset-tests-bad``
+   * - Z2
+     - high
+     - A ring reset alone cleared the core side of the crossing asynchronously, and ``update``, which stays out of reset, took ``head_valid`` and the head word through logic from those registers. Where the reset reached the read pointer before the write-pointer synchronizer and a ``clk`` edge fell between, ``update`` took a word again. A replayed ``COMMIT`` raised the commits received by one, flipped the version back and set every table-valid bit, and recovery rule 3 read the extra commit as the software's own.
+     - No register of a domain that stays out of reset takes its input from registers that the other domain's reset clears (plan, Resets). In mission mode each side of the crossing is cleared only by its own reset, empties itself in step with its clock while a synchronized level shows the other domain in reset, and reads the other side's pointer through four stages, so that the pointer's jump never overtakes the level.
+     - Bench run ``reset_skew`` with the reset tree model (the trials of a ring reset alone); ``make check-reset-tests-bad``
+   * - Z3
+     - medium
+     - The ring side had the same pattern at a core reset alone. The station's snapshot, commit count and answer registers took ``snapshot_valid``, ``full``, the loaded bit and the ring side's copy of the core reset from registers that the core reset cleared, so a commit count could load from a half-cleared snapshot.
+     - The same mend on the ring side. The loaded bit and the station's answer use the synchronized level of the core reset, and the ring side refuses writes and unloads the commit count in step with its clock.
+     - Bench run ``reset_skew`` (the trials of a core reset alone). The old RTL passes these trials too, so they show the mend holds and not that the fault was reached.
+   * - Z4
+     - low
+     - The core-reset bit is set asynchronously, and the station's registers read it directly, so at the edge where it is set they can take different values of it.
+     - None. It is a single bit that only a core reset sets, and whatever the station decides at that edge is undone by the core reset, which empties the crossing FIFO and makes every later write fail until software has seen the bit.
+     - Bench run ``resets``
+   * - Z5
+     - low
+     - In the first three core cycles of a ring reset the core side may still take words queued before it. A ring edge inside the reset's own spread could write a FIFO entry through a half-cleared station, but only from a state that a legal ring cannot produce (a header beat where the low data beat of a posted write was due), and such an entry could then reach ``update``.
+     - None. The ring's frame rules exclude the state.
+     - Not covered by a run
+   * - Z6
+     - low
+     - Each side now empties its half of the FIFO at the other domain's reset in step with its own clock, so in mission mode a reset relies on the other clock running while it is low. With ``ring_clk`` stopped through a core reset, the ring side would keep its pointer and the core would take old words once released.
+     - The interface gives each reset's minimum length in cycles of both clocks, and the integration notes (Resets) require both clocks to run while either reset is low in mission mode.
+     - Not covered by a run
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

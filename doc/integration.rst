@@ -999,8 +999,10 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both assert
 asynchronously, are released through synchronizers and must be held low for at
 least 200 ns (five ring cycles, 25 core cycles). They may be asserted together
-and in any order. The synchronizers need their clocks, so both clocks must run
-for a release to take effect. The full lists of what each reset clears are in
+and in any order. In mission mode both clocks must run while either reset is
+low, because each side of the crossing FIFO empties itself at the other
+domain's reset in step with its own clock, and the synchronizers need their
+clocks for a release to take effect. The full lists of what each reset clears are in
 the Kelpfish-LPM interface (Resets).
 
 A reset of one domain alone leaves the other working. ``rst_n`` alone clears the

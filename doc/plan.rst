@@ -323,10 +323,28 @@ Resets
 
 ``rst_n`` is released through ``lpm_reset_sync`` on the ungated ``clk`` and
 reaches the slices as their ``rst_n``. ``ring_rst_n`` is released through its
-own ``lpm_reset_sync`` on ``ring_clk``. Both assert asynchronously. Each side of
-the ring crossing is held in reset while either domain is in reset, and the ring
-side sees the core reset through a ring-side synchronizer, which sets the sticky
-core-reset bit. In test modes ``test_mode`` bypasses the synchronizers.
+own ``lpm_reset_sync`` on ``ring_clk``. Both assert asynchronously. The ring
+side's copy of the core reset, released through a third synchronizer, sets the
+sticky core-reset bit asynchronously, so the bit is set also with the clock
+stopped. In test modes ``test_mode`` bypasses the synchronizers.
+
+No register of a domain that stays out of reset takes its input from registers
+that the other domain's reset clears. In mission mode each side of the ring
+crossing is cleared only by its own domain's reset, and takes the other reset
+pin through a two-flop synchronizer. While that level shows the other domain in
+reset, the side empties its half of the FIFO in step with its own clock, and
+the core side shows no word to ``update`` (the ring side refuses writes and
+unloads the commit count). Each side reads the other's Gray pointer through
+four stages. Both resets reach every register within 8.0 ns, one core cycle, so
+the level and the pointer cleared by the same reset reach the first stages at
+most one edge apart, and one more edge covers a first stage that settles late.
+The level therefore leaves its two stages no later than the pointer leaves its
+four, and the pointer's jump to 0 never reaches the reading logic. A reset lasts
+at least 200 ns, so the other side has emptied its half, within three of its
+cycles, long before the level is released. The snapshot handshake is a single
+bit each way, and a reset of one side makes the other see at most one extra
+change. In the test modes one clock runs both sides, and either reset clears
+both, so that a reset pulsed with the clock stopped leaves them alike.
 
 A core reset alone clears the core domain and the crossing, keeps the SRAM
 contents and leaves the ring forwarding frames. A ring reset alone clears the

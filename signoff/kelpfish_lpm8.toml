@@ -79,7 +79,7 @@ reason = "the header window is taken whole from the parser, and key extraction r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_cdc.write_gray", "u_ring_cdc.read_gray", "u_ring_cdc.request", "u_ring_cdc.acknowledge"]
-reason = "Gray pointers of the crossing FIFO and the snapshot request and acknowledge, each through two flip-flops of the receiving domain"
+reason = "Gray pointers of the crossing FIFO through four flip-flops of the receiving domain, the snapshot request and acknowledge through two"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +90,7 @@ reason = "FIFO words are read only behind the synchronized write pointer, and th
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop synchronizers in each domain that they clear"
+reason = "both resets assert asynchronously and are released through two-flop synchronizers in each domain that they clear. Each side of the crossing FIFO is cleared only by its own domain's reset, and sees the other reset pin through a two-flop synchronizer, so an assertion reaches the other domain's logic only as a synchronized level. The side then empties itself in step with its clock and stops reading, and the other side's pointer, cleared by that reset, arrives two stages behind the level"
 
 [[crossing]]
 scheme = "other"
