@@ -1079,8 +1079,8 @@ update. A table write broadcast between the last commit and the BIST start
 counts as missed, and the first full reload would then leave the slice stale.
 
 1. Clear the slice's bit in ``SLICE_CTRL``.
-2. Poll ``SLICE_STATUS`` until the slice shows empty (bit ``4s+3`` for slice
-   ``s``).
+2. Poll ``SLICE_STATUS`` until the slice shows out of service and empty (bit
+   ``4s`` clear, bit ``4s+3`` set).
 3. Write ``BIST_CTRL`` with the slice number in bits 1:0 and the start bit
    (bit 4). Bank bits set in bits 11:8 invert the expected data of those banks,
    which shows that a failure is reported.

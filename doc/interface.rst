@@ -96,7 +96,7 @@ Top ports
      - 1
      - in
      - clk
-     - A header is offered.
+     - A header is offered. It may be withdrawn or changed before it is taken.
    * - ``hdr_ready``
      - 1
      - out
@@ -208,7 +208,7 @@ Result fields
      - The header carried no key (kind, hit, length and nodes are 0)
    * - 21
      - version
-     - Table version that served the lookup
+     - Table version that served the lookup, or for a result without a key the version current when its header was dispatched
    * - 28:22
      - length
      - Length of the matching prefix, 0 to 64 (0 on a miss)
@@ -424,15 +424,17 @@ Slices
 ------
 
 Dispatch sends each key to one of four slices. It fills slices in order 0 to 3,
-sending a key to the lowest-numbered slice in service whose walks in flight are
-fewer than the occupancy threshold (``CONFIG``), else to the lowest-numbered
-slice in service that has room. A slice is in service when its ``SLICE_CTRL``
+sending a key to the lowest-numbered slice in service that has room and whose
+walks in flight are fewer than the occupancy threshold (``CONFIG``), else to the
+lowest-numbered slice in service that has room. A slice is in service when its ``SLICE_CTRL``
 bit is set and its current version is not stale. Keys are served in any order.
 
 Software takes slice ``s`` out of service by clearing its ``SLICE_CTRL`` bit.
 When ``SLICE_STATUS`` shows it empty, software may start memory BIST on it
 (``BIST_CTRL``). A start on a slice that is in service, not empty or still
-running BIST is ignored and sets the rejected bit. While BIST runs the slice
+running BIST is ignored and sets the rejected bit. A start on another slice
+while one runs is taken, and the done bit and the last-slice field then follow
+the later start. While BIST runs the slice
 discards table writes. A BIST start marks both versions of the slice stale.
 The slice is given no table-valid bit of a stale version, and takes no keys
 while the current version is stale. A commit with the full-reload flag set makes the version it publishes
@@ -462,7 +464,12 @@ Throughput
 ----------
 
 A slice walks four keys per engine. On tables built to the rules above a slice
-sustains at least the rates below, in core cycles per lookup.
+sustains at least the rates below, in core cycles per lookup. The rates hold for
+keys spread over many paths of the table. When every key follows one path
+(single-subnet traffic), a slice gives at best one lookup per k cycles, where k
+is the most reads of that walk in one bank. The IPv6 rates and the variant's
+IPv4 rate still hold for such traffic, the 24-port block's IPv4 rate does not,
+and four slices carry the line rate in either product.
 
 ================================== ============= =============
 Product                            IPv4 lookup   IPv6 lookup
@@ -507,7 +514,8 @@ other than request is forwarded unchanged. For a request to station 1 the
 block sets the status and, for a read, replaces the two data beats.
 
 * A read is answered from the ring-side register file with status done. A read
-  of an unmapped register is answered with error and data 0.
+  of an unmapped register is answered with error and data 0. A read of a
+  write-only register is answered done with data 0.
 * A write to ``RING_CTRL`` is performed on the ring side and answered done.
 * Any other write is answered error while the core-reset bit or the ring-reset
   bit is set, or when the register is unmapped or read-only. Otherwise it is posted into the
@@ -577,7 +585,7 @@ Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
    * - 0x11
      - ``SLICE_STATUS``
      - read, snapshot
-     - 4 bits per slice ``s`` at ``4s``: [0] in service, [1] current version stale, [2] BIST running, [3] empty. [16] BIST done, [17] BIST start rejected, [31:28] slice of the last BIST
+     - 4 bits per slice ``s`` at ``4s``: [0] in service, [1] current version stale, [2] BIST running, [3] empty. [16] BIST done, [17] the last BIST start was rejected, [31:28] slice of the last BIST
    * - 0x12
      - ``BIST_RESULT``
      - read, snapshot
@@ -585,11 +593,11 @@ Registers hold 32 bits. Bits not named read as 0 and are ignored on write.
    * - 0x13
      - ``PERR_LOG``
      - read, snapshot
-     - [10:0] word pointer of the first parity error, [12:11] its slice, [13] valid, [31:16] parity errors counted
+     - [10:0] word pointer of the first parity error, [12:11] its slice, [13] valid, [31:16] parity errors counted, held at 65,535
    * - 0x14
      - ``LOOKUPS``
      - read, snapshot
-     - results returned since core reset, modulo 2^32
+     - results taken at the result port since core reset, modulo 2^32
    * - 0x20
      - ``TADDR``
      - write
@@ -651,7 +659,9 @@ ring-reset bit. Writes that were answered done but had not left the FIFO are
 lost, and the ring-reset bit makes every later write other than ``RING_CTRL``
 fail until software has seen the reset and cleared the bit. It leaves
 the core-reset bit as it is, and the bit is set whenever ``rst_n`` is low, also
-during a ring reset. Frames on the ring during the reset are dropped. The core
+during a ring reset. Beats that enter while ``ring_rst_n`` is low or at the
+first two ring clock edges after it rises (none in test mode) are dropped, and
+the rest of a frame whose header was dropped is forwarded as it comes. The core
 domain keeps working, including lookups, and keeps its version, tables and
 commit numbers.
 
