@@ -76,6 +76,38 @@ proc clock_slew_pins {} {
   return $over
 }
 
+# A buffer of a delay chain ahead of a clock net's driver: a buffer whose
+# input comes from another buffer and whose nets each have one load. The tree
+# builder puts such chains in only to delay a branch. Returns NULL if there is
+# none.
+proc chain_buffer {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set upstream NULL
+  foreach level {1 2} {
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      return NULL
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return NULL
+    }
+    if {$level == 1} {
+      set upstream $driver
+    }
+    set input [$driver findITerm A]
+  }
+  return $upstream
+}
+
 # The driver of each slow clock net grows one size. A clock port, a gate or
 # the largest buffer gets a buffer after it instead. Returns the cells that
 # were grown, which must be free to move.
@@ -124,6 +156,26 @@ proc repair_clock_slew {pins} {
       }
       puts [format "hold: clock net %s at %.3f ns, driven by %s, buffered at %.1f %.1f" [get_full_name $net] $slew \
         $master {*}$location]
+
+      # The new buffer delays every load of the net, and a buffer of a delay
+      # chain ahead of the driver comes out in its place, so that the branch
+      # keeps about the arrival that the tree was balanced to.
+      set driver_inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      set chain [chain_buffer $driver_inst]
+      if {$chain ne "NULL"} {
+        set chain_name [$chain getName]
+        set chain_input [[$chain findITerm A] getNet]
+        set chain_output [[$chain findITerm X] getNet]
+        set load [$driver_inst findITerm A]
+        $load disconnect
+        foreach iterm [$chain getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $chain
+        odb::dbNet_destroy $chain_output
+        $load connect $chain_input
+        puts "hold: delay chain buffer $chain_name ahead of [$driver_inst getName] taken out"
+      }
     }
   }
   return $grown
@@ -170,11 +222,12 @@ while 1 {
 
   # Only the cells added below may move.
   set before [net_connections]
+  # A clock round may take a chain buffer out, so the cells are kept by name.
   set fixed_cells {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend fixed_cells $inst
+      lappend fixed_cells [$inst getName]
     }
   }
   set cells_before [llength [$block getInsts]]
@@ -196,8 +249,11 @@ while 1 {
   }
   read_mode func
   detailed_placement
-  foreach inst $fixed_cells {
-    $inst setPlacementStatus PLACED
+  foreach name $fixed_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   set new_cells [expr {[llength [$block getInsts]] - $cells_before}]
   incr added $new_cells
