@@ -93,6 +93,7 @@ if {$routed} {
 set report ""
 set unconstrained -1
 set unread 0
+set delay_bound 0
 if {![catch {with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}}]} {
   set unconstrained 0
   foreach line [split $report "\n"] {
@@ -106,13 +107,20 @@ if {![catch {with_output_to_variable report {check_setup -verbose -unconstrained
       incr unread
       continue
     }
+    # The timer lists an end that only an unclocked input reaches, although a
+    # set_max_delay from that input times it (the reset pins' synchronizers).
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} {
+      incr delay_bound
+      continue
+    }
     incr unconstrained
     if {$unconstrained <= 10} {
       puts "unconstrained: $name"
     }
   }
 }
-verdict unconstrained [expr {$unconstrained == 0}] "endpoints=$unconstrained unread_inputs=$unread"
+verdict unconstrained [expr {$unconstrained == 0}] "endpoints=$unconstrained unread_inputs=$unread delay_bound=$delay_bound"
 
 # macros inside the die, on the grid and apart
 set block [ord::get_db_block]
