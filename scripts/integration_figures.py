@@ -593,12 +593,17 @@ class Figures:
                 places[words[0]] = (float(words[1]), float(words[2]))
         text = read(log)
         ties = re.search(r"^tie cells: (\d+) \((\d+) tiehi, (\d+) tielo\)", text, re.M)
-        decaps = re.search(r"^PASS decaps: (\d+) cells \((\d+) sg13g2_decap_8, (\d+) sg13g2_decap_4\), "
+        # the report names the decap kinds in either order
+        decaps = re.search(r"^PASS decaps: (\d+) cells \((\d+) (sg13g2_decap_\d+), (\d+) (sg13g2_decap_\d+)\), "
                            r"([0-9.]+) pF against ([0-9.]+) pF", text, re.M)
         clocks = re.search(r"^PASS spare clocks: (\d+) flop clock pins", text, re.M)
         if not kinds or not places or not ties or not decaps or not clocks:
             raise Missing(f"{log}: no passed spare report with its spares, tie cells, clocks and decaps")
-        return kinds, places, ties.groups(), decaps.groups()
+        total, first, first_kind, second, second_kind, capacitance, target = decaps.groups()
+        counts = {first_kind: first, second_kind: second}
+        if set(counts) != {"sg13g2_decap_8", "sg13g2_decap_4"}:
+            raise Missing(f"{log}: decap kinds {first_kind} and {second_kind}, not sg13g2_decap_8 and sg13g2_decap_4")
+        return kinds, places, ties.groups(), (total, counts["sg13g2_decap_8"], counts["sg13g2_decap_4"], capacitance, target)
 
     def spares(self):
         levels = [SLICE, TOP]
