@@ -1,0 +1,8 @@
+Release 2.4 base layers
+=======================
+
+``base.sha256`` holds the SHA-256 of the final DEFs of the four levels of
+release 2.4, as ``make def-hashes`` wrote them on the release build. A later
+metal-only change on these base layers rebuilds them from the release commit
+and compares them with ``make def-hashes-check``, which fails on any
+difference, before its change is made. The slices' hashes equal release 2.3's.
