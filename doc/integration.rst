@@ -10,7 +10,7 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit 0c19666, which is release 2.2. The notes describe the
+clean build of commit 4c024c5, which is release 2.4. The notes describe the
 24-port block, and the section 8-port variant gives what differs in
 ``kelpfish_lpm8``. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
@@ -19,7 +19,7 @@ folder and names that build in its caption.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of 0c19666
+.. list-table:: Outline of the final layout, build of 4c024c5
    :header-rows: 1
 
    * - Item
@@ -45,7 +45,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0c19666
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 4c024c5
    :header-rows: 1
 
    * - Side
@@ -181,7 +181,7 @@ Port budgets
 The constraints drive every input with a ``sg13g2_buf_4`` and load every output
 with 20 fF. A millimetre of wire without a row runs up the centre channel from each clock
 pin to its root buffer at the spine. On that drive the slew at the root
-buffers' inputs is about 0.26 ns at slow, over the block's own clock-path
+buffers' inputs is 0.23 to 0.27 ns at slow, over the block's own clock-path
 limit of 0.2 ns, so a stronger clock driver at the chip level keeps the
 block's tree within it. A port delay counts from the clock edge as it arrives at the block's
 registers, not at the clock pin. In the sign-off of the top the constraints take
@@ -207,10 +207,10 @@ Kelpfish-LPM interface, Key kinds and extraction). The layout gives every input
 port at least 0.13 ns of hold at the fast corner in every mode, measured on the
 sign-off extraction of the top. The project's flat timing check, whose reference
 register may lie in a slice, holds every input to at least 0.075 ns and finds
-0.158 ns (``func``) and 0.102 ns (``shift``, ``capture``) at ``ring_in_data[3]``
-(Own checks 5).
+0.108 ns (``func``) and 0.109 ns (``shift``, ``capture``) at ``hdr_port[4]``
+(run record Release 2.4).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0c19666
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 4c024c5
    :header-rows: 1
 
    * - Port
@@ -222,61 +222,61 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.662 (slow)
-     - 0.165 (fast)
+     - 2.611 (slow)
+     - 0.179 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.987 (slow)
+     - 2.695 (slow)
      - 0.151 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.765 (slow)
-     - 0.125 (fast)
+     - 2.711 (slow)
+     - 0.156 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.680 (slow)
-     - 0.262 (fast)
+     - 1.707 (slow)
+     - 0.196 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.713 (slow)
-     - 0.259 (fast)
+     - 2.010 (slow)
+     - 0.204 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.400 (slow)
-     - 0.153 (fast)
+     - 20.195 (slow)
+     - 0.249 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.657 (slow)
-     - 0.155 (fast)
+     - 20.491 (slow)
+     - 0.269 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.571 (slow)
-     - 0.179 (fast)
+     - 20.356 (slow)
+     - 0.299 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.611 (slow)
+     - 7.063 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 7.023 (slow)
+     - 6.554 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -288,8 +288,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.891 (slow)
-     - 0.275 (fast)
+     - 1.936 (slow)
+     - 0.165 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -300,44 +300,44 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.614 (slow)
-     - 0.307 (fast)
+     - 2.181 (slow)
+     - 0.437 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.709 (slow)
-     - 0.209 (fast)
+     - 2.598 (slow)
+     - 0.243 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.780 (slow)
-     - 0.209 (fast)
+     - 2.606 (slow)
+     - 0.263 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.888 (slow)
-     - 0.258 (fast)
+     - 2.721 (slow)
+     - 0.308 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.643 (slow)
-     - 0.254 (fast)
+     - 19.756 (slow)
+     - 0.344 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.220 (slow)
-     - 0.412 (fast)
+     - 20.485 (slow)
+     - 0.339 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.127 (slow)
-     - 0.440 (fast)
+     - 20.116 (slow)
+     - 0.426 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -346,7 +346,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0c19666
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 4c024c5
    :header-rows: 1
 
    * - Port
@@ -358,32 +358,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.655 (slow)
-     - 0.168 (fast)
+     - 34.602 (slow)
+     - 0.182 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.980 (slow)
-     - 0.153 (fast)
+     - 34.685 (slow)
+     - 0.154 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.758 (slow)
-     - 0.127 (fast)
+     - 34.702 (slow)
+     - 0.159 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.673 (slow)
-     - 0.264 (fast)
+     - 33.697 (slow)
+     - 0.199 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.706 (slow)
-     - 0.261 (fast)
+     - 34.000 (slow)
+     - 0.207 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -394,20 +394,20 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.333 (slow)
-     - 0.075 (fast)
+     - 20.114 (slow)
+     - 0.156 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.589 (slow)
-     - 0.078 (fast)
+     - 20.410 (slow)
+     - 0.176 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.503 (slow)
-     - 0.101 (fast)
+     - 20.275 (slow)
+     - 0.206 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -430,8 +430,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.084 (slow)
-     - 0.278 (fast)
+     - 27.126 (slow)
+     - 0.168 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -442,53 +442,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.621 (slow)
-     - 0.305 (fast)
+     - 34.191 (slow)
+     - 0.434 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.716 (slow)
-     - 0.206 (fast)
+     - 34.608 (slow)
+     - 0.240 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.787 (slow)
-     - 0.206 (fast)
+     - 34.616 (slow)
+     - 0.260 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.895 (slow)
-     - 0.256 (fast)
+     - 34.730 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.577 (slow)
-     - 0.276 (fast)
+     - 19.671 (slow)
+     - 0.368 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.154 (slow)
-     - 0.434 (fast)
+     - 20.399 (slow)
+     - 0.363 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.061 (slow)
-     - 0.462 (fast)
+     - 20.031 (slow)
+     - 0.450 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.546 (slow)
-     - 0.483 (fast)
+     - 26.829 (slow)
+     - 0.453 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0c19666
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 4c024c5
    :header-rows: 1
 
    * - Port
@@ -500,32 +500,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.655 (slow)
-     - 0.168 (fast)
+     - 34.601 (slow)
+     - 0.182 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.980 (slow)
-     - 0.153 (fast)
+     - 34.685 (slow)
+     - 0.154 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.758 (slow)
-     - 0.127 (fast)
+     - 34.701 (slow)
+     - 0.159 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.673 (slow)
-     - 0.264 (fast)
+     - 33.697 (slow)
+     - 0.199 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.706 (slow)
-     - 0.261 (fast)
+     - 34.000 (slow)
+     - 0.207 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -536,31 +536,31 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.333 (slow)
-     - 0.075 (fast)
+     - 20.114 (slow)
+     - 0.156 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.589 (slow)
-     - 0.078 (fast)
+     - 20.410 (slow)
+     - 0.176 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.503 (slow)
-     - 0.101 (fast)
+     - 20.275 (slow)
+     - 0.206 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.189 (slow)
+     - 3.004 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.327 (slow)
+     - 3.391 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -572,8 +572,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.084 (slow)
-     - 0.278 (fast)
+     - 27.126 (slow)
+     - 0.168 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -584,53 +584,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.621 (slow)
-     - 0.305 (fast)
+     - 34.191 (slow)
+     - 0.434 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.716 (slow)
-     - 0.206 (fast)
+     - 34.608 (slow)
+     - 0.240 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.787 (slow)
-     - 0.206 (fast)
+     - 34.616 (slow)
+     - 0.260 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.896 (slow)
-     - 0.256 (fast)
+     - 34.731 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.577 (slow)
-     - 0.276 (fast)
+     - 19.671 (slow)
+     - 0.368 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.154 (slow)
-     - 0.434 (fast)
+     - 20.400 (slow)
+     - 0.364 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.061 (slow)
-     - 0.462 (fast)
+     - 20.031 (slow)
+     - 0.451 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.546 (slow)
-     - 0.483 (fast)
+     - 26.830 (slow)
+     - 0.454 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0c19666
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 4c024c5
    :header-rows: 1
 
    * - Mode
@@ -641,43 +641,43 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - func
      - slow
      - clk
-     - ``u_spine_pipe.slice_key_word[202]$_DFFE_PP_/CLK``
-     - 2.830
+     - ``u_collect.u_output.skid_data[9]$_DFFE_PP_/CLK``
+     - 3.185
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.frame_register[0]$_DFFE_PP_/CLK``
-     - 1.560
+     - ``u_ring_cdc.entry[88]$_DFFE_PP_/CLK``
+     - 1.610
    * - func
      - fast
      - clk
-     - ``spare_t09_02_sdfrbp_1_1/CLK``
-     - 1.163
+     - ``u_collect.g_slice_buffer[1].u_buffer.entry[106]$_DFFE_PP_/CLK``
+     - 1.301
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[284]$_DFFE_PP_/CLK``
-     - 0.636
+     - ``u_ring_cdc.entry[100]$_DFFE_PP_/CLK``
+     - 0.648
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.slice_key_word[226]$_DFFE_PP_/CLK``
-     - 2.837
+     - ``u_spine_pipe.bist_done_mid[3]$_DFF_PP0_/CLK``
+     - 3.194
    * - shift
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[2].u_buffer.entry[75]$_DFFE_PP_/CLK``
-     - 1.165
+     - ``u_update.upd_ptr[7]$_DFFE_PP_/CLK``
+     - 1.304
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.slice_key_word[226]$_DFFE_PP_/CLK``
-     - 2.837
+     - ``u_spine_pipe.perr_ptr_mid[34]$_DFFE_PP_/CLK``
+     - 3.194
    * - capture
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[2].u_buffer.entry[75]$_DFFE_PP_/CLK``
-     - 1.165
+     - ``u_collect.g_slice_buffer[0].u_buffer.entry[130]$_DFFE_PP_/CLK``
+     - 1.304
 
 Clocks
 ------
@@ -694,7 +694,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0c19666
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 4c024c5
    :header-rows: 1
 
    * - Mode
@@ -705,49 +705,49 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.376 to 3.057
-     - 2.355 to 2.780
-     - 0.454
-     - 21849
+     - 2.812 to 3.732
+     - 2.788 to 3.182
+     - 0.651
+     - 21861
    * - func
      - fast
-     - 1.031 to 1.291
-     - 1.030 to 1.282
-     - 0.153
-     - 21849
+     - 1.106 to 1.519
+     - 1.095 to 1.253
+     - 0.308
+     - 21861
    * - shift
      - slow
-     - 2.376 to 3.057
-     - 2.355 to 2.780
-     - 0.454
-     - 22396
+     - 2.812 to 3.732
+     - 2.788 to 3.182
+     - 0.651
+     - 22418
    * - shift
      - fast
-     - 1.031 to 1.291
-     - 1.030 to 1.282
-     - 0.153
-     - 22396
+     - 1.106 to 1.519
+     - 1.095 to 1.253
+     - 0.308
+     - 22418
    * - capture
      - slow
-     - 2.376 to 3.057
-     - 2.355 to 2.780
-     - 0.454
-     - 22396
+     - 2.812 to 3.732
+     - 2.788 to 3.182
+     - 0.651
+     - 22418
    * - capture
      - fast
-     - 1.031 to 1.291
-     - 1.030 to 1.282
-     - 0.153
-     - 22396
+     - 1.106 to 1.519
+     - 1.095 to 1.253
+     - 0.308
+     - 22418
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
-and the check counts its 543 flip-flops as sinks of ``clk``. The table above
+and the check counts its 557 flip-flops as sinks of ``clk``. The table above
 leaves them out of the flip-flop column, and the table below gives them apart.
 The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0c19666
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 4c024c5
    :header-rows: 1
 
    * - Mode
@@ -758,33 +758,33 @@ register of the port budget section.
    * - func
      - slow
      - ``ring_clk``
-     - 547
-     - 1.350 to 1.596
+     - 557
+     - 1.472 to 1.841
    * - func
      - fast
      - ``ring_clk``
-     - 547
-     - 0.587 to 0.693
+     - 557
+     - 0.587 to 0.714
    * - shift
      - slow
      - ``clk`` through the ring clock mux
-     - 547
-     - 2.563 to 2.938
+     - 557
+     - 3.054 to 3.589
    * - shift
      - fast
      - ``clk`` through the ring clock mux
-     - 547
-     - 1.101 to 1.261
+     - 557
+     - 1.236 to 1.432
    * - capture
      - slow
      - ``clk`` through the ring clock mux
-     - 547
-     - 2.563 to 2.938
+     - 557
+     - 3.054 to 3.589
    * - capture
      - fast
      - ``clk`` through the ring clock mux
-     - 547
-     - 1.101 to 1.261
+     - 557
+     - 1.236 to 1.432
 
 Supply
 ------
@@ -797,7 +797,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of 0c19666
+.. list-table:: Supply taps, build of 4c024c5
    :header-rows: 1
 
    * - Rail
@@ -839,43 +839,43 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 0c19666
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 4c024c5
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 16.29
+     - 15.20
      -
    * - ``g_slice[0].u_slice``
-     - 23.40
-     - 7.99
+     - 20.78
+     - 7.88
    * - ``g_slice[1].u_slice``
-     - 14.86
-     - 3.36
+     - 12.84
+     - 3.43
    * - ``g_slice[2].u_slice``
-     - 1.62
+     - 1.27
      - 0.02
    * - ``g_slice[3].u_slice``
-     - 0.45
+     - 0.32
      - 0.01
    * - Block
-     - 56.62
-     - 11.38
+     - 50.41
+     - 11.34
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 0c19666
+.. list-table:: Supply current of each rail at 1.20 V, build of 4c024c5
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 56.62
-     - 47.2
+     - 50.41
+     - 42.0
    * - 1.25 times full load
-     - 70.77
-     - 59.0
+     - 63.01
+     - 52.5
 
 The static drop is measured from the taps at the typical corner with the
 activity of the ``workload`` run. The top's analysis joins the supply pins of
@@ -885,7 +885,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0c19666
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 4c024c5
    :header-rows: 1
 
    * - Rail
@@ -894,28 +894,28 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - Flat, worst copy, full load
      - Flat, worst copy, 1.25 times
    * - VDD
-     - 6.77 (0.564%) in ``g_slice[0].u_slice``
-     - 3.73 (0.311%)
-     - 10.50 (0.875%) in ``g_slice[0].u_slice``
-     - 13.12 (1.093%)
+     - 5.03 (0.420%) in ``g_slice[0].u_slice``
+     - 3.36 (0.280%)
+     - 8.40 (0.700%) in ``g_slice[0].u_slice``
+     - 10.49 (0.875%)
    * - VSS
-     - 2.90 (0.242%) in ``g_slice[0].u_slice``
-     - 4.32 (0.360%)
-     - 7.22 (0.602%) in ``g_slice[0].u_slice``
-     - 9.02 (0.752%)
+     - 2.10 (0.175%) in ``g_slice[0].u_slice``
+     - 3.86 (0.321%)
+     - 5.96 (0.497%) in ``g_slice[0].u_slice``
+     - 7.45 (0.621%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of 0c19666.
+at its supply pins. The drop check wrote them on the build of 4c024c5.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of 0c19666
+   ``VDD`` drop at full load, build of 4c024c5
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of 0c19666
+   ``VSS`` drop at full load, build of 4c024c5
 
 Power
 -----
@@ -933,7 +933,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0c19666
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 4c024c5
    :header-rows: 1
 
    * - Run
@@ -944,24 +944,24 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 45.23
+     - 39.05
      -
      -
-     - 11.39
+     - 11.35
    * - ``quarter``
      - quarter
-     - 16.60
-     - 36.7%
+     - 13.97
+     - 35.8%
      - at most 40%
      - 1.67
    * - ``idle``
      - idle
-     - 2.76
-     - 6.1%
+     - 2.25
+     - 5.8%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 0c19666
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 4c024c5
    :header-rows: 1
 
    * - Run
@@ -972,26 +972,26 @@ other than typical are not weighed.
      - slice 3
      - All
    * - ``workload``
-     - 16.06
-     - 15.53
-     - 11.60
-     - 1.61
-     - 0.44
-     - 45.23
+     - 14.96
+     - 13.03
+     - 9.50
+     - 1.26
+     - 0.30
+     - 39.05
    * - ``quarter``
-     - 7.32
-     - 9.21
+     - 6.49
+     - 7.43
      - 0.03
-     - 0.02
-     - 0.02
-     - 16.60
+     - 0.01
+     - 0.01
+     - 13.97
    * - ``idle``
-     - 2.70
+     - 2.19
      - 0.02
      - 0.02
      - 0.02
      - 0.02
-     - 2.76
+     - 2.25
 
 Resets
 ------
@@ -1119,12 +1119,12 @@ while ``clk`` is low and adds no shift cycle. Between branches of one tree the
 shift relies on the hold repair of the layout. The order of each chain is
 listed with the layout of its level (``build/<level>/chains.txt``). The
 project's scan check shifted every bit of every chain through the final
-netlists of the build of 0c19666 with none wrong, and the capture check loaded
+netlists of the build of 4c024c5 with none wrong, and the capture check loaded
 256 random states a level through the chains, captured once with random
 inputs, and found every unloaded bit equal to the synthesized netlist clocked
-from the same state (Own checks 5, 7 and 8).
+from the same state (run record Release 2.4).
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0c19666
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 4c024c5
    :header-rows: 1
 
    * - Pins
@@ -1165,19 +1165,19 @@ from the same state (Own checks 5, 7 and 8).
      - 0
    * - ``scan_in[8]``, ``scan_out[8]``
      - top chain 0
-     - 1324
+     - 1329
      - 0
    * - ``scan_in[9]``, ``scan_out[9]``
      - top chain 1
-     - 1324
+     - 1329
      - 0
    * - ``scan_in[10]``, ``scan_out[10]``
      - top chain 2
-     - 1324
+     - 1329
      - 0
    * - ``scan_in[11]``, ``scan_out[11]``
      - top chain 3
-     - 1324
+     - 1329
      - 1
 
 Memory BIST is started over the ring, as described under BIST, and needs no
@@ -1209,7 +1209,7 @@ top, and on the output of the ring clock mux in the ring cluster. No spare is
 in a scan chain. Combinational spares, tie cells and tie nets are dont_touch, so
 a change that uses them must lift that on the cells and nets that it touches.
 
-.. list-table:: Spare cells by kind, build of 0c19666
+.. list-table:: Spare cells by kind, build of 4c024c5
    :header-rows: 1
 
    * - Cell
@@ -1217,42 +1217,42 @@ a change that uses them must lift that on the cells and nets that it touches.
      - ``kelpfish_lpm``
    * - ``sg13g2_a21oi_1``
      - 34
-     - 18
+     - 19
    * - ``sg13g2_buf_1``
      - 34
-     - 18
+     - 19
    * - ``sg13g2_buf_4``
      - 34
-     - 18
+     - 19
    * - ``sg13g2_dlygate4sd3_1``
      - 38
-     - 19
+     - 20
    * - ``sg13g2_inv_1``
      - 68
-     - 37
+     - 39
    * - ``sg13g2_mux2_1``
      - 34
-     - 19
+     - 20
    * - ``sg13g2_nand2_1``
      - 68
-     - 37
+     - 39
    * - ``sg13g2_nor2_1``
      - 68
-     - 37
+     - 39
    * - ``sg13g2_sdfrbp_1``
      - 68
-     - 40
+     - 42
    * - ``sg13g2_xor2_1``
      - 34
-     - 18
+     - 19
    * - All spares
      - 480
-     - 261
+     - 275
    * - Tie cells (tiehi, tielo)
      - 170 (34, 136)
-     - 94 (19, 75)
+     - 99 (20, 79)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0c19666
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 4c024c5
    :header-rows: 1
 
    * - Level
@@ -1260,7 +1260,7 @@ a change that uses them must lift that on the cells and nets that it touches.
      - Centre
    * - ``lpm_slice``
      - 28 on the grid
-     - x 821 to 1300 um, y 76 to 919 um
+     - x 818 to 1300 um, y 73 to 914 um
    * - ``lpm_slice``
      - ``c0_end``
      - (21, 284) um
@@ -1269,24 +1269,24 @@ a change that uses them must lift that on the cells and nets that it touches.
      - (398, 284) um
    * - ``lpm_slice``
      - ``c0_mouth``
-     - (773, 284) um
+     - (775, 283) um
    * - ``lpm_slice``
      - ``c1_end``
      - (21, 748) um
    * - ``lpm_slice``
      - ``c1_middle``
-     - (398, 748) um
+     - (398, 749) um
    * - ``lpm_slice``
      - ``c1_mouth``
      - (773, 748) um
    * - ``kelpfish_lpm``
-     - 18 on the grid
-     - x 76 to 3016 um, y 503 to 1739 um
+     - 19 on the grid
+     - x 115 to 2984 um, y 527 to 1759 um
    * - ``kelpfish_lpm``
      - ``ring``
-     - (1026, 1070) um
+     - (1035, 1064) um
 
-.. list-table:: Decap cells, build of 0c19666
+.. list-table:: Decap cells, build of 4c024c5
    :header-rows: 1
 
    * - Level
@@ -1296,17 +1296,17 @@ a change that uses them must lift that on the cells and nets that it touches.
      - Capacitance (pF)
      - Target (pF)
    * - ``lpm_slice``
-     - 9921
-     - 8091
-     - 1830
-     - 320.0
-     - 320
+     - 9412
+     - 7473
+     - 1939
+     - 300.0
+     - 300
    * - ``kelpfish_lpm``
-     - 10797
-     - 9473
-     - 1324
-     - 360.0
-     - 360
+     - 9843
+     - 8739
+     - 1104
+     - 330.0
+     - 330
 
 
 The decaps are placed before detailed routing and locked. Each ``sg13g2_decap_8``
@@ -1419,8 +1419,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-8.17 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-6.13 ns for ``clk`` there (layouts of the build of 0c19666).
+10.15 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+5.91 ns for ``clk`` there (layouts of the build of 4c024c5).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
@@ -1458,7 +1458,7 @@ release build and name it in their captions. The sections above, on resets,
 table loading, BIST sequences, test and the timing views by mode, hold for the
 variant unchanged.
 
-.. list-table:: Outline of the final layout, build of 0c19666
+.. list-table:: Outline of the final layout, build of 4c024c5
    :header-rows: 1
 
    * - Item
@@ -1474,7 +1474,7 @@ variant unchanged.
    * - ``g_slice[3].u_slice``
      - lower left corner at (1579.44, 34.02) um, R180
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 0c19666
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 4c024c5
    :header-rows: 1
 
    * - Side
@@ -1598,7 +1598,7 @@ variant unchanged.
      - Metal2
      - 1567.68
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 0c19666
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 4c024c5
    :header-rows: 1
 
    * - Port
@@ -1610,61 +1610,61 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.880 (slow)
-     - 0.153 (fast)
+     - 2.690 (slow)
+     - 0.134 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.706 (slow)
-     - 0.126 (fast)
+     - 2.786 (slow)
+     - 0.173 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.580 (slow)
-     - 0.116 (fast)
+     - 2.614 (slow)
+     - 0.137 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.614 (slow)
-     - 0.391 (fast)
+     - 1.438 (slow)
+     - 0.236 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.749 (slow)
-     - 0.157 (fast)
+     - 1.188 (slow)
+     - 0.333 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 19.725 (slow)
-     - 0.146 (fast)
+     - 19.919 (slow)
+     - 0.204 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.613 (slow)
-     - 0.167 (fast)
+     - 20.559 (slow)
+     - 0.223 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.733 (slow)
-     - 0.140 (fast)
+     - 20.387 (slow)
+     - 0.277 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.405 (slow)
+     - 5.749 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.863 (slow)
+     - 6.315 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1676,8 +1676,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.296 (slow)
-     - 0.194 (fast)
+     - 2.211 (slow)
+     - 0.219 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1688,44 +1688,44 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.856 (slow)
-     - 0.262 (fast)
+     - 2.666 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.688 (slow)
-     - 0.226 (fast)
+     - 2.834 (slow)
+     - 0.186 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.758 (slow)
-     - 0.238 (fast)
+     - 2.885 (slow)
+     - 0.200 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.888 (slow)
-     - 0.281 (fast)
+     - 2.938 (slow)
+     - 0.225 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.371 (slow)
-     - 0.334 (fast)
+     - 19.180 (slow)
+     - 0.329 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.738 (slow)
-     - 0.285 (fast)
+     - 20.151 (slow)
+     - 0.413 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.177 (slow)
-     - 0.427 (fast)
+     - 20.247 (slow)
+     - 0.395 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -1734,7 +1734,7 @@ variant unchanged.
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 0c19666
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 4c024c5
    :header-rows: 1
 
    * - Port
@@ -1746,32 +1746,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.879 (slow)
-     - 0.153 (fast)
+     - 34.680 (slow)
+     - 0.134 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.705 (slow)
-     - 0.127 (fast)
+     - 34.776 (slow)
+     - 0.173 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.579 (slow)
-     - 0.117 (fast)
+     - 34.603 (slow)
+     - 0.137 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.613 (slow)
-     - 0.392 (fast)
+     - 33.427 (slow)
+     - 0.236 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.748 (slow)
-     - 0.158 (fast)
+     - 33.178 (slow)
+     - 0.333 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1782,20 +1782,20 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.627 (slow)
-     - 0.098 (fast)
+     - 19.852 (slow)
+     - 0.140 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.516 (slow)
-     - 0.119 (fast)
+     - 20.492 (slow)
+     - 0.159 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.635 (slow)
-     - 0.092 (fast)
+     - 20.320 (slow)
+     - 0.213 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -1818,8 +1818,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.495 (slow)
-     - 0.195 (fast)
+     - 27.401 (slow)
+     - 0.219 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1830,53 +1830,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.857 (slow)
-     - 0.262 (fast)
+     - 34.677 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.689 (slow)
-     - 0.225 (fast)
+     - 34.844 (slow)
+     - 0.186 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.759 (slow)
-     - 0.237 (fast)
+     - 34.896 (slow)
+     - 0.199 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.889 (slow)
-     - 0.281 (fast)
+     - 34.948 (slow)
+     - 0.224 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.362 (slow)
-     - 0.339 (fast)
+     - 19.092 (slow)
+     - 0.331 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.729 (slow)
-     - 0.289 (fast)
+     - 20.062 (slow)
+     - 0.414 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.169 (slow)
-     - 0.431 (fast)
+     - 20.158 (slow)
+     - 0.397 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.585 (slow)
-     - 0.402 (fast)
+     - 27.424 (slow)
+     - 0.476 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 0c19666
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 4c024c5
    :header-rows: 1
 
    * - Port
@@ -1888,32 +1888,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.879 (slow)
-     - 0.153 (fast)
+     - 34.679 (slow)
+     - 0.134 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.705 (slow)
-     - 0.127 (fast)
+     - 34.775 (slow)
+     - 0.173 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.579 (slow)
-     - 0.117 (fast)
+     - 34.603 (slow)
+     - 0.137 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.613 (slow)
-     - 0.392 (fast)
+     - 33.427 (slow)
+     - 0.236 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.748 (slow)
-     - 0.158 (fast)
+     - 33.177 (slow)
+     - 0.333 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1924,31 +1924,31 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.627 (slow)
-     - 0.098 (fast)
+     - 19.852 (slow)
+     - 0.140 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.516 (slow)
-     - 0.119 (fast)
+     - 20.492 (slow)
+     - 0.159 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.635 (slow)
-     - 0.092 (fast)
+     - 20.320 (slow)
+     - 0.213 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.520 (slow)
+     - 4.101 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.419 (slow)
+     - 2.262 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1960,8 +1960,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.495 (slow)
-     - 0.195 (fast)
+     - 27.400 (slow)
+     - 0.219 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1972,53 +1972,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.857 (slow)
-     - 0.262 (fast)
+     - 34.677 (slow)
+     - 0.305 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.689 (slow)
-     - 0.225 (fast)
+     - 34.845 (slow)
+     - 0.186 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.759 (slow)
-     - 0.237 (fast)
+     - 34.896 (slow)
+     - 0.199 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.889 (slow)
-     - 0.281 (fast)
+     - 34.949 (slow)
+     - 0.224 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.362 (slow)
-     - 0.339 (fast)
+     - 19.092 (slow)
+     - 0.331 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.729 (slow)
-     - 0.289 (fast)
+     - 20.062 (slow)
+     - 0.414 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.169 (slow)
-     - 0.431 (fast)
+     - 20.159 (slow)
+     - 0.397 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.584 (slow)
-     - 0.402 (fast)
+     - 27.424 (slow)
+     - 0.476 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 0c19666
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 4c024c5
    :header-rows: 1
 
    * - Mode
@@ -2029,45 +2029,45 @@ variant unchanged.
    * - func
      - slow
      - clk
-     - ``u_spine_pipe.res_word[171]$_DFFE_PP_/CLK``
-     - 2.518
+     - ``u_key_extract.u_stage2.out_data[69]$_DFFE_PP_/CLK``
+     - 3.125
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.status[50]$_DFFE_PP0P_/CLK``
-     - 1.468
+     - ``u_ring_cdc.entry[134]$_DFFE_PP_/CLK``
+     - 1.664
    * - func
      - fast
      - clk
-     - ``u_spine_pipe.slice_upd_data[250]$_DFFE_PP_/CLK``
-     - 1.043
+     - ``u_collect.g_slice_buffer[1].u_buffer.entry[12]$_DFFE_PP_/CLK``
+     - 1.275
    * - func
      - fast
      - ring_clk
-     - ``u_ring_node.status[31]$_DFFE_PP0P_/CLK``
-     - 0.610
+     - ``u_ring_cdc.entry[85]$_DFFE_PP_/CLK``
+     - 0.656
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.res_word[176]$_DFFE_PP_/CLK``
-     - 2.519
+     - ``u_collect.g_slice_buffer[0].u_buffer.entry[23]$_DFFE_PP_/CLK``
+     - 3.134
    * - shift
      - fast
      - clk
-     - ``u_ring_cdc.holding[0]$_DFFE_PP0P_/CLK``
-     - 1.044
+     - ``u_key_extract.u_stage2.out_data[30]$_DFFE_PP_/CLK``
+     - 1.275
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.res_word[176]$_DFFE_PP_/CLK``
-     - 2.519
+     - ``u_collect.g_slice_buffer[3].u_buffer.entry[185]$_DFFE_PP_/CLK``
+     - 3.135
    * - capture
      - fast
      - clk
-     - ``u_ring_cdc.holding[0]$_DFFE_PP0P_/CLK``
-     - 1.044
+     - ``u_dispatch.credits[14]$_DFFE_PP0P_/CLK``
+     - 1.275
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 0c19666
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 4c024c5
    :header-rows: 1
 
    * - Mode
@@ -2078,42 +2078,42 @@ variant unchanged.
      - Sinks
    * - func
      - slow
-     - 2.024 to 2.774
-     - 1.998 to 2.513
-     - 0.567
-     - 16633
+     - 2.829 to 3.604
+     - 2.856 to 3.360
+     - 0.477
+     - 16645
    * - func
      - fast
-     - 0.865 to 1.175
-     - 0.865 to 1.071
+     - 1.128 to 1.452
+     - 1.115 to 1.305
      - 0.219
-     - 16633
+     - 16645
    * - shift
      - slow
-     - 2.024 to 2.774
-     - 1.998 to 2.513
-     - 0.567
-     - 17180
+     - 2.829 to 3.604
+     - 2.856 to 3.360
+     - 0.477
+     - 17202
    * - shift
      - fast
-     - 0.865 to 1.175
-     - 0.865 to 1.071
+     - 1.128 to 1.452
+     - 1.115 to 1.305
      - 0.219
-     - 17180
+     - 17202
    * - capture
      - slow
-     - 2.024 to 2.774
-     - 1.998 to 2.513
-     - 0.567
-     - 17180
+     - 2.829 to 3.604
+     - 2.856 to 3.360
+     - 0.477
+     - 17202
    * - capture
      - fast
-     - 0.865 to 1.175
-     - 0.865 to 1.071
+     - 1.128 to 1.452
+     - 1.115 to 1.305
      - 0.219
-     - 17180
+     - 17202
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 0c19666
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 4c024c5
    :header-rows: 1
 
    * - Mode
@@ -2124,35 +2124,35 @@ variant unchanged.
    * - func
      - slow
      - ``ring_clk``
-     - 547
-     - 1.257 to 1.525
+     - 557
+     - 1.489 to 1.858
    * - func
      - fast
      - ``ring_clk``
-     - 547
-     - 0.548 to 0.660
+     - 557
+     - 0.594 to 0.740
    * - shift
      - slow
      - ``clk`` through the ring clock mux
-     - 547
-     - 2.213 to 2.582
+     - 557
+     - 2.966 to 3.490
    * - shift
      - fast
      - ``clk`` through the ring clock mux
-     - 547
-     - 0.956 to 1.111
+     - 557
+     - 1.185 to 1.392
    * - capture
      - slow
      - ``clk`` through the ring clock mux
-     - 547
-     - 2.213 to 2.582
+     - 557
+     - 2.966 to 3.490
    * - capture
      - fast
      - ``clk`` through the ring clock mux
-     - 547
-     - 0.956 to 1.111
+     - 557
+     - 1.185 to 1.392
 
-.. list-table:: Supply taps, build of 0c19666
+.. list-table:: Supply taps, build of 4c024c5
    :header-rows: 1
 
    * - Rail
@@ -2191,45 +2191,45 @@ variant unchanged.
      - 8.00
      - 2212.98 to 2220.98
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 0c19666
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 4c024c5
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 13.73
+     - 12.23
      -
    * - ``g_slice[0].u_slice``
-     - 9.88
-     - 2.08
+     - 9.25
+     - 2.10
    * - ``g_slice[1].u_slice``
-     - 8.13
-     - 1.37
+     - 7.44
+     - 1.34
    * - ``g_slice[2].u_slice``
-     - 4.13
-     - 0.24
+     - 3.66
+     - 0.25
    * - ``g_slice[3].u_slice``
-     - 0.48
-     - 0.01
+     - 0.41
+     - 0.02
    * - Block
-     - 36.35
-     - 3.70
+     - 32.99
+     - 3.71
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 0c19666
+.. list-table:: Supply current of each rail at 1.20 V, build of 4c024c5
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 36.35
-     - 30.3
+     - 32.99
+     - 27.5
    * - 1.25 times full load
-     - 45.44
-     - 37.9
+     - 41.24
+     - 34.4
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 0c19666
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 4c024c5
    :header-rows: 1
 
    * - Rail
@@ -2238,17 +2238,17 @@ variant unchanged.
      - Flat, worst copy, full load
      - Flat, worst copy, 1.25 times
    * - VDD
-     - 1.40 (0.117%) in ``g_slice[0].u_slice``
-     - 2.26 (0.188%)
-     - 3.07 (0.256%) in ``g_slice[0].u_slice``
-     - 3.83 (0.319%)
+     - 1.39 (0.116%) in ``g_slice[0].u_slice``
+     - 2.41 (0.201%)
+     - 2.94 (0.245%) in ``g_slice[0].u_slice``
+     - 3.68 (0.307%)
    * - VSS
-     - 3.48 (0.290%) in ``g_slice[0].u_slice``
-     - 2.52 (0.210%)
-     - 5.37 (0.448%) in ``g_slice[0].u_slice``
-     - 6.72 (0.560%)
+     - 3.44 (0.287%) in ``g_slice[0].u_slice``
+     - 2.29 (0.191%)
+     - 5.21 (0.434%) in ``g_slice[0].u_slice``
+     - 6.51 (0.543%)
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 0c19666
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 4c024c5
    :header-rows: 1
 
    * - Run
@@ -2259,24 +2259,24 @@ variant unchanged.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 32.64
+     - 29.28
      -
      -
      - 3.70
    * - ``quarter``
      - quarter
-     - 11.67
-     - 35.8%
+     - 10.21
+     - 34.9%
      - at most 40%
      - 0.52
    * - ``idle``
      - idle
-     - 2.66
-     - 8.2%
+     - 2.13
+     - 7.3%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 0c19666
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 4c024c5
    :header-rows: 1
 
    * - Run
@@ -2287,28 +2287,28 @@ variant unchanged.
      - slice 3
      - All
    * - ``workload``
-     - 13.53
-     - 7.88
-     - 6.85
-     - 3.91
-     - 0.47
-     - 32.64
+     - 12.03
+     - 7.25
+     - 6.17
+     - 3.44
+     - 0.39
+     - 29.28
    * - ``quarter``
-     - 6.07
-     - 5.15
-     - 0.43
+     - 5.22
+     - 4.59
+     - 0.38
      - 0.01
      - 0.01
-     - 11.67
+     - 10.21
    * - ``idle``
-     - 2.62
+     - 2.09
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 2.66
+     - 2.13
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 0c19666
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 4c024c5
    :header-rows: 1
 
    * - Pins
@@ -2349,39 +2349,39 @@ variant unchanged.
      - 0
    * - ``scan_in[8]``, ``scan_out[8]``
      - top chain 0
-     - 1324
+     - 1329
      - 0
    * - ``scan_in[9]``, ``scan_out[9]``
      - top chain 1
-     - 1324
+     - 1329
      - 0
    * - ``scan_in[10]``, ``scan_out[10]``
      - top chain 2
-     - 1324
+     - 1329
      - 0
    * - ``scan_in[11]``, ``scan_out[11]``
      - top chain 3
-     - 1324
+     - 1329
      - 1
 
 
-The variant's drop maps, written by the drop check on the build of 0c19666:
+The variant's drop maps, written by the drop check on the build of 4c024c5:
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 0c19666
+   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 4c024c5
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 0c19666
+   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 4c024c5
 
 The variant's spares and decaps follow the same rules. Its slices have fewer
 grid clusters over their narrower logic region and the same six channel
 clusters.
 
-.. list-table:: Spare cells by kind, build of 0c19666
+.. list-table:: Spare cells by kind, build of 4c024c5
    :header-rows: 1
 
    * - Cell
@@ -2389,42 +2389,42 @@ clusters.
      - ``kelpfish_lpm8``
    * - ``sg13g2_a21oi_1``
      - 20
-     - 18
+     - 19
    * - ``sg13g2_buf_1``
      - 20
-     - 18
+     - 19
    * - ``sg13g2_buf_4``
      - 20
-     - 18
+     - 19
    * - ``sg13g2_dlygate4sd3_1``
      - 24
-     - 19
+     - 20
    * - ``sg13g2_inv_1``
      - 40
-     - 37
+     - 39
    * - ``sg13g2_mux2_1``
      - 20
-     - 19
+     - 20
    * - ``sg13g2_nand2_1``
      - 40
-     - 37
+     - 39
    * - ``sg13g2_nor2_1``
      - 40
-     - 37
+     - 39
    * - ``sg13g2_sdfrbp_1``
      - 40
-     - 40
+     - 42
    * - ``sg13g2_xor2_1``
      - 20
-     - 18
+     - 19
    * - All spares
      - 284
-     - 261
+     - 275
    * - Tie cells (tiehi, tielo)
      - 100 (20, 80)
-     - 94 (19, 75)
+     - 99 (20, 79)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 0c19666
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 4c024c5
    :header-rows: 1
 
    * - Level
@@ -2432,33 +2432,33 @@ clusters.
      - Centre
    * - ``lpm_slice8``
      - 14 on the grid
-     - x 869 to 1049 um, y 76 to 912 um
+     - x 870 to 1038 um, y 75 to 912 um
    * - ``lpm_slice8``
      - ``c0_end``
      - (21, 284) um
    * - ``lpm_slice8``
      - ``c0_middle``
-     - (398, 284) um
+     - (397, 284) um
    * - ``lpm_slice8``
      - ``c0_mouth``
-     - (772, 285) um
+     - (773, 284) um
    * - ``lpm_slice8``
      - ``c1_end``
      - (21, 748) um
    * - ``lpm_slice8``
      - ``c1_middle``
-     - (398, 748) um
+     - (398, 749) um
    * - ``lpm_slice8``
      - ``c1_mouth``
-     - (773, 748) um
+     - (774, 748) um
    * - ``kelpfish_lpm8``
-     - 18 on the grid
-     - x 106 to 2987 um, y 510 to 1735 um
+     - 19 on the grid
+     - x 111 to 2978 um, y 503 to 1746 um
    * - ``kelpfish_lpm8``
      - ``ring``
-     - (703, 1078) um
+     - (846, 1083) um
 
-.. list-table:: Decap cells, build of 0c19666
+.. list-table:: Decap cells, build of 4c024c5
    :header-rows: 1
 
    * - Level
@@ -2468,21 +2468,35 @@ clusters.
      - Capacitance (pF)
      - Target (pF)
    * - ``lpm_slice8``
-     - 5485
-     - 4648
-     - 837
-     - 180.0
-     - 180
+     - 5224
+     - 4346
+     - 878
+     - 170.0
+     - 170
    * - ``kelpfish_lpm8``
-     - 9170
-     - 8287
-     - 883
-     - 310.0
-     - 310
+     - 8074
+     - 7129
+     - 945
+     - 270.0
+     - 270
 
 
 Status
 ------
+
+Release 2.4 (commit 4c024c5) is the block that these notes describe. All four
+levels give ``SIGNOFF PASS`` in the sign-off command's record runs and release
+runs on the clean build of the release. It is not signed off, because the
+project's own checks miss the clock-path slew at both tops (the clock pins and
+their root inputs, section Port budgets) and the spare places and decap target
+of the 24-port top, each listed with its figure in the repository's
+``signoff/pending`` (run record Release 2.4). It mends two faults of the reset
+design at the top, the core-reset bit after a core reset with the clock
+stopped and a ring reset alone that could replay a word of the crossing FIFO,
+and lays out both tops again. The slices are release 2.3's, and the ports,
+pins, outline and power grid are unchanged. Release 2.3 (commit 37242e6) gave
+``SIGNOFF PASS`` at all four levels with own checks missed in the same way
+(Release 2.3).
 
 Release 2.2 (commit 0c19666) is signed off for both products. It changes the
 key kinds only (a solicitation of a multicast target is kind 1, Kelpfish-LPM

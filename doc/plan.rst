@@ -1241,11 +1241,15 @@ branch along a 750 um pin channel was otherwise left as one wire at 0.38 ns.
 The tree is retuned on the routed and extracted wires before timing repair, in
 both levels.
 
-The hold stage of Parasitics and hold first runs up to three clock rounds on
+The hold stage of Parasitics and hold first runs up to five clock rounds on
 the sign-off extraction. Each grows the driver of every clock net that has a
 pin above 0.19 ns at slow in a repaired mode by one size (two above 0.25 ns),
-and a net driven by a port, a gate or a ``sg13g2_buf_16`` gets a buffer half
-way to its loads. Hold is then repaired against the clock arrivals that stay.
+and a net driven by a gate or a ``sg13g2_buf_16`` gets a buffer half way to its
+loads. Such a buffer delays every load of the net, so it takes out a buffer of
+a delay chain ahead of the net's driver where the tree has one (a buffer fed by
+a buffer, with one load on each of its nets), and the branch keeps about the
+arrival that the tree balanced. Hold is then repaired against the clock
+arrivals that stay.
 
 No row lies in the centre channel between the south slices, so a millimetre
 of wire runs from each clock pin of the top to its root at the spine. On the

@@ -72,3 +72,11 @@ release-6,lpm_slice,37242e6,final,0.433,0.000,0.100,0,0,437679,"release 2.3, new
 release-6,kelpfish_lpm,37242e6,final,1.347,0.000,0.051,0,0,505345,"release 2.3, new base layers: signoff --release PASS; 39.51 mW full load; own checks miss clock slew, flat input hold, spare places and decap target"
 release-6,lpm_slice8,37242e6,final,0.320,0.000,0.100,0,0,293855,"release 2.3, new base layers: signoff --release PASS; clock slew 0.188 ns"
 release-6,kelpfish_lpm8,37242e6,final,0.811,0.000,0.059,0,0,492120,"release 2.3, new base layers: signoff --release PASS; 29.21 mW full load; own checks miss clock slew at the clock pins, spare places and reach"
+reset-1-first,kelpfish_lpm,159eae9,final,,,,0,0,,"mended reset RTL, first layout of the top: flat skew 0.837 ns over 0.7 (slice gate 2 lanes behind two midpoint clock buffers); flat setup +0.432, hold +0.052"
+reset-1-first,kelpfish_lpm8,159eae9,final,,,,0,0,,"mended reset RTL, first layout of the top: flat skew 0.551 ns, flat setup +0.319, hold +0.056"
+reset-1-chain,kelpfish_lpm,8c46275,final,1.707,0.000,0.062,0,0,496625,"hold stage takes a delay-chain buffer out for each midpoint clock buffer: flat skew 0.651 ns"
+reset-1-chain,kelpfish_lpm8,8c46275,final,0.960,0.000,0.058,0,0,497198,"hold stage takes a delay-chain buffer out for each midpoint clock buffer: flat skew 0.477 ns"
+release-7,lpm_slice,4c024c5,final,0.433,0.000,0.100,0,0,437679,"release 2.4, slice equal to release 2.3's; clock slew 0.181 ns"
+release-7,kelpfish_lpm,4c024c5,final,1.707,0.000,0.062,0,0,496625,"release 2.4, reset mends, tops laid out afresh: 39.05 mW full load, flat skew 0.651 ns; own checks miss clock slew at the clock pins and one tree pin, spare places and decap target"
+release-7,lpm_slice8,4c024c5,final,0.320,0.000,0.100,0,0,293855,"release 2.4, slice equal to release 2.3's; clock slew 0.188 ns"
+release-7,kelpfish_lpm8,4c024c5,final,0.960,0.000,0.058,0,0,497198,"release 2.4, reset mends, tops laid out afresh: 29.28 mW full load, flat skew 0.477 ns; own checks miss clock slew at the clock pins"
