@@ -1,50 +1,50 @@
 name,figure,value
-kelpfish_lpm,bench_cycles,25975
+kelpfish_lpm,bench_cycles,25985
 kelpfish_lpm,bench_idle_end_ns,205525
 kelpfish_lpm,bench_idle_start_ns,161525
-kelpfish_lpm,bench_lookup_mpps,91.29
+kelpfish_lpm,bench_lookup_mpps,91.25
 kelpfish_lpm,bench_quarter_end_ns,204321
 kelpfish_lpm,bench_quarter_start_ns,156321
 kelpfish_lpm,bench_workload_end_ns,204921
 kelpfish_lpm,bench_workload_start_ns,156921
-kelpfish_lpm,cell_area_um2,505345
+kelpfish_lpm,cell_area_um2,496625
 kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
-kelpfish_lpm,excepted_endpoints,2592
+kelpfish_lpm,excepted_endpoints,2640
 kelpfish_lpm,exceptions,17
-kelpfish_lpm,hold_slack_ns,0.050874
+kelpfish_lpm,hold_slack_ns,0.06221
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,68.6966
-kelpfish_lpm,setup_slack_ns,1.34735
-kelpfish_lpm,synth_cells,13517
-kelpfish_lpm,timed_endpoints,37919
-kelpfish_lpm,wire_length_um,2.23479e+06
+kelpfish_lpm,power_mw,68.1694
+kelpfish_lpm,setup_slack_ns,1.707
+kelpfish_lpm,synth_cells,13494
+kelpfish_lpm,timed_endpoints,38082
+kelpfish_lpm,wire_length_um,2.23667e+06
 kelpfish_lpm8,bench_cycles,25960
 kelpfish_lpm8,bench_idle_end_ns,205765
 kelpfish_lpm8,bench_idle_start_ns,161765
-kelpfish_lpm8,bench_lookup_mpps,52.92
+kelpfish_lpm8,bench_lookup_mpps,53.08
 kelpfish_lpm8,bench_quarter_end_ns,204321
 kelpfish_lpm8,bench_quarter_start_ns,156321
 kelpfish_lpm8,bench_workload_end_ns,204721
 kelpfish_lpm8,bench_workload_start_ns,156721
-kelpfish_lpm8,cell_area_um2,492120
+kelpfish_lpm8,cell_area_um2,497198
 kelpfish_lpm8,core_area_um2,6.77749e+06
 kelpfish_lpm8,die_area_um2,6.99039e+06
-kelpfish_lpm8,excepted_endpoints,2592
+kelpfish_lpm8,excepted_endpoints,2648
 kelpfish_lpm8,exceptions,17
-kelpfish_lpm8,hold_slack_ns,0.059279
+kelpfish_lpm8,hold_slack_ns,0.058418
 kelpfish_lpm8,max_delays_ns,8
 kelpfish_lpm8,period_ns,8
-kelpfish_lpm8,power_mw,39.5082
-kelpfish_lpm8,setup_slack_ns,0.8111
-kelpfish_lpm8,synth_cells,13434
-kelpfish_lpm8,timed_endpoints,37919
-kelpfish_lpm8,wire_length_um,1.99195e+06
-lpm_slice,bench_cycles,25975
+kelpfish_lpm8,power_mw,39.6033
+kelpfish_lpm8,setup_slack_ns,0.960103
+kelpfish_lpm8,synth_cells,13501
+kelpfish_lpm8,timed_endpoints,38086
+kelpfish_lpm8,wire_length_um,2.08702e+06
+lpm_slice,bench_cycles,25985
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
-lpm_slice,bench_lookup_mpps,91.29
+lpm_slice,bench_lookup_mpps,91.25
 lpm_slice,bench_quarter_end_ns,204321
 lpm_slice,bench_quarter_start_ns,156321
 lpm_slice,bench_workload_end_ns,204921
@@ -56,7 +56,7 @@ lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,8
 lpm_slice,hold_slack_ns,0.100489
 lpm_slice,period_ns,8
-lpm_slice,power_mw,12.6999
+lpm_slice,power_mw,12.6925
 lpm_slice,setup_slack_ns,0.432528
 lpm_slice,synth_cells,15574
 lpm_slice,timed_endpoints,31063
@@ -64,7 +64,7 @@ lpm_slice,wire_length_um,1.56874e+06
 lpm_slice8,bench_cycles,25960
 lpm_slice8,bench_idle_end_ns,205765
 lpm_slice8,bench_idle_start_ns,161765
-lpm_slice8,bench_lookup_mpps,52.92
+lpm_slice8,bench_lookup_mpps,53.08
 lpm_slice8,bench_quarter_end_ns,204321
 lpm_slice8,bench_quarter_start_ns,156321
 lpm_slice8,bench_workload_end_ns,204721
@@ -76,7 +76,7 @@ lpm_slice8,excepted_endpoints,0
 lpm_slice8,exceptions,8
 lpm_slice8,hold_slack_ns,0.1
 lpm_slice8,period_ns,8
-lpm_slice8,power_mw,6.42675
+lpm_slice8,power_mw,6.42706
 lpm_slice8,setup_slack_ns,0.319964
 lpm_slice8,synth_cells,9429
 lpm_slice8,timed_endpoints,22036
