@@ -14,6 +14,11 @@
 // change at one edge, and the side stops reading at that edge. The pointer
 // stays 0 until the reset level is released again, since each reset lasts at
 // least 200 ns and the other side is cleared within three of its own cycles.
+//
+// The status snapshot crosses by a request and acknowledge handshake. The
+// first snapshot that the ring side loads after either reset is taken after
+// the reset, once the core side has stopped taking FIFO words, so that its
+// count of received commits includes every commit that the core took.
 module ring_cdc #(
   parameter int STATUS_WIDTH = 121
 ) (
@@ -133,11 +138,17 @@ module ring_cdc #(
   end
 
   // status snapshot, core side
-  // The snapshot loads once a handshake, so its clock runs only then and
-  // during reset.
+  // The snapshot clock runs only for a handshake and while the level shows the
+  // ring side in reset, which the core reset also shows. Meanwhile the request
+  // is held at 0, as the ring side's acknowledge is, so the first snapshot
+  // after either reset is taken once the level shows the ring side up again:
+  // after a ring reset long after the update unit took its last word, after a
+  // core reset within three cycles of its release. The held snapshot is not cleared
+  // by the core reset and changes only when the request toggles, when the ring
+  // side has acknowledged the previous one and is not loading it.
   lpm_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (!rst_n || request == acknowledge_core),
+    .enable      (!ring_up || request == acknowledge_core),
     .test_enable (test_enable),
     .gated_clk   (snapshot_clk)
   );
@@ -145,9 +156,15 @@ module ring_cdc #(
   always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-      holding <= '0;
+    end else if (!ring_up) begin
+      request <= 1'b0;
     end else if (request == acknowledge_core) begin
       request <= !request;
+    end
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    if (ring_up && request == acknowledge_core) begin
       holding <= status;
     end
   end
@@ -160,12 +177,11 @@ module ring_cdc #(
   );
 
   // status snapshot, ring side
-  // A reset of either side clears its half of the handshake, and the other side
-  // sees at most one extra change of a single bit. A core reset clears the
-  // request and the held snapshot together, and the ring side loads the
-  // snapshot no earlier than a ring cycle after the request changed, when it
-  // has long settled at its reset value. A ring reset clears the acknowledge,
-  // and the core side then only takes one more snapshot.
+  // A ring reset clears the acknowledge. A core reset clears the request, and
+  // the ring side may then load the held snapshot once more, which is the last
+  // one taken before the reset. The ring side unloads the commit count when
+  // its synchronized level shows the core in reset, and the core takes its
+  // first snapshot after the reset when it is released.
   lpm_sync u_request_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
