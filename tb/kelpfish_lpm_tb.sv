@@ -232,6 +232,7 @@ module kelpfish_lpm_tb;
       "keys":        test_keys();
       "resets":      test_resets();
       "reset_skew":  test_reset_skew();
+      "commit_reset": test_commit_reset();
       "ring":        test_ring();
       "gating":      test_gating();
       "bist":        test_bist();
@@ -478,6 +479,20 @@ module kelpfish_lpm_tb;
                      data, commit_count));
     if (data[17] != current_version[0])
       fail($sformatf("current version %0d after ring reset, expected %0d", data[17], current_version));
+  endtask
+
+  // the loaded count is compared with a COMMIT_STATUS read 1.5 us after it
+  // loads, because a count loaded from a snapshot older than the reset agrees
+  // with the COMMIT_STATUS copied from that same snapshot
+  task automatic do_recover_count(input string what, output logic [31:0] received);
+    logic [31:0] data;
+    do_clear_resets(0);
+    do_wait_register(REG_RING_STATUS, 32'hD, 32'h4, 100, {"commit count loaded after ", what}, data);
+    wait_us(1.5);
+    ring.read_reg(REG_COMMIT_STATUS, received);
+    if (data[15:8] != received[7:0])
+      fail($sformatf("%s: commit count loaded %0d, commits received %0d (RING_STATUS 0x%08h, COMMIT_STATUS 0x%08h)",
+                     what, data[15:8], received[7:0], data, received));
   endtask
 
   task automatic bring_up();
@@ -1055,6 +1070,7 @@ module kelpfish_lpm_tb;
   localparam int SW_DRAIN        = 13;
   localparam int SW_SLICES       = 14;
   localparam int SW_PROBE        = 15;
+  localparam int SW_RECOVER_COUNT = 16;
 
   int          sw_kind = 0;
   bit          sw_busy = 0;
@@ -1092,6 +1108,7 @@ module kelpfish_lpm_tb;
         SW_DRAIN:        do_stop_and_drain();
         SW_SLICES:       do_set_slices(sw_d[3:0]);
         SW_PROBE:        do_publish_probe(sw_d);
+        SW_RECOVER_COUNT: do_recover_count(sw_text, sw_reply);
         default:         fail($sformatf("unknown software request %0d", sw_kind));
       endcase
       sw_busy = 0;
@@ -1125,6 +1142,12 @@ module kelpfish_lpm_tb;
 
   task automatic recover_ring();
     software(SW_RECOVER_RING);
+  endtask
+
+  task automatic recover_count(input string what, output logic [31:0] received);
+    sw_text = what;
+    software(SW_RECOVER_COUNT);
+    received = sw_reply;
   endtask
 
   task automatic write_words(input int version, input int first, input int count, input bit poison);
@@ -1864,6 +1887,118 @@ module kelpfish_lpm_tb;
     write_selection(0);
     write_root_base(version);
     publish(version, 32'd0);
+  endtask
+
+  // An update whose COMMIT is answered done is followed, after the given time,
+  // by a reset of one domain alone. The core may take the COMMIT in the first
+  // core cycles of a ring reset, and the count that the ring side loads must
+  // then include it.
+  localparam int COMMIT_RESET_OFFSETS = 33;
+  localparam int COMMIT_RESET_PHASES = 6;
+  localparam int COMMIT_RESET_WORDS = 4;
+
+  // Which snapshot the core holds at a ring reset depends on where the COMMIT
+  // falls in the round trip of the snapshot handshake, which restarts at every
+  // ring reset. The COMMIT is therefore started in a ring cycle of the given
+  // phase, counted from the last release of ring_rst_n modulo 6.
+  task automatic commit_then_reset(input bit core, input real offset, input int phase, output bit received);
+    int version;
+    int first;
+    int retries;
+    logic [31:0] flags;
+    logic [31:0] status;
+    string what;
+    version = 1 - current_version;
+    first = refresh_next[version];
+    flags = meta[2 + version];
+    write_words(version, first, COMMIT_RESET_WORDS, 0);
+    write_root_base(version);
+    traffic.table_flags[version] = flags[1:0];
+    versions_current = 2'b11;
+    versions_loaded[version] = 1'b1;
+    push_state();
+    while ((ring.cycle - ring.release_cycle) % COMMIT_RESET_PHASES != phase)
+      ring.idle(1);
+    ring.commit_write(flags, retries);
+
+    what = $sformatf("%s reset %0.1f ns after a commit answered done in phase %0d", core ? "core" : "ring", offset,
+                     phase);
+    #(offset);
+    if (core)
+      core_reset(200.0);
+    else
+      ring_reset(200.0);
+    recover_count(what, status);
+    received = status[7:0] == 8'(commit_count + 1);
+
+    // SRAM contents are kept over a core reset, so both versions are
+    // published again from their root bases
+    if (core) begin
+      write_root_base(1);
+      publish(1, 32'd0);
+      write_root_base(0);
+      publish(0, 32'd0);
+      return;
+    end
+
+    // the model follows the commits received, so that a count loaded wrong
+    // fails once and the sweep goes on in step with the core
+    if (received) begin
+      commit_count++;
+      commit_flags = flags;
+      wait_drained(commit_count, version, flags[1:0]);
+      current_version = version;
+      versions_current = 2'b01 << version;
+      versions_notable[version] = 1'b0;
+      push_state();
+    end else if (status[7:0] == 8'(commit_count)) begin
+      versions_current = 2'b01 << current_version;
+      push_state();
+      write_words(version, first, COMMIT_RESET_WORDS, 0);
+      write_root_base(version);
+      publish(version, 32'd0);
+    end else begin
+      fail($sformatf("%s: %0d commits received, %0d were sent", what, status[7:0], commit_count + 1));
+    end
+    refresh_next[version] = (first + COMMIT_RESET_WORDS) % version_words[version];
+  endtask
+
+  // Offsets are a quarter ring cycle apart and start 2 ns after the answer is
+  // seen, so that no reset falls on the ring monitor's sample, which would race
+  // the clear of ring_out_valid.
+  function automatic real commit_reset_offset(input int step);
+    return 2.0 + real'(step) * ring_period / 4.0;
+  endfunction
+
+  task automatic test_commit_reset();
+    real offset;
+    real first_received;
+    int lost;
+    bit received;
+    bring_up();
+    offer(traffic.OFFER_BERNOULLI, LINE_RATE, 1, 60000);
+    load_tables();
+
+    lost = 0;
+    first_received = -1.0;
+    for (int step = 0; step < COMMIT_RESET_OFFSETS; step++) begin
+      offset = commit_reset_offset(step);
+      for (int phase = 0; phase < COMMIT_RESET_PHASES; phase++) begin
+        commit_then_reset(0, offset, phase, received);
+        if (!received)
+          lost++;
+        else if (first_received < 0.0)
+          first_received = offset;
+      end
+    end
+    $display("commit_reset: ring reset alone at %0d offsets in %0d phases, commit lost %0d times, first received at %0.1f ns",
+             COMMIT_RESET_OFFSETS, COMMIT_RESET_PHASES, lost, first_received);
+
+    for (int step = 0; step < COMMIT_RESET_OFFSETS; step++)
+      commit_then_reset(1, commit_reset_offset(step), step % COMMIT_RESET_PHASES, received);
+    $display("commit_reset: core reset alone at %0d offsets", COMMIT_RESET_OFFSETS);
+    stop_and_drain();
+    final_checks();
   endtask
 
   task automatic test_ring();
