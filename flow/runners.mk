@@ -14,36 +14,48 @@ SIGNOFF_BUILD ?= $(BUILD)/signoff
 .PHONY: check-bench check-assert check-assert-bad check-runners-bad check-reset-tests-bad
 
 # every run of the design description on the RTL, then the reset_skew run,
-# which needs the reset tree model among its sources
+# which needs the reset tree model among its sources, and the commit_reset run,
+# which the description leaves out because sign-off takes twelve runs at most
 RESET_SKEW_MODEL = tests/reset_skew/lpm_reset_skew.sv
 check-bench:
 	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bench.rtl
 	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) --sim "$(SIM_FOUR_STATE) $(RESET_SKEW_MODEL)" \
 	  --work $(CHECK_BUILD)/bench.rtl --runs +test=reset_skew
+	SIM=$(SIM) $(PYTHON) scripts/bench_runs.py --design $(TOP_DESIGN) --sim $(SIM_FOUR_STATE) --work $(CHECK_BUILD)/bench.rtl \
+	  --runs +test=commit_reset
 
-# The reset tests must fail on the RTL of release 2.3, which sets the core-reset
-# bit only at a ring clock edge and clears the core side of the crossing
-# asynchronously at a ring reset. The present bench and tests run on that RTL.
-RESET_BAD_COMMIT = 37242e62aadcb2166acc91faa4ffc2c43c63d035
+# The reset tests must fail on the RTL of two releases. resets and reset_skew
+# fail on release 2.3's, which sets the core-reset bit only at a ring clock edge
+# and clears the core side of the crossing asynchronously at a ring reset.
+# commit_reset fails on release 2.4's, where after a ring reset the ring side
+# can load the commit count from a snapshot taken before the core took the last
+# COMMIT. The present bench and tests run on the RTL of each release. The
+# pattern for commit_reset matches the comma of its message with a dot, because
+# a comma would end the argument of call.
+RESET_BAD_RELEASES = 2.3 2.4
+RESET_BAD_COMMIT_2.3 = 37242e62aadcb2166acc91faa4ffc2c43c63d035
+RESET_BAD_COMMIT_2.4 = 4c024c56a37b2a3d37c7902177b98a56a537c1e4
 RESET_BAD_BUILD = $(abspath $(CHECK_BUILD))/reset-tests-bad
-reset_bad_run = cd $(RESET_BAD_BUILD)/tree && SIM=$(SIM) $(PYTHON) $(CURDIR)/scripts/bench_runs.py --design $(TOP_DESIGN) \
-  --sim "$(abspath $(SIM_FOUR_STATE)) $(2)" --work $(RESET_BAD_BUILD)/$(1) --runs +test=$(1) > $(RESET_BAD_BUILD)/$(1).out 2>&1
-# $(call expect_reset_bad,run,model,message)
-expect_reset_bad = if $(call reset_bad_run,$(1),$(2)); then \
-    echo "check-reset-tests-bad: $(1) passed on release 2.3's RTL"; status=1; \
-  elif grep -q '$(3)' $(RESET_BAD_BUILD)/$(1)/run.test=$(1).log; then \
-    echo "check-reset-tests-bad: $(1) failed as it should: $$(grep -m1 '$(3)' $(RESET_BAD_BUILD)/$(1)/run.test=$(1).log | cut -c1-200)"; \
+reset_bad_run = cd $(RESET_BAD_BUILD)/$(1) && SIM=$(SIM) $(PYTHON) $(CURDIR)/scripts/bench_runs.py --design $(TOP_DESIGN) \
+  --sim "$(abspath $(SIM_FOUR_STATE)) $(3)" --work $(RESET_BAD_BUILD)/$(2) --runs +test=$(2) > $(RESET_BAD_BUILD)/$(2).out 2>&1
+# $(call expect_reset_bad,release,run,model,message)
+expect_reset_bad = if $(call reset_bad_run,$(1),$(2),$(3)); then \
+    echo "check-reset-tests-bad: $(2) passed on release $(1)'s RTL"; status=1; \
+  elif grep -q '$(4)' $(RESET_BAD_BUILD)/$(2)/run.test=$(2).log; then \
+    echo "check-reset-tests-bad: $(2) failed on release $(1)'s RTL as it should: $$(grep -m1 '$(4)' $(RESET_BAD_BUILD)/$(2)/run.test=$(2).log | cut -c1-200)"; \
   else \
-    echo "check-reset-tests-bad: $(1) failed, but not with '$(3)', see $(RESET_BAD_BUILD)/$(1)"; status=1; \
+    echo "check-reset-tests-bad: $(2) failed on release $(1)'s RTL, but not with '$(4)', see $(RESET_BAD_BUILD)/$(2)"; status=1; \
   fi;
 
 check-reset-tests-bad:
-	@rm -rf $(RESET_BAD_BUILD) && mkdir -p $(RESET_BAD_BUILD)/tree
-	@git archive $(RESET_BAD_COMMIT) rtl | tar -x -C $(RESET_BAD_BUILD)/tree
-	@for path in tb tests design.json designs; do ln -s $(CURDIR)/$$path $(RESET_BAD_BUILD)/tree/$$path; done
+	@rm -rf $(RESET_BAD_BUILD)
+	@$(foreach release,$(RESET_BAD_RELEASES),mkdir -p $(RESET_BAD_BUILD)/$(release) && \
+	  git archive $(RESET_BAD_COMMIT_$(release)) rtl | tar -x -C $(RESET_BAD_BUILD)/$(release) && \
+	  for path in tb tests design.json designs; do ln -s $(CURDIR)/$$path $(RESET_BAD_BUILD)/$(release)/$$path; done && ) true
 	@status=0; \
-	$(call expect_reset_bad,resets,,pulsed with clk stopped) \
-	$(call expect_reset_bad,reset_skew,$(CURDIR)/$(RESET_SKEW_MODEL),the update unit took) \
+	$(call expect_reset_bad,2.3,resets,,pulsed with clk stopped) \
+	$(call expect_reset_bad,2.3,reset_skew,$(CURDIR)/$(RESET_SKEW_MODEL),the update unit took) \
+	$(call expect_reset_bad,2.4,commit_reset,,commit count loaded [0-9]*. commits received [0-9]) \
 	exit $$status
 
 # the port switch bench: a legal sequence, then each quiet edge taken away
