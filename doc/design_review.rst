@@ -25,7 +25,8 @@ the rest) stand in release 2.2's commit, 0c19666. Y1 to Y6 came from a review of
 by a reader with the requirements, the plan and the released implementation's
 run records, settings and constraints, and Y7 to Y13 from the work on that
 release. Z1 and Z2 are faults of the reset design that simulation found in
-release 2.3, and Z3 to Z6 came from the work on their mend. High severity means wrong results, lost data or a missed target in
+release 2.3, and Z3 to Z6 came from the work on their mend. Z7 is a fault of that mend
+that simulation found in release 2.4. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
 wrong. Low means that the design is right but a check, a view or the layout
 could let a fault pass or costs more than it needs.
@@ -529,6 +530,11 @@ could let a fault pass or costs more than it needs.
      - Each side now empties its half of the FIFO at the other domain's reset in step with its own clock, so in mission mode a reset relies on the other clock running while it is low. With ``ring_clk`` stopped through a core reset, the ring side would keep its pointer and the core would take old words once released.
      - The interface gives each reset's minimum length in cycles of both clocks, and the integration notes (Resets) require both clocks to run while either reset is low in mission mode.
      - Not covered by a run
+   * - Z7
+     - high
+     - A ring reset alone left the core side's snapshot request and held snapshot as they were. With a request pending at the reset, the ring side, once released, loaded a snapshot held from before a ``COMMIT`` that ``update`` took in the first core cycles of the reset, and the commit count loaded one short. Recovery rule 3 then read the commit as lost, and the repeated update was written into the current version and its commit flipped the version back to the retired table.
+     - While the synchronized level shows the ring side in reset, the core side holds the request at 0, so the first snapshot after a ring reset is taken once the ring side is up again (plan, Resets). The held snapshot is no longer cleared by the core reset and changes only when the request toggles, so neither reset changes it while the ring side loads it.
+     - Bench run ``commit_reset``; ``make check-reset-tests-bad``
 
 The remaining bench runs (``workload``, ``quarter`` and ``idle``) give the
 activity for the power and IR targets and cover no single finding.

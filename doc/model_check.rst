@@ -300,8 +300,8 @@ Each counterexample is covered by a directed test of the top-level testbench.
      - After a core reset alone and after a ring reset alone, read ``RING_STATUS`` once bit 2 is set, then commit
      - ``RING_STATUS`` [15:8] equals ``COMMIT_STATUS`` [7:0] before the commit, and the drained number reaches that count plus one
    * - Snapshot across a ring reset
-     - Assert ``ring_rst_n`` within a few core cycles after the core takes a COMMIT, while a snapshot is in flight
-     - After the reload ``RING_STATUS`` [15:8] includes that commit
+     - Assert ``ring_rst_n`` alone at offsets from 0 to 8 ring cycles after a COMMIT is answered done, with the COMMIT started at six points of the snapshot handshake's round trip (bench run ``commit_reset``)
+     - After the reload ``RING_STATUS`` [15:8] equals ``COMMIT_STATUS`` [7:0], so it includes the commit whenever the core took it
    * - BIST window
      - Write the first words of a full table, start BIST on an empty slice out of service, write the rest after BIST ends and commit with full reload
      - The slice stays stale and takes no keys. A second full reload written after BIST returns it, and its lookups are correct

@@ -259,7 +259,8 @@ other inputs, ``version_busy`` and the slice masks of ``csr``, are read while a
 commit or drain keeps it open or are used without a register. Table writes and commits are rare
 outside table loads, so ``update`` is gated at idle and at quarter load. The
 status snapshot register of the crossing is clocked only in the cycle in which
-it loads, once a handshake with the ring side (about every 15 core cycles).
+it loads, once a handshake with the ring side (about every 15 core cycles), and
+while the ring side is in reset.
 
 The header and collector gates see every event a cycle before it is captured
 (``hdr_valid`` opens the header gate directly, and a result is seen in the
@@ -341,9 +342,15 @@ most one edge apart, and one more edge covers a first stage that settles late.
 The level therefore leaves its two stages no later than the pointer leaves its
 four, and the pointer's jump to 0 never reaches the reading logic. A reset lasts
 at least 200 ns, so the other side has emptied its half, within three of its
-cycles, long before the level is released. The snapshot handshake is a single
-bit each way, and a reset of one side makes the other see at most one extra
-change. In the test modes one clock runs both sides, and either reset clears
+cycles, long before the level is released. The status snapshot crosses by a
+request bit and an acknowledge bit. A ring reset clears the acknowledge, and
+while the level shows the ring side in reset the core side holds the request at
+0 in step with ``clk``. The first snapshot after a ring reset is therefore taken
+once the level shows the ring side up again, long after ``update`` took its last
+word, and its count of received commits includes every commit the core took. A
+core reset clears the request but not the held snapshot, which changes only
+when the request toggles, so the ring side never loads a snapshot while the
+other reset changes it. In the test modes one clock runs both sides, and either reset clears
 both, so that a reset pulsed with the clock stopped leaves them alike.
 
 A core reset alone clears the core domain and the crossing, keeps the SRAM

@@ -84,13 +84,13 @@ reason = "Gray pointers of the crossing FIFO through four flip-flops of the rece
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_cdc.entry", "u_ring_cdc.holding"]
-reason = "FIFO words are read only behind the synchronized write pointer, and the snapshot is held from the request until the synchronized acknowledge"
+reason = "FIFO words are read only behind the synchronized write pointer. The snapshot changes only when the request toggles, after the synchronized acknowledge, and is held until the next acknowledge; no reset clears it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop synchronizers in each domain that they clear. Each side of the crossing FIFO is cleared only by its own domain's reset, and sees the other reset pin through a two-flop synchronizer, so an assertion reaches the other domain's logic only as a synchronized level. The side then empties itself in step with its clock and stops reading, and the other side's pointer, cleared by that reset, arrives two stages behind the level"
+reason = "both resets assert asynchronously and are released through two-flop synchronizers in each domain that they clear. Each side of the crossing FIFO is cleared only by its own domain's reset, and sees the other reset pin through a two-flop synchronizer, so an assertion reaches the other domain's logic only as a synchronized level. The side then empties itself in step with its clock and stops reading, and the other side's pointer, cleared by that reset, arrives two stages behind the level. While the level shows the ring side in reset the core side holds the snapshot request at 0, so the ring side loads no snapshot taken before its reset"
 
 [[crossing]]
 scheme = "other"
