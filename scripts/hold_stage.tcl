@@ -175,6 +175,26 @@ proc repair_clock_slew {pins} {
         odb::dbNet_destroy $chain_output
         $load connect $chain_input
         puts "hold: delay chain buffer $chain_name ahead of [$driver_inst getName] taken out"
+      } else {
+        # With no chain ahead, the repeaters behind the new buffer (buffers
+        # that drive one load each) grow to the largest size, which takes back
+        # part of the new stage's delay on a long trunk.
+        set net [get_nets -of_objects [lindex $loads 0]]
+        while {1} {
+          set next [get_pins -quiet -of_objects $net -filter "direction == input"]
+          if {[llength $next] != 1} break
+          set cell [get_cells -of_objects $next]
+          set master [get_property $cell ref_name]
+          if {[lsearch -exact $::clock_buffer_sizes $master] < 0} break
+          set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} break
+          if {$master ne [lindex $::clock_buffer_sizes end]} {
+            replace_cell $cell [lindex $::clock_buffer_sizes end]
+            lappend grown [get_full_name $cell]
+            puts [format "hold: repeater %s behind the new buffer grown from %s to %s" [get_full_name $cell] $master \
+              [lindex $::clock_buffer_sizes end]]
+          }
+        }
       }
     }
   }
