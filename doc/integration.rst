@@ -10,7 +10,7 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit 4c024c5, which is release 2.4. The notes describe the
+clean build of commit 43a795e, which is release 2.5. The notes describe the
 24-port block, and the section 8-port variant gives what differs in
 ``kelpfish_lpm8``. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
@@ -19,7 +19,7 @@ folder and names that build in its caption.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of 4c024c5
+.. list-table:: Outline of the final layout, build of 43a795e
    :header-rows: 1
 
    * - Item
@@ -45,7 +45,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 4c024c5
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 43a795e
    :header-rows: 1
 
    * - Side
@@ -181,7 +181,7 @@ Port budgets
 The constraints drive every input with a ``sg13g2_buf_4`` and load every output
 with 20 fF. A millimetre of wire without a row runs up the centre channel from each clock
 pin to its root buffer at the spine. On that drive the slew at the root
-buffers' inputs is 0.23 to 0.27 ns at slow, over the block's own clock-path
+buffers' inputs is 0.24 to 0.27 ns at slow, over the block's own clock-path
 limit of 0.2 ns, so a stronger clock driver at the chip level keeps the
 block's tree within it. A port delay counts from the clock edge as it arrives at the block's
 registers, not at the clock pin. In the sign-off of the top the constraints take
@@ -207,10 +207,10 @@ Kelpfish-LPM interface, Key kinds and extraction). The layout gives every input
 port at least 0.13 ns of hold at the fast corner in every mode, measured on the
 sign-off extraction of the top. The project's flat timing check, whose reference
 register may lie in a slice, holds every input to at least 0.075 ns and finds
-0.108 ns (``func``) and 0.109 ns (``shift``, ``capture``) at ``hdr_port[4]``
-(run record Release 2.4).
+0.089 ns (``func``, at ``hdr_data[373]``) and 0.088 ns (``shift``, ``capture``,
+at ``ring_in_data[14]``) (run record Release 2.5).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 4c024c5
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 43a795e
    :header-rows: 1
 
    * - Port
@@ -222,61 +222,61 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.611 (slow)
-     - 0.179 (fast)
+     - 2.974 (slow)
+     - 0.139 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.695 (slow)
-     - 0.151 (fast)
+     - 2.943 (slow)
+     - 0.170 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.711 (slow)
-     - 0.156 (fast)
+     - 2.740 (slow)
+     - 0.158 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.707 (slow)
-     - 0.196 (fast)
+     - 1.617 (slow)
+     - 0.213 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.010 (slow)
-     - 0.204 (fast)
+     - 2.118 (slow)
+     - 0.155 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.195 (slow)
-     - 0.249 (fast)
+     - 20.248 (slow)
+     - 0.198 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.491 (slow)
-     - 0.269 (fast)
+     - 20.389 (slow)
+     - 0.258 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.356 (slow)
-     - 0.299 (fast)
+     - 20.461 (slow)
+     - 0.231 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 7.063 (slow)
+     - 6.650 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.554 (slow)
+     - 6.451 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -288,8 +288,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.936 (slow)
-     - 0.165 (fast)
+     - 1.937 (slow)
+     - 0.141 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -300,44 +300,44 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.181 (slow)
-     - 0.437 (fast)
+     - 2.652 (slow)
+     - 0.291 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.598 (slow)
-     - 0.243 (fast)
+     - 2.405 (slow)
+     - 0.214 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.606 (slow)
-     - 0.263 (fast)
+     - 2.470 (slow)
+     - 0.280 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.721 (slow)
-     - 0.308 (fast)
+     - 2.983 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.756 (slow)
-     - 0.344 (fast)
+     - 20.041 (slow)
+     - 0.251 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.485 (slow)
-     - 0.339 (fast)
+     - 20.446 (slow)
+     - 0.356 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.116 (slow)
-     - 0.426 (fast)
+     - 20.425 (slow)
+     - 0.365 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -346,7 +346,7 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 4c024c5
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 43a795e
    :header-rows: 1
 
    * - Port
@@ -358,32 +358,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.602 (slow)
-     - 0.182 (fast)
+     - 34.969 (slow)
+     - 0.140 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.685 (slow)
-     - 0.154 (fast)
+     - 34.938 (slow)
+     - 0.171 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.702 (slow)
+     - 34.735 (slow)
      - 0.159 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.697 (slow)
-     - 0.199 (fast)
+     - 33.612 (slow)
+     - 0.214 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.000 (slow)
-     - 0.207 (fast)
+     - 34.114 (slow)
+     - 0.156 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -394,20 +394,20 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.114 (slow)
-     - 0.156 (fast)
+     - 20.134 (slow)
+     - 0.137 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.410 (slow)
-     - 0.176 (fast)
+     - 20.275 (slow)
+     - 0.197 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.275 (slow)
-     - 0.206 (fast)
+     - 20.347 (slow)
+     - 0.171 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -430,8 +430,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.126 (slow)
-     - 0.168 (fast)
+     - 27.132 (slow)
+     - 0.141 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -442,53 +442,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.191 (slow)
-     - 0.434 (fast)
+     - 34.657 (slow)
+     - 0.291 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.608 (slow)
-     - 0.240 (fast)
+     - 34.410 (slow)
+     - 0.214 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.616 (slow)
-     - 0.260 (fast)
+     - 34.475 (slow)
+     - 0.280 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.730 (slow)
-     - 0.305 (fast)
+     - 34.988 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.671 (slow)
-     - 0.368 (fast)
+     - 20.003 (slow)
+     - 0.250 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.399 (slow)
-     - 0.363 (fast)
+     - 20.407 (slow)
+     - 0.355 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.031 (slow)
-     - 0.450 (fast)
+     - 20.386 (slow)
+     - 0.363 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.829 (slow)
-     - 0.453 (fast)
+     - 26.997 (slow)
+     - 0.343 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 4c024c5
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 43a795e
    :header-rows: 1
 
    * - Port
@@ -500,32 +500,32 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.601 (slow)
-     - 0.182 (fast)
+     - 34.970 (slow)
+     - 0.139 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.685 (slow)
-     - 0.154 (fast)
+     - 34.938 (slow)
+     - 0.170 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.701 (slow)
-     - 0.159 (fast)
+     - 34.735 (slow)
+     - 0.158 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.697 (slow)
-     - 0.199 (fast)
+     - 33.612 (slow)
+     - 0.213 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.000 (slow)
-     - 0.207 (fast)
+     - 34.114 (slow)
+     - 0.155 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -536,31 +536,31 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.114 (slow)
-     - 0.156 (fast)
+     - 20.135 (slow)
+     - 0.136 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.410 (slow)
-     - 0.176 (fast)
+     - 20.275 (slow)
+     - 0.196 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.275 (slow)
-     - 0.206 (fast)
+     - 20.347 (slow)
+     - 0.170 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.004 (slow)
+     - 3.684 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.391 (slow)
+     - 2.148 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -572,8 +572,8 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.126 (slow)
-     - 0.168 (fast)
+     - 27.132 (slow)
+     - 0.140 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -584,53 +584,53 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.191 (slow)
-     - 0.434 (fast)
+     - 34.657 (slow)
+     - 0.292 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.608 (slow)
-     - 0.240 (fast)
+     - 34.410 (slow)
+     - 0.215 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.616 (slow)
-     - 0.260 (fast)
+     - 34.475 (slow)
+     - 0.281 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.731 (slow)
-     - 0.305 (fast)
+     - 34.987 (slow)
+     - 0.241 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.671 (slow)
-     - 0.368 (fast)
+     - 20.002 (slow)
+     - 0.251 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.400 (slow)
-     - 0.364 (fast)
+     - 20.407 (slow)
+     - 0.356 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.031 (slow)
-     - 0.451 (fast)
+     - 20.386 (slow)
+     - 0.364 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.830 (slow)
-     - 0.454 (fast)
+     - 26.997 (slow)
+     - 0.344 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 4c024c5
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 43a795e
    :header-rows: 1
 
    * - Mode
@@ -641,43 +641,43 @@ register may lie in a slice, holds every input to at least 0.075 ns and finds
    * - func
      - slow
      - clk
-     - ``u_collect.u_output.skid_data[9]$_DFFE_PP_/CLK``
-     - 3.185
+     - ``u_hdr_in.u_skid.out_data[70]$_DFFE_PP_/CLK``
+     - 3.303
    * - func
      - slow
      - ring_clk
-     - ``u_ring_cdc.entry[88]$_DFFE_PP_/CLK``
-     - 1.610
+     - ``u_ring_node.status[65]$_DFFE_PP0P_/CLK``
+     - 1.817
    * - func
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[1].u_buffer.entry[106]$_DFFE_PP_/CLK``
-     - 1.301
+     - ``u_update.upd_data[33]$_DFFE_PP_/CLK``
+     - 1.336
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[100]$_DFFE_PP_/CLK``
-     - 0.648
+     - ``u_ring_cdc.entry[203]$_DFFE_PP_/CLK``
+     - 0.717
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.bist_done_mid[3]$_DFF_PP0_/CLK``
-     - 3.194
+     - ``u_spine_pipe.slice_upd_data[89]$_DFFE_PP_/CLK``
+     - 3.307
    * - shift
      - fast
      - clk
-     - ``u_update.upd_ptr[7]$_DFFE_PP_/CLK``
-     - 1.304
+     - ``u_update.upd_data[54]$_DFFE_PP_/CLK``
+     - 1.337
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.perr_ptr_mid[34]$_DFFE_PP_/CLK``
-     - 3.194
+     - ``u_key_extract.stage1_target[7]$_DFFE_PP_/CLK``
+     - 3.307
    * - capture
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[0].u_buffer.entry[130]$_DFFE_PP_/CLK``
-     - 1.304
+     - ``u_ring_cdc.entry[208]$_DFFE_PP_/CLK``
+     - 1.336
 
 Clocks
 ------
@@ -694,7 +694,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 4c024c5
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 43a795e
    :header-rows: 1
 
    * - Mode
@@ -705,40 +705,40 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.812 to 3.732
-     - 2.788 to 3.182
-     - 0.651
-     - 21861
+     - 2.889 to 3.771
+     - 2.866 to 3.238
+     - 0.603
+     - 21859
    * - func
      - fast
-     - 1.106 to 1.519
-     - 1.095 to 1.253
-     - 0.308
-     - 21861
+     - 1.128 to 1.545
+     - 1.118 to 1.268
+     - 0.309
+     - 21859
    * - shift
      - slow
-     - 2.812 to 3.732
-     - 2.788 to 3.182
-     - 0.651
-     - 22418
+     - 2.889 to 3.771
+     - 2.866 to 3.238
+     - 0.603
+     - 22416
    * - shift
      - fast
-     - 1.106 to 1.519
-     - 1.095 to 1.253
-     - 0.308
-     - 22418
+     - 1.128 to 1.545
+     - 1.118 to 1.268
+     - 0.309
+     - 22416
    * - capture
      - slow
-     - 2.812 to 3.732
-     - 2.788 to 3.182
-     - 0.651
-     - 22418
+     - 2.889 to 3.771
+     - 2.866 to 3.238
+     - 0.603
+     - 22416
    * - capture
      - fast
-     - 1.106 to 1.519
-     - 1.095 to 1.253
-     - 0.308
-     - 22418
+     - 1.128 to 1.545
+     - 1.118 to 1.268
+     - 0.309
+     - 22416
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
 and the check counts its 557 flip-flops as sinks of ``clk``. The table above
@@ -747,7 +747,7 @@ The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 4c024c5
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 43a795e
    :header-rows: 1
 
    * - Mode
@@ -759,32 +759,32 @@ register of the port budget section.
      - slow
      - ``ring_clk``
      - 557
-     - 1.472 to 1.841
+     - 1.662 to 1.982
    * - func
      - fast
      - ``ring_clk``
      - 557
-     - 0.587 to 0.714
+     - 0.663 to 0.774
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 3.054 to 3.589
+     - 3.112 to 3.586
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.236 to 1.432
+     - 1.252 to 1.425
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 3.054 to 3.589
+     - 3.112 to 3.586
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.236 to 1.432
+     - 1.252 to 1.425
 
 Supply
 ------
@@ -797,7 +797,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of 4c024c5
+.. list-table:: Supply taps, build of 43a795e
    :header-rows: 1
 
    * - Rail
@@ -839,14 +839,14 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 4c024c5
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 43a795e
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 15.20
+     - 14.93
      -
    * - ``g_slice[0].u_slice``
      - 20.78
@@ -861,21 +861,21 @@ with the standard cells and the SRAMs of every slice copy.
      - 0.32
      - 0.01
    * - Block
-     - 50.41
+     - 50.14
      - 11.34
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 4c024c5
+.. list-table:: Supply current of each rail at 1.20 V, build of 43a795e
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 50.41
-     - 42.0
+     - 50.14
+     - 41.8
    * - 1.25 times full load
-     - 63.01
-     - 52.5
+     - 62.67
+     - 52.2
 
 The static drop is measured from the taps at the typical corner with the
 activity of the ``workload`` run. The top's analysis joins the supply pins of
@@ -885,7 +885,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 4c024c5
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 43a795e
    :header-rows: 1
 
    * - Rail
@@ -895,27 +895,27 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - Flat, worst copy, 1.25 times
    * - VDD
      - 5.03 (0.420%) in ``g_slice[0].u_slice``
-     - 3.36 (0.280%)
-     - 8.40 (0.700%) in ``g_slice[0].u_slice``
-     - 10.49 (0.875%)
+     - 3.33 (0.278%)
+     - 8.37 (0.697%) in ``g_slice[0].u_slice``
+     - 10.46 (0.872%)
    * - VSS
      - 2.10 (0.175%) in ``g_slice[0].u_slice``
-     - 3.86 (0.321%)
-     - 5.96 (0.497%) in ``g_slice[0].u_slice``
-     - 7.45 (0.621%)
+     - 3.81 (0.318%)
+     - 5.92 (0.493%) in ``g_slice[0].u_slice``
+     - 7.40 (0.616%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of 4c024c5.
+at its supply pins. The drop check wrote them on the build of 43a795e.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of 4c024c5
+   ``VDD`` drop at full load, build of 43a795e
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of 4c024c5
+   ``VSS`` drop at full load, build of 43a795e
 
 Power
 -----
@@ -933,7 +933,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 4c024c5
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 43a795e
    :header-rows: 1
 
    * - Run
@@ -944,24 +944,24 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 39.05
+     - 38.78
      -
      -
      - 11.35
    * - ``quarter``
      - quarter
-     - 13.97
-     - 35.8%
+     - 13.92
+     - 35.9%
      - at most 40%
      - 1.67
    * - ``idle``
      - idle
-     - 2.25
-     - 5.8%
+     - 2.19
+     - 5.6%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 4c024c5
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 43a795e
    :header-rows: 1
 
    * - Run
@@ -972,26 +972,26 @@ other than typical are not weighed.
      - slice 3
      - All
    * - ``workload``
-     - 14.96
-     - 13.03
+     - 14.71
+     - 13.02
      - 9.50
      - 1.26
      - 0.30
-     - 39.05
+     - 38.78
    * - ``quarter``
-     - 6.49
-     - 7.43
+     - 6.45
+     - 7.42
      - 0.03
      - 0.01
      - 0.01
-     - 13.97
+     - 13.92
    * - ``idle``
+     - 2.12
+     - 0.02
+     - 0.02
+     - 0.02
+     - 0.02
      - 2.19
-     - 0.02
-     - 0.02
-     - 0.02
-     - 0.02
-     - 2.25
 
 Resets
 ------
@@ -1013,7 +1013,7 @@ core-reset bit. ``ring_rst_n`` alone clears the ring station, the register file
 of the ring side and the crossing FIFO, so writes answered done that had not
 left the FIFO are lost. The core keeps its tables and goes on with lookups.
 Either reset unloads the commit count, which the ring side loads again from the
-core's first status snapshot.
+first status snapshot that the core takes after the reset.
 
 At power-up both resets are held low together for at least 200 ns and released
 in any order. After the release:
@@ -1119,12 +1119,12 @@ while ``clk`` is low and adds no shift cycle. Between branches of one tree the
 shift relies on the hold repair of the layout. The order of each chain is
 listed with the layout of its level (``build/<level>/chains.txt``). The
 project's scan check shifted every bit of every chain through the final
-netlists of the build of 4c024c5 with none wrong, and the capture check loaded
+netlists of the build of 43a795e with none wrong, and the capture check loaded
 256 random states a level through the chains, captured once with random
 inputs, and found every unloaded bit equal to the synthesized netlist clocked
-from the same state (run record Release 2.4).
+from the same state (run record Release 2.5).
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 4c024c5
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 43a795e
    :header-rows: 1
 
    * - Pins
@@ -1209,7 +1209,7 @@ top, and on the output of the ring clock mux in the ring cluster. No spare is
 in a scan chain. Combinational spares, tie cells and tie nets are dont_touch, so
 a change that uses them must lift that on the cells and nets that it touches.
 
-.. list-table:: Spare cells by kind, build of 4c024c5
+.. list-table:: Spare cells by kind, build of 43a795e
    :header-rows: 1
 
    * - Cell
@@ -1217,42 +1217,42 @@ a change that uses them must lift that on the cells and nets that it touches.
      - ``kelpfish_lpm``
    * - ``sg13g2_a21oi_1``
      - 34
-     - 19
+     - 18
    * - ``sg13g2_buf_1``
      - 34
-     - 19
+     - 18
    * - ``sg13g2_buf_4``
      - 34
-     - 19
+     - 18
    * - ``sg13g2_dlygate4sd3_1``
      - 38
-     - 20
+     - 19
    * - ``sg13g2_inv_1``
      - 68
-     - 39
+     - 37
    * - ``sg13g2_mux2_1``
      - 34
-     - 20
+     - 19
    * - ``sg13g2_nand2_1``
      - 68
-     - 39
+     - 37
    * - ``sg13g2_nor2_1``
      - 68
-     - 39
+     - 37
    * - ``sg13g2_sdfrbp_1``
      - 68
-     - 42
+     - 40
    * - ``sg13g2_xor2_1``
      - 34
-     - 19
+     - 18
    * - All spares
      - 480
-     - 275
+     - 261
    * - Tie cells (tiehi, tielo)
      - 170 (34, 136)
-     - 99 (20, 79)
+     - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 4c024c5
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 43a795e
    :header-rows: 1
 
    * - Level
@@ -1280,13 +1280,13 @@ a change that uses them must lift that on the cells and nets that it touches.
      - ``c1_mouth``
      - (773, 748) um
    * - ``kelpfish_lpm``
-     - 19 on the grid
-     - x 115 to 2984 um, y 527 to 1759 um
+     - 18 on the grid
+     - x 110 to 3012 um, y 500 to 1739 um
    * - ``kelpfish_lpm``
      - ``ring``
-     - (1035, 1064) um
+     - (1051, 1083) um
 
-.. list-table:: Decap cells, build of 4c024c5
+.. list-table:: Decap cells, build of 43a795e
    :header-rows: 1
 
    * - Level
@@ -1302,9 +1302,9 @@ a change that uses them must lift that on the cells and nets that it touches.
      - 300.0
      - 300
    * - ``kelpfish_lpm``
-     - 9843
-     - 8739
-     - 1104
+     - 9868
+     - 8713
+     - 1155
      - 330.0
      - 330
 
@@ -1419,8 +1419,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-10.15 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-5.91 ns for ``clk`` there (layouts of the build of 4c024c5).
+7.76 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+5.94 ns for ``clk`` there (layouts of the build of 43a795e).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
@@ -1458,7 +1458,7 @@ release build and name it in their captions. The sections above, on resets,
 table loading, BIST sequences, test and the timing views by mode, hold for the
 variant unchanged.
 
-.. list-table:: Outline of the final layout, build of 4c024c5
+.. list-table:: Outline of the final layout, build of 43a795e
    :header-rows: 1
 
    * - Item
@@ -1474,7 +1474,7 @@ variant unchanged.
    * - ``g_slice[3].u_slice``
      - lower left corner at (1579.44, 34.02) um, R180
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 4c024c5
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 43a795e
    :header-rows: 1
 
    * - Side
@@ -1598,7 +1598,7 @@ variant unchanged.
      - Metal2
      - 1567.68
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 4c024c5
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 43a795e
    :header-rows: 1
 
    * - Port
@@ -1610,61 +1610,61 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.690 (slow)
-     - 0.134 (fast)
+     - 2.651 (slow)
+     - 0.154 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.786 (slow)
-     - 0.173 (fast)
+     - 2.683 (slow)
+     - 0.168 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.614 (slow)
-     - 0.137 (fast)
+     - 2.532 (slow)
+     - 0.135 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.438 (slow)
-     - 0.236 (fast)
+     - 1.405 (slow)
+     - 0.217 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.188 (slow)
-     - 0.333 (fast)
+     - 1.976 (slow)
+     - 0.134 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 19.919 (slow)
-     - 0.204 (fast)
+     - 19.510 (slow)
+     - 0.260 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.559 (slow)
-     - 0.223 (fast)
+     - 20.440 (slow)
+     - 0.253 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.387 (slow)
-     - 0.277 (fast)
+     - 20.239 (slow)
+     - 0.324 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 5.749 (slow)
+     - 5.633 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.315 (slow)
+     - 6.203 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1676,8 +1676,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.211 (slow)
-     - 0.219 (fast)
+     - 1.952 (slow)
+     - 0.275 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1688,44 +1688,44 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.666 (slow)
-     - 0.305 (fast)
+     - 2.715 (slow)
+     - 0.280 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.834 (slow)
-     - 0.186 (fast)
+     - 2.635 (slow)
+     - 0.220 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.885 (slow)
-     - 0.200 (fast)
+     - 2.599 (slow)
+     - 0.232 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.938 (slow)
-     - 0.225 (fast)
+     - 2.731 (slow)
+     - 0.299 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.180 (slow)
-     - 0.329 (fast)
+     - 19.454 (slow)
+     - 0.270 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.151 (slow)
-     - 0.413 (fast)
+     - 20.512 (slow)
+     - 0.318 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.247 (slow)
-     - 0.395 (fast)
+     - 20.431 (slow)
+     - 0.350 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -1734,7 +1734,7 @@ variant unchanged.
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 4c024c5
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 43a795e
    :header-rows: 1
 
    * - Port
@@ -1746,32 +1746,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.680 (slow)
-     - 0.134 (fast)
+     - 34.641 (slow)
+     - 0.157 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.776 (slow)
-     - 0.173 (fast)
+     - 34.673 (slow)
+     - 0.171 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.603 (slow)
-     - 0.137 (fast)
+     - 34.521 (slow)
+     - 0.138 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.427 (slow)
-     - 0.236 (fast)
+     - 33.395 (slow)
+     - 0.219 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.178 (slow)
-     - 0.333 (fast)
+     - 33.965 (slow)
+     - 0.137 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1782,20 +1782,20 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.852 (slow)
-     - 0.140 (fast)
+     - 19.437 (slow)
+     - 0.173 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.492 (slow)
-     - 0.159 (fast)
+     - 20.366 (slow)
+     - 0.165 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.320 (slow)
-     - 0.213 (fast)
+     - 20.166 (slow)
+     - 0.236 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -1818,8 +1818,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.401 (slow)
-     - 0.219 (fast)
+     - 27.141 (slow)
+     - 0.278 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1830,53 +1830,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.677 (slow)
-     - 0.305 (fast)
+     - 34.726 (slow)
+     - 0.277 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.844 (slow)
-     - 0.186 (fast)
+     - 34.645 (slow)
+     - 0.217 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.896 (slow)
-     - 0.199 (fast)
+     - 34.609 (slow)
+     - 0.229 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.948 (slow)
-     - 0.224 (fast)
+     - 34.741 (slow)
+     - 0.296 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.092 (slow)
-     - 0.331 (fast)
+     - 19.368 (slow)
+     - 0.292 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.062 (slow)
-     - 0.414 (fast)
+     - 20.425 (slow)
+     - 0.340 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.158 (slow)
-     - 0.397 (fast)
+     - 20.345 (slow)
+     - 0.372 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 27.424 (slow)
-     - 0.476 (fast)
+     - 27.542 (slow)
+     - 0.382 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 4c024c5
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 43a795e
    :header-rows: 1
 
    * - Port
@@ -1888,32 +1888,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.679 (slow)
-     - 0.134 (fast)
+     - 34.641 (slow)
+     - 0.156 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.775 (slow)
-     - 0.173 (fast)
+     - 34.673 (slow)
+     - 0.170 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.603 (slow)
+     - 34.522 (slow)
      - 0.137 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.427 (slow)
-     - 0.236 (fast)
+     - 33.395 (slow)
+     - 0.219 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.177 (slow)
-     - 0.333 (fast)
+     - 33.966 (slow)
+     - 0.136 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1924,31 +1924,31 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.852 (slow)
-     - 0.140 (fast)
+     - 19.437 (slow)
+     - 0.172 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.492 (slow)
-     - 0.159 (fast)
+     - 20.367 (slow)
+     - 0.165 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.320 (slow)
-     - 0.213 (fast)
+     - 20.166 (slow)
+     - 0.236 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 4.101 (slow)
+     - 3.113 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.262 (slow)
+     - 1.857 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1960,8 +1960,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.400 (slow)
-     - 0.219 (fast)
+     - 27.142 (slow)
+     - 0.277 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1972,53 +1972,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.677 (slow)
-     - 0.305 (fast)
+     - 34.725 (slow)
+     - 0.278 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.845 (slow)
-     - 0.186 (fast)
+     - 34.645 (slow)
+     - 0.218 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.896 (slow)
-     - 0.199 (fast)
+     - 34.609 (slow)
+     - 0.230 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.949 (slow)
-     - 0.224 (fast)
+     - 34.741 (slow)
+     - 0.296 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.092 (slow)
-     - 0.331 (fast)
+     - 19.368 (slow)
+     - 0.293 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.062 (slow)
-     - 0.414 (fast)
+     - 20.425 (slow)
+     - 0.341 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.159 (slow)
-     - 0.397 (fast)
+     - 20.344 (slow)
+     - 0.373 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 27.424 (slow)
-     - 0.476 (fast)
+     - 27.542 (slow)
+     - 0.383 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 4c024c5
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 43a795e
    :header-rows: 1
 
    * - Mode
@@ -2029,45 +2029,45 @@ variant unchanged.
    * - func
      - slow
      - clk
-     - ``u_key_extract.u_stage2.out_data[69]$_DFFE_PP_/CLK``
-     - 3.125
+     - ``u_spine_pipe.res_word[112]$_DFFE_PP_/CLK``
+     - 3.257
    * - func
      - slow
      - ring_clk
-     - ``u_ring_cdc.entry[134]$_DFFE_PP_/CLK``
-     - 1.664
+     - ``u_ring_node.status[83]$_DFFE_PP0P_/CLK``
+     - 1.749
    * - func
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[1].u_buffer.entry[12]$_DFFE_PP_/CLK``
-     - 1.275
+     - ``u_spine_pipe.res_word_mid[126]$_DFFE_PP_/CLK``
+     - 1.329
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[85]$_DFFE_PP_/CLK``
-     - 0.656
+     - ``u_ring_cdc.entry[122]$_DFFE_PP_/CLK``
+     - 0.703
    * - shift
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[0].u_buffer.entry[23]$_DFFE_PP_/CLK``
-     - 3.134
+     - ``u_collect.g_slice_buffer[2].u_buffer.entry[167]$_DFFE_PP_/CLK``
+     - 3.267
    * - shift
      - fast
      - clk
-     - ``u_key_extract.u_stage2.out_data[30]$_DFFE_PP_/CLK``
-     - 1.275
+     - ``u_collect.g_slice_buffer[1].u_buffer.entry[189]$_DFFE_PP_/CLK``
+     - 1.332
    * - capture
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[3].u_buffer.entry[185]$_DFFE_PP_/CLK``
-     - 3.135
+     - ``u_spine_pipe.upd_data_mid[15]$_DFFE_PP_/CLK``
+     - 3.266
    * - capture
      - fast
      - clk
-     - ``u_dispatch.credits[14]$_DFFE_PP0P_/CLK``
-     - 1.275
+     - ``u_ring_cdc.entry[92]$_DFFE_PP_/CLK``
+     - 1.331
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 4c024c5
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 43a795e
    :header-rows: 1
 
    * - Mode
@@ -2078,42 +2078,42 @@ variant unchanged.
      - Sinks
    * - func
      - slow
-     - 2.829 to 3.604
-     - 2.856 to 3.360
-     - 0.477
-     - 16645
+     - 2.830 to 3.794
+     - 2.816 to 3.381
+     - 0.682
+     - 16643
    * - func
      - fast
-     - 1.128 to 1.452
-     - 1.115 to 1.305
-     - 0.219
-     - 16645
+     - 1.097 to 1.508
+     - 1.084 to 1.310
+     - 0.310
+     - 16643
    * - shift
      - slow
-     - 2.829 to 3.604
-     - 2.856 to 3.360
-     - 0.477
-     - 17202
+     - 2.830 to 3.794
+     - 2.816 to 3.381
+     - 0.682
+     - 17200
    * - shift
      - fast
-     - 1.128 to 1.452
-     - 1.115 to 1.305
-     - 0.219
-     - 17202
+     - 1.097 to 1.508
+     - 1.084 to 1.310
+     - 0.310
+     - 17200
    * - capture
      - slow
-     - 2.829 to 3.604
-     - 2.856 to 3.360
-     - 0.477
-     - 17202
+     - 2.830 to 3.794
+     - 2.816 to 3.381
+     - 0.682
+     - 17200
    * - capture
      - fast
-     - 1.128 to 1.452
-     - 1.115 to 1.305
-     - 0.219
-     - 17202
+     - 1.097 to 1.508
+     - 1.084 to 1.310
+     - 0.310
+     - 17200
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 4c024c5
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 43a795e
    :header-rows: 1
 
    * - Mode
@@ -2125,34 +2125,34 @@ variant unchanged.
      - slow
      - ``ring_clk``
      - 557
-     - 1.489 to 1.858
+     - 1.561 to 1.886
    * - func
      - fast
      - ``ring_clk``
      - 557
-     - 0.594 to 0.740
+     - 0.629 to 0.776
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 2.966 to 3.490
+     - 3.080 to 3.566
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.185 to 1.392
+     - 1.249 to 1.461
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 2.966 to 3.490
+     - 3.080 to 3.566
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.185 to 1.392
+     - 1.249 to 1.461
 
-.. list-table:: Supply taps, build of 4c024c5
+.. list-table:: Supply taps, build of 43a795e
    :header-rows: 1
 
    * - Rail
@@ -2191,14 +2191,14 @@ variant unchanged.
      - 8.00
      - 2212.98 to 2220.98
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 4c024c5
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 43a795e
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 12.23
+     - 12.19
      -
    * - ``g_slice[0].u_slice``
      - 9.25
@@ -2213,23 +2213,23 @@ variant unchanged.
      - 0.41
      - 0.02
    * - Block
-     - 32.99
+     - 32.95
      - 3.71
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 4c024c5
+.. list-table:: Supply current of each rail at 1.20 V, build of 43a795e
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 32.99
+     - 32.95
      - 27.5
    * - 1.25 times full load
-     - 41.24
-     - 34.4
+     - 41.19
+     - 34.3
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 4c024c5
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 43a795e
    :header-rows: 1
 
    * - Rail
@@ -2239,16 +2239,16 @@ variant unchanged.
      - Flat, worst copy, 1.25 times
    * - VDD
      - 1.39 (0.116%) in ``g_slice[0].u_slice``
-     - 2.41 (0.201%)
+     - 2.18 (0.182%)
      - 2.94 (0.245%) in ``g_slice[0].u_slice``
      - 3.68 (0.307%)
    * - VSS
      - 3.44 (0.287%) in ``g_slice[0].u_slice``
-     - 2.29 (0.191%)
-     - 5.21 (0.434%) in ``g_slice[0].u_slice``
-     - 6.51 (0.543%)
+     - 2.88 (0.240%)
+     - 5.20 (0.433%) in ``g_slice[0].u_slice``
+     - 6.50 (0.542%)
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 4c024c5
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 43a795e
    :header-rows: 1
 
    * - Run
@@ -2259,24 +2259,24 @@ variant unchanged.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 29.28
+     - 29.24
      -
      -
      - 3.70
    * - ``quarter``
      - quarter
-     - 10.21
+     - 10.20
      - 34.9%
      - at most 40%
      - 0.52
    * - ``idle``
      - idle
-     - 2.13
-     - 7.3%
+     - 2.20
+     - 7.5%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 4c024c5
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 43a795e
    :header-rows: 1
 
    * - Run
@@ -2287,28 +2287,28 @@ variant unchanged.
      - slice 3
      - All
    * - ``workload``
-     - 12.03
+     - 11.98
      - 7.25
-     - 6.17
+     - 6.18
      - 3.44
      - 0.39
-     - 29.28
+     - 29.24
    * - ``quarter``
-     - 5.22
+     - 5.21
      - 4.59
      - 0.38
      - 0.01
      - 0.01
-     - 10.21
+     - 10.20
    * - ``idle``
-     - 2.09
+     - 2.16
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 2.13
+     - 2.20
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 4c024c5
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 43a795e
    :header-rows: 1
 
    * - Pins
@@ -2365,23 +2365,23 @@ variant unchanged.
      - 1
 
 
-The variant's drop maps, written by the drop check on the build of 4c024c5:
+The variant's drop maps, written by the drop check on the build of 43a795e:
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 4c024c5
+   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 43a795e
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 4c024c5
+   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 43a795e
 
 The variant's spares and decaps follow the same rules. Its slices have fewer
 grid clusters over their narrower logic region and the same six channel
 clusters.
 
-.. list-table:: Spare cells by kind, build of 4c024c5
+.. list-table:: Spare cells by kind, build of 43a795e
    :header-rows: 1
 
    * - Cell
@@ -2389,42 +2389,42 @@ clusters.
      - ``kelpfish_lpm8``
    * - ``sg13g2_a21oi_1``
      - 20
-     - 19
+     - 18
    * - ``sg13g2_buf_1``
      - 20
-     - 19
+     - 18
    * - ``sg13g2_buf_4``
      - 20
-     - 19
+     - 18
    * - ``sg13g2_dlygate4sd3_1``
      - 24
-     - 20
+     - 19
    * - ``sg13g2_inv_1``
      - 40
-     - 39
+     - 37
    * - ``sg13g2_mux2_1``
      - 20
-     - 20
+     - 19
    * - ``sg13g2_nand2_1``
      - 40
-     - 39
+     - 37
    * - ``sg13g2_nor2_1``
      - 40
-     - 39
+     - 37
    * - ``sg13g2_sdfrbp_1``
      - 40
-     - 42
+     - 40
    * - ``sg13g2_xor2_1``
      - 20
-     - 19
+     - 18
    * - All spares
      - 284
-     - 275
+     - 261
    * - Tie cells (tiehi, tielo)
      - 100 (20, 80)
-     - 99 (20, 79)
+     - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 4c024c5
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 43a795e
    :header-rows: 1
 
    * - Level
@@ -2452,13 +2452,13 @@ clusters.
      - ``c1_mouth``
      - (774, 748) um
    * - ``kelpfish_lpm8``
-     - 19 on the grid
-     - x 111 to 2978 um, y 503 to 1746 um
+     - 18 on the grid
+     - x 100 to 2980 um, y 495 to 1752 um
    * - ``kelpfish_lpm8``
      - ``ring``
-     - (846, 1083) um
+     - (837, 1070) um
 
-.. list-table:: Decap cells, build of 4c024c5
+.. list-table:: Decap cells, build of 43a795e
    :header-rows: 1
 
    * - Level
@@ -2474,9 +2474,9 @@ clusters.
      - 170.0
      - 170
    * - ``kelpfish_lpm8``
-     - 8074
-     - 7129
-     - 945
+     - 7905
+     - 7301
+     - 604
      - 270.0
      - 270
 
@@ -2484,19 +2484,19 @@ clusters.
 Status
 ------
 
-Release 2.4 (commit 4c024c5) is the block that these notes describe. All four
+Release 2.5 (commit 43a795e) is the block that these notes describe. All four
 levels give ``SIGNOFF PASS`` in the sign-off command's record runs and release
 runs on the clean build of the release. It is not signed off, because the
-project's own checks miss the clock-path slew at both tops (the clock pins and
-their root inputs, section Port budgets) and the spare places and decap target
-of the 24-port top, each listed with its figure in the repository's
-``signoff/pending`` (run record Release 2.4). It mends two faults of the reset
-design at the top, the core-reset bit after a core reset with the clock
-stopped and a ring reset alone that could replay a word of the crossing FIFO,
-and lays out both tops again. The slices are release 2.3's, and the ports,
-pins, outline and power grid are unchanged. Release 2.3 (commit 37242e6) gave
-``SIGNOFF PASS`` at all four levels with own checks missed in the same way
-(Release 2.3).
+project's own checks miss the clock-path slew at both tops' clock pins and
+their root inputs (section Port budgets) and the place of the 8-port top's
+ring spare cluster, each listed with its figure in the repository's
+``signoff/pending`` (run record Release 2.5). It mends a fault of the ring
+crossing, which after a ring reset alone could load the commit count from a
+snapshot taken before the reset (section Resets), and lays out both tops
+again. The slices are release 2.3's, and the ports, pins, outline and power
+grid are unchanged. Release 2.4 (commit 4c024c5) and release 2.3 (commit
+37242e6) gave ``SIGNOFF PASS`` at all four levels with own checks missed in
+the same way (Release 2.4, Release 2.3).
 
 Release 2.2 (commit 0c19666) is signed off for both products. It changes the
 key kinds only (a solicitation of a multicast target is kind 1, Kelpfish-LPM

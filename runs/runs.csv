@@ -80,3 +80,12 @@ release-7,lpm_slice,4c024c5,final,0.433,0.000,0.100,0,0,437679,"release 2.4, sli
 release-7,kelpfish_lpm,4c024c5,final,1.707,0.000,0.062,0,0,496625,"release 2.4, reset mends, tops laid out afresh: 39.05 mW full load, flat skew 0.651 ns; own checks miss clock slew at the clock pins and one tree pin, spare places and decap target"
 release-7,lpm_slice8,4c024c5,final,0.320,0.000,0.100,0,0,293855,"release 2.4, slice equal to release 2.3's; clock slew 0.188 ns"
 release-7,kelpfish_lpm8,4c024c5,final,0.960,0.000,0.058,0,0,497198,"release 2.4, reset mends, tops laid out afresh: 29.28 mW full load, flat skew 0.477 ns; own checks miss clock slew at the clock pins"
+reset-2-first,kelpfish_lpm,22b76de,final,,,,0,0,,"snapshot mend, first layout of the top: flat skew 0.744 ns over 0.7 (collect trunk behind a midpoint clock buffer with no chain buffer ahead); flat setup +0.432, hold +0.051"
+reset-2-repeaters,kelpfish_lpm,814dcce,final,1.617,0.000,0.051,0,0,499258,"hold stage grows the repeaters behind a midpoint clock buffer where no chain buffer comes out: flat skew 0.603 ns"
+reset-2-first,kelpfish_lpm8,22b76de,final,0.972,0.000,0.050,0,0,490759,"snapshot mend, first layout of the top: flat skew 0.682 ns; ring spare cluster 23.4 um from its registers (tolerance 20)"
+reset-2-cluster-moved,kelpfish_lpm8,814dcce,final,,,,0,0,,"not kept, uncommitted change on 814dcce: ring spare cluster moved after legalization, place met; flat skew 0.907 ns (slice gate 2 buffered twice), one tree pin over 0.2 ns"
+reset-2-gate-beside,kelpfish_lpm8,814dcce,final,,,,0,0,,"not kept, uncommitted change on 814dcce: cluster moved and gate buffers beside their gates; flat skew 0.776 ns, input hold 0.068 ns (shift), three clock pins over 0.2 ns"
+release-8,lpm_slice,43a795e,final,0.433,0.000,0.100,0,0,437679,"release 2.5, slice equal to release 2.4's; clock slew 0.181 ns"
+release-8,kelpfish_lpm,43a795e,final,1.617,0.000,0.051,0,0,499258,"release 2.5, snapshot mend, tops laid out afresh: 38.78 mW full load, flat skew 0.603 ns; own checks miss clock slew at the clock pins"
+release-8,lpm_slice8,43a795e,final,0.320,0.000,0.100,0,0,293855,"release 2.5, slice equal to release 2.4's; clock slew 0.188 ns"
+release-8,kelpfish_lpm8,43a795e,final,0.972,0.000,0.050,0,0,490759,"release 2.5, snapshot mend, tops laid out afresh: 29.24 mW full load, flat skew 0.682 ns; own checks miss clock slew at the clock pins and the ring spare cluster place"
