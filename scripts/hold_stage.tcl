@@ -62,12 +62,17 @@ proc clock_slew_pins {} {
     }
     foreach pin $pins {
       if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::clock_slew_aim} continue
-      # A clock port's net runs where no row lies, so a buffer there would be
-      # legalized far from its place, and such a net is left out.
+      # A clock port's net and the net of a top clock pin buffer run where no
+      # row lies, so a buffer there would be legalized far from its place, and
+      # such nets are left out.
       set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == output"]]} {
-        dict set ::port_clock_pins [get_full_name $pin] 1
-        continue
+      if {[llength $net]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set pin_buffers [expr {[info exists ::clock_pin_ports] ? [lmap port $::clock_pin_ports {string cat $port _pin_buffer}] : {}}]
+        if {![llength $driver] || [get_name [get_cells -of_objects $driver]] in $pin_buffers} {
+          dict set ::port_clock_pins [get_full_name $pin] 1
+          continue
+        }
       }
       dict set over [get_full_name $pin] $pin
     }
@@ -108,9 +113,9 @@ proc chain_buffer {inst} {
   return $upstream
 }
 
-# The driver of each slow clock net grows one size. A clock port, a gate or
-# the largest buffer gets a buffer after it instead. Returns the cells that
-# were grown, which must be free to move.
+# The driver of each slow clock net grows one size. A gate or the largest
+# buffer gets a buffer after it instead. Returns the cells that were grown,
+# which must be free to move.
 proc repair_clock_slew {pins} {
   set grown {}
 
@@ -320,7 +325,7 @@ while 1 {
 }
 
 if {[dict size $port_clock_pins]} {
-  puts "hold: clock pins above $clock_slew_aim ns on the nets of clock ports, left as they are: [dict keys $port_clock_pins]"
+  puts "hold: clock pins above $clock_slew_aim ns on the clock pins' own nets, left as they are: [dict keys $port_clock_pins]"
 }
 puts [format "hold: %d rounds, %d cells added, %d ends below %.2f ns, %d clock pins above %.2f ns, setup at slow %.3f ns before and %.3f ns after" \
   $round $added [dict size $short] $hold_margin [dict size $slow_clock] $clock_slew_aim $setup_before $setup_slack]

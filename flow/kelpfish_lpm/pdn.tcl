@@ -204,6 +204,173 @@ foreach strap $straps {
   }
 }
 
+# clock pin rows
+# Two short rows at the south end of the centre channel, under its blockage,
+# hold a buffer for each clock pin. The millimetre of channel up to the spine
+# has no rows, and the clock pins' wires, driven as the specification drives
+# an input, otherwise read over the clock-path slew limit. The rows are made
+# once the grid is built, since the grid generator removes rows that a strap
+# of each supply does not cross, and only one strap of the step crosses
+# these. Their rails are drawn here. The crossing strap gets copies of the via
+# stack that the generator made where it crosses a spine rail of its supply,
+# and a narrow strap of the other supply runs from its edge bus up beside it.
+set south_slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::slice_name || [$inst getOrient] ni {MX R180}} continue
+  lappend south_slices [list [[$inst getBBox] xMin] [$inst getBBox]]
+}
+lassign [lmap entry [lsort -integer -index 0 $south_slices] {lindex $entry 1}] west_box east_box
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set pocket_left [expr {[$west_box xMax] + [microns $slice_halo]}]
+set pocket_left [expr {$pocket_left + ($site_width - $pocket_left % $site_width) % $site_width}]
+set pocket_right [expr {[$east_box xMin] - [microns $slice_halo]}]
+set pocket_right [expr {$pocket_right - $pocket_right % $site_width}]
+set pocket_bottom [$west_box yMin]
+set pocket_top [expr {$pocket_bottom + $clock_pin_rows * $row_height}]
+set orients [dict create]
+foreach row [$block getRows] {
+  dict set orients [[$row getBBox] yMin] [$row getOrient]
+}
+for {set index 0} {$index < $clock_pin_rows} {incr index} {
+  set y [expr {$pocket_bottom + $index * $row_height}]
+  odb::dbRow_create $block clock_pin_row_$index $site $pocket_left $y [dict get $orients $y] HORIZONTAL \
+    [expr {($pocket_right - $pocket_left) / $site_width}] $site_width
+}
+
+# rails, and the supply of each, as the spine and end strip rails have it
+set metal1 [$tech findLayer Metal1]
+set rail_nets [dict create]
+set stacks [dict create]
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        dict lappend stacks [list $net $x $y] $shape
+      } elseif {[$shape getTechLayer] eq $metal1} {
+        dict set rail_nets [expr {([$shape yMin] + [$shape yMax]) / 2}] $net
+      }
+    }
+  }
+}
+set rails {}
+for {set index 0} {$index <= $clock_pin_rows} {incr index} {
+  set y [expr {$pocket_bottom + $index * $row_height}]
+  set net [dict get $rail_nets $y]
+  set half_rail [expr {[microns $followpin_width] / 2}]
+  odb::dbSBox_create [dict get $wires $net] $metal1 $pocket_left [expr {$y - $half_rail}] $pocket_right \
+    [expr {$y + $half_rail}] FOLLOWPIN
+  lappend rails $net $y
+}
+
+# The lowest stack of the generator on a strap of the net centred at x, from
+# Metal1 to TopMetal1.
+proc rail_stack {net x} {
+  set found {}
+  set lowest {}
+  dict for {key shapes} $::stacks {
+    lassign $key stack_net stack_x stack_y
+    if {$stack_net ne $net || $stack_x != $x} continue
+    set layers [lmap shape $shapes {[[$shape getBlockVia] getBottomLayer] getName}]
+    if {"Metal1" ni $layers} continue
+    if {$lowest eq {} || $stack_y < $lowest} {
+      set lowest $stack_y
+      set found [lmap shape $shapes {$shape getBlockVia}]
+    }
+  }
+  return $found
+}
+
+# the step's strap over the rows
+set crossing {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $top_metal1} continue
+      if {[$shape xMin] < $pocket_left || [$shape xMax] > $pocket_right || [$shape yMin] > $pocket_bottom} continue
+      lappend crossing [list $net [$shape xMin] [$shape xMax]]
+    }
+  }
+}
+if {[llength $crossing] != 1} {
+  error "pdn: [llength $crossing] straps of the step over the clock pin rows, expected one"
+}
+lassign [lindex $crossing 0] covered covered_left covered_right
+set centre [expr {($covered_left + $covered_right) / 2}]
+set vias [rail_stack $covered $centre]
+if {![llength $vias]} {
+  error "pdn: no via stack on the $covered strap at x [expr {$centre / double($dbu)}]"
+}
+foreach {net y} $rails {
+  if {$net ne $covered} continue
+  foreach via $vias {
+    odb::dbSBox_create [dict get $wires $net] $via $centre $y STRIPE
+  }
+}
+
+# narrow strap of the other supply
+# It keeps the 1.64 um that TopMetal1 needs from the strap of the step, on the
+# wider side, and its TopVia1 takes as many cuts as its width holds.
+set other [expr {$covered eq "VDD" ? "VSS" : "VDD"}]
+set tm1_space [microns 1.64]
+set west_room [list $pocket_left [expr {$covered_left - $tm1_space}]]
+set east_room [list [expr {$covered_right + $tm1_space}] $pocket_right]
+set room [expr {[lindex $west_room 1] - [lindex $west_room 0] >= [lindex $east_room 1] - [lindex $east_room 0] ? $west_room : $east_room}]
+lassign $room strap_left strap_right
+set narrow_width [expr {($strap_right - $strap_left) - ($strap_right - $strap_left) % 10}]
+set strap_left [expr {$strap_left + ($strap_right - $strap_left - $narrow_width) / 2}]
+set strap_left [expr {$strap_left - $strap_left % 5}]
+set strap_right [expr {$strap_left + $narrow_width}]
+set narrow_centre [expr {($strap_left + $strap_right) / 2}]
+set other_centre {}
+foreach key [dict keys $stacks] {
+  lassign $key stack_net stack_x
+  if {$stack_net eq $other && [llength [rail_stack $other $stack_x]]} {
+    set other_centre $stack_x
+    break
+  }
+}
+if {$other_centre eq {}} {
+  error "pdn: no $other via stack from Metal1 to TopMetal1"
+}
+set narrow_vias {}
+foreach via [rail_stack $other $other_centre] {
+  if {[[$via getTopLayer] getName] ne "TopMetal1"} {
+    lappend narrow_vias $via
+    continue
+  }
+  set params [$via getViaParams]
+  set cut [$params getXCutSize]
+  set cut_space [$params getXCutSpacing]
+  set enclosure [$params getYTopEnclosure]
+  set columns [expr {($narrow_width - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
+  if {$columns < 1} {
+    error "pdn: the $other strap over the clock pin rows is too narrow for a TopVia1"
+  }
+  $params setNumCutCols $columns
+  $params setXTopEnclosure [expr {($narrow_width - $columns * $cut - ($columns - 1) * $cut_space) / 2}]
+  set narrow_via [odb::dbVia_create $block clock_pin_rows_topvia1]
+  $narrow_via setViaParams $params
+  lappend narrow_vias $narrow_via
+}
+foreach {net y} $rails {
+  if {$net ne $other} continue
+  foreach via $narrow_vias {
+    odb::dbSBox_create [dict get $wires $net] $via $narrow_centre $y STRIPE
+  }
+}
+set narrow_left [expr {$strap_left / double($dbu)}]
+set narrow_right [expr {$strap_right / double($dbu)}]
+set other_bus [expr {$other eq "VDD" ? [list 0.0 $bus_width] : $south_inner}]
+draw [dict get $wires $other] $top_metal1 $narrow_left [lindex $other_bus 0] $narrow_right \
+  [expr {$pocket_top / double($dbu)}]
+draw_vias [dict get $wires $other] $top_via $narrow_left [lindex $other_bus 0] $narrow_right [lindex $other_bus 1]
+puts [format "pdn: %d clock pin rows from x %.2f to %.2f, %s strap of %.2f um at x %.2f beside the %s strap" \
+  $clock_pin_rows [expr {$pocket_left / double($dbu)}] [expr {$pocket_right / double($dbu)}] $other \
+  [expr {$narrow_width / double($dbu)}] $narrow_left $covered]
+
 # supply taps
 # Five taps a rail on each edge bus are the supply pins, where the chip grid
 # feeds the block. The grid generator leaves pins wherever a rail meets the die

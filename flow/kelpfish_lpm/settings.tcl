@@ -34,6 +34,11 @@ set taps_per_edge 5
 set pin_layer_horizontal Metal3
 set south_pin_layers {Metal2 Metal4}
 
+# clock pin buffers
+set clock_pin_ports {clk ring_clk}
+set clock_pin_rows 2
+set clock_pin_buffer sg13g2_buf_16
+
 # power grid
 set followpin_width 0.44
 # The extra VDD straps of the end strips keep over 5 um from the straps of the
