@@ -3,8 +3,9 @@
 # spare_clock (the domain's clock port). Optional: spare_domain_clusters, a
 # list of {name anchor_pattern clock_cell_pattern mix} for clusters on another
 # clock, placed at the centre of the anchor's cells and clocked from the output
-# of the clock cell. spare_gate_limit is the most spare clock gates that the
-# level takes.
+# of the clock cell, and spare_blockage_keepouts, which keeps tile clusters off
+# hard placement blockages as well as off macros. spare_gate_limit is the most
+# spare clock gates that the level takes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +36,13 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[info exists spare_blockage_keepouts] && $spare_blockage_keepouts} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 proc spare_in_keepout {x y} {

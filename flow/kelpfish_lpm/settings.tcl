@@ -68,6 +68,9 @@ set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 s
 # logic. The ring station gets a cluster of its own, whose flops are on the
 # ring clock, so that a change on the ring side needs no new crossing.
 set spare_prefix spare
+# Global placement leaves some ring registers in the centre channel, where
+# legalization moves them out, so no cluster is anchored there.
+set spare_blockage_keepouts 1
 set spare_pitch 300.0
 set spare_tile_registers 4
 set spare_mix {
