@@ -114,14 +114,16 @@ proc chain_buffer {inst} {
 }
 
 # The driver of each slow clock net grows one size. A gate or the largest
-# buffer gets a buffer after it instead. Returns the cells that were grown,
-# which must be free to move.
+# buffer gets a buffer after it instead, or the largest buffer a copy of itself
+# for some of its loads. Returns the cells that were grown or added, which must
+# be free to move.
 proc repair_clock_slew {pins} {
   set grown {}
 
   # The nets are found before any change, since a new buffer moves loads to
   # its own net.
   set nets [dict create]
+  set over [dict create]
   dict for {name pin} $pins {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} continue
@@ -129,6 +131,7 @@ proc repair_clock_slew {pins} {
     if {![dict exists $nets [get_full_name $net]] || $slew > [lindex [dict get $nets [get_full_name $net]] 2]} {
       dict set nets [get_full_name $net] [list $net $pin $slew]
     }
+    dict lappend over [get_full_name $net] $pin
   }
   dict for {name entry} $nets {
     lassign $entry net pin slew
@@ -145,15 +148,60 @@ proc repair_clock_slew {pins} {
       puts [format "hold: clock net %s at %.3f ns, %s grown from %s to %s" [get_full_name $net] $slew [get_full_name $cell] \
         $master $bigger]
     } else {
-      # A gate or the largest buffer gets a buffer half way to its loads. A
-      # kept driver takes it ahead of the loads.
+      # The largest buffer gets a buffer half way to its loads. A gate gets
+      # one beside it, since a gate's weak drive reaches the aim only into a
+      # short wire, and half of a long one was still too much for it. A kept
+      # driver takes the buffer ahead of the loads.
       set loads [get_pins -of_objects $net -filter "direction == input"]
+      set all_loads [llength $loads]
+
+      # Where the largest buffer's own pin is within the aim, only the loads
+      # over it are moved. The tree can leave such a net with loads on both
+      # sides of its driver, and a buffer toward all of them stood further
+      # from the far ones than the driver did.
+      set over_names [lmap pin [dict get $over $name] {get_full_name $pin}]
+      if {$size >= 0 && [get_full_name $driver] ni $over_names} {
+        set loads [lmap load $loads {expr {[get_full_name $load] in $over_names ? $load : [continue]}}]
+      }
+      set partial [expr {[llength $loads] < $all_loads}]
+
+      # Such loads go to a copy of the driver beside it, on the same input,
+      # so that they keep their number of stages and about their arrival.
+      if {$partial} {
+        set block [ord::get_db_block]
+        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        incr ::clock_splits
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_slew_split$::clock_splits]
+        set copy_net [odb::dbNet_create $block clock_slew_split$::clock_splits]
+        $copy_net setSigType CLOCK
+        set rule [[$block findNet [get_full_name $net]] getNonDefaultRule]
+        if {$rule ne "NULL"} {
+          $copy_net setNonDefaultRule $rule
+        }
+        [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach load $loads {
+          set iterm [$block findITerm [get_full_name $load]]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        lassign [$driver_inst getLocation] copy_x copy_y
+        $copy setOrient [$driver_inst getOrient]
+        $copy setLocation $copy_x $copy_y
+        $copy setPlacementStatus PLACED
+        lappend grown [$copy getName]
+        puts [format "hold: clock net %s at %.3f ns, %d of its %d loads moved to a copy of %s" [get_full_name $net] \
+          $slew [llength $loads] $all_loads [$driver_inst getName]]
+        continue
+      }
       set points [lmap load $loads {[[ord::get_db_block] findITerm [get_full_name $load]] getAvgXY}]
       set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points])}]
       lassign [[[ord::get_db_block] findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+      set share [expr {$size < 0 ? 0.0 : 0.5}]
+      set location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] \
+        [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]]
       set buffer [lindex $::clock_buffer_sizes end-1]
       if {[catch {insert_buffer -buffer_cell $buffer -net $net -location $location -buffer_name clock_slew \
           -net_name clock_slew}]} {
@@ -222,6 +270,7 @@ proc net_connections {} {
 }
 
 set port_clock_pins [dict create]
+set clock_splits 0
 file delete -force $build/hold.rounds.rpt
 write_def $build/hold.rc0.def
 read_corner_parasitics $build/hold.rc0.def $build/hold.rc0
