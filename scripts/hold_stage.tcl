@@ -171,8 +171,8 @@ proc repair_clock_slew {pins} {
         set block [ord::get_db_block]
         set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
         incr ::clock_splits
-        set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_slew_split$::clock_splits]
-        set copy_net [odb::dbNet_create $block clock_slew_split$::clock_splits]
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_slew_copy$::clock_splits]
+        set copy_net [odb::dbNet_create $block clock_slew_copy_net$::clock_splits]
         $copy_net setSigType CLOCK
         set rule [[$block findNet [get_full_name $net]] getNonDefaultRule]
         if {$rule ne "NULL"} {
