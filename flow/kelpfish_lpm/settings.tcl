@@ -166,7 +166,7 @@ set antenna_margin 10
 # is four times the capacitance that the top's own cells switch in a cycle at
 # full load (make decap-target).
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target [dict get {kelpfish_lpm 330.0 kelpfish_lpm8 270.0} $top_name]
+set decap_target [dict get {kelpfish_lpm 330.0 kelpfish_lpm8 280.0} $top_name]
 
 # detailed route
 set route_drc_iterations 64
