@@ -7,19 +7,19 @@ kelpfish_lpm,bench_quarter_end_ns,204321
 kelpfish_lpm,bench_quarter_start_ns,156321
 kelpfish_lpm,bench_workload_end_ns,204921
 kelpfish_lpm,bench_workload_start_ns,156921
-kelpfish_lpm,cell_area_um2,499258
+kelpfish_lpm,cell_area_um2,498060
 kelpfish_lpm,core_area_um2,6.77749e+06
 kelpfish_lpm,die_area_um2,6.99039e+06
-kelpfish_lpm,excepted_endpoints,2396
+kelpfish_lpm,excepted_endpoints,2400
 kelpfish_lpm,exceptions,17
-kelpfish_lpm,hold_slack_ns,0.051411
+kelpfish_lpm,hold_slack_ns,0.091812
 kelpfish_lpm,max_delays_ns,8
 kelpfish_lpm,period_ns,8
-kelpfish_lpm,power_mw,67.875
-kelpfish_lpm,setup_slack_ns,1.61686
+kelpfish_lpm,power_mw,67.8302
+kelpfish_lpm,setup_slack_ns,1.23584
 kelpfish_lpm,synth_cells,13487
-kelpfish_lpm,timed_endpoints,37840
-kelpfish_lpm,wire_length_um,2.16048e+06
+kelpfish_lpm,timed_endpoints,37842
+kelpfish_lpm,wire_length_um,2.16407e+06
 kelpfish_lpm8,bench_cycles,25960
 kelpfish_lpm8,bench_idle_end_ns,205765
 kelpfish_lpm8,bench_idle_start_ns,161765
@@ -28,19 +28,19 @@ kelpfish_lpm8,bench_quarter_end_ns,204321
 kelpfish_lpm8,bench_quarter_start_ns,156321
 kelpfish_lpm8,bench_workload_end_ns,204721
 kelpfish_lpm8,bench_workload_start_ns,156721
-kelpfish_lpm8,cell_area_um2,490759
+kelpfish_lpm8,cell_area_um2,496765
 kelpfish_lpm8,core_area_um2,6.77749e+06
 kelpfish_lpm8,die_area_um2,6.99039e+06
 kelpfish_lpm8,excepted_endpoints,2396
 kelpfish_lpm8,exceptions,17
-kelpfish_lpm8,hold_slack_ns,0.049905
+kelpfish_lpm8,hold_slack_ns,0.058102
 kelpfish_lpm8,max_delays_ns,8
 kelpfish_lpm8,period_ns,8
-kelpfish_lpm8,power_mw,39.5264
-kelpfish_lpm8,setup_slack_ns,0.972178
+kelpfish_lpm8,power_mw,39.7271
+kelpfish_lpm8,setup_slack_ns,1.6346
 kelpfish_lpm8,synth_cells,13443
 kelpfish_lpm8,timed_endpoints,37840
-kelpfish_lpm8,wire_length_um,2.04645e+06
+kelpfish_lpm8,wire_length_um,2.05518e+06
 lpm_slice,bench_cycles,25985
 lpm_slice,bench_idle_end_ns,205525
 lpm_slice,bench_idle_start_ns,161525
