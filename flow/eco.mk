@@ -312,7 +312,7 @@ eco-paths-bad: eco-paths-inputs
 # build for a later metal-only change, whose rebuilt base def-hashes-check
 # compares with the committed file. Neither runs in CI or the default build,
 # and neither builds a missing layout.
-DEF_HASHES ?= eco/release25/base.sha256
+DEF_HASHES ?= eco/release26/base.sha256
 DEF_HASHES_BUILD ?= $(BUILD)
 DEF_LEVELS = lpm_slice lpm_slice8 kelpfish_lpm kelpfish_lpm8
 def_hash_levels = $(foreach level,$(DEF_LEVELS),$(level)=$(DEF_HASHES_BUILD)/$(level)/final.def)
