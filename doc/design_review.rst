@@ -24,7 +24,7 @@ that change, whose targets (``top-base``, ``slice-base``, ``top-eq-bad`` and
 the rest) stand in release 2.2's commit, 0c19666. Y1 to Y6 came from a review of the plan's section on release 2.3,
 by a reader with the requirements, the plan and the released implementation's
 run records, settings and constraints, and Y7 to Y13 from the work on that
-release. Z1 and Z2 are faults of the reset design that simulation found in
+release. Y14 and Y15 came from the work on Y10 in release 2.6. Z1 and Z2 are faults of the reset design that simulation found in
 release 2.3, and Z3 to Z6 came from the work on their mend. Z7 is a fault of that mend
 that simulation found in release 2.4. High severity means wrong results, lost data or a missed target in
 normal use, and medium means the fault needs an unusual event or only a field is
@@ -483,8 +483,8 @@ could let a fault pass or costs more than it needs.
    * - Y10
      - low
      - No row lies in the centre channel between the south slices, so a millimetre of wire runs from each clock pin of the top to its root at the spine. On the specification's drive (``sg13g2_buf_4``) the root buffers' inputs read about 0.26 ns at slow, over the 0.2 ns limit.
-     - Not closed. A buffer put beside a pin was legalized onto the spine, a stronger drive of the clock pins breaks the specification's driving cell (sign-off ``sdc``), and eight times the spacing up the channel left 0.197 and 0.204 ns in the 8-port top while the changed channel routes cost skew, input hold and spare places elsewhere. The hold stage leaves these nets alone and names them, and the clock slew check fails on them.
-     - ``make check-clock-slew`` at both tops (root inputs of ``clk`` and ``ring_clk``)
+     - Two short rows at the channel's south end, under its blockage, hold a ``sg13g2_buf_16`` for each clock pin, fixed in place, which drives the millimetre of wire (plan, Clock pin rows). The pins then read about 0.06 ns and the root inputs about 0.1 ns at slow. A buffer beside a pin without such rows was legalized onto the spine, a stronger drive of the clock pins breaks the specification's driving cell (sign-off ``sdc``), and eight times the spacing up the channel left 0.197 and 0.204 ns.
+     - ``make check-clock-slew`` at both tops (clock pins, pin buffers and root inputs)
    * - Y11
      - low
      - The project's flat checks read the nominal extraction at slow and fast, while sign-off scales the capacitance by 1.12 and 0.88, so fast hold and slow slew read better than sign-off's (the 8-port slice's worst clock slew 0.377 against 0.418 ns).
@@ -500,6 +500,16 @@ could let a fault pass or costs more than it needs.
      - The clock tree figures left the flops behind spare gates out of the sinks matched against the clock check, which times them once the tied gates are held open, so the figures failed on every layout with spare gates.
      - The flops behind a spare gate count as sinks in the figures as in the check.
      - ``make clock-tree-figures`` in both products; ``make clock-tree-figures-bad``
+   * - Y14
+     - low
+     - Global placement leaves some ring registers in the centre channel, where legalization later moves them out. At the 8-port top four of them made a spare tile of their own, and its cluster was legalized 375 um from that tile, at the spine.
+     - At the top a spare cluster is not anchored on a register inside a hard placement blockage, so such a tile gets no cluster.
+     - ``make check-spares`` at both tops
+   * - Y15
+     - low
+     - The hold stage's clock rounds put a buffer half way to a net's loads. A slice gate (``sg13g2_slgcp_1``) still drove half of its run and was buffered again in each of five rounds, and a tree net with loads on both sides of its ``sg13g2_buf_16`` got a buffer toward the middle of all of them, further from the far ones. At the 8-port top the first cost flat skew (1.041 ns) and the second the clock-path limit (0.220 ns).
+     - A gate's buffer goes beside the gate. Where the largest buffer's own pin is within the aim, a copy of it beside it takes the loads over the aim, so they keep their number of stages.
+     - ``make check-clock`` and ``make check-clock-slew`` at both tops; the hold stage's log
    * - Z1
      - medium
      - In test mode the ring domain runs on ``clk`` and the synchronizers pass the resets straight through. The core-reset bit was set only at a ring clock edge that saw the core reset, so ``rst_n`` pulsed with ``clk`` stopped, as the tester may do between shifts, left it clear. ``RING_STATUS`` then read 0x6 (0xE with both resets), and writes were answered done although the core had lost its version and tables.

@@ -467,7 +467,8 @@ centre, then ``collect``.
 The top cannot route through a slice, so south pins sit below the centre channel
 and the end strips. The 30 um channel gives 2 x 30 / 0.48 = 125 vertical tracks
 on Metal2 and Metal4. The 66 south pins use about half of them if all come up the
-channel. ``clk`` and ``rst_n`` sit at its centre.
+channel. ``clk`` and ``rst_n`` sit at its centre, and the clock pins' buffers on
+two short rows just inside the core (Clock pin rows).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -544,8 +545,9 @@ drop flat over both levels.
 Clock tree
 ----------
 
-The ``clk`` pin is at the centre of the south edge. The trunk runs up the centre
-channel between the south slices to the root at the spine centre, where
+The ``clk`` pin is at the centre of the south edge. A buffer beside it (Clock
+pin rows) drives the trunk up the centre channel between the south slices to
+the root at the spine centre, where
 ``clock_reset`` holds the slice and group gates. Each gated slice clock runs
 along the spine to the slice's ``clk`` port, where the slice's tree starts, and
 also clocks the slice's lane of the spine pipeline (about 340 flip-flops near
@@ -582,6 +584,30 @@ The project's clock slew check measures it on the final layouts with extracted
 parasitics, on the slice alone and on the top flat with its slices, at slow and
 fast. The sign-off command separately holds register clock pins to 150 ps at
 typical.
+
+Clock pin rows
+~~~~~~~~~~~~~~
+
+No row lies in the centre channel between the south slices, so a millimetre
+of wire runs from the clock pins to the root at the spine. Driven as the
+specification drives every input (``sg13g2_buf_4``), the pins and the root
+buffers' inputs read 0.24 to 0.27 ns at slow, over the clock-path limit. Two
+rows at the channel's south end therefore hold a ``sg13g2_buf_16`` for each of
+``clk`` and ``ring_clk``, fixed beside the pins and kept from change, and these
+buffers drive the wire to the root. The pins then drive about 40 um and read
+0.06 ns at slow, and the root inputs about 0.1 ns.
+
+The rows keep 5 um from both slices like every other cell, and the channel's
+blockage is cut away around the two buffers alone, so that no other cell is
+placed there. The buffers go in once the tree is built, ahead of the root
+buffers that it made, and change every register's arrival alike. The step of
+TopMetal1 straps puts one VSS strap over the rows. A 2.3 um VDD strap of
+TopMetal1 runs beside it, 1.64 um off, from the south VDD bus up to the rows,
+and the rails take the same via stacks as the spine's. The grid generator
+removes rows that a strap of each supply does not cross, so the rows and their
+rails are made once the grid is built. The hold stage leaves the pins' nets
+and the buffers' nets out of its clock rounds, since a buffer on them would be
+legalized onto the spine.
 
 Test
 ----
@@ -959,7 +985,10 @@ slice keeps about +0.4 ns, which allows about 150 um, so slice clusters stand
 on a 150 um grid over the logic region. The top keeps over +1.2 ns, which
 allows about 550 um, so its clusters stand on a 300 um grid over the spine and
 the end strips. A grid tile gets a cluster when it holds at least four
-registers, at the register nearest the tile's centre. Each slice also has three
+registers, at the register nearest the tile's centre. At the top that register
+is never one that global placement left in the centre channel, which
+legalization later moves out, so a tile with only such registers gets no
+cluster (Y14). Each slice also has three
 clusters along each SRAM pin channel, at its mouth (the end nearer the logic),
 its middle and its far end, for the bank read registers and the BIST logic
 there. These join the channel's placement group, since the channel is an
@@ -1250,23 +1279,20 @@ both levels.
 
 The hold stage of Parasitics and hold first runs up to five clock rounds on
 the sign-off extraction. Each grows the driver of every clock net that has a
-pin above 0.19 ns at slow in a repaired mode by one size (two above 0.25 ns),
-and a net driven by a gate or a ``sg13g2_buf_16`` gets a buffer half way to its
-loads. Such a buffer delays every load of the net, so it takes out a buffer of
-a delay chain ahead of the net's driver where the tree has one (a buffer fed by
-a buffer, with one load on each of its nets), and the branch keeps about the
-arrival that the tree balanced. Hold is then repaired against the clock
-arrivals that stay.
+pin above 0.19 ns at slow in a repaired mode by one size (two above 0.25 ns).
+A net driven by a ``sg13g2_buf_16`` gets a buffer half way to its loads, and a
+net driven by a gate one beside the gate, since a ``sg13g2_slgcp_1`` reaches
+the aim only into a short wire (Y15). Such a buffer delays every load of the
+net, so it takes out a buffer of a delay chain ahead of the net's driver where
+the tree has one (a buffer fed by a buffer, with one load on each of its
+nets), and the branch keeps about the arrival that the tree balanced. Where a
+``sg13g2_buf_16``'s own pin is within the aim and only some of its loads are
+over it, as on a net with loads on both sides of its driver, a copy of the
+driver beside it takes those loads instead, and they keep their number of
+stages (Y15). Hold is then repaired against the clock arrivals that stay.
 
-No row lies in the centre channel between the south slices, so a millimetre
-of wire runs from each clock pin of the top to its root at the spine. On the
-specification's drive of every input (``sg13g2_buf_4``) the root buffers'
-inputs read about 0.26 ns at slow, over the limit. A buffer placed near the
-pin was legalized onto the spine, a stronger drive breaks the specification,
-and eight times the spacing up the channel still left 0.204 ns at the 8-port
-top's ring clock while its changed routes cost skew and hold elsewhere. These
-two pins in each top stay over the limit (Y10). The hold stage leaves the
-clock ports' nets out of its clock rounds and names them.
+The clock pins' nets and the nets of the clock pin buffers run where no row
+lies, and the clock rounds leave them out (Clock pin rows, Y10).
 
 Skew shares
 ~~~~~~~~~~~
@@ -1323,7 +1349,9 @@ slice's target was lowered once, from 310 to 300 pF, when its busiest copy
 fell from 13.56 to 12.96 mW between the trials. Release 2.1's targets were
 320, 180, 360 and 310 pF. On the release layout the 24-port top drew
 15.51 mW, which calls for 350 pF, and its 330 pF stay in release 2.3 as a
-listed miss of ``make decap-target``.
+listed miss of ``make decap-target``. With the clock pin buffers of release
+2.6 the 8-port top's busiest copy draws 12.189 mW, 67.7 pF a cycle, and its
+target rose to 280 pF.
 
 IR drop, utilization, channels and the spare reach of every register are
 measured again on the new layouts.
