@@ -10,7 +10,7 @@ and south edges. Ports and registers are specified in the Kelpfish-LPM
 interface, and the structure in the Kelpfish-LPM design plan.
 
 The figures in these notes come from the layouts and check results of the
-clean build of commit 43a795e, which is release 2.5. The notes describe the
+clean build of commit 2a125d6, which is release 2.6. The notes describe the
 24-port block, and the section 8-port variant gives what differs in
 ``kelpfish_lpm8``. Every table
 is printed by ``make integration-figures FIGURES_COMMIT=<commit>`` from a build
@@ -19,7 +19,7 @@ folder and names that build in its caption.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of the final layout, build of 43a795e
+.. list-table:: Outline of the final layout, build of 2a125d6
    :header-rows: 1
 
    * - Item
@@ -45,7 +45,7 @@ where they are because the two edges carry the same taps.
 Pins
 ----
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 43a795e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 2a125d6
    :header-rows: 1
 
    * - Side
@@ -179,11 +179,11 @@ Port budgets
 ~~~~~~~~~~~~
 
 The constraints drive every input with a ``sg13g2_buf_4`` and load every output
-with 20 fF. A millimetre of wire without a row runs up the centre channel from each clock
-pin to its root buffer at the spine. On that drive the slew at the root
-buffers' inputs is 0.24 to 0.27 ns at slow, over the block's own clock-path
-limit of 0.2 ns, so a stronger clock driver at the chip level keeps the
-block's tree within it. A port delay counts from the clock edge as it arrives at the block's
+with 20 fF. Each clock pin drives a ``sg13g2_buf_16`` about 40 um inside the
+die at the south end of the centre channel, which drives the millimetre of wire
+up to the root buffer at the spine. On that drive the clock pins read about
+0.06 ns at slow and the root buffers' inputs about 0.1 ns, within the block's
+clock-path limit of 0.2 ns. A port delay counts from the clock edge as it arrives at the block's
 registers, not at the clock pin. In the sign-off of the top the constraints take
 the register nearest the mean clock arrival of the top's own registers as that
 reference, and the last table of this section gives its arrival. The chip tree
@@ -207,10 +207,10 @@ Kelpfish-LPM interface, Key kinds and extraction). The layout gives every input
 port at least 0.13 ns of hold at the fast corner in every mode, measured on the
 sign-off extraction of the top. The project's flat timing check, whose reference
 register may lie in a slice, holds every input to at least 0.075 ns and finds
-0.089 ns (``func``, at ``hdr_data[373]``) and 0.088 ns (``shift``, ``capture``,
-at ``ring_in_data[14]``) (run record Release 2.5).
+0.084 ns (``func``, at ``hdr_port[2]``) and 0.078 ns (``shift``, ``capture``,
+at ``ring_in_sof``) (run record Release 2.6).
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 43a795e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 2a125d6
    :header-rows: 1
 
    * - Port
@@ -222,61 +222,61 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.974 (slow)
-     - 0.139 (fast)
+     - 2.629 (slow)
+     - 0.144 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.943 (slow)
-     - 0.170 (fast)
+     - 2.860 (slow)
+     - 0.132 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.740 (slow)
-     - 0.158 (fast)
+     - 2.526 (slow)
+     - 0.142 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.617 (slow)
-     - 0.213 (fast)
+     - 1.728 (slow)
+     - 0.211 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.118 (slow)
-     - 0.155 (fast)
+     - 1.376 (slow)
+     - 0.262 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.248 (slow)
-     - 0.198 (fast)
+     - 20.241 (slow)
+     - 0.218 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.389 (slow)
-     - 0.258 (fast)
+     - 20.601 (slow)
+     - 0.214 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.461 (slow)
-     - 0.231 (fast)
+     - 20.334 (slow)
+     - 0.302 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.650 (slow)
+     - 6.651 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.451 (slow)
+     - 6.604 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -288,8 +288,8 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.937 (slow)
-     - 0.141 (fast)
+     - 1.896 (slow)
+     - 0.251 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -300,44 +300,44 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.652 (slow)
-     - 0.291 (fast)
+     - 2.570 (slow)
+     - 0.336 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.405 (slow)
-     - 0.214 (fast)
+     - 2.558 (slow)
+     - 0.255 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.470 (slow)
-     - 0.280 (fast)
+     - 2.678 (slow)
+     - 0.258 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.983 (slow)
-     - 0.240 (fast)
+     - 2.697 (slow)
+     - 0.331 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.041 (slow)
-     - 0.251 (fast)
+     - 19.784 (slow)
+     - 0.287 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.446 (slow)
-     - 0.356 (fast)
+     - 20.277 (slow)
+     - 0.390 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.425 (slow)
-     - 0.365 (fast)
+     - 20.529 (slow)
+     - 0.323 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -346,7 +346,7 @@ at ``ring_in_data[14]``) (run record Release 2.5).
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 43a795e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 2a125d6
    :header-rows: 1
 
    * - Port
@@ -358,32 +358,32 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.969 (slow)
-     - 0.140 (fast)
+     - 34.617 (slow)
+     - 0.146 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.938 (slow)
-     - 0.171 (fast)
+     - 34.847 (slow)
+     - 0.134 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.735 (slow)
-     - 0.159 (fast)
+     - 34.513 (slow)
+     - 0.144 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.612 (slow)
-     - 0.214 (fast)
+     - 33.716 (slow)
+     - 0.213 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.114 (slow)
-     - 0.156 (fast)
+     - 33.364 (slow)
+     - 0.264 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -394,20 +394,20 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.134 (slow)
-     - 0.137 (fast)
+     - 20.171 (slow)
+     - 0.130 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.275 (slow)
-     - 0.197 (fast)
+     - 20.531 (slow)
+     - 0.126 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.347 (slow)
-     - 0.171 (fast)
+     - 20.264 (slow)
+     - 0.214 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -430,8 +430,8 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.132 (slow)
-     - 0.141 (fast)
+     - 27.084 (slow)
+     - 0.253 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -442,53 +442,53 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.657 (slow)
-     - 0.291 (fast)
+     - 34.582 (slow)
+     - 0.334 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.410 (slow)
-     - 0.214 (fast)
+     - 34.570 (slow)
+     - 0.253 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.475 (slow)
-     - 0.280 (fast)
+     - 34.690 (slow)
+     - 0.256 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.988 (slow)
-     - 0.240 (fast)
+     - 34.709 (slow)
+     - 0.329 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.003 (slow)
-     - 0.250 (fast)
+     - 19.674 (slow)
+     - 0.302 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.407 (slow)
-     - 0.355 (fast)
+     - 20.167 (slow)
+     - 0.405 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.386 (slow)
-     - 0.363 (fast)
+     - 20.420 (slow)
+     - 0.339 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.997 (slow)
-     - 0.343 (fast)
+     - 27.016 (slow)
+     - 0.403 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 43a795e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 2a125d6
    :header-rows: 1
 
    * - Port
@@ -500,32 +500,32 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.970 (slow)
-     - 0.139 (fast)
+     - 34.617 (slow)
+     - 0.146 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.938 (slow)
-     - 0.170 (fast)
+     - 34.847 (slow)
+     - 0.134 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.735 (slow)
-     - 0.158 (fast)
+     - 34.513 (slow)
+     - 0.144 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.612 (slow)
+     - 33.716 (slow)
      - 0.213 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.114 (slow)
-     - 0.155 (fast)
+     - 33.364 (slow)
+     - 0.264 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -536,31 +536,31 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.135 (slow)
-     - 0.136 (fast)
+     - 20.171 (slow)
+     - 0.130 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.275 (slow)
-     - 0.196 (fast)
+     - 20.531 (slow)
+     - 0.126 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.347 (slow)
-     - 0.170 (fast)
+     - 20.264 (slow)
+     - 0.214 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.684 (slow)
+     - 3.142 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 2.148 (slow)
+     - 2.912 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -572,8 +572,8 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.132 (slow)
-     - 0.140 (fast)
+     - 27.084 (slow)
+     - 0.253 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -584,53 +584,53 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.657 (slow)
-     - 0.292 (fast)
+     - 34.583 (slow)
+     - 0.334 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.410 (slow)
-     - 0.215 (fast)
+     - 34.570 (slow)
+     - 0.253 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.475 (slow)
-     - 0.281 (fast)
+     - 34.691 (slow)
+     - 0.256 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.987 (slow)
-     - 0.241 (fast)
+     - 34.709 (slow)
+     - 0.329 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.002 (slow)
-     - 0.251 (fast)
+     - 19.674 (slow)
+     - 0.303 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.407 (slow)
-     - 0.356 (fast)
+     - 20.167 (slow)
+     - 0.405 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.386 (slow)
-     - 0.364 (fast)
+     - 20.420 (slow)
+     - 0.339 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 26.997 (slow)
-     - 0.344 (fast)
+     - 27.016 (slow)
+     - 0.403 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 43a795e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 2a125d6
    :header-rows: 1
 
    * - Mode
@@ -641,43 +641,43 @@ at ``ring_in_data[14]``) (run record Release 2.5).
    * - func
      - slow
      - clk
-     - ``u_hdr_in.u_skid.out_data[70]$_DFFE_PP_/CLK``
-     - 3.303
+     - ``u_spine_pipe.res_word[194]$_DFFE_PP_/CLK``
+     - 3.254
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.status[65]$_DFFE_PP0P_/CLK``
-     - 1.817
+     - ``u_clock_reset.u_crossing_ring_reset.second$_DFF_PN0_/CLK``
+     - 1.575
    * - func
      - fast
      - clk
-     - ``u_update.upd_data[33]$_DFFE_PP_/CLK``
-     - 1.336
+     - ``u_hdr_in.u_skid.skid_data[496]$_DFFE_PP_/CLK``
+     - 1.343
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[203]$_DFFE_PP_/CLK``
-     - 0.717
+     - ``u_ring_node.frame_value[25]$_DFFE_PP_/CLK``
+     - 0.634
    * - shift
      - slow
      - clk
-     - ``u_spine_pipe.slice_upd_data[89]$_DFFE_PP_/CLK``
-     - 3.307
+     - ``u_spine_pipe.perr_ptr[15]$_DFFE_PP_/CLK``
+     - 3.266
    * - shift
      - fast
      - clk
-     - ``u_update.upd_data[54]$_DFFE_PP_/CLK``
-     - 1.337
+     - ``u_key_extract.stage1_address[11]$_DFFE_PP_/CLK``
+     - 1.345
    * - capture
      - slow
      - clk
-     - ``u_key_extract.stage1_target[7]$_DFFE_PP_/CLK``
-     - 3.307
+     - ``u_spine_pipe.perr_ptr[15]$_DFFE_PP_/CLK``
+     - 3.266
    * - capture
      - fast
      - clk
-     - ``u_ring_cdc.entry[208]$_DFFE_PP_/CLK``
-     - 1.336
+     - ``u_key_extract.stage1_address[71]$_DFFE_PP_/CLK``
+     - 1.345
 
 Clocks
 ------
@@ -694,7 +694,7 @@ pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``). The project's flat clock
 check measures them in every mode at the slow and fast corners. Lockup latches
 are not counted as sinks.
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 43a795e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 2a125d6
    :header-rows: 1
 
    * - Mode
@@ -705,39 +705,39 @@ are not counted as sinks.
      - Sinks
    * - func
      - slow
-     - 2.889 to 3.771
-     - 2.866 to 3.238
-     - 0.603
+     - 2.823 to 3.720
+     - 2.851 to 3.212
+     - 0.601
      - 21859
    * - func
      - fast
-     - 1.128 to 1.545
-     - 1.118 to 1.268
-     - 0.309
+     - 1.139 to 1.535
+     - 1.128 to 1.277
+     - 0.288
      - 21859
    * - shift
      - slow
-     - 2.889 to 3.771
-     - 2.866 to 3.238
-     - 0.603
+     - 2.823 to 3.720
+     - 2.851 to 3.212
+     - 0.601
      - 22416
    * - shift
      - fast
-     - 1.128 to 1.545
-     - 1.118 to 1.268
-     - 0.309
+     - 1.139 to 1.535
+     - 1.128 to 1.277
+     - 0.288
      - 22416
    * - capture
      - slow
-     - 2.889 to 3.771
-     - 2.866 to 3.238
-     - 0.603
+     - 2.823 to 3.720
+     - 2.851 to 3.212
+     - 0.601
      - 22416
    * - capture
      - fast
-     - 1.128 to 1.545
-     - 1.118 to 1.268
-     - 0.309
+     - 1.139 to 1.535
+     - 1.128 to 1.277
+     - 0.288
      - 22416
 
 In the test modes the ring domain runs on ``clk`` through the ring clock mux,
@@ -747,7 +747,7 @@ The
 ring ports count their budgets from the ``ring_clk`` arrival at the reference
 register of the port budget section.
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 43a795e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 2a125d6
    :header-rows: 1
 
    * - Mode
@@ -759,32 +759,32 @@ register of the port budget section.
      - slow
      - ``ring_clk``
      - 557
-     - 1.662 to 1.982
+     - 1.367 to 1.692
    * - func
      - fast
      - ``ring_clk``
      - 557
-     - 0.663 to 0.774
+     - 0.555 to 0.690
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 3.112 to 3.586
+     - 3.074 to 3.577
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.252 to 1.425
+     - 1.247 to 1.455
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 3.112 to 3.586
+     - 3.074 to 3.577
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.252 to 1.425
+     - 1.247 to 1.455
 
 Supply
 ------
@@ -797,7 +797,7 @@ whole die above the TopMetal1 straps of the top and the slices. The chip grid
 must connect to every tap and keep the kit's 5 um spacing (TM2.bR) between
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 
-.. list-table:: Supply taps, build of 43a795e
+.. list-table:: Supply taps, build of 2a125d6
    :header-rows: 1
 
    * - Rail
@@ -839,14 +839,14 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um.
 The current comes from the power of the ``workload`` run at the typical corner,
 with the standard cells and the SRAMs of every slice copy.
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 43a795e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 2a125d6
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 14.93
+     - 14.89
      -
    * - ``g_slice[0].u_slice``
      - 20.78
@@ -861,20 +861,20 @@ with the standard cells and the SRAMs of every slice copy.
      - 0.32
      - 0.01
    * - Block
-     - 50.14
+     - 50.10
      - 11.34
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 43a795e
+.. list-table:: Supply current of each rail at 1.20 V, build of 2a125d6
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 50.14
+     - 50.10
      - 41.8
    * - 1.25 times full load
-     - 62.67
+     - 62.63
      - 52.2
 
 The static drop is measured from the taps at the typical corner with the
@@ -885,7 +885,7 @@ adds both for each copy, which bounds the drop from above. Each level may lose
 0.8% at full load and the block 2% flat at 1.25 times full load (the
 Kelpfish-LPM design plan, Power grid and IR drop).
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 43a795e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 2a125d6
    :header-rows: 1
 
    * - Rail
@@ -895,27 +895,27 @@ Kelpfish-LPM design plan, Power grid and IR drop).
      - Flat, worst copy, 1.25 times
    * - VDD
      - 5.03 (0.420%) in ``g_slice[0].u_slice``
-     - 3.33 (0.278%)
-     - 8.37 (0.697%) in ``g_slice[0].u_slice``
-     - 10.46 (0.872%)
+     - 3.30 (0.275%)
+     - 8.33 (0.695%) in ``g_slice[0].u_slice``
+     - 10.42 (0.868%)
    * - VSS
      - 2.10 (0.175%) in ``g_slice[0].u_slice``
-     - 3.81 (0.318%)
-     - 5.92 (0.493%) in ``g_slice[0].u_slice``
-     - 7.40 (0.616%)
+     - 3.80 (0.317%)
+     - 5.90 (0.492%) in ``g_slice[0].u_slice``
+     - 7.38 (0.615%)
 
 The maps show the top's drop at full load, with each slice filled with the drop
-at its supply pins. The drop check wrote them on the build of 43a795e.
+at its supply pins. The drop check wrote them on the build of 2a125d6.
 
 .. figure:: ../runs/kelpfish_lpm-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop at full load, build of 43a795e
+   ``VDD`` drop at full load, build of 2a125d6
 
 .. figure:: ../runs/kelpfish_lpm-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop at full load, build of 43a795e
+   ``VSS`` drop at full load, build of 2a125d6
 
 Power
 -----
@@ -933,7 +933,7 @@ part of the load of the drop analysis. No SRAM is selected in an idle cycle,
 which the power check confirms on the ``idle`` run. Glitch power and corners
 other than typical are not weighed.
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 43a795e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 2a125d6
    :header-rows: 1
 
    * - Run
@@ -944,7 +944,7 @@ other than typical are not weighed.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 38.78
+     - 38.74
      -
      -
      - 11.35
@@ -956,12 +956,12 @@ other than typical are not weighed.
      - 1.67
    * - ``idle``
      - idle
-     - 2.19
-     - 5.6%
+     - 2.24
+     - 5.8%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 43a795e
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 2a125d6
    :header-rows: 1
 
    * - Run
@@ -972,26 +972,26 @@ other than typical are not weighed.
      - slice 3
      - All
    * - ``workload``
-     - 14.71
-     - 13.02
+     - 14.66
+     - 13.03
      - 9.50
      - 1.26
      - 0.30
-     - 38.78
+     - 38.74
    * - ``quarter``
-     - 6.45
-     - 7.42
+     - 6.44
+     - 7.43
      - 0.03
      - 0.01
      - 0.01
      - 13.92
    * - ``idle``
-     - 2.12
+     - 2.18
      - 0.02
      - 0.02
      - 0.02
      - 0.02
-     - 2.19
+     - 2.24
 
 Resets
 ------
@@ -1119,12 +1119,12 @@ while ``clk`` is low and adds no shift cycle. Between branches of one tree the
 shift relies on the hold repair of the layout. The order of each chain is
 listed with the layout of its level (``build/<level>/chains.txt``). The
 project's scan check shifted every bit of every chain through the final
-netlists of the build of 43a795e with none wrong, and the capture check loaded
+netlists of the build of 2a125d6 with none wrong, and the capture check loaded
 256 random states a level through the chains, captured once with random
 inputs, and found every unloaded bit equal to the synthesized netlist clocked
-from the same state (run record Release 2.5).
+from the same state (run record Release 2.6).
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 43a795e
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 2a125d6
    :header-rows: 1
 
    * - Pins
@@ -1209,7 +1209,7 @@ top, and on the output of the ring clock mux in the ring cluster. No spare is
 in a scan chain. Combinational spares, tie cells and tie nets are dont_touch, so
 a change that uses them must lift that on the cells and nets that it touches.
 
-.. list-table:: Spare cells by kind, build of 43a795e
+.. list-table:: Spare cells by kind, build of 2a125d6
    :header-rows: 1
 
    * - Cell
@@ -1252,7 +1252,7 @@ a change that uses them must lift that on the cells and nets that it touches.
      - 170 (34, 136)
      - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 43a795e
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 2a125d6
    :header-rows: 1
 
    * - Level
@@ -1281,12 +1281,12 @@ a change that uses them must lift that on the cells and nets that it touches.
      - (773, 748) um
    * - ``kelpfish_lpm``
      - 18 on the grid
-     - x 110 to 3012 um, y 500 to 1739 um
+     - x 107 to 3001 um, y 504 to 1743 um
    * - ``kelpfish_lpm``
      - ``ring``
-     - (1051, 1083) um
+     - (1047, 1080) um
 
-.. list-table:: Decap cells, build of 43a795e
+.. list-table:: Decap cells, build of 2a125d6
    :header-rows: 1
 
    * - Level
@@ -1302,9 +1302,9 @@ a change that uses them must lift that on the cells and nets that it touches.
      - 300.0
      - 300
    * - ``kelpfish_lpm``
-     - 9868
-     - 8713
-     - 1155
+     - 9883
+     - 8698
+     - 1185
      - 330.0
      - 330
 
@@ -1419,8 +1419,8 @@ analysis in its test modes, which removes its arcs. A chip that switches it with
 
 A test-mode view must never stand in for a mission-mode view. At the top its
 ``clk`` also clocks the ring domain, so its minimum period at the slow corner is
-7.76 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
-5.94 ns for ``clk`` there (layouts of the build of 43a795e).
+8.01 ns, the minimum period of ``ring_clk`` in the mission-mode view, against
+6.41 ns for ``clk`` there (layouts of the build of 2a125d6).
 
 In the slice ``test_mode`` only gates ``scan_out``, and there is no clock mux, so
 both of its views are written without case analysis, the mission-mode view from
@@ -1458,7 +1458,7 @@ release build and name it in their captions. The sections above, on resets,
 table loading, BIST sequences, test and the timing views by mode, hold for the
 variant unchanged.
 
-.. list-table:: Outline of the final layout, build of 43a795e
+.. list-table:: Outline of the final layout, build of 2a125d6
    :header-rows: 1
 
    * - Item
@@ -1474,7 +1474,7 @@ variant unchanged.
    * - ``g_slice[3].u_slice``
      - lower left corner at (1579.44, 34.02) um, R180
 
-.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 43a795e
+.. list-table:: Signal pins by side, positions in um (y on the west and east edges, x on the south and north edges), build of 2a125d6
    :header-rows: 1
 
    * - Side
@@ -1598,7 +1598,7 @@ variant unchanged.
      - Metal2
      - 1567.68
 
-.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 43a795e
+.. list-table:: Port budgets and worst slack in mode func, from the sign-off timing of the top, build of 2a125d6
    :header-rows: 1
 
    * - Port
@@ -1610,61 +1610,61 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.651 (slow)
-     - 0.154 (fast)
+     - 2.756 (slow)
+     - 0.141 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.683 (slow)
-     - 0.168 (fast)
+     - 2.736 (slow)
+     - 0.136 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 2.532 (slow)
-     - 0.135 (fast)
+     - 2.632 (slow)
+     - 0.143 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.405 (slow)
-     - 0.217 (fast)
+     - 1.673 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.976 (slow)
-     - 0.134 (fast)
+     - 1.874 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 19.510 (slow)
-     - 0.260 (fast)
+     - 19.735 (slow)
+     - 0.191 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.440 (slow)
-     - 0.253 (fast)
+     - 20.277 (slow)
+     - 0.296 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on ring_clk
-     - 20.239 (slow)
-     - 0.324 (fast)
+     - 20.449 (slow)
+     - 0.236 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 5.633 (slow)
+     - 6.333 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 6.203 (slow)
+     - 6.392 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1676,8 +1676,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 1.952 (slow)
-     - 0.275 (fast)
+     - 2.259 (slow)
+     - 0.185 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1688,44 +1688,44 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.715 (slow)
-     - 0.280 (fast)
+     - 2.558 (slow)
+     - 0.339 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.635 (slow)
-     - 0.220 (fast)
+     - 2.321 (slow)
+     - 0.270 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.599 (slow)
-     - 0.232 (fast)
+     - 2.487 (slow)
+     - 0.339 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 2.731 (slow)
-     - 0.299 (fast)
+     - 2.619 (slow)
+     - 0.316 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 19.454 (slow)
-     - 0.270 (fast)
+     - 19.385 (slow)
+     - 0.334 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.512 (slow)
-     - 0.318 (fast)
+     - 20.310 (slow)
+     - 0.390 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on ring_clk
-     - 20.431 (slow)
-     - 0.350 (fast)
+     - 20.486 (slow)
+     - 0.340 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
@@ -1734,7 +1734,7 @@ variant unchanged.
      -
      -
 
-.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 43a795e
+.. list-table:: Port budgets and worst slack in mode shift, from the sign-off timing of the top, build of 2a125d6
    :header-rows: 1
 
    * - Port
@@ -1746,32 +1746,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.641 (slow)
-     - 0.157 (fast)
+     - 34.753 (slow)
+     - 0.141 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.673 (slow)
-     - 0.171 (fast)
+     - 34.732 (slow)
+     - 0.135 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.521 (slow)
-     - 0.138 (fast)
+     - 34.629 (slow)
+     - 0.143 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.395 (slow)
-     - 0.219 (fast)
+     - 33.670 (slow)
+     - 0.239 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.965 (slow)
-     - 0.137 (fast)
+     - 33.871 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1782,20 +1782,20 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.437 (slow)
-     - 0.173 (fast)
+     - 19.613 (slow)
+     - 0.136 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.366 (slow)
-     - 0.165 (fast)
+     - 20.156 (slow)
+     - 0.241 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.166 (slow)
-     - 0.236 (fast)
+     - 20.327 (slow)
+     - 0.181 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
@@ -1818,8 +1818,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.141 (slow)
-     - 0.278 (fast)
+     - 27.456 (slow)
+     - 0.185 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1830,53 +1830,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.726 (slow)
-     - 0.277 (fast)
+     - 34.561 (slow)
+     - 0.339 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.645 (slow)
-     - 0.217 (fast)
+     - 34.324 (slow)
+     - 0.270 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.609 (slow)
-     - 0.229 (fast)
+     - 34.490 (slow)
+     - 0.339 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.741 (slow)
-     - 0.296 (fast)
+     - 34.622 (slow)
+     - 0.316 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.368 (slow)
-     - 0.292 (fast)
+     - 19.363 (slow)
+     - 0.331 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.425 (slow)
-     - 0.340 (fast)
+     - 20.289 (slow)
+     - 0.387 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.345 (slow)
-     - 0.372 (fast)
+     - 20.465 (slow)
+     - 0.337 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 27.542 (slow)
-     - 0.382 (fast)
+     - 26.928 (slow)
+     - 0.373 (fast)
      - 12 of 12
 
-.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 43a795e
+.. list-table:: Port budgets and worst slack in mode capture, from the sign-off timing of the top, build of 2a125d6
    :header-rows: 1
 
    * - Port
@@ -1888,32 +1888,32 @@ variant unchanged.
    * - ``hdr_data``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.641 (slow)
-     - 0.156 (fast)
+     - 34.754 (slow)
+     - 0.141 (fast)
      - 416 of 640
    * - ``hdr_port``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.673 (slow)
-     - 0.170 (fast)
+     - 34.733 (slow)
+     - 0.135 (fast)
      - 5 of 5
    * - ``hdr_tag``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 34.522 (slow)
-     - 0.137 (fast)
+     - 34.629 (slow)
+     - 0.143 (fast)
      - 16 of 16
    * - ``hdr_valid``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.395 (slow)
-     - 0.219 (fast)
+     - 33.670 (slow)
+     - 0.239 (fast)
      - 1 of 1
    * - ``res_ready``
      - input
      - input delay 0.0 to 3.2 ns on clk
-     - 33.966 (slow)
-     - 0.136 (fast)
+     - 33.872 (slow)
+     - 0.174 (fast)
      - 1 of 1
    * - ``ring_clk``
      - input
@@ -1924,31 +1924,31 @@ variant unchanged.
    * - ``ring_in_data``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 19.437 (slow)
-     - 0.172 (fast)
+     - 19.613 (slow)
+     - 0.136 (fast)
      - 16 of 16
    * - ``ring_in_sof``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.367 (slow)
-     - 0.165 (fast)
+     - 20.156 (slow)
+     - 0.240 (fast)
      - 1 of 1
    * - ``ring_in_valid``
      - input
      - input delay 0.0 to 18.0 ns on clk
-     - 20.166 (slow)
-     - 0.236 (fast)
+     - 20.328 (slow)
+     - 0.181 (fast)
      - 1 of 1
    * - ``ring_rst_n``
      - input
      - at most 8.0 ns to any register
-     - 3.113 (slow)
+     - 4.067 (slow)
      - no hold check
      - 1 of 1
    * - ``rst_n``
      - input
      - at most 8.0 ns to any register
-     - 1.857 (slow)
+     - 2.550 (slow)
      - no hold check
      - 1 of 1
    * - ``scan_en``
@@ -1960,8 +1960,8 @@ variant unchanged.
    * - ``scan_in``
      - input
      - input delay 0.0 to 10.0 ns on clk
-     - 27.142 (slow)
-     - 0.277 (fast)
+     - 27.457 (slow)
+     - 0.185 (fast)
      - 12 of 12
    * - ``test_mode``
      - input
@@ -1972,53 +1972,53 @@ variant unchanged.
    * - ``hdr_ready``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.725 (slow)
-     - 0.278 (fast)
+     - 34.561 (slow)
+     - 0.339 (fast)
      - 1 of 1
    * - ``res_data``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.645 (slow)
-     - 0.218 (fast)
+     - 34.324 (slow)
+     - 0.271 (fast)
      - 40 of 40
    * - ``res_tag``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.609 (slow)
-     - 0.230 (fast)
+     - 34.490 (slow)
+     - 0.339 (fast)
      - 16 of 16
    * - ``res_valid``
      - output
      - output delay 0.0 to 4.0 ns on clk
-     - 34.741 (slow)
-     - 0.296 (fast)
+     - 34.621 (slow)
+     - 0.316 (fast)
      - 1 of 1
    * - ``ring_out_data``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 19.368 (slow)
-     - 0.293 (fast)
+     - 19.362 (slow)
+     - 0.332 (fast)
      - 16 of 16
    * - ``ring_out_sof``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.425 (slow)
-     - 0.341 (fast)
+     - 20.288 (slow)
+     - 0.387 (fast)
      - 1 of 1
    * - ``ring_out_valid``
      - output
      - output delay 0.0 to 18.0 ns on clk
-     - 20.344 (slow)
-     - 0.373 (fast)
+     - 20.464 (slow)
+     - 0.338 (fast)
      - 1 of 1
    * - ``scan_out``
      - output
      - output delay 0.0 to 10.0 ns on clk
-     - 27.542 (slow)
-     - 0.383 (fast)
+     - 26.927 (slow)
+     - 0.373 (fast)
      - 12 of 12
 
-.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 43a795e
+.. list-table:: Clock arrival that the port delays count from (register nearest the mean arrival), build of 2a125d6
    :header-rows: 1
 
    * - Mode
@@ -2029,45 +2029,45 @@ variant unchanged.
    * - func
      - slow
      - clk
-     - ``u_spine_pipe.res_word[112]$_DFFE_PP_/CLK``
-     - 3.257
+     - ``u_hdr_in.u_skid.skid_data[77]$_DFFE_PP_/CLK``
+     - 3.032
    * - func
      - slow
      - ring_clk
-     - ``u_ring_node.status[83]$_DFFE_PP0P_/CLK``
-     - 1.749
+     - ``u_ring_cdc.u_read_sync.first[3]$_DFF_PP0_/CLK``
+     - 1.623
    * - func
      - fast
      - clk
-     - ``u_spine_pipe.res_word_mid[126]$_DFFE_PP_/CLK``
-     - 1.329
+     - ``u_hdr_in.u_skid.skid_data[313]$_DFFE_PP_/CLK``
+     - 1.250
    * - func
      - fast
      - ring_clk
-     - ``u_ring_cdc.entry[122]$_DFFE_PP_/CLK``
-     - 0.703
+     - ``u_ring_cdc.entry[206]$_DFFE_PP_/CLK``
+     - 0.669
    * - shift
      - slow
      - clk
-     - ``u_collect.g_slice_buffer[2].u_buffer.entry[167]$_DFFE_PP_/CLK``
-     - 3.267
+     - ``u_hdr_in.u_skid.skid_data[504]$_DFFE_PP_/CLK``
+     - 3.035
    * - shift
      - fast
      - clk
-     - ``u_collect.g_slice_buffer[1].u_buffer.entry[189]$_DFFE_PP_/CLK``
-     - 1.332
+     - ``u_ring_node.ring_out_data[13]$_DFF_PP0_/CLK``
+     - 1.250
    * - capture
      - slow
      - clk
-     - ``u_spine_pipe.upd_data_mid[15]$_DFFE_PP_/CLK``
-     - 3.266
+     - ``u_hdr_in.u_skid.skid_data[420]$_DFFE_PP_/CLK``
+     - 3.034
    * - capture
      - fast
      - clk
-     - ``u_ring_cdc.entry[92]$_DFFE_PP_/CLK``
-     - 1.331
+     - ``u_ring_node.status[36]$_DFFE_PP0P_/CLK``
+     - 1.250
 
-.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 43a795e
+.. list-table:: Insertion delay of clk from its pin, earliest early arrival to latest late arrival, and skew of the late arrivals over every sink, build of 2a125d6
    :header-rows: 1
 
    * - Mode
@@ -2078,42 +2078,42 @@ variant unchanged.
      - Sinks
    * - func
      - slow
-     - 2.830 to 3.794
-     - 2.816 to 3.381
-     - 0.682
+     - 2.626 to 3.562
+     - 2.607 to 3.061
+     - 0.681
      - 16643
    * - func
      - fast
-     - 1.097 to 1.508
-     - 1.084 to 1.310
-     - 0.310
+     - 1.055 to 1.468
+     - 1.042 to 1.228
+     - 0.316
      - 16643
    * - shift
      - slow
-     - 2.830 to 3.794
-     - 2.816 to 3.381
-     - 0.682
+     - 2.626 to 3.562
+     - 2.607 to 3.061
+     - 0.681
      - 17200
    * - shift
      - fast
-     - 1.097 to 1.508
-     - 1.084 to 1.310
-     - 0.310
+     - 1.055 to 1.468
+     - 1.042 to 1.228
+     - 0.316
      - 17200
    * - capture
      - slow
-     - 2.830 to 3.794
-     - 2.816 to 3.381
-     - 0.682
+     - 2.626 to 3.562
+     - 2.607 to 3.061
+     - 0.681
      - 17200
    * - capture
      - fast
-     - 1.097 to 1.508
-     - 1.084 to 1.310
-     - 0.310
+     - 1.055 to 1.468
+     - 1.042 to 1.228
+     - 0.316
      - 17200
 
-.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 43a795e
+.. list-table:: Insertion delay of the ring domain, earliest early arrival to latest late arrival, build of 2a125d6
    :header-rows: 1
 
    * - Mode
@@ -2125,34 +2125,34 @@ variant unchanged.
      - slow
      - ``ring_clk``
      - 557
-     - 1.561 to 1.886
+     - 1.495 to 1.766
    * - func
      - fast
      - ``ring_clk``
      - 557
-     - 0.629 to 0.776
+     - 0.619 to 0.720
    * - shift
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 3.080 to 3.566
+     - 2.856 to 3.271
    * - shift
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.249 to 1.461
+     - 1.167 to 1.327
    * - capture
      - slow
      - ``clk`` through the ring clock mux
      - 557
-     - 3.080 to 3.566
+     - 2.856 to 3.271
    * - capture
      - fast
      - ``clk`` through the ring clock mux
      - 557
-     - 1.249 to 1.461
+     - 1.167 to 1.327
 
-.. list-table:: Supply taps, build of 43a795e
+.. list-table:: Supply taps, build of 2a125d6
    :header-rows: 1
 
    * - Rail
@@ -2191,14 +2191,14 @@ variant unchanged.
      - 8.00
      - 2212.98 to 2220.98
 
-.. list-table:: Load of the drop analysis at full load, typical corner, build of 43a795e
+.. list-table:: Load of the drop analysis at full load, typical corner, build of 2a125d6
    :header-rows: 1
 
    * - Part
      - Power (mW)
      - Of which SRAMs (mW)
    * - own cells of the top
-     - 12.19
+     - 12.39
      -
    * - ``g_slice[0].u_slice``
      - 9.25
@@ -2213,23 +2213,23 @@ variant unchanged.
      - 0.41
      - 0.02
    * - Block
-     - 32.95
+     - 33.15
      - 3.71
 
-.. list-table:: Supply current of each rail at 1.20 V, build of 43a795e
+.. list-table:: Supply current of each rail at 1.20 V, build of 2a125d6
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - Current (mA)
    * - Full load
-     - 32.95
-     - 27.5
+     - 33.15
+     - 27.6
    * - 1.25 times full load
-     - 41.19
-     - 34.3
+     - 41.44
+     - 34.5
 
-.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 43a795e
+.. list-table:: Static drop from the taps in mV, typical corner (limits 0.8% a level at full load, 2% flat at 1.25 times), build of 2a125d6
    :header-rows: 1
 
    * - Rail
@@ -2239,16 +2239,16 @@ variant unchanged.
      - Flat, worst copy, 1.25 times
    * - VDD
      - 1.39 (0.116%) in ``g_slice[0].u_slice``
-     - 2.18 (0.182%)
-     - 2.94 (0.245%) in ``g_slice[0].u_slice``
-     - 3.68 (0.307%)
+     - 2.91 (0.242%)
+     - 2.92 (0.243%) in ``g_slice[0].u_slice``
+     - 3.65 (0.304%)
    * - VSS
      - 3.44 (0.287%) in ``g_slice[0].u_slice``
-     - 2.88 (0.240%)
-     - 5.20 (0.433%) in ``g_slice[0].u_slice``
-     - 6.50 (0.542%)
+     - 2.15 (0.179%)
+     - 5.19 (0.433%) in ``g_slice[0].u_slice``
+     - 6.49 (0.541%)
 
-.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 43a795e
+.. list-table:: Power at the typical corner from the final netlists and their parasitics, build of 2a125d6
    :header-rows: 1
 
    * - Run
@@ -2259,24 +2259,24 @@ variant unchanged.
      - SRAMs (mW)
    * - ``workload``
      - full
-     - 29.24
+     - 29.44
      -
      -
      - 3.70
    * - ``quarter``
      - quarter
-     - 10.20
-     - 34.9%
+     - 10.39
+     - 35.3%
      - at most 40%
      - 0.52
    * - ``idle``
      - idle
-     - 2.20
-     - 7.5%
+     - 2.32
+     - 7.9%
      - at most 15%
      - 0.02
 
-.. list-table:: Standard-cell power by block (mW), typical corner, build of 43a795e
+.. list-table:: Standard-cell power by block (mW), typical corner, build of 2a125d6
    :header-rows: 1
 
    * - Run
@@ -2287,28 +2287,28 @@ variant unchanged.
      - slice 3
      - All
    * - ``workload``
-     - 11.98
-     - 7.25
+     - 12.19
+     - 7.24
      - 6.18
      - 3.44
      - 0.39
-     - 29.24
+     - 29.44
    * - ``quarter``
-     - 5.21
+     - 5.41
      - 4.59
      - 0.38
      - 0.01
      - 0.01
-     - 10.20
+     - 10.39
    * - ``idle``
-     - 2.16
+     - 2.28
      - 0.01
      - 0.01
      - 0.01
      - 0.01
-     - 2.20
+     - 2.32
 
-.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 43a795e
+.. list-table:: Scan chains, 12 chains and 1 lockup latches in all, build of 2a125d6
    :header-rows: 1
 
    * - Pins
@@ -2365,23 +2365,23 @@ variant unchanged.
      - 1
 
 
-The variant's drop maps, written by the drop check on the build of 43a795e:
+The variant's drop maps, written by the drop check on the build of 2a125d6:
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VDD.png
    :width: 480
 
-   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 43a795e
+   ``VDD`` drop of ``kelpfish_lpm8`` at full load, build of 2a125d6
 
 .. figure:: ../runs/kelpfish_lpm8-ir-VSS.png
    :width: 480
 
-   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 43a795e
+   ``VSS`` drop of ``kelpfish_lpm8`` at full load, build of 2a125d6
 
 The variant's spares and decaps follow the same rules. Its slices have fewer
 grid clusters over their narrower logic region and the same six channel
 clusters.
 
-.. list-table:: Spare cells by kind, build of 43a795e
+.. list-table:: Spare cells by kind, build of 2a125d6
    :header-rows: 1
 
    * - Cell
@@ -2424,7 +2424,7 @@ clusters.
      - 100 (20, 80)
      - 94 (19, 75)
 
-.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 43a795e
+.. list-table:: Spare clusters and their centres in the level's own coordinates, build of 2a125d6
    :header-rows: 1
 
    * - Level
@@ -2453,12 +2453,12 @@ clusters.
      - (774, 748) um
    * - ``kelpfish_lpm8``
      - 18 on the grid
-     - x 100 to 2980 um, y 495 to 1752 um
+     - x 106 to 2978 um, y 496 to 1736 um
    * - ``kelpfish_lpm8``
      - ``ring``
-     - (837, 1070) um
+     - (841, 1086) um
 
-.. list-table:: Decap cells, build of 43a795e
+.. list-table:: Decap cells, build of 2a125d6
    :header-rows: 1
 
    * - Level
@@ -2474,29 +2474,31 @@ clusters.
      - 170.0
      - 170
    * - ``kelpfish_lpm8``
-     - 7905
-     - 7301
-     - 604
-     - 270.0
-     - 270
+     - 8183
+     - 7586
+     - 597
+     - 280.0
+     - 280
 
 
 Status
 ------
 
-Release 2.5 (commit 43a795e) is the block that these notes describe. All four
-levels give ``SIGNOFF PASS`` in the sign-off command's record runs and release
-runs on the clean build of the release. It is not signed off, because the
-project's own checks miss the clock-path slew at both tops' clock pins and
-their root inputs (section Port budgets) and the place of the 8-port top's
-ring spare cluster, each listed with its figure in the repository's
-``signoff/pending`` (run record Release 2.5). It mends a fault of the ring
-crossing, which after a ring reset alone could load the commit count from a
-snapshot taken before the reset (section Resets), and lays out both tops
-again. The slices are release 2.3's, and the ports, pins, outline and power
-grid are unchanged. Release 2.4 (commit 4c024c5) and release 2.3 (commit
-37242e6) gave ``SIGNOFF PASS`` at all four levels with own checks missed in
-the same way (Release 2.4, Release 2.3).
+Release 2.6 (commit 2a125d6) is the block that these notes describe, and it
+is signed off for both products. All four levels give ``SIGNOFF PASS`` in the
+sign-off command's record runs and release runs on the clean build of the
+release, and the project's own checks pass on the same layouts (run record
+Release 2.6). It buffers each clock pin of the top about 40 um inside the die
+(section Port budgets), which brings the clock pins and the root buffers'
+inputs within the clock-path limit, and lays out both tops again. The RTL, the
+ports, pins and outline, the power grid outside the centre channel and the
+slices, which are release 2.3's, are unchanged, and the 8-port top holds
+280 pF of decaps instead of 270 pF. Release 2.5 (commit 43a795e), release 2.4
+(commit 4c024c5) and release 2.3 (commit 37242e6) gave ``SIGNOFF PASS`` at
+all four levels and missed own checks, among them the clock-path slew at both
+tops' clock pins (Release 2.5, Release 2.4, Release 2.3). Release 2.5 also
+mends a fault of the ring crossing, which after a ring reset alone could load
+the commit count from a snapshot taken before the reset (section Resets).
 
 Release 2.2 (commit 0c19666) is signed off for both products. It changes the
 key kinds only (a solicitation of a multicast target is kind 1, Kelpfish-LPM

@@ -89,3 +89,11 @@ release-8,lpm_slice,43a795e,final,0.433,0.000,0.100,0,0,437679,"release 2.5, sli
 release-8,kelpfish_lpm,43a795e,final,1.617,0.000,0.051,0,0,499258,"release 2.5, snapshot mend, tops laid out afresh: 38.78 mW full load, flat skew 0.603 ns; own checks miss clock slew at the clock pins"
 release-8,lpm_slice8,43a795e,final,0.320,0.000,0.100,0,0,293855,"release 2.5, slice equal to release 2.4's; clock slew 0.188 ns"
 release-8,kelpfish_lpm8,43a795e,final,0.972,0.000,0.050,0,0,490759,"release 2.5, snapshot mend, tops laid out afresh: 29.24 mW full load, flat skew 0.682 ns; own checks miss clock slew at the clock pins and the ring spare cluster place"
+clock-pins-1,kelpfish_lpm,146fe4d,final,1.235,0.000,0.092,0,,498060,"clock pin buffers on two rows at the channel's south end: clock pins 0.058 ns and root inputs 0.102 ns at slow, against 0.245 and 0.259; flat skew 0.601 ns; every own check judged passes"
+clock-pins-1,kelpfish_lpm8,a0289f1,final,,,,0,,,"clock pins met; flat skew 0.691 ns; a spare cluster 374.6 um from its tile, anchored on ring registers that global placement left in the channel"
+clock-pins-1,kelpfish_lpm8,5d36c5a,final,,,,0,,,"spare clusters off the channel: the hold stage buffered a slice gate's net in five rounds, flat skew 1.041 ns"
+clock-pins-1,kelpfish_lpm8,146fe4d,final,1.629,0.000,,0,,,"gate buffers beside the gate and a copy of a two-sided net's driver: flat skew 0.639 ns, clock slew 0.188 ns, spare places met"
+release-9,lpm_slice,2a125d6,final,0.433,0.000,0.100,0,0,437679,"release 2.6, slice equal to release 2.5's; clock slew 0.181 ns"
+release-9,kelpfish_lpm,2a125d6,final,1.236,0.000,0.092,0,0,498060,"release 2.6, clock pin buffers, tops laid out afresh: 38.74 mW full load, flat skew 0.601 ns, clock pins 0.058 ns; every own check passes"
+release-9,lpm_slice8,2a125d6,final,0.320,0.000,0.100,0,0,293855,"release 2.6, slice equal to release 2.5's; clock slew 0.188 ns"
+release-9,kelpfish_lpm8,2a125d6,final,1.635,0.000,0.058,0,0,496765,"release 2.6, clock pin buffers, tops laid out afresh, 280 pF of decaps: 29.44 mW full load, flat skew 0.681 ns, clock pins 0.058 ns; every own check passes"
