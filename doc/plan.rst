@@ -591,7 +591,8 @@ Clock pin rows
 No row lies in the centre channel between the south slices, so a millimetre
 of wire runs from the clock pins to the root at the spine. Driven as the
 specification drives every input (``sg13g2_buf_4``), the pins and the root
-buffers' inputs read 0.24 to 0.27 ns at slow, over the clock-path limit. Two
+buffers' inputs would read 0.24 to 0.27 ns at slow on that wire, over the
+clock-path limit. Two
 rows at the channel's south end therefore hold a ``sg13g2_buf_16`` for each of
 ``clk`` and ``ring_clk``, fixed beside the pins and kept from change, and these
 buffers drive the wire to the root. The pins then drive about 40 um and read

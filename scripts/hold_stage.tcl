@@ -150,15 +150,15 @@ proc repair_clock_slew {pins} {
     } else {
       # The largest buffer gets a buffer half way to its loads. A gate gets
       # one beside it, since a gate's weak drive reaches the aim only into a
-      # short wire, and half of a long one was still too much for it. A kept
-      # driver takes the buffer ahead of the loads.
+      # short wire, not into half of a long one. A kept driver takes the
+      # buffer ahead of the loads.
       set loads [get_pins -of_objects $net -filter "direction == input"]
       set all_loads [llength $loads]
 
       # Where the largest buffer's own pin is within the aim, only the loads
       # over it are moved. The tree can leave such a net with loads on both
-      # sides of its driver, and a buffer toward all of them stood further
-      # from the far ones than the driver did.
+      # sides of its driver, where a buffer toward all of them would stand
+      # further from the far ones than the driver does.
       set over_names [lmap pin [dict get $over $name] {get_full_name $pin}]
       if {$size >= 0 && [get_full_name $driver] ni $over_names} {
         set loads [lmap load $loads {expr {[get_full_name $load] in $over_names ? $load : [continue]}}]
